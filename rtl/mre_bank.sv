@@ -1,0 +1,602 @@
+// Station bank that merges block acks into the bitmaps of 64 stations and extracts failed copies.
+module mre_bank
+  import mre_pkg::*;
+#(
+  parameter int FAIL_LANES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        ba_valid,
+  input  logic [278:0]                ba_data,
+  output logic                        ba_credit,
+  input  logic                        su_valid,
+  input  logic [33:0]                 su_data,
+  output logic                        su_ack,
+  input  logic                        rq_valid,
+  input  logic [32:0]                 rq_data,
+  output logic                        rq_credit,
+  output logic                        wr_valid,
+  output logic [43:0]                 wr_data,
+  output logic                        fc_valid,
+  output logic [6+33*FAIL_LANES-1:0]  fc_data,
+  input  logic                        fc_credit,
+  output logic                        drop,
+  input  logic                        scan_en,
+  input  logic [3:0]                  scan_in,
+  output logic [3:0]                  scan_out
+);
+
+  localparam int LANES = FAIL_LANES;
+
+  // Window word row of u_wstate, upper 24 bits written as zero.
+  typedef struct packed {
+    logic         active;    // [39]
+    logic [3:0]   tid;       // [38:35]
+    logic [10:0]  offset;    // [34:24]
+    logic [11:0]  next_sn;   // [23:12]
+    logic [11:0]  start;     // [11:0]
+  } window_t;
+
+  localparam logic [63:0] START_FIELD = 64'h0000_0000_0000_0FFF;
+  localparam logic [63:0] NEXT_FIELD  = 64'h0000_0000_00FF_F000;
+
+  // RESET AND SWEEP
+  logic       reset_n;
+  logic       clearing;
+  logic       sweep_write;
+  logic [5:0] sweep_row;
+  logic       ready;
+
+  // Register the partition reset once at the pin, so its fanout starts at a flop.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  mre_bank_sweep u_sweep (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .clearing (clearing),
+    .write    (sweep_write),
+    .row      (sweep_row),
+    .ready    (ready)
+  );
+
+  // INPUT BUFFERS
+  logic        ba_head_valid;
+  logic [278:0] ba_head_data;
+  bank_ba_t    ba_head;
+  logic        rq_head_valid;
+  logic [32:0] rq_head_data;
+  bank_rq_t    rq_head;
+  logic        su_full;
+  bank_setup_t su_word;
+  logic        start;
+  logic        start_setup;
+  logic        start_request;
+  logic        start_ba;
+
+  mre_bank_inbuf #(.WIDTH(279)) u_ba_buffer (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .ready      (ready),
+    .in_valid   (ba_valid),
+    .in_data    (ba_data),
+    .pop        (start_ba),
+    .head_valid (ba_head_valid),
+    .head_data  (ba_head_data),
+    .credit     (ba_credit)
+  );
+
+  mre_bank_inbuf #(.WIDTH(33)) u_rq_buffer (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .ready      (ready),
+    .in_valid   (rq_valid),
+    .in_data    (rq_data),
+    .pop        (start_request),
+    .head_valid (rq_head_valid),
+    .head_data  (rq_head_data),
+    .credit     (rq_credit)
+  );
+
+  assign ba_head = ba_head_data;
+  assign rq_head = rq_head_data;
+
+  always_ff @(posedge clk) begin
+    if (su_valid) begin
+      su_word <= su_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      su_full <= 1'b0;
+    end else if (su_valid) begin
+      su_full <= 1'b1;
+    end else if (start_setup) begin
+      su_full <= 1'b0;
+    end
+  end
+
+  // OPERATION START
+  logic       a1_valid;
+  logic       a1_ba;
+  logic       a1_report;
+  logic       a1_query;
+  logic       a1_setup;
+  logic       a2_valid;
+  logic       a2_ba;
+  logic       a2_report;
+  logic       a2_query;
+  logic       a2_setup;
+  logic       a3_valid;
+  logic       a3_ba;
+  logic       a3_setup;
+  logic [2:0] ba_in_flight;
+  logic       take;
+  logic [1:0] queued;
+  logic       ba_room;
+  logic       setup_blocked;
+
+  // A block ack takes one of two job places of the extractor, so it starts only while the block
+  // acks in A1 to A3 and the queued jobs, less the one the extractor takes now, are fewer than two.
+  assign ba_in_flight = {2'd0, a1_ba} + {2'd0, a2_ba} + {2'd0, a3_ba} + {1'b0, queued};
+  assign ba_room      = (ba_in_flight - {2'd0, take}) < 3'd2;
+
+  mre_bank_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .ready           (ready),
+    .setup_waiting   (su_full & ~setup_blocked),
+    .request_waiting (rq_head_valid),
+    .ba_waiting      (ba_head_valid & ba_room),
+    .start           (start),
+    .start_setup     (start_setup),
+    .start_request   (start_request),
+    .start_ba        (start_ba)
+  );
+
+  // A0 ROTATE
+  logic [255:0] a0_bitmap;
+
+  mre_bank_rotate #(.LEFT(1'b1)) u_ba_rotate (
+    .data   (ba_head.bitmap),
+    .amount (ba_head.ssn[7:0]),
+    .result (a0_bitmap)
+  );
+
+  // A1 REGISTERS
+  logic [255:0] a1_bitmap;
+  logic [5:0]   a1_station;
+  logic [11:0]  a1_sn;
+  logic [3:0]   a1_tid;
+  logic         a1_long;
+  logic [8:0]   a1_count;
+  logic         a1_fresh;
+  logic [3:0]   a1_tag;
+  logic [10:0]  a1_offset;
+  logic         a1_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a1_valid  <= 1'b0;
+      a1_ba     <= 1'b0;
+      a1_report <= 1'b0;
+      a1_query  <= 1'b0;
+      a1_setup  <= 1'b0;
+    end else begin
+      a1_valid  <= start;
+      a1_ba     <= start_ba;
+      a1_report <= start_request & ~rq_head.query;
+      a1_query  <= start_request & rq_head.query;
+      a1_setup  <= start_setup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a1_bitmap <= a0_bitmap;
+    if (start_setup) begin
+      a1_station <= su_word.station;
+      a1_sn      <= su_word.start_sn;
+      a1_tid     <= su_word.tid;
+    end else if (start_request) begin
+      a1_station <= rq_head.station;
+      a1_sn      <= rq_head.first_sn;
+      a1_tid     <= ba_head.tid;
+    end else begin
+      a1_station <= ba_head.station;
+      a1_sn      <= ba_head.ssn;
+      a1_tid     <= ba_head.tid;
+    end
+    a1_long   <= ba_head.long_bitmap;
+    a1_count  <= rq_head.count;
+    a1_fresh  <= rq_head.fresh;
+    a1_tag    <= rq_head.tag;
+    a1_offset <= su_word.offset;
+    a1_active <= su_word.active;
+  end
+
+  // A1 MACRO READ
+  logic [255:0] read_sent;
+  logic [255:0] read_acked;
+  logic [63:0]  read_row;
+  window_t      read_window;
+  logic [5:0]   a3_station;
+  logic         a4_write_sent;
+  logic         a4_write_acked;
+  logic         a4_write_window;
+  logic [5:0]   a4_station;
+  logic [255:0] a4_sent;
+  logic [255:0] a4_acked;
+  window_t      a4_window;
+  logic [63:0]  a4_mask;
+  logic         sent_write;
+  logic         acked_write;
+  logic         window_write;
+  logic [5:0]   write_row;
+
+  // Reads fall in A1 and writes in A4, and the start rule keeps them in different cycles.
+  assign sent_write   = sweep_write | a4_write_sent;
+  assign acked_write  = sweep_write | a4_write_acked;
+  assign window_write = sweep_write | a4_write_window;
+  assign write_row    = sweep_write ? sweep_row : a4_station;
+
+  mre_sram_64x256 u_sent (
+    .clk        (clk),
+    .enable     (a1_valid | sent_write),
+    .write      (sent_write),
+    .address    (sent_write ? write_row : a1_station),
+    .write_data (a4_sent),
+    .read_data  (read_sent)
+  );
+
+  mre_sram_64x256 u_acked (
+    .clk        (clk),
+    .enable     (a1_valid | acked_write),
+    .write      (acked_write),
+    .address    (acked_write ? write_row : a1_station),
+    .write_data (a4_acked),
+    .read_data  (read_acked)
+  );
+
+  mre_regfile_64x64 u_wstate (
+    .clk           (clk),
+    .read_enable   (a1_valid),
+    .read_address  (a1_station),
+    .read_data     (read_row),
+    .write_enable  (window_write),
+    .write_address (write_row),
+    .write_data    ({24'd0, a4_window}),
+    .write_mask    (a4_mask)
+  );
+
+  // The upper 24 bits of the row are always zero and are not read.
+  assign read_window = read_row[39:0];
+
+  // A2 REGISTERS
+  logic [255:0] a2_bitmap;
+  logic [5:0]   a2_station;
+  logic [11:0]  a2_sn;
+  logic [11:0]  a2_sn_last;
+  logic         a2_full;
+  logic [3:0]   a2_tid;
+  logic         a2_fresh;
+  logic [3:0]   a2_tag;
+  logic [10:0]  a2_offset;
+  logic         a2_active;
+  logic         a2_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a2_valid  <= 1'b0;
+      a2_ba     <= 1'b0;
+      a2_report <= 1'b0;
+      a2_query  <= 1'b0;
+      a2_setup  <= 1'b0;
+      a2_bypass <= 1'b0;
+    end else begin
+      a2_valid  <= a1_valid;
+      a2_ba     <= a1_ba;
+      a2_report <= a1_report;
+      a2_query  <= a1_query;
+      a2_setup  <= a1_setup;
+      a2_bypass <= a1_valid & a3_valid & (a1_station == a3_station);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a2_bitmap  <= a1_bitmap;
+    a2_station <= a1_station;
+    a2_sn      <= a1_sn;
+    a2_sn_last <= a1_ba ? a1_sn + (a1_long ? 12'd256 : 12'd64) : a1_sn + {3'd0, a1_count};
+    a2_full    <= a1_ba ? a1_long : a1_count[8];
+    a2_tid     <= a1_tid;
+    a2_fresh   <= a1_fresh;
+    a2_tag     <= a1_tag;
+    a2_offset  <= a1_offset;
+    a2_active  <= a1_active;
+  end
+
+  // A2 MERGE
+  logic [11:0]  current_start;
+  logic [11:0]  current_next;
+  logic [10:0]  current_offset;
+  logic [3:0]   current_tid;
+  logic         current_active;
+  logic [255:0] merge_sent;
+  logic [255:0] merge_acked;
+  logic [255:0] merge_failed;
+  window_t      merge_window;
+  logic         merge_drop;
+  logic         merge_done;
+  logic         report_applied;
+  logic         next_moved;
+
+  mre_bank_merge u_merge (
+    .block_ack      (a2_ba),
+    .report         (a2_report),
+    .setup          (a2_setup),
+    .bypass         (a2_bypass),
+    .read_sent      (read_sent),
+    .read_acked     (read_acked),
+    .read_start     (read_window.start),
+    .read_next      (read_window.next_sn),
+    .read_offset    (read_window.offset),
+    .read_tid       (read_window.tid),
+    .read_active    (read_window.active),
+    .held_sent      (a4_sent),
+    .held_acked     (a4_acked),
+    .held_start     (a4_window.start),
+    .held_next      (a4_window.next_sn),
+    .held_offset    (a4_window.offset),
+    .held_tid       (a4_window.tid),
+    .held_active    (a4_window.active),
+    .bitmap         (a2_bitmap),
+    .sn             (a2_sn),
+    .sn_last        (a2_sn_last),
+    .full           (a2_full),
+    .tid            (a2_tid),
+    .fresh          (a2_fresh),
+    .offset         (a2_offset),
+    .active         (a2_active),
+    .window_start   (current_start),
+    .next_sn        (current_next),
+    .window_offset  (current_offset),
+    .window_tid     (current_tid),
+    .window_active  (current_active),
+    .sent_out       (merge_sent),
+    .acked_out      (merge_acked),
+    .failed         (merge_failed),
+    .start_out      (merge_window.start),
+    .next_out       (merge_window.next_sn),
+    .offset_out     (merge_window.offset),
+    .tid_out        (merge_window.tid),
+    .active_out     (merge_window.active),
+    .drop           (merge_drop),
+    .merged         (merge_done),
+    .report_applied (report_applied),
+    .next_moved     (next_moved)
+  );
+
+  // WINDOW REPLY
+  bank_reply_t reply;
+
+  assign reply = '{active:       current_active,
+                   tid:          current_tid,
+                   offset:       current_offset,
+                   next_sn:      current_next,
+                   window_start: current_start,
+                   tag:          a2_tag};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= a2_query;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a2_query) begin
+      wr_data <= reply;
+    end
+  end
+
+  // A3 REGISTERS
+  logic [255:0] a3_sent;
+  logic [255:0] a3_acked;
+  logic [255:0] a3_failed;
+  window_t      a3_window;
+  logic         a3_drop;
+  logic         a3_merged;
+  logic         a3_write_sent;
+  logic         a3_next_moved;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a3_valid <= 1'b0;
+      a3_ba    <= 1'b0;
+      a3_setup <= 1'b0;
+    end else begin
+      a3_valid <= a2_valid;
+      a3_ba    <= a2_ba;
+      a3_setup <= a2_setup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a3_station    <= a2_station;
+    a3_sent       <= merge_sent;
+    a3_acked      <= merge_acked;
+    a3_failed     <= merge_failed;
+    a3_window     <= merge_window;
+    a3_drop       <= merge_drop;
+    a3_merged     <= merge_done;
+    a3_write_sent <= merge_done | report_applied | a2_setup;
+    a3_next_moved <= next_moved;
+  end
+
+  // A3 RETIRE
+  logic [255:0] retire_sent;
+  logic [255:0] retire_acked;
+  logic [11:0]  retire_start;
+
+  mre_bank_retire u_retire (
+    .retire       (a3_merged),
+    .sent         (a3_sent),
+    .acked        (a3_acked),
+    .failed       (a3_failed),
+    .window_start (a3_window.start),
+    .next_sn      (a3_window.next_sn),
+    .sent_out     (retire_sent),
+    .acked_out    (retire_acked),
+    .start_out    (retire_start)
+  );
+
+  // A4 REGISTERS
+  logic a4_setup;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a4_setup        <= 1'b0;
+      a4_write_sent   <= 1'b0;
+      a4_write_acked  <= 1'b0;
+      a4_write_window <= 1'b0;
+    end else begin
+      a4_setup        <= a3_valid & a3_setup;
+      a4_write_sent   <= a3_valid & a3_write_sent;
+      a4_write_acked  <= a3_valid & (a3_merged | a3_setup);
+      a4_write_window <= a3_valid & (a3_merged | a3_next_moved | a3_setup);
+    end
+  end
+
+  // While clearing, the A4 words hold zeros with a full mask, which the sweep writes row by row.
+  always_ff @(posedge clk) begin
+    a4_station <= a3_station;
+    if (clearing) begin
+      a4_sent   <= '0;
+      a4_acked  <= '0;
+      a4_window <= '0;
+      a4_mask   <= '1;
+    end else begin
+      a4_sent         <= retire_sent;
+      a4_acked        <= retire_acked;
+      a4_window       <= a3_window;
+      a4_window.start <= retire_start;
+      a4_mask         <= a3_setup ? '1 : ((a3_merged ? START_FIELD : '0) | (a3_next_moved ? NEXT_FIELD : '0));
+    end
+  end
+
+  // SET-UP ACKNOWLEDGE AND DROP
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      su_ack <= 1'b0;
+      drop   <= 1'b0;
+    end else begin
+      su_ack <= a4_setup;
+      drop   <= a3_valid & a3_ba & a3_drop;
+    end
+  end
+
+  // EXTRACTOR
+  logic                         push;
+  logic [255:0]                 push_mask;
+  logic [10:0]                  push_base;
+  logic                         hold;
+  logic [3:0]                   busy_valid;
+  logic [3:0][5:0]              busy_station;
+  logic                         beat_valid;
+  logic [LANES-1:0]             lane_valid;
+  logic [LANES-1:0][3:0]        lane_start_group;
+  logic [LANES-1:0][LANES-1:0]  lane_start_rank;
+  logic [LANES-1:0][15:0]       lane_start_bits;
+  logic [LANES-1:0][3:0]        lane_end_group;
+  logic [LANES-1:0][LANES-1:0]  lane_end_rank;
+  logic [LANES-1:0][15:0]       lane_end_bits;
+  logic [11:0]                  beat_start;
+  logic [10:0]                  beat_base;
+  logic [5:0]                   beat_station;
+  logic                         release_ready;
+  logic [5:0]                   release_station;
+  logic                         release_sent;
+
+  // Failed copies enter the extractor in window order, bit j holding window start plus j.
+  mre_bank_rotate #(.LEFT(1'b0)) u_failed_rotate (
+    .data   (a3_failed),
+    .amount (a3_window.start[7:0]),
+    .result (push_mask)
+  );
+
+  assign push      = a3_valid & a3_merged & (a3_failed != '0);
+  assign push_base = a3_window.start[10:0] + a3_window.offset;
+
+  mre_bank_extract_select #(.LANES(LANES)) u_select (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .push             (push),
+    .push_mask        (push_mask),
+    .push_start       (a3_window.start),
+    .push_base        (push_base),
+    .push_station     (a3_station),
+    .hold             (hold),
+    .take             (take),
+    .queued           (queued),
+    .busy_valid       (busy_valid),
+    .busy_station     (busy_station),
+    .beat_valid       (beat_valid),
+    .lane_valid       (lane_valid),
+    .lane_start_group (lane_start_group),
+    .lane_start_rank  (lane_start_rank),
+    .lane_start_bits  (lane_start_bits),
+    .lane_end_group   (lane_end_group),
+    .lane_end_rank    (lane_end_rank),
+    .lane_end_bits    (lane_end_bits),
+    .beat_start       (beat_start),
+    .beat_base        (beat_base),
+    .beat_station     (beat_station)
+  );
+
+  mre_bank_extract_encode #(.LANES(LANES)) u_encode (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .beat_valid       (beat_valid),
+    .lane_valid       (lane_valid),
+    .lane_start_group (lane_start_group),
+    .lane_start_rank  (lane_start_rank),
+    .lane_start_bits  (lane_start_bits),
+    .lane_end_group   (lane_end_group),
+    .lane_end_rank    (lane_end_rank),
+    .lane_end_bits    (lane_end_bits),
+    .beat_start       (beat_start),
+    .beat_base        (beat_base),
+    .beat_station     (beat_station),
+    .release_ready    (release_ready),
+    .release_station  (release_station),
+    .fc_credit        (fc_credit),
+    .hold             (hold),
+    .release_sent     (release_sent),
+    .fc_valid         (fc_valid),
+    .fc_data          (fc_data)
+  );
+
+  // RELEASE BEATS
+  // A set-up for a station whose release beat is still queued waits in its register, so a
+  // station never holds new runs behind an old release.
+  mre_bank_release u_release (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .set           (a3_valid & a3_setup & ~a3_window.active),
+    .set_station   (a3_station),
+    .busy_valid    (busy_valid),
+    .busy_station  (busy_station),
+    .sent          (release_sent),
+    .query_station (su_word.station),
+    .query_pending (setup_blocked),
+    .ready         (release_ready),
+    .station       (release_station)
+  );
+
+  // SCAN
+  assign scan_out = '0;
+
+endmodule

@@ -1,0 +1,90 @@
+// Bitmap position masks of one operation against its station's window.
+module mre_bank_align (
+  input  logic [11:0]  first,          // block-ack SSN or first reported SN
+  input  logic [11:0]  last,           // first plus the coverage or the count
+  input  logic         full,           // first to last spans all 256 positions
+  input  logic [11:0]  window_start,
+  input  logic [11:0]  next_sn,
+  output logic         ahead,          // first is 1 to 2047 past the window start
+  output logic         ahead_legal,    // ahead and not past the next sequence number
+  output logic [255:0] merge_mask,
+  output logic [255:0] check_mask,
+  output logic [255:0] passed,
+  output logic [255:0] report_mask
+);
+
+  logic [11:0]  distance;
+  logic [11:0]  end_distance;
+  logic [255:0] first_up;
+  logic [255:0] last_up;
+  logic [255:0] start_up;
+  logic [255:0] span;
+  logic [255:0] lead;
+  logic [255:0] tail;
+  logic         start_le_next;
+  logic         start_le_first;
+  logic         first_le_next;
+  logic         before_next;
+  logic         near;
+  logic         near_behind;
+  logic         end_inside;
+  logic         end_near;
+
+  function automatic logic [255:0] at_or_above(input logic [7:0] position);
+    for (int p = 0; p < 256; p++) begin
+      at_or_above[p] = p >= int'(position);
+    end
+  endfunction
+
+  // Circular range from low up to high, empty when both are equal.
+  function automatic logic [255:0] circular(input logic [7:0] low, input logic [7:0] high,
+                                            input logic [255:0] low_up, input logic [255:0] high_up);
+    circular = (low <= high) ? (low_up & ~high_up) : (low_up | ~high_up);
+  endfunction
+
+  // DISTANCES
+  assign distance     = first - window_start;
+  assign end_distance = last - window_start;
+
+  // WINDOW CLASS
+  assign start_le_next  = window_start <= next_sn;
+  assign start_le_first = window_start <= first;
+  assign first_le_next  = first <= next_sn;
+  assign before_next         = start_le_next ? (start_le_first & first_le_next) : (start_le_first | first_le_next);
+  assign ahead          = (distance != 12'd0) & ~distance[11];
+  assign ahead_legal    = ahead & before_next;
+
+  // THERMOMETERS
+  assign first_up = at_or_above(first[7:0]);
+  assign last_up  = at_or_above(last[7:0]);
+  assign start_up = at_or_above(window_start[7:0]);
+
+  // RANGES
+  assign span = circular(first[7:0], last[7:0], first_up, last_up) | {256{full}};
+  assign lead = circular(window_start[7:0], first[7:0], start_up, first_up);
+  assign tail = circular(window_start[7:0], last[7:0], start_up, last_up);
+
+  // BLOCK ACK
+  assign merge_mask = span;
+  assign check_mask = span;
+  assign passed     = lead | {256{distance[11:8] != 4'd0}};
+
+  // REPORT CLIPPED TO THE WINDOW
+  assign near        = distance[11:8] == 4'd0;
+  assign near_behind = distance[11:8] == 4'hF;
+  assign end_inside  = (end_distance[11:9] == 3'd0) & (~end_distance[8] | (end_distance[7:0] == 8'd0));
+  assign end_near    = (end_distance != 12'd0) & (end_distance[11:8] == 4'd0);
+
+  always_comb begin
+    if (near && end_inside) begin
+      report_mask = span;
+    end else if (near) begin
+      report_mask = span & ~tail;
+    end else if (near_behind && end_near) begin
+      report_mask = span & tail;
+    end else begin
+      report_mask = '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+// First extractor stage that queues failed-copy jobs and selects the next run starts and ends.
+module mre_bank_extract_select #(
+  parameter int LANES = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         push,
+  input  logic [255:0]                 push_mask,      // bit j is the window start plus j
+  input  logic [11:0]                  push_start,
+  input  logic [10:0]                  push_base,      // frame index of the window start
+  input  logic [5:0]                   push_station,
+  input  logic                         hold,           // stage 2 keeps its beat this cycle
+  output logic                         take,           // head job enters selection this cycle
+  output logic [1:0]                   queued,
+  output logic [3:0]                   busy_valid,     // jobs not yet out on fc, by place
+  output logic [3:0][5:0]              busy_station,
+  output logic                         beat_valid,
+  output logic [LANES-1:0]             lane_valid,
+  output logic [LANES-1:0][3:0]        lane_start_group,
+  output logic [LANES-1:0][LANES-1:0]  lane_start_rank,
+  output logic [LANES-1:0][15:0]       lane_start_bits,
+  output logic [LANES-1:0][3:0]        lane_end_group,
+  output logic [LANES-1:0][LANES-1:0]  lane_end_rank,
+  output logic [LANES-1:0][15:0]       lane_end_bits,
+  output logic [11:0]                  beat_start,
+  output logic [10:0]                  beat_base,
+  output logic [5:0]                   beat_station
+);
+
+  localparam int COUNT = LANES + 1;   // run counts saturate at one past the lanes
+
+  typedef struct packed {
+    logic [255:0] mask;
+    logic [11:0]  start;
+    logic [10:0]  base;
+    logic [5:0]   station;
+  } job_t;
+
+  job_t                    queue [2];
+  logic [1:0]              queue_valid;
+  job_t                    work;
+  logic                    working;
+  job_t                    source;
+  logic                    advance;
+  logic [255:0]            starts;
+  logic [255:0]            ends;
+  logic [15:0][COUNT-1:0]  group_runs;
+  logic [15:0][COUNT-1:0]  runs_through;
+  logic [15:0][COUNT-1:0]  runs_before;
+  logic [15:0][LANES-1:0]  ends_before;
+  logic [15:0][LANES-1:0]  ends_through;
+  logic [255:0]            keep;
+  logic                    more;
+  logic [LANES-1:0]        select_valid;
+  logic [LANES-1:0][3:0]   select_start_group;
+  logic [LANES-1:0][LANES-1:0] select_start_rank;
+  logic [LANES-1:0][15:0]  select_start_bits;
+  logic [LANES-1:0][3:0]   select_end_group;
+  logic [LANES-1:0][LANES-1:0] select_end_rank;
+  logic [LANES-1:0][15:0]  select_end_bits;
+
+  // Saturating sum of two counts kept as thermometers (bit i set for a count above i).
+  function automatic logic [COUNT-1:0] count_add(input logic [COUNT-1:0] a, input logic [COUNT-1:0] b);
+    logic [COUNT:0] a_at_least;
+    logic [COUNT:0] b_at_least;
+    a_at_least = {a, 1'b1};
+    b_at_least = {b, 1'b1};
+    count_add  = '0;
+    for (int k = 1; k <= COUNT; k++) begin
+      for (int i = 0; i <= k; i++) begin
+        count_add[k-1] = count_add[k-1] | (a_at_least[i] & b_at_least[k-i]);
+      end
+    end
+  endfunction
+
+  function automatic logic [COUNT-1:0] group_count(input logic [15:0] bits);
+    logic [15:0][COUNT-1:0] level;
+    for (int j = 0; j < 16; j++) begin
+      level[j] = COUNT'(bits[j]);
+    end
+    for (int width = 16; width > 1; width = width / 2) begin
+      for (int j = 0; j < width / 2; j++) begin
+        level[j] = count_add(level[2*j], level[2*j+1]);
+      end
+    end
+    group_count = level[0];
+  endfunction
+
+  function automatic logic count_is(input logic [COUNT-1:0] count, input int value);
+    logic [COUNT:0] at_least;
+    at_least = {count, 1'b1};
+    count_is = at_least[value] & ~at_least[value+1];
+  endfunction
+
+  function automatic logic end_count_is(input logic [LANES-1:0] count, input int value);
+    logic [LANES+1:0] at_least;
+    at_least = {1'b0, count, 1'b1};
+    end_count_is = at_least[value] & ~at_least[value+1];
+  endfunction
+
+  // JOB QUEUE
+  assign take    = ~hold & ~working & queue_valid[0];
+  assign advance = ~hold & (working | queue_valid[0]);
+  assign queued  = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else if (take) begin
+      queue_valid <= {push & queue_valid[1], push | queue_valid[1]};
+    end else if (push) begin
+      queue_valid <= {queue_valid[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      queue[0] <= queue_valid[1] ? queue[1] : {push_mask, push_start, push_base, push_station};
+      queue[1] <= {push_mask, push_start, push_base, push_station};
+    end else if (push) begin
+      if (queue_valid[0]) begin
+        queue[1] <= {push_mask, push_start, push_base, push_station};
+      end else begin
+        queue[0] <= {push_mask, push_start, push_base, push_station};
+      end
+    end
+  end
+
+  // SOURCE
+  assign source = working ? work : queue[0];
+  assign starts = source.mask & ~{source.mask[254:0], 1'b0};
+  assign ends   = source.mask & ~{1'b0, source.mask[255:1]};
+
+  // RUN COUNTS BY GROUP OF 16 POSITIONS
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_runs[g] = group_count(starts[16*g +: 16]);
+    end
+    runs_through = group_runs;
+    for (int level = 0; level < 4; level++) begin
+      for (int g = 0; g < 16; g++) begin
+        if (((g >> level) & 1) == 1) begin
+          runs_through[g] = count_add(runs_through[g], runs_through[((g >> level) << level) - 1]);
+        end
+      end
+    end
+    runs_before[0] = '0;
+    for (int g = 1; g < 16; g++) begin
+      runs_before[g] = runs_through[g-1];
+    end
+  end
+
+  // A run open across a group boundary has its start before the group and its end in or after it.
+  always_comb begin
+    ends_before[0] = '0;
+    for (int g = 1; g < 16; g++) begin
+      if (source.mask[16*g] && source.mask[16*g-1]) begin
+        ends_before[g] = runs_before[g][COUNT-1:1];
+      end else begin
+        ends_before[g] = runs_before[g][LANES-1:0];
+      end
+    end
+    for (int g = 0; g < 15; g++) begin
+      ends_through[g] = ends_before[g+1];
+    end
+    ends_through[15] = runs_through[15][LANES-1:0];
+  end
+
+  // LANE SELECTION
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      select_valid[k]       = runs_through[15][k];
+      select_start_group[k] = '0;
+      select_start_rank[k]  = '0;
+      select_start_bits[k]  = '0;
+      select_end_group[k]   = '0;
+      select_end_rank[k]    = '0;
+      select_end_bits[k]    = '0;
+      for (int g = 0; g < 16; g++) begin
+        logic start_here;
+        logic end_here;
+        start_here            = ~runs_before[g][k] & runs_through[g][k];
+        end_here              = ~ends_before[g][k] & ends_through[g][k];
+        select_start_group[k] = select_start_group[k] | ({4{start_here}} & 4'(g));
+        select_start_bits[k]  = select_start_bits[k] | ({16{start_here}} & starts[16*g +: 16]);
+        select_end_group[k]   = select_end_group[k] | ({4{end_here}} & 4'(g));
+        select_end_bits[k]    = select_end_bits[k] | ({16{end_here}} & ends[16*g +: 16]);
+        for (int m = 0; m <= k; m++) begin
+          select_start_rank[k][m] = select_start_rank[k][m] | (start_here & count_is(runs_before[g], k - m));
+          select_end_rank[k][m]   = select_end_rank[k][m] | (end_here & end_count_is(ends_before[g], k - m));
+        end
+      end
+    end
+  end
+
+  // REMAINDER AFTER THE SELECTED RUNS
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [COUNT-1:0] local_runs;
+      local_runs = '0;
+      for (int j = 0; j < 16; j++) begin
+        if (starts[16*g+j]) begin
+          local_runs = {local_runs[COUNT-2:0], 1'b1};
+        end
+        keep[16*g+j] = count_add(runs_before[g], local_runs)[COUNT-1];
+      end
+    end
+  end
+
+  assign more = runs_through[15][COUNT-1];
+
+  // WORKING JOB
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      working <= 1'b0;
+    end else if (advance) begin
+      working <= more;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      work.mask    <= source.mask & keep;
+      work.start   <= source.start;
+      work.base    <= source.base;
+      work.station <= source.station;
+    end
+  end
+
+  // STAGE 1 REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (!hold) begin
+      beat_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lane_valid       <= select_valid;
+      lane_start_group <= select_start_group;
+      lane_start_rank  <= select_start_rank;
+      lane_start_bits  <= select_start_bits;
+      lane_end_group   <= select_end_group;
+      lane_end_rank    <= select_end_rank;
+      lane_end_bits    <= select_end_bits;
+      beat_start       <= source.start;
+      beat_base        <= source.base;
+      beat_station     <= source.station;
+    end
+  end
+
+  // JOBS STILL HELD
+  assign busy_valid   = {beat_valid, working, queue_valid};
+  assign busy_station = {beat_station, work.station, queue[1].station, queue[0].station};
+
+endmodule
