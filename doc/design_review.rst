@@ -1,0 +1,171 @@
+#############################
+Boarfish-MRE design review
+#############################
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it, working
+concrete cases through it. Rows R1 to R13 are the faults of the first review, and rows S1 to S6 those of
+a second review of the revised plan. Row D1 records a later departure from the plan that changes its
+reset behaviour. Every fix is part of the Boarfish-MRE specification. Tests are selected with
+``+test=NAME``.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With the bitmaps read in A1 and written in A3 on one port, a block ack accepted at cycle 0 writes
+       at 3, where the next one, accepted at 2, must read. A bank then merges one block ack every three
+       cycles instead of two.
+     - serious
+     - Write in A4, three cycles after the read, so reads and writes fall on opposite cycles. An operation
+       two cycles behind one for the same station takes its A3 registers in A2.
+     - ``ba_back_to_back``, pipeline model
+   * - R2
+     - The window word reached the next operation late and was written back whole. A report moving the
+       next SN from 180 to 184, followed two cycles later by a block ack for the station, wrote 180 back.
+       An ahead block ack moving the window start from 1000 to 1164, followed by one at SSN 1120, was
+       compared with 1000 and moved the window back to 1120. Prefix count and next mask in one cycle came
+       to about 1.6 ns at SS.
+     - serious
+     - Read ``u_wstate`` in A1, form the distance and the masks in A2 from the bypassed window word beside
+       the macro read, and write only the changed fields through the write mask.
+     - ``same_station_report``, ``ahead_then_ba``, placed timing of the bank at SS
+   * - R3
+     - An early window query misses the current user's reports. Station 9 at next SN 400 is served 400 to
+       405, the next request for station 9 is answered 400, and 400 to 405 go out a second time.
+     - serious
+     - The repacker keeps its own next SN and takes only the window start from a reply that is older than
+       the station's latest fresh report, for any interleaving of requests.
+     - ``same_station_requests``, message model
+   * - R4
+     - Intake and retry reads share the single-port queue memories. With one-copy runs the user being
+       served reads every cycle, no four-run beat can be written, and the banks and then the ingest stall.
+     - serious
+     - The user being served reads a whole stripe of four entries into a head buffer, so reads take at
+       most one cycle in four.
+     - ``intake_while_serving``
+   * - R5
+     - Every budget stop cost a round trip to the repacker, so 16 users of four frames each gave 64
+       descriptors in about 112 cycles.
+     - moderate
+     - Candidates come in two slots, current and next user. The descriptor stage ends a user itself and
+       goes on with the other slot. One table read per budget stop remains.
+     - ``descriptor_rate``, ``budget_stop``
+   * - R6
+     - A held extractor blocked window queries. With all 16 queues bound to bank 0 stations 0 to 15, a
+       block ack with failures for station 20 holds bank 0, a request for station 3 queries bank 0 behind
+       it, and nothing moves again.
+     - serious
+     - A held extractor stalls only block acks. Reports, queries and set-ups pass it.
+     - ``all_queues_bound``, deadlock check of the message model
+   * - R7
+     - A core reset alone lost the queue entries while the bitmaps in SRAM kept those copies as neither
+       sent nor acked, so the window never moved past them.
+     - serious
+     - Every bank sweeps its 64 stations (active bit and both bitmaps cleared) with every core port not
+       ready. D1 moves the sweep after the reset.
+     - ``core_reset_mid_traffic``, ``both_resets``
+   * - R8
+     - An ahead block ack beyond the next SN locked the station. With window start and next SN at 0, a
+       stale block ack at SSN 1500 moved the window start to 1500 and the window read full from then on.
+       The same happened at the wrap with window start 4000, next SN 4050 and SSN 100.
+     - moderate
+     - Move the window start only while SSN - window start does not exceed next SN - window start (mod
+       4096). Any other ahead block ack is dropped and counted in ``BA_DROPPED``.
+     - ``ba_ahead_beyond_next``
+   * - R9
+     - A one-cycle extractor for four runs (saturating count of run starts over 256 positions, encode,
+       add) takes about 1.64 ns at SS.
+     - serious
+     - Two stages, selecting the run starts and then encoding and adding. The latency path uses 10 of the
+       13 cycles.
+     - placed timing of the bank at SS, ``first_copy_latency``
+   * - R10
+     - The spine was sized for the block-ack broadcast and the bank-to-repacker buses only. With reports,
+       queries, replies, enqueue and set-up it carries about 1,030 wires, and the spine's own cells use
+       part of M2.
+     - moderate
+     - Count every west-to-east bus and size the spine with a quarter of M2 and half of M4 and M6 usable,
+       which gives 40.5 um.
+     - global-route congestion map of the top
+   * - R11
+     - With the 5% late derate and an RVT tree, 250 ps in the top and about 350 ps in a bank reach about
+       630 ps, over the 595 ps cap.
+     - moderate
+     - LVT clock buffers and gates, with 230 ps in the top and 280 ps in each partition, 536 ps with the
+       derate.
+     - flat insertion and skew run at every corner
+   * - R12
+     - The plan set no partition port budgets, and the A0 rotation sat unregistered behind the bank's
+       input pins.
+     - moderate
+     - Register every partition port. Outputs leave within 150 ps of the clock and inputs reach a flop
+       within 250 ps, which leaves about 550 ps for the top's wire.
+     - partition constraints and sign-off timing, flat timing
+   * - R13
+     - The requirements take "one per queue" while the plan keeps 16 user queues in four memories.
+     - decision
+     - One run per queue memory per cycle over four memories, up to four runs a cycle.
+     - ``queue_intake``
+   * - S1
+     - The next user's candidates were filled while the current user was served, also when both named
+       the same station. If the first user is offered fresh SNs 400 to 409 and its budget stops after
+       402, the second, filled from 410, leaves 403 to 409 unsent, and the bank's next SN stays at 403
+       because the fresh report at 410 does not match it.
+     - serious
+     - A request that names the same station as the one before it is filled only after the earlier user's
+       end and rewind have reached the repacker.
+     - ``same_station_requests``, ``budget_stop``
+   * - S2
+     - A report that named only bit positions, or set bits outside the window, could mark as sent an SN
+       256 ahead of a retry whose SN had meanwhile fallen behind the window start. The next block ack then
+       extracted a copy that was never sent.
+     - serious
+     - Reports carry full 12-bit SNs, and the bank sets only the sent bits that lie inside the current
+       window.
+     - ``report_window_bits``
+   * - S3
+     - A deactivated station kept its bound queue, which no request would empty, so each deactivation could
+       lose one of the 16 queues. Set-ups carried on the block-ack bus also waited behind a held extractor,
+       against R6.
+     - serious
+     - A deactivating set-up sends a RELEASE beat through the bank after the station's runs, and the
+       repacker frees the queue. Set-ups have their own bank input register.
+     - ``station_release``, ``setup_mid_traffic``
+   * - S4
+     - The end of a user was marked on its last candidate, so a user with no copies had nothing to carry
+       the mark and the descriptor stage waited for it.
+     - serious
+     - The end of a user is its own candidate entry and its own descriptor (copy 0), valid for a user with
+       no copies.
+     - ``empty_user``
+   * - S5
+     - Only the current and the next request were queried. With many short users, a user's query left
+       only when it became the next one, and its round trip was longer than a three-copy user takes to
+       serve, so the descriptor stage waited between users.
+     - moderate
+     - Every request's window query is sent on arrival, and up to 16 replies are held in the request
+       table.
+     - ``query_burst``, ``descriptor_rate``
+   * - S6
+     - A steady 1000-cycle intake measurement cannot reach four runs a cycle. The queues hold 16 x 64 =
+       1024 runs, which that rate fills in 256 cycles, and intake then falls to the drain rate.
+     - moderate
+     - Measure intake over repeated bursts of under 256 cycles with the queues drained between them.
+     - ``queue_intake``
+   * - D1
+     - The plan ran the bank sweep inside a reset long enough to cover it. ASAP7 scan flops have no reset
+       pin, so a sweep counter that runs while reset is held has no defined start, and the SoC would need
+       a minimum reset of over 64 cycles.
+     - decision
+     - Sweep after ``rst_n`` rises, with every core port not ready until the sweep ends and the banks have
+       returned their credits. The minimum reset is 8 ``clk`` cycles and the ports are ready within 80.
+     - ``core_reset_mid_traffic``, ``both_resets``
+
+The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
+requirements fix it, and no target of the requirements was changed.

@@ -1,0 +1,380 @@
+########################
+Boarfish-MRE interface
+########################
+
+.. |REQUEST_LOOKUP| replace:: **REQUEST_LOOKUP = (value pending, fixed by the repacker design)**
+
+This note gives everything that can be seen at the engine's ports and registers. The behaviour behind
+them (window rules, extraction, candidates, budget) is given in the Boarfish-MRE specification, sections
+Bank, Repacker and Top, and is not repeated here.
+
+Top ports
+=========
+
+Budgets are external delays in mode ``func`` against the clock named. An input budget is the time after
+the clock edge at which the data arrives at the pin, and an output budget is the time that the receiver
+needs before the next edge. Every port is registered next to its pin.
+
+.. table:: ``mre_top`` ports
+
+   =====================================  ======  ======  ========================  =============================
+   port                                   dir     width   clock                     budget
+   =====================================  ======  ======  ========================  =============================
+   ``ba_valid``, ``ba_data``              in      1, 290  ``clk``                   470 ps in
+   ``ba_ready``                           out     1       ``clk``                   470 ps out
+   ``gq_valid``, ``gq_data``              in      1, 64   ``clk``                   570 ps in
+   ``gq_ready``                           out     1       ``clk``                   570 ps out
+   ``sr_valid``, ``sr_data``              in      1, 48   ``clk``                   420 ps in
+   ``sr_ready``                           out     1       ``clk``                   420 ps out
+   ``ds_valid``, ``ds_data``              out     1, 96   ``clk``                   520 ps out
+   ``ds_ready``                           in      1       ``clk``                   520 ps in
+   ``ring_in_valid``, ``ring_in_data``    in      1, 48   ``ring_clk``              4 ns in
+   ``ring_out_valid``, ``ring_out_data``  out     1, 48   ``ring_clk``              4 ns out
+   ``clk``, ``ring_clk``                  in      1, 1    clock                     1041.6 ps and 10 ns
+   ``rst_n``, ``ring_rst_n``              in      1, 1    asynchronous              none
+   ``scan_en``                            in      1       ``clk``                   40% of the period, both modes
+   ``scan_in``, ``scan_out``              in,     8, 8    bit 7 ``ring_clk``, bits  40% of the period, in and out
+                                          out             6:0 ``clk``
+   =====================================  ======  ======  ========================  =============================
+
+The ingest and enqueue pins sit on the west edge, the scheduler and descriptor pins on the east edge, the
+ring pins on the north edge, and clocks, resets and scan on the south edge.
+
+Valid and ready
+---------------
+
+A word moves on ``ba``, ``gq``, ``sr`` and ``ds`` in a cycle in which valid and ready are both 1 at the
+rising edge of ``clk``. Once a sender raises valid, it keeps valid and the data unchanged until the word
+moves. Ready can rise and fall without a transfer. Ready outputs are registers, so the engine keeps a
+two-entry skid buffer behind each input link. The ring has no ready. A ring word moves in every
+``ring_clk`` cycle in which its valid is 1.
+
+Port words
+==========
+
+All words are packed with the most significant field first.
+
+.. table:: Block ack, ``ba_data`` (``ba_word_t``)
+
+   =======  ============  =============================================================================
+   bits     field         meaning
+   =======  ============  =============================================================================
+   289:284  ``link_id``   must equal ``CONFIG`` [5:0], else the word is foreign
+   283:28   ``bitmap``    bit i acknowledges SN = SSN + i
+   27:16    ``ssn``       starting sequence number
+   15:12    ``fragment``  bits 2:1 give the bitmap length (0 for 64, 2 for 256), bits 3 and 0 must be 0
+   11:8     ``tid``       traffic identifier
+   7:0      ``station``   0 to 255, bits 7:6 select the bank
+   =======  ============  =============================================================================
+
+With a 64-bit bitmap, bitmap bits 255:64 are ignored.
+
+.. table:: Group-frame enqueue, ``gq_data`` (``gq_word_t``)
+
+   =====  ============  =======================
+   bits   field         meaning
+   =====  ============  =======================
+   63:50  ``reserved``  must be 0
+   49:39  ``frame``     must equal ``GFT_HEAD``
+   38:28  ``length``    frame length in bytes
+   27:0   ``address``   buffer address
+   =====  ============  =======================
+
+.. table:: Scheduler request, ``sr_data`` (``sr_word_t``)
+
+   =====  =============  ==================================================
+   bits   field          meaning
+   =====  =============  ==================================================
+   47     ``last_user``  last user of the PPDU
+   46:34  ``tag``        PPDU tag, returned in every descriptor of the user
+   33:12  ``budget``     byte budget of the user
+   11:8   ``user``       user index in the PPDU
+   7:0    ``station``    station served
+   =====  =============  ==================================================
+
+.. table:: Descriptor, ``ds_data`` (``ds_word_t``)
+
+   =====  ===============  ===================================  ==============================
+   bits   field            copy descriptor                      end descriptor
+   =====  ===============  ===================================  ==============================
+   95     ``budget_stop``  0                                    1 if the budget ended the user
+   94     ``end_ppdu``     0                                    the request's ``last_user``
+   93     ``end_user``     0                                    1
+   92     ``copy``         1                                    0
+   91     ``retry``        1 for a retry, 0 for a fresh copy    0
+   90:87  ``tid``          station's TID                        station's TID
+   86:76  ``length``       from the group-frame table           0
+   75:48  ``address``      from the group-frame table           0
+   47:37  ``frame``        frame index, (sn + offset) mod 2048  0
+   36:25  ``sn``           sequence number                      0
+   24:12  ``tag``          request's tag                        request's tag
+   11:8   ``user``         request's user                       request's user
+   7:0    ``station``      request's station                    request's station
+   =====  ===============  ===================================  ==============================
+
+Every request gets exactly one end descriptor, after its copies. A user's copies are its retries in
+queue order and then its fresh copies in SN order, and users follow in request order. A user with
+nothing to send, or of an inactive station, gets only its end descriptor.
+
+.. table:: Ring word, ``ring_in_data`` and ``ring_out_data`` (``ring_word_t``)
+
+   =====  =========  ======================================================
+   bits   field      meaning
+   =====  =========  ======================================================
+   47     ``write``  1 write, 0 read
+   46     ``done``   1 once a node has answered the word
+   45     ``error``  set in the answer for a refused access or a busy node
+   44:40  ``hop``    number of nodes still to pass before the addressed one
+   39:32  ``index``  register index
+   31:0   ``data``   write data, or read data in the answer
+   =====  =========  ======================================================
+
+Ring node rules
+---------------
+
+* A word with ``done`` 0 and ``hop`` 0 is for this node. If the node is idle it is served, and its answer
+  leaves with ``done`` 1, ``hop`` 0, the same ``write`` and ``index``, ``error`` as in the register map,
+  and ``data`` equal to the read value for a read or the written data for a write.
+* A word for this node that arrives while the node is busy is forwarded at once with ``done`` 1 and
+  ``error`` 1, its other fields unchanged. The node is busy from taking a word until its crossing
+  handshake has finished, a few ``ring_clk`` cycles after the answer has left.
+* A word with ``done`` 0 and another ``hop`` is forwarded with ``hop`` - 1, and a word with ``done`` 1 is
+  forwarded unchanged.
+* A word taken at one rising edge of ``ring_clk`` leaves on ``ring_out`` after the next. Forwarded words
+  keep their order. An answer leaves in the first cycle in which no word is forwarded.
+
+Registers
+=========
+
+The registers sit in the core domain and are reached through the ring. Counters are 32 bits and wrap.
+
+.. table:: Register map
+
+   =====  ================  ===========  ===========  =========================================================
+   index  name              access       reset        content
+   =====  ================  ===========  ===========  =========================================================
+   0      ``ID``            RO           0x4D52_4501  engine identifier
+   1      ``CONFIG``        RW           0            [5:0] link ID of accepted block acks
+   2      ``SETUP_DATA``    RW           0            [11:0] start SN, [22:12] group-frame offset, [26:23] TID
+   3      ``SETUP_GO``      WO, reads 0  none         [7:0] station, [8] active. A write applies a set-up with
+                                                      ``SETUP_DATA`` to the owning bank.
+   4      ``BA_FOREIGN``    RO           0            block acks dropped for their link ID
+   5      ``BA_MALFORMED``  RO           0            block acks dropped for their fragment field
+   6      ``BA_DROPPED``    RO           0            block acks dropped in the banks (inactive station, TID
+                                                      mismatch, ahead beyond the next SN, stale after a
+                                                      set-up)
+   7      ``GQ_DROPPED``    RO           0            enqueue words dropped (frame not ``GFT_HEAD``, or
+                                                      reserved bits set)
+   8      ``GFT_HEAD``      RO           0            [10:0] row that the next enqueued frame takes
+   9      ``DESCRIPTORS``   RO           0            descriptors transferred on ``ds``
+   =====  ================  ===========  ===========  =========================================================
+
+Unused bits read 0. A write to an RO register, or any access to an index above 9, is answered with
+``error`` 1 and changes nothing. A read of ``SETUP_GO`` returns 0 without error. The answer to a
+``SETUP_GO`` write leaves only once the bank has applied the set-up. A word that is both foreign and
+malformed counts as foreign only.
+
+Resets at the ports
+===================
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - item
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - minimum low time
+     - 8 ``clk`` cycles
+     - 4 ``ring_clk`` cycles
+   * - ports held
+     - ``ba_ready``, ``gq_ready``, ``sr_ready`` and ``ds_valid`` low
+     - ``ring_out_valid`` low, ``ring_in`` ignored
+   * - ready after release
+     - within 80 ``clk`` cycles of ``rst_n`` rising, after the banks' sweep
+     - the first word is taken at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises
+   * - state after release
+     - registers at their reset values, every station inactive, queues and table empty
+     - ring node idle
+
+Because of the reset synchronizers, a ready output can stay high for up to three ``clk`` cycles after
+``rst_n`` falls, and a transfer taken then is discarded. A release that is not aligned to the clock
+can add one cycle to each figure. The effect of each reset on the other domain is given in the
+specification, section Clocks, modes and resets.
+
+Where requests meet
+===================
+
+Each row gives the outcome when two requests meet on one address or resource, or says that their order
+is free and what each order gives.
+
+.. list-table:: Ordering outcomes
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two block acks for one station
+     - applied in the order of acceptance, each seeing the result of the one before
+   * - two bank operations for one station, two or more cycles apart
+     - the later one sees the earlier one's result
+   * - block ack, then a descriptor for the same station
+     - the block ack is applied before the descriptor's report, unless it waited for a full repacker.
+       Then the order is free, and the descriptor's copies can be retried once more as duplicates.
+   * - descriptor, then a block ack for the same station
+     - order free. A copy that the block ack shows missing is extracted only if its report was applied
+       first, and otherwise by the next block ack.
+   * - report, then a query to the same bank
+     - the reply reflects the report
+   * - query and block ack for one station
+     - order free. The reply reflects the block acks applied before it, and an older window start in the
+       reply only leads to a retry that the receiver discards or to fewer fresh copies.
+   * - two requests in a row for one station
+     - the second user starts after the first user's end has returned. Its fresh copies continue from
+       the first user's last fresh copy plus one, and its retries include those the first left unsent.
+   * - requests for one station with others between them
+     - fresh SNs continue without repeat in any interleaving, whatever the age of each reply
+   * - enqueue and descriptor read of the table
+     - the read goes first and the enqueue waits. A fresh copy is never read from the row being written.
+   * - set-up and block acks for its station
+     - order free. A block ack applied before the set-up is overwritten by it, one still waiting in the
+       bank is dropped as stale (counted in ``BA_DROPPED``), and one arriving later meets the new window.
+       Runs extracted before a deactivation leave before its RELEASE.
+   * - set-up and requests, candidates or reports for its station
+     - not allowed. The host sets up a station only while no request for it is outstanding and its last
+       user's descriptors have all been emitted.
+   * - set-up with active 1 on an active station
+     - not allowed. To restart a station, write active 0 and then active 1.
+   * - deactivation of a station in service (outside the rule above)
+     - the user in service completes with the candidates already offered, and the queue is freed at its
+       end.
+   * - beats from several banks at the repacker
+     - order between banks free, each bank's beats in order
+   * - ring word for this node while it is busy
+     - forwarded with ``done`` 1 and ``error`` 1
+   * - forwarded word and an answer at ``ring_out``
+     - the forwarded word goes first
+   * - counter increment and a read of it
+     - order free, the read returns the value before or after the increment
+   * - core reset during a ring access
+     - the access is performed once, or again after the sweep if its acknowledge was lost. A read answered
+       after the reset returns the reset value.
+   * - ring reset during a ring access
+     - no answer leaves. An access that the core had started is completed, a ``SETUP_GO`` write included.
+   * - both resets together
+     - both domains start from reset, in either order of release. No access is performed, and the first
+       ring word after both releases is served.
+
+Figures at the ports
+====================
+
+.. table:: Interface figures
+
+   =============================  =============  ==============================================================
+   figure                         target         how it is measured
+   =============================  =============  ==============================================================
+   ``ba_merges_per_kcycle``       at least 500   block acks accepted for one bank per 1000 cycles, the ingest
+                                                 never empty
+   ``queue_intake_per_kcycle``    at least 4000  runs taken into the queues, counted by conservation (every run
+                                                 of an accepted block ack is later offered as retries), over
+                                                 repeated bursts of under 256 cycles with the queues drained
+                                                 between them, while at least two banks hold failures, until
+                                                 1000 intake cycles are counted
+   ``descriptors_per_kcycle``     at least 1000  ``ds`` transfers per 1000 cycles from the first to the last
+                                                 descriptor of a request set whose users end by running out of
+                                                 copies, including one of 16 users with 3 copies each
+   ``first_copy_latency_cycles``  at most 13     see below
+   =============================  =============  ==============================================================
+
+A request set whose users end by budget loses one cycle per user, and the testbench reports that rate
+beside ``descriptors_per_kcycle``.
+
+First-copy latency
+------------------
+
+The queue write cannot be seen at the ports. The repacker first examines a user's retry queue exactly
+REQUEST_LOOKUP cycles after the request is accepted (``sr_valid`` and ``sr_ready``), when nothing
+contends.
+
+|REQUEST_LOOKUP|
+
+The testbench finds the smallest gap k, from the block ack's acceptance to the request's acceptance, for
+which the block ack's first failed copy appears as a retry among that user's descriptors. It prints
+k + REQUEST_LOOKUP as ``first_copy_latency_cycles`` and k on a line of its own. This figure therefore rests
+on the stated constant. The path itself is 10 cycles by design.
+
+Partition ports
+===============
+
+These ports are seen only inside the top, but they carry the partition budgets. Every partition output
+must leave within 150 ps of the clock and every input must reach its first flop within 250 ps, in mode
+``func``, against ``clk``.
+
+.. table:: ``mre_bank`` ports
+
+   ======================================  ===========  ==========================  ==============================
+   port                                    dir          width                       word or meaning
+   ======================================  ===========  ==========================  ==============================
+   ``ba_valid``, ``ba_data``               in           1, 279                      ``bank_ba_t``
+   ``ba_credit``                           out          1                           credit, block-ack buffer of 2
+   ``su_valid``, ``su_data``               in           1, 34                       ``bank_setup_t``, one
+                                                                                    outstanding
+   ``su_ack``                              out          1                           pulse once the set-up is
+                                                                                    written
+   ``rq_valid``, ``rq_data``               in           1, 33                       ``bank_rq_t``
+   ``rq_credit``                           out          1                           credit, report and query
+                                                                                    buffer of 2
+   ``wr_valid``, ``wr_data``               out          1, 44                       ``bank_reply_t``, no
+                                                                                    back-pressure
+   ``fc_valid``, ``fc_data``               out          1, 6 + 33 x ``FAIL_LANES``  [5:0] local station, lane i at
+                                                                                    [6 + 33i +: 33]. No valid lane
+                                                                                    means RELEASE.
+   ``fc_credit``                           in           1                           credit, repacker intake buffer
+                                                                                    of 2
+   ``drop``                                out          1                           pulse for each block ack
+                                                                                    dropped in the bank
+   ``clk``, ``rst_n``                      in           1, 1                        clock, synchronized core reset
+   ``scan_en``, ``scan_in``, ``scan_out``  in, in, out  1, 4, 4                     scan
+   ======================================  ===========  ==========================  ==============================
+
+.. table:: ``mre_repacker`` ports (``FAIL_LANES`` = 4)
+
+   ======================================  ===========  =======  ==============================================
+   port                                    dir          width    word or meaning
+   ======================================  ===========  =======  ==============================================
+   ``fc_valid``, ``fc_data``               in           4, 560   bank b at [140b +: 140], station [7:0] with
+                                                                 bits 7:6 filled by the top
+   ``fc_credit``                           out          4        one per bank
+   ``rq_valid``, ``rq_data``               out          4, 132   ``bank_rq_t`` per bank, reports and queries in
+                                                                 one ordered stream
+   ``rq_credit``                           in           4        one per bank
+   ``wr_valid``, ``wr_data``               in           4, 176   ``bank_reply_t`` per bank
+   ``sr_valid``, ``sr_data``               in           1, 48    ``sr_word_t`` forwarded by the top
+   ``sr_credit``                           out          1        credit, request table of 16
+   ``cd_valid``, ``cd_data``               out          1, 82    ``candidate_t``
+   ``cd_credit``                           in           2        one per slot, FIFO of 8 each
+   ``tx_valid``, ``tx_data``               in           1, 16    ``sent_t``, no back-pressure
+   ``gft_head``                            in           11       row that the next enqueued frame takes
+   ``clk``, ``rst_n``                      in           1, 1     clock, synchronized core reset
+   ``scan_en``, ``scan_in``, ``scan_out``  in, in, out  1, 4, 4  scan
+   ======================================  ===========  =======  ==============================================
+
+Internal words
+--------------
+
+.. table:: Words between levels (bits, most significant first)
+
+   =====================  =====================================================================================
+   word                   fields
+   =====================  =====================================================================================
+   ``bank_ba_t`` (279)    [278:23] bitmap, [22] long bitmap, [21:10] SSN, [9:6] TID, [5:0] station
+   ``bank_setup_t`` (34)  [33] active, [32:29] TID, [28:18] offset, [17:6] start SN, [5:0] station
+   ``bank_rq_t`` (33)     [32] query, [31:28] tag (query), [27] fresh, [26:18] count 1 to 256, [17:6] first SN
+                          (report), [5:0] station
+   ``bank_reply_t`` (44)  [43] active, [42:39] TID, [38:28] offset, [27:16] next SN, [15:4] window start, [3:0]
+                          tag
+   ``fail_run_t`` (33)    [32] valid, [31:23] length 1 to 256, [22:12] frame, [11:0] SN
+   ``candidate_t`` (82)   [81] slot, [80:77] sequence, [76] last user, [75:63] tag, [62:41] budget, [40:37]
+                          user, [36:29] station, [28] copy (0 for the end entry), [27] retry, [26:23] TID,
+                          [22:12] frame, [11:0] SN
+   ``sent_t`` (16)        [15] end of user, [14] budget stop (end only), [13] slot, [12] retry (copy only),
+                          [11:0] SN (copy only)
+   =====================  =====================================================================================
