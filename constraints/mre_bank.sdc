@@ -1,0 +1,71 @@
+set_units -time ps -capacitance fF
+
+# Sign-off names the mode. Without it the flow gets the functional period with scan_en left free, so
+# that shift paths are repaired for hold along with the rest. The flow writes the block's timing views
+# in mode view, which is func without a driving cell on the clock port.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift view}} {
+  error "mre_bank.sdc: unknown mode $mode"
+}
+
+# CORE CLOCK
+set clk_period 1041.6
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+if {$mode in {func view}} {
+  # Scan enable is held low in functional operation, which selects the data input of every scan flop.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Scan enable is held high while chains shift, which selects the scan input of every scan flop.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ENVIRONMENT
+# Every port faces a buffer of the top: a BUFx4 drives each input and the clock, and each output sees
+# one spine repeater input with about 20 um of wire (4 fF).
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# The views leave the clock port undriven, because write_timing_model would count that cell into every
+# arc and the top would read hold about 23 ps better than flat timing does.
+if {$mode ne "view"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bitmap memories and the window register file have a typical view only, so they take 10% each
+# way in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+
+# REFERENCE ARRIVAL
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# PARTITION PORTS
+# Every port is registered on both sides of the top's spine. An output must leave within 150 ps of the
+# clock and an input must reach its first flop within 250 ps, which leaves about 550 ps of the
+# functional period for the top's wire. As delays against the mean clock arrival this is
+# period - 250 ps on inputs and period - 150 ps on outputs (791.6 and 891.6 ps at 960 MHz).
+set input_delay [expr {$clk_period - 250}]
+set output_delay [expr {$clk_period - 150}]
+
+set_input_delay {*}$core -max $input_delay [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max $output_delay [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,99 @@
+{
+  "top": "mre_top",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_bank.sv",
+    "rtl/mre_bank_align.sv",
+    "rtl/mre_bank_arbiter.sv",
+    "rtl/mre_bank_extract_encode.sv",
+    "rtl/mre_bank_extract_select.sv",
+    "rtl/mre_bank_inbuf.sv",
+    "rtl/mre_bank_merge.sv",
+    "rtl/mre_bank_release.sv",
+    "rtl/mre_bank_retire.sv",
+    "rtl/mre_bank_rotate.sv",
+    "rtl/mre_bank_sweep.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_regfile_64x64.sv",
+    "rtl/mre_repacker_binding.sv",
+    "rtl/mre_repacker_generator.sv",
+    "rtl/mre_repacker_intake_buffer.sv",
+    "rtl/mre_repacker_reader.sv",
+    "rtl/mre_repacker_reports.sv",
+    "rtl/mre_repacker_requests.sv",
+    "rtl/mre_repacker_rq_fifo.sv",
+    "rtl/mre_repacker_sent.sv",
+    "rtl/mre_reset_sync.sv",
+    "rtl/mre_sram_2048x39.sv",
+    "rtl/mre_sram_256x34.sv",
+    "rtl/mre_sram_64x256.sv",
+    "rtl/mre_sync.sv",
+    "rtl/mre_top.sv",
+    "rtl/mre_top_crossing.sv",
+    "rtl/mre_top_descriptor.sv",
+    "rtl/mre_top_enqueue.sv",
+    "rtl/mre_top_ingest.sv",
+    "rtl/mre_top_registers.sv",
+    "rtl/mre_top_request.sv",
+    "rtl/mre_top_ring.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "tb/mre_ref_model.sv",
+      "tb/mre_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": []
+  },
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x34",
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "mre_bank",
+    "mre_repacker"
+  ],
+  "spec": "doc/spec.rst",
+  "model": "tb/mre_ref_model.sv",
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mre_top.tcl",
+    "sdc": [
+      "constraints/mre_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
