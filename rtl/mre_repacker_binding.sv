@@ -1,0 +1,321 @@
+// Queue binding table with intake arbitration and write striping.
+module mre_repacker_binding
+  import mre_pkg::*;
+#(
+  parameter int FAIL_LANES = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  input  logic [3:0]                      head_valid,
+  input  logic [3:0][STATION_W-1:0]       head_station,
+  input  fail_run_t [3:0][FAIL_LANES-1:0] head_lanes,
+  output logic [3:0]                      head_pop,
+  output logic                            intake_waiting,
+
+  input  logic                            guard_valid,
+  input  logic [STATION_W-1:0]            guard_station,
+
+  input  logic                            read_go,
+  input  logic [7:0]                      read_row,
+
+  input  logic [STATION_W-1:0]            look_station,
+  output logic                            look_hit,
+  output logic [3:0]                      look_queue,
+  output logic [6:0]                      look_head,
+  output logic [8:0]                      look_skip,
+  output logic [6:0]                      look_tail,
+  input  logic                            take_valid,
+  input  logic [3:0]                      take_queue,
+
+  input  logic                            commit_valid,
+  input  logic [3:0]                      commit_queue,
+  input  logic [6:0]                      commit_head,
+  input  logic [8:0]                      commit_skip,
+  input  logic                            close_valid,
+  input  logic [3:0]                      close_queue,
+
+  output logic [3:0]                      mem_enable,
+  output logic [3:0]                      mem_write,
+  output logic [3:0][7:0]                 mem_address,
+  output logic [3:0][33:0]                mem_write_data
+);
+
+  localparam int GROUPS = (FAIL_LANES + 3) / 4;
+  localparam int PASS_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+
+  // QUEUE STATE
+  logic [15:0]                bound;
+  logic [15:0]                in_service;      // a prepared user owns the queue until its end
+  logic [15:0][STATION_W-1:0] station;
+  logic [15:0][6:0]           tail;
+  logic [15:0][6:0]           head;
+  logic [15:0][8:0]           skip;
+
+  // OCCUPANCY
+  logic [15:0][6:0] count;
+  logic [15:0]      empty;
+  logic [4:0][15:0] room;                      // room[k][q]: queue q can take k more runs
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      count[q] = tail[q] - head[q];
+      empty[q] = (count[q] == 7'd0);
+      for (int k = 0; k <= 4; k++) begin
+        room[k][q] = (count[q] <= 7'(64 - k));
+      end
+    end
+  end
+
+  // FREE QUEUE
+  logic       any_free;
+  logic [3:0] free_queue;
+
+  always_comb begin
+    any_free   = 1'b0;
+    free_queue = 4'd0;
+    for (int q = 15; q >= 0; q--) begin
+      if (!bound[q]) begin
+        any_free   = 1'b1;
+        free_queue = 4'(q);
+      end
+    end
+  end
+
+  // LANE GROUPS
+  // A beat wider than the four memories is written four lanes per pass.
+  logic [3:0][PASS_W-1:0]  pass;
+  fail_run_t [3:0][3:0]    group_lanes;
+  logic [3:0]              last_group;
+  logic [3:0]              release_beat;
+  logic [3:0][2:0]         runs;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      last_group[b] = 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        group_lanes[b][l] = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (32'(pass[b]) == g && 4 * g + l < FAIL_LANES) begin
+            group_lanes[b][l] = head_lanes[b][(4 * g + l) % FAIL_LANES];
+          end
+        end
+      end
+      for (int g = 0; g + 1 < GROUPS; g++) begin
+        if (32'(pass[b]) == g && head_lanes[b][(4 * g + 4) % FAIL_LANES].valid) begin
+          last_group[b] = 1'b0;
+        end
+      end
+      release_beat[b] = (pass[b] == '0) && !head_lanes[b][0].valid;
+      if (group_lanes[b][3].valid) begin
+        runs[b] = 3'd4;
+      end else if (group_lanes[b][2].valid) begin
+        runs[b] = 3'd3;
+      end else if (group_lanes[b][1].valid) begin
+        runs[b] = 3'd2;
+      end else if (group_lanes[b][0].valid) begin
+        runs[b] = 3'd1;
+      end else begin
+        runs[b] = 3'd0;
+      end
+    end
+  end
+
+  // BINDING LOOKUP PER BANK
+  logic [3:0][15:0] match;
+  logic [3:0]       hit;
+  logic [3:0]       fits;
+  logic [3:0]       serving;
+  logic [3:0]       guarded;
+  logic [3:0]       ready;
+  logic [3:0][3:0]  target_queue;
+  logic [3:0][6:0]  target_tail;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      target_queue[b] = free_queue;
+      target_tail[b]  = 7'd0;
+      for (int q = 0; q < 16; q++) begin
+        match[b][q] = bound[q] && (station[q] == head_station[b]);
+        if (match[b][q]) begin
+          target_queue[b] = 4'(q);
+        end
+        target_tail[b] = target_tail[b] | (match[b][q] ? tail[q] : 7'd0);
+      end
+      hit[b]     = |match[b];
+      fits[b]    = |(match[b] & room[runs[b]]);
+      serving[b] = |(match[b] & in_service);
+      guarded[b] = guard_valid && (guard_station == head_station[b]);
+      if (release_beat[b]) begin
+        ready[b] = head_valid[b] && !(hit[b] && (serving[b] || guarded[b]));
+      end else if (hit[b]) begin
+        ready[b] = head_valid[b] && fits[b];
+      end else begin
+        ready[b] = head_valid[b] && any_free;
+      end
+    end
+  end
+
+  // ROUND ROBIN
+  // The grant uses last cycle's blocked flags so that it depends on registers only; the
+  // write still checks this cycle's readiness, so a stale grant costs one cycle.
+  logic [3:0] blocked;
+  logic [1:0] last_bank;
+  logic [3:0] eligible;
+  logic       grant_valid;
+  logic [1:0] grant_bank;
+  logic       write_go;
+
+  assign eligible = head_valid & ~blocked;
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_bank  = 2'd0;
+    for (int i = 4; i >= 1; i--) begin
+      if (eligible[2'(32'(last_bank) + i)]) begin
+        grant_valid = 1'b1;
+        grant_bank  = 2'(32'(last_bank) + i);
+      end
+    end
+  end
+
+  assign write_go       = grant_valid && ready[grant_bank] && !read_go;
+  assign intake_waiting = |head_valid;
+
+  // SELECTED BEAT
+  fail_run_t [3:0]        selected_lanes;
+  logic [5:0]             selected_tail;
+  logic [3:0]             selected_queue;
+  logic [2:0]             selected_runs;
+  logic                   selected_release;
+  logic                   selected_hit;
+  logic                   selected_last;
+  logic [STATION_W-1:0]   selected_station;
+  logic                   appending;
+
+  assign selected_lanes   = group_lanes[grant_bank];
+  assign selected_tail    = target_tail[grant_bank][5:0];
+  assign selected_queue   = target_queue[grant_bank];
+  assign selected_runs    = runs[grant_bank];
+  assign selected_release = release_beat[grant_bank];
+  assign selected_hit     = hit[grant_bank];
+  assign selected_last    = last_group[grant_bank];
+  assign selected_station = head_station[grant_bank];
+  assign appending        = write_go && !selected_release;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      head_pop[b] = write_go && (grant_bank == 2'(b)) && (selected_release || selected_last);
+    end
+  end
+
+  // WRITE STRIPING
+  // Runs go to consecutive entries, so entry tail+l lands in memory (tail+l)%4; a stripe
+  // read takes all four memories and holds off intake for that cycle.
+  logic [3:0][1:0] lane;
+  logic [3:0][3:0] stripe;
+  fail_run_t [3:0] lane_run;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      lane[m]           = 2'(m) - selected_tail[1:0];
+      stripe[m]         = selected_tail[5:2] + {3'd0, 2'(m) < selected_tail[1:0]};
+      lane_run[m]       = selected_lanes[lane[m]];
+      mem_write[m]      = appending && ({1'b0, lane[m]} < selected_runs);
+      mem_enable[m]     = read_go || mem_write[m];
+      mem_address[m]    = read_go ? read_row : {selected_queue, stripe[m]};
+      mem_write_data[m] = {lane_run[m].sn, lane_run[m].frame, 2'b00, lane_run[m].length};
+    end
+  end
+
+  // PREPARATION LOOKUP
+  logic [15:0] look_match;
+
+  always_comb begin
+    look_queue = 4'd0;
+    look_head  = 7'd0;
+    look_skip  = 9'd0;
+    look_tail  = 7'd0;
+    for (int q = 0; q < 16; q++) begin
+      look_match[q] = bound[q] && !empty[q] && (station[q] == look_station);
+      if (look_match[q]) begin
+        look_queue = 4'(q);
+      end
+      look_head = look_head | (look_match[q] ? head[q] : 7'd0);
+      look_skip = look_skip | (look_match[q] ? skip[q] : 9'd0);
+      look_tail = look_tail | (look_match[q] ? tail[q] : 7'd0);
+    end
+    look_hit = |look_match;
+  end
+
+  // ARBITER STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked   <= 4'd0;
+      last_bank <= 2'd0;
+      pass      <= '0;
+    end else begin
+      blocked <= head_valid & ~ready;
+      if (write_go) begin
+        last_bank <= grant_bank;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (write_go && grant_bank == 2'(b)) begin
+          if (selected_release || selected_last) begin
+            pass[b] <= '0;
+          end else begin
+            pass[b] <= pass[b] + PASS_W'(1);
+          end
+        end
+      end
+    end
+  end
+
+  // QUEUE UPDATES
+  // A queue unbinds once it is empty and no prepared user holds it. Its pointers return
+  // to zero, so a newly bound queue always starts at entry 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound      <= 16'd0;
+      in_service <= 16'd0;
+      tail       <= '0;
+      head       <= '0;
+      skip       <= '0;
+    end else begin
+      for (int q = 0; q < 16; q++) begin
+        if (take_valid && take_queue == 4'(q)) begin
+          in_service[q] <= 1'b1;
+        end else if (close_valid && close_queue == 4'(q)) begin
+          in_service[q] <= 1'b0;
+        end
+
+        if (commit_valid && commit_queue == 4'(q)) begin
+          head[q] <= commit_head;
+          skip[q] <= commit_skip;
+        end
+
+        if (appending && selected_queue == 4'(q)) begin
+          tail[q]  <= tail[q] + {4'd0, selected_runs};
+          bound[q] <= 1'b1;
+        end else if (write_go && selected_release && selected_hit && selected_queue == 4'(q)) begin
+          bound[q] <= 1'b0;
+          tail[q]  <= 7'd0;
+          head[q]  <= 7'd0;
+          skip[q]  <= 9'd0;
+        end else if (bound[q] && empty[q] && !in_service[q]) begin
+          bound[q] <= 1'b0;
+          tail[q]  <= 7'd0;
+          head[q]  <= 7'd0;
+          skip[q]  <= 9'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (appending && !selected_hit) begin
+      station[selected_queue] <= selected_station;
+    end
+  end
+
+endmodule

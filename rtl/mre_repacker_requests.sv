@@ -1,0 +1,270 @@
+// Request table in arrival order with window queries, replies and same-station order.
+module mre_repacker_requests
+  import mre_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 sr_valid,
+  input  logic [47:0]          sr_data,
+  output logic                 sr_credit,
+
+  input  logic [3:0]           wr_valid,
+  input  logic [3:0][43:0]     wr_data,
+
+  input  logic [3:0]           query_room,
+  output logic                 query_valid,
+  output logic [1:0]           query_bank,
+  output logic [32:0]          query_word,
+
+  output logic                 prep_valid,
+  output logic [3:0]           prep_index,
+  output logic [STATION_W-1:0] prep_station,
+  output logic                 guard_valid,
+  output logic                 prep_reply_valid,
+  output logic [SN_W-1:0]      prep_window_start,
+  output logic                 prep_active,
+  input  logic                 prep_take,
+  input  logic                 prep_found,
+  input  logic [3:0]           prep_queue,
+
+  input  logic [3:0]           prepared_index,
+  output logic                 prepared_reply_valid,
+  output sr_word_t             prepared_request,
+  output logic [SN_W-1:0]      prepared_window_start,
+  output logic [SN_W-1:0]      prepared_next_sn,
+  output logic [FRAME_W-1:0]   prepared_offset,
+  output logic [TID_W-1:0]     prepared_tid,
+  output logic                 prepared_active,
+  input  logic                 handoff,
+  input  logic [4:0]           handoff_start,
+
+  output logic [3:0]           served_index,
+  output logic [STATION_W-1:0] served_station,
+  output logic                 served_found,
+  output logic [3:0]           served_queue,
+  output logic [SN_W-1:0]      served_next_sn,
+  output logic [4:0]           following_start,
+  output logic [4:0]           handed,
+  input  logic                 finish,
+  input  logic [SN_W-1:0]      finish_next_sn
+);
+
+  // INPUT REGISTERS
+  logic               request_held;
+  sr_word_t           request;
+  logic [3:0]         reply_held;
+  bank_reply_t [3:0]  reply;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_held <= 1'b0;
+      reply_held   <= 4'd0;
+    end else begin
+      request_held <= sr_valid;
+      reply_held   <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request <= sr_data;
+    reply   <= wr_data;
+  end
+
+  // TABLE
+  logic [15:0]                  valid;
+  sr_word_t [15:0]              words;
+  logic [15:0]                  replied;
+  logic [15:0][SN_W-1:0]        window_start;
+  logic [15:0][SN_W-1:0]        next_sn;
+  logic [15:0][FRAME_W-1:0]     offset;
+  logic [15:0][TID_W-1:0]       tid;
+  logic [15:0]                  active;
+  logic [15:0]                  waiting;         // an earlier user of the station is still open
+  logic [15:0][3:0]             waiting_on;
+  logic [15:0]                  own_next_valid;  // next SN handed on from the earlier user
+  logic [15:0][SN_W-1:0]        own_next;
+  logic [15:0]                  found;
+  logic [15:0][3:0]             queue;
+  logic [15:0][4:0]             start;
+
+  // ORDER POINTERS
+  logic [4:0] alloc_pointer;
+  logic [4:0] prep_pointer;
+  logic [4:0] handoff_pointer;
+  logic [4:0] served_pointer;
+  logic [4:0] query_pointer;
+  logic [3:0] alloc_index;
+  logic [3:0] served_slot;
+
+  assign alloc_index = alloc_pointer[3:0];
+  assign served_slot = served_pointer[3:0];
+
+  // SAME STATION PREDECESSOR
+  // A new request waits for the newest open request of its station. One that closes in
+  // this cycle is not waited on: its last report enters the bank stream ahead of this query.
+  logic [15:0] same;
+  logic [15:0] same_by_age;
+  logic        predecessor_valid;
+  logic [3:0]  predecessor;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      same[e] = valid[e] && (words[e].station == request.station) && !(finish && served_slot == 4'(e));
+    end
+    for (int i = 0; i < 16; i++) begin
+      same_by_age[i] = same[4'(32'(alloc_index) + i)];
+    end
+    predecessor_valid = |same_by_age;
+    predecessor       = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (same_by_age[i]) begin
+        predecessor = 4'(32'(alloc_index) + i);
+      end
+    end
+  end
+
+  // QUERY
+  logic            query_from_table;
+  logic [STATION_W-1:0] query_station;
+  logic            query_pending;
+  bank_rq_t        query;
+
+  assign query_from_table = (query_pointer != alloc_pointer);
+  assign query_station    = query_from_table ? words[query_pointer[3:0]].station : request.station;
+  assign query_pending    = query_from_table || request_held;
+  assign query_bank       = query_station[7:6];
+  assign query_valid      = query_pending && query_room[query_bank];
+
+  always_comb begin
+    query.query    = 1'b1;
+    query.tag      = query_pointer[3:0];
+    query.fresh    = 1'b0;
+    query.count    = 9'd0;
+    query.first_sn = 12'd0;
+    query.station  = query_station[5:0];
+  end
+
+  assign query_word = query;
+
+  // PREPARATION
+  assign prep_index   = prep_pointer[3:0];
+  assign prep_station = words[prep_index].station;
+  assign guard_valid  = (prep_pointer != alloc_pointer);
+  assign prep_valid   = guard_valid && !waiting[prep_index];
+
+  assign prep_reply_valid  = replied[prep_index];
+  assign prep_window_start = window_start[prep_index];
+  assign prep_active       = active[prep_index];
+
+  // PREPARED USER
+  assign prepared_reply_valid  = replied[prepared_index];
+  assign prepared_request      = words[prepared_index];
+  assign prepared_window_start = window_start[prepared_index];
+  assign prepared_next_sn      = own_next_valid[prepared_index] ? own_next[prepared_index] : next_sn[prepared_index];
+  assign prepared_offset       = offset[prepared_index];
+  assign prepared_tid          = tid[prepared_index];
+  assign prepared_active       = active[prepared_index];
+
+  // USER AT THE TRANSMIT STAGE
+  assign served_index    = served_slot;
+  assign served_station  = words[served_slot].station;
+  assign served_found    = found[served_slot];
+  assign served_queue    = queue[served_slot];
+  assign served_next_sn  = own_next_valid[served_slot] ? own_next[served_slot] : next_sn[served_slot];
+  assign following_start = start[served_slot + 4'd1];
+  assign handed          = handoff_pointer - served_pointer;
+
+  // POINTER AND FLAG UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pointer   <= 5'd0;
+      prep_pointer    <= 5'd0;
+      handoff_pointer <= 5'd0;
+      served_pointer  <= 5'd0;
+      query_pointer   <= 5'd0;
+      valid           <= 16'd0;
+      replied         <= 16'd0;
+      waiting         <= 16'd0;
+      own_next_valid  <= 16'd0;
+    end else begin
+      if (request_held) begin
+        alloc_pointer <= alloc_pointer + 5'd1;
+      end
+      if (prep_take) begin
+        prep_pointer <= prep_pointer + 5'd1;
+      end
+      if (handoff) begin
+        handoff_pointer <= handoff_pointer + 5'd1;
+      end
+      if (finish) begin
+        served_pointer <= served_pointer + 5'd1;
+      end
+      if (query_valid) begin
+        query_pointer <= query_pointer + 5'd1;
+      end
+      for (int e = 0; e < 16; e++) begin
+        if (request_held && alloc_index == 4'(e)) begin
+          valid[e]          <= 1'b1;
+          replied[e]        <= 1'b0;
+          waiting[e]        <= predecessor_valid;
+          own_next_valid[e] <= 1'b0;
+        end else begin
+          if (finish && served_slot == 4'(e)) begin
+            valid[e] <= 1'b0;
+          end
+          if (reply_held[words[e].station[7:6]] && reply[words[e].station[7:6]].tag == 4'(e)) begin
+            replied[e] <= 1'b1;
+          end
+          if (finish && waiting_on[e] == served_slot) begin
+            waiting[e] <= 1'b0;
+          end
+          if (finish && valid[e] && served_slot != 4'(e) && words[e].station == served_station) begin
+            own_next_valid[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ENTRY DATA
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (request_held && alloc_index == 4'(e)) begin
+        words[e]      <= request;
+        waiting_on[e] <= predecessor;
+      end
+      if (reply_held[words[e].station[7:6]] && reply[words[e].station[7:6]].tag == 4'(e)) begin
+        window_start[e] <= reply[words[e].station[7:6]].window_start;
+        next_sn[e]      <= reply[words[e].station[7:6]].next_sn;
+        offset[e]       <= reply[words[e].station[7:6]].offset;
+        tid[e]          <= reply[words[e].station[7:6]].tid;
+        active[e]       <= reply[words[e].station[7:6]].active;
+      end
+      if (finish && valid[e] && served_slot != 4'(e) && words[e].station == served_station) begin
+        own_next[e] <= finish_next_sn;
+      end
+      if (prep_take && prep_index == 4'(e)) begin
+        found[e] <= prep_found;
+        queue[e] <= prep_queue;
+      end
+      if (handoff && prepared_index == 4'(e)) begin
+        start[e] <= handoff_start;
+      end
+    end
+  end
+
+  // REQUEST CREDITS
+  logic [4:0] credits_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= 5'd16;
+      sr_credit    <= 1'b0;
+    end else begin
+      sr_credit    <= (credits_owed != 5'd0);
+      credits_owed <= credits_owed + {4'd0, finish} - {4'd0, credits_owed != 5'd0};
+    end
+  end
+
+endmodule
