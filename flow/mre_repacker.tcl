@@ -1,0 +1,106 @@
+# DESIGN
+set top_module mre_repacker
+set level_macros {fakeram7_256x34}
+set synth_blackboxes {}
+
+# FLOORPLAN
+# Tall and narrow, so the west edge faces the east end of the spine and of banks 1 and 3.
+set target_utilization 0.56
+set core_aspect 0.38
+set core_margin 1.08
+set macro_halo 2.16
+set hold_room_width 5.0
+set queue_channel 12.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical M5
+set macro_orientations {u_queue0.u_macro MY u_queue1.u_macro R0 u_queue2.u_macro MY u_queue3.u_macro R0}
+set pin_edges {sr_* right cd_* right tx_* right gft_head* right * left}
+set west_pin_span 60.0
+
+# POWER GRID
+set grid_kind partition
+set supply_pin_layer M6
+
+# PLACEMENT
+set place_density 0.70
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ROUTING
+set routing_adjustment 0.25
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# SCAN
+set scan_domains {clk {0 1 2 3}}
+set synchronizer_first_stage {}
+
+if {$stage ne "floorplan"} {
+  return
+}
+
+# OUTLINE
+set core_area [expr {[standard_cell_area] / $target_utilization + [total_macro_area]}]
+set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] 0.54]
+set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+
+# MACROS
+# Two queue memories on the north edge and two on the south edge, each pair facing across a
+# channel with its pin edges, flush with the east edge. Intake writes from the west pins and the
+# stripe read feeds the head buffer and the candidate outputs on the east edge.
+lassign [macro_size [find_macro u_queue0.*]] queue_width queue_height
+set east_x [snap_down [expr {$core_right - $queue_width}] 0.054]
+set west_x [snap_down [expr {$east_x - $queue_channel - $queue_width}] 0.054]
+set north_y [snap_down [expr {$core_top - $queue_height}] 0.048]
+set south_y [snap_up $core_bottom 0.048]
+
+put_macro [find_macro u_queue0.*] $west_x $north_y MY
+put_macro [find_macro u_queue1.*] $east_x $north_y R0
+put_macro [find_macro u_queue2.*] $west_x $south_y MY
+put_macro [find_macro u_queue3.*] $east_x $south_y R0
+
+# HOLD ROOM
+set band [expr {$macro_halo + $hold_room_width}]
+foreach y [list $north_y $south_y] {
+  set x [expr {$west_x + $queue_width}]
+  [create_blockage -region [list $x $y [expr {$x + $band}] [expr {$y + $queue_height}]] -max_density 50] setSoft
+  [create_blockage -region [list [expr {$east_x - $band}] $y $east_x [expr {$y + $queue_height}]] -max_density 50] setSoft
+}
+
+# PINS
+# Bank links take the west edge within the span of the spine and its fan-out.
+# The descriptor-stage links take the east edge between the queue memories.
+set middle [expr {($core_bottom + $core_top) / 2}]
+set west_groups [list \
+  [get_ports {fc_valid* fc_credit* fc_data*}] \
+  [get_ports {clk rst_n scan_en scan_in* scan_out*}] \
+  [get_ports {rq_valid* rq_credit* rq_data*}] \
+  [get_ports {wr_valid* wr_data*}]]
+set total 0
+foreach ports $west_groups {
+  incr total [llength $ports]
+}
+set position [expr {$middle - $west_pin_span / 2}]
+foreach ports $west_groups {
+  set length [expr {$west_pin_span * [llength $ports] / $total}]
+  pin_stretch left [format %.3f $position] [format %.3f [expr {$position + $length}]] $ports
+  set position [expr {$position + $length}]
+}
+
+set east_from [expr {$south_y + $queue_height + $macro_halo + 1.0}]
+set east_to [expr {$north_y - $macro_halo - 1.0}]
+pin_stretch right [format %.3f $east_from] [format %.3f $east_to] [get_ports {sr_* cd_* tx_* gft_head*}]

@@ -1,0 +1,119 @@
+# DESIGN
+set top_module mre_top
+set level_macros {fakeram7_2048x39 mre_bank mre_repacker}
+set synth_blackboxes {mre_bank mre_repacker}
+set partition_memories {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x34}
+
+# FLOORPLAN
+set die_aspect 1.6
+set core_margin 2.16
+set macro_halo 1.08
+set hold_room_width 5.0
+set spine_width 40.5
+set bank_channel 5.4
+set repacker_channel 10.8
+set west_strip 15.0
+set descriptor_strip 20.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set macro_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX u_repacker R0 u_gft.u_macro R0}
+set pin_edges {ba_* left gq_* left sr_* right ds_* right ring_in_* top ring_out_* top * bottom}
+set channel_limit 12.0
+
+# POWER GRID
+set grid_kind top
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.55
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ROUTING
+set routing_adjustment 0.25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# SCAN
+# Seven chains on the core clock thread the partitions' chains, and the ring domain has a chain of
+# its own, so no chain crosses clocks.
+set scan_domains {clk {0 1 2 3 4 5 6} ring_clk {7}}
+set synchronizer_first_stage {*sync.stage*0*_reg}
+
+if {$stage ne "floorplan"} {
+  return
+}
+
+# OUTLINE
+# Height from two bank rows and the spine. Width from the aspect ratio, unless the columns from
+# west to east need more: the west strip, two banks, the repacker, the descriptor stage and u_gft.
+set bank0 [find_macro u_bank0]
+lassign [macro_size $bank0] bank_width bank_height
+lassign [macro_size [find_macro u_repacker]] repacker_width repacker_height
+lassign [macro_size [find_macro u_gft.*]] table_width table_height
+set core_height [snap_up [expr {2 * $bank_height + $spine_width}] 0.54]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set columns [expr {$west_strip + 2 * $bank_width + $bank_channel + $repacker_channel \
+  + $repacker_width + $descriptor_strip + $table_width + 2 * $core_margin + 2.0}]
+set die_width [snap_up [expr {max($die_aspect * $die_height, $columns)}] 0.432]
+set core_width [expr {$die_width - 2 * $core_margin}]
+puts [format "TOP die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set spine_bottom [expr {$core_bottom + $bank_height}]
+set spine_top [expr {$spine_bottom + $spine_width}]
+
+# PARTITIONS
+# Banks 0 and 1 sit north of the spine as drawn, banks 2 and 3 south of it mirrored, so every bank
+# has its pins on the spine and its memories on the die edge. Origins are on the 0.432 um grid, so
+# the pins of every copy stay on the M5 tracks.
+set column_1 [snap_up [expr {$core_left + $west_strip}] 0.432]
+set column_2 [snap_up [expr {$column_1 + $bank_width + $bank_channel}] 0.432]
+set north_row [snap_down [expr {$core_top - $bank_height}] 0.054]
+set south_row [snap_up $core_bottom 0.054]
+
+put_macro $bank0 $column_1 $north_row R0
+put_macro [find_macro u_bank1] $column_2 $north_row R0
+put_macro [find_macro u_bank2] $column_1 $south_row MX
+put_macro [find_macro u_bank3] $column_2 $south_row MX
+
+set repacker [find_macro u_repacker]
+set repacker_x [snap_up [expr {$column_2 + $bank_width + $repacker_channel}] 0.432]
+set repacker_y [snap_down [expr {($spine_bottom + $spine_top - $repacker_height) / 2}] 0.192]
+put_macro $repacker $repacker_x $repacker_y R0
+
+# GROUP-FRAME TABLE
+# The table stands in the north-east corner with its pins west, toward the descriptor stage, so
+# the scheduler and descriptor pins have the east edge below it.
+set table [find_macro u_gft.*]
+set table_x [snap_down [expr {$core_right - $table_width}] 0.054]
+set table_y [snap_down [expr {$core_top - $table_height}] 0.048]
+put_macro $table $table_x $table_y R0
+set band [expr {$macro_halo + $hold_room_width}]
+[create_blockage -region [list [expr {$table_x - $band}] $table_y $table_x $core_top] -max_density 50] setSoft
+
+# PINS
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+pin_stretch left [format %.3f [expr {$spine_middle - 60}]] [format %.3f [expr {$spine_middle + 30}]] [get_ports {ba_*}]
+pin_stretch left [format %.3f [expr {$spine_middle + 30}]] [format %.3f [expr {$spine_middle + 60}]] [get_ports {gq_*}]
+
+set east_top [expr {$table_y - $macro_halo - 2.0}]
+pin_stretch right [format %.3f [expr {$core_bottom + 4.0}]] [format %.3f [expr {$east_top / 2}]] [get_ports {ds_*}]
+pin_stretch right [format %.3f [expr {$east_top / 2}]] [format %.3f $east_top] [get_ports {sr_*}]
+
+set east_column [expr {$repacker_x - 2.0}]
+pin_stretch top [format %.3f $east_column] [format %.3f [expr {$table_x - 2.0}]] [get_ports {ring_in_* ring_out_*}]
+
+set middle [expr {$die_width / 2}]
+pin_stretch bottom [format %.3f [expr {$middle - 10}]] [format %.3f [expr {$middle + 10}]] \
+  [get_ports {clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out*}]

@@ -1,0 +1,87 @@
+set level $::env(LEVEL)
+set build_root $::env(BUILD_ROOT)
+set stage place
+source flow/$level.tcl
+source flow/libraries.tcl
+
+read_db $::env(INPUT)
+read_timing
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# A constraint that names nothing stops the run, because sign-off would reject it later.
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_log [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-[0-9]+\].*(not found|matched no)} $sdc_log line]} {
+  error "place: constraint matches nothing: $line"
+}
+
+set_estimate_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set step $::env(PLACE_STEP)
+if {$step eq "global"} {
+  # ENTRY CHECKS
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set setup_log [utl::teeStringEnd]
+  if {[regexp -line {unconstrained endpoints?} $setup_log line]} {
+    error "place: $line"
+  }
+
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "place: macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "place: macro [$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        error "place: macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "place: supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+
+  # GLOBAL PLACEMENT
+  # Routability is judged at global route. With the routability mode on as well, the bank's
+  # inflation and its timing buffers stalled the placer at 19% overflow.
+  global_placement -timing_driven -density $place_density
+}
+
+if {$step eq "detail"} {
+  # REPAIR
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+
+  # LEGALIZATION
+  detailed_placement
+  optimize_mirroring
+  check_placement
+}
+
+# REPORT
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,101 @@
+yosys -import
+
+set level $::env(LEVEL)
+set stage synth
+set build_root $::env(BUILD_ROOT)
+source flow/$level.tcl
+source flow/libraries.tcl
+
+# LIBRARIES
+# Mapping uses the slow RVT cells alone. LVT and SLVT come in later, through repair by slack.
+set map_libs [list \
+  $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+set seq_lib [lindex $map_libs end]
+
+foreach lib $map_libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# The top elaborates the partitions' sources before it takes them as black boxes, so their
+# memories must be known cells there too.
+if {![info exists partition_memories]} {
+  set partition_memories {}
+}
+foreach macro [concat $level_macros $partition_memories] {
+  if {[file exists $lib_dir/$macro.lib]} {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib_dir/$macro.lib
+  }
+}
+
+# ELABORATION
+# The extractor's selection loops unroll past slang's default limit of 4000.
+set slang_args [list -D SYNTHESIS --top $top_module --ignore-assertions --unroll-limit=200000]
+foreach module $synth_blackboxes {
+  lappend slang_args --blackboxed-module $module
+}
+
+if {[info exists ::env(FAIL_LANES)] && $::env(FAIL_LANES) ne "" && $top_module eq "mre_bank"} {
+  lappend slang_args -G FAIL_LANES=$::env(FAIL_LANES)
+}
+
+# The package comes first, because every other file imports it.
+set sources {}
+foreach file $::env(RTL_FILES) {
+  if {[file tail $file] eq "mre_pkg.sv"} {
+    set sources [linsert $sources 0 $file]
+  } else {
+    lappend sources $file
+  }
+}
+
+read_slang {*}$slang_args {*}$sources
+hierarchy -check -top $top_module
+
+# GENERIC SYNTHESIS
+synth -flatten -top $top_module -noabc
+opt -purge
+
+# FLOP MAPPING
+# Registers take the name of the wire they drive, so chains, reports and the ECO can find them.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+set dont_use {}
+foreach cell $dont_use_cells {
+  lappend dont_use -dont_use $cell
+}
+
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+
+# LOGIC MAPPING
+set abc_libs {}
+foreach lib $map_libs {
+  lappend abc_libs -liberty $lib
+}
+
+set period_ps 1041.6
+abc -D $period_ps {*}$abc_libs {*}$dont_use
+opt_clean -purge
+
+# CLEAN-UP
+setundef -zero
+splitnets
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+opt_clean -purge
+
+# REPORTS
+set out $::env(OUTPUT)
+set report [regsub {\.v(\.tmp)?$} $out {}]
+set stat_libs {}
+foreach lib $map_libs {
+  lappend stat_libs -liberty $lib
+}
+tee -o $report.stat.txt stat {*}$stat_libs
+tee -o $report.check.txt check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out

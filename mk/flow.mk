@@ -1,0 +1,139 @@
+THREADS      ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+RTL_DIR      ?= rtl
+FAIL_LANES   ?=
+BUILD        ?= build
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS    := yosys -q -c
+
+# RTL OF EACH LEVEL
+# A level's synthesis reads, and its stamp hashes, only its own sources. The top reads every file,
+# with the partitions as black boxes.
+RTL_SHARED       := mre_pkg.sv mre_clock_gate.sv mre_sync.sv
+mre_bank_RTL      = $(wildcard $(addprefix $(RTL_DIR)/,$(RTL_SHARED) mre_bank*.sv mre_sram_64x256.sv mre_regfile_64x64.sv))
+mre_repacker_RTL  = $(wildcard $(addprefix $(RTL_DIR)/,$(RTL_SHARED) mre_repacker*.sv mre_sram_256x34.sv))
+mre_top_RTL       = $(wildcard $(RTL_DIR)/*.sv)
+
+FLOW_ENV = BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(RTL_DIR) FAIL_LANES=$(FAIL_LANES)
+FLOW_COMMON := flow/libraries.tcl
+
+.PHONY: FORCE check-floorplan
+FORCE:
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of every input it reads and of the settings that reach it. The file
+# is rewritten only when that hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo "$(FLOW_ENV)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+# STAGES OF ONE LEVEL
+# $(1) level; $(2) abstracts of other levels that its floorplan needs; $(3) their scan chain lists
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SDC := constraints/$(1).sdc
+$(1)_ENV = LEVEL=$(1) SDC_FILE=$$($(1)_SDC) $(FLOW_ENV)
+
+$$($(1)_DIR)/1_synth.stamp: FORCE
+	$$(call stamp,flow/synth.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_RTL))
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" OUTPUT=$$@.tmp $(YOSYS) flow/synth.tcl -l $$(@D)/logs/1_synth.log
+	mv $$@.tmp $$@
+
+$$($(1)_DIR)/2_1_floorplan.stamp: $$($(1)_DIR)/1_synth.v $(2) FORCE
+	$$(call stamp,flow/floorplan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/1_synth.v $(2))
+$$($(1)_DIR)/2_1_floorplan.odb: $$($(1)_DIR)/2_1_floorplan.stamp
+	$$(call run_stage,floorplan,$(1),1_synth.v)
+
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/2_1_floorplan.odb FORCE
+	$$(call stamp,flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_DIR)/2_1_floorplan.odb)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
+	$$(call run_stage,pdn,$(1),2_1_floorplan.odb)
+
+$$($(1)_DIR)/3_1_global.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$$(call stamp,flow/place.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/2_floorplan.odb)
+$$($(1)_DIR)/3_1_global.odb: $$($(1)_DIR)/3_1_global.stamp
+	$$(call run_stage,place,$(1),2_floorplan.odb,PLACE_STEP=global)
+
+$$($(1)_DIR)/3_2_scan.stamp: $$($(1)_DIR)/3_1_global.odb $(3) FORCE
+	$$(call stamp,flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_1_global.odb $(3))
+$$($(1)_DIR)/3_2_scan.odb: $$($(1)_DIR)/3_2_scan.stamp
+	$$(call run_stage,scan,$(1),3_1_global.odb)
+
+$$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_2_scan.odb FORCE
+	$$(call stamp,flow/place.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_2_scan.odb)
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
+	$$(call run_stage,place,$(1),3_2_scan.odb,PLACE_STEP=detail)
+
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
+	$$(call stamp,flow/cts.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb)
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	$$(call run_stage,cts,$(1),3_place.odb)
+
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call stamp,flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb)
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
+	$$(call run_stage,route,$(1),4_cts.odb)
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_route.odb)
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	$$(call run_stage,finish,$(1),5_route.odb)
+
+$$($(1)_DIR)/6_views.stamp: $$($(1)_DIR)/6_final.odb FORCE
+	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/6_final.odb)
+
+# Views are written one corner a session, because with both corners loaded the fast view takes the
+# slow clock-to-output.
+$$($(1)_DIR)/6_final_%.lib: $$($(1)_DIR)/6_views.stamp
+	$$($(1)_ENV) INPUT=$$(@D)/6_final.odb OUTPUT=$$@.tmp VIEW_CORNER=$$* FINISH_STEP=view \
+	  $(OPENROAD) flow/finish.tcl -log $$(@D)/logs/6_view_$$*.log > /dev/null
+	mv $$@.tmp $$@
+
+# The GDS is streamed by KLayout's strm2gds from the final DEF.
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_views.stamp
+	$$($(1)_ENV) INPUT=$$(@D)/6_final.odb OUTPUT=$$@.tmp FINISH_STEP=gds \
+	  $(OPENROAD) flow/finish.tcl -log $$(@D)/logs/6_gds.log > /dev/null
+	mv $$@.tmp $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
+$(1)-views: $(1)-final $$($(1)_DIR)/6_final_slow.lib $$($(1)_DIR)/6_final_fast.lib
+endef
+
+# $(1) stage script, $(2) level, $(3) input in the level's folder, $(4) settings of the step
+define run_stage
+	@mkdir -p $(@D)/logs
+	$($(2)_ENV) $(4) INPUT=$(@D)/$(3) OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/$(1).tcl -log $(@D)/logs/$(notdir $(basename $@)).log > /dev/null
+	mv $@.tmp $@
+endef
+
+PARTITION_VIEWS := $(foreach level,mre_bank mre_repacker,\
+  $(BUILD)/$(level)/6_final.lef $(BUILD)/$(level)/6_final_slow.lib $(BUILD)/$(level)/6_final_fast.lib)
+
+PARTITION_CHAINS := $(BUILD)/mre_bank/scan_chains.txt $(BUILD)/mre_repacker/scan_chains.txt
+
+$(eval $(call level_rules,mre_bank,,))
+$(eval $(call level_rules,mre_repacker,,))
+$(eval $(call level_rules,mre_top,$(PARTITION_VIEWS),$(PARTITION_CHAINS)))
+
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/3_2_scan.odb ;
+$(BUILD)/mre_top/6_views.stamp: $(BUILD)/mre_bank/6_final.gds $(BUILD)/mre_repacker/6_final.gds
+
+$(BUILD)/%/6_final.lef: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
+# FLOORPLAN AND SCAN CHECK
+# The main partition's placed database against its floorplan and scan targets.
+check-floorplan: $(BUILD)/mre_bank/3_place.odb
+	LEVEL=mre_bank $(FLOW_ENV) INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl
