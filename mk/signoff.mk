@@ -1,0 +1,78 @@
+# SIGN-OFF RUN
+# The whole run uses four threads wherever a tool takes a count, so its times compare between runs.
+SIGNOFF_THREADS := 4
+SIGNOFF_RUN     := $(BUILD)/signoff_run
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+FLOW_HOME       ?= /opt/orfs/flow
+
+STA_FLAT := sta -no_init -no_splash -threads $(SIGNOFF_THREADS) -exit
+ODB_TCL  := openroad -no_init -no_splash -threads $(SIGNOFF_THREADS) -exit
+
+# A step keeps its log and a result file, and never stops the run, so every failure is reported.
+define signoff_step
+	@mkdir -p $(SIGNOFF_RUN)
+	@echo "== $(1)"
+	@if ( $(2) ) > $(SIGNOFF_RUN)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo $$result > $(SIGNOFF_RUN)/$(1).result; \
+	  tail -n 3 $(SIGNOFF_RUN)/$(1).log; echo "$$result $(1)"
+endef
+
+# STEPS IN ORDER
+# Each step is a target with its command in step_command_NAME. Builds come first, bank and repacker
+# before the top, then sign-off of every level, then the project's own checks.
+SIGNOFF_STEPS := build-mre_bank build-mre_repacker build-mre_top
+$(foreach level,$(LEVELS),$(eval step_command_build-$(level) = \
+  $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $(level)-views))
+
+SIGNOFF_STEPS += $(addprefix signoff-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval step_command_signoff-$(level) = signoff run signoff/$(level).toml))
+
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+SIGNOFF_STEPS += $(addprefix flat-,$(FLAT_RUNS))
+$(foreach run,$(FLAT_RUNS),$(eval step_command_flat-$(run) = MODE=$(word 1,$(subst -, ,$(run))) \
+  CORNER=$(word 2,$(subst -, ,$(run))) OUTPUT_DIR=$(BUILD)/flat_timing $(STA_FLAT) scripts/flat_timing.tcl))
+
+SIGNOFF_STEPS += utilization-mre_bank utilization-mre_repacker vt-share
+$(foreach level,mre_bank mre_repacker,$(eval step_command_utilization-$(level) = \
+  LEVEL=$(level) BUILD_ROOT=$(BUILD) $(ODB_TCL) scripts/utilization.tcl))
+step_command_vt-share = BUILD_ROOT=$(BUILD) $(ODB_TCL) scripts/vt_share.tcl
+
+SIGNOFF_STEPS += $(addprefix scan-,$(LEVELS)) xreset
+$(foreach level,$(LEVELS),$(eval step_command_scan-$(level) = \
+  BUILD_ROOT=$(CURDIR)/$(BUILD) scripts/scan_shift.sh $(level)))
+step_command_xreset = FLOW_HOME=$(FLOW_HOME) scripts/xreset.sh
+
+.PHONY: $(SIGNOFF_STEPS)
+$(SIGNOFF_STEPS):
+	$(call signoff_step,$@,$(step_command_$@))
+
+# Steps run one at a time in the listed order, since the top's build needs the partitions' views.
+signoff:
+	@rm -rf $(SIGNOFF_RUN) $(SIGNOFF_SUMMARY)
+	@$(MAKE) --no-print-directory -j1 $(SIGNOFF_STEPS)
+	@{ printf '%-24s %-6s %s\n' step result "last line of the log"; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    result=$$(cat $(SIGNOFF_RUN)/$$step.result 2>/dev/null || echo FAIL); \
+	    printf '%-24s %-6s %s\n' $$step $$result "$$(tail -n 1 $(SIGNOFF_RUN)/$$step.log 2>/dev/null)"; \
+	  done; } > $(SIGNOFF_SUMMARY)
+	@cat $(SIGNOFF_SUMMARY)
+	@failed=$$(awk 'NR > 1 && $$2 != "PASS"' $(SIGNOFF_SUMMARY) | wc -l); \
+	  echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, Liberty by corner, netlist, extracted SPEF and constraints. The SPEF
+# is sign-off's own extraction, so a level's sign-off run must come first.
+HANDOFF := $(BUILD)/handoff
+
+views: $(addsuffix -views,$(LEVELS))
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final_slow.lib \
+	    $(BUILD)/$$level/6_final_fast.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  if [ $$level != mre_top ]; then cp $(BUILD)/$$level/6_final.lef $(HANDOFF)/$$level/ || exit 1; fi; \
+	  spefs=$$(ls $(BUILD)/signoff/$$level/parasitics/*.spef 2>/dev/null); \
+	  if [ -z "$$spefs" ]; then echo "views: $$level has no extracted SPEF, run its sign-off first"; exit 1; fi; \
+	  cp $$spefs $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*

@@ -1,0 +1,2430 @@
+`timescale 1ns/1ps
+
+module mre_tb;
+
+  import mre_pkg::*;
+  import mre_ref_model::*;
+
+  // The repacker's lookup 3 cycles after acceptance sees every queue write made up to that edge, so a
+  // queue write at edge n is first seen by a request accepted at edge n - 3.
+  localparam int REQUEST_LOOKUP = 3;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int RESET_ACT         = 3;     // edges before a reset is judged at the outputs
+  localparam int RING_TIMEOUT      = 4000;  // clk cycles for one ring access
+
+  // CLOCKS AND RESETS
+  logic clk        = 0;
+  logic ring_clk   = 0;
+  logic rst_n      = 0;
+  logic ring_rst_n = 0;
+  real  period_ns  = 1.0416;
+  real  ring_phase_ns;
+
+  // PORTS
+  logic         ba_valid      = 0;
+  logic         ba_ready;
+  ba_word_t     ba_data       = '0;
+  logic         gq_valid      = 0;
+  logic         gq_ready;
+  gq_word_t     gq_data       = '0;
+  logic         sr_valid      = 0;
+  logic         sr_ready;
+  sr_word_t     sr_data       = '0;
+  logic         ds_valid;
+  logic         ds_ready      = 0;
+  logic [95:0]  ds_data;
+  logic         ring_in_valid = 0;
+  ring_word_t   ring_in_data  = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [7:0]   scan_out;
+
+  mre_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ba_valid       (ba_valid),
+    .ba_ready       (ba_ready),
+    .ba_data        (ba_data),
+    .gq_valid       (gq_valid),
+    .gq_ready       (gq_ready),
+    .gq_data        (gq_data),
+    .sr_valid       (sr_valid),
+    .sr_ready       (sr_ready),
+    .sr_data        (sr_data),
+    .ds_valid       (ds_valid),
+    .ds_ready       (ds_ready),
+    .ds_data        (ds_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH STATE
+  string    test_name;
+  int       seed;
+  int       errors;
+  longint   cycle;
+  mre_model model;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0416;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    ring_phase_ns = real'($urandom_range(9999)) / 1000.0;
+  end
+
+  initial begin
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1;
+      #5.0;
+      ring_clk = 0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
+  endfunction
+
+  task automatic step(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // BLOCK-ACK DRIVER
+  ba_word_t ba_fifo [$];
+  int       ba_stall;
+  longint   ba_accept_log [$];
+  int       ba_accepted;
+
+  always @(posedge clk) begin
+    if (ba_valid && ba_ready) begin
+      ba_accepted++;
+      ba_accept_log.push_back(cycle);
+    end
+    if (!ba_valid || ba_ready) begin
+      if (ba_fifo.size() > 0 && $urandom_range(99) >= ba_stall) begin
+        ba_data  <= ba_fifo.pop_front();
+        ba_valid <= 1;
+      end
+      else
+        ba_valid <= 0;
+    end
+  end
+
+  // ENQUEUE DRIVER
+  gq_word_t gq_fifo [$];
+  int       gq_stall;
+
+  always @(posedge clk) begin
+    if (!gq_valid || gq_ready) begin
+      if (gq_fifo.size() > 0 && $urandom_range(99) >= gq_stall) begin
+        gq_data  <= gq_fifo.pop_front();
+        gq_valid <= 1;
+      end
+      else
+        gq_valid <= 0;
+    end
+  end
+
+  // REQUEST DRIVER
+  sr_word_t sr_fifo [$];
+  int       sr_stall;
+  longint   sr_accept_log [$];
+
+  always @(posedge clk) begin
+    if (sr_valid && sr_ready)
+      sr_accept_log.push_back(cycle);
+    if (!sr_valid || sr_ready) begin
+      if (sr_fifo.size() > 0 && $urandom_range(99) >= sr_stall) begin
+        sr_data  <= sr_fifo.pop_front();
+        sr_valid <= 1;
+      end
+      else
+        sr_valid <= 0;
+    end
+  end
+
+  // DESCRIPTOR MONITOR AND SCOREBOARD
+  expect_t     ds_expected [$];
+  ds_word_t    ds_seen [$];
+  longint      ds_log [$];              // cycle of every transfer
+  bit          ds_manual;
+  int          ds_stall;
+  longint      ds_ignore_until;
+  bit          hold_armed;
+  logic [95:0] hold_word;
+  int          ds_transfers;
+
+  // Bench-side invariants, kept apart from the model
+  bit          fresh_known [256];
+  bit [11:0]   fresh_next  [256];
+  bit [4095:0] sent_ever   [256];
+
+  function automatic string ds_text(ds_word_t w);
+    return $sformatf("st %0d user %0d tag %0d sn %0d frame %0d addr %h len %0d tid %0d retry %0d copy %0d end %0d ppdu %0d stop %0d",
+                     w.station, w.user, w.tag, w.sn, w.frame, w.address, w.length, w.tid, w.retry, w.copy,
+                     w.end_user, w.end_ppdu, w.budget_stop);
+  endfunction
+
+  function automatic bit ds_match(expect_t e, ds_word_t w);
+    ds_word_t a;
+    ds_word_t b;
+    a = e.word;
+    b = w;
+    if (e.tid_free) begin
+      a.tid = 0;
+      b.tid = 0;
+    end
+    return a == b;
+  endfunction
+
+  function automatic void check_invariants(ds_word_t w);
+    int s;
+    s = int'(w.station);
+    if (!w.copy)
+      return;
+    if (!fresh_known[s])
+      return;
+    if (!w.retry) begin
+      if (w.sn != fresh_next[s])
+        fail($sformatf("station %0d fresh SN %0d, the next unused is %0d", s, w.sn, fresh_next[s]));
+      fresh_next[s] = w.sn + 1;
+      sent_ever[s][w.sn] = 1;
+    end
+    else if (!sent_ever[s][w.sn])
+      fail($sformatf("station %0d retry SN %0d was never sent", s, w.sn));
+  endfunction
+
+  always @(posedge clk) begin
+    if (hold_armed && rst_n && cycle >= ds_ignore_until) begin
+      if (!ds_valid || ds_data != hold_word)
+        fail("ds_valid or ds_data changed while ds_ready was low");
+    end
+    hold_armed <= ds_valid && !ds_ready && rst_n;
+    hold_word  <= ds_data;
+
+    if (ds_valid && ds_ready && cycle >= ds_ignore_until) begin
+      ds_word_t w;
+      w = ds_word_t'(ds_data);
+      ds_transfers++;
+      ds_log.push_back(cycle);
+      check_invariants(w);
+      if (ds_manual)
+        ds_seen.push_back(w);
+      else if (ds_expected.size() == 0)
+        fail($sformatf("unexpected descriptor %s", ds_text(w)));
+      else begin
+        expect_t e;
+        e = ds_expected.pop_front();
+        if (!ds_match(e, w))
+          fail($sformatf("descriptor\n    seen     %s\n    expected %s", ds_text(w), ds_text(e.word)));
+      end
+    end
+    ds_ready <= $urandom_range(99) >= ds_stall;
+  end
+
+  // RING DRIVER AND MONITOR
+  ring_word_t ring_fifo [$];
+  ring_word_t ring_seen [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid)
+      ring_seen.push_back(ring_word_t'(ring_out_data));
+    if (ring_fifo.size() > 0) begin
+      ring_in_data  <= ring_fifo.pop_front();
+      ring_in_valid <= 1;
+    end
+    else begin
+      ring_in_valid <= 0;
+      ring_in_data  <= '0;
+    end
+  end
+
+  // RESET JUDGEMENT
+  int core_low_edges;
+  int core_high_edges;
+  int ring_low_edges;
+  int ring_high_edges;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if ((!rst_n && core_low_edges > RESET_ACT) || (rst_n && core_high_edges <= 2 && cycle > 20)) begin
+      if (ba_ready || gq_ready || sr_ready)
+        fail("a core input is ready while the core is in reset");
+      if (ds_valid)
+        fail("ds_valid while the core is in reset");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end
+    else begin
+      ring_high_edges++;
+      ring_low_edges = 0;
+    end
+    if (((!ring_rst_n && ring_low_edges > RESET_ACT) || (ring_rst_n && ring_high_edges <= 1 && $time > 100)) && ring_out_valid)
+      fail("ring_out_valid while the ring node is in reset");
+  end
+
+  // WATCHDOG
+  longint watchdog_cycles;
+
+  always @(posedge clk) begin
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog expired after %0d cycles", cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // WAITS
+  task automatic wait_links(int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    while ((ba_fifo.size() > 0 || ba_valid || gq_fifo.size() > 0 || gq_valid || sr_fifo.size() > 0 || sr_valid)
+           && cycle < limit)
+      step(1);
+    if (cycle >= limit)
+      fail("input links did not drain");
+  endtask
+
+  task automatic wait_descriptors(int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    while (ds_expected.size() > 0 && cycle < limit)
+      step(1);
+    if (ds_expected.size() > 0) begin
+      fail($sformatf("%0d expected descriptors never came, next %s", ds_expected.size(), ds_text(ds_expected[0].word)));
+      ds_expected.delete();
+    end
+  endtask
+
+  task automatic settle(int extra = 48);
+    wait_links(20000);
+    wait_descriptors(20000);
+    step(extra);
+  endtask
+
+  // STIMULUS
+  task automatic send_ba(ba_word_t w);
+    model.block_ack(w);
+    ba_fifo.push_back(w);
+  endtask
+
+  function automatic ba_word_t make_ba(int s, bit [11:0] ssn, bit long_bitmap, bit [255:0] bitmap);
+    ba_word_t w;
+    w.link_id  = model.link_id;
+    w.bitmap   = bitmap;
+    w.ssn      = ssn;
+    w.fragment = {1'b0, long_bitmap ? BITMAP_256 : BITMAP_64, 1'b0};
+    w.tid      = model.tid[s];
+    w.station  = 8'(s);
+    if (!long_bitmap)
+      w.bitmap[255:64] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    return w;
+  endfunction
+
+  // Bitmap from SSN: bit i set when SN ssn+i is already acked or is sent and not chosen to fail
+  function automatic bit [255:0] ack_bitmap(int s, bit [11:0] ssn, bit long_bitmap, bit [255:0] fail_positions);
+    bit [255:0] bitmap;
+    bit [11:0]  sn;
+    bitmap = '0;
+    for (int i = 0; i < (long_bitmap ? 256 : 64); i++) begin
+      sn = ssn + 12'(i);
+      if (12'(sn - model.ws[s]) < 12'(model.outstanding(s))) begin
+        if (model.acked[s][sn[7:0]] || (model.sent[s][sn[7:0]] && !fail_positions[i]))
+          bitmap[i] = 1;
+      end
+    end
+    return bitmap;
+  endfunction
+
+  task automatic send_gq(bit [10:0] frame, bit [10:0] length, bit [27:0] address, bit [13:0] reserved = 0);
+    gq_word_t w;
+    w.reserved = reserved;
+    w.frame    = frame;
+    w.length   = length;
+    w.address  = address;
+    void'(model.enqueue(w));
+    gq_fifo.push_back(w);
+  endtask
+
+  task automatic enqueue_frames(int count, int min_length, int max_length);
+    for (int i = 0; i < count; i++)
+      send_gq(model.gft_head, 11'($urandom_range(max_length, min_length)), 28'($urandom()));
+  endtask
+
+  function automatic sr_word_t make_request(int s, int user, longint budget, bit last_user);
+    sr_word_t r;
+    r.last_user = last_user;
+    r.tag       = 13'($urandom());
+    r.budget    = budget > 22'h3fffff ? 22'h3fffff : 22'(budget);
+    r.user      = 4'(user);
+    r.station   = 8'(s);
+    return r;
+  endfunction
+
+  task automatic send_request(sr_word_t r);
+    expect_q e;
+    e = model.serve(r);
+    foreach (e[i])
+      ds_expected.push_back(e[i]);
+    sr_fifo.push_back(r);
+  endtask
+
+  // Budget that fits exactly the next copies of a user
+  function automatic longint budget_for(int s, int copies);
+    mre_model trial;
+    expect_q  e;
+    longint   total;
+    sr_word_t r;
+    trial = new model;
+    r = make_request(s, 0, 22'h3fffff, 0);
+    e = trial.serve(r);
+    total = 0;
+    for (int i = 0; i < copies && i < e.size(); i++)
+      if (e[i].word.copy)
+        total += e[i].word.length;
+    return total;
+  endfunction
+
+  // Collect one user's descriptors in manual mode
+  task automatic collect_user(output ds_word_t words [$], input int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    words.delete();
+    forever begin
+      while (ds_seen.size() == 0 && cycle < limit)
+        step(1);
+      if (ds_seen.size() == 0) begin
+        fail("a user's end descriptor never came");
+        return;
+      end
+      words.push_back(ds_seen.pop_front());
+      if (words[words.size() - 1].end_user)
+        return;
+    end
+  endtask
+
+  function automatic bit same_user(expect_q e, ds_word_t words [$]);
+    if (e.size() != words.size())
+      return 0;
+    foreach (e[i])
+      if (!ds_match(e[i], words[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  // RING ACCESS
+  task automatic ring_transfer(ring_word_t w, output ring_word_t response, output bit lost, input int timeout = RING_TIMEOUT);
+    longint limit;
+    limit = cycle + timeout;
+    ring_fifo.push_back(w);
+    while (ring_seen.size() == 0 && cycle < limit)
+      step(1);
+    lost = ring_seen.size() == 0;
+    if (!lost)
+      response = ring_seen.pop_front();
+    else
+      response = '0;
+  endtask
+
+  task automatic check_response(ring_word_t request, ring_word_t response, bit error, bit check_data, bit [31:0] data);
+    if (!response.done || response.hop != 0 || response.index != request.index || response.write != request.write)
+      fail($sformatf("ring response %h to request %h", response, request));
+    if (response.error != error)
+      fail($sformatf("ring %s of register %0d: error %0d, expected %0d",
+                     request.write ? "write" : "read", request.index, response.error, error));
+    if (check_data && response.data != data)
+      fail($sformatf("ring read of register %0d: %h, expected %h", request.index, response.data, data));
+  endtask
+
+  task automatic reg_read(bit [7:0] index, output bit [31:0] data);
+    ring_word_t w;
+    ring_word_t response;
+    bit         lost;
+    bit         error;
+    bit [31:0]  expected;
+    w = '0;
+    w.index = index;
+    ring_transfer(w, response, lost);
+    if (lost) begin
+      fail($sformatf("ring read of register %0d got no response", index));
+      data = 0;
+      return;
+    end
+    model.ring_read(index, error, expected);
+    check_response(w, response, error, 1, expected);
+    data = response.data;
+  endtask
+
+  task automatic reg_read_raw(bit [7:0] index, output bit [31:0] data);
+    ring_word_t w;
+    ring_word_t response;
+    bit         lost;
+    w = '0;
+    w.index = index;
+    ring_transfer(w, response, lost);
+    data = response.data;
+    if (lost)
+      fail($sformatf("ring read of register %0d got no response", index));
+    else if (!response.done || response.error || response.index != index || response.write)
+      fail($sformatf("ring response %h to a read of register %0d", response, index));
+  endtask
+
+  task automatic reg_check(bit [7:0] index);
+    bit [31:0] data;
+    reg_read(index, data);
+  endtask
+
+  task automatic reg_write(bit [7:0] index, bit [31:0] data);
+    ring_word_t w;
+    ring_word_t response;
+    bit         lost;
+    bit         error;
+    w = '0;
+    w.write = 1;
+    w.index = index;
+    w.data  = data;
+    ring_transfer(w, response, lost);
+    if (lost) begin
+      fail($sformatf("ring write of register %0d got no response", index));
+      return;
+    end
+    error = model.ring_write(index, data);
+    check_response(w, response, error, 1, data);
+  endtask
+
+  task automatic check_counters();
+    reg_check(REG_BA_FOREIGN);
+    reg_check(REG_BA_MALFORMED);
+    reg_check(REG_BA_DROPPED);
+    reg_check(REG_GQ_DROPPED);
+    reg_check(REG_GFT_HEAD);
+    reg_check(REG_DESCRIPTORS);
+  endtask
+
+  task automatic setup_station(int s, bit [11:0] start_sn, bit [10:0] group_offset, bit [3:0] setup_tid, bit setup_active);
+    bit [26:0] data;
+    data = {setup_tid, group_offset, start_sn};
+    if (data != model.setup_data)
+      reg_write(REG_SETUP_DATA, 32'(data));
+    reg_write(REG_SETUP_GO, {23'd0, setup_active, 8'(s)});
+    fresh_known[s] = 1;
+    fresh_next[s]  = start_sn;
+    sent_ever[s]   = '0;
+  endtask
+
+  // Station whose first SN maps to the next frame to be enqueued
+  task automatic setup_at_head(int s, bit [11:0] start_sn, int frames_ahead = 0);
+    setup_station(s, start_sn, 11'(12'(model.gft_head) + 12'(frames_ahead) - start_sn), 4'($urandom()), 1);
+  endtask
+
+  // START-UP
+  task automatic start_engine();
+    rst_n      = 0;
+    ring_rst_n = 0;
+    step(CORE_RESET_CYCLES + 8);
+    rst_n = 1;
+    repeat (RING_RESET_CYCLES + 2) @(negedge ring_clk);
+    ring_rst_n = 1;
+    wait_ready(2000);
+    model.reset_core();
+    repeat (3) @(negedge ring_clk);
+    reg_write(REG_CONFIG, 32'($urandom_range(63, 1)));
+  endtask
+
+  task automatic wait_ready(int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    while (!(ba_ready && gq_ready && sr_ready) && cycle < limit)
+      step(1);
+    if (cycle >= limit)
+      fail("core inputs never became ready after reset");
+  endtask
+
+  // Serve a whole request set and wait for its descriptors
+  task automatic serve_set(int stations [$], longint budget, bit wait_done = 1);
+    foreach (stations[i])
+      send_request(make_request(stations[i], i % 16, budget, i == stations.size() - 1));
+    if (wait_done)
+      settle();
+  endtask
+
+  // TEST: WORKLOAD
+  int     intake_stations [$];
+  int     short_stations [$];
+  int     merge_stations [$];
+  int     gap_min;
+
+  task automatic first_copy_latency();
+    int        s;
+    ba_word_t  w;
+    sr_word_t  r;
+    ds_word_t  words [$];
+    mre_model  with_run;
+    mre_model  without_run;
+    expect_q   expect_with;
+    expect_q   expect_without;
+    longint    ba_cycle;
+    longint    sr_cycle;
+    int        gap;
+    int        found;
+
+    s = 7;
+    setup_at_head(s, 12'd3000);
+    enqueue_frames(8, 100, 200);
+    settle();
+    serve_set('{s}, 64'd1 << 21);
+    found = 0;
+    gap_min = -1;
+    ds_manual = 1;
+
+    for (int k = -3; k <= 16 && found < 3; k++) begin
+      bit [255:0] fail_first;
+      fail_first    = '0;
+      fail_first[0] = 1;
+      w = make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fail_first));
+      r = make_request(s, 3, 22'h3fffff, 1);
+
+      model.hold = 1;
+      model.block_ack(w);
+      without_run = new model;
+      expect_without = without_run.serve(r);
+      without_run.hold = 0;
+      without_run.deliver();
+      with_run = new model;
+      with_run.hold = 0;
+      with_run.deliver();
+      expect_with = with_run.serve(r);
+      model.hold = 0;
+
+      ba_accept_log.delete();
+      sr_accept_log.delete();
+      if (k < 0) begin
+        sr_fifo.push_back(r);
+        step(-k);
+        ba_fifo.push_back(w);
+      end
+      else begin
+        ba_fifo.push_back(w);
+        step(k);
+        sr_fifo.push_back(r);
+      end
+      collect_user(words, 400);
+      if (ba_accept_log.size() != 1 || sr_accept_log.size() != 1) begin
+        fail("latency trial lost track of its acceptances");
+        break;
+      end
+      ba_cycle = ba_accept_log[0];
+      sr_cycle = sr_accept_log[0];
+      gap = int'(sr_cycle - ba_cycle);
+
+      if (same_user(expect_with, words)) begin
+        model = with_run;
+        if (found == 0)
+          gap_min = gap;
+        found++;
+        $display("latency trial: request %0d cycles after the block ack takes the retry", gap);
+      end
+      else if (same_user(expect_without, words)) begin
+        model = without_run;
+        if (found > 0)
+          fail($sformatf("request %0d cycles after the block ack missed the retry that an earlier gap took", gap));
+        $display("latency trial: request %0d cycles after the block ack misses the retry", gap);
+        step(40);
+        r = make_request(s, 3, 22'h3fffff, 1);
+        expect_with = model.serve(r);
+        sr_fifo.push_back(r);
+        collect_user(words, 400);
+        if (!same_user(expect_with, words))
+          fail("the retry left behind by a latency trial was not served");
+      end
+      else begin
+        fail($sformatf("latency trial at gap %0d gave an unexpected user", gap));
+        foreach (words[i])
+          $display("    seen %s", ds_text(words[i]));
+        break;
+      end
+      step(40);
+    end
+    ds_manual = 0;
+    if (gap_min < 0)
+      fail("no request gap took the first failed copy");
+    else begin
+      $display("FIGURE first_copy_request_gap_cycles %0d", gap_min);
+      $display("FIGURE first_copy_latency_cycles %0d", gap_min + REQUEST_LOOKUP);
+    end
+  endtask
+
+  // Burst of block acks whose last station is probed by a request timed for the ideal intake
+  task automatic intake_burst(int stations [$], int runs [$], int slack, output int runs_total, output int beats_total,
+                              output int matched, output int probe_offset);
+    int        probe;
+    int        probe_bank;
+    int        probe_beats;
+    int        prior;
+    ba_word_t  words [$];
+    sr_word_t  r;
+    ds_word_t  seen [$];
+    mre_model  base;
+    mre_model  trial;
+    expect_q   e;
+    longint    first;
+    longint    target;
+    prior     = 0;
+    probe      = stations[stations.size() - 1];
+    probe_bank = probe >> 6;
+    runs_total = 0;
+    beats_total = 0;
+    model.hold = 1;
+    foreach (stations[i]) begin
+      bit [255:0] fails;
+      int         s;
+      s = stations[i];
+      fails = '0;
+      for (int j = 0; j < runs[i]; j++)
+        fails[2 * j] = 1;
+      words.push_back(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+      if (s >> 6 == probe_bank && s != probe)
+        prior += (runs[i] + 3) / 4;
+    end
+    foreach (words[i]) begin
+      model.block_ack(words[i]);
+      runs_total  += model.last_runs.size();
+      beats_total += (model.last_runs.size() + 3) / 4;
+    end
+    probe_beats = (runs[runs.size() - 1] + 3) / 4;
+    for (int b = 0; b < 4; b++)
+      if (b != probe_bank)
+        model.deliver_partial(b, 64);
+    model.deliver_partial(probe_bank, prior);
+    base = new model;
+    r = make_request(probe, 0, 22'h3fffff, 1);
+
+    ba_accept_log.delete();
+    sr_accept_log.delete();
+    ds_manual = 1;
+    foreach (words[i])
+      ba_fifo.push_back(words[i]);
+    while (ba_accept_log.size() == 0)
+      step(1);
+    first  = ba_accept_log[0];
+    target = first + gap_min + beats_total - 1 + slack;
+    while (cycle < target - 1)
+      step(1);
+    sr_fifo.push_back(r);
+    collect_user(seen, 4000);
+    if (sr_accept_log.size() == 0)
+      fail("probe request was never accepted");
+    else if (sr_accept_log[0] != target)
+      $display("probe request accepted at %0d, aimed at %0d", sr_accept_log[0], target);
+    probe_offset = sr_accept_log.size() > 0 ? int'(sr_accept_log[0] - first) : 0;
+
+    matched = -1;
+    for (int j = probe_beats; j >= 0 && matched < 0; j--) begin
+      trial = new base;
+      trial.deliver_partial(probe_bank, j);
+      e = trial.serve(r);
+      if (same_user(e, seen)) begin
+        matched = j;
+        model = trial;
+      end
+    end
+    if (matched < 0) begin
+      fail("probe user matches no prefix of its block ack's runs");
+      foreach (seen[i])
+        $display("    seen %s", ds_text(seen[i]));
+      model = base;
+      void'(model.serve(r));
+    end
+    model.hold = 0;
+    model.deliver();
+    ds_manual = 0;
+    $display("intake burst: %0d runs in %0d beats, probe sees %0d of %0d beats %0d cycles after the first block ack",
+             runs_total, beats_total, matched, probe_beats, probe_offset);
+  endtask
+
+  function automatic int figure(longint count, longint cycles);
+    if (cycles <= 0)
+      return 0;
+    return int'((count * 1000) / cycles);
+  endfunction
+
+  task automatic descriptor_window(int sets [$][$], output longint count, output longint cycles);
+    int first;
+    first = ds_log.size();
+    foreach (sets[i])
+      serve_set(sets[i], 22'h3fffff, 0);
+    settle();
+    count  = ds_log.size() - first;
+    cycles = ds_log[ds_log.size() - 1] - ds_log[first] + 1;
+  endtask
+
+  task automatic test_workload();
+    int        runs [$];
+    int        slack;
+    longint    intake_runs;
+    longint    intake_cycles;
+    int        bursts;
+    longint    count;
+    longint    cycles;
+    int        sets [$][$];
+    longint    merge_first;
+    longint    merge_last;
+    int        merges;
+
+    watchdog_cycles = 400000;
+    start_engine();
+
+    // First failed copy
+    first_copy_latency();
+    if (gap_min < 0)
+      return;
+
+    // Stations of the intake bursts, the same load in every bank so that no bank runs alone at the end
+    for (int k = 0; k < 4; k++)
+      for (int b = 0; b < 4; b++)
+        intake_stations.push_back(b * 64 + 10 + 9 * k);
+    foreach (intake_stations[i]) begin
+      setup_at_head(intake_stations[i], 12'($urandom()));
+      runs.push_back(60);
+    end
+    enqueue_frames(128, 64, 1500);
+    settle();
+    serve_set(intake_stations, 22'h3fffff);
+
+    for (int i = 0; i < 16; i++)
+      short_stations.push_back((i % 4) * 64 + 40 + i / 4);
+    foreach (short_stations[i])
+      setup_at_head(short_stations[i], 12'($urandom()), -3);
+    settle();
+
+    // Intake bursts, each drained by one request set
+    slack = 0;
+    intake_runs = 0;
+    intake_cycles = 0;
+    bursts = 0;
+    while (intake_cycles < 1000 && bursts < 10) begin
+      int runs_total;
+      int beats_total;
+      int matched;
+      int probe_offset;
+      intake_burst(intake_stations, runs, slack, runs_total, beats_total, matched, probe_offset);
+      if (matched == (runs[15] + 3) / 4) begin
+        intake_runs   += runs_total;
+        intake_cycles += probe_offset - gap_min + 1;
+      end
+      else
+        slack += 2 * ((runs[15] + 3) / 4 - matched);
+      bursts++;
+      settle();
+      if (bursts == 1) begin
+        sets.delete();
+        sets.push_back(intake_stations);
+        descriptor_window(sets, count, cycles);
+        $display("one-copy retries: %0d descriptors in %0d cycles, %0d per 1000 cycles", count, cycles,
+                 figure(count, cycles));
+        sets.delete();
+        sets.push_back(short_stations);
+        descriptor_window(sets, count, cycles);
+        $display("FIGURE descriptors_per_kcycle %0d", figure(count, cycles));
+        $display("descriptor window: %0d descriptors in %0d cycles", count, cycles);
+      end
+      else
+        serve_set(intake_stations, 22'h3fffff);
+    end
+    if (intake_cycles < 1000)
+      fail($sformatf("only %0d intake cycles counted", intake_cycles));
+    $display("FIGURE queue_intake_per_kcycle %0d", figure(intake_runs, intake_cycles));
+    $display("intake: %0d runs in %0d cycles over %0d bursts", intake_runs, intake_cycles, bursts);
+
+    // Intake with only two banks holding failures
+    begin
+      int two_stations [$];
+      int two_runs [$];
+      int runs_total;
+      int beats_total;
+      int matched;
+      int probe_offset;
+      foreach (intake_stations[i])
+        if (intake_stations[i] >> 6 < 2) begin
+          two_stations.push_back(intake_stations[i]);
+          two_runs.push_back(60);
+        end
+      for (int p = 0; p < 2; p++) begin
+        intake_burst(two_stations, two_runs, p == 0 ? 0 : 120, runs_total, beats_total, matched, probe_offset);
+        settle();
+        serve_set(two_stations, 22'h3fffff);
+        $display("two banks: probe %0d cycles after the first block ack sees %0d of 15 beats of the last station",
+                 probe_offset, matched);
+        if (matched == 15) begin
+          $display("two banks: %0d runs in the queues within %0d cycles, at least %0d per 1000 cycles", runs_total,
+                   probe_offset - gap_min + 1, figure(runs_total, probe_offset - gap_min + 1));
+          break;
+        end
+      end
+    end
+
+    // Extraction of one bank alone, from two probes into one station's run train
+    for (int b = 0; b < 4; b++) begin
+      int station_runs [$];
+      int stations [$];
+      int seen [2];
+      int offsets [2];
+      int runs_total;
+      int beats_total;
+      stations.push_back(intake_stations[12 + b]);
+      station_runs.push_back(64);
+      for (int p = 0; p < 2; p++) begin
+        intake_burst(stations, station_runs, p == 0 ? -12 : -3, runs_total, beats_total, seen[p], offsets[p]);
+        settle();
+        serve_set(stations, 22'h3fffff);
+      end
+      $display("FIGURE bank%0d_extract_per_kcycle %0d", b, figure(4 * (seen[1] - seen[0]), offsets[1] - offsets[0]));
+    end
+
+    // Budget-limited users
+    enqueue_frames(8, 64, 1500);
+    settle();
+    begin
+      int first;
+      first = ds_log.size();
+      foreach (intake_stations[i])
+        send_request(make_request(intake_stations[i], i, budget_for(intake_stations[i], 4), i == 15));
+      settle();
+      count  = ds_log.size() - first;
+      cycles = ds_log[ds_log.size() - 1] - ds_log[first] + 1;
+      $display("FIGURE descriptors_budget_per_kcycle %0d", figure(count, cycles));
+      $display("budget window: %0d descriptors in %0d cycles, every user offered more candidates than a slot holds", count, cycles);
+
+      // Same again with every user's candidates inside one slot
+      first = ds_log.size();
+      foreach (intake_stations[i])
+        send_request(make_request(intake_stations[i], i, budget_for(intake_stations[i], 3), i == 15));
+      settle();
+      count  = ds_log.size() - first;
+      cycles = ds_log[ds_log.size() - 1] - ds_log[first] + 1;
+      $display("budget window, short users: %0d descriptors in %0d cycles, %0d per 1000 cycles", count, cycles,
+               figure(count, cycles));
+    end
+
+    // Block acks to one bank with the ingest never empty
+    for (int i = 0; i < 4; i++)
+      merge_stations.push_back(intake_stations[4 * i]);
+    ba_accept_log.delete();
+    for (int i = 0; i < 640; i++) begin
+      int s;
+      s = merge_stations[(i / 3 + (i % 3 == 2 ? 1 : 0)) % 4];
+      send_ba(make_ba(s, model.ws[s], i % 2, ack_bitmap(s, model.ws[s], i % 2, '0)));
+    end
+    wait_links(20000);
+    merge_first = ba_accept_log[64];
+    merge_last  = ba_accept_log[63 + 512];
+    merges = 512;
+    $display("FIGURE ba_merges_per_kcycle %0d", figure(merges, merge_last - merge_first + 1));
+    settle();
+
+    // Block acks to one station with the ingest never empty
+    ba_accept_log.delete();
+    for (int i = 0; i < 200; i++) begin
+      int s;
+      s = merge_stations[1];
+      send_ba(make_ba(s, model.ws[s], i % 2, ack_bitmap(s, model.ws[s], i % 2, '0)));
+    end
+    wait_links(20000);
+    $display("one station: %0d block acks in %0d cycles, %0d per 1000 cycles", 128, ba_accept_log[191] - ba_accept_log[64] + 1,
+             figure(128, ba_accept_log[191] - ba_accept_log[64] + 1));
+    if (ba_accept_log[191] - ba_accept_log[64] + 1 > 256)
+      fail("block acks to one station merged at less than one every two cycles");
+    if (merge_last - merge_first + 1 > 1024)
+      fail("block acks to one bank merged at less than one every two cycles");
+    settle();
+    reg_check(REG_BA_DROPPED);
+    serve_set(merge_stations, 22'h3fffff);
+    check_counters();
+  endtask
+
+  // TEST: WINDOW RULES
+  task automatic race_retry_after_ahead(int s, int delay);
+    sr_word_t   r;
+    ba_word_t   ahead;
+    ds_word_t   words [$];
+    mre_model   ba_first;
+    mre_model   query_first;
+    expect_q    expect_ba_first;
+    expect_q    expect_query_first;
+    bit [255:0] fails;
+
+    // Window 100 to 150 with retry 100 queued
+    setup_at_head(s, 12'd100);
+    enqueue_frames(50, 100, 400);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+    fails = '0;
+    fails[0] = 1;
+    send_ba(make_ba(s, 12'd100, 0, ack_bitmap(s, 12'd100, 0, fails)));
+    settle();
+
+    // Request and an ahead block ack at SSN 150 racing its report
+    r = make_request(s, 1, 22'h3fffff, 1);
+    ahead = make_ba(s, 12'd150, 0, '0);
+    ba_first = new model;
+    ba_first.block_ack(ahead);
+    expect_ba_first = ba_first.serve(r);
+    query_first = new model;
+    expect_query_first = query_first.serve(r);
+    query_first.block_ack(ahead);
+    ds_manual = 1;
+    sr_fifo.push_back(r);
+    step(delay);
+    ba_fifo.push_back(ahead);
+    collect_user(words, 1000);
+    ds_manual = 0;
+    if (same_user(expect_query_first, words))
+      model = query_first;
+    else if (same_user(expect_ba_first, words))
+      model = ba_first;
+    else begin
+      fail($sformatf("station %0d: user matches neither order of the ahead block ack", s));
+      foreach (words[i])
+        $display("    seen %s", ds_text(words[i]));
+      model = query_first;
+    end
+    settle();
+
+    // Fresh copies from 150, then a long block ack over the whole new window
+    enqueue_frames(30, 100, 400);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+    fails = '0;
+    fails[3]  = 1;
+    fails[10] = 1;
+    send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+    settle();
+    serve_set('{s}, 22'h3fffff);
+  endtask
+
+  task automatic race_report_then_ba(int s, int other, int delay);
+    // Window 100 to 180, then four fresh copies race a block ack over 100 to 163
+    setup_at_head(s, 12'd100);
+    enqueue_frames(84, 100, 400);
+    settle();
+    send_request(make_request(s, 0, budget_for(s, 80), 1));
+    settle();
+    send_request(make_request(s, 0, 22'h3fffff, 1));
+    step(delay);
+    send_ba(make_ba(s, 12'd100, 0, ack_bitmap(s, 12'd100, 0, '0)));
+    settle();
+
+    // Another user closes the station, then its next fresh copy must be 184
+    serve_set('{other}, 0);
+    enqueue_frames(4, 100, 400);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+  endtask
+
+  task automatic ba_ahead_beyond_next();
+    int s;
+
+    // Ahead beyond the next SN at zero and at the wrap
+    s = 70;
+    setup_at_head(s, 12'd0);
+    send_ba(make_ba(s, 12'd1500, 0, '0));
+    enqueue_frames(20, 100, 900);
+    settle();
+    send_request(make_request(s, 2, budget_for(s, 10), 1));
+    settle();
+    s = 71;
+    setup_at_head(s, 12'd4000);
+    enqueue_frames(60, 100, 900);
+    settle();
+    send_request(make_request(s, 2, budget_for(s, 50), 1));
+    settle();
+    send_ba(make_ba(s, 12'd100, 0, '0));
+    reg_check(REG_BA_DROPPED);
+
+    // SSN exactly at the next SN is still ahead and legal
+    send_ba(make_ba(s, 12'd4050, 1, '0));
+    settle();
+    if (model.ws[s] != 12'd4050)
+      fail($sformatf("station %0d: block ack at the next SN left window start %0d", s, model.ws[s]));
+    serve_set('{s, 70}, 22'h3fffff);
+    reg_check(REG_BA_DROPPED);
+  endtask
+
+  task automatic ahead_then_ba();
+    int         s;
+    bit [255:0] fails;
+
+    // Window 1000 to 1200, ahead to 1164 with 1164 missing, then SSN 1120 right behind it
+    s = 130;
+    setup_at_head(s, 12'd1000);
+    enqueue_frames(300, 50, 300);
+    settle();
+    send_request(make_request(s, 0, budget_for(s, 200), 1));
+    settle();
+    fails = '0;
+    fails[0] = 1;
+    send_ba(make_ba(s, 12'd1164, 0, ack_bitmap(s, 12'd1164, 0, fails)));
+    send_ba(make_ba(s, 12'd1120, 0, ack_bitmap(s, 12'd1120, 0, '0)));
+    settle();
+    if (model.ws[s] != 12'd1164)
+      fail($sformatf("station %0d: model window start %0d after the ahead block ack", s, model.ws[s]));
+    send_request(make_request(s, 0, budget_for(s, 60), 1));
+    settle();
+  endtask
+
+  task automatic ba_behind_window();
+    int         s;
+    bit [255:0] bitmap;
+    bit [255:0] fails;
+
+    // Behind block ack merged over its whole coverage
+    s = 200;
+    setup_at_head(s, 12'd200);
+    enqueue_frames(260, 50, 300);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+    bitmap = ack_bitmap(s, 12'd190, 0, '0);
+    bitmap[9:0] = '1;
+    send_ba(make_ba(s, 12'd190, 0, bitmap));
+    settle();
+    fails = '0;
+    fails[0]   = 1;
+    fails[5]   = 1;
+    fails[6]   = 1;
+    fails[100] = 1;
+    fails[195] = 1;
+    send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+    settle();
+    serve_set('{s}, 22'h3fffff);
+
+    // Same-station block acks back to back over retiring prefixes
+    for (int i = 0; i < 12; i++) begin
+      fails = '0;
+      fails[(i * 7) % 64] = i % 3 == 0;
+      send_ba(make_ba(s, model.ws[s], i % 2, ack_bitmap(s, model.ws[s], i % 2, fails)));
+    end
+    settle();
+    serve_set('{s}, 22'h3fffff);
+  endtask
+
+  task automatic ingest_checks();
+    int       s;
+    ba_word_t w;
+
+    // Inactive station, TID mismatch, foreign and malformed words
+    s = 131;
+    setup_at_head(s, 12'd40);
+    enqueue_frames(4, 100, 300);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+    send_ba(make_ba(5, 12'd0, 0, '0));
+    w = make_ba(s, model.ws[s], 0, '0);
+    w.tid = w.tid ^ 4'd1;
+    send_ba(w);
+    w = make_ba(s, model.ws[s], 0, '0);
+    w.link_id = w.link_id ^ 6'd1;
+    send_ba(w);
+    w.fragment = 4'b0001;
+    send_ba(w);
+    w = make_ba(s, model.ws[s], 0, '0);
+    w.fragment = 4'b0001;
+    send_ba(w);
+    w.fragment = 4'b1000;
+    send_ba(w);
+    w.fragment = 4'b0010;
+    send_ba(w);
+    w.fragment = 4'b0110;
+    send_ba(w);
+    settle();
+    check_counters();
+    serve_set('{s}, 22'h3fffff);
+  endtask
+
+  task automatic same_station_report();
+    for (int d = 0; d < 8; d++)
+      race_report_then_ba(100 + d, 99, d);
+    check_counters();
+  endtask
+
+  task automatic query_and_ahead_ba();
+    for (int d = 0; d < 12; d++)
+      race_retry_after_ahead(16 + d, d);
+  endtask
+
+  // Reports whose SNs cross the window start at the 4095 wrap, racing the block ack that moves it
+  task automatic report_window_bits();
+    int         s;
+    bit [255:0] fails;
+    bit [255:0] bitmap;
+    sr_word_t   r;
+    longint     limit;
+
+    s = 150;
+    setup_at_head(s, 12'd4080);
+    enqueue_frames(30, 100, 300);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+
+    // Run 4090 to 5 fails, then is retried while a block ack acks everything sent
+    fails = '0;
+    for (int i = 10; i < 22; i++)
+      fails[i] = 1;
+    send_ba(make_ba(s, 12'd4080, 1, ack_bitmap(s, 12'd4080, 1, fails)));
+    settle();
+    if (model.ws[s] != 12'd4090 || model.queued_runs(s) != 1)
+      fail($sformatf("station %0d: model window start %0d with %0d runs", s, model.ws[s], model.queued_runs(s)));
+    for (int d = 0; d < 3; d++) begin
+      int first;
+      first = ds_transfers;
+      r = make_request(s, 0, 22'h3fffff, 1);
+      send_request(r);
+      limit = cycle + 400;
+      while (ds_transfers < first + 1 + 3 * d && cycle < limit)
+        step(1);
+      bitmap = '0;
+      bitmap[19:0] = '1;
+      send_ba(make_ba(s, model.ws[s], 0, bitmap));
+      settle();
+
+      // Any sent bit set behind the window shows up here as a failure past the next SN
+      enqueue_frames(20, 100, 300);
+      settle();
+      serve_set('{s}, 22'h3fffff);
+      fails = '0;
+      fails[3] = 1;
+      fails[4] = 1;
+      send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+      settle();
+      serve_set('{s}, 22'h3fffff);
+
+      // Fail the wrap again for the next round
+      if (d < 2) begin
+        setup_station(s, 12'd0, 11'd0, model.tid[s], 0);
+        setup_at_head(s, 12'd4080 + 12'(d));
+        enqueue_frames(30, 100, 300);
+        settle();
+        serve_set('{s}, 22'h3fffff);
+        fails = '0;
+        for (int i = 10; i < 22; i++)
+          fails[i] = 1;
+        send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+        settle();
+      end
+    end
+  endtask
+
+  task automatic test_window();
+    ba_ahead_beyond_next();
+    ahead_then_ba();
+    ba_behind_window();
+    ingest_checks();
+    report_window_bits();
+    query_and_ahead_ba();
+    same_station_report();
+  endtask
+
+  // TEST: REQUESTS
+  task automatic consecutive_pair(int s, bit [255:0] fails);
+    int budget;
+    budget = 10 * 100;
+    if (fails != 0) begin
+      send_ba(make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fails)));
+      settle();
+    end
+    send_request(make_request(s, 0, budget, 0));
+    send_request(make_request(s, 1, budget, 1));
+    settle();
+  endtask
+
+  task automatic test_requests();
+    bit [255:0] fails;
+    int         set [$];
+
+    watchdog_cycles = 400000;
+    start_engine();
+
+    // Station 5 alone, next SN 200, two users of ten frames each
+    setup_at_head(5, 12'd200);
+    for (int i = 0; i < 120; i++)
+      send_gq(model.gft_head, 11'd100, 28'($urandom()));
+    settle();
+    consecutive_pair(5, '0);
+    fails = '0;
+    for (int i = 1; i < 10; i += 2)
+      fails[i] = 1;
+    consecutive_pair(5, fails);
+    fails = '0;
+    fails[5:0]  = '1;
+    fails[15:8] = '1;
+    consecutive_pair(5, fails);
+    consecutive_pair(5, '1);
+    fails = '0;
+    fails[0] = 1;
+    fails[20:12] = '1;
+    send_ba(make_ba(5, model.ws[5], 0, ack_bitmap(5, model.ws[5], 0, fails)));
+    settle();
+    for (int i = 0; i < 3; i++)
+      send_request(make_request(5, i, 700, i == 2));
+    settle();
+
+    // Users with nothing to send: window full, no frame, retries behind, inactive
+    setup_at_head(6, 12'd3900);
+    setup_at_head(7, 12'd17, 300);
+    setup_at_head(8, 12'd640, 260);
+    setup_station(10, 12'd5, 11'd9, 4'd3, 0);
+    for (int i = 0; i < 280; i++)
+      send_gq(model.gft_head, 11'($urandom_range(200, 40)), 28'($urandom()));
+    settle();
+    serve_set('{6, 8}, 22'h3fffff);
+    fails = '0;
+    fails[2] = 1;
+    fails[3] = 1;
+    send_ba(make_ba(8, model.ws[8], 0, ack_bitmap(8, model.ws[8], 0, fails)));
+    settle();
+    send_ba(make_ba(8, model.ws[8] + 12'd8, 0, ack_bitmap(8, model.ws[8] + 12'd8, 0, '0)));
+    settle();
+    serve_set('{6}, 22'h3fffff);
+    serve_set('{7}, 22'h3fffff);
+    serve_set('{8}, 22'h3fffff);
+    serve_set('{9}, 22'h3fffff);
+    serve_set('{10}, 22'h3fffff);
+    serve_set('{7, 6, 9, 8, 10}, 22'h3fffff);
+    serve_set('{6, 9, 7, 10, 8}, 22'h3fffff);
+    setup_at_head(11, 12'd77);
+    enqueue_frames(6, 100, 200);
+    settle();
+    serve_set('{7, 11, 6, 9, 8, 10}, 22'h3fffff);
+
+    // Budget edges
+    enqueue_frames(30, 100, 200);
+    settle();
+    serve_set('{11}, 0);
+    send_request(make_request(11, 4, budget_for(11, 3), 0));
+    send_request(make_request(11, 5, budget_for(11, 3) - 1, 1));
+    settle();
+    fails = '0;
+    fails[7:1] = '1;
+    send_ba(make_ba(11, model.ws[11], 0, ack_bitmap(11, model.ws[11], 0, fails)));
+    settle();
+    send_request(make_request(11, 6, budget_for(11, 4), 0));
+    send_request(make_request(6, 7, 22'h3fffff, 0));
+    send_request(make_request(11, 8, budget_for(11, 2), 1));
+    settle();
+
+    // Sixteen users in one PPDU, several naming one station
+    for (int i = 0; i < 16; i++)
+      set.push_back(i % 3 == 0 ? 11 : 5 + i % 7);
+    foreach (set[i])
+      send_request(make_request(set[i], i, 22'($urandom_range(1500, 0)), i == 15));
+    settle();
+    check_counters();
+  endtask
+
+  // Sixteen requests outstanding, each filled from its own window reply
+  task automatic query_burst();
+    int stations [$];
+    int stall;
+
+    for (int i = 0; i < 8; i++) begin
+      stations.push_back(176 + i);
+      stations.push_back(240 + i);
+    end
+    foreach (stations[i])
+      setup_at_head(stations[i], 12'($urandom()), -(i + 1));
+    settle();
+    stall = ds_stall;
+    ds_stall = 85;
+    serve_set(stations, 22'h3fffff);
+    enqueue_frames(4, 100, 300);
+    settle();
+    stations.shuffle();
+    serve_set(stations, 22'h3fffff);
+    ds_stall = stall;
+  endtask
+
+  task automatic test_requests_all();
+    test_requests();
+    query_burst();
+  endtask
+
+  // TEST: QUEUE BINDING
+  task automatic fail_two(int s);
+    bit [255:0] fails;
+    fails = '0;
+    fails[0] = 1;
+    fails[2] = 1;
+    send_ba(make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fails)));
+  endtask
+
+  task automatic test_queues();
+    int holders [$];
+    int others [$];
+
+    watchdog_cycles = 400000;
+    start_engine();
+
+    // Every queue bound to bank 0, a seventeenth station of bank 0 waits
+    for (int s = 0; s < 16; s++)
+      holders.push_back(s);
+    foreach (holders[i])
+      setup_at_head(holders[i], 12'($urandom()));
+    setup_at_head(20, 12'($urandom()));
+    enqueue_frames(8, 100, 300);
+    settle();
+    serve_set(holders, 22'h3fffff);
+    serve_set('{20}, 22'h3fffff);
+    foreach (holders[i])
+      fail_two(holders[i]);
+    settle();
+    if (model.bound_count() != 16)
+      fail("queue set-up did not bind every queue");
+    fail_two(20);
+    step(40);
+    if (model.pending_beats() == 0)
+      fail("the seventeenth station's runs were not held in the model");
+
+    // A set-up and a request pass the held bank
+    setup_at_head(30, 12'd9);
+    send_ba(make_ba(70, 12'd0, 0, '0));
+    enqueue_frames(4, 100, 300);
+    settle();
+    serve_set('{3}, 22'h3fffff);
+    serve_set('{20, 30}, 22'h3fffff);
+    serve_set(holders, 22'h3fffff);
+
+    // Sixteen stations outside bank 0 hold every queue and are deactivated through the ring
+    for (int i = 0; i < 16; i++)
+      others.push_back(64 * (1 + i % 3) + 2 * i);
+    foreach (others[i])
+      setup_at_head(others[i], 12'($urandom()));
+    enqueue_frames(8, 100, 300);
+    settle();
+    serve_set(others, 22'h3fffff);
+    serve_set('{20}, 22'h3fffff);
+    foreach (others[i])
+      fail_two(others[i]);
+    settle();
+    fail_two(20);
+    step(40);
+    setup_at_head(31, 12'd3);
+    foreach (others[i])
+      setup_station(others[i], 12'd0, 11'd0, 4'd0, 0);
+    settle();
+    if (model.pending_beats() != 0)
+      fail("the seventeenth station's runs are still held in the model");
+    serve_set('{20, others[0], others[5], 31}, 22'h3fffff);
+    foreach (others[i])
+      setup_at_head(others[i], 12'($urandom()));
+    enqueue_frames(3, 100, 300);
+    settle();
+    serve_set(others, 22'h3fffff);
+    check_counters();
+  endtask
+
+  // Serve a request set whose outcome is one of two model states, and keep the one that matches
+  task automatic serve_either(int stations [$], inout mre_model other);
+    sr_word_t  requests [$];
+    expect_q   mine [$];
+    expect_q   theirs [$];
+    ds_word_t  words [$];
+    bit        mine_ok;
+    bit        theirs_ok;
+
+    foreach (stations[i]) begin
+      requests.push_back(make_request(stations[i], i % 16, 22'h3fffff, i == stations.size() - 1));
+      mine.push_back(model.serve(requests[i]));
+      theirs.push_back(other.serve(requests[i]));
+    end
+    ds_manual = 1;
+    foreach (requests[i])
+      sr_fifo.push_back(requests[i]);
+    mine_ok = 1;
+    theirs_ok = 1;
+    foreach (requests[i]) begin
+      collect_user(words, 2000);
+      mine_ok &= same_user(mine[i], words);
+      theirs_ok &= same_user(theirs[i], words);
+      if (!mine_ok && !theirs_ok) begin
+        fail($sformatf("station %0d: user matches neither order of a late block ack", stations[i]));
+        foreach (words[j])
+          $display("    seen %s", ds_text(words[j]));
+        break;
+      end
+    end
+    ds_manual = 0;
+    $display("late block ack: users match the order %0s", mine_ok && theirs_ok ? "either" : mine_ok ? "report first" : "block ack first");
+    if (!mine_ok && theirs_ok) begin
+      model = other;
+      other = new model;
+    end
+    settle();
+  endtask
+
+  // A block ack waits behind a held extractor while a newer user of its station reports
+  task automatic late_block_ack();
+    int         holders [$];
+    int         y;
+    bit [255:0] fails;
+    ba_word_t   late;
+    sr_word_t   r;
+    mre_model   ba_first;
+
+    for (int s = 32; s < 48; s++)
+      holders.push_back(s);
+    foreach (holders[i])
+      setup_at_head(holders[i], 12'($urandom()));
+    setup_at_head(50, 12'($urandom()));
+    enqueue_frames(12, 100, 300);
+    settle();
+    serve_set(holders, 22'h3fffff);
+    serve_set('{50}, 22'h3fffff);
+    foreach (holders[i])
+      fail_two(holders[i]);
+    settle();
+
+    // Station 50 fails 12 runs with no queue free, which holds the extractor of bank 0
+    fails = '0;
+    for (int j = 0; j < 12; j++)
+      fails[2 * j] = 1;
+    send_ba(make_ba(50, model.ws[50], 0, ack_bitmap(50, model.ws[50], 0, fails)));
+    step(40);
+
+    // The late block ack covers copies that the next user of station 33 is about to send
+    y = 33;
+    enqueue_frames(6, 100, 300);
+    settle();
+    late = make_ba(y, model.ws[y], 1, ack_bitmap(y, model.ws[y], 1, '0));
+    ba_accept_log.delete();
+    ba_fifo.push_back(late);
+    step(20);
+    if (ba_accept_log.size() > 0)
+      $display("late block ack accepted at cycle %0d", ba_accept_log[0]);
+    r = make_request(y, 0, 22'h3fffff, 1);
+    ba_first = new model;
+    ba_first.block_ack(late);
+    void'(ba_first.serve(r));
+    send_request(r);
+    model.block_ack(late);
+    settle();
+    if (model.pending_beats() == 0)
+      fail($sformatf("station %0d: the late block ack extracted no duplicates in the model", y));
+
+    // Serving another holder frees a queue for any duplicates, which are then retried
+    serve_either('{34}, ba_first);
+    serve_either('{y, 50}, ba_first);
+    send_ba(make_ba(y, model.ws[y], 1, ack_bitmap(y, model.ws[y], 1, '0)));
+    settle();
+    serve_set(holders, 22'h3fffff);
+    check_counters();
+  endtask
+
+  // Deactivation with runs queued and while the station's user is in service
+  task automatic station_release();
+    int         s;
+    bit [255:0] fails;
+    longint     limit;
+    int         first;
+
+    s = 52;
+    setup_at_head(s, 12'd600);
+    enqueue_frames(60, 100, 300);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+    for (int round = 0; round < 2; round++) begin
+      fails = '0;
+      for (int j = 0; j < 20; j++)
+        fails[2 * j] = 1;
+      send_ba(make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fails)));
+      settle();
+      if (round == 1) begin
+        first = ds_transfers;
+        send_request(make_request(s, 0, 22'h3fffff, 1));
+        limit = cycle + 400;
+        while (ds_transfers == first && cycle < limit)
+          step(1);
+      end
+      setup_station(s, 12'd0, 11'd0, model.tid[s], 0);
+      settle();
+      if (model.queued_runs(s) != 0)
+        fail($sformatf("station %0d: model still holds runs after the release", s));
+
+      // Only fresh copies after the restart, so an old run left behind would show as a retry
+      setup_at_head(s, 12'd590 - 12'(round), -2);
+      settle();
+      serve_set('{s}, 22'h3fffff);
+      enqueue_frames(40, 100, 300);
+      settle();
+      serve_set('{s}, 22'h3fffff);
+    end
+  endtask
+
+  // Deactivation races block acks of its station, the outcome is read back from the counters
+  task automatic setup_mid_traffic();
+    int         s;
+    int         other;
+    bit [255:0] fails;
+    bit [31:0]  dropped;
+    int         sent_acks;
+
+    s = 54;
+    other = 55;
+    setup_at_head(s, 12'd300);
+    setup_at_head(other, 12'd10);
+    enqueue_frames(80, 100, 300);
+    settle();
+    serve_set('{s, other}, 22'h3fffff);
+    for (int delay = 0; delay < 12; delay += 2) begin
+      bit [31:0] dropped_before;
+      enqueue_frames(8, 100, 300);
+      settle();
+      dropped_before = model.ba_dropped;
+      sent_acks = 0;
+
+      // Block acks with failures for the station and reports of another station of its bank
+      for (int i = 0; i < 3; i++) begin
+        fails = '0;
+        fails[4 * i + 1] = 1;
+        fails[4 * i + 2] = 1;
+        ba_fifo.push_back(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+        sent_acks++;
+      end
+      send_request(make_request(other, 1, budget_for(other, 6), 1));
+      step(delay);
+      setup_station(s, 12'd0, 11'd0, model.tid[s], 0);
+      settle();
+
+      // Each block ack is applied and released, stale, or meets the inactive station
+      reg_read_raw(REG_BA_DROPPED, dropped);
+      if (dropped < dropped_before || dropped > dropped_before + 32'(sent_acks))
+        fail($sformatf("set-up race at delay %0d: BA_DROPPED %0d, expected %0d to %0d", delay, dropped, dropped_before, dropped_before + sent_acks));
+      model.ba_dropped = dropped;
+      setup_at_head(s, 12'd300 + 12'(delay), -3);
+      enqueue_frames(6, 100, 300);
+      settle();
+      serve_set('{s, other}, 22'h3fffff);
+    end
+  endtask
+
+  // One-copy runs keep arriving from three banks while a user streams its retries
+  task automatic intake_while_serving();
+    int         served;
+    int         feeders [$];
+    bit [255:0] fails;
+    longint     start;
+    longint     stalled;
+    int         taken;
+    int         runs;
+
+    served = 60;
+    feeders = '{64 + 20, 128 + 20, 192 + 20, 64 + 21, 128 + 21, 192 + 21};
+    setup_at_head(served, 12'd900);
+    foreach (feeders[i])
+      setup_at_head(feeders[i], 12'($urandom()));
+    enqueue_frames(200, 64, 200);
+    settle();
+    serve_set('{served}, 22'h3fffff);
+    serve_set(feeders, 22'h3fffff);
+    fails = '0;
+    for (int j = 0; j < 60; j++)
+      fails[2 * j] = 1;
+    send_ba(make_ba(served, model.ws[served], 1, ack_bitmap(served, model.ws[served], 1, fails)));
+    settle();
+
+    // Every feeder fails 48 one-copy runs, then more block acks queue behind them at the ingest
+    send_request(make_request(served, 0, 22'h3fffff, 1));
+    step(20);
+    start = cycle;
+    stalled = 0;
+    taken = ba_accepted;
+    runs = 0;
+    foreach (feeders[i]) begin
+      int f;
+      f = feeders[i];
+      fails = '0;
+      for (int j = 0; j < 48; j++)
+        fails[2 * j] = 1;
+      send_ba(make_ba(f, model.ws[f], 1, ack_bitmap(f, model.ws[f], 1, fails)));
+      runs += model.last_runs.size();
+    end
+    for (int round = 0; round < 4; round++)
+      foreach (feeders[i])
+        send_ba(make_ba(feeders[i], model.ws[feeders[i]], 0, ack_bitmap(feeders[i], model.ws[feeders[i]], 0, '0)));
+    while ((ba_fifo.size() > 0 || ba_valid) && cycle < start + 600) begin
+      step(1);
+      if (ba_valid && !ba_ready)
+        stalled++;
+    end
+    if (cycle >= start + 600)
+      fail("block acks were not taken while a user streamed one-copy retries");
+    $display("intake while serving: %0d block acks with %0d runs taken in %0d cycles, %0d cycles not ready, %0d descriptors of the user still to come",
+             ba_accepted - taken, runs, cycle - start, stalled, ds_expected.size());
+    if (ds_expected.size() == 0)
+      fail("the served user ended before the intake finished, so intake and reads never met");
+    settle();
+    serve_set(feeders, 22'h3fffff);
+  endtask
+
+  task automatic test_queues_all();
+    test_queues();
+    late_block_ack();
+    station_release();
+    setup_mid_traffic();
+    intake_while_serving();
+  endtask
+
+  // TEST: RANDOM TRAFFIC
+  int pool [$];
+
+  task automatic random_block_acks(int count, int fail_percent);
+    for (int n = 0; n < count; n++) begin
+      int         s;
+      int         kind;
+      bit [11:0]  ssn;
+      bit         long_bitmap;
+      bit [255:0] fails;
+      bit [255:0] bitmap;
+      ba_word_t   w;
+      mre_model   trial;
+      s = pool[$urandom_range(pool.size() - 1)];
+      kind = $urandom_range(99);
+      long_bitmap = $urandom_range(1);
+      fails = '0;
+      for (int i = 0; i < 256; i++)
+        fails[i] = $urandom_range(99) < fail_percent;
+      if (kind < 70)
+        ssn = model.ws[s];
+      else if (kind < 85)
+        ssn = model.ws[s] + 12'($urandom_range(model.outstanding(s)));
+      else if (kind < 95)
+        ssn = model.ws[s] - 12'($urandom_range(40, 1));
+      else
+        ssn = model.ws[s] + 12'($urandom_range(2047, 300));
+      bitmap = ack_bitmap(s, ssn, long_bitmap, fails);
+      w = make_ba(s, ssn, long_bitmap, bitmap);
+      if ($urandom_range(99) < 3)
+        w.tid = w.tid ^ 4'd2;
+      if ($urandom_range(99) < 2)
+        w.link_id = w.link_id ^ 6'd4;
+      if ($urandom_range(99) < 2)
+        w.fragment[3] = 1;
+      trial = new model;
+      trial.block_ack(w);
+      if (trial.pending_beats() == 0)
+        send_ba(w);
+    end
+  endtask
+
+  int last_users [$];
+
+  task automatic random_round(int users);
+    // Frames, some of them refused
+    for (int i = 0; i < $urandom_range(40, 0); i++) begin
+      if ($urandom_range(99) < 4)
+        send_gq(model.gft_head + 11'd1, 11'd100, 28'($urandom()));
+      else if ($urandom_range(99) < 3)
+        send_gq(model.gft_head, 11'd100, 28'($urandom()), 14'($urandom_range(16383, 1)));
+      else
+        send_gq(model.gft_head, 11'($urandom_range(1600, 1)), 28'($urandom()));
+    end
+    random_block_acks($urandom_range(12, 1), $urandom_range(40, 0));
+    settle();
+
+    // One PPDU
+    for (int i = 0; i < users; i++) begin
+      int s;
+      longint budget;
+      s = $urandom_range(99) < 8 ? $urandom_range(255) : pool[$urandom_range(pool.size() - 1)];
+      case ($urandom_range(3))
+        0:       budget = 0;
+        1:       budget = $urandom_range(3000);
+        2:       budget = budget_for(s, $urandom_range(20));
+        default: budget = 22'h3fffff;
+      endcase
+      send_request(make_request(s, i, budget, i == users - 1));
+      last_users.push_back(s);
+    end
+    settle();
+  endtask
+
+  task automatic random_traffic(int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      last_users.delete();
+      random_round($urandom_range(16, 1));
+
+      // Restart a station that the last PPDU left alone
+      if ($urandom_range(99) < 15) begin
+        int s;
+        s = pool[$urandom_range(pool.size() - 1)];
+        if (!(s inside {last_users})) begin
+          setup_station(s, 12'($urandom()), 11'(12'(model.gft_head) - 12'($urandom())), 4'($urandom()), 0);
+          if ($urandom_range(3) != 0)
+            setup_at_head(s, 12'($urandom()), $urandom_range(10));
+          settle();
+        end
+      end
+      if ($urandom_range(99) < 10)
+        check_counters();
+    end
+  endtask
+
+  task automatic random_pool(int count);
+    pool.delete();
+    while (pool.size() < count) begin
+      int s;
+      s = $urandom_range(255);
+      if (!(s inside {pool}))
+        pool.push_back(s);
+    end
+    foreach (pool[i])
+      setup_at_head(pool[i], 12'($urandom()), $urandom_range(20));
+  endtask
+
+  task automatic test_random(int rounds);
+    watchdog_cycles = 400000;
+    start_engine();
+    random_pool(12);
+    enqueue_frames(40, 1, 1600);
+    settle();
+    random_traffic(rounds);
+    check_counters();
+  endtask
+
+  task automatic test_stalls();
+    ba_stall = 40;
+    gq_stall = 40;
+    sr_stall = 40;
+    ds_stall = 40;
+    test_random(30);
+  endtask
+
+  // TEST: RING
+  task automatic expect_forward(ring_word_t w, ring_word_t expected);
+    ring_word_t response;
+    bit         lost;
+    ring_transfer(w, response, lost, 200);
+    if (lost)
+      fail($sformatf("ring word %h was not forwarded", w));
+    else if (response != expected)
+      fail($sformatf("ring word %h forwarded as %h, expected %h", w, response, expected));
+  endtask
+
+  task automatic test_ring();
+    ring_word_t w;
+    ring_word_t busy;
+    ring_word_t response;
+    bit         lost;
+    bit [31:0]  data;
+
+    watchdog_cycles = 400000;
+    start_engine();
+
+    // Register map
+    for (int i = 0; i < 12; i++)
+      reg_check(8'(i));
+    reg_check(8'd100);
+    reg_check(8'd255);
+    reg_write(REG_CONFIG, 32'h0000_0015);
+    reg_check(REG_CONFIG);
+    reg_write(REG_CONFIG, 32'hffff_ffea);
+    reg_check(REG_CONFIG);
+    reg_write(REG_SETUP_DATA, 32'hffff_ffff);
+    reg_check(REG_SETUP_DATA);
+    reg_write(REG_SETUP_DATA, 32'h0123_4567);
+    reg_check(REG_SETUP_DATA);
+    for (int i = 0; i < 12; i++)
+      if (!(i inside {1, 2, 3}))
+        reg_write(8'(i), $urandom());
+    reg_write(8'd77, 32'h1);
+    for (int i = 0; i < 12; i++)
+      reg_check(8'(i));
+
+    // Counters from the ports
+    setup_at_head(3, 12'd10);
+    setup_at_head(200, 12'd4090);
+    enqueue_frames(10, 10, 20);
+    send_gq(model.gft_head + 11'd3, 11'd10, 28'd1);
+    send_gq(model.gft_head, 11'd10, 28'd1, 14'd1);
+    send_gq(model.gft_head, 11'd10, 28'd1, 14'h2000);
+    begin
+      ba_word_t b;
+      b = make_ba(3, 12'd10, 0, '0);
+      b.link_id = b.link_id ^ 6'd1;
+      send_ba(b);
+      b.fragment = 4'b1000;
+      send_ba(b);
+      b = make_ba(3, 12'd10, 0, '0);
+      b.fragment = 4'b0110;
+      send_ba(b);
+      send_ba(make_ba(4, 12'd10, 0, '0));
+      send_ba(make_ba(3, 12'd11, 0, '0));
+    end
+    settle();
+    serve_set('{3, 200, 9}, 22'h3fffff);
+    check_counters();
+    reg_check(REG_DESCRIPTORS);
+
+    // Forwarding
+    w = '0;
+    w.hop = 5'd3;
+    w.index = 8'd4;
+    w.data = 32'hdead_beef;
+    response = w;
+    response.hop = 5'd2;
+    expect_forward(w, response);
+    w.done = 1;
+    w.error = 1;
+    expect_forward(w, w);
+    w.hop = 0;
+    w.error = 0;
+    expect_forward(w, w);
+    w = '0;
+    w.hop = 5'd31;
+    w.write = 1;
+    w.data = 32'h1234_5678;
+    response = w;
+    response.hop = 5'd30;
+    expect_forward(w, response);
+
+    // Busy node, and forwarding while serving
+    for (int gap = 0; gap < 4; gap++) begin
+      ring_word_t first;
+      ring_word_t through;
+      ring_word_t busy_out;
+      ring_word_t through_out;
+      int         busy_at;
+      int         through_at;
+      int         answer_at;
+      first = '0;
+      first.index = REG_ID;
+      busy = '0;
+      busy.index = REG_CONFIG;
+      busy.write = 1;
+      busy.data = 32'h3f;
+      through = '0;
+      through.hop = 5'd1;
+      through.index = 8'd2;
+      busy_out = busy;
+      busy_out.done = 1;
+      busy_out.error = 1;
+      through_out = through;
+      through_out.hop = 0;
+      ring_fifo.push_back(first);
+      repeat (gap) @(negedge ring_clk);
+      ring_fifo.push_back(busy);
+      ring_fifo.push_back(through);
+      repeat (60) @(negedge ring_clk);
+      busy_at = -1;
+      through_at = -1;
+      answer_at = -1;
+      foreach (ring_seen[i]) begin
+        if (ring_seen[i] == busy_out)
+          busy_at = i;
+        else if (ring_seen[i] == through_out)
+          through_at = i;
+        else if (ring_seen[i].done && ring_seen[i].index == REG_ID) begin
+          answer_at = i;
+          check_response(first, ring_seen[i], 0, 1, ENGINE_ID);
+        end
+      end
+      if (ring_seen.size() != 3 || busy_at < 0 || through_at < busy_at || answer_at < 0)
+        fail($sformatf("busy case %0d: %0d words came back, busy at %0d, forwarded at %0d, answer at %0d",
+                       gap, ring_seen.size(), busy_at, through_at, answer_at));
+      ring_seen.delete();
+    end
+    reg_check(REG_CONFIG);
+
+    // An answer waits for a gap in forwarded traffic
+    w = '0;
+    w.index = REG_GFT_HEAD;
+    ring_fifo.push_back(w);
+    for (int i = 0; i < 30; i++) begin
+      ring_word_t through;
+      through = '0;
+      through.hop = 5'd2;
+      through.data = 32'(i);
+      ring_fifo.push_back(through);
+    end
+    repeat (80) @(negedge ring_clk);
+    if (ring_seen.size() != 31)
+      fail($sformatf("stream case: %0d words came back, expected 31", ring_seen.size()));
+    else begin
+      int index;
+      index = 0;
+      foreach (ring_seen[i]) begin
+        if (ring_seen[i].done) begin
+          check_response(w, ring_seen[i], 0, 1, {21'd0, model.gft_head});
+          if (i != 30)
+            fail($sformatf("stream case: the answer left at word %0d, inside the forwarded stream", i));
+        end
+        else begin
+          if (ring_seen[i].hop != 1 || ring_seen[i].data != 32'(index))
+            fail($sformatf("stream case: word %0d is %h", i, ring_seen[i]));
+          index++;
+        end
+      end
+    end
+    ring_seen.delete();
+    check_counters();
+  endtask
+
+  // Fresh copies only from the newest 1024 frames, across the wrap of the 2048-row table
+  task automatic gft_wrap();
+    int lags [$];
+    int stations [$];
+
+    enqueue_frames(2100, 1, 40);
+    settle();
+    reg_check(REG_GFT_HEAD);
+    lags = '{100, 1023, 1024, 1025, 1500, 0, -4};
+    foreach (lags[i]) begin
+      stations.push_back(160 + i);
+      setup_at_head(160 + i, 12'(500 * i), -lags[i]);
+    end
+    settle();
+    serve_set(stations, 22'h3fffff);
+    enqueue_frames(6, 1, 40);
+    settle();
+    serve_set(stations, 22'h3fffff);
+    reg_check(REG_GFT_HEAD);
+  endtask
+
+  // Enqueue words wait while descriptor reads use the table, and every one of them lands
+  task automatic enqueue_checks();
+    int     s;
+    int     later;
+    longint waited;
+    longint limit;
+
+    s = 170;
+    later = 171;
+    setup_at_head(s, 12'd2000);
+    enqueue_frames(56, 1, 40);
+    settle();
+    serve_set('{s}, 22'h3fffff);
+    enqueue_frames(200, 1, 40);
+    settle();
+    setup_at_head(later, 12'd50);
+
+    // The window of the first station is full after this user, so new frames give it nothing
+    send_request(make_request(s, 0, 22'h3fffff, 1));
+    step(12);
+    enqueue_frames(120, 1, 1600);
+    waited = 0;
+    limit = cycle + 4000;
+    while ((gq_fifo.size() > 0 || gq_valid) && cycle < limit) begin
+      step(1);
+      if (gq_valid && !gq_ready)
+        waited++;
+    end
+    if (waited == 0)
+      fail("enqueue never waited while a user read the table every cycle");
+    $display("enqueue checks: enqueue not ready for %0d cycles during the descriptor stream", waited);
+    settle();
+    serve_set('{later}, 22'h3fffff);
+
+    // Frame other than the head and reserved bits set
+    send_gq(model.gft_head + 11'd1, 11'd10, 28'd1);
+    send_gq(model.gft_head - 11'd1, 11'd10, 28'd1);
+    send_gq(model.gft_head, 11'd10, 28'd1, 14'h0001);
+    send_gq(model.gft_head, 11'd10, 28'd1, 14'h2000);
+    settle();
+    check_counters();
+  endtask
+
+  task automatic test_ring_all();
+    test_ring();
+    gft_wrap();
+    enqueue_checks();
+  endtask
+
+  // TEST: RESETS
+  // Requested stations stop by budget before any copy that the other traffic could change
+  task automatic launch_traffic();
+    int requested [$];
+    int others [$];
+    foreach (pool[i])
+      if (i % 2 == 0)
+        requested.push_back(pool[i]);
+      else
+        others.push_back(pool[i]);
+    foreach (requested[i]) begin
+      int available;
+      available = model.copies_available(requested[i]);
+      if (available >= 2)
+        send_request(make_request(requested[i], i, budget_for(requested[i], available - 1), i == requested.size() - 1));
+    end
+    for (int n = 0; n < 6; n++) begin
+      int         s;
+      bit [255:0] fails;
+      ba_word_t   w;
+      mre_model   trial;
+      s = others[$urandom_range(others.size() - 1)];
+      fails = '0;
+      for (int i = 0; i < 256; i++)
+        fails[i] = $urandom_range(99) < 20;
+      w = make_ba(s, model.ws[s], $urandom_range(1), ack_bitmap(s, model.ws[s], 1, fails));
+      trial = new model;
+      trial.block_ack(w);
+      if (trial.pending_beats() == 0)
+        send_ba(w);
+    end
+    for (int i = 0; i < 10; i++)
+      send_gq(model.gft_head, 11'($urandom_range(800, 1)), 28'($urandom()));
+  endtask
+
+  // Core reset: held port words are taken after the sweep, against the reset state
+  task automatic core_reset_begin();
+    #($urandom_range(900) * period_ns / 1000.0);
+    rst_n = 0;
+    ds_ignore_until = cycle + RESET_ACT + 1;
+    ba_fifo.delete();
+    gq_fifo.delete();
+    sr_fifo.delete();
+  endtask
+
+  task automatic core_reset_end();
+    #($urandom_range(900) * period_ns / 1000.0);
+    ba_fifo.delete();
+    gq_fifo.delete();
+    sr_fifo.delete();
+    rst_n = 1;
+    model.reset_core();
+    ds_expected.delete();
+    for (int s = 0; s < 256; s++)
+      fresh_known[s] = 0;
+    if (ba_valid)
+      model.block_ack(ba_data);
+    if (gq_valid)
+      void'(model.enqueue(gq_data));
+    if (sr_valid) begin
+      expect_q e;
+      e = model.serve(sr_data);
+      foreach (e[i])
+        ds_expected.push_back(e[i]);
+    end
+  endtask
+
+  task automatic after_core_reset();
+    longint released;
+    released = cycle;
+    wait_ready(90);
+    if (cycle - released > 81)
+      fail($sformatf("core inputs ready %0d cycles after rst_n rose", cycle - released));
+    settle();
+    check_counters();
+    reg_check(REG_CONFIG);
+    reg_write(REG_CONFIG, 32'($urandom_range(63, 1)));
+    foreach (pool[i])
+      setup_at_head(pool[i], 12'($urandom()), $urandom_range(8));
+    enqueue_frames(20, 1, 1600);
+    settle();
+    random_traffic(2);
+  endtask
+
+  task automatic core_reset_mid_traffic(int length);
+    ring_word_t w;
+    longint     start;
+    launch_traffic();
+    step($urandom_range(60, 5));
+    core_reset_begin();
+    step(length);
+    w = '0;
+    w.index = REG_CONFIG;
+    ring_fifo.push_back(w);
+    core_reset_end();
+    start = cycle;
+    while (ring_seen.size() == 0 && cycle < start + RING_TIMEOUT)
+      step(1);
+    if (ring_seen.size() == 0)
+      fail("ring read during a core reset got no answer");
+    else
+      check_response(w, ring_seen.pop_front(), 0, 1, 32'd0);
+    after_core_reset();
+  endtask
+
+  // Ring reset: the core keeps working, an access in flight may be lost
+  task automatic ring_reset_pulse(int length);
+    @(negedge ring_clk);
+    #($urandom_range(4000) / 1000.0);
+    ring_rst_n = 0;
+    repeat (length) @(posedge ring_clk);
+    #($urandom_range(4000) / 1000.0 + 1.0);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic first_ring_word_after_release();
+    ring_word_t w;
+    ring_word_t response;
+    bit         lost;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_fifo.delete();
+    ring_seen.delete();
+    w = '0;
+    w.index = REG_ID;
+    ring_transfer(w, response, lost);
+    if (lost)
+      fail("ring word at the third edge after ring_rst_n rose got no answer");
+    else
+      check_response(w, response, 0, 1, ENGINE_ID);
+  endtask
+
+  task automatic ring_reset_mid_traffic(int length);
+    ring_word_t w;
+    bit [31:0]  prior;
+    bit [31:0]  data;
+    bit [31:0]  value;
+    prior = {5'd0, model.setup_data};
+    value  = 32'($urandom_range(32'h7ff_ffff));
+    launch_traffic();
+    w = '0;
+    w.write = 1;
+    w.index = REG_SETUP_DATA;
+    w.data  = value;
+    ring_fifo.push_back(w);
+    repeat ($urandom_range(8)) @(negedge ring_clk);
+    ring_reset_pulse(length);
+    first_ring_word_after_release();
+    settle();
+    reg_read_raw(REG_SETUP_DATA, data);
+    if (data != value && data != prior)
+      fail($sformatf("SETUP_DATA %h after a ring reset, expected %h or %h", data, prior, value));
+    model.setup_data = 27'(data);
+    ring_seen.delete();
+    check_counters();
+    random_traffic(2);
+  endtask
+
+  task automatic reset_start();
+    watchdog_cycles = 400000;
+    start_engine();
+    random_pool(8);
+    enqueue_frames(40, 1, 1600);
+    settle();
+    random_traffic(3);
+  endtask
+
+  task automatic test_core_reset();
+    reset_start();
+    for (int i = 0; i < 3; i++)
+      core_reset_mid_traffic(CORE_RESET_CYCLES + $urandom_range(20));
+  endtask
+
+  task automatic test_ring_reset();
+    reset_start();
+    for (int i = 0; i < 3; i++)
+      ring_reset_mid_traffic(RING_RESET_CYCLES + $urandom_range(4));
+  endtask
+
+  task automatic test_min_resets();
+    reset_start();
+    core_reset_mid_traffic(CORE_RESET_CYCLES);
+    ring_reset_mid_traffic(RING_RESET_CYCLES);
+
+    // Both together at their minimum lengths
+    for (int i = 0; i < 2; i++) begin
+      launch_traffic();
+      step($urandom_range(40));
+      fork
+        begin
+          core_reset_begin();
+          step(CORE_RESET_CYCLES);
+          core_reset_end();
+        end
+        ring_reset_pulse(RING_RESET_CYCLES);
+      join
+      first_ring_word_after_release();
+      after_core_reset();
+    end
+  endtask
+
+  // Resets in each cycle of one ring access
+  task automatic crossing_case(int kind, int delay, int duration);
+    ring_word_t w;
+    bit [31:0]  prior;
+    bit [31:0]  value;
+    bit [31:0]  data;
+    longint     start;
+    prior = {26'd0, model.link_id};
+    value  = prior ^ 32'h15;
+    w = '0;
+    w.write = 1;
+    w.index = REG_CONFIG;
+    w.data  = value;
+    ring_seen.delete();
+    ring_fifo.push_back(w);
+    start = cycle;
+    step(delay);
+    if (kind == 0) begin
+      core_reset_begin();
+      step(CORE_RESET_CYCLES);
+      core_reset_end();
+    end
+    else if (kind == 1)
+      ring_reset_pulse(RING_RESET_CYCLES);
+    else
+      fork
+        begin
+          core_reset_begin();
+          step(CORE_RESET_CYCLES);
+          core_reset_end();
+        end
+        ring_reset_pulse(RING_RESET_CYCLES);
+      join
+    if (kind != 0)
+      first_ring_word_after_release();
+    wait_ready(90);
+    step(duration + 20);
+
+    // Answers allowed for each reset
+    if (kind == 0) begin
+      if (ring_seen.size() != 1)
+        fail($sformatf("core reset %0d cycles into an access: %0d answers", delay, ring_seen.size()));
+      else
+        check_response(w, ring_seen[0], 0, 1, value);
+    end
+    else if (ring_seen.size() > 1)
+      fail($sformatf("reset kind %0d at %0d cycles: %0d answers", kind, delay, ring_seen.size()));
+    else if (ring_seen.size() == 1)
+      check_response(w, ring_seen[0], 0, 1, value);
+    ring_seen.delete();
+    reg_read_raw(REG_CONFIG, data);
+    if (kind == 2 && data != 0)
+      fail($sformatf("both resets at %0d cycles: CONFIG %h, no access may be performed", delay, data));
+    if (data != value && data != prior && data != 0)
+      fail($sformatf("reset kind %0d at %0d cycles: CONFIG %h", kind, delay, data));
+    model.link_id = 6'(data);
+    // Counters after every fourth core reset only, because six ring reads cost more than the case itself
+    if (kind != 1) begin
+      if (delay % 4 == 0)
+        check_counters();
+      for (int s = 0; s < 256; s++)
+        fresh_known[s] = 0;
+    end
+  endtask
+
+  task automatic test_crossing_reset();
+    ring_word_t w;
+    ring_word_t response;
+    bit         lost;
+    longint     start;
+    int         duration;
+    watchdog_cycles = 400000;
+    start_engine();
+
+    // Length of one access in clk cycles
+    w = '0;
+    w.index = REG_ID;
+    start = cycle;
+    ring_transfer(w, response, lost);
+    duration = int'(cycle - start);
+    $display("one ring access takes %0d clk cycles", duration);
+    step(200);
+    for (int d = 0; d <= duration + 10; d++)
+      crossing_case(0, d, duration);
+    for (int d = 0; d <= duration + 10; d += 3)
+      crossing_case(1, d, duration);
+    for (int d = 0; d <= duration + 10; d += 3)
+      crossing_case(2, d, duration);
+  endtask
+
+  task automatic finish_test();
+    settle();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    errors      = 0;
+    cycle       = 0;
+    model       = new();
+    ds_manual   = 0;
+    ba_stall    = 0;
+    gq_stall    = 0;
+    sr_stall    = 0;
+    ds_stall    = 0;
+    ds_ignore_until = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s seed %0d clk %f ns ring phase %f ns", test_name, seed, period_ns, ring_phase_ns);
+    case (test_name)
+      "sustained_workload", "workload", "ba_back_to_back", "queue_intake", "descriptor_rate", "first_copy_latency":
+        test_workload();
+      "window":                 begin start_engine(); test_window(); end
+      "ba_ahead_beyond_next":   begin start_engine(); ba_ahead_beyond_next(); end
+      "ahead_then_ba":          begin start_engine(); ahead_then_ba(); end
+      "ba_behind_window":       begin start_engine(); ba_behind_window(); end
+      "ingest_checks":          begin start_engine(); ingest_checks(); end
+      "report_window_bits":     begin start_engine(); report_window_bits(); end
+      "same_station_report":    begin start_engine(); same_station_report(); end
+      "requests":               test_requests_all();
+      "same_station_requests", "budget_stop", "empty_user":
+        test_requests();
+      "query_burst":            begin start_engine(); query_burst(); end
+      "queues":                 test_queues_all();
+      "all_queues_bound":       test_queues();
+      "late_block_ack":         begin start_engine(); late_block_ack(); end
+      "station_release":        begin start_engine(); station_release(); end
+      "setup_mid_traffic":      begin start_engine(); setup_mid_traffic(); end
+      "intake_while_serving":   begin start_engine(); intake_while_serving(); end
+      "random":                 test_random(40);
+      "stalls":                 test_stalls();
+      "ring":                   test_ring_all();
+      "ring_registers":         test_ring();
+      "gft_wrap":               begin start_engine(); gft_wrap(); end
+      "enqueue_checks":         begin start_engine(); enqueue_checks(); end
+      "core_reset_mid_traffic", "core_reset":
+        test_core_reset();
+      "ring_reset_mid_traffic", "ring_reset":
+        test_ring_reset();
+      "both_resets":            begin test_min_resets(); test_crossing_reset(); end
+      "min_resets":             test_min_resets();
+      "crossing_reset":         test_crossing_reset();
+      default:                  fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+endmodule
