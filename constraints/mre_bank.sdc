@@ -69,3 +69,9 @@ set_input_delay {*}$core -max $input_delay [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max $output_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# In the flow mode scan_en is timed only so that shift paths get hold repair. Sign-off holds it constant
+# in both modes, so here it gets the whole period for its fan-out tree to every scan flop.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+}

@@ -132,7 +132,11 @@ module mre_bank
   logic       a3_valid;
   logic       a3_ba;
   logic       a3_setup;
-  logic [2:0] ba_in_flight;
+  logic       ba_pipe_one;     // block acks in A1 to A3, at least one
+  logic       ba_pipe_two;
+  logic       ba_pipe_three;
+  logic       ba_jobs_two;     // with the queued jobs, at least two
+  logic       ba_jobs_three;
   logic       take;
   logic [1:0] queued;
   logic       ba_room;
@@ -140,8 +144,12 @@ module mre_bank
 
   // A block ack takes one of two job places of the extractor, so it starts only while the block
   // acks in A1 to A3 and the queued jobs, less the one the extractor takes now, are fewer than two.
-  assign ba_in_flight = {2'd0, a1_ba} + {2'd0, a2_ba} + {2'd0, a3_ba} + {1'b0, queued};
-  assign ba_room      = (ba_in_flight - {2'd0, take}) < 3'd2;
+  assign ba_pipe_one   = a1_ba | a2_ba | a3_ba;
+  assign ba_pipe_two   = (a1_ba & a2_ba) | (a1_ba & a3_ba) | (a2_ba & a3_ba);
+  assign ba_pipe_three = a1_ba & a2_ba & a3_ba;
+  assign ba_jobs_two   = ba_pipe_two | (ba_pipe_one & queued != 2'd0) | queued[1];
+  assign ba_jobs_three = ba_pipe_three | (ba_pipe_two & queued != 2'd0) | (ba_pipe_one & queued[1]);
+  assign ba_room       = ~ba_jobs_two | (take & ~ba_jobs_three);
 
   mre_bank_arbiter u_arbiter (
     .clk             (clk),
@@ -166,6 +174,7 @@ module mre_bank
   );
 
   // A1 REGISTERS
+  logic [5:0]   a0_station;
   logic [255:0] a1_bitmap;
   logic [5:0]   a1_station;
   logic [11:0]  a1_sn;
@@ -193,20 +202,20 @@ module mre_bank
     end
   end
 
+  assign a0_station = start_setup ? su_word.station : start_request ? rq_head.station : ba_head.station;
+
   always_ff @(posedge clk) begin
-    a1_bitmap <= a0_bitmap;
+    a1_bitmap  <= a0_bitmap;
+    a1_station <= a0_station;
     if (start_setup) begin
-      a1_station <= su_word.station;
-      a1_sn      <= su_word.start_sn;
-      a1_tid     <= su_word.tid;
+      a1_sn  <= su_word.start_sn;
+      a1_tid <= su_word.tid;
     end else if (start_request) begin
-      a1_station <= rq_head.station;
-      a1_sn      <= rq_head.first_sn;
-      a1_tid     <= ba_head.tid;
+      a1_sn  <= rq_head.first_sn;
+      a1_tid <= ba_head.tid;
     end else begin
-      a1_station <= ba_head.station;
-      a1_sn      <= ba_head.ssn;
-      a1_tid     <= ba_head.tid;
+      a1_sn  <= ba_head.ssn;
+      a1_tid <= ba_head.tid;
     end
     a1_long   <= ba_head.long_bitmap;
     a1_count  <= rq_head.count;
@@ -220,7 +229,11 @@ module mre_bank
   logic [255:0] read_sent;
   logic [255:0] read_acked;
   logic [63:0]  read_row;
-  window_t      read_window;
+  logic [5:0]   a1_late_station;
+  window_t      a1_late_window;
+  window_t      a1_late_mask;
+  window_t      a1_late_fields;
+  window_t      a1_window;
   logic [5:0]   a3_station;
   logic         a4_write_sent;
   logic         a4_write_acked;
@@ -259,10 +272,20 @@ module mre_bank
     .read_data  (read_acked)
   );
 
+  // The window word is read in A0, a cycle ahead of the bitmaps, so that it reaches A2 from a
+  // register. That read shares its edge with the write of the operation started four cycles
+  // earlier, so the fields of that write are kept here and laid over the row in A1, whichever
+  // row the macro returns.
+  always_ff @(posedge clk) begin
+    a1_late_station <= write_row;
+    a1_late_window  <= a4_window;
+    a1_late_mask    <= window_write ? a4_mask[39:0] : '0;
+  end
+
   mre_regfile_64x64 u_wstate (
     .clk           (clk),
-    .read_enable   (a1_valid),
-    .read_address  (a1_station),
+    .read_enable   (start),
+    .read_address  (a0_station),
     .read_data     (read_row),
     .write_enable  (window_write),
     .write_address (write_row),
@@ -271,10 +294,12 @@ module mre_bank
   );
 
   // The upper 24 bits of the row are always zero and are not read.
-  assign read_window = read_row[39:0];
+  assign a1_late_fields = (a1_late_station == a1_station) ? a1_late_mask : '0;
+  assign a1_window      = (read_row[39:0] & ~a1_late_fields) | (a1_late_window & a1_late_fields);
 
   // A2 REGISTERS
   logic [255:0] a2_bitmap;
+  window_t      a2_window;
   logic [5:0]   a2_station;
   logic [11:0]  a2_sn;
   logic [11:0]  a2_sn_last;
@@ -305,8 +330,9 @@ module mre_bank
   end
 
   always_ff @(posedge clk) begin
-    a2_bitmap  <= a1_bitmap;
-    a2_station <= a1_station;
+    a2_bitmap   <= a1_bitmap;
+    a2_station  <= a1_station;
+    a2_window   <= a1_window;
     a2_sn      <= a1_sn;
     a2_sn_last <= a1_ba ? a1_sn + (a1_long ? 12'd256 : 12'd64) : a1_sn + {3'd0, a1_count};
     a2_full    <= a1_ba ? a1_long : a1_count[8];
@@ -327,6 +353,7 @@ module mre_bank
   logic [255:0] merge_acked;
   logic [255:0] merge_failed;
   window_t      merge_window;
+  logic [255:0] merge_start_up;
   logic         merge_drop;
   logic         merge_done;
   logic         report_applied;
@@ -339,11 +366,11 @@ module mre_bank
     .bypass         (a2_bypass),
     .read_sent      (read_sent),
     .read_acked     (read_acked),
-    .read_start     (read_window.start),
-    .read_next      (read_window.next_sn),
-    .read_offset    (read_window.offset),
-    .read_tid       (read_window.tid),
-    .read_active    (read_window.active),
+    .read_start     (a2_window.start),
+    .read_next      (a2_window.next_sn),
+    .read_offset    (a2_window.offset),
+    .read_tid       (a2_window.tid),
+    .read_active    (a2_window.active),
     .held_sent      (a4_sent),
     .held_acked     (a4_acked),
     .held_start     (a4_window.start),
@@ -368,6 +395,7 @@ module mre_bank
     .acked_out      (merge_acked),
     .failed         (merge_failed),
     .start_out      (merge_window.start),
+    .start_up       (merge_start_up),
     .next_out       (merge_window.next_sn),
     .offset_out     (merge_window.offset),
     .tid_out        (merge_window.tid),
@@ -406,6 +434,7 @@ module mre_bank
   logic [255:0] a3_sent;
   logic [255:0] a3_acked;
   logic [255:0] a3_failed;
+  logic [255:0] a3_start_up;
   window_t      a3_window;
   logic         a3_drop;
   logic         a3_merged;
@@ -430,6 +459,7 @@ module mre_bank
     a3_acked      <= merge_acked;
     a3_failed     <= merge_failed;
     a3_window     <= merge_window;
+    a3_start_up   <= merge_start_up;
     a3_drop       <= merge_drop;
     a3_merged     <= merge_done;
     a3_write_sent <= merge_done | report_applied | a2_setup;
@@ -447,6 +477,7 @@ module mre_bank
     .acked        (a3_acked),
     .failed       (a3_failed),
     .window_start (a3_window.start),
+    .start_up     (a3_start_up),
     .next_sn      (a3_window.next_sn),
     .sent_out     (retire_sent),
     .acked_out    (retire_acked),

@@ -30,11 +30,7 @@ module mre_bank_align (
   logic         end_inside;
   logic         end_near;
 
-  function automatic logic [255:0] at_or_above(input logic [7:0] position);
-    for (int p = 0; p < 256; p++) begin
-      at_or_above[p] = p >= int'(position);
-    end
-  endfunction
+  localparam logic [255:0] ONES = '1;
 
   // Circular range from low up to high, empty when both are equal.
   function automatic logic [255:0] circular(input logic [7:0] low, input logic [7:0] high,
@@ -55,9 +51,9 @@ module mre_bank_align (
   assign ahead_legal    = ahead & before_next;
 
   // THERMOMETERS
-  assign first_up = at_or_above(first[7:0]);
-  assign last_up  = at_or_above(last[7:0]);
-  assign start_up = at_or_above(window_start[7:0]);
+  assign first_up = ONES << first[7:0];
+  assign last_up  = ONES << last[7:0];
+  assign start_up = ONES << window_start[7:0];
 
   // RANGES
   assign span = circular(first[7:0], last[7:0], first_up, last_up) | {256{full}};

@@ -33,19 +33,42 @@ module mre_bank_extract_encode #(
   logic                   send;
   fail_run_t [LANES-1:0]  runs;
 
-  // Position of the set bit that has exactly rank set bits below it.
+  // Count of set bits up to the next nibble, as a thermometer (bit i for more than i).
+  function automatic logic [LANES-1:0] count_past(input logic [LANES-1:0] count, input logic [3:0] bits);
+    logic [LANES+1:0] at_least;
+    logic             one;
+    logic             two;
+    at_least   = {count, 2'b11};
+    one        = bits != 4'd0;
+    two        = (bits[0] & bits[2]) | (bits[3] & (bits[0] | bits[1]));
+    count_past = count | ({LANES{one}} & at_least[LANES:1]) | ({LANES{two}} & at_least[LANES-1:0]);
+  endfunction
+
+  // Position of the set bit that has exactly rank set bits below it. The bits are run starts or
+  // ends, which are never neighbours, so a nibble holds at most two and its second is bit 2 or 3.
   function automatic logic [3:0] ranked(input logic [15:0] bits, input logic [LANES-1:0] rank);
-    logic [LANES:0] below;
-    below  = {{LANES{1'b0}}, 1'b1};
-    ranked = '0;
-    for (int j = 0; j < 16; j++) begin
-      for (int m = 0; m < LANES; m++) begin
-        ranked = ranked | ({4{bits[j] & rank[m] & below[m] & ~below[m+1]}} & 4'(j));
-      end
-      if (bits[j]) begin
-        below = {below[LANES-1:0], 1'b1};
-      end
+    logic [3:0][LANES-1:0] below;
+    logic [3:0]            reached;
+    logic [3:0]            chosen;
+    logic [3:0]            second;
+    logic [3:0][1:0]       position;
+    below[0] = '0;
+    below[1] = count_past(below[0], bits[3:0]);
+    below[2] = count_past(below[1], bits[7:4]);
+    below[3] = count_past(below[2], bits[11:8]);
+    for (int n = 0; n < 4; n++) begin
+      logic [LANES:0] at_least;
+      logic [3:0]     nibble;
+      at_least    = {below[n], 1'b1};
+      nibble      = bits[4*n +: 4];
+      reached[n]  = (rank & below[n]) == '0;
+      second[n]   = (rank[LANES-1:1] & at_least[LANES-2:0] & ~below[n][LANES-2:0]) != '0;
+      position[n] = second[n] ? {1'b1, nibble[3]} : nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3;
     end
+    chosen    = reached & ~{1'b0, reached[3:1]};
+    ranked[3] = chosen[2] | chosen[3];
+    ranked[2] = chosen[1] | chosen[3];
+    ranked[1:0] = ({2{chosen[0]}} & position[0]) | ({2{chosen[1]}} & position[1]) | ({2{chosen[2]}} & position[2]) | ({2{chosen[3]}} & position[3]);
   endfunction
 
   // CREDITS
@@ -66,16 +89,39 @@ module mre_bank_extract_encode #(
   end
 
   // RUN ENCODE
+  // The group parts of each sum come straight from the stage 1 registers and are formed for both
+  // carries while the position inside the group is still being picked, which keeps the adders
+  // off the end of the path.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic [7:0] first;
-      logic [7:0] last;
-      first = {lane_start_group[k], ranked(lane_start_bits[k], lane_start_rank[k])};
-      last  = {lane_end_group[k], ranked(lane_end_bits[k], lane_end_rank[k])};
-      runs[k].valid  = lane_valid[k];
-      runs[k].length = {1'b0, last} - {1'b0, first} + 9'd1;
-      runs[k].frame  = beat_base + {3'd0, first};
-      runs[k].sn     = beat_start + {4'd0, first};
+      logic [3:0] first;
+      logic [3:0] last;
+      logic [4:0] sn_low;
+      logic [4:0] frame_low;
+      logic [5:0] length_low;
+      logic [7:0] sn_high;
+      logic [7:0] sn_high_carry;
+      logic [6:0] frame_high;
+      logic [6:0] frame_high_carry;
+      logic [4:0] span;
+      first            = ranked(lane_start_bits[k], lane_start_rank[k]);
+      last             = ranked(lane_end_bits[k], lane_end_rank[k]);
+      sn_high          = beat_start[11:4] + {4'd0, lane_start_group[k]};
+      sn_high_carry    = beat_start[11:4] + {4'd0, lane_start_group[k]} + 8'd1;
+      frame_high       = beat_base[10:4] + {3'd0, lane_start_group[k]};
+      frame_high_carry = beat_base[10:4] + {3'd0, lane_start_group[k]} + 7'd1;
+      span             = {1'b0, lane_end_group[k]} - {1'b0, lane_start_group[k]};
+      sn_low           = {1'b0, beat_start[3:0]} + {1'b0, first};
+      frame_low        = {1'b0, beat_base[3:0]} + {1'b0, first};
+      length_low       = {2'b00, last} - {2'b00, first} + 6'd1;
+      runs[k].valid    = lane_valid[k];
+      runs[k].sn       = {sn_low[4] ? sn_high_carry : sn_high, sn_low[3:0]};
+      runs[k].frame    = {frame_low[4] ? frame_high_carry : frame_high, frame_low[3:0]};
+      case (length_low[5:4])
+        2'b11:   runs[k].length = {span - 5'd1, length_low[3:0]};
+        2'b01:   runs[k].length = {span + 5'd1, length_low[3:0]};
+        default: runs[k].length = {span, length_low[3:0]};
+      endcase
       if (!lane_valid[k]) begin
         runs[k] = '0;
       end

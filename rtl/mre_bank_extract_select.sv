@@ -29,11 +29,16 @@ module mre_bank_extract_select #(
 
   localparam int COUNT = LANES + 1;   // run counts saturate at one past the lanes
 
+  localparam logic [255:0] PAST_FIRST  = {64{4'b1110}};   // second to fourth bit of each nibble
+  localparam logic [255:0] PAST_SECOND = {64{4'b1100}};   // third and fourth bit of each nibble
+  localparam logic [255:0] FOURTH      = {64{4'b1000}};   // fourth bit of each nibble
+
   typedef struct packed {
-    logic [255:0] mask;
-    logic [11:0]  start;
-    logic [10:0]  base;
-    logic [5:0]   station;
+    logic [255:0]     mask;
+    logic [15:0][7:0] runs;       // run starts in each group of 16 positions, as thermometers
+    logic [11:0]      start;
+    logic [10:0]      base;
+    logic [5:0]       station;
   } job_t;
 
   job_t                    queue [2];
@@ -42,13 +47,27 @@ module mre_bank_extract_select #(
   logic                    working;
   job_t                    source;
   logic                    advance;
+  logic [255:0]            push_starts;
+  logic [255:0]            push_pairs;
+  logic [255:0]            push_one;
+  logic [255:0]            push_two;
+  logic [15:0][7:0]        push_runs;
+  logic [15:0][7:0]        remaining;
   logic [255:0]            starts;
   logic [255:0]            ends;
+  logic [255:0]            starts_pairs;
+  logic [255:0]            starts_wide_pairs;
+  logic [255:0]            at_least_one;
+  logic [255:0]            at_least_two;
+  logic [15:0][3:0][COUNT-1:0] nibble_before;
   logic [15:0][COUNT-1:0]  group_runs;
   logic [15:0][COUNT-1:0]  runs_through;
   logic [15:0][COUNT-1:0]  runs_before;
   logic [15:0][LANES-1:0]  ends_before;
   logic [15:0][LANES-1:0]  ends_through;
+  logic [255:0]            reach_past;
+  logic [255:0]            reach_last;
+  logic [255:0]            reach_one_short;
   logic [255:0]            keep;
   logic                    more;
   logic [LANES-1:0]        select_valid;
@@ -73,17 +92,18 @@ module mre_bank_extract_select #(
     end
   endfunction
 
-  function automatic logic [COUNT-1:0] group_count(input logic [15:0] bits);
-    logic [15:0][COUNT-1:0] level;
-    for (int j = 0; j < 16; j++) begin
-      level[j] = COUNT'(bits[j]);
-    end
-    for (int width = 16; width > 1; width = width / 2) begin
-      for (int j = 0; j < width / 2; j++) begin
-        level[j] = count_add(level[2*j], level[2*j+1]);
+  // Sum of two run counts of up to eight, kept as thermometers like count_add.
+  function automatic logic [7:0] group_add(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] a_at_least;
+    logic [8:0] b_at_least;
+    a_at_least = {a, 1'b1};
+    b_at_least = {b, 1'b1};
+    group_add  = '0;
+    for (int k = 1; k <= 8; k++) begin
+      for (int i = 0; i <= k; i++) begin
+        group_add[k-1] = group_add[k-1] | (a_at_least[i] & b_at_least[k-i]);
       end
     end
-    group_count = level[0];
   endfunction
 
   function automatic logic count_is(input logic [COUNT-1:0] count, input int value);
@@ -97,6 +117,25 @@ module mre_bank_extract_select #(
     at_least = {1'b0, count, 1'b1};
     end_count_is = at_least[value] & ~at_least[value+1];
   endfunction
+
+  // RUN COUNTS OF A NEW JOB
+  // Run starts are never next to each other, so a nibble holds at most two of them, and a pair
+  // is bits 0 and 2, 0 and 3, or 1 and 3. The counts travel with the job, so that selection
+  // starts from them instead of counting the mask again every cycle.
+  assign push_starts = push_mask & ~(push_mask << 1);
+  assign push_pairs  = push_starts & (push_starts << 2) & PAST_SECOND;
+  assign push_one    = push_starts | ((push_starts << 1) & PAST_FIRST) | ((push_starts << 2) & PAST_SECOND) | ((push_starts << 3) & FOURTH);
+  assign push_two    = push_pairs | (push_starts & (push_starts << 3) & FOURTH) | ((push_pairs << 1) & FOURTH);
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [3:0][7:0] nibble;
+      for (int n = 0; n < 4; n++) begin
+        nibble[n] = {6'd0, push_two[16*g+4*n+3], push_one[16*g+4*n+3]};
+      end
+      push_runs[g] = group_add(group_add(nibble[0], nibble[1]), group_add(nibble[2], nibble[3]));
+    end
+  end
 
   // JOB QUEUE
   assign take    = ~hold & ~working & queue_valid[0];
@@ -115,13 +154,13 @@ module mre_bank_extract_select #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      queue[0] <= queue_valid[1] ? queue[1] : {push_mask, push_start, push_base, push_station};
-      queue[1] <= {push_mask, push_start, push_base, push_station};
+      queue[0] <= queue_valid[1] ? queue[1] : {push_mask, push_runs, push_start, push_base, push_station};
+      queue[1] <= {push_mask, push_runs, push_start, push_base, push_station};
     end else if (push) begin
       if (queue_valid[0]) begin
-        queue[1] <= {push_mask, push_start, push_base, push_station};
+        queue[1] <= {push_mask, push_runs, push_start, push_base, push_station};
       end else begin
-        queue[0] <= {push_mask, push_start, push_base, push_station};
+        queue[0] <= {push_mask, push_runs, push_start, push_base, push_station};
       end
     end
   end
@@ -131,10 +170,28 @@ module mre_bank_extract_select #(
   assign starts = source.mask & ~{source.mask[254:0], 1'b0};
   assign ends   = source.mask & ~{1'b0, source.mask[255:1]};
 
-  // RUN COUNTS BY GROUP OF 16 POSITIONS
+  // STARTS UP TO EACH POSITION WITHIN ITS NIBBLE
+  assign starts_pairs      = starts & (starts << 2) & PAST_SECOND;
+  assign starts_wide_pairs = starts & (starts << 3) & FOURTH;
+  assign at_least_one      = starts | ((starts << 1) & PAST_FIRST) | ((starts << 2) & PAST_SECOND) | ((starts << 3) & FOURTH);
+  assign at_least_two      = starts_pairs | starts_wide_pairs | ((starts_pairs << 1) & FOURTH);
+
+  // NIBBLE COUNTS AND GROUP PREFIX
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_runs[g] = group_count(starts[16*g +: 16]);
+      logic [2:0][COUNT-1:0] nibble_runs;
+      for (int n = 0; n < 3; n++) begin
+        nibble_runs[n]    = '0;
+        nibble_runs[n][0] = at_least_one[16*g+4*n+3];
+        nibble_runs[n][1] = at_least_two[16*g+4*n+3];
+      end
+      nibble_before[g][0] = '0;
+      nibble_before[g][1] = nibble_runs[0];
+      nibble_before[g][2] = count_add(nibble_runs[0], nibble_runs[1]);
+      nibble_before[g][3] = count_add(nibble_before[g][2], nibble_runs[2]);
+      for (int i = 0; i < COUNT; i++) begin
+        group_runs[g][i] = (i < 8) ? source.runs[g][i] : 1'b0;
+      end
     end
     runs_through = group_runs;
     for (int level = 0; level < 4; level++) begin
@@ -194,20 +251,34 @@ module mre_bank_extract_select #(
   end
 
   // REMAINDER AFTER THE SELECTED RUNS
+  // A position is kept once the run starts up to it, counted from the window start, pass the
+  // lanes. Each nibble adds its own starts to the count before it.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [COUNT-1:0] local_runs;
-      local_runs = '0;
-      for (int j = 0; j < 16; j++) begin
-        if (starts[16*g+j]) begin
-          local_runs = {local_runs[COUNT-2:0], 1'b1};
-        end
-        keep[16*g+j] = count_add(runs_before[g], local_runs)[COUNT-1];
+      for (int n = 0; n < 4; n++) begin
+        logic [COUNT-1:0] reach;
+        reach = count_add(runs_before[g], nibble_before[g][n]);
+        reach_past[16*g+4*n +: 4]      = {4{reach[COUNT-1]}};
+        reach_last[16*g+4*n +: 4]      = {4{reach[COUNT-2]}};
+        reach_one_short[16*g+4*n +: 4] = {4{reach[COUNT-3]}};
       end
     end
   end
 
+  assign keep = reach_past | (at_least_one & reach_last) | (at_least_two & reach_one_short);
+
   assign more = runs_through[15][COUNT-1];
+
+  // A group keeps its count once the lanes are used up before it, and otherwise loses the starts
+  // that the lanes took from it, which empties every group before the last one taken.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      remaining[g] = {8{runs_before[g][COUNT-1]}} & source.runs[g];
+      for (int j = 0; j <= LANES; j++) begin
+        remaining[g] = remaining[g] | ({8{count_is(runs_before[g], j)}} & (source.runs[g] >> (LANES - j)));
+      end
+    end
+  end
 
   // WORKING JOB
   always_ff @(posedge clk) begin
@@ -221,6 +292,7 @@ module mre_bank_extract_select #(
   always_ff @(posedge clk) begin
     if (advance) begin
       work.mask    <= source.mask & keep;
+      work.runs    <= remaining;
       work.start   <= source.start;
       work.base    <= source.base;
       work.station <= source.station;

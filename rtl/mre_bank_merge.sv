@@ -35,6 +35,7 @@ module mre_bank_merge (
   output logic [255:0] acked_out,
   output logic [255:0] failed,
   output logic [11:0]  start_out,
+  output logic [255:0] start_up,          // positions from start_out upwards
   output logic [11:0]  next_out,
   output logic [10:0]  offset_out,
   output logic [3:0]   tid_out,
@@ -44,6 +45,8 @@ module mre_bank_merge (
   output logic         report_applied,
   output logic         next_moved
 );
+
+  localparam logic [255:0] ONES = '1;
 
   logic [255:0] sent;
   logic [255:0] acked;
@@ -56,8 +59,7 @@ module mre_bank_merge (
   logic         station_match;
   logic         move;
   logic [255:0] cleared;
-  logic [255:0] ba_sent;
-  logic [255:0] ba_acked;
+  logic [255:0] acked_bits;
 
   // BYPASS SELECT
   assign sent          = bypass ? held_sent : read_sent;
@@ -85,36 +87,24 @@ module mre_bank_merge (
 
   // BLOCK ACK
   assign station_match = window_active & (tid == window_tid);
-  assign drop          = block_ack & ~(station_match & (~ahead | ahead_legal));
-  assign merged        = block_ack & ~drop;
-  assign move          = merged & ahead;
+  assign merged        = block_ack & station_match & (~ahead | ahead_legal);
+  assign drop          = block_ack & ~merged;
+  assign move          = block_ack & station_match & ahead_legal;
   assign cleared       = passed & {256{move}};
-  assign ba_sent       = sent & ~cleared;
-  assign ba_acked      = (acked & ~cleared) | (bitmap & merge_mask);
-  assign failed        = {256{merged}} & ba_sent & check_mask & ~ba_acked;
+  assign acked_bits    = bitmap & merge_mask;
 
   // REPORT
   assign report_applied = report & window_active;
   assign next_moved     = report_applied & fresh & (sn == next_sn);
 
   // RESULT
-  always_comb begin
-    if (setup) begin
-      sent_out  = '0;
-      acked_out = '0;
-    end else if (merged) begin
-      sent_out  = ba_sent;
-      acked_out = ba_acked;
-    end else if (report_applied) begin
-      sent_out  = sent | report_mask;
-      acked_out = acked;
-    end else begin
-      sent_out  = sent;
-      acked_out = acked;
-    end
-  end
+  // The operation flags come last in each term, because they are the latest signals of A2.
+  assign sent_out  = (sent & ~{256{setup}} & ~cleared) | (report_mask & {256{report_applied}});
+  assign acked_out = (acked & ~{256{setup}} & ~cleared) | (acked_bits & {256{merged}});
+  assign failed    = sent & check_mask & ~acked & ~acked_bits & ~cleared & {256{merged}};
 
   assign start_out  = (setup | move) ? sn : window_start;
+  assign start_up   = (setup | move) ? ONES << sn[7:0] : ONES << window_start[7:0];
   assign next_out   = setup ? sn : next_moved ? sn_last : next_sn;
   assign offset_out = setup ? offset : window_offset;
   assign tid_out    = setup ? tid : window_tid;

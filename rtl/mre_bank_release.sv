@@ -13,39 +13,43 @@ module mre_bank_release (
   output logic [5:0]     station
 );
 
+  localparam logic [5:0][63:0] MASK = '{   // stations whose index has bit b set
+    {{32{1'b1}}, {32{1'b0}}},
+    {2{32'hFFFF_0000}},
+    {4{16'hFF00}},
+    {8{8'hF0}},
+    {16{4'hC}},
+    {16{4'hA}}
+  };
+
   logic [63:0] pending;
   logic [63:0] blocked;
   logic [63:0] candidates;
   logic [63:0] earlier;
+  logic [63:0] lowest;
   logic [5:0]  chosen;
 
   // CANDIDATES
   always_comb begin
-    blocked = '0;
+    blocked = {64{sent}} & (64'd1 << station);
     for (int i = 0; i < 4; i++) begin
-      if (busy_valid[i]) begin
-        blocked[busy_station[i]] = 1'b1;
-      end
-    end
-    if (sent) begin
-      blocked[station] = 1'b1;
+      blocked = blocked | ({64{busy_valid[i]}} & (64'd1 << busy_station[i]));
     end
     candidates = pending & ~blocked;
   end
 
   // LOWEST CANDIDATE
   always_comb begin
-    earlier = {candidates[62:0], 1'b0};
-    for (int level = 0; level < 6; level++) begin
-      for (int s = 0; s < 64; s++) begin
-        if (((s >> level) & 1) == 1) begin
-          earlier[s] = earlier[s] | earlier[((s >> level) << level) - 1];
-        end
-      end
-    end
-    chosen = '0;
-    for (int s = 0; s < 64; s++) begin
-      chosen = chosen | ({6{candidates[s] & ~earlier[s]}} & 6'(s));
+    earlier = candidates << 1;
+    earlier = earlier | (earlier << 1);
+    earlier = earlier | (earlier << 2);
+    earlier = earlier | (earlier << 4);
+    earlier = earlier | (earlier << 8);
+    earlier = earlier | (earlier << 16);
+    earlier = earlier | (earlier << 32);
+    lowest  = candidates & ~earlier;
+    for (int b = 0; b < 6; b++) begin
+      chosen[b] = (lowest & MASK[b]) != '0;
     end
   end
 

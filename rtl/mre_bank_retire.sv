@@ -5,58 +5,58 @@ module mre_bank_retire (
   input  logic [255:0] acked,
   input  logic [255:0] failed,
   input  logic [11:0]  window_start,
+  input  logic [255:0] start_up,       // positions from the window start upwards
   input  logic [11:0]  next_sn,
   output logic [255:0] sent_out,
   output logic [255:0] acked_out,
   output logic [11:0]  start_out
 );
 
+  localparam logic [255:0] ONES = '1;
+
+  localparam logic [7:0][255:0] MASK = '{   // positions whose index has bit b set
+    {{128{1'b1}}, {128{1'b0}}},
+    {2{{64{1'b1}}, {64{1'b0}}}},
+    {4{64'hFFFF_FFFF_0000_0000}},
+    {8{32'hFFFF_0000}},
+    {16{16'hFF00}},
+    {32{8'hF0}},
+    {64{4'hC}},
+    {64{4'hA}}
+  };
+
   logic [11:0]  in_use;
-  logic [255:0] start_up;
   logic [255:0] next_up;
   logic [255:0] limit;
-  logic [255:0] acked_run;
+  logic [255:0] holes;
   logic [255:0] holes_above;
-  logic [255:0] holes_above_seen;
-  logic [255:0] holes_seen;
+  logic [255:0] seen_above;
+  logic [255:0] seen;
   logic         unwrapped;
   logic         every;
+  logic         capped;
+  logic [255:0] run;
   logic [255:0] retired;
-  logic [7:0]   first_hole_above;
-  logic [7:0]   first_hole;
-  logic [7:0]   new_low;
+  logic [255:0] first_hole;
+  logic [7:0]   hole_position;
+  logic [11:0]  hole_start;
 
-  function automatic logic [255:0] at_or_above(input logic [7:0] position);
-    for (int p = 0; p < 256; p++) begin
-      at_or_above[p] = p >= int'(position);
-    end
-  endfunction
-
-  // Inclusive prefix OR from bit 0 upwards, built as a Sklansky tree of eight levels.
+  // Inclusive prefix OR from bit 0 upwards, in eight whole-vector steps.
   function automatic logic [255:0] prefix_or(input logic [255:0] bits);
     prefix_or = bits;
-    for (int level = 0; level < 8; level++) begin
-      for (int i = 0; i < 256; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          prefix_or[i] = prefix_or[i] | prefix_or[((i >> level) << level) - 1];
-        end
-      end
-    end
-  endfunction
-
-  function automatic logic [7:0] lowest(input logic [255:0] seen);
-    logic [255:0] first;
-    first  = seen & ~{seen[254:0], 1'b0};
-    lowest = '0;
-    for (int i = 0; i < 256; i++) begin
-      lowest = lowest | ({8{first[i]}} & 8'(i));
-    end
+    prefix_or = prefix_or | (prefix_or << 1);
+    prefix_or = prefix_or | (prefix_or << 2);
+    prefix_or = prefix_or | (prefix_or << 4);
+    prefix_or = prefix_or | (prefix_or << 8);
+    prefix_or = prefix_or | (prefix_or << 16);
+    prefix_or = prefix_or | (prefix_or << 32);
+    prefix_or = prefix_or | (prefix_or << 64);
+    prefix_or = prefix_or | (prefix_or << 128);
   endfunction
 
   // POSITIONS IN USE
   assign in_use   = next_sn - window_start;
-  assign start_up = at_or_above(window_start[7:0]);
-  assign next_up  = at_or_above(next_sn[7:0]);
+  assign next_up  = ONES << next_sn[7:0];
 
   always_comb begin
     if (in_use == 12'd0) begin
@@ -70,31 +70,51 @@ module mre_bank_retire (
     end
   end
 
-  // ACKED PREFIX
-  assign acked_run        = acked & limit;
-  assign holes_above      = ~acked_run & start_up;
-  assign holes_above_seen = prefix_or(holes_above);
-  assign holes_seen       = prefix_or(~acked_run);
-  assign unwrapped        = holes_above_seen[255];
-  assign every            = ~holes_seen[255];
+  // ACKED RUN FROM THE WINDOW START
+  assign holes       = ~acked;
+  assign holes_above = holes & start_up;
+  assign seen_above  = prefix_or(holes_above);
+  assign seen        = prefix_or(holes);
+  assign unwrapped   = holes_above != '0;
+  assign every       = holes == '0;
 
   always_comb begin
-    if (!retire) begin
-      retired = '0;
-    end else if (every) begin
-      retired = '1;
+    if (every) begin
+      run = '1;
     end else if (unwrapped) begin
-      retired = start_up & ~holes_above_seen;
+      run = start_up & ~seen_above;
     end else begin
-      retired = start_up | ~holes_seen;
+      run = start_up | ~seen;
     end
   end
 
+  // The run is found without the cap and cut to the positions in use afterwards, which gives
+  // the same prefix and keeps the cap off the prefix path.
+  assign retired = {256{retire}} & run & limit;
+  assign capped  = (in_use[11:8] == 4'd0) & ((holes & limit) == '0);
+
   // NEW WINDOW START
-  assign first_hole_above = lowest(holes_above_seen);
-  assign first_hole       = lowest(holes_seen);
-  assign new_low          = every ? window_start[7:0] : unwrapped ? first_hole_above : first_hole;
-  assign start_out        = retire ? {window_start[11:8] + {3'd0, ~unwrapped}, new_low} : window_start;
+  assign first_hole = unwrapped ? (seen_above & ~(seen_above << 1)) : (seen & ~(seen << 1));
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      hole_position[b] = (first_hole & MASK[b]) != '0;
+    end
+  end
+
+  assign hole_start = {window_start[11:8] + {3'd0, ~unwrapped}, hole_position};
+
+  always_comb begin
+    if (!retire) begin
+      start_out = window_start;
+    end else if (capped) begin
+      start_out = next_sn;
+    end else if (every) begin
+      start_out = window_start + 12'd256;
+    end else begin
+      start_out = hole_start;
+    end
+  end
 
   // CLEARED POSITIONS
   assign sent_out  = sent & ~retired & ~failed;
