@@ -2,6 +2,8 @@
   "top": "mre_bank",
   "files": [
     "rtl/mre_pkg.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_sync.sv",
     "rtl/mre_bank.sv",
     "rtl/mre_bank_align.sv",
     "rtl/mre_bank_arbiter.sv",
@@ -13,8 +15,8 @@
     "rtl/mre_bank_retire.sv",
     "rtl/mre_bank_rotate.sv",
     "rtl/mre_bank_sweep.sv",
-    "rtl/mre_regfile_64x64.sv",
-    "rtl/mre_sram_64x256.sv"
+    "rtl/mre_sram_64x256.sv",
+    "rtl/mre_regfile_64x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,7 +34,7 @@
   "bench": {
     "top": "mre_tb",
     "files": [
-      "rtl/mre_clock_gate.sv",
+      "rtl/mre_repacker.sv",
       "rtl/mre_repacker_binding.sv",
       "rtl/mre_repacker_generator.sv",
       "rtl/mre_repacker_intake_buffer.sv",
@@ -44,7 +46,6 @@
       "rtl/mre_reset_sync.sv",
       "rtl/mre_sram_2048x39.sv",
       "rtl/mre_sram_256x34.sv",
-      "rtl/mre_sync.sv",
       "rtl/mre_top.sv",
       "rtl/mre_top_crossing.sv",
       "rtl/mre_top_descriptor.sv",
@@ -57,8 +58,21 @@
       "tb/mre_tb.sv"
     ],
     "inc": [],
-    "plusargs": [],
-    "instance": "dut.u_bank0"
+    "plusargs": [
+      "+test=sustained_workload +seed=1",
+      "+test=window +seed=2",
+      "+test=requests +seed=3",
+      "+test=queues +seed=5",
+      "+test=stalls +seed=4",
+      "+test=random +seed=11",
+      "+test=ring +seed=6",
+      "+test=core_reset_mid_traffic +seed=7",
+      "+test=ring_reset_mid_traffic +seed=8",
+      "+test=min_resets +seed=9",
+      "+test=crossing_reset +seed=10"
+    ],
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram7_64x256",

@@ -3,6 +3,8 @@
   "files": [
     "rtl/mre_pkg.sv",
     "rtl/mre_clock_gate.sv",
+    "rtl/mre_sync.sv",
+    "rtl/mre_repacker.sv",
     "rtl/mre_repacker_binding.sv",
     "rtl/mre_repacker_generator.sv",
     "rtl/mre_repacker_intake_buffer.sv",
@@ -11,8 +13,7 @@
     "rtl/mre_repacker_requests.sv",
     "rtl/mre_repacker_rq_fifo.sv",
     "rtl/mre_repacker_sent.sv",
-    "rtl/mre_sram_256x34.sv",
-    "rtl/mre_sync.sv"
+    "rtl/mre_sram_256x34.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,8 +58,21 @@
       "tb/mre_tb.sv"
     ],
     "inc": [],
-    "plusargs": [],
-    "instance": "dut.u_repacker"
+    "plusargs": [
+      "+test=sustained_workload +seed=1",
+      "+test=window +seed=2",
+      "+test=requests +seed=3",
+      "+test=queues +seed=5",
+      "+test=stalls +seed=4",
+      "+test=random +seed=11",
+      "+test=ring +seed=6",
+      "+test=core_reset_mid_traffic +seed=7",
+      "+test=ring_reset_mid_traffic +seed=8",
+      "+test=min_resets +seed=9",
+      "+test=crossing_reset +seed=10"
+    ],
+    "instance": "dut.u_repacker",
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram7_256x34"

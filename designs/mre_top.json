@@ -15,6 +15,7 @@
     "rtl/mre_bank_sweep.sv",
     "rtl/mre_clock_gate.sv",
     "rtl/mre_regfile_64x64.sv",
+    "rtl/mre_repacker.sv",
     "rtl/mre_repacker_binding.sv",
     "rtl/mre_repacker_generator.sv",
     "rtl/mre_repacker_intake_buffer.sv",
@@ -69,7 +70,20 @@
       "tb/mre_tb.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=sustained_workload +seed=1",
+      "+test=window +seed=2",
+      "+test=requests +seed=3",
+      "+test=queues +seed=5",
+      "+test=stalls +seed=4",
+      "+test=random +seed=11",
+      "+test=ring +seed=6",
+      "+test=core_reset_mid_traffic +seed=7",
+      "+test=ring_reset_mid_traffic +seed=8",
+      "+test=min_resets +seed=9",
+      "+test=crossing_reset +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram7_2048x39",

@@ -42,6 +42,15 @@ module mre_repacker
   // Chains are stitched after placement.
   assign scan_out = 4'd0;
 
+  // RESET REGISTER
+  // The reset port is registered once, like every other input, and the register drives the
+  // reset tree of the partition.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // INTAKE BUFFERS
   logic [3:0]                      head_valid;
   logic [3:0][BEAT_W-1:0]          head_beat;
@@ -54,7 +63,8 @@ module mre_repacker
       .WIDTH (BEAT_W)
     ) u_buffer (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
+      .scan_en    (scan_en),
       .in_valid   (fc_valid[b]),
       .in_data    (fc_data[b*BEAT_W +: BEAT_W]),
       .credit     (fc_credit[b]),
@@ -130,6 +140,8 @@ module mre_repacker
   logic [8:0]           commit_skip;
   logic                 close_valid;
   logic [3:0]           close_queue;
+  logic                 closed;
+  logic [3:0]           closed_index;
 
   logic                 prep_valid;
   logic [3:0]           prep_index;
@@ -166,7 +178,7 @@ module mre_repacker
   logic [3:0]           stripe_usable;
   logic [3:0][11:0]     stripe_sn;
   logic [3:0][10:0]     stripe_frame;
-  logic [3:0][8:0]      stripe_length;
+  logic [3:0][8:0]      stripe_last;
   logic [3:0][8:0]      stripe_start;
   logic                 stripe_pop;
 
@@ -210,7 +222,7 @@ module mre_repacker
     .FAIL_LANES (FAIL_LANES)
   ) u_binding (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .head_valid     (head_valid),
     .head_station   (head_station),
     .head_lanes     (head_lanes),
@@ -243,7 +255,8 @@ module mre_repacker
   // REQUEST TABLE
   mre_repacker_requests u_requests (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
+    .scan_en               (scan_en),
     .sr_valid              (sr_valid),
     .sr_data               (sr_data),
     .sr_credit             (sr_credit),
@@ -281,13 +294,16 @@ module mre_repacker
     .following_start       (following_start),
     .handed                (handed),
     .finish                (finish),
-    .finish_next_sn        (finish_next_sn)
+    .finish_next_sn        (finish_next_sn),
+    .closed                (closed),
+    .closed_index          (closed_index)
   );
 
   // STRIPE READER
   mre_repacker_reader u_reader (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
+    .scan_en               (scan_en),
     .prep_valid            (prep_valid),
     .prep_index            (prep_index),
     .prep_reply_valid      (prep_reply_valid),
@@ -324,7 +340,7 @@ module mre_repacker
     .stripe_usable         (stripe_usable),
     .stripe_sn             (stripe_sn),
     .stripe_frame          (stripe_frame),
-    .stripe_length         (stripe_length),
+    .stripe_last           (stripe_last),
     .stripe_start          (stripe_start),
     .stripe_pop            (stripe_pop)
   );
@@ -332,7 +348,8 @@ module mre_repacker
   // CANDIDATE GENERATOR
   mre_repacker_generator u_generator (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
+    .scan_en               (scan_en),
     .prepared_ready        (prepared_ready),
     .prepared_index        (prepared_index),
     .prepared_limit        (prepared_limit),
@@ -356,7 +373,7 @@ module mre_repacker
     .stripe_usable         (stripe_usable),
     .stripe_sn             (stripe_sn),
     .stripe_frame          (stripe_frame),
-    .stripe_length         (stripe_length),
+    .stripe_last           (stripe_last),
     .stripe_start          (stripe_start),
     .stripe_pop            (stripe_pop),
     .run_room              (run_room),
@@ -379,7 +396,8 @@ module mre_repacker
   // SENT TRACKING
   mre_repacker_sent u_sent (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .tx_valid         (tx_valid),
     .tx_data          (tx_data),
     .record_write     (record_write),
@@ -409,6 +427,8 @@ module mre_repacker
     .commit_skip      (commit_skip),
     .close_valid      (close_valid),
     .close_queue      (close_queue),
+    .closed           (closed),
+    .closed_index     (closed_index),
     .finish           (finish),
     .finish_next_sn   (finish_next_sn),
     .sent_copy        (sent_copy),
@@ -422,7 +442,8 @@ module mre_repacker
 
   mre_repacker_reports u_reports (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .sent_copy    (sent_copy),
     .sent_sn      (sent_sn),
     .sent_fresh   (sent_fresh),

@@ -51,15 +51,16 @@ module mre_repacker_binding
   logic [15:0][6:0]           tail;
   logic [15:0][6:0]           head;
   logic [15:0][8:0]           skip;
+  logic [15:0][6:0]           count;           // tail - head, kept as a register
 
   // OCCUPANCY
-  logic [15:0][6:0] count;
+  // The count is held in its own register, so the room flags in front of the intake
+  // decision are a compare of flops and not a subtraction of the queue pointers.
   logic [15:0]      empty;
   logic [4:0][15:0] room;                      // room[k][q]: queue q can take k more runs
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      count[q] = tail[q] - head[q];
       empty[q] = (count[q] == 7'd0);
       for (int k = 0; k <= 4; k++) begin
         room[k][q] = (count[q] <= 7'(64 - k));
@@ -68,19 +69,11 @@ module mre_repacker_binding
   end
 
   // FREE QUEUE
-  logic       any_free;
-  logic [3:0] free_queue;
+  logic        any_free;
+  logic [15:0] free_onehot;                    // lowest unbound queue
 
-  always_comb begin
-    any_free   = 1'b0;
-    free_queue = 4'd0;
-    for (int q = 15; q >= 0; q--) begin
-      if (!bound[q]) begin
-        any_free   = 1'b1;
-        free_queue = 4'(q);
-      end
-    end
-  end
+  assign any_free    = !(&bound);
+  assign free_onehot = ~bound & (bound + 16'd1);
 
   // LANE GROUPS
   // A beat wider than the four memories is written four lanes per pass.
@@ -128,19 +121,11 @@ module mre_repacker_binding
   logic [3:0]       serving;
   logic [3:0]       guarded;
   logic [3:0]       ready;
-  logic [3:0][3:0]  target_queue;
-  logic [3:0][6:0]  target_tail;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      target_queue[b] = free_queue;
-      target_tail[b]  = 7'd0;
       for (int q = 0; q < 16; q++) begin
         match[b][q] = bound[q] && (station[q] == head_station[b]);
-        if (match[b][q]) begin
-          target_queue[b] = 4'(q);
-        end
-        target_tail[b] = target_tail[b] | (match[b][q] ? tail[q] : 7'd0);
       end
       hit[b]     = |match[b];
       fits[b]    = |(match[b] & room[runs[b]]);
@@ -148,60 +133,80 @@ module mre_repacker_binding
       guarded[b] = guard_valid && (guard_station == head_station[b]);
       if (release_beat[b]) begin
         ready[b] = head_valid[b] && !(hit[b] && (serving[b] || guarded[b]));
-      end else if (hit[b]) begin
-        ready[b] = head_valid[b] && fits[b];
       end else begin
-        ready[b] = head_valid[b] && any_free;
+        ready[b] = head_valid[b] && (fits[b] || (!hit[b] && any_free));
       end
     end
   end
 
   // ROUND ROBIN
   // The grant uses last cycle's blocked flags so that it depends on registers only; the
-  // write still checks this cycle's readiness, so a stale grant costs one cycle.
+  // write still checks this cycle's readiness, so a stale grant costs one cycle. The banks
+  // after the last granted one are kept as a mask, so the grant is the lowest eligible bank
+  // in that mask, else the lowest eligible bank.
   logic [3:0] blocked;
-  logic [1:0] last_bank;
+  logic [3:0] after_last;                      // banks above the last granted bank
   logic [3:0] eligible;
+  logic [3:0] eligible_after;
+  logic [3:0] candidates;
+  logic [3:0] grant_onehot;
   logic       grant_valid;
   logic [1:0] grant_bank;
   logic       write_go;
 
-  assign eligible = head_valid & ~blocked;
-
-  always_comb begin
-    grant_valid = 1'b0;
-    grant_bank  = 2'd0;
-    for (int i = 4; i >= 1; i--) begin
-      if (eligible[2'(32'(last_bank) + i)]) begin
-        grant_valid = 1'b1;
-        grant_bank  = 2'(32'(last_bank) + i);
-      end
-    end
-  end
-
-  assign write_go       = grant_valid && ready[grant_bank] && !read_go;
+  assign eligible       = head_valid & ~blocked;
+  assign eligible_after = eligible & after_last;
+  assign candidates     = (|eligible_after) ? eligible_after : eligible;
+  assign grant_onehot   = candidates & (~candidates + 4'd1);
+  assign grant_valid    = |eligible;
+  assign grant_bank     = {grant_onehot[3] || grant_onehot[2], grant_onehot[3] || grant_onehot[1]};
+  assign write_go       = grant_valid && (|(grant_onehot & ready)) && !read_go;
   assign intake_waiting = |head_valid;
 
   // SELECTED BEAT
+  // The write decision takes the granted bank's own ready flag. The queue, tail and hit of
+  // the write come from the granted bank's match vector, picked before the reductions.
+  logic [15:0]            selected_match;
   fail_run_t [3:0]        selected_lanes;
   logic [5:0]             selected_tail;
+  logic [3:0]             selected_row_after;
+  logic [15:0]            selected_target;
   logic [3:0]             selected_queue;
   logic [2:0]             selected_runs;
   logic                   selected_release;
   logic                   selected_hit;
   logic                   selected_last;
   logic [STATION_W-1:0]   selected_station;
+  logic [15:0][3:0]       tail_row_after;      // row of the next stripe, ready before the lookup
   logic                   appending;
+  logic                   releasing;
 
-  assign selected_lanes   = group_lanes[grant_bank];
-  assign selected_tail    = target_tail[grant_bank][5:0];
-  assign selected_queue   = target_queue[grant_bank];
-  assign selected_runs    = runs[grant_bank];
-  assign selected_release = release_beat[grant_bank];
-  assign selected_hit     = hit[grant_bank];
-  assign selected_last    = last_group[grant_bank];
-  assign selected_station = head_station[grant_bank];
-  assign appending        = write_go && !selected_release;
+  assign selected_lanes     = group_lanes[grant_bank];
+  assign selected_runs      = runs[grant_bank];
+  assign selected_release   = release_beat[grant_bank];
+  assign selected_last      = last_group[grant_bank];
+  assign selected_station   = head_station[grant_bank];
+
+  always_comb begin
+    selected_match = 16'd0;
+    for (int b = 0; b < 4; b++) begin
+      selected_match = selected_match | (grant_onehot[b] ? match[b] : 16'd0);
+    end
+    selected_hit       = |selected_match;
+    selected_target    = selected_hit ? selected_match : free_onehot;
+    selected_tail      = 6'd0;
+    selected_row_after = 4'd0;
+    selected_queue     = 4'd0;
+    for (int q = 0; q < 16; q++) begin
+      tail_row_after[q]  = tail[q][5:2] + 4'd1;
+      selected_tail      = selected_tail | (selected_match[q] ? tail[q][5:0] : 6'd0);
+      selected_row_after = selected_row_after | (selected_match[q] ? tail_row_after[q] : 4'd0);
+      selected_queue     = selected_queue | (selected_target[q] ? 4'(q) : 4'd0);
+    end
+  end
+
+  assign appending = write_go && !selected_release;
+  assign releasing = write_go && selected_release && selected_hit;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -219,7 +224,7 @@ module mre_repacker_binding
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       lane[m]           = 2'(m) - selected_tail[1:0];
-      stripe[m]         = selected_tail[5:2] + {3'd0, 2'(m) < selected_tail[1:0]};
+      stripe[m]         = (2'(m) < selected_tail[1:0]) ? selected_row_after : selected_tail[5:2];
       lane_run[m]       = selected_lanes[lane[m]];
       mem_write[m]      = appending && ({1'b0, lane[m]} < selected_runs);
       mem_enable[m]     = read_go || mem_write[m];
@@ -238,9 +243,7 @@ module mre_repacker_binding
     look_tail  = 7'd0;
     for (int q = 0; q < 16; q++) begin
       look_match[q] = bound[q] && !empty[q] && (station[q] == look_station);
-      if (look_match[q]) begin
-        look_queue = 4'(q);
-      end
+      look_queue = look_queue | (look_match[q] ? 4'(q) : 4'd0);
       look_head = look_head | (look_match[q] ? head[q] : 7'd0);
       look_skip = look_skip | (look_match[q] ? skip[q] : 9'd0);
       look_tail = look_tail | (look_match[q] ? tail[q] : 7'd0);
@@ -251,13 +254,13 @@ module mre_repacker_binding
   // ARBITER STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocked   <= 4'd0;
-      last_bank <= 2'd0;
-      pass      <= '0;
+      blocked    <= 4'd0;
+      after_last <= 4'b1110;
+      pass       <= '0;
     end else begin
       blocked <= head_valid & ~ready;
       if (write_go) begin
-        last_bank <= grant_bank;
+        after_last <= {|grant_onehot[2:0], |grant_onehot[1:0], grant_onehot[0], 1'b0};
       end
       for (int b = 0; b < 4; b++) begin
         if (write_go && grant_bank == 2'(b)) begin
@@ -274,6 +277,32 @@ module mre_repacker_binding
   // QUEUE UPDATES
   // A queue unbinds once it is empty and no prepared user holds it. Its pointers return
   // to zero, so a newly bound queue always starts at entry 0.
+  logic [15:0]      committing;
+  logic [15:0]      appended;
+  logic [15:0]      unbinding;
+  logic [15:0][6:0] tail_sum;                  // tail and count after the selected beat, formed
+  logic [15:0][6:0] count_sum;                 // ahead of the late write decision
+  logic [6:0]       commit_tail;
+  logic [6:0]       commit_count;
+  logic [15:0][6:0] kept_count;
+
+  always_comb begin
+    commit_tail = 7'd0;
+    for (int q = 0; q < 16; q++) begin
+      committing[q] = commit_valid && commit_queue == 4'(q);
+      commit_tail   = commit_tail | (committing[q] ? tail[q] : 7'd0);
+    end
+    commit_count = commit_tail - commit_head;
+    for (int q = 0; q < 16; q++) begin
+      kept_count[q] = committing[q] ? commit_count : count[q];
+      tail_sum[q]   = tail[q] + {4'd0, selected_runs};
+      count_sum[q]  = kept_count[q] + {4'd0, selected_runs};
+    end
+  end
+
+  assign appended  = appending ? selected_target : 16'd0;
+  assign unbinding = (releasing ? selected_target : 16'd0) | (bound & empty & ~in_service);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bound      <= 16'd0;
@@ -281,6 +310,7 @@ module mre_repacker_binding
       tail       <= '0;
       head       <= '0;
       skip       <= '0;
+      count      <= '0;
     end else begin
       for (int q = 0; q < 16; q++) begin
         if (take_valid && take_queue == 4'(q)) begin
@@ -289,32 +319,33 @@ module mre_repacker_binding
           in_service[q] <= 1'b0;
         end
 
-        if (commit_valid && commit_queue == 4'(q)) begin
+        if (committing[q]) begin
           head[q] <= commit_head;
           skip[q] <= commit_skip;
         end
 
-        if (appending && selected_queue == 4'(q)) begin
-          tail[q]  <= tail[q] + {4'd0, selected_runs};
+        if (appended[q]) begin
+          tail[q]  <= tail_sum[q];
+          count[q] <= count_sum[q];
           bound[q] <= 1'b1;
-        end else if (write_go && selected_release && selected_hit && selected_queue == 4'(q)) begin
+        end else if (unbinding[q]) begin
           bound[q] <= 1'b0;
           tail[q]  <= 7'd0;
           head[q]  <= 7'd0;
           skip[q]  <= 9'd0;
-        end else if (bound[q] && empty[q] && !in_service[q]) begin
-          bound[q] <= 1'b0;
-          tail[q]  <= 7'd0;
-          head[q]  <= 7'd0;
-          skip[q]  <= 9'd0;
+          count[q] <= 7'd0;
+        end else begin
+          count[q] <= kept_count[q];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (appending && !selected_hit) begin
-      station[selected_queue] <= selected_station;
+    for (int q = 0; q < 16; q++) begin
+      if (appended[q] && !selected_hit) begin
+        station[q] <= selected_station;
+      end
     end
   end
 

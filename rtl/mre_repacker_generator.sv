@@ -4,6 +4,7 @@ module mre_repacker_generator
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 prepared_ready,
   input  logic [3:0]           prepared_index,
@@ -30,7 +31,7 @@ module mre_repacker_generator
   input  logic [3:0]           stripe_usable,
   input  logic [3:0][11:0]     stripe_sn,
   input  logic [3:0][10:0]     stripe_frame,
-  input  logic [3:0][8:0]      stripe_length,
+  input  logic [3:0][8:0]      stripe_last,
   input  logic [3:0][8:0]      stripe_start,
   output logic                 stripe_pop,
 
@@ -83,7 +84,9 @@ module mre_repacker_generator
   assign slot = user_index[0];
 
   // RETRY POSITION
+  logic        own_stripe;
   logic        have_stripe;
+  logic        dead_stripe;
   logic [1:0]  entry;
   logic [8:0]  entry_skip;
   logic [8:0]  skip_after;
@@ -94,11 +97,13 @@ module mre_repacker_generator
   logic [11:0] retry_sn;
   logic [10:0] retry_frame;
 
-  assign have_stripe = stripe_valid && stripe_owner == user_index;
+  assign own_stripe  = stripe_valid && stripe_owner == user_index;
+  assign have_stripe = own_stripe && (|stripe_usable);
+  assign dead_stripe = own_stripe && !(|stripe_usable);
   assign entry       = user_loaded ? user_entry : stripe_first;
   assign entry_skip  = user_loaded ? user_skip : stripe_start[stripe_first];
   assign skip_after  = entry_skip + 9'd1;
-  assign entry_done  = (skip_after == stripe_length[entry]);
+  assign entry_done  = (entry_skip == stripe_last[entry]);
   assign retry_sn    = stripe_sn[entry] + {3'd0, entry_skip};
   assign retry_frame = stripe_frame[entry] + {2'd0, entry_skip};
 
@@ -151,7 +156,7 @@ module mre_repacker_generator
   assign last_candidate = issue && want_end;
   assign handoff        = prepared_ready && (!user_valid || abort || last_candidate);
   assign handoff_start  = record_pointer + {4'd0, issue};
-  assign stripe_pop     = issue && want_retry && entry_done && !more_in_stripe;
+  assign stripe_pop     = (issue && want_retry && entry_done && !more_in_stripe) || (user_valid && dead_stripe);
 
   // RECORD
   assign record_write     = issue;
@@ -182,17 +187,29 @@ module mre_repacker_generator
     end
   end
 
+  logic handoff_clk;
+
+  mre_clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_en),
+    .gated_clk   (handoff_clk)
+  );
+
+  always_ff @(posedge handoff_clk) begin
+    user_index        <= prepared_index;
+    user_request      <= prepared_request;
+    user_tid          <= prepared_tid;
+    user_window_start <= prepared_window_start;
+    user_active       <= prepared_active;
+    user_limit        <= prepared_limit;
+    user_scan         <= prepared_found && prepared_active;
+  end
+
   always_ff @(posedge clk) begin
     if (handoff) begin
-      user_index         <= prepared_index;
-      user_request       <= prepared_request;
-      user_tid           <= prepared_tid;
-      user_window_start  <= prepared_window_start;
-      user_active        <= prepared_active;
       user_next          <= prepared_next_sn;
       user_frame         <= prepared_next_sn[FRAME_W-1:0] + prepared_offset;
-      user_limit         <= prepared_limit;
-      user_scan          <= prepared_found && prepared_active;
       user_fresh         <= 1'b0;
       user_fresh_started <= 1'b0;
       user_loaded        <= 1'b0;

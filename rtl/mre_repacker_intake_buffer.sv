@@ -4,6 +4,7 @@ module mre_repacker_intake_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             credit,
@@ -12,36 +13,52 @@ module mre_repacker_intake_buffer #(
   input  logic             pop
 );
 
-  // ENTRY RING
-  // An arriving beat is written into the free entry at once. The late pop from the
-  // arbiter moves only the valid bits and the head pointer.
-  logic [1:0]       entry_valid;
-  logic [WIDTH-1:0] entry [2];
-  logic             head_entry;
-  logic             free_entry;
+  // HEAD AND SPARE ENTRIES
+  // The head beat sits in a register of its own, so the binding lookup starts from flops
+  // and not from a read multiplexer. A beat that arrives behind a waiting head is clocked
+  // into the spare entry, which moves up when the head pops. The late pop only opens the
+  // head's clock gate and moves the valid bits.
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             head_load;
+  logic             spare_load;
+  logic             head_clk;
+  logic             spare_clk;
   logic [1:0]       credits_owed;
 
-  assign free_entry = entry_valid[head_entry] ? !head_entry : head_entry;
-  assign head_valid = entry_valid[head_entry];
-  assign head_data  = entry[head_entry];
+  assign head_load  = pop || !head_valid;
+  assign spare_load = in_valid && head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-      head_entry  <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      entry_valid[head_entry]  <= (entry_valid[head_entry] && !pop) || (in_valid && free_entry == head_entry);
-      entry_valid[!head_entry] <= entry_valid[!head_entry] || (in_valid && free_entry != head_entry);
-      if (pop) begin
-        head_entry <= !head_entry;
-      end
+      head_valid  <= (head_valid && !pop) || (head_load && (spare_valid || in_valid));
+      spare_valid <= pop ? (spare_valid && in_valid) : (spare_valid || spare_load);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[free_entry] <= in_data;
-    end
+  mre_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  mre_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
   // CREDIT RETURN

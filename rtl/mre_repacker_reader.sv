@@ -4,6 +4,7 @@ module mre_repacker_reader
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  prep_valid,
   input  logic [3:0]            prep_index,
@@ -46,7 +47,7 @@ module mre_repacker_reader
   output logic [3:0]            stripe_usable,
   output logic [3:0][11:0]      stripe_sn,
   output logic [3:0][10:0]      stripe_frame,
-  output logic [3:0][8:0]       stripe_length,
+  output logic [3:0][8:0]       stripe_last,
   output logic [3:0][8:0]       stripe_start,
   input  logic                  stripe_pop
 );
@@ -58,7 +59,7 @@ module mre_repacker_reader
     logic [3:0]       usable;
     logic [3:0][11:0] sn;
     logic [3:0][10:0] frame;
-    logic [3:0][8:0]  length;
+    logic [3:0][8:0]  last;                    // run length - 1, the skip of its final SN
     logic [3:0][8:0]  start;
   } stripe_t;
 
@@ -243,13 +244,15 @@ module mre_repacker_reader
   // ENTRY CONDITIONING
   // Retries behind the window start are dropped here: an entry wholly behind is not
   // usable, and one that straddles the window start begins at the first SN inside it.
-  stripe_t     arriving;
+  // An SN exactly 2048 away from the window start counts as behind.
+  stripe_t          arriving;
   logic [3:0][11:0] behind_by;
-  logic [3:0]  behind;
-  logic [3:0]  wholly_behind;
-  logic [3:0][8:0] head_skip;
-  logic        owner_live;
-  logic        push;
+  logic [3:0]       behind;
+  logic [3:0]       wholly_behind;
+  logic [3:0][8:0]  head_skip;
+  logic [3:0]       in_range;
+  logic             owner_live;
+  logic             push;
 
   always_comb begin
     arriving.owner = flight_owner;
@@ -257,31 +260,25 @@ module mre_repacker_reader
     for (int i = 0; i < 4; i++) begin
       arriving.sn[i]     = read_data[i][33:22];
       arriving.frame[i]  = read_data[i][21:11];
-      arriving.length[i] = read_data[i][8:0];
+      arriving.last[i]   = read_data[i][8:0] - 9'd1;
       head_skip[i]       = (2'(i) == flight_low) ? flight_skip : 9'd0;
+      in_range[i]        = (2'(i) >= flight_low) && (2'(i) <= flight_high);
       behind_by[i]       = flight_window_start - arriving.sn[i];
-      behind[i]          = (behind_by[i] != 12'd0) && !behind_by[i][11];
-      wholly_behind[i]   = behind[i] && ((behind_by[i][10:9] != 2'd0) || (behind_by[i][8:0] >= arriving.length[i]));
-      if (behind[i] && behind_by[i][8:0] > head_skip[i]) begin
-        arriving.start[i] = behind_by[i][8:0];
-      end else begin
-        arriving.start[i] = head_skip[i];
-      end
-      arriving.usable[i] = (2'(i) >= flight_low) && (2'(i) <= flight_high) && !wholly_behind[i];
+      behind[i]          = (behind_by[i] != 12'd0) && (!behind_by[i][11] || behind_by[i][10:0] == 11'd0);
+      wholly_behind[i]   = behind[i] && ((behind_by[i][11:9] != 3'd0) || (behind_by[i][8:0] > arriving.last[i]));
+      arriving.start[i]  = (behind[i] && behind_by[i][8:0] > head_skip[i]) ? behind_by[i][8:0] : head_skip[i];
     end
-    if (arriving.usable[0]) begin
-      arriving.first = 2'd0;
-    end else if (arriving.usable[1]) begin
-      arriving.first = 2'd1;
-    end else if (arriving.usable[2]) begin
-      arriving.first = 2'd2;
-    end else begin
-      arriving.first = 2'd3;
-    end
+    arriving.usable = in_range & ~wholly_behind;
+    arriving.first  = arriving.usable[0] ? 2'd0
+                    : arriving.usable[1] ? 2'd1
+                    : arriving.usable[2] ? 2'd2
+                    : 2'd3;
   end
 
   assign owner_live = (user_valid && flight_owner == user_index && !abort) || (prepared_valid && flight_owner == prepared_index);
-  assign push       = flight_valid && (|arriving.usable) && owner_live;
+  // A stripe with no usable entry is still stored, so that the buffer write does not wait
+  // for the window compare. The generator drops it unread.
+  assign push       = flight_valid && owner_live;
 
   // BUFFER UPDATE
   // The two head buffers form a ring. A stripe is written into the free buffer as soon
@@ -312,10 +309,23 @@ module mre_repacker_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_valid) begin
-      slot[write_slot] <= arriving;
+  logic [1:0] slot_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    mre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (flight_valid && write_slot == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[k])
+    );
+
+    stripe_t stored;
+
+    always_ff @(posedge slot_clk[k]) begin
+      stored <= arriving;
     end
+
+    assign slot[k] = stored;
   end
 
   // OUTPUTS
@@ -329,7 +339,7 @@ module mre_repacker_reader
   assign stripe_usable = head.usable;
   assign stripe_sn     = head.sn;
   assign stripe_frame  = head.frame;
-  assign stripe_length = head.length;
+  assign stripe_last   = head.last;
   assign stripe_start  = head.start;
 
   assign user_pending = (cursor_active && cursor_owner == user_index)

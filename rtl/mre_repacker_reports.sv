@@ -4,6 +4,7 @@ module mre_repacker_reports
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 sent_copy,
   input  logic [SN_W-1:0]      sent_sn,
@@ -100,6 +101,7 @@ module mre_repacker_reports
     ) u_stream (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .report_valid (emit && open_station[7:6] == 2'(b)),
       .report_word  (report),
       .query_valid  (query_valid && query_bank == 2'(b)),

@@ -4,6 +4,7 @@ module mre_repacker_requests
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 sr_valid,
   input  logic [47:0]          sr_data,
@@ -47,10 +48,15 @@ module mre_repacker_requests
   output logic [4:0]           following_start,
   output logic [4:0]           handed,
   input  logic                 finish,
-  input  logic [SN_W-1:0]      finish_next_sn
+  input  logic [SN_W-1:0]      finish_next_sn,
+  input  logic                 closed,
+  input  logic [3:0]           closed_index
 );
 
   // INPUT REGISTERS
+  // A request is allocated from this register and its queue is looked up in the next cycle,
+  // so the lookup sees every queue write up to the cycle after sr_valid (REQUEST_LOOKUP = 1).
+  // The first-copy figure of the testbench rests on that constant.
   logic               request_held;
   sr_word_t           request;
   logic [3:0]         reply_held;
@@ -82,8 +88,7 @@ module mre_repacker_requests
   logic [15:0]                  active;
   logic [15:0]                  waiting;         // an earlier user of the station is still open
   logic [15:0][3:0]             waiting_on;
-  logic [15:0]                  own_next_valid;  // next SN handed on from the earlier user
-  logic [15:0][SN_W-1:0]        own_next;
+  logic [15:0]                  own_next_valid;  // next_sn was handed on by the earlier user
   logic [15:0]                  found;
   logic [15:0][3:0]             queue;
   logic [15:0][4:0]             start;
@@ -101,27 +106,41 @@ module mre_repacker_requests
   assign served_slot = served_pointer[3:0];
 
   // SAME STATION PREDECESSOR
-  // A new request waits for the newest open request of its station. One that closes in
-  // this cycle is not waited on: its last report enters the bank stream ahead of this query.
+  // A new request waits for the newest open request of its station, one that ends in this
+  // cycle included. The wait is released a cycle after the end, when the queue commit that
+  // the end carries has reached the binding table.
   logic [15:0] same;
-  logic [15:0] same_by_age;
   logic        predecessor_valid;
   logic [3:0]  predecessor;
 
+  // Entries below the allocation index are newer than those at or above it, so the
+  // predecessor is the highest match below the index, else the highest match above it.
+  logic [15:0] below;
+  logic [15:0] same_below;
+  logic [15:0] same_above;
+  logic [3:0]  highest_below;
+  logic [3:0]  highest_above;
+
+  assign below = (16'd1 << alloc_index) - 16'd1;
+
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      same[e] = valid[e] && (words[e].station == request.station) && !(finish && served_slot == 4'(e));
+      same[e] = valid[e] && (words[e].station == request.station);
     end
-    for (int i = 0; i < 16; i++) begin
-      same_by_age[i] = same[4'(32'(alloc_index) + i)];
-    end
-    predecessor_valid = |same_by_age;
-    predecessor       = 4'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (same_by_age[i]) begin
-        predecessor = 4'(32'(alloc_index) + i);
+    same_below    = same & below;
+    same_above    = same & ~below;
+    highest_below = 4'd0;
+    highest_above = 4'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (same_below[e]) begin
+        highest_below = 4'(e);
+      end
+      if (same_above[e]) begin
+        highest_above = 4'(e);
       end
     end
+    predecessor_valid = |same;
+    predecessor       = (|same_below) ? highest_below : highest_above;
   end
 
   // QUERY
@@ -148,8 +167,11 @@ module mre_repacker_requests
   assign query_word = query;
 
   // PREPARATION
+  logic [STATION_W-1:0] station_at_prep;
+  logic [3:0]           prep_following;
+
   assign prep_index   = prep_pointer[3:0];
-  assign prep_station = words[prep_index].station;
+  assign prep_station = station_at_prep;
   assign guard_valid  = (prep_pointer != alloc_pointer);
   assign prep_valid   = guard_valid && !waiting[prep_index];
 
@@ -161,7 +183,7 @@ module mre_repacker_requests
   assign prepared_reply_valid  = replied[prepared_index];
   assign prepared_request      = words[prepared_index];
   assign prepared_window_start = window_start[prepared_index];
-  assign prepared_next_sn      = own_next_valid[prepared_index] ? own_next[prepared_index] : next_sn[prepared_index];
+  assign prepared_next_sn      = next_sn[prepared_index];
   assign prepared_offset       = offset[prepared_index];
   assign prepared_tid          = tid[prepared_index];
   assign prepared_active       = active[prepared_index];
@@ -171,9 +193,36 @@ module mre_repacker_requests
   assign served_station  = words[served_slot].station;
   assign served_found    = found[served_slot];
   assign served_queue    = queue[served_slot];
-  assign served_next_sn  = own_next_valid[served_slot] ? own_next[served_slot] : next_sn[served_slot];
+  assign served_next_sn  = next_sn[served_slot];
   assign following_start = start[served_slot + 4'd1];
   assign handed          = handoff_pointer - served_pointer;
+
+  // ENTRY EVENTS
+  logic [15:0] allocate;
+  logic [15:0] reply_hit;
+  logic [15:0] handed_next;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      allocate[e]    = request_held && alloc_index == 4'(e);
+      reply_hit[e]   = reply_held[words[e].station[7:6]] && reply[words[e].station[7:6]].tag == 4'(e);
+      handed_next[e] = finish && valid[e] && served_slot != 4'(e) && words[e].station == served_station;
+    end
+  end
+
+  // STATION AT THE PREPARATION POINTER
+  // The station of the next request to be examined is kept in a register, loaded from the
+  // table when the pointer moves and from the request register when that entry is written,
+  // so the binding lookup and the release guard start from flops.
+  assign prep_following = prep_index + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (prep_take) begin
+      station_at_prep <= allocate[prep_following] ? request.station : words[prep_following].station;
+    end else if (allocate[prep_index]) begin
+      station_at_prep <= request.station;
+    end
+  end
 
   // POINTER AND FLAG UPDATES
   always_ff @(posedge clk) begin
@@ -204,7 +253,7 @@ module mre_repacker_requests
         query_pointer <= query_pointer + 5'd1;
       end
       for (int e = 0; e < 16; e++) begin
-        if (request_held && alloc_index == 4'(e)) begin
+        if (allocate[e]) begin
           valid[e]          <= 1'b1;
           replied[e]        <= 1'b0;
           waiting[e]        <= predecessor_valid;
@@ -213,13 +262,13 @@ module mre_repacker_requests
           if (finish && served_slot == 4'(e)) begin
             valid[e] <= 1'b0;
           end
-          if (reply_held[words[e].station[7:6]] && reply[words[e].station[7:6]].tag == 4'(e)) begin
+          if (reply_hit[e]) begin
             replied[e] <= 1'b1;
           end
-          if (finish && waiting_on[e] == served_slot) begin
+          if (closed && waiting_on[e] == closed_index) begin
             waiting[e] <= 1'b0;
           end
-          if (finish && valid[e] && served_slot != 4'(e) && words[e].station == served_station) begin
+          if (handed_next[e]) begin
             own_next_valid[e] <= 1'b1;
           end
         end
@@ -228,22 +277,70 @@ module mre_repacker_requests
   end
 
   // ENTRY DATA
+  // The request word, the reply and the next SN are each held behind a clock gate of their
+  // own. A next SN handed on by the earlier user of the station overwrites the reply's and
+  // is never overwritten by a later reply.
+  logic [15:0] word_clk;
+  logic [15:0] reply_clk;
+  logic [15:0] next_load;
+  logic [15:0] next_clk;
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    assign next_load[e] = handed_next[e] || (reply_hit[e] && !own_next_valid[e]);
+
+    mre_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (allocate[e]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[e])
+    );
+
+    mre_clock_gate u_reply_gate (
+      .clk         (clk),
+      .enable      (reply_hit[e]),
+      .test_enable (scan_en),
+      .gated_clk   (reply_clk[e])
+    );
+
+    mre_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (next_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk[e])
+    );
+
+    sr_word_t        stored_word;
+    logic [3:0]      stored_waiting_on;
+    bank_reply_t     entry_reply;
+    logic [27:0]     stored_reply;             // active, TID, offset, window start
+    logic [SN_W-1:0] stored_next;
+
+    assign entry_reply = reply[stored_word.station[7:6]];
+
+    always_ff @(posedge word_clk[e]) begin
+      stored_word       <= request;
+      stored_waiting_on <= predecessor;
+    end
+
+    always_ff @(posedge reply_clk[e]) begin
+      stored_reply <= {entry_reply.active, entry_reply.tid, entry_reply.offset, entry_reply.window_start};
+    end
+
+    always_ff @(posedge next_clk[e]) begin
+      stored_next <= handed_next[e] ? finish_next_sn : entry_reply.next_sn;
+    end
+
+    assign words[e]        = stored_word;
+    assign waiting_on[e]   = stored_waiting_on;
+    assign window_start[e] = stored_reply[11:0];
+    assign offset[e]       = stored_reply[22:12];
+    assign tid[e]          = stored_reply[26:23];
+    assign active[e]       = stored_reply[27];
+    assign next_sn[e]      = stored_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (request_held && alloc_index == 4'(e)) begin
-        words[e]      <= request;
-        waiting_on[e] <= predecessor;
-      end
-      if (reply_held[words[e].station[7:6]] && reply[words[e].station[7:6]].tag == 4'(e)) begin
-        window_start[e] <= reply[words[e].station[7:6]].window_start;
-        next_sn[e]      <= reply[words[e].station[7:6]].next_sn;
-        offset[e]       <= reply[words[e].station[7:6]].offset;
-        tid[e]          <= reply[words[e].station[7:6]].tid;
-        active[e]       <= reply[words[e].station[7:6]].active;
-      end
-      if (finish && valid[e] && served_slot != 4'(e) && words[e].station == served_station) begin
-        own_next[e] <= finish_next_sn;
-      end
       if (prep_take && prep_index == 4'(e)) begin
         found[e] <= prep_found;
         queue[e] <= prep_queue;

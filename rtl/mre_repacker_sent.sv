@@ -4,6 +4,7 @@ module mre_repacker_sent
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 tx_valid,
   input  logic [15:0]          tx_data,
@@ -38,6 +39,8 @@ module mre_repacker_sent
   output logic [8:0]           commit_skip,
   output logic                 close_valid,
   output logic [3:0]           close_queue,
+  output logic                 closed,
+  output logic [3:0]           closed_index,
 
   output logic                 finish,
   output logic [SN_W-1:0]      finish_next_sn,
@@ -86,20 +89,31 @@ module mre_repacker_sent
   assign record_pointer = write_pointer;
   assign oldest         = records[read_pointer[3:0]];
 
-  // The free record at the write pointer is written every cycle, and the write pointer
-  // alone keeps it, so the late issue decision drives no enables here.
-  always_ff @(posedge clk) begin
-    if (record_room) begin
-      records[write_pointer[3:0]] <= '{
-        retry:     record_retry,
-        finish:    record_end,
-        commit:    record_commit,
-        head:      record_head,
-        skip:      record_skip,
-        bank:      record_bank,
-        run_start: record_run_start
-      };
+  // The free record at the write pointer is clocked in every cycle, and the write pointer
+  // alone keeps it, so the late issue decision reaches no gate enable.
+  record_t     incoming;
+  logic [15:0] record_load;
+  logic [15:0] record_clk;
+
+  assign incoming = {record_retry, record_end, record_commit, record_head, record_skip, record_bank, record_run_start};
+
+  for (genvar i = 0; i < 16; i++) begin : g_record
+    assign record_load[i] = record_room && write_pointer[3:0] == 4'(i);
+
+    mre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[i])
+    );
+
+    record_t stored;
+
+    always_ff @(posedge record_clk[i]) begin
+      stored <= incoming;
     end
+
+    assign records[i] = stored;
   end
 
   // SENT EVENTS
@@ -112,12 +126,30 @@ module mre_repacker_sent
   assign stop   = finish && tx_word.budget_stop;
   assign abort  = finish && user_valid && user_index == served_index;
 
-  assign commit_valid = served_found && ((copy && oldest.retry) || (finish && !stop && oldest.finish && oldest.commit));
-  assign commit_queue = served_queue;
-  assign commit_head  = oldest.head;
-  assign commit_skip  = oldest.skip;
-  assign close_valid  = finish && served_found;
-  assign close_queue  = served_queue;
+  // QUEUE COMMIT
+  // Commits and closes reach the binding table a cycle after the transmit register, which
+  // takes the record read off the path to the queue pointers. The same-station wait in the
+  // request table is released by the registered end for the same reason.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      close_valid  <= 1'b0;
+      closed       <= 1'b0;
+    end else begin
+      commit_valid <= served_found && ((copy && oldest.retry) || (finish && !stop && oldest.finish && oldest.commit));
+      close_valid  <= finish && served_found;
+      closed       <= finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_queue <= served_queue;
+    commit_head  <= oldest.head;
+    commit_skip  <= oldest.skip;
+    closed_index <= served_index;
+  end
+
+  assign close_queue = commit_queue;
 
   // REWIND
   // After a budget stop the user's unsent records are dropped: up to the first record of
@@ -171,33 +203,56 @@ module mre_repacker_sent
   assign sent_station = served_station;
 
   // REPORT RESERVATIONS
-  // Every unresolved run start may still become one report. The count is registered with
-  // this cycle's record added; a resolved record leaves it a cycle late, which errs on the
-  // safe side.
-  logic [15:0]     live;
-  logic [3:0][4:0] counted;
-  logic [3:0]      written;
+  // Every unresolved run start may still become one report. The count of the records held
+  // and the run start written in this cycle are registered apart and added after the
+  // registers, so the late issue decision does not ride through the count. A resolved
+  // record leaves the count a cycle late, which errs on the safe side.
+  logic [15:0]          live;
+  logic [3:0][15:0]     counting;
+  logic [3:0][7:0][1:0] pair_sum;
+  logic [3:0][3:0][2:0] quad_sum;
+  logic [3:0][1:0][3:0] half_sum;
+  logic [3:0][4:0]      counted;
+  logic [3:0][4:0]      counted_held;
+  logic [3:0]           written;
+  logic [3:0]           written_held;
 
+  // Count tree per bank
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       live[i] = ({1'b0, 4'(i) - read_pointer[3:0]} < held);
+      for (int b = 0; b < 4; b++) begin
+        counting[b][i] = live[i] && records[i].run_start && records[i].bank == 2'(b);
+      end
     end
     for (int b = 0; b < 4; b++) begin
       written[b] = record_write && record_run_start && record_bank == 2'(b);
-      counted[b] = 5'd0;
-      for (int i = 0; i < 16; i++) begin
-        counted[b] = counted[b] + {4'd0, live[i] && records[i].run_start && records[i].bank == 2'(b)};
+      for (int i = 0; i < 8; i++) begin
+        pair_sum[b][i] = {1'b0, counting[b][2 * i]} + {1'b0, counting[b][2 * i + 1]};
       end
+      for (int i = 0; i < 4; i++) begin
+        quad_sum[b][i] = {1'b0, pair_sum[b][2 * i]} + {1'b0, pair_sum[b][2 * i + 1]};
+      end
+      for (int i = 0; i < 2; i++) begin
+        half_sum[b][i] = {1'b0, quad_sum[b][2 * i]} + {1'b0, quad_sum[b][2 * i + 1]};
+      end
+      counted[b] = {1'b0, half_sum[b][0]} + {1'b0, half_sum[b][1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= '0;
+      counted_held <= '0;
+      written_held <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        reserved[b] <= counted[b] + {4'd0, written[b]};
-      end
+      counted_held <= counted;
+      written_held <= written;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      reserved[b] = counted_held[b] + {4'd0, written_held[b]};
     end
   end
 
