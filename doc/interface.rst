@@ -2,7 +2,7 @@
 Boarfish-MRE interface
 ########################
 
-.. |REQUEST_LOOKUP| replace:: **REQUEST_LOOKUP = (value pending, fixed by the repacker design)**
+.. |REQUEST_LOOKUP| replace:: **REQUEST_LOOKUP = 3 cycles from acceptance at the pins**
 
 This note gives everything that can be seen at the engine's ports and registers. The behaviour behind
 them (window rules, extraction, candidates, budget) is given in the Boarfish-MRE specification, sections
@@ -294,7 +294,9 @@ The queue write cannot be seen at the ports. The repacker first examines a user'
 REQUEST_LOOKUP cycles after the request is accepted (``sr_valid`` and ``sr_ready``), when nothing
 contends.
 
-|REQUEST_LOOKUP|
+|REQUEST_LOOKUP|: the top's skid buffer and forward register take two cycles to the repacker's request
+register, and the repacker examines the queue in the cycle after that register loads. A user's retries
+are the runs written to the queue in that cycle or earlier.
 
 The testbench finds the smallest gap k, from the block ack's acceptance to the request's acceptance, for
 which the block ack's first failed copy appears as a retry among that user's descriptors. It prints

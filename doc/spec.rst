@@ -212,9 +212,10 @@ The bank registers every input at its pins, and an operation starts in A0 from t
    * - stage
      - work
    * - A0
-     - Rotate the bitmap left by SSN mod 256, which depends only on the block ack.
+     - Rotate the bitmap left by SSN mod 256, which depends only on the block ack. Read ``u_wstate``.
    * - A1
-     - Read ``u_sent``, ``u_acked`` and ``u_wstate``. Decode the block ack's own coverage.
+     - Read ``u_sent`` and ``u_acked``. Lay the fields written by the operation four cycles earlier over
+       the window word. Decode the block ack's own coverage.
    * - A2
      - Bitmaps and window word out of the macros, or the previous operation's A3 registers when it was
        for the same station. Form d = (SSN - ws) mod 4096 and the window masks from that window word in
@@ -224,6 +225,11 @@ The bank registers every input at its pins, and an operation starts in A0 from t
        copies. Register the new bitmaps and window word.
    * - A4
      - Write both bitmaps and the changed fields of the window word.
+
+The window word is read one stage early, in A0, so that A2 takes it from a register and the masks fit
+the clock. The register file has separate read and write ports, and the write of the operation that
+started four cycles earlier lands on the same edge as this read, so its written fields are laid over the
+row in A1.
 
 Each operation reads the single-port macros in A1 and writes them in A4, three cycles later. An
 operation therefore starts two cycles after the previous one, or four or more cycles after it, and never
@@ -241,8 +247,9 @@ Choosing the next operation
 ---------------------------
 
 * A waiting set-up starts first.
-* Otherwise the head of the block-ack buffer and the head of the report and query buffer start in the
-  order in which they reached the bank.
+* Otherwise the head of the block-ack buffer and the head of the report and query buffer take turns
+  when both wait, so neither waits more than one operation for the other. Where a block ack and a
+  report for one station wait together, their order is therefore free.
 * A block ack starts only if the extractor will have emitted every run of the previous block ack by the
   time this one's failed copies reach it, and only while the extractor is not held for want of a
   repacker credit. Otherwise it waits, and reports, queries and set-ups start in its place. A held
@@ -516,10 +523,10 @@ Block ack after a newer burst's report
 A block ack that the bank applies after the transmit report of a newer burst for the same station sees
 that burst's copies as sent and not acked, and extracts them as failed.
 
-* The bank starts block acks and reports in the order in which they reach it. A report needs at least
-  three cycles from its descriptor to the bank, and a block ack reaches the bank two cycles after its
-  acceptance. Without contention, a block ack is therefore applied before the report of every
-  descriptor emitted in or after the cycle of its acceptance.
+* A report needs at least three cycles from its descriptor to the bank, and a block ack reaches the bank
+  two cycles after its acceptance. Without contention, a block ack is therefore applied before the
+  report of every descriptor emitted in or after the cycle of its acceptance. When both wait in the
+  bank, they take turns and their order is free.
 * With contention the block ack can wait for the extractor while reports pass, because a query must
   never wait behind it. The newer copies are then extracted, their sent bits cleared, and they are
   retried once more. The outcome is a duplicate transmission, which the receiver discards. No copy is
