@@ -452,6 +452,51 @@ package mre_ref_model;
       return count;
     endfunction
 
+    // STIMULUS HELPERS
+    function ba_word_t make_ba(int s, bit [11:0] ssn, bit long_bitmap, bit [255:0] bitmap);
+      ba_word_t w;
+      w.link_id  = link_id;
+      w.bitmap   = bitmap;
+      w.ssn      = ssn;
+      w.fragment = {1'b0, long_bitmap ? BITMAP_256 : BITMAP_64, 1'b0};
+      w.tid      = tid[s];
+      w.station  = 8'(s);
+      if (!long_bitmap)
+        w.bitmap[255:64] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      return w;
+    endfunction
+
+    // Bitmap from SSN: bit i set when SN ssn+i is already acked or is sent and not chosen to fail
+    function bit [255:0] ack_bitmap(int s, bit [11:0] ssn, bit long_bitmap, bit [255:0] fail_positions);
+      bit [255:0] bitmap;
+      bit [11:0]  sn;
+      bitmap = '0;
+      for (int i = 0; i < (long_bitmap ? 256 : 64); i++) begin
+        sn = ssn + 12'(i);
+        if (12'(sn - ws[s]) < 12'(outstanding(s))) begin
+          if (acked[s][sn[7:0]] || (sent[s][sn[7:0]] && !fail_positions[i]))
+            bitmap[i] = 1;
+        end
+      end
+      return bitmap;
+    endfunction
+
+    // Bytes of the next copies of a user, spent on this model
+    function longint spend(int s, int copies);
+      expect_q  e;
+      longint   total;
+      sr_word_t r;
+      r = '0;
+      r.budget  = 22'h3fffff;
+      r.station = 8'(s);
+      e = serve(r);
+      total = 0;
+      for (int i = 0; i < copies && i < e.size(); i++)
+        if (e[i].word.copy)
+          total += e[i].word.length;
+      return total;
+    endfunction
+
     // RING REGISTERS
     function void ring_read(bit [7:0] index, output bit error, output bit [31:0] data);
       error = 0;

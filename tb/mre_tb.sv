@@ -120,7 +120,7 @@ module mre_tb;
   ba_word_t ba_fifo [$];
   int       ba_stall;
   longint   ba_accept_log [$];
-  int       ba_accepted;
+  int       ba_accepted = 0;
 
   always @(posedge clk) begin
     if (ba_valid && ba_ready) begin
@@ -177,9 +177,9 @@ module mre_tb;
   bit          ds_manual;
   int          ds_stall;
   longint      ds_ignore_until;
-  bit          hold_armed;
+  bit          hold_armed = 0;
   logic [95:0] hold_word;
-  int          ds_transfers;
+  int          ds_transfers = 0;
 
   // Bench-side invariants, kept apart from the model
   bit          fresh_known [256];
@@ -187,12 +187,14 @@ module mre_tb;
   bit [4095:0] sent_ever   [256];
 
   function automatic string ds_text(ds_word_t w);
+    /*verilator no_inline_task*/
     return $sformatf("st %0d user %0d tag %0d sn %0d frame %0d addr %h len %0d tid %0d retry %0d copy %0d end %0d ppdu %0d stop %0d",
                      w.station, w.user, w.tag, w.sn, w.frame, w.address, w.length, w.tid, w.retry, w.copy,
                      w.end_user, w.end_ppdu, w.budget_stop);
   endfunction
 
   function automatic bit ds_match(expect_t e, ds_word_t w);
+    /*verilator no_inline_task*/
     ds_word_t a;
     ds_word_t b;
     a = e.word;
@@ -267,10 +269,10 @@ module mre_tb;
   end
 
   // RESET JUDGEMENT
-  int core_low_edges;
-  int core_high_edges;
-  int ring_low_edges;
-  int ring_high_edges;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -303,7 +305,7 @@ module mre_tb;
   end
 
   // WATCHDOG
-  longint watchdog_cycles;
+  longint watchdog_cycles = 0;
 
   always @(posedge clk) begin
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
@@ -347,34 +349,6 @@ module mre_tb;
     ba_fifo.push_back(w);
   endtask
 
-  function automatic ba_word_t make_ba(int s, bit [11:0] ssn, bit long_bitmap, bit [255:0] bitmap);
-    ba_word_t w;
-    w.link_id  = model.link_id;
-    w.bitmap   = bitmap;
-    w.ssn      = ssn;
-    w.fragment = {1'b0, long_bitmap ? BITMAP_256 : BITMAP_64, 1'b0};
-    w.tid      = model.tid[s];
-    w.station  = 8'(s);
-    if (!long_bitmap)
-      w.bitmap[255:64] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
-    return w;
-  endfunction
-
-  // Bitmap from SSN: bit i set when SN ssn+i is already acked or is sent and not chosen to fail
-  function automatic bit [255:0] ack_bitmap(int s, bit [11:0] ssn, bit long_bitmap, bit [255:0] fail_positions);
-    bit [255:0] bitmap;
-    bit [11:0]  sn;
-    bitmap = '0;
-    for (int i = 0; i < (long_bitmap ? 256 : 64); i++) begin
-      sn = ssn + 12'(i);
-      if (12'(sn - model.ws[s]) < 12'(model.outstanding(s))) begin
-        if (model.acked[s][sn[7:0]] || (model.sent[s][sn[7:0]] && !fail_positions[i]))
-          bitmap[i] = 1;
-      end
-    end
-    return bitmap;
-  endfunction
-
   task automatic send_gq(bit [10:0] frame, bit [10:0] length, bit [27:0] address, bit [13:0] reserved = 0);
     gq_word_t w;
     w.reserved = reserved;
@@ -391,6 +365,7 @@ module mre_tb;
   endtask
 
   function automatic sr_word_t make_request(int s, int user, longint budget, bit last_user);
+    /*verilator no_inline_task*/
     sr_word_t r;
     r.last_user = last_user;
     r.tag       = 13'($urandom());
@@ -411,17 +386,8 @@ module mre_tb;
   // Budget that fits exactly the next copies of a user
   function automatic longint budget_for(int s, int copies);
     mre_model trial;
-    expect_q  e;
-    longint   total;
-    sr_word_t r;
     trial = new model;
-    r = make_request(s, 0, 22'h3fffff, 0);
-    e = trial.serve(r);
-    total = 0;
-    for (int i = 0; i < copies && i < e.size(); i++)
-      if (e[i].word.copy)
-        total += e[i].word.length;
-    return total;
+    return trial.spend(s, copies);
   endfunction
 
   // Collect one user's descriptors in manual mode
@@ -443,6 +409,7 @@ module mre_tb;
   endtask
 
   function automatic bit same_user(expect_q e, ds_word_t words [$]);
+    /*verilator no_inline_task*/
     if (e.size() != words.size())
       return 0;
     foreach (e[i])
@@ -475,69 +442,99 @@ module mre_tb;
       fail($sformatf("ring read of register %0d: %h, expected %h", request.index, response.data, data));
   endtask
 
-  task automatic reg_read(bit [7:0] index, output bit [31:0] data);
+  // RING AGENT
+  // Register accesses are queued to one process, so the access and its checks are built once
+  // rather than at every call site, which keeps the generated C++ small.
+  typedef struct {
+    bit        write;
+    bit [7:0]  index;
+    bit [31:0] data;
+    bit        raw;
+  } ring_job_t;
+
+  ring_job_t ring_jobs [$];
+  int        ring_jobs_done;
+  bit [31:0] ring_job_result;
+
+  task automatic ring_job(ring_job_t job);
     ring_word_t w;
     ring_word_t response;
     bit         lost;
     bit         error;
     bit [31:0]  expected;
+
     w = '0;
-    w.index = index;
+    w.write = job.write;
+    w.index = job.index;
+    w.data  = job.data;
     ring_transfer(w, response, lost);
+    ring_job_result = response.data;
     if (lost) begin
-      fail($sformatf("ring read of register %0d got no response", index));
-      data = 0;
-      return;
+      fail($sformatf("ring %s of register %0d got no response", job.write ? "write" : "read", job.index));
+      ring_job_result = 0;
     end
-    model.ring_read(index, error, expected);
-    check_response(w, response, error, 1, expected);
-    data = response.data;
+    else if (job.raw) begin
+      if (!response.done || response.error || response.index != job.index || response.write)
+        fail($sformatf("ring response %h to a read of register %0d", response, job.index));
+    end
+    else if (job.write) begin
+      error = model.ring_write(job.index, job.data);
+      check_response(w, response, error, 1, job.data);
+    end
+    else begin
+      model.ring_read(job.index, error, expected);
+      check_response(w, response, error, 1, expected);
+    end
+  endtask
+
+  initial begin
+    ring_jobs_done = 0;
+    forever begin
+      while (ring_jobs.size() == 0)
+        @(negedge clk);
+      ring_job(ring_jobs[0]);
+      void'(ring_jobs.pop_front());
+      ring_jobs_done++;
+    end
+  end
+
+  task automatic ring_access(bit write, bit [7:0] index, bit [31:0] data, bit raw, output bit [31:0] result);
+    int ticket;
+    ring_job_t job;
+    job.write = write;
+    job.index = index;
+    job.data  = data;
+    job.raw   = raw;
+    ticket = ring_jobs_done + ring_jobs.size() + 1;
+    ring_jobs.push_back(job);
+    while (ring_jobs_done < ticket)
+      step(1);
+    result = ring_job_result;
+  endtask
+
+  task automatic reg_read(bit [7:0] index, output bit [31:0] data);
+    ring_access(0, index, 0, 0, data);
   endtask
 
   task automatic reg_read_raw(bit [7:0] index, output bit [31:0] data);
-    ring_word_t w;
-    ring_word_t response;
-    bit         lost;
-    w = '0;
-    w.index = index;
-    ring_transfer(w, response, lost);
-    data = response.data;
-    if (lost)
-      fail($sformatf("ring read of register %0d got no response", index));
-    else if (!response.done || response.error || response.index != index || response.write)
-      fail($sformatf("ring response %h to a read of register %0d", response, index));
+    ring_access(0, index, 0, 1, data);
   endtask
 
   task automatic reg_check(bit [7:0] index);
     bit [31:0] data;
-    reg_read(index, data);
+    ring_access(0, index, 0, 0, data);
   endtask
 
   task automatic reg_write(bit [7:0] index, bit [31:0] data);
-    ring_word_t w;
-    ring_word_t response;
-    bit         lost;
-    bit         error;
-    w = '0;
-    w.write = 1;
-    w.index = index;
-    w.data  = data;
-    ring_transfer(w, response, lost);
-    if (lost) begin
-      fail($sformatf("ring write of register %0d got no response", index));
-      return;
-    end
-    error = model.ring_write(index, data);
-    check_response(w, response, error, 1, data);
+    bit [31:0] result;
+    ring_access(1, index, data, 0, result);
   endtask
 
   task automatic check_counters();
-    reg_check(REG_BA_FOREIGN);
-    reg_check(REG_BA_MALFORMED);
-    reg_check(REG_BA_DROPPED);
-    reg_check(REG_GQ_DROPPED);
-    reg_check(REG_GFT_HEAD);
-    reg_check(REG_DESCRIPTORS);
+    bit [7:0] counters [6];
+    counters = '{REG_BA_FOREIGN, REG_BA_MALFORMED, REG_BA_DROPPED, REG_GQ_DROPPED, REG_GFT_HEAD, REG_DESCRIPTORS};
+    foreach (counters[i])
+      reg_check(counters[i]);
   endtask
 
   task automatic setup_station(int s, bit [11:0] start_sn, bit [10:0] group_offset, bit [3:0] setup_tid, bit setup_active);
@@ -560,13 +557,19 @@ module mre_tb;
   task automatic start_engine();
     rst_n      = 0;
     ring_rst_n = 0;
+    for (int s = 0; s < 256; s++)
+      fresh_known[s] = 0;
     step(CORE_RESET_CYCLES + 8);
     rst_n = 1;
     repeat (RING_RESET_CYCLES + 2) @(negedge ring_clk);
     ring_rst_n = 1;
     wait_ready(2000);
     model.reset_core();
+    ds_ignore_until = cycle;
+
+    // Ring words seen before the ring reset acted come from the power-up state
     repeat (3) @(negedge ring_clk);
+    ring_seen.delete();
     reg_write(REG_CONFIG, 32'($urandom_range(63, 1)));
   endtask
 
@@ -620,7 +623,7 @@ module mre_tb;
       bit [255:0] fail_first;
       fail_first    = '0;
       fail_first[0] = 1;
-      w = make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fail_first));
+      w = model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, fail_first));
       r = make_request(s, 3, 22'h3fffff, 1);
 
       model.hold = 1;
@@ -721,7 +724,7 @@ module mre_tb;
       fails = '0;
       for (int j = 0; j < runs[i]; j++)
         fails[2 * j] = 1;
-      words.push_back(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+      words.push_back(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
       if (s >> 6 == probe_bank && s != probe)
         prior += (runs[i] + 3) / 4;
     end
@@ -782,6 +785,7 @@ module mre_tb;
   endtask
 
   function automatic int figure(longint count, longint cycles);
+    /*verilator no_inline_task*/
     if (cycles <= 0)
       return 0;
     return int'((count * 1000) / cycles);
@@ -859,8 +863,8 @@ module mre_tb;
         sets.delete();
         sets.push_back(intake_stations);
         descriptor_window(sets, count, cycles);
-        $display("one-copy retries: %0d descriptors in %0d cycles, %0d per 1000 cycles", count, cycles,
-                 figure(count, cycles));
+        $display("one-copy retries from cycle %0d: %0d descriptors in %0d cycles, %0d per 1000 cycles",
+                 ds_log[ds_log.size() - count], count, cycles, figure(count, cycles));
         sets.delete();
         sets.push_back(short_stations);
         descriptor_window(sets, count, cycles);
@@ -932,7 +936,8 @@ module mre_tb;
       count  = ds_log.size() - first;
       cycles = ds_log[ds_log.size() - 1] - ds_log[first] + 1;
       $display("FIGURE descriptors_budget_per_kcycle %0d", figure(count, cycles));
-      $display("budget window: %0d descriptors in %0d cycles, every user offered more candidates than a slot holds", count, cycles);
+      $display("budget window from cycle %0d: %0d descriptors in %0d cycles, every user offered more candidates than a slot holds",
+               ds_log[first], count, cycles);
 
       // Same again with every user's candidates inside one slot
       first = ds_log.size();
@@ -941,8 +946,8 @@ module mre_tb;
       settle();
       count  = ds_log.size() - first;
       cycles = ds_log[ds_log.size() - 1] - ds_log[first] + 1;
-      $display("budget window, short users: %0d descriptors in %0d cycles, %0d per 1000 cycles", count, cycles,
-               figure(count, cycles));
+      $display("budget window from cycle %0d, short users: %0d descriptors in %0d cycles, %0d per 1000 cycles", ds_log[first],
+               count, cycles, figure(count, cycles));
     end
 
     // Block acks to one bank with the ingest never empty
@@ -952,7 +957,7 @@ module mre_tb;
     for (int i = 0; i < 640; i++) begin
       int s;
       s = merge_stations[(i / 3 + (i % 3 == 2 ? 1 : 0)) % 4];
-      send_ba(make_ba(s, model.ws[s], i % 2, ack_bitmap(s, model.ws[s], i % 2, '0)));
+      send_ba(model.make_ba(s, model.ws[s], i % 2, model.ack_bitmap(s, model.ws[s], i % 2, '0)));
     end
     wait_links(20000);
     merge_first = ba_accept_log[64];
@@ -966,7 +971,7 @@ module mre_tb;
     for (int i = 0; i < 200; i++) begin
       int s;
       s = merge_stations[1];
-      send_ba(make_ba(s, model.ws[s], i % 2, ack_bitmap(s, model.ws[s], i % 2, '0)));
+      send_ba(model.make_ba(s, model.ws[s], i % 2, model.ack_bitmap(s, model.ws[s], i % 2, '0)));
     end
     wait_links(20000);
     $display("one station: %0d block acks in %0d cycles, %0d per 1000 cycles", 128, ba_accept_log[191] - ba_accept_log[64] + 1,
@@ -999,12 +1004,12 @@ module mre_tb;
     serve_set('{s}, 22'h3fffff);
     fails = '0;
     fails[0] = 1;
-    send_ba(make_ba(s, 12'd100, 0, ack_bitmap(s, 12'd100, 0, fails)));
+    send_ba(model.make_ba(s, 12'd100, 0, model.ack_bitmap(s, 12'd100, 0, fails)));
     settle();
 
     // Request and an ahead block ack at SSN 150 racing its report
     r = make_request(s, 1, 22'h3fffff, 1);
-    ahead = make_ba(s, 12'd150, 0, '0);
+    ahead = model.make_ba(s, 12'd150, 0, '0);
     ba_first = new model;
     ba_first.block_ack(ahead);
     expect_ba_first = ba_first.serve(r);
@@ -1036,7 +1041,7 @@ module mre_tb;
     fails = '0;
     fails[3]  = 1;
     fails[10] = 1;
-    send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+    send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
     settle();
     serve_set('{s}, 22'h3fffff);
   endtask
@@ -1050,7 +1055,7 @@ module mre_tb;
     settle();
     send_request(make_request(s, 0, 22'h3fffff, 1));
     step(delay);
-    send_ba(make_ba(s, 12'd100, 0, ack_bitmap(s, 12'd100, 0, '0)));
+    send_ba(model.make_ba(s, 12'd100, 0, model.ack_bitmap(s, 12'd100, 0, '0)));
     settle();
 
     // Another user closes the station, then its next fresh copy must be 184
@@ -1066,7 +1071,7 @@ module mre_tb;
     // Ahead beyond the next SN at zero and at the wrap
     s = 70;
     setup_at_head(s, 12'd0);
-    send_ba(make_ba(s, 12'd1500, 0, '0));
+    send_ba(model.make_ba(s, 12'd1500, 0, '0));
     enqueue_frames(20, 100, 900);
     settle();
     send_request(make_request(s, 2, budget_for(s, 10), 1));
@@ -1077,11 +1082,11 @@ module mre_tb;
     settle();
     send_request(make_request(s, 2, budget_for(s, 50), 1));
     settle();
-    send_ba(make_ba(s, 12'd100, 0, '0));
+    send_ba(model.make_ba(s, 12'd100, 0, '0));
     reg_check(REG_BA_DROPPED);
 
     // SSN exactly at the next SN is still ahead and legal
-    send_ba(make_ba(s, 12'd4050, 1, '0));
+    send_ba(model.make_ba(s, 12'd4050, 1, '0));
     settle();
     if (model.ws[s] != 12'd4050)
       fail($sformatf("station %0d: block ack at the next SN left window start %0d", s, model.ws[s]));
@@ -1102,8 +1107,8 @@ module mre_tb;
     settle();
     fails = '0;
     fails[0] = 1;
-    send_ba(make_ba(s, 12'd1164, 0, ack_bitmap(s, 12'd1164, 0, fails)));
-    send_ba(make_ba(s, 12'd1120, 0, ack_bitmap(s, 12'd1120, 0, '0)));
+    send_ba(model.make_ba(s, 12'd1164, 0, model.ack_bitmap(s, 12'd1164, 0, fails)));
+    send_ba(model.make_ba(s, 12'd1120, 0, model.ack_bitmap(s, 12'd1120, 0, '0)));
     settle();
     if (model.ws[s] != 12'd1164)
       fail($sformatf("station %0d: model window start %0d after the ahead block ack", s, model.ws[s]));
@@ -1122,9 +1127,9 @@ module mre_tb;
     enqueue_frames(260, 50, 300);
     settle();
     serve_set('{s}, 22'h3fffff);
-    bitmap = ack_bitmap(s, 12'd190, 0, '0);
+    bitmap = model.ack_bitmap(s, 12'd190, 0, '0);
     bitmap[9:0] = '1;
-    send_ba(make_ba(s, 12'd190, 0, bitmap));
+    send_ba(model.make_ba(s, 12'd190, 0, bitmap));
     settle();
     fails = '0;
     fails[0]   = 1;
@@ -1132,7 +1137,7 @@ module mre_tb;
     fails[6]   = 1;
     fails[100] = 1;
     fails[195] = 1;
-    send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+    send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
     settle();
     serve_set('{s}, 22'h3fffff);
 
@@ -1140,7 +1145,7 @@ module mre_tb;
     for (int i = 0; i < 12; i++) begin
       fails = '0;
       fails[(i * 7) % 64] = i % 3 == 0;
-      send_ba(make_ba(s, model.ws[s], i % 2, ack_bitmap(s, model.ws[s], i % 2, fails)));
+      send_ba(model.make_ba(s, model.ws[s], i % 2, model.ack_bitmap(s, model.ws[s], i % 2, fails)));
     end
     settle();
     serve_set('{s}, 22'h3fffff);
@@ -1156,16 +1161,16 @@ module mre_tb;
     enqueue_frames(4, 100, 300);
     settle();
     serve_set('{s}, 22'h3fffff);
-    send_ba(make_ba(5, 12'd0, 0, '0));
-    w = make_ba(s, model.ws[s], 0, '0);
+    send_ba(model.make_ba(5, 12'd0, 0, '0));
+    w = model.make_ba(s, model.ws[s], 0, '0);
     w.tid = w.tid ^ 4'd1;
     send_ba(w);
-    w = make_ba(s, model.ws[s], 0, '0);
+    w = model.make_ba(s, model.ws[s], 0, '0);
     w.link_id = w.link_id ^ 6'd1;
     send_ba(w);
     w.fragment = 4'b0001;
     send_ba(w);
-    w = make_ba(s, model.ws[s], 0, '0);
+    w = model.make_ba(s, model.ws[s], 0, '0);
     w.fragment = 4'b0001;
     send_ba(w);
     w.fragment = 4'b1000;
@@ -1208,7 +1213,7 @@ module mre_tb;
     fails = '0;
     for (int i = 10; i < 22; i++)
       fails[i] = 1;
-    send_ba(make_ba(s, 12'd4080, 1, ack_bitmap(s, 12'd4080, 1, fails)));
+    send_ba(model.make_ba(s, 12'd4080, 1, model.ack_bitmap(s, 12'd4080, 1, fails)));
     settle();
     if (model.ws[s] != 12'd4090 || model.queued_runs(s) != 1)
       fail($sformatf("station %0d: model window start %0d with %0d runs", s, model.ws[s], model.queued_runs(s)));
@@ -1222,7 +1227,7 @@ module mre_tb;
         step(1);
       bitmap = '0;
       bitmap[19:0] = '1;
-      send_ba(make_ba(s, model.ws[s], 0, bitmap));
+      send_ba(model.make_ba(s, model.ws[s], 0, bitmap));
       settle();
 
       // Any sent bit set behind the window shows up here as a failure past the next SN
@@ -1232,7 +1237,7 @@ module mre_tb;
       fails = '0;
       fails[3] = 1;
       fails[4] = 1;
-      send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+      send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
       settle();
       serve_set('{s}, 22'h3fffff);
 
@@ -1246,7 +1251,7 @@ module mre_tb;
         fails = '0;
         for (int i = 10; i < 22; i++)
           fails[i] = 1;
-        send_ba(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+        send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
         settle();
       end
     end
@@ -1267,7 +1272,7 @@ module mre_tb;
     int budget;
     budget = 10 * 100;
     if (fails != 0) begin
-      send_ba(make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fails)));
+      send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, fails)));
       settle();
     end
     send_request(make_request(s, 0, budget, 0));
@@ -1300,7 +1305,7 @@ module mre_tb;
     fails = '0;
     fails[0] = 1;
     fails[20:12] = '1;
-    send_ba(make_ba(5, model.ws[5], 0, ack_bitmap(5, model.ws[5], 0, fails)));
+    send_ba(model.make_ba(5, model.ws[5], 0, model.ack_bitmap(5, model.ws[5], 0, fails)));
     settle();
     for (int i = 0; i < 3; i++)
       send_request(make_request(5, i, 700, i == 2));
@@ -1318,9 +1323,9 @@ module mre_tb;
     fails = '0;
     fails[2] = 1;
     fails[3] = 1;
-    send_ba(make_ba(8, model.ws[8], 0, ack_bitmap(8, model.ws[8], 0, fails)));
+    send_ba(model.make_ba(8, model.ws[8], 0, model.ack_bitmap(8, model.ws[8], 0, fails)));
     settle();
-    send_ba(make_ba(8, model.ws[8] + 12'd8, 0, ack_bitmap(8, model.ws[8] + 12'd8, 0, '0)));
+    send_ba(model.make_ba(8, model.ws[8] + 12'd8, 0, model.ack_bitmap(8, model.ws[8] + 12'd8, 0, '0)));
     settle();
     serve_set('{6}, 22'h3fffff);
     serve_set('{7}, 22'h3fffff);
@@ -1343,7 +1348,7 @@ module mre_tb;
     settle();
     fails = '0;
     fails[7:1] = '1;
-    send_ba(make_ba(11, model.ws[11], 0, ack_bitmap(11, model.ws[11], 0, fails)));
+    send_ba(model.make_ba(11, model.ws[11], 0, model.ack_bitmap(11, model.ws[11], 0, fails)));
     settle();
     send_request(make_request(11, 6, budget_for(11, 4), 0));
     send_request(make_request(6, 7, 22'h3fffff, 0));
@@ -1368,6 +1373,10 @@ module mre_tb;
       stations.push_back(176 + i);
       stations.push_back(240 + i);
     end
+
+    // Rows behind GFT_HEAD count as enqueued even right after reset, so they must hold real frames
+    enqueue_frames(20, 100, 300);
+    settle();
     foreach (stations[i])
       setup_at_head(stations[i], 12'($urandom()), -(i + 1));
     settle();
@@ -1392,7 +1401,7 @@ module mre_tb;
     fails = '0;
     fails[0] = 1;
     fails[2] = 1;
-    send_ba(make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fails)));
+    send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, fails)));
   endtask
 
   task automatic test_queues();
@@ -1424,7 +1433,7 @@ module mre_tb;
 
     // A set-up and a request pass the held bank
     setup_at_head(30, 12'd9);
-    send_ba(make_ba(70, 12'd0, 0, '0));
+    send_ba(model.make_ba(70, 12'd0, 0, '0));
     enqueue_frames(4, 100, 300);
     settle();
     serve_set('{3}, 22'h3fffff);
@@ -1525,14 +1534,14 @@ module mre_tb;
     fails = '0;
     for (int j = 0; j < 12; j++)
       fails[2 * j] = 1;
-    send_ba(make_ba(50, model.ws[50], 0, ack_bitmap(50, model.ws[50], 0, fails)));
+    send_ba(model.make_ba(50, model.ws[50], 0, model.ack_bitmap(50, model.ws[50], 0, fails)));
     step(40);
 
     // The late block ack covers copies that the next user of station 33 is about to send
     y = 33;
     enqueue_frames(6, 100, 300);
     settle();
-    late = make_ba(y, model.ws[y], 1, ack_bitmap(y, model.ws[y], 1, '0));
+    late = model.make_ba(y, model.ws[y], 1, model.ack_bitmap(y, model.ws[y], 1, '0));
     ba_accept_log.delete();
     ba_fifo.push_back(late);
     step(20);
@@ -1551,7 +1560,7 @@ module mre_tb;
     // Serving another holder frees a queue for any duplicates, which are then retried
     serve_either('{34}, ba_first);
     serve_either('{y, 50}, ba_first);
-    send_ba(make_ba(y, model.ws[y], 1, ack_bitmap(y, model.ws[y], 1, '0)));
+    send_ba(model.make_ba(y, model.ws[y], 1, model.ack_bitmap(y, model.ws[y], 1, '0)));
     settle();
     serve_set(holders, 22'h3fffff);
     check_counters();
@@ -1573,7 +1582,7 @@ module mre_tb;
       fails = '0;
       for (int j = 0; j < 20; j++)
         fails[2 * j] = 1;
-      send_ba(make_ba(s, model.ws[s], 0, ack_bitmap(s, model.ws[s], 0, fails)));
+      send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, fails)));
       settle();
       if (round == 1) begin
         first = ds_transfers;
@@ -1624,7 +1633,7 @@ module mre_tb;
         fails = '0;
         fails[4 * i + 1] = 1;
         fails[4 * i + 2] = 1;
-        ba_fifo.push_back(make_ba(s, model.ws[s], 1, ack_bitmap(s, model.ws[s], 1, fails)));
+        ba_fifo.push_back(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
         sent_acks++;
       end
       send_request(make_request(other, 1, budget_for(other, 6), 1));
@@ -1666,7 +1675,7 @@ module mre_tb;
     fails = '0;
     for (int j = 0; j < 60; j++)
       fails[2 * j] = 1;
-    send_ba(make_ba(served, model.ws[served], 1, ack_bitmap(served, model.ws[served], 1, fails)));
+    send_ba(model.make_ba(served, model.ws[served], 1, model.ack_bitmap(served, model.ws[served], 1, fails)));
     settle();
 
     // Every feeder fails 48 one-copy runs, then more block acks queue behind them at the ingest
@@ -1682,12 +1691,12 @@ module mre_tb;
       fails = '0;
       for (int j = 0; j < 48; j++)
         fails[2 * j] = 1;
-      send_ba(make_ba(f, model.ws[f], 1, ack_bitmap(f, model.ws[f], 1, fails)));
+      send_ba(model.make_ba(f, model.ws[f], 1, model.ack_bitmap(f, model.ws[f], 1, fails)));
       runs += model.last_runs.size();
     end
     for (int round = 0; round < 4; round++)
       foreach (feeders[i])
-        send_ba(make_ba(feeders[i], model.ws[feeders[i]], 0, ack_bitmap(feeders[i], model.ws[feeders[i]], 0, '0)));
+        send_ba(model.make_ba(feeders[i], model.ws[feeders[i]], 0, model.ack_bitmap(feeders[i], model.ws[feeders[i]], 0, '0)));
     while ((ba_fifo.size() > 0 || ba_valid) && cycle < start + 600) begin
       step(1);
       if (ba_valid && !ba_ready)
@@ -1738,8 +1747,8 @@ module mre_tb;
         ssn = model.ws[s] - 12'($urandom_range(40, 1));
       else
         ssn = model.ws[s] + 12'($urandom_range(2047, 300));
-      bitmap = ack_bitmap(s, ssn, long_bitmap, fails);
-      w = make_ba(s, ssn, long_bitmap, bitmap);
+      bitmap = model.ack_bitmap(s, ssn, long_bitmap, fails);
+      w = model.make_ba(s, ssn, long_bitmap, bitmap);
       if ($urandom_range(99) < 3)
         w.tid = w.tid ^ 4'd2;
       if ($urandom_range(99) < 2)
@@ -1886,16 +1895,16 @@ module mre_tb;
     send_gq(model.gft_head, 11'd10, 28'd1, 14'h2000);
     begin
       ba_word_t b;
-      b = make_ba(3, 12'd10, 0, '0);
+      b = model.make_ba(3, 12'd10, 0, '0);
       b.link_id = b.link_id ^ 6'd1;
       send_ba(b);
       b.fragment = 4'b1000;
       send_ba(b);
-      b = make_ba(3, 12'd10, 0, '0);
+      b = model.make_ba(3, 12'd10, 0, '0);
       b.fragment = 4'b0110;
       send_ba(b);
-      send_ba(make_ba(4, 12'd10, 0, '0));
-      send_ba(make_ba(3, 12'd11, 0, '0));
+      send_ba(model.make_ba(4, 12'd10, 0, '0));
+      send_ba(model.make_ba(3, 12'd11, 0, '0));
     end
     settle();
     serve_set('{3, 200, 9}, 22'h3fffff);
@@ -2101,7 +2110,7 @@ module mre_tb;
       fails = '0;
       for (int i = 0; i < 256; i++)
         fails[i] = $urandom_range(99) < 20;
-      w = make_ba(s, model.ws[s], $urandom_range(1), ack_bitmap(s, model.ws[s], 1, fails));
+      w = model.make_ba(s, model.ws[s], $urandom_range(1), model.ack_bitmap(s, model.ws[s], 1, fails));
       trial = new model;
       trial.block_ack(w);
       if (trial.pending_beats() == 0)
@@ -2385,7 +2394,7 @@ module mre_tb;
     gq_stall    = 0;
     sr_stall    = 0;
     ds_stall    = 0;
-    ds_ignore_until = 0;
+    ds_ignore_until = 64'h7fff_ffff_ffff_ffff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s seed %0d clk %f ns ring phase %f ns", test_name, seed, period_ns, ring_phase_ns);
