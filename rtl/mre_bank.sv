@@ -39,6 +39,7 @@ module mre_bank
 
   localparam logic [63:0] START_FIELD = 64'h0000_0000_0000_0FFF;
   localparam logic [63:0] NEXT_FIELD  = 64'h0000_0000_00FF_F000;
+  localparam logic [255:0] ONES = '1;
 
   // RESET AND SWEEP
   logic       reset_n;
@@ -310,22 +311,28 @@ module mre_bank
   logic [10:0]  a2_offset;
   logic         a2_active;
   logic         a2_bypass;
+  logic         a2_bypass_window;   // bypass for the window word, without a1_valid
 
+  // The window word takes its own bypass flag, because a2_bypass selects 512 bitmap bits. The
+  // copy leaves out a1_valid, which is harmless in an empty slot and keeps synthesis from
+  // merging the two flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      a2_valid  <= 1'b0;
-      a2_ba     <= 1'b0;
-      a2_report <= 1'b0;
-      a2_query  <= 1'b0;
-      a2_setup  <= 1'b0;
-      a2_bypass <= 1'b0;
+      a2_valid         <= 1'b0;
+      a2_ba            <= 1'b0;
+      a2_report        <= 1'b0;
+      a2_query         <= 1'b0;
+      a2_setup         <= 1'b0;
+      a2_bypass        <= 1'b0;
+      a2_bypass_window <= 1'b0;
     end else begin
-      a2_valid  <= a1_valid;
-      a2_ba     <= a1_ba;
-      a2_report <= a1_report;
-      a2_query  <= a1_query;
-      a2_setup  <= a1_setup;
-      a2_bypass <= a1_valid & a3_valid & (a1_station == a3_station);
+      a2_valid         <= a1_valid;
+      a2_ba            <= a1_ba;
+      a2_report        <= a1_report;
+      a2_query         <= a1_query;
+      a2_setup         <= a1_setup;
+      a2_bypass        <= a1_valid & a3_valid & (a1_station == a3_station);
+      a2_bypass_window <= a3_valid & (a1_station == a3_station);
     end
   end
 
@@ -353,9 +360,9 @@ module mre_bank
   logic [255:0] merge_acked;
   logic [255:0] merge_failed;
   window_t      merge_window;
-  logic [255:0] merge_start_up;
   logic         merge_drop;
   logic         merge_done;
+  logic         merge_moved;
   logic         report_applied;
   logic         next_moved;
 
@@ -364,6 +371,7 @@ module mre_bank
     .report         (a2_report),
     .setup          (a2_setup),
     .bypass         (a2_bypass),
+    .bypass_window  (a2_bypass_window),
     .read_sent      (read_sent),
     .read_acked     (read_acked),
     .read_start     (a2_window.start),
@@ -395,13 +403,13 @@ module mre_bank
     .acked_out      (merge_acked),
     .failed         (merge_failed),
     .start_out      (merge_window.start),
-    .start_up       (merge_start_up),
     .next_out       (merge_window.next_sn),
     .offset_out     (merge_window.offset),
     .tid_out        (merge_window.tid),
     .active_out     (merge_window.active),
     .drop           (merge_drop),
     .merged         (merge_done),
+    .moved          (merge_moved),
     .report_applied (report_applied),
     .next_moved     (next_moved)
   );
@@ -434,12 +442,12 @@ module mre_bank
   logic [255:0] a3_sent;
   logic [255:0] a3_acked;
   logic [255:0] a3_failed;
-  logic [255:0] a3_start_up;
   window_t      a3_window;
   logic         a3_drop;
   logic         a3_merged;
   logic         a3_write_sent;
   logic         a3_next_moved;
+  logic [7:0]   a3_rotate;      // window start for the failed-copy rotator
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -459,33 +467,38 @@ module mre_bank
     a3_acked      <= merge_acked;
     a3_failed     <= merge_failed;
     a3_window     <= merge_window;
-    a3_start_up   <= merge_start_up;
     a3_drop       <= merge_drop;
     a3_merged     <= merge_done;
     a3_write_sent <= merge_done | report_applied | a2_setup;
     a3_next_moved <= next_moved;
+    a3_rotate     <= merge_moved ? a2_sn[7:0] : current_start[7:0];
   end
 
   // A3 RETIRE
-  logic [255:0] retire_sent;
-  logic [255:0] retire_acked;
   logic [11:0]  retire_start;
+  logic         retire_wraps;
+  logic         retire_whole;
 
   mre_bank_retire u_retire (
     .retire       (a3_merged),
-    .sent         (a3_sent),
     .acked        (a3_acked),
-    .failed       (a3_failed),
     .window_start (a3_window.start),
-    .start_up     (a3_start_up),
     .next_sn      (a3_window.next_sn),
-    .sent_out     (retire_sent),
-    .acked_out    (retire_acked),
-    .start_out    (retire_start)
+    .start_out    (retire_start),
+    .wraps        (retire_wraps),
+    .whole        (retire_whole)
   );
 
   // A4 REGISTERS
-  logic a4_setup;
+  logic         a4_setup;
+  logic [255:0] a4_sent_kept;    // sent bits before the retired positions are cleared
+  logic [255:0] a4_acked_kept;
+  logic [7:0]   a4_old_start;
+  logic         a4_wraps;
+  logic         a4_whole;
+  logic [255:0] a4_from_up;
+  logic [255:0] a4_to_up;
+  logic [255:0] a4_retired;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -505,18 +518,33 @@ module mre_bank
   always_ff @(posedge clk) begin
     a4_station <= a3_station;
     if (clearing) begin
-      a4_sent   <= '0;
-      a4_acked  <= '0;
-      a4_window <= '0;
-      a4_mask   <= '1;
+      a4_sent_kept  <= '0;
+      a4_acked_kept <= '0;
+      a4_old_start  <= '0;
+      a4_wraps      <= 1'b0;
+      a4_whole      <= 1'b0;
+      a4_window     <= '0;
+      a4_mask       <= '1;
     end else begin
-      a4_sent         <= retire_sent;
-      a4_acked        <= retire_acked;
+      a4_sent_kept    <= a3_sent & ~a3_failed;
+      a4_acked_kept   <= a3_acked;
+      a4_old_start    <= a3_window.start[7:0];
+      a4_wraps        <= retire_wraps;
+      a4_whole        <= retire_whole;
       a4_window       <= a3_window;
       a4_window.start <= retire_start;
       a4_mask         <= a3_setup ? '1 : ((a3_merged ? START_FIELD : '0) | (a3_next_moved ? NEXT_FIELD : '0));
     end
   end
+
+  // A4 RETIRED POSITIONS
+  // The retired positions are cleared after the A4 registers, on the way to the write and to
+  // the bypass, which leaves A3 only the new window start to find.
+  assign a4_from_up = ONES << a4_old_start;
+  assign a4_to_up   = ONES << a4_window.start[7:0];
+  assign a4_retired = {256{a4_whole}} | (a4_wraps ? (a4_from_up | ~a4_to_up) : (a4_from_up & ~a4_to_up));
+  assign a4_sent    = a4_sent_kept & ~a4_retired;
+  assign a4_acked   = a4_acked_kept & ~a4_retired;
 
   // SET-UP ACKNOWLEDGE AND DROP
   always_ff @(posedge clk) begin
@@ -552,9 +580,11 @@ module mre_bank
   logic                         release_sent;
 
   // Failed copies enter the extractor in window order, bit j holding window start plus j.
+  // The rotator takes its own copy of the window start, formed without the set-up case (a
+  // set-up pushes no job), so that synthesis keeps it apart from a3_window.start.
   mre_bank_rotate #(.LEFT(1'b0)) u_failed_rotate (
     .data   (a3_failed),
-    .amount (a3_window.start[7:0]),
+    .amount (a3_rotate),
     .result (push_mask)
   );
 

@@ -3,8 +3,11 @@ module mre_bank_align (
   input  logic [11:0]  first,          // block-ack SSN or first reported SN
   input  logic [11:0]  last,           // first plus the coverage or the count
   input  logic         full,           // first to last spans all 256 positions
-  input  logic [11:0]  window_start,
-  input  logic [11:0]  next_sn,
+  input  logic         bypass,         // the held window word replaces the one read
+  input  logic [11:0]  read_start,
+  input  logic [11:0]  read_next,
+  input  logic [11:0]  held_start,
+  input  logic [11:0]  held_next,
   output logic         ahead,          // first is 1 to 2047 past the window start
   output logic         ahead_legal,    // ahead and not past the next sequence number
   output logic [255:0] merge_mask,
@@ -13,6 +16,8 @@ module mre_bank_align (
   output logic [255:0] report_mask
 );
 
+  logic [11:0]  window_start;
+  logic [11:0]  next_sn;
   logic [11:0]  distance;
   logic [11:0]  end_distance;
   logic [255:0] first_up;
@@ -21,10 +26,9 @@ module mre_bank_align (
   logic [255:0] span;
   logic [255:0] lead;
   logic [255:0] tail;
-  logic         start_le_next;
-  logic         start_le_first;
-  logic         first_le_next;
-  logic         before_next;
+  logic [2:0]   read_class;
+  logic [2:0]   held_class;
+  logic         far;
   logic         near;
   logic         near_behind;
   logic         end_inside;
@@ -38,17 +42,38 @@ module mre_bank_align (
     circular = (low <= high) ? (low_up & ~high_up) : (low_up | ~high_up);
   endfunction
 
+  // Ahead, ahead and legal, and 256 or more away, of an SN against one window word.
+  function automatic logic [2:0] window_class(input logic [11:0] sn, input logic [11:0] start, input logic [11:0] next);
+    logic [11:0] gap;
+    logic        start_le_next;
+    logic        start_le_first;
+    logic        first_le_next;
+    logic        before_next;
+    logic        is_ahead;
+    gap            = sn - start;
+    start_le_next  = start <= next;
+    start_le_first = start <= sn;
+    first_le_next  = sn <= next;
+    before_next    = start_le_next ? (start_le_first & first_le_next) : (start_le_first | first_le_next);
+    is_ahead       = (gap != 12'd0) & ~gap[11];
+    window_class   = {is_ahead, is_ahead & before_next, gap[11:8] != 4'd0};
+  endfunction
+
+  // WINDOW SELECT
+  assign window_start = bypass ? held_start : read_start;
+  assign next_sn      = bypass ? held_next : read_next;
+
+  // WINDOW CLASS
+  // The class is formed for both window words and selected last, because the select comes
+  // from the bypass compare and the class feeds every bit of the merge.
+  assign read_class = window_class(first, read_start, read_next);
+  assign held_class = window_class(first, held_start, held_next);
+
+  assign {ahead, ahead_legal, far} = bypass ? held_class : read_class;
+
   // DISTANCES
   assign distance     = first - window_start;
   assign end_distance = last - window_start;
-
-  // WINDOW CLASS
-  assign start_le_next  = window_start <= next_sn;
-  assign start_le_first = window_start <= first;
-  assign first_le_next  = first <= next_sn;
-  assign before_next         = start_le_next ? (start_le_first & first_le_next) : (start_le_first | first_le_next);
-  assign ahead          = (distance != 12'd0) & ~distance[11];
-  assign ahead_legal    = ahead & before_next;
 
   // THERMOMETERS
   assign first_up = ONES << first[7:0];
@@ -63,7 +88,7 @@ module mre_bank_align (
   // BLOCK ACK
   assign merge_mask = span;
   assign check_mask = span;
-  assign passed     = lead | {256{distance[11:8] != 4'd0}};
+  assign passed     = lead | {256{far}};
 
   // REPORT CLIPPED TO THE WINDOW
   assign near        = distance[11:8] == 4'd0;

@@ -45,6 +45,10 @@ module mre_bank_extract_select #(
   logic [1:0]              queue_valid;
   job_t                    work;
   logic                    working;
+  logic                    idle_low;       // copies of working that share the source select
+  logic                    working_high;
+  logic                    idle_runs;
+  logic                    more_busy;
   job_t                    source;
   logic                    advance;
   logic [255:0]            push_starts;
@@ -166,7 +170,18 @@ module mre_bank_extract_select #(
   end
 
   // SOURCE
-  assign source = working ? work : queue[0];
+  // Four copies of working split the source select, because one flop would drive over 400
+  // multiplexers. Two copies hold the inverse, and two load on every cycle without a hold
+  // from the same value gated by a job being present, which gives each copy its own input,
+  // so that synthesis keeps them apart.
+  assign source.mask[95:0]    = working ? work.mask[95:0] : queue[0].mask[95:0];
+  assign source.mask[191:96]  = idle_low ? queue[0].mask[191:96] : work.mask[191:96];
+  assign source.mask[255:192] = working_high ? work.mask[255:192] : queue[0].mask[255:192];
+  assign source.runs[7:0]     = working_high ? work.runs[7:0] : queue[0].runs[7:0];
+  assign source.runs[15:8]    = idle_runs ? queue[0].runs[15:8] : work.runs[15:8];
+  assign source.start         = working ? work.start : queue[0].start;
+  assign source.base          = working ? work.base : queue[0].base;
+  assign source.station       = working ? work.station : queue[0].station;
   assign starts = source.mask & ~{source.mask[254:0], 1'b0};
   assign ends   = source.mask & ~{1'b0, source.mask[255:1]};
 
@@ -267,7 +282,8 @@ module mre_bank_extract_select #(
 
   assign keep = reach_past | (at_least_one & reach_last) | (at_least_two & reach_one_short);
 
-  assign more = runs_through[15][COUNT-1];
+  assign more      = runs_through[15][COUNT-1];
+  assign more_busy = more & (working | queue_valid[0]);
 
   // A group keeps its count once the lanes are used up before it, and otherwise loses the starts
   // that the lanes took from it, which empties every group before the last one taken.
@@ -283,9 +299,19 @@ module mre_bank_extract_select #(
   // WORKING JOB
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      working <= 1'b0;
-    end else if (advance) begin
-      working <= more;
+      working      <= 1'b0;
+      idle_low     <= 1'b1;
+      working_high <= 1'b0;
+      idle_runs    <= 1'b1;
+    end else begin
+      if (advance) begin
+        working  <= more;
+        idle_low <= ~more;
+      end
+      if (!hold) begin
+        working_high <= more_busy;
+        idle_runs    <= ~more_busy;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module mre_bank_merge (
   input  logic         report,
   input  logic         setup,
   input  logic         bypass,            // previous operation was for the same station
+  input  logic         bypass_window,     // bypass for the window word
   input  logic [255:0] read_sent,
   input  logic [255:0] read_acked,
   input  logic [11:0]  read_start,
@@ -35,18 +36,16 @@ module mre_bank_merge (
   output logic [255:0] acked_out,
   output logic [255:0] failed,
   output logic [11:0]  start_out,
-  output logic [255:0] start_up,          // positions from start_out upwards
   output logic [11:0]  next_out,
   output logic [10:0]  offset_out,
   output logic [3:0]   tid_out,
   output logic         active_out,
   output logic         drop,
   output logic         merged,            // block ack applied, retire its prefix
+  output logic         moved,             // block ack moved the window start to its SSN
   output logic         report_applied,
   output logic         next_moved
 );
-
-  localparam logic [255:0] ONES = '1;
 
   logic [255:0] sent;
   logic [255:0] acked;
@@ -64,19 +63,22 @@ module mre_bank_merge (
   // BYPASS SELECT
   assign sent          = bypass ? held_sent : read_sent;
   assign acked         = bypass ? held_acked : read_acked;
-  assign window_start  = bypass ? held_start : read_start;
-  assign next_sn       = bypass ? held_next : read_next;
-  assign window_offset = bypass ? held_offset : read_offset;
-  assign window_tid    = bypass ? held_tid : read_tid;
-  assign window_active = bypass ? held_active : read_active;
+  assign window_start  = bypass_window ? held_start : read_start;
+  assign next_sn       = bypass_window ? held_next : read_next;
+  assign window_offset = bypass_window ? held_offset : read_offset;
+  assign window_tid    = bypass_window ? held_tid : read_tid;
+  assign window_active = bypass_window ? held_active : read_active;
 
   // POSITION MASKS
   mre_bank_align u_align (
     .first        (sn),
     .last         (sn_last),
     .full         (full),
-    .window_start (window_start),
-    .next_sn      (next_sn),
+    .bypass       (bypass_window),
+    .read_start   (read_start),
+    .read_next    (read_next),
+    .held_start   (held_start),
+    .held_next    (held_next),
     .ahead        (ahead),
     .ahead_legal  (ahead_legal),
     .merge_mask   (merge_mask),
@@ -86,10 +88,11 @@ module mre_bank_merge (
   );
 
   // BLOCK ACK
-  assign station_match = window_active & (tid == window_tid);
+  assign station_match = bypass_window ? (held_active & (tid == held_tid)) : (read_active & (tid == read_tid));
   assign merged        = block_ack & station_match & (~ahead | ahead_legal);
   assign drop          = block_ack & ~merged;
   assign move          = block_ack & station_match & ahead_legal;
+  assign moved         = move;
   assign cleared       = passed & {256{move}};
   assign acked_bits    = bitmap & merge_mask;
 
@@ -104,7 +107,6 @@ module mre_bank_merge (
   assign failed    = sent & check_mask & ~acked & ~acked_bits & ~cleared & {256{merged}};
 
   assign start_out  = (setup | move) ? sn : window_start;
-  assign start_up   = (setup | move) ? ONES << sn[7:0] : ONES << window_start[7:0];
   assign next_out   = setup ? sn : next_moved ? sn_last : next_sn;
   assign offset_out = setup ? offset : window_offset;
   assign tid_out    = setup ? tid : window_tid;

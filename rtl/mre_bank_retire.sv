@@ -1,107 +1,99 @@
-// A3 stage that retires the acked prefix from the window start and clears the failed copies.
+// A3 stage that finds how far the acked prefix moves the window start.
 module mre_bank_retire (
   input  logic         retire,
-  input  logic [255:0] sent,
   input  logic [255:0] acked,
-  input  logic [255:0] failed,
   input  logic [11:0]  window_start,
-  input  logic [255:0] start_up,       // positions from the window start upwards
   input  logic [11:0]  next_sn,
-  output logic [255:0] sent_out,
-  output logic [255:0] acked_out,
-  output logic [11:0]  start_out
+  output logic [11:0]  start_out,
+  output logic         wraps,           // retired positions run through bit 0
+  output logic         whole            // every position is retired
 );
 
-  localparam logic [255:0] ONES = '1;
+  logic [255:0]      holes;
+  logic [255:0]      holes_above;       // holes from the window start upwards
+  logic [15:0][15:0] start_up;
+  logic [15:0][15:0] next_up;
+  logic [15:0]       group_after;       // group lies above the window start group
+  logic [15:0]       group_at;
+  logic [15:0]       bit_up;
+  logic [15:0]       next_after;
+  logic [15:0]       next_at;
+  logic [15:0]       next_bit_up;
+  logic              unwrapped;
+  logic              every;
+  logic [7:0]        above_position;
+  logic [7:0]        any_position;
+  logic [7:0]        hole_position;     // first hole from the window start, circularly
+  logic [11:0]       in_use;
+  logic              far;
+  logic              start_le_next;
+  logic [255:0]      straight_range;
+  logic [255:0]      wrapped_range;
+  logic              straight_clear;
+  logic              wrapped_clear;
+  logic              capped;
+  logic [11:0]       hole_start;
 
-  localparam logic [7:0][255:0] MASK = '{   // positions whose index has bit b set
-    {{128{1'b1}}, {128{1'b0}}},
-    {2{{64{1'b1}}, {64{1'b0}}}},
-    {4{64'hFFFF_FFFF_0000_0000}},
-    {8{32'hFFFF_0000}},
-    {16{16'hFF00}},
-    {32{8'hF0}},
-    {64{4'hC}},
-    {64{4'hA}}
-  };
-
-  logic [11:0]  in_use;
-  logic [255:0] next_up;
-  logic [255:0] limit;
-  logic [255:0] holes;
-  logic [255:0] holes_above;
-  logic [255:0] seen_above;
-  logic [255:0] seen;
-  logic         unwrapped;
-  logic         every;
-  logic         capped;
-  logic [255:0] run;
-  logic [255:0] retired;
-  logic [255:0] first_hole;
-  logic [7:0]   hole_position;
-  logic [11:0]  hole_start;
-
-  // Inclusive prefix OR from bit 0 upwards, in eight whole-vector steps.
-  function automatic logic [255:0] prefix_or(input logic [255:0] bits);
-    prefix_or = bits;
-    prefix_or = prefix_or | (prefix_or << 1);
-    prefix_or = prefix_or | (prefix_or << 2);
-    prefix_or = prefix_or | (prefix_or << 4);
-    prefix_or = prefix_or | (prefix_or << 8);
-    prefix_or = prefix_or | (prefix_or << 16);
-    prefix_or = prefix_or | (prefix_or << 32);
-    prefix_or = prefix_or | (prefix_or << 64);
-    prefix_or = prefix_or | (prefix_or << 128);
+  // Lowest set bit, found by a tree of pairs, each keeping the lower half when it has a bit.
+  // A tree leaves no shared prefix for logic mapping to fold into a chain.
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic [255:0]      found;
+    logic [255:0][7:0] index;
+    found = bits;
+    index = '0;
+    for (int level = 0; level < 8; level++) begin
+      for (int n = 0; n < (128 >> level); n++) begin
+        index[n] = found[2*n] ? index[2*n] : (index[2*n+1] | 8'(1 << level));
+        found[n] = found[2*n] | found[2*n+1];
+      end
+    end
+    lowest_set = {found[0], index[0]};
   endfunction
 
-  // POSITIONS IN USE
-  assign in_use   = next_sn - window_start;
-  assign next_up  = ONES << next_sn[7:0];
-
+  // WINDOW DECODE
   always_comb begin
-    if (in_use == 12'd0) begin
-      limit = '0;
-    end else if (in_use[11:8] != 4'd0) begin
-      limit = '1;
-    end else if (window_start[7:0] <= next_sn[7:0]) begin
-      limit = start_up & ~next_up;
-    end else begin
-      limit = start_up | ~next_up;
+    for (int g = 0; g < 16; g++) begin
+      group_after[g] = window_start[7:4] < 4'(g);
+      group_at[g]    = window_start[7:4] == 4'(g);
+      bit_up[g]      = window_start[3:0] <= 4'(g);
+      next_after[g]  = next_sn[7:4] < 4'(g);
+      next_at[g]     = next_sn[7:4] == 4'(g);
+      next_bit_up[g] = next_sn[3:0] <= 4'(g);
+    end
+    for (int g = 0; g < 16; g++) begin
+      start_up[g] = {16{group_after[g]}} | ({16{group_at[g]}} & bit_up);
+      next_up[g]  = {16{next_after[g]}} | ({16{next_at[g]}} & next_bit_up);
     end
   end
 
-  // ACKED RUN FROM THE WINDOW START
+  // FIRST HOLE
   assign holes       = ~acked;
   assign holes_above = holes & start_up;
-  assign seen_above  = prefix_or(holes_above);
-  assign seen        = prefix_or(holes);
-  assign unwrapped   = holes_above != '0;
-  assign every       = holes == '0;
 
-  always_comb begin
-    if (every) begin
-      run = '1;
-    end else if (unwrapped) begin
-      run = start_up & ~seen_above;
-    end else begin
-      run = start_up | ~seen;
-    end
-  end
+  assign {unwrapped, above_position} = lowest_set(holes_above);
+  assign {every, any_position}       = lowest_set(holes) ^ 9'h100;
 
-  // The run is found without the cap and cut to the positions in use afterwards, which gives
-  // the same prefix and keeps the cap off the prefix path.
-  assign retired = {256{retire}} & run & limit;
-  assign capped  = (in_use[11:8] == 4'd0) & ((holes & limit) == '0);
+  assign hole_position = unwrapped ? above_position : any_position;
+
+  // POSITIONS IN USE
+  assign in_use         = next_sn - window_start;
+  assign far            = in_use[11:8] != 4'd0;
+  assign start_le_next  = window_start[7:0] <= next_sn[7:0];
+  assign straight_range = start_up & ~next_up;
+  assign wrapped_range  = start_up | ~next_up;
+
+  // Both forms of the range are checked for holes, so the compare selects only at the end.
+  assign straight_clear = (holes & straight_range) == '0;
+  assign wrapped_clear  = (holes & wrapped_range) == '0;
+  assign capped         = ~far & (start_le_next ? straight_clear : wrapped_clear);
+
+  // RETIRED RANGE
+  // The retired positions run from the old window start up to the new one, and are cleared in
+  // A4 from these two flags.
+  assign wraps = retire & (capped ? ~start_le_next : ~unwrapped);
+  assign whole = retire & every & far;
 
   // NEW WINDOW START
-  assign first_hole = unwrapped ? (seen_above & ~(seen_above << 1)) : (seen & ~(seen << 1));
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      hole_position[b] = (first_hole & MASK[b]) != '0;
-    end
-  end
-
   assign hole_start = {window_start[11:8] + {3'd0, ~unwrapped}, hole_position};
 
   always_comb begin
@@ -115,9 +107,5 @@ module mre_bank_retire (
       start_out = hole_start;
     end
   end
-
-  // CLEARED POSITIONS
-  assign sent_out  = sent & ~retired & ~failed;
-  assign acked_out = acked & ~retired;
 
 endmodule
