@@ -99,3 +99,18 @@ tee -o $report.stat.txt stat {*}$stat_libs
 tee -o $report.check.txt check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $out
+
+# OpenROAD's Verilog reader rejects parameters on an instance of a black box, and the hardened
+# partitions take none, so the parameter blocks that Yosys writes on them are removed.
+if {[llength $synth_blackboxes] > 0} {
+  set handle [open $out]
+  set netlist [read $handle]
+  close $handle
+  foreach module $synth_blackboxes {
+    set pattern [format {\n(  %s) #\(\n(?:\s+\.\w+\(\S+\),?\n)+\s*\)} $module]
+    regsub -all $pattern $netlist "\n\\1" netlist
+  }
+  set handle [open $out w]
+  puts -nonewline $handle $netlist
+  close $handle
+}

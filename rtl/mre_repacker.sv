@@ -57,24 +57,35 @@ module mre_repacker
   logic [3:0]                      head_pop;
   logic [3:0][STATION_W-1:0]       head_station;
   fail_run_t [3:0][FAIL_LANES-1:0] head_lanes;
+  logic [3:0]                      spare_valid;
+  logic [3:0][BEAT_W-1:0]          spare_beat;
+  logic [3:0]                      spare_pop;
+  logic [3:0][STATION_W-1:0]       spare_station;
+  logic [3:0]                      spare_release;
 
   for (genvar b = 0; b < 4; b++) begin : g_intake
     mre_repacker_intake_buffer #(
       .WIDTH (BEAT_W)
     ) u_buffer (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .scan_en    (scan_en),
-      .in_valid   (fc_valid[b]),
-      .in_data    (fc_data[b*BEAT_W +: BEAT_W]),
-      .credit     (fc_credit[b]),
-      .head_valid (head_valid[b]),
-      .head_data  (head_beat[b]),
-      .pop        (head_pop[b])
+      .clk         (clk),
+      .rst_n       (reset_n),
+      .scan_en     (scan_en),
+      .in_valid    (fc_valid[b]),
+      .in_data     (fc_data[b*BEAT_W +: BEAT_W]),
+      .credit      (fc_credit[b]),
+      .head_valid  (head_valid[b]),
+      .head_data   (head_beat[b]),
+      .pop         (head_pop[b]),
+      .spare_valid (spare_valid[b]),
+      .spare_data  (spare_beat[b]),
+      .spare_pop   (spare_pop[b])
     );
 
-    assign head_station[b] = head_beat[b][7:0];
-    assign head_lanes[b]   = head_beat[b][BEAT_W-1:8];
+    // Lanes are packed from lane 0, so a beat whose lane 0 is not valid is a RELEASE.
+    assign head_station[b]  = head_beat[b][7:0];
+    assign head_lanes[b]    = head_beat[b][BEAT_W-1:8];
+    assign spare_station[b] = spare_beat[b][7:0];
+    assign spare_release[b] = !spare_beat[b][8 + 32];
   end
 
   // QUEUE MEMORIES
@@ -122,10 +133,9 @@ module mre_repacker
 
   // INTERNAL WIRING
   logic                 intake_waiting;
+  logic                 release_waiting;
   logic                 read_go;
   logic [7:0]           read_row;
-  logic                 guard_valid;
-  logic [STATION_W-1:0] guard_station;
 
   logic [STATION_W-1:0] look_station;
   logic                 look_hit;
@@ -215,41 +225,42 @@ module mre_repacker
   logic [1:0]           query_bank;
   logic [32:0]          query_word;
 
-  assign guard_station = look_station;
-
   // QUEUE BINDING AND INTAKE
   mre_repacker_binding #(
     .FAIL_LANES (FAIL_LANES)
   ) u_binding (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .head_valid     (head_valid),
-    .head_station   (head_station),
-    .head_lanes     (head_lanes),
-    .head_pop       (head_pop),
-    .intake_waiting (intake_waiting),
-    .guard_valid    (guard_valid),
-    .guard_station  (guard_station),
-    .read_go        (read_go),
-    .read_row       (read_row),
-    .look_station   (look_station),
-    .look_hit       (look_hit),
-    .look_queue     (look_queue),
-    .look_head      (look_head),
-    .look_skip      (look_skip),
-    .look_tail      (look_tail),
-    .take_valid     (prep_take && look_hit),
-    .take_queue     (look_queue),
-    .commit_valid   (commit_valid),
-    .commit_queue   (commit_queue),
-    .commit_head    (commit_head),
-    .commit_skip    (commit_skip),
-    .close_valid    (close_valid),
-    .close_queue    (close_queue),
-    .mem_enable     (mem_enable),
-    .mem_write      (mem_write),
-    .mem_address    (mem_address),
-    .mem_write_data (mem_write_data)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .head_valid      (head_valid),
+    .head_station    (head_station),
+    .head_lanes      (head_lanes),
+    .head_pop        (head_pop),
+    .spare_valid     (spare_valid),
+    .spare_station   (spare_station),
+    .spare_release   (spare_release),
+    .spare_pop       (spare_pop),
+    .intake_waiting  (intake_waiting),
+    .release_waiting (release_waiting),
+    .read_go         (read_go),
+    .read_row        (read_row),
+    .look_station    (look_station),
+    .look_hit        (look_hit),
+    .look_queue      (look_queue),
+    .look_head       (look_head),
+    .look_skip       (look_skip),
+    .look_tail       (look_tail),
+    .take_valid      (prep_take && look_hit),
+    .take_queue      (look_queue),
+    .commit_valid    (commit_valid),
+    .commit_queue    (commit_queue),
+    .commit_head     (commit_head),
+    .commit_skip     (commit_skip),
+    .close_valid     (close_valid),
+    .close_queue     (close_queue),
+    .mem_enable      (mem_enable),
+    .mem_write       (mem_write),
+    .mem_address     (mem_address),
+    .mem_write_data  (mem_write_data)
   );
 
   // REQUEST TABLE
@@ -269,7 +280,7 @@ module mre_repacker
     .prep_valid            (prep_valid),
     .prep_index            (prep_index),
     .prep_station          (look_station),
-    .guard_valid           (guard_valid),
+    .release_waiting       (release_waiting),
     .prep_reply_valid      (prep_reply_valid),
     .prep_window_start     (prep_window_start),
     .prep_active           (prep_active),

@@ -11,10 +11,12 @@ module mre_repacker_binding
   input  logic [3:0][STATION_W-1:0]       head_station,
   input  fail_run_t [3:0][FAIL_LANES-1:0] head_lanes,
   output logic [3:0]                      head_pop,
+  input  logic [3:0]                      spare_valid,
+  input  logic [3:0][STATION_W-1:0]       spare_station,
+  input  logic [3:0]                      spare_release,
+  output logic [3:0]                      spare_pop,
   output logic                            intake_waiting,
-
-  input  logic                            guard_valid,
-  input  logic [STATION_W-1:0]            guard_station,
+  output logic                            release_waiting,
 
   input  logic                            read_go,
   input  logic [7:0]                      read_row,
@@ -59,12 +61,11 @@ module mre_repacker_binding
   logic [15:0]      empty;
   logic [4:0][15:0] room;                      // room[k][q]: queue q can take k more runs
 
-  always_comb begin
-    for (int q = 0; q < 16; q++) begin
-      empty[q] = (count[q] == 7'd0);
-      for (int k = 0; k <= 4; k++) begin
-        room[k][q] = (count[q] <= 7'(64 - k));
-      end
+  for (genvar q = 0; q < 16; q++) begin : g_occupancy
+    assign empty[q] = (count[q] == 7'd0);
+
+    for (genvar k = 0; k <= 4; k++) begin : g_room
+      assign room[k][q] = (count[q] <= 7'(64 - k));
     end
   end
 
@@ -83,35 +84,51 @@ module mre_repacker_binding
   logic [3:0]              release_beat;
   logic [3:0][2:0]         runs;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      last_group[b] = 1'b1;
-      for (int l = 0; l < 4; l++) begin
-        group_lanes[b][l] = '0;
+  for (genvar b = 0; b < 4; b++) begin : g_group
+    fail_run_t [FAIL_LANES-1:0] lanes;
+    fail_run_t [3:0]            chosen;
+    logic [GROUPS-1:0]          more;          // lanes left after pass g
+
+    assign lanes = head_lanes[b];
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      fail_run_t [GROUPS-1:0] offered;
+      fail_run_t              merged;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_pass
+        if (4 * g + l < FAIL_LANES) begin : g_used
+          assign offered[g] = (32'(pass[b]) == g) ? lanes[4 * g + l] : '0;
+        end else begin : g_unused
+          assign offered[g] = '0;
+        end
+      end
+
+      always_comb begin
+        merged = '0;
         for (int g = 0; g < GROUPS; g++) begin
-          if (32'(pass[b]) == g && 4 * g + l < FAIL_LANES) begin
-            group_lanes[b][l] = head_lanes[b][(4 * g + l) % FAIL_LANES];
-          end
+          merged = merged | offered[g];
         end
       end
-      for (int g = 0; g + 1 < GROUPS; g++) begin
-        if (32'(pass[b]) == g && head_lanes[b][(4 * g + 4) % FAIL_LANES].valid) begin
-          last_group[b] = 1'b0;
-        end
-      end
-      release_beat[b] = (pass[b] == '0) && !head_lanes[b][0].valid;
-      if (group_lanes[b][3].valid) begin
-        runs[b] = 3'd4;
-      end else if (group_lanes[b][2].valid) begin
-        runs[b] = 3'd3;
-      end else if (group_lanes[b][1].valid) begin
-        runs[b] = 3'd2;
-      end else if (group_lanes[b][0].valid) begin
-        runs[b] = 3'd1;
-      end else begin
-        runs[b] = 3'd0;
+
+      assign chosen[l] = merged;
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_more
+      if (4 * g + 4 < FAIL_LANES) begin : g_wide
+        assign more[g] = (32'(pass[b]) == g) && lanes[4 * g + 4].valid;
+      end else begin : g_last
+        assign more[g] = 1'b0;
       end
     end
+
+    assign group_lanes[b]  = chosen;
+    assign last_group[b]   = !(|more);
+    assign release_beat[b] = (pass[b] == '0) && !lanes[0].valid;
+    assign runs[b]         = chosen[3].valid ? 3'd4
+                           : chosen[2].valid ? 3'd3
+                           : chosen[1].valid ? 3'd2
+                           : chosen[0].valid ? 3'd1
+                           : 3'd0;
   end
 
   // BINDING LOOKUP PER BANK
@@ -119,25 +136,33 @@ module mre_repacker_binding
   logic [3:0]       hit;
   logic [3:0]       fits;
   logic [3:0]       serving;
-  logic [3:0]       guarded;
   logic [3:0]       ready;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int q = 0; q < 16; q++) begin
-        match[b][q] = bound[q] && (station[q] == head_station[b]);
-      end
-      hit[b]     = |match[b];
-      fits[b]    = |(match[b] & room[runs[b]]);
-      serving[b] = |(match[b] & in_service);
-      guarded[b] = guard_valid && (guard_station == head_station[b]);
-      if (release_beat[b]) begin
-        ready[b] = head_valid[b] && !(hit[b] && (serving[b] || guarded[b]));
-      end else begin
-        ready[b] = head_valid[b] && (fits[b] || (!hit[b] && any_free));
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_lookup
+    for (genvar q = 0; q < 16; q++) begin : g_queue
+      assign match[b][q] = bound[q] && (station[q] == head_station[b]);
     end
+
+    assign hit[b]     = |match[b];
+    assign fits[b]    = |(match[b] & room[runs[b]]);
+    assign serving[b] = |(match[b] & in_service);
+    assign ready[b]   = release_beat[b] ? (head_valid[b] && !(hit[b] && serving[b]))
+                                        : (head_valid[b] && (fits[b] || (!hit[b] && any_free)));
   end
+
+  // RELEASE WAITING FOR THE PREPARED STATION
+  // A request is not examined while a RELEASE of its station sits in either entry of an intake
+  // buffer. The RELEASE therefore never meets a lookup of its own station in one cycle, and it
+  // does not wait for the request.
+  logic [3:0] release_head_waiting;
+  logic [3:0] release_spare_waiting;
+
+  for (genvar b = 0; b < 4; b++) begin : g_release_waiting
+    assign release_head_waiting[b]  = head_valid[b] && release_beat[b] && (head_station[b] == look_station);
+    assign release_spare_waiting[b] = spare_valid[b] && spare_release[b] && (spare_station[b] == look_station);
+  end
+
+  assign release_waiting = |{release_head_waiting, release_spare_waiting};
 
   // ROUND ROBIN
   // The grant uses last cycle's blocked flags so that it depends on registers only; the
@@ -178,6 +203,7 @@ module mre_repacker_binding
   logic                   selected_last;
   logic [STATION_W-1:0]   selected_station;
   logic [15:0][3:0]       tail_row_after;      // row of the next stripe, ready before the lookup
+  logic [15:0][5:0]       tail_low;
   logic                   appending;
   logic                   releasing;
 
@@ -186,6 +212,11 @@ module mre_repacker_binding
   assign selected_release   = release_beat[grant_bank];
   assign selected_last      = last_group[grant_bank];
   assign selected_station   = head_station[grant_bank];
+
+  for (genvar q = 0; q < 16; q++) begin : g_tail_row
+    assign tail_low[q]       = tail[q][5:0];
+    assign tail_row_after[q] = tail[q][5:2] + 4'd1;
+  end
 
   always_comb begin
     selected_match = 16'd0;
@@ -198,8 +229,7 @@ module mre_repacker_binding
     selected_row_after = 4'd0;
     selected_queue     = 4'd0;
     for (int q = 0; q < 16; q++) begin
-      tail_row_after[q]  = tail[q][5:2] + 4'd1;
-      selected_tail      = selected_tail | (selected_match[q] ? tail[q][5:0] : 6'd0);
+      selected_tail      = selected_tail | (selected_match[q] ? tail_low[q] : 6'd0);
       selected_row_after = selected_row_after | (selected_match[q] ? tail_row_after[q] : 4'd0);
       selected_queue     = selected_queue | (selected_target[q] ? 4'(q) : 4'd0);
     end
@@ -208,10 +238,59 @@ module mre_repacker_binding
   assign appending = write_go && !selected_release;
   assign releasing = write_go && selected_release && selected_hit;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      head_pop[b] = write_go && (grant_bank == 2'(b)) && (selected_release || selected_last);
+  // RELEASE PASSING A WAITING RUN
+  // A RELEASE in the spare entry behind a blocked run beat is applied from there, one bank at
+  // a time. Without it a RELEASE behind a run that waits for a free queue deadlocks the engine
+  // once every queue is bound. A run of the same station that it passes is discarded with the
+  // queue. The bank and station are picked a cycle ahead into flops, so the queue compare
+  // starts from registers. A blocked bank is never granted, so its spare entry cannot change
+  // before the pick is used, except by its own pass.
+  logic [3:0]           passing;
+  logic [3:0]           pass_onehot;
+  logic [3:0]           pass_pick;
+  logic [STATION_W-1:0] pass_station;
+  logic [3:0]           pass_now;
+  logic [15:0]          pass_match;
+  logic                 pass_hit;
+  logic                 pass_serving;
+  logic                 pass_go;
+  logic [3:0]           discard;
+
+  for (genvar b = 0; b < 4; b++) begin : g_passing
+    assign passing[b] = spare_valid[b] && spare_release[b] && head_valid[b] && !release_beat[b] && blocked[b];
+  end
+
+  assign pass_onehot = passing & (~passing + 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_pick <= 4'd0;
+    end else begin
+      pass_pick <= pass_onehot & ~spare_pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (pass_onehot[b]) begin
+        pass_station <= spare_station[b];
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_pass_match
+    assign pass_match[q] = bound[q] && (station[q] == pass_station);
+  end
+
+  assign pass_now     = pass_pick & passing;
+  assign pass_hit     = |pass_match;
+  assign pass_serving = |(pass_match & in_service);
+  assign pass_go      = (|pass_now) && !(pass_hit && pass_serving);
+  assign spare_pop    = pass_go ? pass_now : 4'd0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_pop
+    assign discard[b]  = spare_pop[b] && (head_station[b] == spare_station[b]);
+    assign head_pop[b] = (write_go && (grant_bank == 2'(b)) && (selected_release || selected_last)) || discard[b];
   end
 
   // WRITE STRIPING
@@ -223,14 +302,17 @@ module mre_repacker_binding
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      lane[m]           = 2'(m) - selected_tail[1:0];
-      stripe[m]         = (2'(m) < selected_tail[1:0]) ? selected_row_after : selected_tail[5:2];
-      lane_run[m]       = selected_lanes[lane[m]];
-      mem_write[m]      = appending && ({1'b0, lane[m]} < selected_runs);
-      mem_enable[m]     = read_go || mem_write[m];
-      mem_address[m]    = read_go ? read_row : {selected_queue, stripe[m]};
-      mem_write_data[m] = {lane_run[m].sn, lane_run[m].frame, 2'b00, lane_run[m].length};
+      lane[m]        = 2'(m) - selected_tail[1:0];
+      stripe[m]      = (2'(m) < selected_tail[1:0]) ? selected_row_after : selected_tail[5:2];
+      lane_run[m]    = selected_lanes[lane[m]];
+      mem_write[m]   = appending && ({1'b0, lane[m]} < selected_runs);
+      mem_enable[m]  = read_go || mem_write[m];
+      mem_address[m] = read_go ? read_row : {selected_queue, stripe[m]};
     end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_memory
+    assign mem_write_data[m] = {lane_run[m].sn, lane_run[m].frame, 2'b00, lane_run[m].length};
   end
 
   // PREPARATION LOOKUP
@@ -263,7 +345,9 @@ module mre_repacker_binding
         after_last <= {|grant_onehot[2:0], |grant_onehot[1:0], grant_onehot[0], 1'b0};
       end
       for (int b = 0; b < 4; b++) begin
-        if (write_go && grant_bank == 2'(b)) begin
+        if (discard[b]) begin
+          pass[b] <= '0;
+        end else if (write_go && grant_bank == 2'(b)) begin
           if (selected_release || selected_last) begin
             pass[b] <= '0;
           end else begin
@@ -301,7 +385,7 @@ module mre_repacker_binding
   end
 
   assign appended  = appending ? selected_target : 16'd0;
-  assign unbinding = (releasing ? selected_target : 16'd0) | (bound & empty & ~in_service);
+  assign unbinding = (releasing ? selected_target : 16'd0) | (pass_go ? pass_match : 16'd0) | (bound & empty & ~in_service);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

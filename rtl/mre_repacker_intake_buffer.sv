@@ -10,16 +10,19 @@ module mre_repacker_intake_buffer #(
   output logic             credit,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  input  logic             pop
+  input  logic             pop,
+  output logic             spare_valid,
+  output logic [WIDTH-1:0] spare_data,
+  input  logic             spare_pop
 );
 
   // HEAD AND SPARE ENTRIES
   // The head beat sits in a register of its own, so the binding lookup starts from flops
   // and not from a read multiplexer. A beat that arrives behind a waiting head is clocked
   // into the spare entry, which moves up when the head pops. The late pop only opens the
-  // head's clock gate and moves the valid bits.
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
+  // head's clock gate and moves the valid bits. A RELEASE in the spare entry can leave
+  // before the head (spare_pop), alone or together with the head.
+  logic             spare_kept;
   logic             head_load;
   logic             spare_load;
   logic             head_clk;
@@ -28,14 +31,15 @@ module mre_repacker_intake_buffer #(
 
   assign head_load  = pop || !head_valid;
   assign spare_load = in_valid && head_valid;
+  assign spare_kept = spare_valid && !spare_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      head_valid  <= (head_valid && !pop) || (head_load && (spare_valid || in_valid));
-      spare_valid <= pop ? (spare_valid && in_valid) : (spare_valid || spare_load);
+      head_valid  <= (head_valid && !pop) || (head_load && (spare_kept || in_valid));
+      spare_valid <= pop ? (spare_kept && in_valid) : (spare_kept || spare_load);
     end
   end
 
@@ -68,7 +72,7 @@ module mre_repacker_intake_buffer #(
       credit       <= 1'b0;
     end else begin
       credit       <= (credits_owed != 2'd0);
-      credits_owed <= credits_owed + {1'b0, pop} - {1'b0, credits_owed != 2'd0};
+      credits_owed <= credits_owed + {1'b0, pop} + {1'b0, spare_pop} - {1'b0, credits_owed != 2'd0};
     end
   end
 

@@ -119,9 +119,10 @@ module mre_repacker_reader
   logic [11:0] flight_window_start;
 
   // HEAD BUFFERS
-  logic [1:0] slot_valid;
-  stripe_t    slot [2];
-  logic       head_slot;
+  logic [1:0]      slot_valid;
+  stripe_t [1:0]   slot;
+  logic [1:0][3:0] slot_owner;
+  logic            head_slot;
 
   // READ ISSUE
   // A stripe read may take the memories from intake only after three cycles without a read.
@@ -254,26 +255,31 @@ module mre_repacker_reader
   logic             owner_live;
   logic             push;
 
+  assign arriving.owner = flight_owner;
+  assign arriving.base  = flight_base;
+
   always_comb begin
-    arriving.owner = flight_owner;
-    arriving.base  = flight_base;
     for (int i = 0; i < 4; i++) begin
-      arriving.sn[i]     = read_data[i][33:22];
-      arriving.frame[i]  = read_data[i][21:11];
-      arriving.last[i]   = read_data[i][8:0] - 9'd1;
-      head_skip[i]       = (2'(i) == flight_low) ? flight_skip : 9'd0;
-      in_range[i]        = (2'(i) >= flight_low) && (2'(i) <= flight_high);
-      behind_by[i]       = flight_window_start - arriving.sn[i];
-      behind[i]          = (behind_by[i] != 12'd0) && (!behind_by[i][11] || behind_by[i][10:0] == 11'd0);
-      wholly_behind[i]   = behind[i] && ((behind_by[i][11:9] != 3'd0) || (behind_by[i][8:0] > arriving.last[i]));
-      arriving.start[i]  = (behind[i] && behind_by[i][8:0] > head_skip[i]) ? behind_by[i][8:0] : head_skip[i];
+      head_skip[i] = (2'(i) == flight_low) ? flight_skip : 9'd0;
+      in_range[i]  = (2'(i) >= flight_low) && (2'(i) <= flight_high);
     end
-    arriving.usable = in_range & ~wholly_behind;
-    arriving.first  = arriving.usable[0] ? 2'd0
-                    : arriving.usable[1] ? 2'd1
-                    : arriving.usable[2] ? 2'd2
-                    : 2'd3;
   end
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    assign arriving.sn[i]    = read_data[i][33:22];
+    assign arriving.frame[i] = read_data[i][21:11];
+    assign arriving.last[i]  = read_data[i][8:0] - 9'd1;
+    assign behind_by[i]      = flight_window_start - arriving.sn[i];
+    assign behind[i]         = (behind_by[i] != 12'd0) && (!behind_by[i][11] || behind_by[i][10:0] == 11'd0);
+    assign wholly_behind[i]  = behind[i] && ((behind_by[i][11:9] != 3'd0) || (behind_by[i][8:0] > arriving.last[i]));
+    assign arriving.start[i] = (behind[i] && behind_by[i][8:0] > head_skip[i]) ? behind_by[i][8:0] : head_skip[i];
+  end
+
+  assign arriving.usable = in_range & ~wholly_behind;
+  assign arriving.first  = arriving.usable[0] ? 2'd0
+                         : arriving.usable[1] ? 2'd1
+                         : arriving.usable[2] ? 2'd2
+                         : 2'd3;
 
   assign owner_live = (user_valid && flight_owner == user_index && !abort) || (prepared_valid && flight_owner == prepared_index);
   // A stripe with no usable entry is still stored, so that the buffer write does not wait
@@ -289,8 +295,8 @@ module mre_repacker_reader
   logic       other_keep;
 
   assign write_slot = slot_valid[head_slot] ? !head_slot : head_slot;
-  assign head_keep  = slot_valid[head_slot] && !stripe_pop && !(abort && slot[head_slot].owner == user_index);
-  assign other_keep = slot_valid[!head_slot] && !(abort && slot[!head_slot].owner == user_index);
+  assign head_keep  = slot_valid[head_slot] && !stripe_pop && !(abort && slot_owner[head_slot] == user_index);
+  assign other_keep = slot_valid[!head_slot] && !(abort && slot_owner[!head_slot] == user_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,7 +331,8 @@ module mre_repacker_reader
       stored <= arriving;
     end
 
-    assign slot[k] = stored;
+    assign slot[k]       = stored;
+    assign slot_owner[k] = stored.owner;
   end
 
   // OUTPUTS
@@ -344,7 +351,7 @@ module mre_repacker_reader
 
   assign user_pending = (cursor_active && cursor_owner == user_index)
                      || (flight_valid && flight_owner == user_index)
-                     || (slot_valid[0] && slot[0].owner == user_index)
-                     || (slot_valid[1] && slot[1].owner == user_index);
+                     || (slot_valid[0] && slot_owner[0] == user_index)
+                     || (slot_valid[1] && slot_owner[1] == user_index);
 
 endmodule

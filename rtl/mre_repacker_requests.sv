@@ -21,7 +21,7 @@ module mre_repacker_requests
   output logic                 prep_valid,
   output logic [3:0]           prep_index,
   output logic [STATION_W-1:0] prep_station,
-  output logic                 guard_valid,
+  input  logic                 release_waiting,
   output logic                 prep_reply_valid,
   output logic [SN_W-1:0]      prep_window_start,
   output logic                 prep_active,
@@ -167,13 +167,16 @@ module mre_repacker_requests
   assign query_word = query;
 
   // PREPARATION
+  // A request whose station has a RELEASE waiting at the intake is held until the RELEASE is
+  // applied, so that it never starts from the queue of the station's old life.
   logic [STATION_W-1:0] station_at_prep;
   logic [3:0]           prep_following;
+  logic                 prep_pending;
 
   assign prep_index   = prep_pointer[3:0];
   assign prep_station = station_at_prep;
-  assign guard_valid  = (prep_pointer != alloc_pointer);
-  assign prep_valid   = guard_valid && !waiting[prep_index];
+  assign prep_pending = (prep_pointer != alloc_pointer);
+  assign prep_valid   = prep_pending && !waiting[prep_index] && !release_waiting;
 
   assign prep_reply_valid  = replied[prep_index];
   assign prep_window_start = window_start[prep_index];
@@ -213,7 +216,7 @@ module mre_repacker_requests
   // STATION AT THE PREPARATION POINTER
   // The station of the next request to be examined is kept in a register, loaded from the
   // table when the pointer moves and from the request register when that entry is written,
-  // so the binding lookup and the release guard start from flops.
+  // so the binding lookup and the release check start from flops.
   assign prep_following = prep_index + 4'd1;
 
   always_ff @(posedge clk) begin

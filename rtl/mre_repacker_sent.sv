@@ -221,23 +221,28 @@ module mre_repacker_sent
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       live[i] = ({1'b0, 4'(i) - read_pointer[3:0]} < held);
-      for (int b = 0; b < 4; b++) begin
-        counting[b][i] = live[i] && records[i].run_start && records[i].bank == 2'(b);
-      end
     end
-    for (int b = 0; b < 4; b++) begin
-      written[b] = record_write && record_run_start && record_bank == 2'(b);
-      for (int i = 0; i < 8; i++) begin
-        pair_sum[b][i] = {1'b0, counting[b][2 * i]} + {1'b0, counting[b][2 * i + 1]};
-      end
-      for (int i = 0; i < 4; i++) begin
-        quad_sum[b][i] = {1'b0, pair_sum[b][2 * i]} + {1'b0, pair_sum[b][2 * i + 1]};
-      end
-      for (int i = 0; i < 2; i++) begin
-        half_sum[b][i] = {1'b0, quad_sum[b][2 * i]} + {1'b0, quad_sum[b][2 * i + 1]};
-      end
-      counted[b] = {1'b0, half_sum[b][0]} + {1'b0, half_sum[b][1]};
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    for (genvar i = 0; i < 16; i++) begin : g_record
+      assign counting[b][i] = live[i] && records[i].run_start && records[i].bank == 2'(b);
     end
+
+    for (genvar i = 0; i < 8; i++) begin : g_pair
+      assign pair_sum[b][i] = {1'b0, counting[b][2 * i]} + {1'b0, counting[b][2 * i + 1]};
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_quad
+      assign quad_sum[b][i] = {1'b0, pair_sum[b][2 * i]} + {1'b0, pair_sum[b][2 * i + 1]};
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_half
+      assign half_sum[b][i] = {1'b0, quad_sum[b][2 * i]} + {1'b0, quad_sum[b][2 * i + 1]};
+    end
+
+    assign counted[b] = {1'b0, half_sum[b][0]} + {1'b0, half_sum[b][1]};
+    assign written[b] = record_write && record_run_start && record_bank == 2'(b);
   end
 
   always_ff @(posedge clk) begin

@@ -187,14 +187,12 @@ module mre_tb;
   bit [4095:0] sent_ever   [256];
 
   function automatic string ds_text(ds_word_t w);
-    /*verilator no_inline_task*/
     return $sformatf("st %0d user %0d tag %0d sn %0d frame %0d addr %h len %0d tid %0d retry %0d copy %0d end %0d ppdu %0d stop %0d",
                      w.station, w.user, w.tag, w.sn, w.frame, w.address, w.length, w.tid, w.retry, w.copy,
                      w.end_user, w.end_ppdu, w.budget_stop);
   endfunction
 
   function automatic bit ds_match(expect_t e, ds_word_t w);
-    /*verilator no_inline_task*/
     ds_word_t a;
     ds_word_t b;
     a = e.word;
@@ -365,7 +363,6 @@ module mre_tb;
   endtask
 
   function automatic sr_word_t make_request(int s, int user, longint budget, bit last_user);
-    /*verilator no_inline_task*/
     sr_word_t r;
     r.last_user = last_user;
     r.tag       = 13'($urandom());
@@ -409,7 +406,6 @@ module mre_tb;
   endtask
 
   function automatic bit same_user(expect_q e, ds_word_t words [$]);
-    /*verilator no_inline_task*/
     if (e.size() != words.size())
       return 0;
     foreach (e[i])
@@ -785,7 +781,6 @@ module mre_tb;
   endtask
 
   function automatic int figure(longint count, longint cycles);
-    /*verilator no_inline_task*/
     if (cycles <= 0)
       return 0;
     return int'((count * 1000) / cycles);
