@@ -35,8 +35,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# Each memory clock pin joins the leaf net of the nearest clock buffer of its own clock, found by
-# walking from the buffer's input back to a clock port.
+# Walks from a clock net back through buffers and gates to the clock port that drives it.
 proc clock_port {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -61,6 +60,7 @@ proc clock_port {net} {
   return ""
 }
 
+# REGISTER LEAVES
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_buffers} {
@@ -78,14 +78,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# MEMORY CLOCK BUFFERS
+# A memory clock pin loads about 25 fF, as much as a whole leaf of registers, so it is not added to
+# a leaf net. It gets a buffer of its own beside the macro, driven from the net that feeds the
+# nearest register leaf buffer, so it arrives with that leaf.
+set memory_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set memory_buffers {}
 foreach entry $memory_clock_pins {
   lassign $entry iterm root
   set domain [clock_port $root]
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
+  set nearest ""
+  set nearest_distance 0
   foreach leaf $leaves {
     lassign $leaf inst port
     if {$port ne $domain} {
@@ -93,24 +99,98 @@ foreach entry $memory_clock_pins {
     }
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $px) + abs($by - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [$inst findITerm Y]
-      set best_distance $distance
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
     }
   }
-  if {$best eq ""} {
+  if {$nearest eq ""} {
     error "cts: no register leaf of $domain for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect [$best getNet]
-}
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
+  set name clkbuf_memory_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block $memory_buffer_master $name]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  lappend memory_buffers $buffer
+}
+global_connect
 
 # CLOCK LEGALIZATION
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency to every register and memory clock pin at the slow corner, with the late derate, in ps.
+proc sink_latency {} {
+  global memory_clock_pins
+  set sinks [all_registers -edge_triggered -clock_pins]
+  foreach entry $memory_clock_pins {
+    set iterm [lindex $entry 0]
+    lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set count 0
+  set sum 0.0
+  set low 1e9
+  set high 0.0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    incr count
+  }
+  return [list [expr {$sum / $count}] $low $high $count]
+}
+
+# LATENCY TARGET
+# Every partition is built to the same mean sink latency, so the top sees one figure at all of them
+# and balances its own flops to it. A tree that comes out shorter is padded with buffers at its root.
+if {[info exists clock_latency_target]} {
+  set clock_net [[[$block findBTerm clk] getNet] getName]
+  set clock_bbox [[$block findBTerm clk] getBBox]
+  set clock_x [expr {([$clock_bbox xMin] + [$clock_bbox xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set clock_y [expr {([$clock_bbox yMin] + [$clock_bbox yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set padding 0
+  while {1} {
+    lassign [sink_latency] mean low high count
+    puts [format "CLOCK padding %d buffers, mean latency %.1f ps (%.1f to %.1f), target %.1f ps" \
+      $padding $mean $low $high $clock_latency_target]
+    if {$padding == 0} {
+      set step 0.0
+    } else {
+      set step [expr {($mean - $first_mean) / $padding}]
+    }
+    if {$padding == 0} {
+      set first_mean $mean
+    }
+    if {$mean + $step / 2 >= $clock_latency_target || $padding >= 20} {
+      break
+    }
+    insert_buffer -buffer_cell $clock_padding_buffer -net $clock_net \
+      -location [list $clock_x $clock_y] -buffer_name clock_pad_$padding -net_name clock_pad_net
+    incr padding
+    estimate_parasitics -placement
+  }
+  if {$mean > $clock_latency_target + 10} {
+    puts [format "WARNING cts: mean latency %.1f ps exceeds the target of %.1f ps" $mean $clock_latency_target]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# CLOCK REPORT
+lassign [sink_latency] mean low high count
+puts [format "CLOCK sinks %d, latency at slow mean %.1f, min %.1f, max %.1f, spread %.1f ps" \
+  $count $mean $low $high [expr {$high - $low}]]
+report_clock_skew
+report_clock_latency
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival, which exists only once the tree is built, so the
@@ -120,6 +200,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Both corners are loaded, so hold is repaired at the fast corner while setup holds at the slow one.
 # Hold keeps 10 ps in hand, because hold inside a block reads 4 to 6 ps worse in flat timing.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
@@ -132,5 +213,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+lassign [sink_latency] mean low high count
+puts [format "CLOCK after repair, latency at slow mean %.1f, min %.1f, max %.1f ps" $mean $low $high]
 
 write_db $::env(OUTPUT)

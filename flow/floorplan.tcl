@@ -5,7 +5,31 @@ source flow/$level.tcl
 source flow/libraries.tcl
 
 # DESIGN
-read_physical
+# Every partition abstract is named 6_final.lef, and read_lef names a library after its file, so
+# the second one would be dropped with only a warning. The top reads each one through a copy
+# named after its partition.
+if {$grid_kind eq "top"} {
+  set abstracts {}
+  set kit_macros {}
+  foreach macro $level_macros {
+    if {[file exists $lef_dir/$macro.lef]} {
+      lappend kit_macros $macro
+    } else {
+      lappend abstracts $macro
+    }
+  }
+  set all_macros $level_macros
+  set level_macros $kit_macros
+  read_physical
+  set level_macros $all_macros
+  foreach macro $abstracts {
+    set copy [file dirname $::env(OUTPUT)]/$macro.lef
+    file copy -force [macro_lef $macro] $copy
+    read_lef $copy
+  }
+} else {
+  read_physical
+}
 read_timing
 read_verilog $::env(INPUT)
 link_design $top_module

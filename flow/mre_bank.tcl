@@ -25,9 +25,17 @@ set place_density 0.70
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_padding_buffer BUFx4_ASAP7_75t_L
+# Mean sink latency at SS with the late derate, the same in every partition. It leaves the bank's
+# latest sink below 280 ps, which is the share of the insertion budget inside a partition.
+set clock_latency_target 240
 
 # ROUTING
 set routing_adjustment 0.25
+# M5 and M6 carry few pin accesses and run at about a quarter of their tracks. The wires that cross
+# the register file can use only M6 there, and at 0.25 global route overflowed along its pin edge.
+set upper_routing_layers M5-M6
+set upper_routing_adjustment 0.10
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6

@@ -27,6 +27,10 @@ set place_density 0.70
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_padding_buffer BUFx4_ASAP7_75t_L
+# Mean sink latency at SS with the late derate, the same in every partition. It leaves the bank's
+# latest sink below 280 ps, which is the share of the insertion budget inside a partition.
+set clock_latency_target 240
 
 # ROUTING
 set routing_adjustment 0.25

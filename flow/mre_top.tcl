@@ -4,6 +4,15 @@ set level_macros {fakeram7_2048x39 mre_bank mre_repacker}
 set synth_blackboxes {mre_bank mre_repacker}
 set partition_memories {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x34}
 
+# PARTITION VIEWS
+# The partitions' LEF, Liberty and chain lists are read from build/LEVEL/6_final.* by default.
+# PARTITION_VIEW_DIR names another folder of the same layout, such as views written from the
+# placed blocks, so that the top can be floorplanned before the partitions are routed. Timing
+# read from such views is an estimate.
+if {[info exists ::env(PARTITION_VIEW_DIR)] && $::env(PARTITION_VIEW_DIR) ne ""} {
+  set build_root $::env(PARTITION_VIEW_DIR)
+}
+
 # FLOORPLAN
 set die_aspect 1.6
 set core_margin 2.16
@@ -12,8 +21,8 @@ set hold_room_width 5.0
 set spine_width 40.5
 set bank_channel 5.4
 set repacker_channel 10.8
-set west_strip 15.0
-set descriptor_strip 20.0
+set west_strip 8.64     ;# ingest and enqueue registers, pins beside the spine
+set descriptor_strip 12.0
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set macro_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX u_repacker R0 u_gft.u_macro R0}
@@ -21,8 +30,18 @@ set pin_edges {ba_* left gq_* left sr_* right ds_* right ring_in_* top ring_out_
 set channel_limit 12.0
 
 # POWER GRID
+# M8 and M9 alternate VDD and VSS every 5 um, so each rail has a strap every 10 um, with the
+# first VDD strap centred 5 um from the die's origin. Each rail's bumps stand on a 50 um grid, VSS
+# offset from VDD by 25 um both ways, and each feeds the strap under its 16 um pad at three points.
 set grid_kind top
 set supply_pin_layer M9
+set mesh_width 1.6
+set mesh_pitch 10.0
+set mesh_first_centre 5.0
+set bump_pitch 50.0
+set bump_first {VDD {25.0 25.0} VSS {50.0 50.0}}
+set bump_pad 16.0
+set bump_feeds {-6.0 0.0 6.0}
 
 # PLACEMENT
 set place_density 0.55
@@ -60,7 +79,8 @@ set columns [expr {$west_strip + 2 * $bank_width + $bank_channel + $repacker_cha
   + $repacker_width + $descriptor_strip + $table_width + 2 * $core_margin + 2.0}]
 set die_width [snap_up [expr {max($die_aspect * $die_height, $columns)}] 0.432]
 set core_width [expr {$die_width - 2 * $core_margin}]
-puts [format "TOP die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "TOP die %.2f x %.2f um, aspect %.2f, columns need %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $columns]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -70,8 +90,6 @@ set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set spine_bottom [expr {$core_bottom + $bank_height}]
-set spine_top [expr {$spine_bottom + $spine_width}]
 
 # PARTITIONS
 # Banks 0 and 1 sit north of the spine as drawn, banks 2 and 3 south of it mirrored, so every bank
@@ -81,6 +99,9 @@ set column_1 [snap_up [expr {$core_left + $west_strip}] 0.432]
 set column_2 [snap_up [expr {$column_1 + $bank_width + $bank_channel}] 0.432]
 set north_row [snap_down [expr {$core_top - $bank_height}] 0.054]
 set south_row [snap_up $core_bottom 0.054]
+set spine_bottom [expr {$south_row + $bank_height}]
+set spine_top $north_row
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 put_macro $bank0 $column_1 $north_row R0
 put_macro [find_macro u_bank1] $column_2 $north_row R0
@@ -89,7 +110,7 @@ put_macro [find_macro u_bank3] $column_2 $south_row MX
 
 set repacker [find_macro u_repacker]
 set repacker_x [snap_up [expr {$column_2 + $bank_width + $repacker_channel}] 0.432]
-set repacker_y [snap_down [expr {($spine_bottom + $spine_top - $repacker_height) / 2}] 0.192]
+set repacker_y [snap_down [expr {$spine_middle - $repacker_height / 2}] 0.192]
 put_macro $repacker $repacker_x $repacker_y R0
 
 # GROUP-FRAME TABLE
@@ -103,17 +124,24 @@ set band [expr {$macro_halo + $hold_room_width}]
 [create_blockage -region [list [expr {$table_x - $band}] $table_y $table_x $core_top] -max_density 50] setSoft
 
 # PINS
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-pin_stretch left [format %.3f [expr {$spine_middle - 60}]] [format %.3f [expr {$spine_middle + 30}]] [get_ports {ba_*}]
-pin_stretch left [format %.3f [expr {$spine_middle + 30}]] [format %.3f [expr {$spine_middle + 60}]] [get_ports {gq_*}]
+# Ingest and enqueue pins stand beside the west end of the spine, which carries both words east,
+# with the enqueue word on the north side toward u_gft.
+set west_from [expr {$spine_bottom + 1.0}]
+set west_split [expr {$spine_top - 9.0}]
+set west_to [expr {$spine_top - 1.0}]
+pin_stretch left [format %.3f $west_from] [format %.3f $west_split] [get_ports {ba_*}]
+pin_stretch left [format %.3f $west_split] [format %.3f $west_to] [get_ports {gq_*}]
 
 set east_top [expr {$table_y - $macro_halo - 2.0}]
-pin_stretch right [format %.3f [expr {$core_bottom + 4.0}]] [format %.3f [expr {$east_top / 2}]] [get_ports {ds_*}]
-pin_stretch right [format %.3f [expr {$east_top / 2}]] [format %.3f $east_top] [get_ports {sr_*}]
+set east_split [expr {$core_bottom + ($east_top - $core_bottom) / 2}]
+pin_stretch right [format %.3f [expr {$core_bottom + 4.0}]] [format %.3f $east_split] [get_ports {ds_*}]
+pin_stretch right [format %.3f $east_split] [format %.3f $east_top] [get_ports {sr_*}]
 
 set east_column [expr {$repacker_x - 2.0}]
 pin_stretch top [format %.3f $east_column] [format %.3f [expr {$table_x - 2.0}]] [get_ports {ring_in_* ring_out_*}]
 
-set middle [expr {$die_width / 2}]
-pin_stretch bottom [format %.3f [expr {$middle - 10}]] [format %.3f [expr {$middle + 10}]] \
+# Clock, resets and scan enter at the south end of the channel between the bank columns, midway
+# between the banks' clock pins, so the tree reaches all four banks over equal distances.
+set channel_left [expr {$column_1 + $bank_width}]
+pin_stretch bottom [format %.3f [expr {$channel_left + 0.5}]] [format %.3f [expr {$column_2 - 0.5}]] \
   [get_ports {clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out*}]

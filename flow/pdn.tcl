@@ -31,9 +31,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M7 lands on the partitions' M6 pins and the top's own M6 straps. M8 and M9 carry the mesh to the
 # bumps. The via pitches keep V6 and V8 arrays at the deck's cut spacing.
 if {$grid_kind eq "top"} {
+  # A stripe's offset runs from the core edge to the centre of its first strap.
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {$mesh_first_centre - double([$core yMin]) / $dbu}] -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {$mesh_first_centre - double([$core xMin]) / $dbu}] -starts_with POWER
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -69,6 +75,73 @@ if {[llength $partitions]} {
 }
 
 pdngen
+
+# BUMPS
+# Each bump whose pad lies wholly on the die is a supply pin on the M9 strap of its rail under the
+# pad, as long as the pad. The points of bump_feeds along each pin are written as source points
+# for the sign-off configuration's power table, which must be refreshed from them whenever the
+# outline or the mesh moves.
+if {$grid_kind eq "top"} {
+  set die [$block getDieArea]
+  set die_width [expr {double([$die xMax]) / $dbu}]
+  set die_height [expr {double([$die yMax]) / $dbu}]
+  set pin_layer [[[ord::get_db] getTech] findLayer $supply_pin_layer]
+  set sources [open [file dirname $::env(OUTPUT)]/power_sources.toml w]
+  foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    set straps {}
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+      }
+    }
+
+    set terminal [$block findBTerm $net]
+    if {$terminal eq "NULL"} {
+      set terminal [odb::dbBTerm_create $supply $net]
+    }
+    $terminal setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $terminal setIoType INOUT
+    $terminal setSpecial
+
+    lassign [dict get $bump_first $net] first_x first_y
+    set points {}
+    set bumps 0
+    for {set x $first_x} {$x + $bump_pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+      for {set y $first_y} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        set strap ""
+        foreach candidate $straps {
+          lassign $candidate strap_x bottom top
+          set offset [expr {abs($strap_x - $x)}]
+          if {$offset <= ($bump_pad - $mesh_width) / 2 && $bottom <= $y - $bump_pad / 2 && $top >= $y + $bump_pad / 2
+              && ($strap eq "" || $offset < abs($strap - $x))} {
+            set strap $strap_x
+          }
+        }
+        if {$strap eq ""} {
+          error "pdn: no $net strap on $supply_pin_layer under the bump at ($x, $y)"
+        }
+
+        set pin [odb::dbBPin_create $terminal]
+        odb::dbBox_create $pin $pin_layer \
+          [expr {round(($strap - $mesh_width / 2) * $dbu)}] [expr {round(($y - $bump_pad / 2) * $dbu)}] \
+          [expr {round(($strap + $mesh_width / 2) * $dbu)}] [expr {round(($y + $bump_pad / 2) * $dbu)}]
+        $pin setPlacementStatus FIRM
+
+        foreach feed $bump_feeds {
+          lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap [expr {$y + $feed}]]
+        }
+        incr bumps
+      }
+    }
+    puts $sources "sources.$net = \[\n  [join $points {, }]\n\]"
+    puts "PDN $net: $bumps bumps, [llength $points] source points on $supply_pin_layer"
+  }
+  close $sources
+}
 
 # CHECKS
 check_power_grid -net VDD -floorplanning

@@ -10,36 +10,93 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_estimate_rc
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
+set build [file dirname $::env(OUTPUT)]
 
 # GLOBAL ROUTE
+# An overflow stops the run here, with the congestion report left for the picture.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set build [file dirname $::env(OUTPUT)]
-global_route -congestion_report_file $build/5_congestion.rpt -congestion_iterations 50
+if {[info exists upper_routing_adjustment]} {
+  set_global_routing_layer_adjustment $upper_routing_layers $upper_routing_adjustment
+}
+pin_access
+global_route -congestion_report_file $build/5_congestion.rpt -congestion_iterations 50 -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # REPAIR ON ROUTED ESTIMATES
+# Each repair is followed by legalization inside an incremental global route, so only the nets
+# that moved are routed again.
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement
 global_route -start_incremental
-global_route -end_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_congestion_timing.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ANTENNAS
+# ASAP7's technology LEF carries no antenna rules, so the check finds nothing to repair there.
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_placement
+  check_placement
+}
+
+# FILL
+# Fill and decap go in before detailed routing, so the router sees them and no decap lands
+# against a finished wire.
+set fillers {}
+foreach tag $threshold_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5 FILLER} {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/5_route_drc.rpt -droute_end_iter 64 -verbose 0
+  -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \
+  -droute_end_iter 64 -verbose 1
+
+write_db $::env(OUTPUT)
+
+# ROUTE CHECKS
+# The database is written first, so a failed route can still be looked at.
+check_antennas -report_file $build/5_route_antennas.rpt
+set drc_count 0
+if {[file exists $build/5_route_drc.rpt]} {
+  set report [open $build/5_route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "ROUTE violations $drc_count"
+if {$drc_count > 0} {
+  error "route: $drc_count detailed routing violations, see $build/5_route_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
 
 # REPORT
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-write_db $::env(OUTPUT)
+report_design_area

@@ -73,13 +73,60 @@ proc clock_root {iterm} {
 # An element is a flop or a stitched chain of a hardened partition: {weight x y input output name}.
 # Partitions have core-clock chains only.
 set elements [dict create]
+
+# SYNCHRONIZERS
+# The two stages of a synchronizer go on a chain as one element, first stage then second, so the
+# crossing check still sees a clean pair and no chain ends on a first stage. The second stage is
+# the flop whose D the first stage's QN reaches through inverters and buffers alone.
+proc stage_after {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  foreach depth {0 1 2 3} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[regexp {^(INV|BUF)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  error "scan: no second stage after synchronizer flop [$flop getName]"
+}
+
+set paired [dict create]
+if {$synchronizer_first_stage ne ""} {
+  foreach inst $flops {
+    if {[string match $synchronizer_first_stage [$inst getName]]} {
+      set second [stage_after $inst]
+      [$second findITerm SI] connect [[$inst findITerm QN] getNet]
+      dict set paired [$inst getName] $second
+      dict set paired [$second getName] ""
+    }
+  }
+}
+
 foreach inst $flops {
+  set name [$inst getName]
   set domain [clock_root [$inst findITerm CLK]]
   if {![dict exists $scan_domains $domain]} {
-    error "scan: [$inst getName] is clocked from '$domain', which has no chains"
+    error "scan: $name is clocked from '$domain', which has no chains"
   }
   lassign [$inst getLocation] x y
-  dict lappend elements $domain [list 1 $x $y [$inst findITerm SI] [$inst findITerm QN] [$inst getName]]
+  if {![dict exists $paired $name]} {
+    dict lappend elements $domain [list 1 $x $y [$inst findITerm SI] [$inst findITerm QN] $name]
+  } elseif {[dict get $paired $name] ne ""} {
+    set second [dict get $paired $name]
+    dict lappend elements $domain [list 2 $x $y [$inst findITerm SI] [$second findITerm QN] [$second getName]]
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -150,16 +197,82 @@ dict for {domain chains} $scan_domains {
   }
 
   set count [llength $chains]
-  set chain_index 0
-  set filled 0
   set members [dict create]
+  set heavy {}
   foreach element $ordered {
-    set share [expr {double($total) * ($chain_index + 1) / $count}]
-    if {$filled >= $share && $chain_index < $count - 1} {
-      incr chain_index
+    if {[lindex $element 0] > 2} {
+      lappend heavy $element
     }
-    dict lappend members [lindex $chains $chain_index] $element
-    incr filled [lindex $element 0]
+  }
+
+  if {![llength $heavy]} {
+    set chain_index 0
+    set filled 0
+    foreach element $ordered {
+      set share [expr {double($total) * ($chain_index + 1) / $count}]
+      if {$filled >= $share && $chain_index < $count - 1} {
+        incr chain_index
+      }
+      dict lappend members [lindex $chains $chain_index] $element
+      incr filled [lindex $element 0]
+    }
+  } else {
+    # Partition chains are far longer than a flop, so cutting one list by weight would leave chains
+    # hundreds of flops apart. Partition chains are dealt out first in location order, as many to a
+    # chain as its share holds, and the top's own flops then fill every chain up to its share.
+    set share [expr {double($total) / $count}]
+    set chain_index 0
+    set loads [lrepeat $count 0]
+    foreach element $heavy {
+      set weight [lindex $element 0]
+      if {[lindex $loads $chain_index] + $weight > $share && [lindex $loads $chain_index] > 0 && $chain_index < $count - 1} {
+        incr chain_index
+      }
+      lset loads $chain_index [expr {[lindex $loads $chain_index] + $weight}]
+      dict lappend members [lindex $chains $chain_index] $element
+    }
+    set chain_index 0
+    set filled 0
+    foreach element $ordered {
+      set weight [lindex $element 0]
+      if {$weight > 2} {
+        continue
+      }
+      while {$chain_index < $count - 1 && [lindex $loads $chain_index] + $weight > round($share * ($chain_index + 1)) - $filled} {
+        set filled [expr {$filled + [lindex $loads $chain_index]}]
+        incr chain_index
+      }
+      lset loads $chain_index [expr {[lindex $loads $chain_index] + $weight}]
+      dict lappend members [lindex $chains $chain_index] $element
+    }
+
+    # Each chain is threaded in location order through its own elements. The top's flops nearest
+    # to the chain's scan ports then open and close it, because the ports are timed in the
+    # functional mode too and a partition's chain ends far from them.
+    foreach chain [dict keys $members] {
+      set list [snake_order [dict get $members $chain] $band]
+      foreach {port end} {scan_out end scan_in start} {
+        set box [[lindex [[$block findBTerm $port\[$chain\]] getBPins] 0] getBBox]
+        set nearest ""
+        set distance ""
+        set index 0
+        foreach element $list {
+          lassign $element weight x y
+          set gap [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+          if {$weight <= 2 && ($end eq "end" || $index < [llength $list] - 1) && ($distance eq "" || $gap < $distance)} {
+            set nearest $index
+            set distance $gap
+          }
+          incr index
+        }
+        if {$nearest ne ""} {
+          set element [lindex $list $nearest]
+          set list [lreplace $list $nearest $nearest]
+          set list [expr {$end eq "end" ? [linsert $list end $element] : [linsert $list 0 $element]}]
+        }
+      }
+      dict set members $chain $list
+    }
   }
 
   dict for {chain list} $members {
@@ -196,5 +309,60 @@ dict for {domain chains} $scan_domains {
   }
 }
 close $report
+
+# SCAN ENABLE TREE
+# At the top, scan_en reaches every flop of the level and the partitions' scan_en pins. Repair
+# buffers such a net as one long chain, which came to a microsecond, so the top builds a tree here:
+# loads in location order, a group of them to each buffer at the group's centre, level by level.
+proc buffer_level {net loads fanout band level} {
+  global block db
+  set master [$db findMaster BUFx4f_ASAP7_75t_R]
+  set ordered [snake_order $loads $band]
+  set drivers {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+    set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    set index [llength $drivers]
+    set buffer [odb::dbInst_create $block $master scan_enable_${level}_$index]
+    set output [odb::dbNet_create $block scan_enable_${level}_$index]
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load weight x y iterm
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list 1 $x $y [$buffer findITerm A]]
+  }
+  return $drivers
+}
+
+if {$grid_kind eq "top"} {
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list 1 [$box xMin] [$box yMin] $iterm]
+    }
+  }
+  set level 0
+  set fanout 16
+  set tree_band $band
+  while {[llength $loads] > $fanout} {
+    set loads [buffer_level $enable_net $loads $fanout $tree_band $level]
+    incr level
+    set fanout 8
+    set tree_band [expr {$tree_band * 4}]
+  }
+  puts "SCAN enable tree: $level levels, [llength $loads] buffers at the root"
+  global_connect
+}
 
 write_db $::env(OUTPUT)

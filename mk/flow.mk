@@ -107,7 +107,7 @@ $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
-$(1)-views: $(1)-final $$($(1)_DIR)/6_final_slow.lib $$($(1)_DIR)/6_final_fast.lib
+$(1)-views: $(1)-final $$(foreach corner,slow typical fast,$$($(1)_DIR)/6_final_$$(corner).lib)
 endef
 
 # $(1) stage script, $(2) level, $(3) input in the level's folder, $(4) settings of the step
@@ -119,7 +119,7 @@ define run_stage
 endef
 
 PARTITION_VIEWS := $(foreach level,mre_bank mre_repacker,\
-  $(BUILD)/$(level)/6_final.lef $(BUILD)/$(level)/6_final_slow.lib $(BUILD)/$(level)/6_final_fast.lib)
+  $(BUILD)/$(level)/6_final.lef $(foreach corner,slow typical fast,$(BUILD)/$(level)/6_final_$(corner).lib))
 
 PARTITION_CHAINS := $(BUILD)/mre_bank/scan_chains.txt $(BUILD)/mre_repacker/scan_chains.txt
 
@@ -132,6 +132,8 @@ $(BUILD)/mre_top/6_views.stamp: $(BUILD)/mre_bank/6_final.gds $(BUILD)/mre_repac
 
 $(BUILD)/%/6_final.lef: $(BUILD)/%/6_final.odb ;
 $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
 
 # FLOORPLAN AND SCAN CHECK
 # The main partition's placed database against its floorplan and scan targets.

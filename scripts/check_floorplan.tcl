@@ -352,7 +352,30 @@ foreach inst $macros {
   close $file
 }
 
-set lengths {}
+# A synchronizer's second stage takes D from the first stage's QN through inverters and buffers
+# alone.
+proc follows_stage {first second} {
+  set data [[$second findITerm D] getNet]
+  set nets [list [[$first findITerm QN] getNet]]
+  foreach depth {0 1 2 3 4} {
+    set next {}
+    foreach net $nets {
+      if {$net eq $data} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+set lengths [dict create]
 dict for {domain chains} $scan_domains {
   foreach chain $chains {
     set input [$block findBTerm scan_in\[$chain\]]
@@ -382,6 +405,11 @@ dict for {domain chains} $scan_domains {
           set broken "$name is on two chains"
           break
         }
+        if {$synchronizer_first_stage ne "" && [string match $synchronizer_first_stage $last]
+            && ![follows_stage [$block findInst $last] $inst]} {
+          set broken "synchronizer stage $last is followed by $name, not by its second stage"
+          break
+        }
         dict set flops $name 1
         if {[clock_root [$inst findITerm CLK]] ne $domain} {
           set broken "$name is not clocked from $domain"
@@ -406,7 +434,7 @@ dict for {domain chains} $scan_domains {
       fail "chain $chain ends on synchronizer stage $last"
     }
     puts "chain $chain ($domain): $length flops"
-    lappend lengths $length
+    dict lappend lengths $domain $length
   }
 }
 dict for {name seen} $flops {
@@ -415,8 +443,11 @@ dict for {name seen} $flops {
     break
   }
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * [tcl::mathfunc::max {*}$lengths] + 1} {
-  fail "chain lengths $lengths differ by more than 2%"
+# Chains are balanced within each clock domain, since the ring domain has a chain of its own.
+dict for {domain list} $lengths {
+  if {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] > 0.02 * [tcl::mathfunc::max {*}$list] + 1} {
+    fail "$domain chain lengths $list differ by more than 2%"
+  }
 }
 
 if {$failures} {
