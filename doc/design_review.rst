@@ -4,7 +4,8 @@ Boarfish-MRE design review
 
 The architecture plan was reviewed before any design work by reviewers who had no part in it, working
 concrete cases through it. Rows R1 to R13 are the faults of the first review, and rows S1 to S6 those of
-a second review of the revised plan. Row D1 records a later departure from the plan that changes its
+a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1
+to B4 from the testbench. Row D1 records a later departure from the plan that changes its
 reset behaviour. Every fix is part of the Boarfish-MRE specification. Tests are selected with
 ``+test=NAME``.
 
@@ -166,6 +167,77 @@ reset behaviour. Every fix is part of the Boarfish-MRE specification. Tests are 
      - Sweep after ``rst_n`` rises, with every core port not ready until the sweep ends and the banks have
        returned their credits. The minimum reset is 8 ``clk`` cycles and the ports are ready within 80.
      - ``core_reset_mid_traffic``, ``both_resets``
+   * - M1
+     - Found by the message model. A retry whose window start had moved on was reported late and set a
+       sent bit at its position mod 256, which then stood for an SN that was never sent.
+     - serious
+     - Same fix as S2: full SNs in reports and only bits inside the window are set.
+     - ``report_window_bits``, message model
+   * - M2
+     - Found by the message model. A set-up that crosses a request, candidate or report of its own station
+       mixes the old and new life of the station.
+     - moderate
+     - The bank ignores reports for an inactive station. The host sets a station up only while no request
+       names it, which the engine cannot enforce, so it is a host rule in the integration notes.
+     - ``setup_mid_traffic``, message model
+   * - M3
+     - Found by the message model. A block ack waiting in the bank buffer is passed by a set-up of its own
+       station and then merges into the new window, marking an unsent SN as acked.
+     - serious
+     - Applying a set-up marks that station's buffered block acks stale, and they are dropped with a
+       ``drop`` pulse.
+     - message model; bench case listed as missing until the bank change is in
+   * - M4
+     - Found by the message model. ``su_ack`` for a deactivation came before its RELEASE reached the
+       repacker, so the station's next set-up could be served from the old queue.
+     - serious
+     - The bank acknowledges a deactivation only after its RELEASE has left on ``fc``, and the repacker
+       starts no user for a station whose RELEASE waits in an intake buffer.
+     - ``station_release``, message model
+   * - M5
+     - Found by the message model. A RELEASE waiting behind a run beat that needs a free queue deadlocks
+       every request for that station.
+     - serious
+     - A RELEASE passes held run beats in its intake buffer, and a passed run of its own station is
+       discarded.
+     - ``station_release``, message model
+   * - M6
+     - Found by the message model. A set-up of a station that is still active sends no RELEASE, so old
+       runs are offered in the new life.
+     - moderate
+     - Host rule: a station is deactivated before it is set up again.
+     - message model
+   * - P1
+     - Found by the pipeline model. Without the A3 to A2 bypass the window start moves back (R2).
+     - serious
+     - The bypass, as R2.
+     - pipeline model, ``ahead_then_ba``
+   * - B1
+     - Found by the bench. One bank alone delivers about two beats per nine cycles to the repacker (888
+       runs per 1000 cycles), because the intake buffer of two is shorter than the credit round trip. Two
+       banks reach about 2000 runs per 1000 cycles, and only four banks reach 4000.
+     - moderate
+     - Open. The intake figure is measured with all four banks holding failures. A deeper intake buffer
+       per bank would cost about 280 flops per bank of depth.
+     - ``queue_intake``, ``bank0_extract_per_kcycle``
+   * - B2
+     - Found by the bench. A budget stop costs about 3.75 cycles per user when the user has more candidates
+       than a slot holds (571 descriptors per 1000 cycles), where one cycle was planned.
+     - moderate
+     - Open. Users that end by running out of copies are not affected.
+     - ``descriptors_budget_per_kcycle``
+   * - B3
+     - Found by the bench. A bank starts a block ack while its extractor is held for want of a repacker
+       credit, where the specification says it waits. The outcome is inside the order-free rule.
+     - minor
+     - Open, listed.
+     - ``late_block_ack``
+   * - B4
+     - Found by the bench. Isolated one-copy retries stream at 376 descriptors per 1000 cycles, because
+       every one needs its own report and the bank takes one operation per two cycles.
+     - minor
+     - Open. No rate is specified for this case.
+     - ``sustained_workload`` (its one-copy retry line)
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.
