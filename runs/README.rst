@@ -1,0 +1,107 @@
+####
+Runs
+####
+
+Each row is one run that decided something. Timing is at SS (0.63 V, 100 C) with the 5% late derate,
+10% on the SRAM macros and 30 ps of setup uncertainty, in the functional mode unless the row says
+otherwise. Figures before routing use placement or global-route wire estimates. The records beside
+this table give the tool's lines, the cause and what followed.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 14 12 10 12 8 10 6 14
+
+   * - run
+     - level and RTL
+     - stage reached
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+   * - bank-1
+     - bank, first RTL
+     - 3_place
+     - -610
+     - -710
+     - 
+     - 
+     - 
+     - 8,784
+   * - bank-2
+     - bank, first RTL
+     - 4_cts
+     - -335
+     - -1,447
+     - +4.0
+     - 
+     - 
+     - 9,183
+   * - bank-3
+     - bank, 7a93d0c
+     - 3_place, global route probe
+     - -337
+     - -383
+     - 
+     - 25 edges
+     - 
+     - 9,336
+   * - bank-4
+     - bank, 7a93d0c
+     - 4_cts and global route (trial)
+     - -174
+     - -180
+     - +9.4
+     - 0
+     - 
+     - 9,594
+   * - bank-5
+     - bank, 51b8708
+     - 3_place
+     - -341
+     - -260
+     - 
+     - 
+     - 
+     - 8,927
+   * - repacker-1
+     - repacker, first RTL
+     - 3_place
+     - -876
+     - -3,073
+     - 
+     - 
+     - 
+     - 7,355
+   * - repacker-2
+     - repacker, 9db99ce
+     - global placement, repair_timing
+     - +0.06
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - repacker-3
+     - repacker, 003effa
+     - global placement, no repair_timing
+     - -151
+     - -66
+     - 
+     - 
+     - 
+     - 
+   * - top-1
+     - top on placed-partition views
+     - 3_place, global route probe
+     - -401
+     - -104
+     - -8.2
+     - 0
+     - 
+     - 
+
+Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
+placement), ``bench.rst`` (testbench and sign-off of the sources). Pictures are in ``pictures/``.
+Nothing has been routed in detail, so the DRC column is empty.

@@ -1,0 +1,128 @@
+#########
+Placement
+#########
+
+Bank
+====
+
+The bank is placed on the designed floorplan: u_sent (MY) and u_acked (R0) on the north edge with their
+pin edges facing each other across a channel of about 61 um that holds the merge and mask logic,
+u_wstate in that channel, the pins on the south (spine) edge, and the outline computed from the
+synthesized cell area at 54%::
+
+    FLOORPLAN core 132.19 x 97.74 um, macros 3346.3 um2, cells 5155.1 um2, utilization 53.8%
+
+.. image:: pictures/mre_bank_place.png
+   :width: 480
+
+Runs bank-1 to bank-5 (see the table of runs). The first RTL placed at -610 ps. After the rewrite the
+placed bank (run bank-3) failed in four groups, read from the worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - group
+     - worst ps
+     - cause
+   * - 558
+     - ``u_ba_buffer.entry``
+     - -320
+     - ``ba_valid`` selects every entry bit, inside the 250 ps input budget
+   * - about 1,000
+     - ``a3_acked``, ``a3_sent``, ``a3_failed``
+     - -121 to -300
+     - A2 bypass select and merge
+   * - 12
+     - ``a4_window``
+     - -337
+     - acked-prefix count in A3, 15 OR4/OR5 in a chain
+   * - 221
+     - ``u_select.queue``
+     - -100
+     - failed mask through AND chains into the extractor
+
+The retire was then rewritten (51b8708, run bank-5, -341 ps before repair). The input-buffer group is
+a fan-out that timing repair is expected to cover; it has not been shown yet.
+
+Global route of bank-3 overflowed on 25 edges, nearly all at the south-west corner of u_wstate::
+
+    M5  26.49%  0 / 1 / 4
+    M6  26.97%  3 / 0 / 13
+    Total 43.31%  5 / 2 / 25
+
+The register file obstructs M1 to M4, so only M6 carries horizontal wires across it, and the 25%
+adjustment on M5 and M6 took capacity from the one layer that can cross. A half-density band below
+u_wstate did not help (26 edges). With M5 and M6 at 0.10 and M2 to M4 at 0.25 the same placement
+routes with no overflow, and that is the setting now.
+
+Clock tree (trial run bank-4 on 7a93d0c, not a hand-off). The memory clock pins (25 fF each, about a
+whole leaf of registers) had been hung straight on a leaf net, which made u_wstate the latest sink at
+261 ps. Each memory clock pin now has its own LVT buffer beside the macro::
+
+    CTS-0099  Sinks 4712    CTS-0100  Leaf buffers 513    CTS-0102  Path depth 5 - 5
+    CLOCK sinks 4719, latency at slow mean 241.1, min 230.0, max 258.8, spread 28.8 ps
+    final | -170.101 | -31222.0 | -190787.6 | 3098 | u_ba_buffer.entry\[1\]\[147\]_reg/D
+    RSZ-0032 Inserted 246 hold buffers.
+
+The first RTL's tree had needed 2,001 hold buffers, because scan_en was timed with the partition's
+791.6 ps input delay in the flow mode. The flow mode now gives scan_en the whole period (sign-off
+holds it constant in both modes), and 246 hold buffers sufficed.
+
+Repacker
+========
+
+The first RTL placed at -876 ps. After the rework (9db99ce) global placement read -117 ps, and
+``repair_timing`` on that placement reached +0.06 ps with TNS 0 (565 Vt swaps, 53 upsizes). The release
+change (003effa) reads -151 ps at global placement before repair, on the existing head-beat to queue
+address path. The repacker has not been through the flow's tree since.
+
+Top
+===
+
+The top was placed on abstracts and timing models written from the placed partitions (estimates:
+ideal clocks, placement parasitics in the partitions, no typical corner).
+
+.. image:: pictures/mre_top_place.png
+   :width: 560
+
+::
+
+    TOP die 398.30 x 244.62 um, aspect 1.63, columns need 398.29 um
+    FLOORPLAN core 393.98 x 240.30 um, macros 68388.4 um2, cells 2296.6 um2, utilization 8.7%
+    SCAN chain 0 (clk): 4106 flops   (chains 1 to 6 the same)
+    SCAN chain 7 (ring_clk): 190 flops
+
+The die is 1.63:1 and not 1.6:1 because two bank columns and the repacker need 398.3 um; the two strips
+of top logic were narrowed (west 15 to 8.6 um, descriptor strip 20 to 12 um) to come this close.
+Channels are 5.6 um between the bank columns and 10.8 um to the repacker.
+
+At placement the top misses by -401 ps, all in its own logic (u_gft read data through about 30 cells
+into the descriptor stage, -401 ps; gft_head into the enqueue, -115 ps; the block-ack broadcast,
+-20 ps). The spine hops have slack (bank to repacker +431 ps, ingest to bank +225 ps). Without its own
+tree, repair_design chained over 30 buffers on scan_en (-1,039 ps); scan_en now has a buffer tree.
+
+Global route (probe) cleared its overflow after 15 extra iterations. The busiest section of the spine
+carries 1,047 nets against the plan's 954::
+
+    M2  17.06%  0 / 0 / 0   M4  21.46%  0 / 0 / 0   M6  20.63%  0 / 0 / 0   M7  1.26%  0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 411808 um
+
+.. image:: pictures/mre_top_spine_congestion.png
+   :width: 560
+
+IR estimate of the top's grid, fed at the bump array (40 VDD and 28 VSS bumps, 16 um pads on M9),
+with 14 mW per partition and 6 mW on u_gft, and the top's own cells at the tool's default activity::
+
+    Net VDD  Worstcase IR drop: 1.36e-02 V  Percentage drop : 1.94 %
+    Net VSS  Worstcase IR drop: 1.17e-02 V  Percentage drop : 1.67 %
+
+The partitions are single nodes there, so their own drop is not in these figures.
+
+Not done
+========
+
+No level has a detail-routed database. Timing at every level is before the last repair, and the top's
+figures rest on placed-partition views. Utilization after repair, SLVT share after repair, flat
+insertion and skew, IR on the workload's activity and the scan shift simulation on a final netlist
+have not been run.

@@ -1,0 +1,78 @@
+# Boarfish-MRE
+
+Boarfish-MRE is the multicast retry and block-ack repacking engine of a Wi-Fi 7 access point MAC. It
+tracks block acks for 256 stations in four identical station banks, turns the copies that a station
+missed into retries, and packs retries and fresh group frames into A-MPDU descriptors for the transmit
+scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a station bank (`mre_bank`)
+hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
+carries one engine per radio.
+
+<img src="runs/pictures/mre_top_place.png" width="560" alt="mre_top placed: four banks about the spine, the repacker and the group-frame table at the east end">
+
+**Status: not signed off.** Every level is placed at full size on its designed floorplan, and the
+testbench passes on the RTL with every throughput goal met. No level is routed with timing met yet, and
+no full `signoff run` has been made. The open items stand in `signoff/pending` and in the table below.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 1041.6 ps (960 MHz) at SS | bank placed WNS -341 ps before timing repair; repacker -151 ps at global placement; top -401 ps (estimate on placed-partition views) | runs/placement.rst |
+| block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
+| queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
+| descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
+| first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
+| bank size | about 20,000 cells | 39,424 cells | runs/synthesis.rst |
+| repacker size | about 20,000 cells | 27,795 cells | runs/synthesis.rst |
+| top logic size | about 12,000 cells | 14,758 cells | runs/synthesis.rst |
+| starting utilization | 54% bank, 56% repacker | 53.9%, 55.9% | runs/placement.rst |
+| die aspect | about 1.6:1 | 1.63:1 (398.3 x 244.6 um) | runs/placement.rst |
+| plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
+| static IR drop, top grid | 2.2% | 1.94% VDD, 1.67% VSS (estimate, default activity) | runs/placement.rst |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; bank tree alone 241 ps mean, 29 ps spread (trial route) | runs/placement.rst |
+| SLVT share | at most 28% | 0% in the placed bank; not measured after repair | runs/placement.rst |
+| ECO instance count | at most 3% of the bank | not done | - |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of every level, one module per file; `mre_pkg.sv` holds every word layout |
+| `tb/` | testbench `mre_tb.sv`, reference model `mre_ref_model.sv`, run list, macro models, the four-state reset and scan shift benches |
+| `model/` | Murphi models of the messages and of the bank pipeline (`make model`) |
+| `constraints/` | one SDC per level; the mode (`func`, `shift`, and `view` for partition timing models) comes from `SIGNOFF_MODE` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the designed floorplan of each level |
+| `signoff/` | sign-off configurations, the locked limits and `pending` |
+| `designs/` | the design description of each level for sign-off |
+| `scripts/` | the project's own checks: floorplan targets, flat timing, utilization, SLVT share, scan shift, four-state reset |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs, run records and layout pictures |
+
+## Tools and commands
+
+The project needs the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform under `$FLOW_HOME`.
+`make model` also needs Debian's `rumur`.
+
+- **Test command: `make ci`** (what `.ci/run` calls): `signoff run --only lock,design,bench` on every
+  level, the bank through placement with its entry checks, `signoff run --early` on every level, and
+  `scripts/check_floorplan.tcl` on the placed bank.
+- `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff run` on each level
+  and the own scripts. It takes hours and runs outside CI.
+- `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in
+  `build/handoff/`.
+- `make LEVEL-synth`, `LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-final` run one level's stages;
+  `THREADS` (default 4) pins the thread count so that runs repeat.
+
+`build/` is where every result goes. Keep it as a link to a folder outside the checkout.
+
+## What is open
+
+- Timing at 960 MHz is not met at any level after placement. The bank's and repacker's RTL were
+  reworked twice for depth; the remaining paths are listed in `runs/placement.rst`.
+- The bank is about twice and the repacker about 1.4 times their planned size. `FAIL_LANES` stays at 4,
+  because the locked queue-intake goal needs four runs a beat with one beat a cycle.
+- No level has been routed to a hand-off database, so no full sign-off, flat timing, insertion, IR or
+  scan shift figure exists on a final layout, and the late change (ECO) has not been started.
+- The four-state reset simulation does not yet compile the bank in Icarus.
+- Open findings of the models and the bench are rows M3, B1 to B4 of `doc/design_review.rst`.
