@@ -186,7 +186,7 @@ reset behaviour. Every fix is part of the Boarfish-MRE specification. Tests are 
      - serious
      - Applying a set-up marks that station's buffered block acks stale, and they are dropped with a
        ``drop`` pulse.
-     - message model; bench case listed as missing until the bank change is in
+     - message model, bank smoke case; the top bench has no directed case yet (listed)
    * - M4
      - Found by the message model. ``su_ack`` for a deactivation came before its RELEASE reached the
        repacker, so the station's next set-up could be served from the old queue.

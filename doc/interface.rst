@@ -320,7 +320,9 @@ must leave within 150 ps of the clock and every input must reach its first flop 
    ``su_valid``, ``su_data``               in           1, 34                       ``bank_setup_t``, one
                                                                                     outstanding
    ``su_ack``                              out          1                           pulse once the set-up is
-                                                                                    written
+                                                                                    written, for a
+                                                                                    deactivation when its
+                                                                                    RELEASE leaves
    ``rq_valid``, ``rq_data``               in           1, 33                       ``bank_rq_t``
    ``rq_credit``                           out          1                           credit, report and query
                                                                                     buffer of 2

@@ -336,7 +336,8 @@ Set-ups
 -------
 
 A set-up writes ``ws = next = start_sn``, the offset, the TID and the active bit, and clears both
-bitmaps of the station. The bank pulses ``su_ack`` once the set-up's write is done. At most one set-up
+bitmaps of the station. The bank pulses ``su_ack`` once the set-up's write is done, and for a
+deactivation only when its RELEASE beat leaves on ``fc``. At most one set-up
 is outstanding, so the top sends the next only after ``su_ack``.
 
 A block ack for the station that is still waiting in the bank's buffer when the set-up is applied
@@ -345,8 +346,9 @@ belongs to the old window. It is marked stale and dropped with a ``drop`` pulse.
 A set-up with active 0 also queues a RELEASE beat for the station, a beat with no valid lane. It leaves
 after every run extracted for that station before the set-up and before any run extracted after it. The
 bank keeps a pending bit per station for this and emits pending RELEASE beats ahead of the next block
-ack's runs. The set-up itself does not wait for the repacker, so a ring set-up completes while the
-repacker holds the bank's output.
+ack's runs. A deactivation is acknowledged in the cycle its RELEASE leaves, so the ring's ``SETUP_GO``
+response means that the repacker has the release. While the repacker withholds the bank's credit, a
+deactivation waits with it.
 
 Repacker
 ========

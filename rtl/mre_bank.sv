@@ -65,6 +65,7 @@ module mre_bank
   // INPUT BUFFERS
   logic        ba_head_valid;
   logic [278:0] ba_head_data;
+  logic        ba_head_stale;
   bank_ba_t    ba_head;
   logic        rq_head_valid;
   logic [32:0] rq_head_data;
@@ -77,27 +78,33 @@ module mre_bank
   logic        start_ba;
 
   mre_bank_inbuf #(.WIDTH(279)) u_ba_buffer (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .ready      (ready),
-    .in_valid   (ba_valid),
-    .in_data    (ba_data),
-    .pop        (start_ba),
-    .head_valid (ba_head_valid),
-    .head_data  (ba_head_data),
-    .credit     (ba_credit)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .ready         (ready),
+    .in_valid      (ba_valid),
+    .in_data       (ba_data),
+    .pop           (start_ba),
+    .stale_set     (start_setup),
+    .stale_station (su_word.station),
+    .head_valid    (ba_head_valid),
+    .head_data     (ba_head_data),
+    .head_stale    (ba_head_stale),
+    .credit        (ba_credit)
   );
 
   mre_bank_inbuf #(.WIDTH(33)) u_rq_buffer (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .ready      (ready),
-    .in_valid   (rq_valid),
-    .in_data    (rq_data),
-    .pop        (start_request),
-    .head_valid (rq_head_valid),
-    .head_data  (rq_head_data),
-    .credit     (rq_credit)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .ready         (ready),
+    .in_valid      (rq_valid),
+    .in_data       (rq_data),
+    .pop           (start_request),
+    .stale_set     (1'b0),
+    .stale_station (6'd0),
+    .head_valid    (rq_head_valid),
+    .head_data     (rq_head_data),
+    .head_stale    (),
+    .credit        (rq_credit)
   );
 
   assign ba_head = ba_head_data;
@@ -125,14 +132,18 @@ module mre_bank
   logic       a1_report;
   logic       a1_query;
   logic       a1_setup;
+  logic       a1_stale;
   logic       a2_valid;
   logic       a2_ba;
   logic       a2_report;
   logic       a2_query;
   logic       a2_setup;
+  logic       a2_stale;
+  logic       a2_ba_live;      // block ack that is not stale, for the merge
   logic       a3_valid;
   logic       a3_ba;
   logic       a3_setup;
+  logic       a3_stale;
   logic       ba_pipe_one;     // block acks in A1 to A3, at least one
   logic       ba_pipe_two;
   logic       ba_pipe_three;
@@ -187,6 +198,8 @@ module mre_bank
   logic [10:0]  a1_offset;
   logic         a1_active;
 
+  // A stale block ack keeps its slot and its count in the start rule, but it reaches the merge as
+  // an empty operation and leaves only its drop pulse.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       a1_valid  <= 1'b0;
@@ -194,12 +207,14 @@ module mre_bank
       a1_report <= 1'b0;
       a1_query  <= 1'b0;
       a1_setup  <= 1'b0;
+      a1_stale  <= 1'b0;
     end else begin
       a1_valid  <= start;
       a1_ba     <= start_ba;
       a1_report <= start_request & ~rq_head.query;
       a1_query  <= start_request & rq_head.query;
       a1_setup  <= start_setup;
+      a1_stale  <= start_ba & ba_head_stale;
     end
   end
 
@@ -323,6 +338,8 @@ module mre_bank
       a2_report        <= 1'b0;
       a2_query         <= 1'b0;
       a2_setup         <= 1'b0;
+      a2_stale         <= 1'b0;
+      a2_ba_live       <= 1'b0;
       a2_bypass        <= 1'b0;
       a2_bypass_window <= 1'b0;
     end else begin
@@ -331,6 +348,8 @@ module mre_bank
       a2_report        <= a1_report;
       a2_query         <= a1_query;
       a2_setup         <= a1_setup;
+      a2_stale         <= a1_stale;
+      a2_ba_live       <= a1_ba & ~a1_stale;
       a2_bypass        <= a1_valid & a3_valid & (a1_station == a3_station);
       a2_bypass_window <= a3_valid & (a1_station == a3_station);
     end
@@ -367,7 +386,7 @@ module mre_bank
   logic         next_moved;
 
   mre_bank_merge u_merge (
-    .block_ack      (a2_ba),
+    .block_ack      (a2_ba_live),
     .report         (a2_report),
     .setup          (a2_setup),
     .bypass         (a2_bypass),
@@ -454,10 +473,12 @@ module mre_bank
       a3_valid <= 1'b0;
       a3_ba    <= 1'b0;
       a3_setup <= 1'b0;
+      a3_stale <= 1'b0;
     end else begin
       a3_valid <= a2_valid;
       a3_ba    <= a2_ba;
       a3_setup <= a2_setup;
+      a3_stale <= a2_stale;
     end
   end
 
@@ -545,17 +566,6 @@ module mre_bank
   assign a4_retired = {256{a4_whole}} | (a4_wraps ? (a4_from_up | ~a4_to_up) : (a4_from_up & ~a4_to_up));
   assign a4_sent    = a4_sent_kept & ~a4_retired;
   assign a4_acked   = a4_acked_kept & ~a4_retired;
-
-  // SET-UP ACKNOWLEDGE AND DROP
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      su_ack <= 1'b0;
-      drop   <= 1'b0;
-    end else begin
-      su_ack <= a4_setup;
-      drop   <= a3_valid & a3_ba & a3_drop;
-    end
-  end
 
   // EXTRACTOR
   logic                         push;
@@ -656,6 +666,27 @@ module mre_bank
     .ready         (release_ready),
     .station       (release_station)
   );
+
+  // SET-UP ACKNOWLEDGE AND DROP
+  logic release_wait;   // deactivation written, its release beat not yet on fc
+  logic release_done;
+
+  // A deactivation is acknowledged with its release beat, so the ring's answer follows the beat
+  // to the repacker. At most one set-up is outstanding, so the only release pending meanwhile is
+  // its own.
+  assign release_done = release_wait & release_sent;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      su_ack       <= 1'b0;
+      release_wait <= 1'b0;
+      drop         <= 1'b0;
+    end else begin
+      su_ack       <= (a4_setup & a4_window.active) | release_done;
+      release_wait <= (release_wait & ~release_sent) | (a4_setup & ~a4_window.active);
+      drop         <= a3_valid & a3_ba & (a3_drop | a3_stale);
+    end
+  end
 
   // SCAN
   assign scan_out = '0;

@@ -8,13 +8,17 @@ module mre_bank_inbuf #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   input  logic             pop,
+  input  logic             stale_set,     // mark the waiting words of stale_station
+  input  logic [5:0]       stale_station,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             head_stale,
   output logic             credit
 );
 
   logic [WIDTH-1:0] entry [2];
   logic [1:0]       full;
+  logic [1:0]       stale;
   logic             write_pointer;
   logic             read_pointer;
   logic [1:0]       initial_credits;  // buffer depth, returned once after the sweep
@@ -46,6 +50,25 @@ module mre_bank_inbuf #(
 
   assign head_valid = full[read_pointer];
   assign head_data  = entry[read_pointer];
+
+  // STALE MARKS
+  // Every word of both links carries its local station in bits 5:0. A word written in the cycle
+  // of the mark arrives after it and stays unmarked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (in_valid && write_pointer == 1'(i)) begin
+          stale[i] <= 1'b0;
+        end else if (stale_set && full[i] && entry[i][5:0] == stale_station) begin
+          stale[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign head_stale = stale[read_pointer];
 
   // CREDIT RETURN
   always_ff @(posedge clk) begin
