@@ -80,6 +80,7 @@ module mre_bank
   mre_bank_inbuf #(.WIDTH(279)) u_ba_buffer (
     .clk           (clk),
     .rst_n         (reset_n),
+    .test_enable   (scan_en),
     .ready         (ready),
     .in_valid      (ba_valid),
     .in_data       (ba_data),
@@ -95,6 +96,7 @@ module mre_bank
   mre_bank_inbuf #(.WIDTH(33)) u_rq_buffer (
     .clk           (clk),
     .rst_n         (reset_n),
+    .test_enable   (scan_en),
     .ready         (ready),
     .in_valid      (rq_valid),
     .in_data       (rq_data),
