@@ -438,12 +438,12 @@ module mre_bank
   // WINDOW REPLY
   bank_reply_t reply;
 
-  assign reply = '{active:       current_active,
-                   tid:          current_tid,
-                   offset:       current_offset,
-                   next_sn:      current_next,
-                   window_start: current_start,
-                   tag:          a2_tag};
+  assign reply.active       = current_active;
+  assign reply.tid          = current_tid;
+  assign reply.offset       = current_offset;
+  assign reply.next_sn      = current_next;
+  assign reply.window_start = current_start;
+  assign reply.tag          = a2_tag;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -174,14 +174,22 @@ module mre_bank_extract_select #(
   // multiplexers. Two copies hold the inverse, and two load on every cycle without a hold
   // from the same value gated by a job being present, which gives each copy its own input,
   // so that synthesis keeps them apart.
-  assign source.mask[95:0]    = working ? work.mask[95:0] : queue[0].mask[95:0];
-  assign source.mask[191:96]  = idle_low ? queue[0].mask[191:96] : work.mask[191:96];
-  assign source.mask[255:192] = working_high ? work.mask[255:192] : queue[0].mask[255:192];
-  assign source.runs[7:0]     = working_high ? work.runs[7:0] : queue[0].runs[7:0];
-  assign source.runs[15:8]    = idle_runs ? queue[0].runs[15:8] : work.runs[15:8];
-  assign source.start         = working ? work.start : queue[0].start;
-  assign source.base          = working ? work.base : queue[0].base;
-  assign source.station       = working ? work.station : queue[0].station;
+  job_t             queue_head;
+  logic [255:0]     source_mask;
+  logic [15:0][7:0] source_runs;
+
+  assign queue_head = queue[0];
+
+  assign source_mask[95:0]    = working ? work.mask[95:0] : queue_head.mask[95:0];
+  assign source_mask[191:96]  = idle_low ? queue_head.mask[191:96] : work.mask[191:96];
+  assign source_mask[255:192] = working_high ? work.mask[255:192] : queue_head.mask[255:192];
+  assign source_runs[7:0]     = working_high ? work.runs[7:0] : queue_head.runs[7:0];
+  assign source_runs[15:8]    = idle_runs ? queue_head.runs[15:8] : work.runs[15:8];
+  assign source.mask          = source_mask;
+  assign source.runs          = source_runs;
+  assign source.start         = working ? work.start : queue_head.start;
+  assign source.base          = working ? work.base : queue_head.base;
+  assign source.station       = working ? work.station : queue_head.station;
   assign starts = source.mask & ~{source.mask[254:0], 1'b0};
   assign ends   = source.mask & ~{1'b0, source.mask[255:1]};
 
@@ -351,6 +359,9 @@ module mre_bank_extract_select #(
 
   // JOBS STILL HELD
   assign busy_valid   = {beat_valid, working, queue_valid};
-  assign busy_station = {beat_station, work.station, queue[1].station, queue[0].station};
+  job_t queue_tail;
+
+  assign queue_tail   = queue[1];
+  assign busy_station = {beat_station, work.station, queue_tail.station, queue_head.station};
 
 endmodule

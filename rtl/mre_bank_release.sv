@@ -13,14 +13,13 @@ module mre_bank_release (
   output logic [5:0]     station
 );
 
-  localparam logic [5:0][63:0] MASK = '{   // stations whose index has bit b set
-    {{32{1'b1}}, {32{1'b0}}},
-    {2{32'hFFFF_0000}},
-    {4{16'hFF00}},
-    {8{8'hF0}},
-    {16{4'hC}},
-    {16{4'hA}}
-  };
+  // stations whose index has bit b set
+  localparam logic [63:0] MASK0 = {32{2'b10}};
+  localparam logic [63:0] MASK1 = {16{4'b1100}};
+  localparam logic [63:0] MASK2 = {8{8'hF0}};
+  localparam logic [63:0] MASK3 = {4{16'hFF00}};
+  localparam logic [63:0] MASK4 = {2{32'hFFFF_0000}};
+  localparam logic [63:0] MASK5 = {{32{1'b1}}, {32{1'b0}}};
 
   logic [63:0] pending;
   logic [63:0] blocked;
@@ -48,9 +47,12 @@ module mre_bank_release (
     earlier = earlier | (earlier << 16);
     earlier = earlier | (earlier << 32);
     lowest  = candidates & ~earlier;
-    for (int b = 0; b < 6; b++) begin
-      chosen[b] = (lowest & MASK[b]) != '0;
-    end
+    chosen[0] = (lowest & MASK0) != '0;
+    chosen[1] = (lowest & MASK1) != '0;
+    chosen[2] = (lowest & MASK2) != '0;
+    chosen[3] = (lowest & MASK3) != '0;
+    chosen[4] = (lowest & MASK4) != '0;
+    chosen[5] = (lowest & MASK5) != '0;
   end
 
   // PENDING STATIONS
