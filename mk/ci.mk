@@ -1,8 +1,10 @@
 # CONTINUOUS INTEGRATION
 comma := ,
 
-# Set CI_MUTANTS=1 to add the mutant check to the sign-off groups.
-CI_MUTANTS ?= 0
+# The mutant check runs from the first landing whose bench passes; CI_MUTANTS=0 leaves it out.
+CI_MUTANTS ?= 1
+# Steps run side by side, each sign-off run on four cores and the flow on THREADS.
+CI_JOBS    ?= 4
 CI_GROUPS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_DIR    := $(BUILD)/ci
@@ -25,7 +27,7 @@ endef
 
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory -k $(CI_STEPS) || true
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) || true
 	@passed=$$(ls $(CI_DIR)/*.pass 2>/dev/null | wc -l); \
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; \
@@ -35,7 +37,7 @@ ci:
 # Written out for each level, because make applies no pattern rule to a phony target.
 define ci_signoff_rule
 ci-signoff-$(1):
-	$$(call ci_step,signoff run signoff/$(1).toml --only $$(CI_GROUPS))
+	$$(call ci_step,signoff run signoff/$(1).toml -j 4 --only $$(CI_GROUPS))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_signoff_rule,$(level))))
