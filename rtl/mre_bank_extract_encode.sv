@@ -31,7 +31,7 @@ module mre_bank_extract_encode #(
   logic                   credit_ok;
   logic                   accept;
   logic                   send;
-  fail_run_t [LANES-1:0]  runs;
+  logic [33*LANES-1:0]    runs;         // one fail_run_t a lane, lane 0 lowest
 
   // Count of set bits up to the next nibble, as a thermometer (bit i for more than i).
   function automatic logic [LANES-1:0] count_past(input logic [LANES-1:0] count, input logic [3:0] bits);
@@ -57,12 +57,14 @@ module mre_bank_extract_encode #(
     below[2] = count_past(below[1], bits[7:4]);
     below[3] = count_past(below[2], bits[11:8]);
     for (int n = 0; n < 4; n++) begin
-      logic [LANES:0] at_least;
-      logic [3:0]     nibble;
-      at_least    = {below[n], 1'b1};
+      logic [LANES-1:0] count;
+      logic [LANES:0]   at_least;
+      logic [3:0]       nibble;
+      count       = below[n];
+      at_least    = {count, 1'b1};
       nibble      = bits[4*n +: 4];
-      reached[n]  = (rank & below[n]) == '0;
-      second[n]   = (rank[LANES-1:1] & at_least[LANES-2:0] & ~below[n][LANES-2:0]) != '0;
+      reached[n]  = (rank & count) == '0;
+      second[n]   = (rank[LANES-1:1] & at_least[LANES-2:0] & ~count[LANES-2:0]) != '0;
       position[n] = second[n] ? {1'b1, nibble[3]} : nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3;
     end
     chosen    = reached & ~{1'b0, reached[3:1]};
@@ -104,6 +106,7 @@ module mre_bank_extract_encode #(
       logic [6:0] frame_high;
       logic [6:0] frame_high_carry;
       logic [4:0] span;
+      fail_run_t  run;
       first            = ranked(lane_start_bits[k], lane_start_rank[k]);
       last             = ranked(lane_end_bits[k], lane_end_rank[k]);
       sn_high          = beat_start[11:4] + {4'd0, lane_start_group[k]};
@@ -114,17 +117,18 @@ module mre_bank_extract_encode #(
       sn_low           = {1'b0, beat_start[3:0]} + {1'b0, first};
       frame_low        = {1'b0, beat_base[3:0]} + {1'b0, first};
       length_low       = {2'b00, last} - {2'b00, first} + 6'd1;
-      runs[k].valid    = lane_valid[k];
-      runs[k].sn       = {sn_low[4] ? sn_high_carry : sn_high, sn_low[3:0]};
-      runs[k].frame    = {frame_low[4] ? frame_high_carry : frame_high, frame_low[3:0]};
+      run.valid        = lane_valid[k];
+      run.sn           = {sn_low[4] ? sn_high_carry : sn_high, sn_low[3:0]};
+      run.frame        = {frame_low[4] ? frame_high_carry : frame_high, frame_low[3:0]};
       case (length_low[5:4])
-        2'b11:   runs[k].length = {span - 5'd1, length_low[3:0]};
-        2'b01:   runs[k].length = {span + 5'd1, length_low[3:0]};
-        default: runs[k].length = {span, length_low[3:0]};
+        2'b11:   run.length = {span - 5'd1, length_low[3:0]};
+        2'b01:   run.length = {span + 5'd1, length_low[3:0]};
+        default: run.length = {span, length_low[3:0]};
       endcase
       if (!lane_valid[k]) begin
-        runs[k] = '0;
+        run = '0;
       end
+      runs[33*k +: 33] = run;
     end
   end
 

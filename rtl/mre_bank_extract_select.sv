@@ -56,31 +56,34 @@ module mre_bank_extract_select #(
   logic [255:0]            push_one;
   logic [255:0]            push_two;
   logic [15:0][7:0]        push_runs;
-  logic [15:0][7:0]        remaining;
+  logic [127:0]            remaining;      // eight bits a group
   logic [255:0]            starts;
   logic [255:0]            ends;
   logic [255:0]            starts_pairs;
   logic [255:0]            starts_wide_pairs;
   logic [255:0]            at_least_one;
   logic [255:0]            at_least_two;
-  logic [15:0][3:0][COUNT-1:0] nibble_before;
-  logic [15:0][COUNT-1:0]  group_runs;
-  logic [15:0][COUNT-1:0]  runs_through;
-  logic [15:0][COUNT-1:0]  runs_before;
-  logic [15:0][LANES-1:0]  ends_before;
-  logic [15:0][LANES-1:0]  ends_through;
+
+  // Counts and lane fields sit one after another in flat vectors, because Icarus rejects loop
+  // indices into arrays with more than one packed dimension.
+  logic [64*COUNT-1:0]     nibble_before;
+  logic [16*COUNT-1:0]     group_runs;
+  logic [16*COUNT-1:0]     runs_through;
+  logic [16*COUNT-1:0]     runs_before;
+  logic [16*LANES-1:0]     ends_before;
+  logic [16*LANES-1:0]     ends_through;
   logic [255:0]            reach_past;
   logic [255:0]            reach_last;
   logic [255:0]            reach_one_short;
   logic [255:0]            keep;
   logic                    more;
   logic [LANES-1:0]        select_valid;
-  logic [LANES-1:0][3:0]   select_start_group;
-  logic [LANES-1:0][LANES-1:0] select_start_rank;
-  logic [LANES-1:0][15:0]  select_start_bits;
-  logic [LANES-1:0][3:0]   select_end_group;
-  logic [LANES-1:0][LANES-1:0] select_end_rank;
-  logic [LANES-1:0][15:0]  select_end_bits;
+  logic [4*LANES-1:0]      select_start_group;
+  logic [LANES*LANES-1:0]  select_start_rank;
+  logic [16*LANES-1:0]     select_start_bits;
+  logic [4*LANES-1:0]      select_end_group;
+  logic [LANES*LANES-1:0]  select_end_rank;
+  logic [16*LANES-1:0]     select_end_bits;
 
   // Saturating sum of two counts kept as thermometers (bit i set for a count above i).
   function automatic logic [COUNT-1:0] count_add(input logic [COUNT-1:0] a, input logic [COUNT-1:0] b);
@@ -176,15 +179,15 @@ module mre_bank_extract_select #(
   // so that synthesis keeps them apart.
   job_t             queue_head;
   logic [255:0]     source_mask;
-  logic [15:0][7:0] source_runs;
+  logic [127:0]     source_runs;
 
   assign queue_head = queue[0];
 
   assign source_mask[95:0]    = working ? work.mask[95:0] : queue_head.mask[95:0];
   assign source_mask[191:96]  = idle_low ? queue_head.mask[191:96] : work.mask[191:96];
   assign source_mask[255:192] = working_high ? work.mask[255:192] : queue_head.mask[255:192];
-  assign source_runs[7:0]     = working_high ? work.runs[7:0] : queue_head.runs[7:0];
-  assign source_runs[15:8]    = idle_runs ? queue_head.runs[15:8] : work.runs[15:8];
+  assign source_runs[63:0]    = working_high ? work.runs[7:0] : queue_head.runs[7:0];
+  assign source_runs[127:64]  = idle_runs ? queue_head.runs[15:8] : work.runs[15:8];
   assign source.mask          = source_mask;
   assign source.runs          = source_runs;
   assign source.start         = working ? work.start : queue_head.start;
@@ -202,72 +205,72 @@ module mre_bank_extract_select #(
   // NIBBLE COUNTS AND GROUP PREFIX
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [2:0][COUNT-1:0] nibble_runs;
+      logic [3*COUNT-1:0] nibble_runs;
       for (int n = 0; n < 3; n++) begin
-        nibble_runs[n]    = '0;
-        nibble_runs[n][0] = at_least_one[16*g+4*n+3];
-        nibble_runs[n][1] = at_least_two[16*g+4*n+3];
+        nibble_runs[COUNT*n +: COUNT] = '0;
+        nibble_runs[COUNT*n]          = at_least_one[16*g+4*n+3];
+        nibble_runs[COUNT*n+1]        = at_least_two[16*g+4*n+3];
       end
-      nibble_before[g][0] = '0;
-      nibble_before[g][1] = nibble_runs[0];
-      nibble_before[g][2] = count_add(nibble_runs[0], nibble_runs[1]);
-      nibble_before[g][3] = count_add(nibble_before[g][2], nibble_runs[2]);
+      nibble_before[COUNT*4*g +: COUNT]     = '0;
+      nibble_before[COUNT*(4*g+1) +: COUNT] = nibble_runs[0 +: COUNT];
+      nibble_before[COUNT*(4*g+2) +: COUNT] = count_add(nibble_runs[0 +: COUNT], nibble_runs[COUNT +: COUNT]);
+      nibble_before[COUNT*(4*g+3) +: COUNT] = count_add(nibble_before[COUNT*(4*g+2) +: COUNT], nibble_runs[2*COUNT +: COUNT]);
       for (int i = 0; i < COUNT; i++) begin
-        group_runs[g][i] = (i < 8) ? source.runs[g][i] : 1'b0;
+        group_runs[COUNT*g+i] = (i < 8) ? source_runs[8*g+i] : 1'b0;
       end
     end
     runs_through = group_runs;
     for (int level = 0; level < 4; level++) begin
       for (int g = 0; g < 16; g++) begin
         if (((g >> level) & 1) == 1) begin
-          runs_through[g] = count_add(runs_through[g], runs_through[((g >> level) << level) - 1]);
+          runs_through[COUNT*g +: COUNT] = count_add(runs_through[COUNT*g +: COUNT], runs_through[COUNT*(((g >> level) << level) - 1) +: COUNT]);
         end
       end
     end
-    runs_before[0] = '0;
+    runs_before[0 +: COUNT] = '0;
     for (int g = 1; g < 16; g++) begin
-      runs_before[g] = runs_through[g-1];
+      runs_before[COUNT*g +: COUNT] = runs_through[COUNT*(g-1) +: COUNT];
     end
   end
 
   // A run open across a group boundary has its start before the group and its end in or after it.
   always_comb begin
-    ends_before[0] = '0;
+    ends_before[0 +: LANES] = '0;
     for (int g = 1; g < 16; g++) begin
-      if (source.mask[16*g] && source.mask[16*g-1]) begin
-        ends_before[g] = runs_before[g][COUNT-1:1];
+      if (source_mask[16*g] && source_mask[16*g-1]) begin
+        ends_before[LANES*g +: LANES] = runs_before[COUNT*g+1 +: LANES];
       end else begin
-        ends_before[g] = runs_before[g][LANES-1:0];
+        ends_before[LANES*g +: LANES] = runs_before[COUNT*g +: LANES];
       end
     end
     for (int g = 0; g < 15; g++) begin
-      ends_through[g] = ends_before[g+1];
+      ends_through[LANES*g +: LANES] = ends_before[LANES*(g+1) +: LANES];
     end
-    ends_through[15] = runs_through[15][LANES-1:0];
+    ends_through[LANES*15 +: LANES] = runs_through[COUNT*15 +: LANES];
   end
 
   // LANE SELECTION
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      select_valid[k]       = runs_through[15][k];
-      select_start_group[k] = '0;
-      select_start_rank[k]  = '0;
-      select_start_bits[k]  = '0;
-      select_end_group[k]   = '0;
-      select_end_rank[k]    = '0;
-      select_end_bits[k]    = '0;
+      select_valid[k]                   = runs_through[COUNT*15+k];
+      select_start_group[4*k +: 4]      = '0;
+      select_start_rank[LANES*k +: LANES] = '0;
+      select_start_bits[16*k +: 16]     = '0;
+      select_end_group[4*k +: 4]        = '0;
+      select_end_rank[LANES*k +: LANES] = '0;
+      select_end_bits[16*k +: 16]       = '0;
       for (int g = 0; g < 16; g++) begin
         logic start_here;
         logic end_here;
-        start_here            = ~runs_before[g][k] & runs_through[g][k];
-        end_here              = ~ends_before[g][k] & ends_through[g][k];
-        select_start_group[k] = select_start_group[k] | ({4{start_here}} & 4'(g));
-        select_start_bits[k]  = select_start_bits[k] | ({16{start_here}} & starts[16*g +: 16]);
-        select_end_group[k]   = select_end_group[k] | ({4{end_here}} & 4'(g));
-        select_end_bits[k]    = select_end_bits[k] | ({16{end_here}} & ends[16*g +: 16]);
+        start_here                    = ~runs_before[COUNT*g+k] & runs_through[COUNT*g+k];
+        end_here                      = ~ends_before[LANES*g+k] & ends_through[LANES*g+k];
+        select_start_group[4*k +: 4]  = select_start_group[4*k +: 4] | ({4{start_here}} & 4'(g));
+        select_start_bits[16*k +: 16] = select_start_bits[16*k +: 16] | ({16{start_here}} & starts[16*g +: 16]);
+        select_end_group[4*k +: 4]    = select_end_group[4*k +: 4] | ({4{end_here}} & 4'(g));
+        select_end_bits[16*k +: 16]   = select_end_bits[16*k +: 16] | ({16{end_here}} & ends[16*g +: 16]);
         for (int m = 0; m <= k; m++) begin
-          select_start_rank[k][m] = select_start_rank[k][m] | (start_here & count_is(runs_before[g], k - m));
-          select_end_rank[k][m]   = select_end_rank[k][m] | (end_here & end_count_is(ends_before[g], k - m));
+          select_start_rank[LANES*k+m] = select_start_rank[LANES*k+m] | (start_here & count_is(runs_before[COUNT*g +: COUNT], k - m));
+          select_end_rank[LANES*k+m]   = select_end_rank[LANES*k+m] | (end_here & end_count_is(ends_before[LANES*g +: LANES], k - m));
         end
       end
     end
@@ -280,7 +283,7 @@ module mre_bank_extract_select #(
     for (int g = 0; g < 16; g++) begin
       for (int n = 0; n < 4; n++) begin
         logic [COUNT-1:0] reach;
-        reach = count_add(runs_before[g], nibble_before[g][n]);
+        reach = count_add(runs_before[COUNT*g +: COUNT], nibble_before[COUNT*(4*g+n) +: COUNT]);
         reach_past[16*g+4*n +: 4]      = {4{reach[COUNT-1]}};
         reach_last[16*g+4*n +: 4]      = {4{reach[COUNT-2]}};
         reach_one_short[16*g+4*n +: 4] = {4{reach[COUNT-3]}};
@@ -290,16 +293,16 @@ module mre_bank_extract_select #(
 
   assign keep = reach_past | (at_least_one & reach_last) | (at_least_two & reach_one_short);
 
-  assign more      = runs_through[15][COUNT-1];
+  assign more      = runs_through[16*COUNT-1];
   assign more_busy = more & (working | queue_valid[0]);
 
   // A group keeps its count once the lanes are used up before it, and otherwise loses the starts
   // that the lanes took from it, which empties every group before the last one taken.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      remaining[g] = {8{runs_before[g][COUNT-1]}} & source.runs[g];
+      remaining[8*g +: 8] = {8{runs_before[COUNT*g+COUNT-1]}} & source_runs[8*g +: 8];
       for (int j = 0; j <= LANES; j++) begin
-        remaining[g] = remaining[g] | ({8{count_is(runs_before[g], j)}} & (source.runs[g] >> (LANES - j)));
+        remaining[8*g +: 8] = remaining[8*g +: 8] | ({8{count_is(runs_before[COUNT*g +: COUNT], j)}} & (source_runs[8*g +: 8] >> (LANES - j)));
       end
     end
   end

@@ -65,6 +65,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 8,927
+   * - bank-6
+     - bank, d79071f (gated input buffer)
+     - 3_place
+     - -255
+     - -82
+     - 
+     - 
+     - 
+     - 8,829
    * - repacker-1
      - repacker, first RTL
      - 3_place

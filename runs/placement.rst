@@ -42,8 +42,16 @@ placed bank (run bank-3) failed in four groups, read from the worst paths:
      - -100
      - failed mask through AND chains into the extractor
 
-The retire was then rewritten (51b8708, run bank-5, -341 ps before repair). The input-buffer group is
-a fan-out that timing repair is expected to cover; it has not been shown yet.
+The retire was then rewritten (51b8708, run bank-5, -341 ps before repair). Timing repair could not
+buffer the input-buffer group inside the 250 ps input budget (-186 ps after repair at global route of
+the trial run), so each buffer entry got its own clock gate (d79071f, run bank-6). That group is gone,
+and the worst functional endpoint before any repair, all RVT, is::
+
+    u_select.queue[0][135]_reg/D  -114.23   (a3_rotate[0] through 19 cells: OA21 chain, OR4, OR5)
+    a4_window[3]_reg/D            -104.25
+
+The worst endpoints of bank-6 (-255 ps) are scan-enable pins in the flow mode, where scan_en is timed
+only for hold repair of the shift paths.
 
 Global route of bank-3 overflowed on 25 edges, nearly all at the south-west corner of u_wstate::
 
