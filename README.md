@@ -33,6 +33,7 @@ no full `signoff run` has been made. The open items stand in `signoff/pending` a
 | SLVT share | at most 28% | 2.1% in the bank after its trial tree and repair | runs/placement.rst |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 80%, bank 77%, repacker 67% of 30 (control passes) | `signoff run --only mutants` |
+| four-state reset | no control output unknown after reset | passes (500 cycles) | runs/bench.rst |
 | ECO instance count | at most 3% of the bank | not done | - |
 
 ## Layout of the repository
@@ -76,5 +77,4 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - No level has been routed to a hand-off database, so no full sign-off, flat timing, insertion, IR or
   scan shift figure exists on a final layout, and the late change (ECO) has not been started.
-- The four-state reset simulation does not yet compile the bank in Icarus.
 - Open findings of the models and the bench are rows M3, B1 to B4 of `doc/design_review.rst`.
