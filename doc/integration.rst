@@ -52,6 +52,19 @@ Clocks and resets
 * After a core reset every station is inactive and ``CONFIG`` is 0. The host must write ``CONFIG`` and
   set up its stations again before traffic starts.
 
+Host rules
+==========
+
+The engine cannot enforce these, and the protocol models assume them.
+
+* Set a station up only while the scheduler names it in no request and its last user has ended.
+* Deactivate a station (set-up with active 0) before setting it up again. The ``SETUP_GO`` response for
+  a deactivation returns only once the repacker has the station's release, so it can wait while the
+  repacker withholds credit from that bank.
+* After a core reset, table rows that were never enqueued still count as enqueued by the newest-1024
+  rule until the head has passed them, so enqueue frames from the reset head before naming stations
+  whose offsets point beyond it.
+
 Scan
 ====
 
