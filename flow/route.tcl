@@ -70,9 +70,9 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \
+# The layer range comes from set_routing_layers above. This release stops with DRT-0509 when
+# detailed_route is given its own bottom and top layers.
+detailed_route -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \
   -droute_end_iter 64 -verbose 1
 
 write_db $::env(OUTPUT)

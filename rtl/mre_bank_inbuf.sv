@@ -17,7 +17,7 @@ module mre_bank_inbuf #(
   output logic             credit
 );
 
-  logic [WIDTH-1:0] entry [2];
+  logic [1:0][WIDTH-1:0] entry;
   logic [1:0]       full;
   logic [1:0]       stale;
   logic             write_pointer;
@@ -66,6 +66,11 @@ module mre_bank_inbuf #(
   // STALE MARKS
   // Every word of both links carries its local station in bits 5:0. A word written in the cycle
   // of the mark arrives after it and stays unmarked.
+  logic [1:0] stale_match;
+
+  assign stale_match[0] = entry[0][5:0] == stale_station;
+  assign stale_match[1] = entry[1][5:0] == stale_station;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale <= '0;
@@ -73,7 +78,7 @@ module mre_bank_inbuf #(
       for (int i = 0; i < 2; i++) begin
         if (in_valid && write_pointer == 1'(i)) begin
           stale[i] <= 1'b0;
-        end else if (stale_set && full[i] && entry[i][5:0] == stale_station) begin
+        end else if (stale_set && full[i] && stale_match[i]) begin
           stale[i] <= 1'b1;
         end
       end
