@@ -101,6 +101,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 
+   * - repacker-4
+     - repacker, 003effa
+     - 3_place
+     - -235
+     - -129
+     - 
+     - 
+     - 
+     - 6,508
    * - top-1
      - top on placed-partition views
      - 3_place, global route probe

@@ -83,7 +83,14 @@ Repacker
 The first RTL placed at -876 ps. After the rework (9db99ce) global placement read -117 ps, and
 ``repair_timing`` on that placement reached +0.06 ps with TNS 0 (565 Vt swaps, 53 upsizes). The release
 change (003effa) reads -151 ps at global placement before repair, on the existing head-beat to queue
-address path. The repacker has not been through the flow's tree since.
+address path. Placed in the flow (run repacker-4) it reads -234.8 ps before repair, worst in the binding
+table fed from the intake head buffer (-157 ps) and on scan-enable pins in the flow mode. The four queue
+memories sit in two facing pairs at the east end, with the intake logic by the west (spine) pins.
+
+.. image:: pictures/mre_repacker_place.png
+   :width: 200
+
+The repacker has not been through the flow's tree since.
 
 Top
 ===
