@@ -47,16 +47,26 @@ Coverage and mutants
      - control mutants
    * - top
      - passes
-     - 24 (80%)
+     - 24 (80%), then 25 (83%)
      - passes
    * - bank
      - passes
-     - 23 (77%)
+     - 23 (77%), then 24 (80%)
      - passes
    * - repacker
      - passes
      - 20 (67%)
      - passes
+
+The second figures are with the added window and request tests (an ahead block ack that clears a
+whole window, six full-window failure patterns, a request that reuses the table entry of the one
+sixteen before it, and short users under report pressure). With them the runs took 42 s together on
+a loaded machine, over the 40 s aim, and sign-off noted it; the full-window patterns are the first to
+trim. Three survivors cannot be seen at any port: an idle read enable held high, the register file's
+write on the other clock edge (the A1 overlay hides it), and a false release block that only delays a
+release. A private test with 60 three-copy runs in every bank (``dense_runs``, not in the run list)
+gave station 60 no retries at all; whether that is the settle time of the test or a fault is not
+settled.
 
 The bar is 85%, so the mutant check is open at every level and listed in ``signoff/pending``. Among
 the survivors are single bit positions of the positions cleared by an ahead block ack and of the failed

@@ -1252,6 +1252,120 @@ module mre_tb;
     end
   endtask
 
+  // TEST: FULL WINDOWS
+  int full_stations [4];
+
+  task automatic full_window_start();
+    for (int b = 0; b < 4; b++) begin
+      full_stations[b] = 64 * b + 60;
+      setup_at_head(full_stations[b], 12'($urandom()));
+    end
+  endtask
+
+  task automatic full_window_send();
+    int stations [$];
+    foreach (full_stations[b])
+      stations.push_back(full_stations[b]);
+    enqueue_frames(256, 1, 40);
+    settle();
+    serve_set(stations, 22'h3fffff);
+    foreach (full_stations[b])
+      if (model.outstanding(full_stations[b]) != 12'd256)
+        fail($sformatf("station %0d: %0d copies outstanding, a full window expected", full_stations[b],
+                       model.outstanding(full_stations[b])));
+  endtask
+
+  task automatic full_window_fail(bit [255:0] fails [4]);
+    int stations [$];
+    foreach (full_stations[b]) begin
+      int s;
+      s = full_stations[b];
+      stations.push_back(s);
+      send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails[b])));
+    end
+    settle();
+    serve_set(stations, 22'h3fffff);
+    foreach (full_stations[b]) begin
+      int s;
+      s = full_stations[b];
+      send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, '0)));
+    end
+    settle();
+  endtask
+
+  // Runs of random length and gap, at most 60 of them so that one queue holds them all
+  function automatic bit [255:0] run_pattern(int longest_run, int longest_gap, int phase);
+    bit [255:0] fails;
+    int         position;
+    int         runs;
+    fails    = '0;
+    position = phase;
+    runs     = 0;
+    while (position < 256 && runs < 60) begin
+      int length;
+      length = $urandom_range(longest_run, 1);
+      for (int i = position; i < position + length && i < 256; i++)
+        fails[i] = 1;
+      position += length + $urandom_range(longest_gap, 1);
+      runs++;
+    end
+    return fails;
+  endfunction
+
+  // Full windows in every bank failed whole, in blocks and in runs of random length, each from a new
+  // random window start so that the failed-copy rotation sees every amount
+  task automatic full_window_patterns();
+    bit [255:0] fails [4];
+    for (int p = 0; p < 6; p++) begin
+      full_window_start();
+      full_window_send();
+      foreach (fails[b])
+        case (p)
+          1:       fails[b] = {128'd0, {128{1'b1}}};
+          2:       fails[b] = run_pattern(20, 12, 0);
+          4:       fails[b] = run_pattern(8, 3, 0);
+          default: fails[b] = '1;
+        endcase
+      full_window_fail(fails);
+    end
+  endtask
+
+  // Sixty runs of three copies in every bank
+  task automatic dense_runs();
+    bit [255:0] fails [4];
+    full_window_start();
+    full_window_send();
+    foreach (fails[b])
+      fails[b] = {16'd0, {60{4'b0111}}};
+    full_window_fail(fails);
+  endtask
+
+  // Ahead block acks at the next SN clear every position of a full window but the hole at its start,
+  // which a later block ack that fails the whole refilled window reads back
+  task automatic ahead_clears_window();
+    bit [255:0] fails [4];
+    full_window_start();
+    full_window_send();
+    foreach (full_stations[b]) begin
+      int         s;
+      bit [255:0] hole;
+      s = full_stations[b];
+      hole = '0;
+      hole[0] = 1;
+      send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, hole)));
+      send_ba(model.make_ba(s, model.next[s], 0, '0));
+    end
+    settle();
+    foreach (full_stations[b])
+      if (model.outstanding(full_stations[b]) != 0)
+        fail($sformatf("station %0d: the ahead block ack left %0d copies outstanding", full_stations[b],
+                       model.outstanding(full_stations[b])));
+    full_window_send();
+    foreach (fails[b])
+      fails[b] = '1;
+    full_window_fail(fails);
+  endtask
+
   task automatic test_window();
     ba_ahead_beyond_next();
     ahead_then_ba();
@@ -1260,6 +1374,8 @@ module mre_tb;
     report_window_bits();
     query_and_ahead_ba();
     same_station_report();
+    ahead_clears_window();
+    full_window_patterns();
   endtask
 
   // TEST: REQUESTS
@@ -1385,9 +1501,72 @@ module mre_tb;
     ds_stall = stall;
   endtask
 
+  // A request takes the table entry of the request sixteen before it. With no other query to its bank
+  // in between, the bank's last reply still carries that entry's tag when the new request arrives.
+  task automatic reply_reuse();
+    for (int b = 0; b < 4; b++) begin
+      int first;
+      int second;
+      int others [$];
+      first  = 64 * b + 56;
+      second = 64 * b + 57;
+      setup_at_head(first, 12'($urandom()));
+      setup_at_head(second, 12'($urandom()), 5);
+      enqueue_frames(12, 100, 300);
+      settle();
+      send_request(make_request(first, 0, budget_for(first, 2), 0));
+      for (int i = 1; i < 16; i++)
+        others.push_back(64 * ((b + 1 + i % 3) % 4) + 58 + i % 4);
+      foreach (others[i])
+        send_request(make_request(others[i], i, 22'h3fffff, 0));
+      send_request(make_request(second, 0, 22'h3fffff, 1));
+      settle();
+    end
+  endtask
+
+  // Sixteen short users of one bank, each with one retry and one fresh copy, so that many first fresh
+  // copies wait for their reports while block acks to the same bank slow the report stream down
+  task automatic report_pressure();
+    int         stations [$];
+    int         busy [$];
+    bit [255:0] fails;
+    for (int i = 0; i < 16; i++)
+      stations.push_back(64 + 30 + i);
+    for (int i = 0; i < 4; i++)
+      busy.push_back(64 + 50 + i);
+    foreach (stations[i])
+      setup_at_head(stations[i], 12'($urandom()));
+    foreach (busy[i])
+      setup_at_head(busy[i], 12'($urandom()));
+    enqueue_frames(4, 20, 60);
+    settle();
+    serve_set(stations, 22'h3fffff);
+    serve_set(busy, 22'h3fffff);
+    for (int round = 0; round < 4; round++) begin
+      fails = '0;
+      fails[round % 4] = 1;
+      foreach (stations[i])
+        send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0, model.ack_bitmap(stations[i], model.ws[stations[i]], 0, fails)));
+      enqueue_frames(1, 20, 60);
+      settle();
+      foreach (stations[i])
+        send_request(make_request(stations[i], i, 22'h3fffff, i == 15));
+      step(4 * round);
+      for (int i = 0; i < 120; i++) begin
+        int s;
+        s = busy[i % 4];
+        send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, '0)));
+      end
+      settle();
+    end
+    check_counters();
+  endtask
+
   task automatic test_requests_all();
     test_requests();
     query_burst();
+    reply_reuse();
+    report_pressure();
   endtask
 
   // TEST: QUEUE BINDING
@@ -2407,6 +2586,11 @@ module mre_tb;
       "same_station_requests", "budget_stop", "empty_user":
         test_requests();
       "query_burst":            begin start_engine(); query_burst(); end
+      "reply_reuse":            begin start_engine(); reply_reuse(); end
+      "report_pressure":        begin start_engine(); report_pressure(); end
+      "full_window_patterns":   begin start_engine(); full_window_patterns(); end
+      "ahead_clears_window":    begin start_engine(); ahead_clears_window(); end
+      "dense_runs":             begin start_engine(); dense_runs(); end
       "queues":                 test_queues_all();
       "all_queues_bound":       test_queues();
       "late_block_ack":         begin start_engine(); late_block_ack(); end

@@ -32,7 +32,7 @@ no full `signoff run` has been made. The open items stand in `signoff/pending` a
 | insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; bank tree alone 241 ps mean, 29 ps spread (trial route) | runs/placement.rst |
 | SLVT share | at most 28% | 2.1% in the bank after its trial tree and repair | runs/placement.rst |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 80%, bank 77%, repacker 67% of 30 (control passes) | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | top 83%, bank 80%, repacker 67% of 30 (control passes) | `signoff run --only mutants` |
 | four-state reset | no control output unknown after reset | passes (500 cycles) | runs/bench.rst |
 | ECO instance count | at most 3% of the bank | not done | - |
 
