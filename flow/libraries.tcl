@@ -79,5 +79,5 @@ proc set_estimate_rc {} {
 
 # CELL USE
 # DFFHQx4 has no scan twin, so synthesis and repair never use it. Scan flops and clock gates come
-# only from the scan swap and the clock gate wrapper.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DFFASRHQN* DFFL* DHL* DLL*}
+# only from the scan swap and the clock gate wrapper, and repair may only resize the scan flops.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *DFFASRHQN* DFFL* DHL* DLL*}

@@ -65,12 +65,61 @@ if {$step eq "global"} {
   # Routability is judged at global route. With the routability mode on as well, the bank's
   # inflation and its timing buffers stalled the placer at 19% overflow.
   global_placement -timing_driven -density $place_density
+
+  # OUTPUT REGISTERS
+  # An output must leave within 150 ps of the clock, too little for a wire across the block, so a
+  # register that drives an output port directly or through the port buffer and an inverter is
+  # moved to its pin with them. Legalization after the scan stage settles them.
+  set core [$block getCoreArea]
+  set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set cells {}
+    foreach depth {0 1 2} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        set cells {}
+        break
+      }
+      lappend cells $driver
+      set master [[$driver getMaster] getName]
+      if {[string match DFF* $master]} {
+        break
+      }
+      if {![regexp {^(INV|BUF)} $master]} {
+        set cells {}
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $cells] || ![string match DFF* [[[lindex $cells end] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach cell $cells {
+      $cell setLocation $x $y
+    }
+    incr moved
+  }
+  puts "PLACE output registers moved to their pins: $moved"
 }
 
 if {$step eq "detail"} {
   # REPAIR
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0 -repair_tns 100
 
   # LEGALIZATION
   detailed_placement

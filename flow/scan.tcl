@@ -206,6 +206,28 @@ dict for {domain chains} $scan_domains {
   }
 
   if {![llength $heavy]} {
+    # CHAIN ENDS
+    # scan_out is timed in the functional mode too, 150 ps from the clock, so each chain ends on
+    # the flop nearest to its own scan_out pin, taken out of the list before it is cut.
+    set closers [dict create]
+    foreach chain $chains {
+      set box [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+      set nearest ""
+      set distance ""
+      set index 0
+      foreach element $ordered {
+        lassign $element weight x y
+        set gap [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$weight == 1 && ![string match $synchronizer_first_stage [lindex $element 5]] && ($distance eq "" || $gap < $distance)} {
+          set nearest $index
+          set distance $gap
+        }
+        incr index
+      }
+      dict set closers $chain [lindex $ordered $nearest]
+      set ordered [lreplace $ordered $nearest $nearest]
+    }
+
     set chain_index 0
     set filled 0
     foreach element $ordered {
@@ -215,6 +237,9 @@ dict for {domain chains} $scan_domains {
       }
       dict lappend members [lindex $chains $chain_index] $element
       incr filled [lindex $element 0]
+    }
+    dict for {chain element} $closers {
+      dict lappend members $chain $element
     }
   } else {
     # Partition chains are far longer than a flop, so cutting one list by weight would leave chains
@@ -311,9 +336,9 @@ dict for {domain chains} $scan_domains {
 close $report
 
 # SCAN ENABLE TREE
-# At the top, scan_en reaches every flop of the level and the partitions' scan_en pins. Repair
-# buffers such a net as one long chain, which came to a microsecond, so the top builds a tree here:
-# loads in location order, a group of them to each buffer at the group's centre, level by level.
+# scan_en reaches every flop of the level (and at the top the partitions' scan_en pins). Repair
+# buffers such a net as one long chain, which came to a microsecond, so every level builds a tree
+# here: loads in location order, a group of them to each buffer at the group's centre, level by level.
 proc buffer_level {net loads fanout band level} {
   global block db
   set master [$db findMaster BUFx4f_ASAP7_75t_R]
@@ -343,26 +368,24 @@ proc buffer_level {net loads fanout band level} {
   return $drivers
 }
 
-if {$grid_kind eq "top"} {
-  set enable_net [[$block findBTerm scan_en] getNet]
-  set loads {}
-  foreach iterm [$enable_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend loads [list 1 [$box xMin] [$box yMin] $iterm]
-    }
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [$iterm getBBox]
+    lappend loads [list 1 [$box xMin] [$box yMin] $iterm]
   }
-  set level 0
-  set fanout 16
-  set tree_band $band
-  while {[llength $loads] > $fanout} {
-    set loads [buffer_level $enable_net $loads $fanout $tree_band $level]
-    incr level
-    set fanout 8
-    set tree_band [expr {$tree_band * 4}]
-  }
-  puts "SCAN enable tree: $level levels, [llength $loads] buffers at the root"
-  global_connect
 }
+set level 0
+set fanout 16
+set tree_band $band
+while {[llength $loads] > $fanout} {
+  set loads [buffer_level $enable_net $loads $fanout $tree_band $level]
+  incr level
+  set fanout 8
+  set tree_band [expr {$tree_band * 4}]
+}
+puts "SCAN enable tree: $level levels, [llength $loads] buffers at the root"
+global_connect
 
 write_db $::env(OUTPUT)

@@ -63,8 +63,9 @@ opt -purge
 # Registers take the name of the wire they drive, so chains, reports and the ECO can find them.
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
+# Scan flops come only from the scan swap after placement.
 set dont_use {}
-foreach cell $dont_use_cells {
+foreach cell [concat $dont_use_cells SDF*] {
   lappend dont_use -dont_use $cell
 }
 
