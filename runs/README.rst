@@ -74,6 +74,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 8,829
+   * - bank-7
+     - bank, 690b521 RTL, f0abd3f flow
+     - 3_place
+     - -36
+     - -0.9
+     - 
+     - 
+     - 
+     - 8,802
    * - repacker-1
      - repacker, first RTL
      - 3_place
@@ -110,6 +119,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 6,508
+   * - repacker-5
+     - repacker, 003effa RTL, f0abd3f flow
+     - 3_place
+     - -25
+     - -1.0
+     - 
+     - 
+     - 
+     - 6,448
    * - top-1
      - top on placed-partition views
      - 3_place, global route probe

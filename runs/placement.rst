@@ -141,3 +141,41 @@ No level has a detail-routed database. Timing at every level is before the last 
 figures rest on placed-partition views. Utilization after repair, SLVT share after repair, flat
 insertion and skew, IR on the workload's activity and the scan shift simulation on a final netlist
 have not been run.
+
+Partitions after the flow changes (f0abd3f)
+===========================================
+
+Runs bank-7 and repacker-5 place the bank at 690b521 (bank-6 with the packed input buffer) and the repacker at 003effa with four flow changes,
+each taken from the paths of those runs:
+
+- scan_en gets a buffer tree in every level (groups of 16, then 8, at the loads' centres). Repair
+  had buffered it as one chain, which put the SE pins 255 ps late in the flow mode.
+- Each chain ends on the flop nearest its own scan_out pin. The output is timed in the functional
+  mode too, and chains cut by location had ended up to 60 um from their pins.
+- A register that drives an output port, directly or through the port buffer and an inverter, is
+  moved to its pin after global placement (187 in the bank, 203 in the repacker). With 150 ps from
+  the clock for an output, a register left in its fan-in cone missed by up to 28 ps.
+- Setup repair runs after repair_design at the detail step, and the scan flops may be resized
+  (SDFHx1 to SDFHx4), which the dont-use list had barred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow-mode WNS ps before repair
+     - after repair
+     - TNS ns
+     - worst endpoints after repair
+   * - bank-7
+     - -105.5
+     - -36.1
+     - -0.94
+     - ``fc_data`` registers and ports (42), ``a3_sent``/``a3_acked`` (12)
+   * - repacker-5
+     - -165.0
+     - -25.2
+     - -1.05
+     - ``u_binding`` skip, head, count (117), ``rq_data`` ports (12)
+
+Both partitions are now within 5% of the period at placement (52 ps), and both went on to the clock
+tree. The func-mode figures are equal to the flow-mode ones, since scan_en no longer limits.
