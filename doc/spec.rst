@@ -470,11 +470,17 @@ The group-frame table ``u_gft`` (fakeram7_2048x39) holds the newest 2048 group f
 frame index, with the buffer address (28 bits) and the length in bytes (11). ``gft_head`` is the row
 that the next enqueued frame will take.
 
-The enqueue word is registered at the west pins and carried east to the table. It is written to row
-``frame`` only if its frame equals ``gft_head`` and its reserved bits are zero, and ``gft_head`` then
-advances by one. Any other word is dropped and counted (``GQ_DROPPED``). Descriptor reads have priority
-over enqueue writes, so an enqueue waits while the descriptor stage uses the table and ``gq_ready``
-falls once its buffer is full.
+The enqueue word is registered at the west pins and checked there. It is written to row ``frame`` only
+if its frame equals ``gft_head`` and its reserved bits are zero, and ``gft_head`` then advances by one.
+Any other word is dropped and counted (``GQ_DROPPED``). Table reads only delay writes, so the check is
+made at the pins against a count of the words passed, which equals ``gft_head`` by the time the word is
+written. A word in order crosses the die in the next cycle into a second two-entry buffer beside the
+table. Without contention it is written, and ``gft_head`` advances, at the second rising edge after its
+acceptance.
+
+Descriptor reads have priority over enqueue writes, so a word waits in the table-side buffer while the
+descriptor stage uses the table. The pin buffer passes words east only while the table-side buffer has
+room, and ``gq_ready`` falls once both buffers are full.
 
 Fresh copies are offered only for the newest 1024 frames, which settles the wrap of the table (see
 Hazards).

@@ -80,7 +80,7 @@ set elements [dict create]
 # the flop whose D the first stage's QN reaches through inverters and buffers alone.
 proc stage_after {flop} {
   set nets [list [[$flop findITerm QN] getNet]]
-  foreach depth {0 1 2 3} {
+  foreach depth {0 1 2 3 4 5 6 7} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

@@ -37,7 +37,6 @@ module mre_top_descriptor
   logic [1:0] pop;
   candidate_t slot_word;
   candidate_t head [2];
-  logic [3:0] head_seq [2];
   logic [1:0] head_valid;
 
   assign input_word = candidate_t'(candidate_data);
@@ -47,8 +46,48 @@ module mre_top_descriptor
       push[s] = candidate_valid & (input_word.slot == 1'(s));
       slot_word = fifo_entry[s][read_pointer[s]];
       head[s] = slot_word;
-      head_seq[s] = slot_word.seq;
       head_valid[s] = fifo_count[s] != 4'd0;
+    end
+  end
+
+  // HEAD FIELDS
+  // Sequence, copy bit and frame of each head are also held in registers, loaded with the entry that
+  // will be at the head after this cycle. The issue decision and the table address then start from
+  // registers and not from the read pointer's multiplexer.
+  candidate_t same_word;
+  candidate_t following_word;
+  logic [3:0]  head_seq [2];
+  logic        head_copy [2];
+  logic [10:0] head_frame [2];
+  logic [3:0]  following_seq [2];
+  logic        following_copy [2];
+  logic [10:0] following_frame [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (push[s] && write_pointer[s] == read_pointer[s]) begin
+        same_word = input_word;
+      end else begin
+        same_word = fifo_entry[s][read_pointer[s]];
+      end
+      if (!pop[s]) begin
+        following_word = same_word;
+      end else if (push[s] && write_pointer[s] == read_pointer[s] + 3'd1) begin
+        following_word = input_word;
+      end else begin
+        following_word = fifo_entry[s][read_pointer[s] + 3'd1];
+      end
+      following_seq[s]   = following_word.seq;
+      following_copy[s]  = following_word.copy;
+      following_frame[s] = following_word.frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      head_seq[s]   <= following_seq[s];
+      head_copy[s]  <= following_copy[s];
+      head_frame[s] <= following_frame[s];
     end
   end
 
@@ -115,8 +154,16 @@ module mre_top_descriptor
     end
   end
 
+  // The current slot's fields are picked with constant indices. A variable index lets synthesis move
+  // issue_seq into a memory read port and leave an unnamed copy of that register.
+  logic        current_copy;
+  logic [10:0] current_frame;
+
+  assign current_copy = current ? head_copy[1] : head_copy[0];
+  assign current_frame = current ? head_frame[1] : head_frame[0];
+
   assign serve = head_valid[current] & !stale[current] & issue_ok;
-  assign issue_end = serve & !issue_word.copy;
+  assign issue_end = serve & !current_copy;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -124,15 +171,26 @@ module mre_top_descriptor
     end
   end
 
-  assign table_read = serve & issue_word.copy;
-  assign table_read_frame = issue_word.frame;
+  assign table_read = serve & current_copy;
+  assign table_read_frame = current_frame;
 
   // CHARGE
-  // A budget stop found here cancels the candidate issued in the same cycle, which is always of the stopped user.
+  // The budget is kept as the bytes left for the user. A frame is at most 2047 bytes, so only the
+  // low 11 bits meet the table's read data. Their borrow is registered and taken from the upper
+  // part a cycle later, so the upper part never waits for the table.
   logic        charge_valid;
   candidate_t  charge_word;
-  logic [21:0] spent;
-  logic [22:0] charge;
+  logic [3:0]  charge_following;    // sequence after the word in charge
+  logic        opens_user;          // the word in charge is its user's first
+  logic [10:0] left_lower;          // bytes left before the word in charge, unless it opens its user
+  logic [10:0] left_upper;
+  logic        left_borrow;         // still to be taken from left_upper
+  logic [10:0] lower_left;
+  logic [10:0] upper_base;
+  logic        upper_borrow;
+  logic [10:0] upper_left;
+  logic        upper_any;
+  logic [11:0] lower_difference;    // borrow and the low 11 bits of the bytes left after this frame
   logic        fits;
   logic        emit_copy;
   logic        user_end;
@@ -141,8 +199,14 @@ module mre_top_descriptor
 
   assign frame_length = table_read_data[10:0];
   assign frame_address = table_read_data[38:11];
-  assign charge = {1'b0, spent} + {12'd0, frame_length};
-  assign fits = charge <= {1'b0, charge_word.budget};
+
+  assign lower_left = opens_user ? charge_word.budget[10:0] : left_lower;
+  assign upper_base = opens_user ? charge_word.budget[21:11] : left_upper;
+  assign upper_borrow = !opens_user & left_borrow;
+  assign upper_left = upper_base - 11'(upper_borrow);
+  assign upper_any = upper_base != 11'(upper_borrow);
+  assign lower_difference = {1'b0, lower_left} - {1'b0, frame_length};
+  assign fits = upper_any | !lower_difference[11];
   assign emit_copy = charge_valid & charge_word.copy & fits;
   assign stop = charge_valid & charge_word.copy & !fits;
   assign user_end = charge_valid & !emit_copy;
@@ -151,48 +215,71 @@ module mre_top_descriptor
     if (!reset_n) begin
       issue_seq    <= 4'd0;
       charge_valid <= 1'b0;
-      spent        <= 22'd0;
+      opens_user   <= 1'b1;
     end else begin
       if (stop) begin
-        issue_seq <= charge_word.seq + 4'd1;
+        issue_seq <= charge_following;
       end else if (issue_end) begin
         issue_seq <= issue_seq + 4'd1;
       end
       charge_valid <= serve & !stop;
-      if (user_end) begin
-        spent <= 22'd0;
-      end else if (emit_copy) begin
-        spent <= charge[21:0];
+      if (charge_valid) begin
+        opens_user <= user_end;
       end
     end
   end
 
+  // Only a copy that fits leaves its user open, so the bytes left are loaded for every word in charge.
   always_ff @(posedge clk) begin
     if (serve) begin
-      charge_word <= issue_word;
+      charge_word      <= issue_word;
+      charge_following <= issue_seq + 4'd1;
+    end
+    if (charge_valid) begin
+      left_lower  <= lower_difference[10:0];
+      left_upper  <= upper_left;
+      left_borrow <= lower_difference[11];
     end
   end
 
-  // DESCRIPTOR WORD
-  ds_word_t descriptor;
+  // QUEUE WORD
+  // The queue takes the fields as read and the fit result as one bit, and the descriptor is formed
+  // on the way out, so the fit decision reaches three queue bits and not the whole word.
+  typedef struct packed {
+    logic        fits;
+    logic        copy;
+    logic        last_user;
+    logic        retry;
+    logic [3:0]  tid;
+    logic [10:0] length;
+    logic [27:0] address;
+    logic [10:0] frame;
+    logic [11:0] sn;
+    logic [12:0] tag;
+    logic [3:0]  user;
+    logic [7:0]  station;
+  } queue_word_t;
+
+  queue_word_t queued;
 
   always_comb begin
-    descriptor.budget_stop = stop;
-    descriptor.end_ppdu    = !emit_copy & charge_word.last_user;
-    descriptor.end_user    = !emit_copy;
-    descriptor.copy        = emit_copy;
-    descriptor.retry       = emit_copy & charge_word.retry;
-    descriptor.tid         = charge_word.tid;
-    descriptor.length      = emit_copy ? frame_length : 11'd0;
-    descriptor.address     = emit_copy ? frame_address : 28'd0;
-    descriptor.frame       = emit_copy ? charge_word.frame : 11'd0;
-    descriptor.sn          = emit_copy ? charge_word.sn : 12'd0;
-    descriptor.tag         = charge_word.tag;
-    descriptor.user        = charge_word.user;
-    descriptor.station     = charge_word.station;
+    queued.fits      = fits;
+    queued.copy      = charge_word.copy;
+    queued.last_user = charge_word.last_user;
+    queued.retry     = charge_word.retry;
+    queued.tid       = charge_word.tid;
+    queued.length    = frame_length;
+    queued.address   = frame_address;
+    queued.frame     = charge_word.frame;
+    queued.sn        = charge_word.sn;
+    queued.tag       = charge_word.tag;
+    queued.user      = charge_word.user;
+    queued.station   = charge_word.station;
   end
 
   // SENT NOTIFICATIONS
+  // Retry and SN are read only with a copy, so an end notification carries them unmasked and the
+  // fit decision reaches only its two flags.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sent_valid <= 1'b0;
@@ -206,20 +293,20 @@ module mre_top_descriptor
       sent_data.end_user    <= user_end;
       sent_data.budget_stop <= stop;
       sent_data.slot        <= charge_word.slot;
-      sent_data.retry       <= emit_copy & charge_word.retry;
-      sent_data.sn          <= emit_copy ? charge_word.sn : 12'd0;
+      sent_data.retry       <= charge_word.retry;
+      sent_data.sn          <= charge_word.sn;
     end
   end
 
   // OUTPUT QUEUE
   // The word in the charge stage counts against the queue, so issue_ok can be a register. ds_ready then drives only the output register, the read side and issue_ok.
-  ds_word_t   queue_entry [QUEUE_DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic [1:0] queue_count;
-  logic [1:0] queue_count_next;
-  logic       advance;
-  logic       queue_pop;
+  queue_word_t queue_entry [QUEUE_DEPTH];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
+  logic        advance;
+  logic        queue_pop;
 
   assign advance = !ds_valid | ds_ready;
   assign queue_pop = advance & (queue_count != 2'd0);
@@ -239,17 +326,47 @@ module mre_top_descriptor
         queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
       end
       queue_count <= queue_count_next;
-      issue_ok    <= (3'(queue_count_next) + 3'(serve & !stop)) < 3'(QUEUE_DEPTH);
+      issue_ok    <= stop ? (queue_count_next < 2'(QUEUE_DEPTH)) : ((3'(queue_count_next) + 3'(serve)) < 3'(QUEUE_DEPTH));
     end
   end
 
   always_ff @(posedge clk) begin
     if (charge_valid) begin
-      queue_entry[queue_write] <= descriptor;
+      queue_entry[queue_write] <= queued;
     end
   end
 
   // OUTPUT REGISTER
+  queue_word_t queue_head;
+  ds_word_t    descriptor;
+  logic        emitted;
+
+  always_comb begin
+    case (queue_read)
+      2'd0: queue_head = queue_entry[0];
+      2'd1: queue_head = queue_entry[1];
+      default: queue_head = queue_entry[2];
+    endcase
+  end
+
+  assign emitted = queue_head.copy & queue_head.fits;
+
+  always_comb begin
+    descriptor.budget_stop = queue_head.copy & !queue_head.fits;
+    descriptor.end_ppdu    = !emitted & queue_head.last_user;
+    descriptor.end_user    = !emitted;
+    descriptor.copy        = emitted;
+    descriptor.retry       = emitted & queue_head.retry;
+    descriptor.tid         = queue_head.tid;
+    descriptor.length      = emitted ? queue_head.length : 11'd0;
+    descriptor.address     = emitted ? queue_head.address : 28'd0;
+    descriptor.frame       = emitted ? queue_head.frame : 11'd0;
+    descriptor.sn          = emitted ? queue_head.sn : 12'd0;
+    descriptor.tag         = queue_head.tag;
+    descriptor.user        = queue_head.user;
+    descriptor.station     = queue_head.station;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ds_valid       <= 1'b0;
@@ -264,7 +381,7 @@ module mre_top_descriptor
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      ds_data <= queue_entry[queue_read];
+      ds_data <= descriptor;
     end
   end
 

@@ -58,20 +58,76 @@ module mre_top_enqueue
   end
 
   // HEAD CHECK
-  logic in_order;
-  logic write;
+  // Table reads only delay writes, so whether a word is written depends on the words before it
+  // alone. The pin side therefore checks each word against its own count of words passed, which
+  // runs ahead of gft_head by the words still waiting beside the table, and only words in order
+  // cross the die. Both counts step to a register that holds their value plus one.
+  logic        in_order;
+  logic        pass;
+  logic [10:0] expected_frame;
+  logic [10:0] expected_plus_one;
+  logic        table_ready;
 
-  assign in_order = (head_word.frame == gft_head) & (head_word.reserved == 14'd0);
-  assign write = head_valid & in_order & !table_read;
-  assign pop = head_valid & (!in_order | !table_read);
+  assign pop = head_valid & table_ready;
+  assign in_order = (head_word.frame == expected_frame) & (head_word.reserved == 14'd0);
+  assign pass = pop & in_order;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      gft_head      <= 11'd0;
-      dropped_pulse <= 1'b0;
+      expected_frame    <= 11'd0;
+      expected_plus_one <= 11'd1;
+      dropped_pulse     <= 1'b0;
     end else begin
-      gft_head      <= gft_head + 11'(write);
-      dropped_pulse <= head_valid & !in_order;
+      if (pass) begin
+        expected_frame    <= expected_plus_one;
+        expected_plus_one <= expected_plus_one + 11'd1;
+      end
+      dropped_pulse <= pop & !in_order;
+    end
+  end
+
+  // TABLE-SIDE BUFFER
+  // A second buffer of two stands beside the table and holds passed words until the table port is
+  // free. The pin buffer sees only its registered ready, so the word crosses the die in a cycle of
+  // its own.
+  logic [38:0] table_entry [2];
+  logic        table_write_pointer;
+  logic        table_read_pointer;
+  logic [1:0]  table_count;
+  logic [1:0]  table_count_next;
+  logic        table_valid;
+  logic        write;
+  logic [10:0] head_plus_one;
+
+  assign table_valid = table_count != 2'd0;
+  assign write = table_valid & !table_read;
+  assign table_count_next = table_count + 2'(pass) - 2'(write);
+
+  // A word passes only while the buffer holds at most one, so a write always leaves room and the
+  // late table read reaches ready through one gate.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_write_pointer <= 1'b0;
+      table_read_pointer  <= 1'b0;
+      table_count         <= 2'd0;
+      table_ready         <= 1'b0;
+      gft_head            <= 11'd0;
+      head_plus_one       <= 11'd1;
+    end else begin
+      table_write_pointer <= table_write_pointer ^ pass;
+      table_read_pointer  <= table_read_pointer ^ write;
+      table_count         <= table_count_next;
+      table_ready         <= write | ((table_count + 2'(pass)) != 2'd2);
+      if (write) begin
+        gft_head      <= head_plus_one;
+        head_plus_one <= head_plus_one + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass) begin
+      table_entry[table_write_pointer] <= {head_word.address, head_word.length};
     end
   end
 
@@ -80,6 +136,6 @@ module mre_top_enqueue
   assign table_enable = table_read | write;
   assign table_write = write;
   assign table_address = table_read ? table_read_frame : gft_head;
-  assign table_write_data = {head_word.address, head_word.length};
+  assign table_write_data = table_read_pointer ? table_entry[1] : table_entry[0];
 
 endmodule

@@ -20,39 +20,41 @@ module mre_top_ingest
   output logic         malformed_pulse
 );
 
-  // PIN SKID BUFFER
-  logic     head_valid;
-  ba_word_t head_word;
-  logic     spare_valid;
-  ba_word_t spare_word;
-  logic     accept;
-  logic     pop;
-  logic     head_valid_next;
-  logic     spare_valid_next;
+  // PIN BUFFER
+  // Two entries are used in turn. The free entry takes the pins in every cycle in which ba_ready is
+  // high, so the load enables come from registers and a pop moves only the read pointer.
+  ba_word_t   entry [2];
+  ba_word_t   head_word;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       head_valid;
+  logic       accept;
+  logic       pop;
 
   assign accept = ba_valid & ba_ready;
-
-  assign head_valid_next = pop ? (spare_valid | accept) : (head_valid | accept);
-  assign spare_valid_next = pop ? (spare_valid & accept) : (spare_valid | (accept & head_valid));
+  assign count_next = count + 2'(accept) - 2'(pop);
+  assign head_valid = count != 2'd0;
+  assign head_word = read_pointer ? entry[1] : entry[0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-      ba_ready    <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= 2'd0;
+      ba_ready      <= 1'b0;
     end else begin
-      head_valid  <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      ba_ready    <= core_up & !spare_valid_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer  <= read_pointer ^ pop;
+      count         <= count_next;
+      ba_ready      <= core_up & (count_next != 2'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop || !head_valid) begin
-      head_word <= spare_valid ? spare_word : ba_word_t'(ba_data);
-    end
-    if (pop || !spare_valid) begin
-      spare_word <= ba_word_t'(ba_data);
+    if (ba_ready) begin
+      entry[write_pointer] <= ba_word_t'(ba_data);
     end
   end
 
@@ -111,14 +113,14 @@ module mre_top_ingest
     end
   end
 
+  // The route data follows the head word in every cycle and counts only with a route valid, so
+  // the credit decision reaches four valids and not 279 load enables.
   always_ff @(posedge clk) begin
-    if (|send) begin
-      route_data.bitmap      <= head_word.bitmap;
-      route_data.long_bitmap <= length_code == BITMAP_256;
-      route_data.ssn         <= head_word.ssn;
-      route_data.tid         <= head_word.tid;
-      route_data.station     <= head_word.station[5:0];
-    end
+    route_data.bitmap      <= head_word.bitmap;
+    route_data.long_bitmap <= length_code == BITMAP_256;
+    route_data.ssn         <= head_word.ssn;
+    route_data.tid         <= head_word.tid;
+    route_data.station     <= head_word.station[5:0];
   end
 
 endmodule

@@ -39,31 +39,59 @@ module mre_top_registers
   logic        setup_active;
 
   // COUNTERS
-  logic [3:0]  drop_register;
-  logic [2:0]  drop_sum;
-  logic [31:0] foreign_count;
-  logic [31:0] malformed_count;
-  logic [31:0] dropped_count;
-  logic [31:0] gq_dropped_count;
-  logic [31:0] descriptor_count;
+  // Each counter is kept in two halves of 16 bits. The carry out of the lower half is registered,
+  // and the upper half takes it a cycle later from a register that holds its value plus one. A read
+  // in that cycle takes the same register, so no carry runs through all 32 bits and every read is
+  // exact.
+  localparam int COUNTERS = 5;
+  localparam int FOREIGN_COUNT = 0;
+  localparam int MALFORMED_COUNT = 1;
+  localparam int DROPPED_COUNT = 2;
+  localparam int GQ_DROPPED_COUNT = 3;
+  localparam int DESCRIPTOR_COUNT = 4;
 
-  assign drop_sum = 3'(drop_register[0]) + 3'(drop_register[1]) + 3'(drop_register[2]) + 3'(drop_register[3]);
+  logic [2:0]  drop_sum;
+  logic [2:0]  count_step [COUNTERS];
+  logic [31:0] count_value [COUNTERS];
+
+  assign count_step[FOREIGN_COUNT]    = 3'(foreign_pulse);
+  assign count_step[MALFORMED_COUNT]  = 3'(malformed_pulse);
+  assign count_step[DROPPED_COUNT]    = drop_sum;
+  assign count_step[GQ_DROPPED_COUNT] = 3'(gq_dropped_pulse);
+  assign count_step[DESCRIPTOR_COUNT] = 3'(transfer_pulse);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      drop_register    <= 4'd0;
-      foreign_count    <= 32'd0;
-      malformed_count  <= 32'd0;
-      dropped_count    <= 32'd0;
-      gq_dropped_count <= 32'd0;
-      descriptor_count <= 32'd0;
+      drop_sum <= 3'd0;
     end else begin
-      drop_register    <= bank_drop;
-      foreign_count    <= foreign_count + 32'(foreign_pulse);
-      malformed_count  <= malformed_count + 32'(malformed_pulse);
-      dropped_count    <= dropped_count + 32'(drop_sum);
-      gq_dropped_count <= gq_dropped_count + 32'(gq_dropped_pulse);
-      descriptor_count <= descriptor_count + 32'(transfer_pulse);
+      drop_sum <= 3'(bank_drop[0]) + 3'(bank_drop[1]) + 3'(bank_drop[2]) + 3'(bank_drop[3]);
+    end
+  end
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : counter
+    logic [15:0] lower;
+    logic [15:0] upper;
+    logic [15:0] upper_plus_one;
+    logic        carry;
+    logic [16:0] lower_sum;
+
+    assign lower_sum = {1'b0, lower} + 17'(count_step[c]);
+    assign count_value[c] = {carry ? upper_plus_one : upper, lower};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lower          <= 16'd0;
+        carry          <= 1'b0;
+        upper          <= 16'd0;
+        upper_plus_one <= 16'd1;
+      end else begin
+        lower <= lower_sum[15:0];
+        carry <= lower_sum[16];
+        if (carry) begin
+          upper          <= upper_plus_one;
+          upper_plus_one <= upper_plus_one + 16'd1;
+        end
+      end
     end
   end
 
@@ -92,22 +120,22 @@ module mre_top_registers
         writable = 1'b1;
       end
       REG_BA_FOREIGN: begin
-        read_value = foreign_count;
+        read_value = count_value[FOREIGN_COUNT];
       end
       REG_BA_MALFORMED: begin
-        read_value = malformed_count;
+        read_value = count_value[MALFORMED_COUNT];
       end
       REG_BA_DROPPED: begin
-        read_value = dropped_count;
+        read_value = count_value[DROPPED_COUNT];
       end
       REG_GQ_DROPPED: begin
-        read_value = gq_dropped_count;
+        read_value = count_value[GQ_DROPPED_COUNT];
       end
       REG_GFT_HEAD: begin
         read_value = {21'd0, gft_head};
       end
       REG_DESCRIPTORS: begin
-        read_value = descriptor_count;
+        read_value = count_value[DESCRIPTOR_COUNT];
       end
       default: begin
         known = 1'b0;
