@@ -4,10 +4,10 @@ Boarfish-MRE design review
 
 The architecture plan was reviewed before any design work by reviewers who had no part in it, working
 concrete cases through it. Rows R1 to R13 are the faults of the first review, and rows S1 to S6 those of
-a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1
-to B4 from the testbench. Row D1 records a later departure from the plan that changes its
-reset behaviour. Every fix is part of the Boarfish-MRE specification. Tests are selected with
-``+test=NAME``.
+a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1 to B4
+from the testbench. Rows D1 and D2 record later departures from the plan (reset behaviour and enqueue
+latency), and row L1 a fault found in layout. Every fix is part of the Boarfish-MRE specification. Tests
+are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -238,6 +238,24 @@ reset behaviour. Every fix is part of the Boarfish-MRE specification. Tests are 
      - minor
      - Open. No rate is specified for this case.
      - ``sustained_workload`` (its one-copy retry line)
+   * - D2
+     - The enqueue check and the table write sat in one cycle behind the word's trip across the die
+       (-115 ps at placement), and the descriptor decision waited for the table read (-401 ps).
+     - decision
+     - The enqueue word is checked at the pins against a count of the words passed and written at the
+       second edge after its acceptance, one cycle later than before. ``gft_head`` follows. The
+       descriptor budget is kept as bytes left, and the read data meets only an 11-bit subtract.
+     - ``queues``, ``sustained_workload`` (figures unchanged). No run checks the added enqueue cycle
+       on its own.
+   * - L1
+     - Found in layout (run repacker-5). Behind each of the repacker's 119 clock gates the tree adds two
+       buffer levels, so the intake registers are clocked 42 ps before the mean at SS and 18 ps after it
+       at FF. Their inputs, inside the 250 ps input budget, then need hold buffers at FF that break
+       setup at SS (-130 ps after the tree).
+     - serious
+     - Open. The intake registers go on the ungated tree with a load enable, or the gated branches get
+       fewer levels.
+     - run repacker-5 (``runs/route.rst``)
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -34,6 +34,10 @@ set clock_latency_target 240
 
 # ROUTING
 set routing_adjustment 0.25
+# The queue memories block M1 to M4 as the bank's do, and at 0.25 on M5 and M6 global route
+# overflowed and did not converge in its extra iterations.
+set upper_routing_layers M5-M6
+set upper_routing_adjustment 0.10
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6

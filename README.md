@@ -17,7 +17,7 @@ no full `signoff run` has been made. The open items stand in `signoff/pending` a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS | bank placed WNS -255 ps before timing repair (worst functional path -114 ps, the rest scan_en in the flow mode); repacker -151 ps at global placement; top -401 ps (estimate on placed-partition views) | runs/placement.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: bank -36 ps, repacker -25 ps (flow mode), top +26 ps (functional mode, placed-partition views); after the tree: bank -46 ps, repacker -130 ps; bank global route -56.5 ps | runs/placement.rst, runs/route.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
@@ -29,7 +29,7 @@ no full `signoff run` has been made. The open items stand in `signoff/pending` a
 | die aspect | about 1.6:1 | 1.63:1 (398.3 x 244.6 um) | runs/placement.rst |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
 | static IR drop, top grid | 2.2% | 1.94% VDD, 1.67% VSS (estimate, default activity) | runs/placement.rst |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; bank tree alone 241 ps mean, 29 ps spread (trial route) | runs/placement.rst |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; partition trees alone: bank 248 ps mean, 32 ps spread; repacker 288 ps mean, 52 ps spread (run bank-7, repacker-5) | runs/route.rst |
 | SLVT share | at most 28% | 2.1% in the bank after its trial tree and repair | runs/placement.rst |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 83%, bank 80%, repacker 67% of 30 (control passes) | `signoff run --only mutants` |
