@@ -83,6 +83,24 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 8,802
+   * - bank-7
+     - bank, 690b521 RTL, f0abd3f flow
+     - 4_cts
+     - -46
+     - -1.2
+     - +8.4
+     - 
+     - 
+     - 9,014
+   * - bank-7
+     - bank, 690b521 RTL, f0abd3f flow
+     - 5_route, global route and repair
+     - -57
+     - -0.3
+     - +8.2
+     - 0
+     - 
+     - 
    * - repacker-1
      - repacker, first RTL
      - 3_place
@@ -128,6 +146,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 6,448
+   * - repacker-5
+     - repacker, 003effa RTL, f0abd3f flow
+     - 4_cts
+     - -130
+     - -30.3
+     - +9.2
+     - 
+     - 
+     - 6,972
    * - top-1
      - top on placed-partition views
      - 3_place, global route probe
@@ -137,7 +164,17 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 
      - 
+   * - top-2
+     - top 70fefa9 on placed-partition views
+     - 3_place
+     - +26.1
+     - 0
+     - -6.0
+     - 
+     - 
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
-placement), ``bench.rst`` (testbench and sign-off of the sources). Pictures are in ``pictures/``.
+placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
+sources). Pictures are in ``pictures/``.
 Nothing has been routed in detail, so the DRC column is empty.

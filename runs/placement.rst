@@ -179,3 +179,49 @@ each taken from the paths of those runs:
 
 Both partitions are now within 5% of the period at placement (52 ps), and both went on to the clock
 tree. The func-mode figures are equal to the flow-mode ones, since scan_en no longer limits.
+
+Top after the RTL rework (70fefa9)
+==================================
+
+Run top-2 places the top with the same flow and the same placed-partition views as top-1. The four
+failing groups of top-1 were changed in the RTL: the descriptor budget is kept as bytes left, so the
+table's read data meets only an 11-bit subtract; the queue keeps raw fields and one fit bit; the
+enqueue word is checked at the pins (review row D2); the ring counters are split into registered
+halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - functional WNS ps
+     - TNS ps
+     - failing endpoints
+   * - top-1 (old RTL, no setup repair)
+     - 3_place
+     - -400.8
+     - -104,218
+     - 479
+   * - old RTL, current flow
+     - 3_place
+     - -1.0
+     - -2.5
+     - 5
+   * - top-2
+     - 3_1_global, before repair
+     - +78.3
+     - 0
+     - 0
+   * - top-2
+     - 3_place
+     - +26.1
+     - 0
+     - 0
+
+Setup repair at placement would nearly have closed the old RTL too, but with 416 resizes and 318
+SLVT cells, against 116 resizes and 67 SLVT cells now. The worst path of top-2 is the core reset from
+``core_reset_n_reg`` to the repacker's ``rst_n`` pin (+26.1 ps), whose 620 ps setup comes from the
+placed repacker's view; the worst in the top's own logic is ``u_enqueue.table_ready`` at +52.9 ps.
+Hold with ideal clocks reads -6.0 ps. Every figure is an estimate: ideal clocks, placement parasitics
+and views of placed partitions. In the flow mode the SE pins read -150 ps, which neither sign-off mode
+times. Setup repair moved between +26 and +33 ps on nearly equal netlists.

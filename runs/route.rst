@@ -47,6 +47,12 @@ flat skew budget of 100 ps must absorb.
      - 6,972
      - 73%
 
+.. image:: pictures/mre_bank_cts.png
+   :width: 480
+
+The bank after its tree (``scripts/picture.tcl`` on 4_cts.odb). The band along the south edge holds
+the output registers, moved to their pins at placement.
+
 In the bank the worst setup endpoints are the enables of the input buffer's clock gates
 (``u_ba_buffer.g_entry[*].u_gate.u_icg/ENA``). A gate is clocked about two buffer levels before its
 registers, and its enable comes from ``ba_valid`` inside the 250 ps input budget.

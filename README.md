@@ -9,9 +9,10 @@ carries one engine per radio.
 
 <img src="runs/pictures/mre_top_place.png" width="560" alt="mre_top placed: four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off.** Every level is placed at full size on its designed floorplan, and the
-testbench passes on the RTL with every throughput goal met. No level is routed with timing met yet, and
-no full `signoff run` has been made. The open items stand in `signoff/pending` and in the table below.
+**Status: not signed off.** Every level is placed at full size on its designed floorplan within 5% of
+the period, and the testbench passes on the RTL with every throughput goal met. Both partitions have
+clock trees. No level has a detailed-routed database yet, so no full `signoff run` has been made. The
+open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -71,10 +72,16 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- Timing at 960 MHz is not met at any level after placement. The bank's and repacker's RTL were
-  reworked twice for depth; the remaining paths are listed in `runs/placement.rst`.
+- Setup after the clock tree: the bank reads -46 ps and -56.5 ps at global route (clock gate enables
+  of its input buffer), the repacker -130 ps, because hold buffers on its intake inputs break the
+  250 ps input budget (review row L1, `runs/route.rst`).
+- Routing: the bank's detailed route ran for hours on four threads, and the repacker's global route
+  overflows on M5 and M6 even at a 0.10 adjustment. No level has a GDS, so no full sign-off, flat
+  timing, insertion, IR or scan shift figure exists on a final layout.
+- The top is placed only on views of the placed partitions. Its tree, routing and the views of the
+  routed partitions follow the partitions.
+- The late change (ECO) has not been started, because it comes after sign-off.
 - The bank is about twice and the repacker about 1.4 times their planned size. `FAIL_LANES` stays at 4,
   because the locked queue-intake goal needs four runs a beat with one beat a cycle.
-- No level has been routed to a hand-off database, so no full sign-off, flat timing, insertion, IR or
-  scan shift figure exists on a final layout, and the late change (ECO) has not been started.
-- Open findings of the models and the bench are rows M3, B1 to B4 of `doc/design_review.rst`.
+- Open findings of the models, the bench and the layout are rows M3, B1 to B4 and L1 of
+  `doc/design_review.rst`.
