@@ -35,7 +35,7 @@ are selected with ``+test=NAME``.
      - serious
      - Read ``u_wstate`` in A1, form the distance and the masks in A2 from the bypassed window word beside
        the macro read, and write only the changed fields through the write mask.
-     - ``same_station_report``, ``ahead_then_ba``, placed timing of the bank at SS
+     - ``same_station_report``, ``ahead_then_ba``, placed timing of the bank at SS, ``window_edges``
    * - R3
      - An early window query misses the current user's reports. Station 9 at next SN 400 is served 400 to
        405, the next request for station 9 is answered 400, and 400 to 405 go out a second time.
@@ -56,14 +56,14 @@ are selected with ``+test=NAME``.
      - moderate
      - Candidates come in two slots, current and next user. The descriptor stage ends a user itself and
        goes on with the other slot. One table read per budget stop remains.
-     - ``descriptor_rate``, ``budget_stop``
+     - ``descriptor_rate``, ``budget_stop``, ``budget_stop_retries``
    * - R6
      - A held extractor blocked window queries. With all 16 queues bound to bank 0 stations 0 to 15, a
        block ack with failures for station 20 holds bank 0, a request for station 3 queries bank 0 behind
        it, and nothing moves again.
      - serious
      - A held extractor stalls only block acks. Reports, queries and set-ups pass it.
-     - ``all_queues_bound``, deadlock check of the message model
+     - ``all_queues_bound``, deadlock check of the message model, ``held_intake``
    * - R7
      - A core reset alone lost the queue entries while the bitmaps in SRAM kept those copies as neither
        sent nor acked, so the window never moved past them.
@@ -78,14 +78,14 @@ are selected with ``+test=NAME``.
      - moderate
      - Move the window start only while SSN - window start does not exceed next SN - window start (mod
        4096). Any other ahead block ack is dropped and counted in ``BA_DROPPED``.
-     - ``ba_ahead_beyond_next``
+     - ``ba_ahead_beyond_next``, ``window_edges``
    * - R9
      - A one-cycle extractor for four runs (saturating count of run starts over 256 positions, encode,
        add) takes about 1.64 ns at SS.
      - serious
      - Two stages, selecting the run starts and then encoding and adding. The latency path uses 10 of the
        13 cycles.
-     - placed timing of the bank at SS, ``first_copy_latency``
+     - placed timing of the bank at SS, ``first_copy_latency``, ``full_window_patterns``
    * - R10
      - The spine was sized for the block-ack broadcast and the bank-to-repacker buses only. With reports,
        queries, replies, enqueue and set-up it carries about 1,030 wires, and the spine's own cells use
@@ -121,7 +121,7 @@ are selected with ``+test=NAME``.
      - serious
      - A request that names the same station as the one before it is filled only after the earlier user's
        end and rewind have reached the repacker.
-     - ``same_station_requests``, ``budget_stop``
+     - ``same_station_requests``, ``budget_stop``, ``budget_stop_retries``
    * - S2
      - A report that named only bit positions, or set bits outside the window, could mark as sent an SN
        256 ahead of a retry whose SN had meanwhile fallen behind the window start. The next block ack then
@@ -186,21 +186,21 @@ are selected with ``+test=NAME``.
      - serious
      - Applying a set-up marks that station's buffered block acks stale, and they are dropped with a
        ``drop`` pulse.
-     - message model, bank smoke case; the top bench has no directed case yet (listed)
+     - message model, ``held_intake``
    * - M4
      - Found by the message model. ``su_ack`` for a deactivation came before its RELEASE reached the
        repacker, so the station's next set-up could be served from the old queue.
      - serious
      - The bank acknowledges a deactivation only after its RELEASE has left on ``fc``, and the repacker
        starts no user for a station whose RELEASE waits in an intake buffer.
-     - ``station_release``, message model
+     - ``station_release``, message model, ``release_during_service``
    * - M5
      - Found by the message model. A RELEASE waiting behind a run beat that needs a free queue deadlocks
        every request for that station.
      - serious
      - A RELEASE passes held run beats in its intake buffer, and a passed run of its own station is
        discarded.
-     - ``station_release``, message model
+     - ``station_release``, message model, ``held_intake``
    * - M6
      - Found by the message model. A set-up of a station that is still active sends no RELEASE, so old
        runs are offered in the new life.
@@ -211,7 +211,7 @@ are selected with ``+test=NAME``.
      - Found by the pipeline model. Without the A3 to A2 bypass the window start moves back (R2).
      - serious
      - The bypass, as R2.
-     - pipeline model, ``ahead_then_ba``
+     - pipeline model, ``ahead_then_ba``, ``window_edges``
    * - B1
      - Found by the bench. One bank alone delivers about two beats per nine cycles to the repacker (888
        runs per 1000 cycles), because the intake buffer of two is shorter than the credit round trip. Two

@@ -64,14 +64,61 @@ sixteen before it, and short users under report pressure). With them the runs to
 a loaded machine, over the 40 s aim, and sign-off noted it; the full-window patterns are the first to
 trim. Three survivors cannot be seen at any port: an idle read enable held high, the register file's
 write on the other clock edge (the A1 overlay hides it), and a false release block that only delays a
-release. A private test with 60 three-copy runs in every bank (``dense_runs``, not in the run list)
-gave station 60 no retries at all; whether that is the settle time of the test or a fault is not
-settled.
+release. A private test with 60 three-copy runs in every bank (``dense_runs``) once gave station 60 no retries.
+That was the test, not the design: it waited a fixed 48 cycles before the request, while bank 0's 15
+beats shared the repacker with three other banks, so only 48 runs were queued when the request
+arrived. The repacker sent their 144 retries, then the end, and kept the other 12 runs for the next
+request, as the retry rule says. The pattern is now part of ``full_window_patterns``, which waits for
+the computed extraction time.
 
-The bar is 85%, so the mutant check is open at every level and listed in ``signoff/pending``. Among
-the survivors are single bit positions of the positions cleared by an ahead block ack and of the failed
-rotator, the release guard and release-passing paths of the repacker (covered only by the repacker's
-own directed cases so far), and register outputs that change while their valid is low.
+Mutants, after the bench additions
+==================================
+
+New and stronger tests: ``window_edges`` (window starts read back through the number of fresh copies,
+56 rounds of ahead block acks round the whole bitmap), ``held_intake`` (a held bank beside a running
+one, a release passing a waiting beat, and the M3 case of stale block acks dropped after a new
+set-up), ``release_during_service``, ``setup_under_traffic``, ``budget_stop_retries``, a heavier
+``report_pressure``, equal first-copy gaps in all four banks, and failure of the workload run when a
+goal is missed. Every test has a watchdog. The runs list still has 11 runs.
+
+.. list-table:: ``signoff run --only lock,design,bench,mutants`` on 89ee1ae
+   :header-rows: 1
+
+   * - level
+     - caught of 30
+     - control, of 20
+     - before
+   * - bank
+     - 29
+     - 18 (one proved equivalent)
+     - 24
+   * - repacker
+     - 27
+     - 17 (one proved equivalent)
+     - 20
+   * - top
+     - 26 (two more proved equivalent)
+     - 18
+     - 25
+
+The top sits exactly on the bar, and its draw moves with the RTL. The survivors and why they stay:
+
+- bank 2, the lowest-station prefix of the release: only one set-up is ever outstanding, so at most
+  one release is pending and no port can see it.
+- bank 95 (control), ``fc_data`` loaded without ``accept``: the data changes only while ``fc_valid``
+  is low.
+- bank 96 (control) and the same term in the top's ``u_bank3``, one term of ``reach_past``: five of
+  the six terms are caught by directed patterns; the sixth cannot be reached, since a nibble holds at
+  most three starts.
+- top 15, a bit of the release's busy station in ``u_bank0``: while the working job is valid, the beat
+  stage holds the same station.
+- top 29 and 30, macro pins while idle (``ce_in``, ``wclk``), which no port can see.
+- repacker 5, 17 and 19, top 2, controls 92 and 100: the report reservation shifted or miscounted by
+  about one slot. The heaviest report case peaks at 7 of the 10 report-stream words, so these change
+  timing and never a result.
+- repacker 94 and top 91 (controls): not examined.
+
+The bench's own simulation time fell from 42.7 s to 24 to 29 s a level (``rtl_simulation_s``).
 
 Four-state reset
 ================

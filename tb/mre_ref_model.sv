@@ -258,15 +258,29 @@ package mre_ref_model;
         bound[beat.station] = 0;
       end
       else begin
-        if (!bound[beat.station] && bound_count() >= QUEUES)
-          return 0;
-        if (queue[beat.station].size() + beat.runs.size() > QUEUE_DEPTH)
-          return 0;
+        if ((!bound[beat.station] && bound_count() >= QUEUES) ||
+            queue[beat.station].size() + beat.runs.size() > QUEUE_DEPTH)
+          return pass_release(b);
         bound[beat.station] = 1;
         foreach (beat.runs[i])
           queue[beat.station].push_back(beat.runs[i]);
       end
       void'(pending[b].pop_front());
+      return 1;
+    endfunction
+
+    // A RELEASE right behind a waiting run beat is applied first, and a passed run of its own
+    // station is discarded with the queue
+    function bit pass_release(int b);
+      mre_beat release_beat;
+      if (pending[b].size() < 2 || !pending[b][1].is_release)
+        return 0;
+      release_beat = pending[b][1];
+      queue[release_beat.station].delete();
+      bound[release_beat.station] = 0;
+      pending[b].delete(1);
+      if (pending[b][0].station == release_beat.station)
+        void'(pending[b].pop_front());
       return 1;
     endfunction
 

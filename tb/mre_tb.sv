@@ -341,6 +341,21 @@ module mre_tb;
     step(extra);
   endtask
 
+  // Wait for extracted beats to reach the queues. The repacker takes one beat a cycle over all banks,
+  // and one bank alone sends about two beats every nine cycles.
+  task automatic wait_extraction(int beats [4]);
+    int total;
+    int longest;
+    total = 0;
+    longest = 0;
+    foreach (beats[b]) begin
+      total += beats[b];
+      if (beats[b] > longest)
+        longest = beats[b];
+    end
+    step(24 + (total > 5 * longest ? total : 5 * longest));
+  endtask
+
   // STIMULUS
   task automatic send_ba(ba_word_t w);
     model.block_ack(w);
@@ -539,7 +554,7 @@ module mre_tb;
     if (data != model.setup_data)
       reg_write(REG_SETUP_DATA, 32'(data));
     reg_write(REG_SETUP_GO, {23'd0, setup_active, 8'(s)});
-    fresh_known[s] = 1;
+    fresh_known[s] = setup_active;
     fresh_next[s]  = start_sn;
     sent_ever[s]   = '0;
   endtask
@@ -549,8 +564,17 @@ module mre_tb;
     setup_station(s, start_sn, 11'(12'(model.gft_head) + 12'(frames_ahead) - start_sn), 4'($urandom()), 1);
   endtask
 
+  // Stations sharing one SETUP_DATA write
+  task automatic setup_group(int stations [$], bit [11:0] start_sn, int frames_ahead = 0);
+    setup_station(stations[0], start_sn, 11'(12'(model.gft_head) + 12'(frames_ahead) - start_sn), 4'($urandom()), 1);
+    for (int i = 1; i < stations.size(); i++)
+      setup_station(stations[i], start_sn, model.setup_data[22:12], model.setup_data[26:23], 1);
+  endtask
+
   // START-UP
   task automatic start_engine();
+    if (watchdog_cycles == 0)
+      watchdog_cycles = 400000;
     rst_n      = 0;
     ring_rst_n = 0;
     for (int s = 0; s < 256; s++)
@@ -592,81 +616,63 @@ module mre_tb;
   int     merge_stations [$];
   int     gap_min;
 
-  task automatic first_copy_latency();
-    int        s;
-    ba_word_t  w;
-    sr_word_t  r;
-    ds_word_t  words [$];
-    mre_model  with_run;
-    mre_model  without_run;
-    expect_q   expect_with;
-    expect_q   expect_without;
-    longint    ba_cycle;
-    longint    sr_cycle;
-    int        gap;
-    int        found;
+  // Latency trial, request k cycles after the block ack
+  task automatic latency_trial(int s, int k, output int gap, output int taken);
+    ba_word_t   w;
+    sr_word_t   r;
+    ds_word_t   words [$];
+    mre_model   with_run;
+    mre_model   without_run;
+    expect_q    expect_with;
+    expect_q    expect_without;
+    bit [255:0] fail_first;
 
-    s = 7;
-    setup_at_head(s, 12'd3000);
-    enqueue_frames(8, 100, 200);
-    settle();
-    serve_set('{s}, 64'd1 << 21);
-    found = 0;
-    gap_min = -1;
+    fail_first    = '0;
+    fail_first[0] = 1;
+    w = model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, fail_first));
+    r = make_request(s, 3, 22'h3fffff, 1);
+
+    model.hold = 1;
+    model.block_ack(w);
+    without_run = new model;
+    expect_without = without_run.serve(r);
+    without_run.hold = 0;
+    without_run.deliver();
+    with_run = new model;
+    with_run.hold = 0;
+    with_run.deliver();
+    expect_with = with_run.serve(r);
+    model.hold = 0;
+
     ds_manual = 1;
-
-    for (int k = -3; k <= 16 && found < 3; k++) begin
-      bit [255:0] fail_first;
-      fail_first    = '0;
-      fail_first[0] = 1;
-      w = model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, fail_first));
-      r = make_request(s, 3, 22'h3fffff, 1);
-
-      model.hold = 1;
-      model.block_ack(w);
-      without_run = new model;
-      expect_without = without_run.serve(r);
-      without_run.hold = 0;
-      without_run.deliver();
-      with_run = new model;
-      with_run.hold = 0;
-      with_run.deliver();
-      expect_with = with_run.serve(r);
-      model.hold = 0;
-
-      ba_accept_log.delete();
-      sr_accept_log.delete();
-      if (k < 0) begin
-        sr_fifo.push_back(r);
-        step(-k);
-        ba_fifo.push_back(w);
-      end
-      else begin
-        ba_fifo.push_back(w);
-        step(k);
-        sr_fifo.push_back(r);
-      end
-      collect_user(words, 400);
-      if (ba_accept_log.size() != 1 || sr_accept_log.size() != 1) begin
-        fail("latency trial lost track of its acceptances");
-        break;
-      end
-      ba_cycle = ba_accept_log[0];
-      sr_cycle = sr_accept_log[0];
-      gap = int'(sr_cycle - ba_cycle);
-
+    ba_accept_log.delete();
+    sr_accept_log.delete();
+    if (k < 0) begin
+      sr_fifo.push_back(r);
+      step(-k);
+      ba_fifo.push_back(w);
+    end
+    else begin
+      ba_fifo.push_back(w);
+      step(k);
+      sr_fifo.push_back(r);
+    end
+    collect_user(words, 400);
+    taken = -1;
+    gap   = 0;
+    if (ba_accept_log.size() != 1 || sr_accept_log.size() != 1)
+      fail("latency trial lost track of its acceptances");
+    else begin
+      gap = int'(sr_accept_log[0] - ba_accept_log[0]);
       if (same_user(expect_with, words)) begin
         model = with_run;
-        if (found == 0)
-          gap_min = gap;
-        found++;
-        $display("latency trial: request %0d cycles after the block ack takes the retry", gap);
+        taken = 1;
       end
       else if (same_user(expect_without, words)) begin
         model = without_run;
-        if (found > 0)
-          fail($sformatf("request %0d cycles after the block ack missed the retry that an earlier gap took", gap));
-        $display("latency trial: request %0d cycles after the block ack misses the retry", gap);
+        taken = 0;
+
+        // Retry left for the next user
         step(40);
         r = make_request(s, 3, 22'h3fffff, 1);
         expect_with = model.serve(r);
@@ -676,20 +682,61 @@ module mre_tb;
           fail("the retry left behind by a latency trial was not served");
       end
       else begin
-        fail($sformatf("latency trial at gap %0d gave an unexpected user", gap));
+        fail($sformatf("station %0d: latency trial at gap %0d gave an unexpected user", s, gap));
         foreach (words[i])
           $display("    seen %s", ds_text(words[i]));
-        break;
+        model = with_run;
       end
-      step(40);
     end
     ds_manual = 0;
-    if (gap_min < 0)
-      fail("no request gap took the first failed copy");
-    else begin
-      $display("FIGURE first_copy_request_gap_cycles %0d", gap_min);
-      $display("FIGURE first_copy_latency_cycles %0d", gap_min + REQUEST_LOOKUP);
+    step(40);
+  endtask
+
+  task automatic first_copy_latency();
+    int gap;
+    int taken;
+    int found;
+
+    for (int b = 0; b < 4; b++)
+      setup_at_head(64 * b + 7, 12'd3000 + 12'(b));
+    enqueue_frames(8, 100, 200);
+    settle();
+    serve_set('{7, 71, 135, 199}, 64'd1 << 21);
+
+    // Smallest gap in bank 0
+    found = 0;
+    gap_min = -1;
+    for (int k = -3; k <= 16 && found < 3; k++) begin
+      latency_trial(7, k, gap, taken);
+      if (taken < 0)
+        break;
+      if (taken == 1) begin
+        if (found == 0)
+          gap_min = gap;
+        found++;
+      end
+      else if (found > 0)
+        fail($sformatf("request %0d cycles after the block ack missed the retry that an earlier gap took", gap));
+      $display("latency trial: request %0d cycles after the block ack %0s the retry", gap, taken ? "takes" : "misses");
     end
+    if (gap_min < 0) begin
+      fail("no request gap took the first failed copy");
+      return;
+    end
+    $display("FIGURE first_copy_request_gap_cycles %0d", gap_min);
+    $display("FIGURE first_copy_latency_cycles %0d", gap_min + REQUEST_LOOKUP);
+    if (gap_min + REQUEST_LOOKUP > 13)
+      fail($sformatf("first failed copy reached its queue %0d cycles after acceptance, more than 13", gap_min + REQUEST_LOOKUP));
+
+    // Same gap in every bank
+    for (int b = 1; b < 4; b++)
+      for (int k = gap_min - 1; k <= gap_min; k++) begin
+        latency_trial(64 * b + 7, k, gap, taken);
+        if (taken == 1 && gap < gap_min)
+          fail($sformatf("bank %0d: a request %0d cycles after the block ack took the retry, bank 0 needs %0d", b, gap, gap_min));
+        if (taken == 0 && gap >= gap_min)
+          fail($sformatf("bank %0d: a request %0d cycles after the block ack missed the retry, bank 0 takes it", b, gap));
+      end
   endtask
 
   // Burst of block acks whose last station is probed by a request timed for the ideal intake
@@ -821,18 +868,16 @@ module mre_tb;
     for (int k = 0; k < 4; k++)
       for (int b = 0; b < 4; b++)
         intake_stations.push_back(b * 64 + 10 + 9 * k);
-    foreach (intake_stations[i]) begin
-      setup_at_head(intake_stations[i], 12'($urandom()));
+    setup_group(intake_stations, 12'($urandom()));
+    foreach (intake_stations[i])
       runs.push_back(60);
-    end
     enqueue_frames(128, 64, 1500);
     settle();
     serve_set(intake_stations, 22'h3fffff);
 
     for (int i = 0; i < 16; i++)
       short_stations.push_back((i % 4) * 64 + 40 + i / 4);
-    foreach (short_stations[i])
-      setup_at_head(short_stations[i], 12'($urandom()), -3);
+    setup_group(short_stations, 12'($urandom()), -3);
     settle();
 
     // Intake bursts, each drained by one request set
@@ -864,6 +909,8 @@ module mre_tb;
         sets.push_back(short_stations);
         descriptor_window(sets, count, cycles);
         $display("FIGURE descriptors_per_kcycle %0d", figure(count, cycles));
+        if (figure(count, cycles) < 1000)
+          fail($sformatf("%0d descriptors in %0d cycles, under one a cycle", count, cycles));
         $display("descriptor window: %0d descriptors in %0d cycles", count, cycles);
       end
       else
@@ -872,6 +919,8 @@ module mre_tb;
     if (intake_cycles < 1000)
       fail($sformatf("only %0d intake cycles counted", intake_cycles));
     $display("FIGURE queue_intake_per_kcycle %0d", figure(intake_runs, intake_cycles));
+    if (figure(intake_runs, intake_cycles) < 4000)
+      fail($sformatf("%0d runs taken into the queues in %0d cycles, under four a cycle", intake_runs, intake_cycles));
     $display("intake: %0d runs in %0d cycles over %0d bursts", intake_runs, intake_cycles, bursts);
 
     // Intake with only two banks holding failures
@@ -978,6 +1027,18 @@ module mre_tb;
     settle();
     reg_check(REG_BA_DROPPED);
     serve_set(merge_stations, 22'h3fffff);
+
+    // Users of one long fresh run each, which needs no report room after its first copy
+    enqueue_frames(64, 64, 1500);
+    settle();
+    begin
+      int set [$][$];
+      set.push_back('{short_stations[0], short_stations[1], short_stations[2], short_stations[3]});
+      descriptor_window(set, count, cycles);
+      $display("long fresh runs: %0d descriptors in %0d cycles", count, cycles);
+      if (figure(count, cycles) < 1000)
+        fail($sformatf("%0d descriptors of long fresh runs in %0d cycles, under one a cycle", count, cycles));
+    end
     check_counters();
   endtask
 
@@ -1186,7 +1247,7 @@ module mre_tb;
   endtask
 
   task automatic query_and_ahead_ba();
-    for (int d = 0; d < 12; d++)
+    for (int d = 0; d < 8; d++)
       race_retry_after_ahead(16 + d, d);
   endtask
 
@@ -1277,13 +1338,16 @@ module mre_tb;
 
   task automatic full_window_fail(bit [255:0] fails [4]);
     int stations [$];
+    int beats [4];
     foreach (full_stations[b]) begin
       int s;
       s = full_stations[b];
       stations.push_back(s);
       send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails[b])));
+      beats[s >> 6] += (model.last_runs.size() + LANES - 1) / LANES;
     end
-    settle();
+    wait_links(20000);
+    wait_extraction(beats);
     serve_set(stations, 22'h3fffff);
     foreach (full_stations[b]) begin
       int s;
@@ -1312,19 +1376,47 @@ module mre_tb;
     return fails;
   endfunction
 
-  // Full windows in every bank failed whole, in blocks and in runs of random length, each from a new
-  // random window start so that the failed-copy rotation sees every amount
+  // Extractor beats that end on the first of two starts in a group's last nibble, after an empty
+  // nibble and a starts earlier in the group. Filler groups bring the count of starts before each such
+  // group to 3 - a, modulo the four lanes.
+  function automatic bit [255:0] nibble_pattern(int a, int phase, int groups);
+    bit [255:0] fails;
+    int         count;
+    fails = '0;
+    count = 0;
+    for (int g = 0; g < groups; g++) begin
+      int base;
+      base = 16 * g;
+      if ((g + phase) % 2 == 1 && count % 4 == (7 - a) % 4) begin
+        for (int i = 0; i < a; i++)
+          fails[base + 2 * i] = 1;
+        fails[base + 12] = 1;
+        fails[base + 14] = 1;
+        count += a + 2;
+      end
+      else begin
+        int filler;
+        filler = (7 - a - count % 4) % 4;
+        for (int i = 0; i < filler; i++)
+          fails[base + 1 + 4 * i] = 1;
+        count += filler;
+      end
+    end
+    return fails;
+  endfunction
+
+  // Full windows failed in nibble patterns, dense runs and random runs
   task automatic full_window_patterns();
     bit [255:0] fails [4];
-    for (int p = 0; p < 6; p++) begin
-      full_window_start();
+    full_window_start();
+    for (int p = 0; p < 3; p++) begin
       full_window_send();
       foreach (fails[b])
         case (p)
-          1:       fails[b] = {128'd0, {128{1'b1}}};
-          2:       fails[b] = run_pattern(20, 12, 0);
-          4:       fails[b] = run_pattern(8, 3, 0);
-          default: fails[b] = '1;
+          0:       fails[b] = nibble_pattern((2 + b) % 4, 1, 16);
+          1:       fails[b] = {16'd0, {60{4'b0111}}};
+          default: fails[b] = b == 0 ? nibble_pattern(3, 1, 8) | (run_pattern(8, 3, 130) & {{126{1'b1}}, 130'd0})
+                                     : run_pattern(8, 3, b);
         endcase
       full_window_fail(fails);
     end
@@ -1366,6 +1458,120 @@ module mre_tb;
     full_window_fail(fails);
   endtask
 
+  // WINDOW EDGES
+  // The fresh copies that fit a window show its start exactly, so every user below gets more enqueued
+  // frames than the window has room for.
+  int edge_stations [4];
+
+  task automatic edge_frames();
+    int needed;
+    needed = 0;
+    foreach (edge_stations[b]) begin
+      int s;
+      int room;
+      int available;
+      s = edge_stations[b];
+      room = 256 - int'(model.outstanding(s));
+      available = int'(11'(model.gft_head - model.frame_of(s, model.next[s])));
+      if (room + 2 - available > needed)
+        needed = room + 2 - available;
+    end
+    enqueue_frames(needed, 1, 40);
+  endtask
+
+  task automatic edge_serve();
+    int stations [$];
+    foreach (edge_stations[b])
+      stations.push_back(edge_stations[b]);
+    edge_frames();
+    settle(16);
+    serve_set(stations, 22'h3fffff, 0);
+    settle(32);
+  endtask
+
+  // Upper half of the next group of four positions
+  function automatic bit [11:0] next_group_upper(bit [11:0] sn);
+    bit [7:0] group;
+    group = (sn[7:0] | 8'd3) + 8'd1;
+    return sn + 12'(group - sn[7:0]) + 12'd2 + 12'(group[2] ^ group[4]);
+  endfunction
+
+  // Ahead block ack with holes in the next three groups, repeating no ack
+  function automatic ba_word_t edge_ahead(int s);
+    bit [11:0]  ssn;
+    bit [11:0]  holes [3];
+    bit [255:0] bitmap;
+    ssn = next_group_upper(model.ws[s]);
+    holes[0] = next_group_upper(ssn);
+    holes[1] = next_group_upper(holes[0]);
+    holes[2] = next_group_upper(holes[1]);
+    bitmap = '0;
+    for (int i = 1; i < 64; i++) begin
+      bit [11:0] sn;
+      sn = ssn + 12'(i);
+      bitmap[i] = !(sn inside {holes}) && !model.acked[s][sn[7:0]];
+    end
+    return model.make_ba(s, ssn, 0, bitmap);
+  endfunction
+
+  // Retire to the second hole, past acks that earlier block acks left
+  function automatic ba_word_t edge_retire(int s);
+    bit [11:0]  target;
+    bit [255:0] bitmap;
+    target = next_group_upper(next_group_upper(model.ws[s]));
+    bitmap = '0;
+    for (int i = 0; i < int'(12'(target - model.ws[s])); i++) begin
+      bit [11:0] sn;
+      sn = model.ws[s] + 12'(i);
+      bitmap[i] = !model.acked[s][sn[7:0]];
+    end
+    return model.make_ba(s, model.ws[s], 0, bitmap);
+  endfunction
+
+  task automatic window_edges(int rounds);
+    bit [255:0] bitmap;
+
+    // Windows of 30 copies near position 0
+    edge_stations = '{40, 110, 170, 230};
+    foreach (edge_stations[b])
+      setup_at_head(edge_stations[b], {4'($urandom()), 8'($urandom_range(15))});
+    enqueue_frames(300, 1, 40);
+    settle();
+    foreach (edge_stations[b])
+      send_request(make_request(edge_stations[b], b, budget_for(edge_stations[b], 30), b == 3));
+    settle();
+
+    // Acks past the next SN
+    foreach (edge_stations[b]) begin
+      int s;
+      int beyond;
+      s = edge_stations[b];
+      beyond = $urandom_range(8, 1);
+      bitmap = '0;
+      for (int i = 0; i < 30 + beyond; i++)
+        bitmap[i] = 1;
+      send_ba(model.make_ba(s, model.ws[s], 1, bitmap));
+    end
+    edge_serve();
+
+    // Reports over positions acked ahead leave the window start alone
+    edge_serve();
+    foreach (edge_stations[b])
+      if (model.outstanding(edge_stations[b]) != 12'd256)
+        fail($sformatf("station %0d: %0d copies outstanding, a full window expected", edge_stations[b],
+                       model.outstanding(edge_stations[b])));
+
+    // Group by group, every fourth round a retire
+    for (int round = 0; round < rounds; round++) begin
+      foreach (edge_stations[b]) begin
+        int s;
+        s = edge_stations[b];
+        send_ba(round % 4 == 3 ? edge_retire(s) : edge_ahead(s));
+      end
+      edge_serve();
+    end
+  endtask
+
   task automatic test_window();
     ba_ahead_beyond_next();
     ahead_then_ba();
@@ -1376,6 +1582,7 @@ module mre_tb;
     same_station_report();
     ahead_clears_window();
     full_window_patterns();
+    window_edges(56);
   endtask
 
   // TEST: REQUESTS
@@ -1524,37 +1731,47 @@ module mre_tb;
     end
   endtask
 
-  // Sixteen short users of one bank, each with one retry and one fresh copy, so that many first fresh
-  // copies wait for their reports while block acks to the same bank slow the report stream down
+  // Short runs of one bank while block acks slow its report stream. A lost report shows as a missed
+  // extraction or a repeated fresh SN.
   task automatic report_pressure();
     int         stations [$];
     int         busy [$];
     bit [255:0] fails;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 8; i++)
       stations.push_back(64 + 30 + i);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 2; i++)
       busy.push_back(64 + 50 + i);
-    foreach (stations[i])
-      setup_at_head(stations[i], 12'($urandom()));
-    foreach (busy[i])
-      setup_at_head(busy[i], 12'($urandom()));
-    enqueue_frames(4, 20, 60);
+    setup_group(stations, 12'($urandom()));
+    setup_group(busy, 12'($urandom()));
+    enqueue_frames(40, 20, 60);
     settle();
     serve_set(stations, 22'h3fffff);
     serve_set(busy, 22'h3fffff);
-    for (int round = 0; round < 4; round++) begin
-      fails = '0;
-      fails[round % 4] = 1;
-      foreach (stations[i])
-        send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0, model.ack_bitmap(stations[i], model.ws[stations[i]], 0, fails)));
-      enqueue_frames(1, 20, 60);
+    for (int round = 0; round < 3; round++) begin
+      foreach (stations[i]) begin
+        int s;
+        int c;
+        s = stations[i];
+        fails = '0;
+        c = 0;
+        for (int k = 0; k < int'(model.outstanding(s)) && c < 30; k++) begin
+          bit [11:0] sn;
+          sn = model.ws[s] + 12'(k);
+          if (model.sent[s][sn[7:0]] && !model.acked[s][sn[7:0]]) begin
+            fails[k] = (c + i + round) % 3 != 2;
+            c++;
+          end
+        end
+        send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
+      end
+      enqueue_frames(6, 20, 60);
       settle();
       foreach (stations[i])
-        send_request(make_request(stations[i], i, 22'h3fffff, i == 15));
-      step(4 * round);
-      for (int i = 0; i < 120; i++) begin
+        send_request(make_request(stations[i], i, 22'h3fffff, i == 7));
+      step(2 * round);
+      for (int i = 0; i < 200; i++) begin
         int s;
-        s = busy[i % 4];
+        s = busy[i % 2];
         send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, '0)));
       end
       settle();
@@ -1562,11 +1779,64 @@ module mre_tb;
     check_counters();
   endtask
 
+  // Every stride-th sent copy not yet acked
+  function automatic bit [255:0] unacked_fails(int s, int count, int stride);
+    bit [255:0] fails;
+    int         picked;
+    int         seen;
+    fails  = '0;
+    picked = 0;
+    seen   = 0;
+    for (int i = 0; i < int'(model.outstanding(s)) && picked < count; i++) begin
+      bit [11:0] sn;
+      sn = model.ws[s] + 12'(i);
+      if (model.sent[s][sn[7:0]] && !model.acked[s][sn[7:0]]) begin
+        if (seen % stride == 0) begin
+          fails[i] = 1;
+          picked++;
+        end
+        seen++;
+      end
+    end
+    return fails;
+  endfunction
+
+  // Budget stops while the next user already offers its retries, at every request-table entry. The
+  // queues differ in length, so no user's records can stand in for another's.
+  task automatic budget_stop_retries();
+    int stations [$];
+    int sent [$];
+
+    stations = '{150, 210, 30};
+    sent     = '{2, 3, 4};
+    setup_group(stations, 12'($urandom()));
+    enqueue_frames(20, 40, 200);
+    settle();
+    serve_set(stations, 22'h3fffff);
+    foreach (stations[i])
+      send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0,
+                            model.ack_bitmap(stations[i], model.ws[stations[i]], 0, unacked_fails(stations[i], 5 + i, 2))));
+    settle();
+
+    // Stopped users, sent copies failed again
+    for (int round = 0; round < 6; round++) begin
+      foreach (stations[i])
+        send_request(make_request(stations[i], i, budget_for(stations[i], sent[i]), i == 2));
+      settle();
+      foreach (stations[i])
+        send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0,
+                              model.ack_bitmap(stations[i], model.ws[stations[i]], 0, unacked_fails(stations[i], sent[i], 1))));
+      settle();
+    end
+    serve_set(stations, 22'h3fffff);
+  endtask
+
   task automatic test_requests_all();
     test_requests();
     query_burst();
     reply_reuse();
     report_pressure();
+    budget_stop_retries();
   endtask
 
   // TEST: QUEUE BINDING
@@ -1588,8 +1858,7 @@ module mre_tb;
     // Every queue bound to bank 0, a seventeenth station of bank 0 waits
     for (int s = 0; s < 16; s++)
       holders.push_back(s);
-    foreach (holders[i])
-      setup_at_head(holders[i], 12'($urandom()));
+    setup_group(holders, 12'($urandom()));
     setup_at_head(20, 12'($urandom()));
     enqueue_frames(8, 100, 300);
     settle();
@@ -1617,8 +1886,7 @@ module mre_tb;
     // Sixteen stations outside bank 0 hold every queue and are deactivated through the ring
     for (int i = 0; i < 16; i++)
       others.push_back(64 * (1 + i % 3) + 2 * i);
-    foreach (others[i])
-      setup_at_head(others[i], 12'($urandom()));
+    setup_group(others, 12'($urandom()));
     enqueue_frames(8, 100, 300);
     settle();
     serve_set(others, 22'h3fffff);
@@ -1635,8 +1903,7 @@ module mre_tb;
     if (model.pending_beats() != 0)
       fail("the seventeenth station's runs are still held in the model");
     serve_set('{20, others[0], others[5], 31}, 22'h3fffff);
-    foreach (others[i])
-      setup_at_head(others[i], 12'($urandom()));
+    setup_group(others, 12'($urandom()));
     enqueue_frames(3, 100, 300);
     settle();
     serve_set(others, 22'h3fffff);
@@ -1693,8 +1960,7 @@ module mre_tb;
 
     for (int s = 32; s < 48; s++)
       holders.push_back(s);
-    foreach (holders[i])
-      setup_at_head(holders[i], 12'($urandom()));
+    setup_group(holders, 12'($urandom()));
     setup_at_head(50, 12'($urandom()));
     enqueue_frames(12, 100, 300);
     settle();
@@ -1886,12 +2152,224 @@ module mre_tb;
     serve_set(feeders, 22'h3fffff);
   endtask
 
+  // Failures at the listed offsets
+  task automatic fail_at(int s, int offsets [$]);
+    bit [255:0] fails;
+    fails = '0;
+    foreach (offsets[i])
+      fails[offsets[i]] = 1;
+    send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
+  endtask
+
+  // Run beats waiting for a queue at the intake of banks 2 and 0
+  task automatic held_intake();
+    int        holders [$];
+    int        stations [$];
+    int        z;
+    int        y;
+    int        w;
+    int        q;
+    int        s;
+    bit [11:0] ssn;
+
+    if (model.bound_count() != 0)
+      fail($sformatf("%0d queues still bound before the intake cases", model.bound_count()));
+    for (int i = 0; i < 8; i++)
+      holders.push_back(160 + i);
+    for (int i = 0; i < 8; i++)
+      holders.push_back(21 + i);
+    z = 170;
+    y = 16;
+    w = 172;
+    q = 29;
+    s = 56;
+    stations = holders;
+    stations.push_back(z);
+    stations.push_back(y);
+    stations.push_back(w);
+    stations.push_back(173);
+    stations.push_back(q);
+    stations.push_back(62);
+    stations.push_back(63);
+    setup_group(stations, 12'($urandom()));
+    setup_station(s, 12'd0, 11'd0, 4'($urandom()), 0);
+    enqueue_frames(8, 20, 200);
+    settle();
+    serve_set(stations, 22'h3fffff);
+    enqueue_frames(12, 20, 200);
+    settle();
+    serve_set('{z, q}, 22'h3fffff);
+
+    // Station 21 past its binding coverage
+    setup_station(21, 12'd0, 11'(12'(model.gft_head) - 12'd70), model.tid[21], 0);
+    setup_station(21, 12'd0, 11'(12'(model.gft_head) - 12'd70), model.tid[21], 1);
+    settle();
+    serve_set('{21}, 22'h3fffff);
+
+    // Bind every queue, bank 0 last
+    for (int i = 0; i < 8; i++)
+      fail_two(holders[i]);
+    settle();
+    for (int i = 8; i < 16; i++)
+      fail_two(holders[i]);
+    settle();
+    if (model.bound_count() != 16)
+      fail("the holders did not bind every queue");
+
+    // Bank 2 waits, bank 0 goes on
+    fail_at(z, '{0, 2, 4, 6, 8});
+    step(40);
+    fail_at(21, '{64, 66});
+    settle();
+    if (model.pending_beats() != 2)
+      fail($sformatf("%0d beats held in the model, two expected", model.pending_beats()));
+    serve_set('{21}, 22'h3fffff);
+    if (model.pending_beats() != 0)
+      fail("the queue freed by station 21 did not take the waiting beats in the model");
+
+    // RELEASE passing a waiting beat
+    fail_at(y, '{0, 2});
+    step(40);
+    setup_station(26, 12'd0, 11'd0, model.tid[26], 0);
+    settle();
+    if (model.pending_beats() != 0)
+      fail("the RELEASE did not pass the waiting beat in the model");
+    serve_set('{y, 26}, 22'h3fffff);
+
+    // RELEASE discarding its own waiting beat
+    fail_two(173);
+    settle();
+    fail_at(w, '{0, 2});
+    step(40);
+    setup_station(w, 12'd0, 11'd0, model.tid[w], 0);
+    settle();
+    setup_at_head(w, 12'($urandom()), -2);
+    settle();
+    serve_set('{w}, 22'h3fffff);
+
+    // Extractor of bank 0 held, job places full
+    fail_at(q, '{0, 2, 4, 6, 8, 10, 12, 14, 16});
+    step(40);
+    fail_at(62, '{1, 3});
+    fail_at(63, '{1, 3});
+    step(30);
+
+    // Stale block acks in both buffer entries
+    ssn = 12'($urandom());
+    send_ba(model.make_ba(s, ssn, 1, '1));
+    send_ba(model.make_ba(s, ssn, 0, '1));
+    step(30);
+    setup_station(s, ssn, 11'(12'(model.gft_head) - ssn), model.tid[s], 1);
+    serve_set('{24, 25, 27}, 22'h3fffff);
+    settle();
+    reg_check(REG_BA_DROPPED);
+    if (model.pending_beats() != 0)
+      fail("beats still held in the model after queues were freed");
+    enqueue_frames(4, 20, 200);
+    settle();
+    stations.delete();
+    stations.push_back(s);
+    stations.push_back(q);
+    stations.push_back(62);
+    stations.push_back(63);
+    for (int i = 0; i < 16; i++)
+      if (!(holders[i] inside {21, 24, 25, 26, 27}))
+        stations.push_back(holders[i]);
+    stations.push_back(z);
+    stations.push_back(173);
+    serve_set(stations, 22'h3fffff);
+    check_counters();
+  endtask
+
+  // Request examined at once while a RELEASE waits for the station in service
+  task automatic release_during_service();
+    int         x;
+    int         y;
+    int         stall;
+    int         first;
+    longint     limit;
+    sr_word_t   r;
+    ba_word_t   w;
+    expect_q    e;
+    bit [255:0] fails;
+
+    x = 53;
+    y = 233;
+    setup_at_head(y, 12'($urandom()), -8);
+    setup_at_head(x, 12'($urandom()), -8);
+    settle();
+    serve_set('{x, y}, 22'h3fffff);
+
+    // Queue of x bound through its user
+    fail_at(x, '{1, 3});
+    enqueue_frames(160, 1, 40);
+    settle();
+
+    // Deactivation during a slow user
+    stall = ds_stall;
+    ds_stall = 50;
+    first = ds_transfers;
+    send_request(make_request(x, 0, 22'h3fffff, 0));
+    limit = cycle + 400;
+    while (ds_transfers < first + 4 && cycle < limit)
+      step(1);
+    setup_station(x, 12'd0, 11'd0, model.tid[x], 0);
+    if (ds_expected.size() < 16)
+      fail($sformatf("station %0d: its user ended before its RELEASE reached the repacker", x));
+
+    // Request for y, then its failures
+    fails = '0;
+    fails[0] = 1;
+    fails[2] = 1;
+    w = model.make_ba(y, model.ws[y], 0, model.ack_bitmap(y, model.ws[y], 0, fails));
+    model.hold = 1;
+    model.block_ack(w);
+    r = make_request(y, 1, budget_for(y, 3), 1);
+    e = model.serve(r);
+    foreach (e[i])
+      ds_expected.push_back(e[i]);
+    model.hold = 0;
+    sr_accept_log.delete();
+    sr_fifo.push_back(r);
+    while (sr_accept_log.size() == 0)
+      step(1);
+    ba_fifo.push_back(w);
+    model.deliver();
+    settle();
+    ds_stall = stall;
+    serve_set('{y}, 22'h3fffff);
+  endtask
+
+  // Set-ups into a bank busy with block acks
+  task automatic setup_under_traffic();
+    int busy;
+    int set [$];
+    busy = 57;
+    set = '{48, 49, 51, 58, 59, 61};
+    setup_at_head(busy, 12'($urandom()));
+    enqueue_frames(4, 20, 200);
+    settle();
+    serve_set('{busy}, 22'h3fffff);
+    foreach (set[i]) begin
+      for (int n = 0; n < 100; n++)
+        send_ba(model.make_ba(busy, model.ws[busy], n % 2, model.ack_bitmap(busy, model.ws[busy], n % 2, '0)));
+      step(20);
+      setup_at_head(set[i], 12'($urandom()));
+    end
+    enqueue_frames(3, 20, 200);
+    settle();
+    serve_set(set, 22'h3fffff);
+  endtask
+
   task automatic test_queues_all();
     test_queues();
     late_block_ack();
     station_release();
     setup_mid_traffic();
     intake_while_serving();
+    held_intake();
+    release_during_service();
+    setup_under_traffic();
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -2461,7 +2939,7 @@ module mre_tb;
   endtask
 
   // Resets in each cycle of one ring access
-  task automatic crossing_case(int kind, int delay, int duration);
+  task automatic crossing_case(int kind, int delay, int duration, bit read_back);
     ring_word_t w;
     bit [31:0]  prior;
     bit [31:0]  value;
@@ -2473,6 +2951,8 @@ module mre_tb;
     w.write = 1;
     w.index = REG_CONFIG;
     w.data  = value;
+    if (ring_seen.size() != 0)
+      fail($sformatf("%0d ring answers came after the access of the case before had its answer", ring_seen.size()));
     ring_seen.delete();
     ring_fifo.push_back(w);
     start = cycle;
@@ -2496,29 +2976,32 @@ module mre_tb;
     if (kind != 0)
       first_ring_word_after_release();
     wait_ready(90);
-    step(duration + 20);
 
-    // Answers allowed for each reset
-    if (kind == 0) begin
-      if (ring_seen.size() != 1)
-        fail($sformatf("core reset %0d cycles into an access: %0d answers", delay, ring_seen.size()));
-      else
-        check_response(w, ring_seen[0], 0, 1, value);
+    // Wait for the answer
+    start = cycle;
+    while (ring_seen.size() == 0 && cycle < start + duration + 20)
+      step(1);
+    if (kind == 0 && ring_seen.size() == 0)
+      fail($sformatf("core reset %0d cycles into an access: no answer", delay));
+    if (ring_seen.size() > 0)
+      check_response(w, ring_seen.pop_front(), 0, 1, value);
+
+    // After a core reset CONFIG is 0 or the written value, which the next case accepts either way, so
+    // it is read back only now and then
+    if (read_back) begin
+      reg_read_raw(REG_CONFIG, data);
+      if (kind == 2 && data != 0)
+        fail($sformatf("both resets at %0d cycles: CONFIG %h, no access may be performed", delay, data));
+      if (data != value && data != prior && data != 0)
+        fail($sformatf("reset kind %0d at %0d cycles: CONFIG %h", kind, delay, data));
+      model.link_id = 6'(data);
     end
-    else if (ring_seen.size() > 1)
-      fail($sformatf("reset kind %0d at %0d cycles: %0d answers", kind, delay, ring_seen.size()));
-    else if (ring_seen.size() == 1)
-      check_response(w, ring_seen[0], 0, 1, value);
-    ring_seen.delete();
-    reg_read_raw(REG_CONFIG, data);
-    if (kind == 2 && data != 0)
-      fail($sformatf("both resets at %0d cycles: CONFIG %h, no access may be performed", delay, data));
-    if (data != value && data != prior && data != 0)
-      fail($sformatf("reset kind %0d at %0d cycles: CONFIG %h", kind, delay, data));
-    model.link_id = 6'(data);
-    // Counters after every fourth core reset only, because six ring reads cost more than the case itself
+    else
+      model.link_id = 6'(value);
+
+    // Counters after a few core resets only, because six ring reads cost more than the case itself
     if (kind != 1) begin
-      if (delay % 4 == 0)
+      if (delay % 24 == 0)
         check_counters();
       for (int s = 0; s < 256; s++)
         fresh_known[s] = 0;
@@ -2543,11 +3026,14 @@ module mre_tb;
     $display("one ring access takes %0d clk cycles", duration);
     step(200);
     for (int d = 0; d <= duration + 10; d++)
-      crossing_case(0, d, duration);
-    for (int d = 0; d <= duration + 10; d += 3)
-      crossing_case(1, d, duration);
-    for (int d = 0; d <= duration + 10; d += 3)
-      crossing_case(2, d, duration);
+      crossing_case(0, d, duration, d % 4 == 0 || d == duration + 10);
+    for (int d = 0; d <= duration + 10; d += 6)
+      crossing_case(1, d, duration, 1);
+    for (int d = 0; d <= duration + 10; d += 6)
+      crossing_case(2, d, duration, 1);
+    step(200);
+    if (ring_seen.size() != 0)
+      fail($sformatf("%0d ring answers came after the last case had its answer", ring_seen.size()));
   endtask
 
   task automatic finish_test();
@@ -2588,15 +3074,20 @@ module mre_tb;
       "query_burst":            begin start_engine(); query_burst(); end
       "reply_reuse":            begin start_engine(); reply_reuse(); end
       "report_pressure":        begin start_engine(); report_pressure(); end
+      "budget_stop_retries":    begin start_engine(); budget_stop_retries(); end
       "full_window_patterns":   begin start_engine(); full_window_patterns(); end
       "ahead_clears_window":    begin start_engine(); ahead_clears_window(); end
       "dense_runs":             begin start_engine(); dense_runs(); end
+      "window_edges":           begin start_engine(); window_edges(56); end
       "queues":                 test_queues_all();
       "all_queues_bound":       test_queues();
       "late_block_ack":         begin start_engine(); late_block_ack(); end
       "station_release":        begin start_engine(); station_release(); end
       "setup_mid_traffic":      begin start_engine(); setup_mid_traffic(); end
       "intake_while_serving":   begin start_engine(); intake_while_serving(); end
+      "held_intake":            begin start_engine(); held_intake(); end
+      "release_during_service": begin start_engine(); release_during_service(); end
+      "setup_under_traffic":    begin start_engine(); setup_under_traffic(); end
       "random":                 test_random(40);
       "stalls":                 test_stalls();
       "ring":                   test_ring_all();

@@ -33,7 +33,7 @@ open items stand in `signoff/pending` and in the table below.
 | insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; partition trees alone: bank 248 ps mean, 32 ps spread; repacker 288 ps mean, 52 ps spread (run bank-7, repacker-5) | runs/route.rst |
 | SLVT share | at most 28% | 2.1% in the bank after its trial tree and repair | runs/placement.rst |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 83%, bank 80%, repacker 67% of 30 (control passes) | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | bank 29, repacker 27, top 26 of 30; control 18, 17, 18 of 20 | `signoff run --only mutants` |
 | four-state reset | no control output unknown after reset | passes (500 cycles) | runs/bench.rst |
 | ECO instance count | at most 3% of the bank | not done | - |
 
@@ -83,5 +83,5 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - The late change (ECO) has not been started, because it comes after sign-off.
 - The bank is about twice and the repacker about 1.4 times their planned size. `FAIL_LANES` stays at 4,
   because the locked queue-intake goal needs four runs a beat with one beat a cycle.
-- Open findings of the models, the bench and the layout are rows M3, B1 to B4 and L1 of
-  `doc/design_review.rst`.
+- Open findings of the bench and the layout are rows B1 to B4 and L1 of `doc/design_review.rst`. Six
+  mutants survive at the repacker and four at the top, each explained in `runs/bench.rst`.
