@@ -84,7 +84,20 @@ Bank-7 global route, after repair on the routed estimates::
     tns max -272.6
     ANT-0002 Found 0 net violations.
 
-Repacker-5 global route did not converge. The first pass overflowed and the run was still in its
-extra iterations after about 25 minutes, so it was stopped. The repacker has the bank's memory
-situation (the queue memories block M1 to M4), but still uses the plain 0.25 adjustment on M5 and
-M6, which cleared the bank only at 0.10.
+Repacker-5 global route did not converge. At the stock 0.25 on M5 and M6 the first pass overflowed
+and the run was still in its extra iterations after about 25 minutes, so it was stopped. The rebuild
+with M5 and M6 at 0.10 (89ee1ae, the bank's setting) gave the same tree and repair figures and fared
+no better: after about 90 minutes global route had run 467 extra iterations in rounds, and had taken
+the non-default rule off nine clock nets to make room (GRT-0273), without a result::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_intake[3].u_buffer.spare_clk
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+
+That run was stopped too, so the repacker has no routed database. The placement is too full for
+M2 to M6 beside four memories that block M1 to M4: 67% after placement, 73% after 2,191 hold buffers,
+which the tree's gated branches caused (row L1). The next repacker run needs that fix first, and the
+core sized for the area after the tree rather than at synthesis.
+
+Bank-7 detailed route was still converging at the time of writing (28,116 violations after the first
+pass, 9,926, 9,287, 2,179, 1,451, 963 and 623 after the following ones, on four threads, at about
+ten minutes a pass).

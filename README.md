@@ -23,7 +23,7 @@ open items stand in `signoff/pending` and in the table below.
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
-| bank size | about 20,000 cells | 39,424 cells | runs/synthesis.rst |
+| bank size | about 20,000 cells | 37,947 cells | runs/synthesis.rst |
 | repacker size | about 20,000 cells | 27,795 cells | runs/synthesis.rst |
 | top logic size | about 12,000 cells | 14,758 cells | runs/synthesis.rst |
 | starting utilization | 54% bank, 56% repacker | 53.9%, 55.9% | runs/placement.rst |
@@ -75,9 +75,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - Setup after the clock tree: the bank reads -46 ps and -56.5 ps at global route (clock gate enables
   of its input buffer), the repacker -130 ps, because hold buffers on its intake inputs break the
   250 ps input budget (review row L1, `runs/route.rst`).
-- Routing: the bank's detailed route ran for hours on four threads, and the repacker's global route
-  overflows on M5 and M6 even at a 0.10 adjustment. No level has a GDS, so no full sign-off, flat
-  timing, insertion, IR or scan shift figure exists on a final layout.
+- Routing: the bank's detailed route was still converging (623 violations after its ninth pass), and
+  the repacker's global route did not converge in 90 minutes even at a 0.10 adjustment on M5 and M6
+  (73% full after its hold buffers). No level has a GDS, so no full sign-off, flat timing,
+  insertion, IR or scan shift figure exists on a final layout.
 - The top is placed only on views of the placed partitions. Its tree, routing and the views of the
   routed partitions follow the partitions.
 - The late change (ECO) has not been started, because it comes after sign-off.
