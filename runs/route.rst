@@ -98,6 +98,12 @@ M2 to M6 beside four memories that block M1 to M4: 67% after placement, 73% afte
 which the tree's gated branches caused (row L1). The next repacker run needs that fix first, and the
 core sized for the area after the tree rather than at synthesis.
 
-Bank-7 detailed route was still converging at the time of writing (28,116 violations after the first
-pass, 9,926, 9,287, 2,179, 1,451, 963 and 623 after the following ones, on four threads, at about
-ten minutes a pass).
+Bank-7 detailed route was still converging when this record was written, on four threads at about
+ten minutes a pass. Violations after each pass::
+
+    28116  9926  9287  2179  1451  1155  963  804  623  519
+
+The bank therefore has no routed database, GDS or views yet, and none of the layout, timing or power
+checks of a whole sign-off run has been made on any level. Four threads for detailed routing were too
+few at this size, since most of the run's four hours went there, and ``make signoff`` keeps four for
+repeatable figures.

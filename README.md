@@ -75,7 +75,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - Setup after the clock tree: the bank reads -46 ps and -56.5 ps at global route (clock gate enables
   of its input buffer), the repacker -130 ps, because hold buffers on its intake inputs break the
   250 ps input budget (review row L1, `runs/route.rst`).
-- Routing: the bank's detailed route was still converging (623 violations after its ninth pass), and
+- Routing: the bank's detailed route was still converging (519 violations after its tenth pass), and
   the repacker's global route did not converge in 90 minutes even at a 0.10 adjustment on M5 and M6
   (73% full after its hold buffers). No level has a GDS, so no full sign-off, flat timing,
   insertion, IR or scan shift figure exists on a final layout.
