@@ -69,7 +69,6 @@ module mre_repacker
     ) u_buffer (
       .clk         (clk),
       .rst_n       (reset_n),
-      .scan_en     (scan_en),
       .in_valid    (fc_valid[b]),
       .in_data     (fc_data[b*BEAT_W +: BEAT_W]),
       .credit      (fc_credit[b]),

@@ -4,7 +4,6 @@ module mre_repacker_intake_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             credit,
@@ -18,15 +17,16 @@ module mre_repacker_intake_buffer #(
 
   // HEAD AND SPARE ENTRIES
   // The head beat sits in a register of its own, so the binding lookup starts from flops
-  // and not from a read multiplexer. A beat that arrives behind a waiting head is clocked
-  // into the spare entry, which moves up when the head pops. The late pop only opens the
-  // head's clock gate and moves the valid bits. A RELEASE in the spare entry can leave
-  // before the head (spare_pop), alone or together with the head.
+  // and not from a read multiplexer. A beat that arrives behind a waiting head is loaded
+  // into the spare entry, which moves up when the head pops. The late pop only selects the
+  // head's load and moves the valid bits. A RELEASE in the spare entry can leave before the
+  // head (spare_pop), alone or together with the head.
+  // Both entries are clocked by the ungated clock with a load enable (design review, row L1):
+  // behind a clock gate they were clocked away from the mean arrival that the input budget is
+  // measured from, and the hold buffers on their inputs then broke that budget at SS.
   logic             spare_kept;
   logic             head_load;
   logic             spare_load;
-  logic             head_clk;
-  logic             spare_clk;
   logic [1:0]       credits_owed;
 
   assign head_load  = pop || !head_valid;
@@ -43,26 +43,16 @@ module mre_repacker_intake_buffer #(
     end
   end
 
-  mre_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  mre_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : in_data;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_data <= in_data;
+    end
   end
 
   // CREDIT RETURN
