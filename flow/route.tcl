@@ -69,6 +69,11 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# CHECKPOINT BEFORE DETAILED ROUTE
+# Detailed routing is most of the stage, so the globally routed, repaired and filled database is
+# kept beside the output. A detailed route can be looked at or restarted from it.
+write_db [file join $build 5_1_grt.odb]
+
 # DETAILED ROUTE
 # The layer range comes from set_routing_layers above. This release stops with DRT-0509 when
 # detailed_route is given its own bottom and top layers.

@@ -1,4 +1,7 @@
 THREADS      ?= 4
+# Detailed routing is most of a level's run time; it runs at a thread count of its own, fixed so
+# that a route repeats exactly.
+ROUTE_THREADS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 RTL_DIR      ?= rtl
 FAIL_LANES   ?=
@@ -69,15 +72,17 @@ $$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_2_scan.odb FORCE
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call run_stage,place,$(1),3_2_scan.odb,PLACE_STEP=detail)
 
+# A level with a tree script of its own (the top's) uses it in place of flow/cts.tcl.
+$(1)_CTS := $$(if $$(wildcard flow/$(1)_cts.tcl),$(1)_cts,cts)
 $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call stamp,flow/cts.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb)
+	$$(call stamp,flow/$$($(1)_CTS).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb)
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
-	$$(call run_stage,cts,$(1),3_place.odb)
+	$$(call run_stage,$$($(1)_CTS),$(1),3_place.odb)
 
 $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call stamp,flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb)
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
-	$$(call run_stage,route,$(1),4_cts.odb)
+	$$(call run_stage,route,$(1),4_cts.odb,,$(ROUTE_THREADS))
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb FORCE
 	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_route.odb)
@@ -114,7 +119,7 @@ endef
 define run_stage
 	@mkdir -p $(@D)/logs
 	$($(2)_ENV) $(4) INPUT=$(@D)/$(3) OUTPUT=$@.tmp \
-	  $(OPENROAD) flow/$(1).tcl -log $(@D)/logs/$(notdir $(basename $@)).log > /dev/null
+	  openroad -no_init -no_splash -threads $(or $(5),$(THREADS)) -exit flow/$(1).tcl -log $(@D)/logs/$(notdir $(basename $@)).log > /dev/null
 	mv $@.tmp $@
 endef
 
