@@ -107,8 +107,11 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
+# In the flow mode scan_en is timed only so that shift paths get hold repair. Sign-off holds it constant
+# in both modes, so here, as in the partitions, it gets the whole period for its fan-out tree to every
+# scan flop of the top, and the partitions' scan_en pins take their own budgets from their views.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports scan_en]
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
 

@@ -253,9 +253,43 @@ are selected with ``+test=NAME``.
        at FF. Their inputs, inside the 250 ps input budget, then need hold buffers at FF that break
        setup at SS (-130 ps after the tree).
      - serious
-     - Open. The intake registers go on the ungated tree with a load enable, or the gated branches get
-       fewer levels.
-     - run repacker-5 (``runs/route.rst``)
+     - Partly fixed (2188a55): the intake head and spare entries are on the ungated clock with a load
+       enable. Run repacker-6 then routed globally with no overflow, but hold repair still put 3,342
+       buffers in, about 1,060 of them in front of the intake entries, and setup after the tree is
+       -97 ps. The rest of the cause is row L2.
+     - runs repacker-5 and repacker-6 (``runs/route.rst``)
+   * - L2
+     - Found in layout (run repacker-6). Partition inputs are constrained with a minimum input delay
+       of 0 against the mean clock arrival, as if the top could change an input at the very edge. With
+       8 ps of hold uncertainty and a tree that spreads 75 ps (repacker) or 32 ps (bank), every input
+       register clocked after the mean needs hold buffers at FF, and each costs about 55 ps at SS
+       inside the 250 ps input budget.
+     - serious
+     - Open. The hold budget moves to the top, where the spine has about 550 ps of setup room: each
+       partition input gets a minimum delay that the top guarantees (its driving register's
+       clock-to-output and wire), and the top's own hold repair meets it. Needs a rebuild of both
+       partitions.
+     - run repacker-6 (``runs/route.rst``)
+
+   * - L3
+     - Found by reading the netlists against the specification (Clock tree): the clock gate wrapper
+       instantiates the RVT gate ``ICGx1_ASAP7_75t_R``, while the specification makes clock buffers and
+       gates LVT, and the flow keeps every ``ICG*`` cell out of repair. The gated branches therefore
+       scale with the corner unlike the LVT buffers around them, which is consistent with the intake
+       registers of row L1 arriving early at SS and late at FF; this has not been measured apart.
+     - moderate
+     - Open. The wrapper takes the LVT gate; this changes the netlists of both partitions and the top,
+       so it goes with the rebuild for row L2.
+     - none yet
+   * - L4
+     - Found in layout (trial top, run top-3). With the scan enable given 40% of the period as its
+       input budget in the flow mode, repair at global route chased scan-enable paths to 3,600 scan
+       flops (-837 ps in the flow mode) that sign-off never times at this period, since it holds
+       scan_en constant in ``func`` and times ``shift`` at 10 ns.
+     - minor
+     - Fixed: in the flow mode the top's scan_en gets the whole period, as the partitions' does. The
+       trial top was placed again from global placement.
+     - run top-3 (``runs/route.rst``)
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

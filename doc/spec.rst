@@ -788,6 +788,12 @@ level, read in the flat design with the 5% late derate at SS. Skew within the do
   Clock wires are estimated on M5.
 * Both partitions are built to the same 280 ps target. The repacker has the lighter clock load and is
   padded to the bank's figure. The top balances its own flops to 510 ps, the partitions' sink latency.
+* The top's tree is built in two parts. The partitions' clock pins are taken off the root before the
+  tree is built, and are fed by a trunk of LVT repeaters, one every 50 um, from the ``clk`` pin to the
+  centre of those pins, then by one buffer for each group of pins within 30 um of each other in x (a
+  bank above the spine and the bank below it share one). The tree builder then serves the top's own
+  registers, and whichever side arrives early is padded at its root with single buffers until the top's
+  mean sink latency equals the partition pins' mean latency plus the partitions' mean sink latency.
 * SRAM clock pins are taken off the macro tree before the tree is built and hung on the register tree.
 * Skew is split as 40 ps within a partition and 40 ps between the partitions' clock pins and the top's
   own flops. With the derate the two give 84 ps, which leaves 16 ps of the 100 ps.
