@@ -107,3 +107,57 @@ The bank therefore has no routed database, GDS or views yet, and none of the lay
 checks of a whole sign-off run has been made on any level. Four threads for detailed routing were too
 few at this size, since most of the run's four hours went there, and ``make signoff`` keeps four for
 repeatable figures.
+
+Second pass: bank-8, repacker-6 and the trial top-3
+===================================================
+
+Bank-8 is bank-7's route stage again from the same 4_cts.odb (the flow now writes 5_1_grt.odb before
+detailed routing, and detailed routing runs on eight threads, ``ROUTE_THREADS``, f0d1bf6). Its global
+route and repair gave bank-7's figures to the digit (-70.9 ps before repair, -56.5 ps after, overflow
+0), and its first detailed passes the same violation counts (28116, 9926, 9287, 2179).
+
+Repacker-6 (2188a55 RTL) takes the intake entries off their clock gates (review row L1). Synthesis
+gave 30,142 cells (27,795 before), the load-enable multiplexers taking the place of the gates::
+
+    3_1_global  worst slack max -153.4  (before repair; u_binding and the pop into the head entries)
+    3_place     worst slack max -52.5   tns -6.3 ns   area 6,703 um2 (67%)
+    4_cts       CLOCK sinks 6339, latency at slow mean 276.3, min 230.3, max 305.5, spread 75.2 ps
+                worst slack max -97.1   hold +7.3   tns -14.6 ns   area 7,156 um2 (72%)
+    5_route GR  overflow 0 at the first convergence; -108.1 ps before repair, -70.5 ps after, hold +0.3
+
+The global route now converges, but hold repair after the tree still left 3,342 cells named hold* in
+the database (the tool's summary line says "Inserted 10 hold buffers"; the database count is the
+figure used here), about 1,060 of them in front of the intake entries' load-enable multiplexers. The
+intake registers are no longer behind a gate, so the remaining cause is the zero minimum input delay
+at the partition pins against a tree that spreads 75 ps (review row L2). The worst setup path after
+the tree is a window reply input behind four hold buffers::
+
+    wr_data[83] (in)                      1075.8
+    hold12423/Y .. hold11597/Y (4 x BUFx2) 1299.1
+    u_requests.reply[83]_reg/D            slack -94.5   (its register clocked at 233 ps, mean 275)
+
+Top-3 is a trial of the top on partition views written from the tree-stage databases (bank-7
+4_cts.odb, repacker-6 4_cts.odb; LEF, and Liberty one corner a session), so that the top's tree and
+routing can be tried while the partitions route. Its timing is an estimate until the final views are
+read. The top's own tree script (flow/mre_top_cts.tcl, f0d1bf6) feeds the partitions' clock pins by a
+repeated trunk and pads the early side::
+
+    CLOCK partition pins mean 259.6 ps (242.4 to 273.6), partition sinks 248.0 ps behind them,
+          top sinks mean 432.1 ps (374.7 to 489.7)
+    CLOCK padding 2 buffers on the top register tree, top sinks mean 476.0 ps, partition sinks mean 486.7 ps
+    CLOCK sinks 3604, latency at slow mean 476.0, min 418.6, max 533.5, spread 115.0 ps
+    CLOCK partition pins, latency at slow mean 238.7, min 221.5, max 252.6 ps
+
+The top's own sinks spread 115 ps, more than the whole 100 ps skew budget, from the ingest registers
+in the west strip (418.6 ps) to the descriptor outputs beside u_gft (533.5 ps); those outputs are also
+the worst setup endpoints. The first try of this tree placed the partition branch's root beside the
+clock pin with no repeaters: the pins came 275 ps late and the padding loop could not find the
+renamed buffers, so the script now repeats the trunk and follows the driver.
+
+A first top-3 route stage showed the flow mode chasing scan-enable paths at global route (-837 ps,
+review row L4); after 1413770 the top was placed again::
+
+    3_place    flow mode -22.4 ps
+    4_cts      flow mode +19.6 ps, hold +10.0; func mode -30.2 ps, tns -0.74 ns (59 of ds_data)
+    5_route GR overflow 0 after 14 extra iterations; flow mode -595.1 ps before repair,
+               -159.1 ps after (hold +1.1); func mode on placement estimates -61.3 ps

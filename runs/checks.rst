@@ -1,0 +1,59 @@
+###########################################
+The project's own checks against bad inputs
+###########################################
+
+Each check that the project writes must be seen to fail once on a bad input. This record holds the
+runs made so far; a check not listed here has not yet been seen to fail.
+
+Utilization (``scripts/utilization.tcl``)
+=========================================
+
+On the bank's own floorplan and tree-stage databases (run bank-7) it passes; given the placed
+database as the floorplan, where scan flops and repair have already grown the cell area, it fails
+and exits 1::
+
+    UTILIZATION PASS mre_bank floorplan 54.0% (target 54% +/- 1), 37971 cells, 4881.6 of 9040.9 um2
+    UTILIZATION FAIL mre_bank floorplan 59.9% (target 54% +/- 1), 43893 cells, 5414.0 of 9040.9 um2
+
+SLVT share (``scripts/vt_share.tcl``)
+=====================================
+
+On the tree-stage databases of bank-7, repacker-6 and the trial top-3 it passes; with a copy of the
+bank in which every RVT and LVT cell was swapped for its SLVT twin (46,094 swaps, a script outside the
+repository) it fails and exits 1::
+
+    VT PASS design SLVT 2.5% (limit 28%), 239721 cells: RVT 203038, LVT 30614, SLVT 6069
+    VT FAIL mre_bank SLVT 100.0% (limit 28%), 45744 cells: RVT 0, LVT 0, SLVT 45744
+    VT FAIL design SLVT 77.0% (limit 28%), 239721 cells: RVT 49022, LVT 6006, SLVT 184693
+
+These are tree-stage figures, not the final share, which the whole ``make signoff`` run measures on
+the final databases.
+
+Four-state reset (``scripts/xreset.sh``)
+========================================
+
+Seen to fail with the reset of ``ba_ready`` removed in a copy of the RTL (``runs/bench.rst``).
+
+Not yet seen to fail
+====================
+
+- Flat timing (``scripts/flat_timing.tcl``): it reads the final netlists and parasitics that a whole
+  sign-off run of every level writes, and no level has one yet.
+- Scan shift (``scripts/scan_shift.sh``): it failed on an earlier placed bank netlist, where every
+  scan_out had a second driver (a real fault, since fixed in the flow), but it has not been run on a
+  final netlist or on a deliberately broken chain.
+
+Floorplan and scan targets (``scripts/check_floorplan.tcl``)
+============================================================
+
+Two broken copies of the trial top's placed database (chain 0 cut after its first flops, and a chain
+re-stitched so that a synchronizer's first stage is followed by an ordinary flop) failed it::
+
+    FAIL flop core_reset_n_reg is on no chain
+    FAIL clk chain lengths 0 4106 4106 4106 4106 4106 4106 differ by more than 2%
+    check_floorplan: 2 failures
+
+    FAIL chain 6: synchronizer stage u_crossing.u_request_sync.stage\[0\]_reg is followed by
+         core_access_word\[23\]_reg, not by its second stage
+    FAIL flop core_access_word\[12\]_reg is on no chain
+    check_floorplan: 2 failures
