@@ -173,8 +173,62 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 
+   * - bank-8
+     - bank, 690b521 RTL, f0d1bf6 flow (bank-7's tree)
+     - 5_route, global route and repair
+     - -57
+     - -0.3
+     - +8.2
+     - 0
+     - 
+     - 
+   * - repacker-6
+     - repacker, 2188a55 RTL (L1), f0abd3f flow
+     - 3_place (flow mode)
+     - -53
+     - -6.3
+     - 
+     - 
+     - 
+     - 6,703
+   * - repacker-6
+     - repacker, 2188a55 RTL (L1), f0abd3f flow
+     - 4_cts (flow mode)
+     - -97
+     - -14.6
+     - +7.3
+     - 
+     - 
+     - 7,156
+   * - repacker-6
+     - repacker, 2188a55 RTL (L1), f0d1bf6 flow
+     - 5_route, global route and repair (flow mode)
+     - -71
+     - -15.1
+     - +0.3
+     - 0
+     - 
+     - 
+   * - top-3
+     - top 1413770 on tree-stage partition views
+     - 4_cts
+     - -30
+     - -0.7
+     - +10.0 (flow)
+     - 
+     - 
+     - 
+   * - top-3
+     - top 1413770 on tree-stage partition views
+     - 5_route, global route and repair (flow mode)
+     - -159
+     - -15.7
+     - +1.1
+     - 0
+     - 
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
-sources). Pictures are in ``pictures/``.
-Nothing has been routed in detail, so the DRC column is empty.
+sources), ``checks.rst`` (the own checks against bad inputs). Pictures are in ``pictures/``.
+The DRC column counts the detailed router's own violations (DRT) where a detailed route finished.

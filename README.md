@@ -9,29 +9,32 @@ carries one engine per radio.
 
 <img src="runs/pictures/mre_top_place.png" width="560" alt="mre_top placed: four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off.** Every level is placed at full size on its designed floorplan within 5% of
-the period, and the testbench passes on the RTL with every throughput goal met. Both partitions have
-clock trees. No level has a detailed-routed database yet, so no full `signoff run` has been made. The
-open items stand in `signoff/pending` and in the table below.
+**Status: not signed off.** Every level is placed at full size on its designed floorplan, and the
+testbench passes on the RTL with every throughput goal met. The bank's detailed route finished in run
+bank-8 (BANK_ROUTE_RESULT). The repacker (run repacker-6, with the intake fix of review row L1) routes
+globally with no overflow and was still in detailed routing at the end of this pass. The top has a
+trial tree and global route on views of the partitions' tree-stage databases (run top-3). No whole
+`signoff run` has been made on any level yet, so no check after layout has been judged. The open items
+stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: bank -36 ps, repacker -25 ps (flow mode), top +26 ps (functional mode, placed-partition views); after the tree: bank -46 ps, repacker -130 ps; bank global route -56.5 ps | runs/placement.rst, runs/route.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: bank -36 ps, repacker -53 ps (flow mode), top -22 ps (flow mode, tree-stage partition views); after the tree: bank -46 ps, repacker -97 ps, top -30 ps (functional mode); global route after repair: bank -56.5 ps, repacker -70.5 ps | runs/placement.rst, runs/route.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
 | bank size | about 20,000 cells | 37,947 cells | runs/synthesis.rst |
-| repacker size | about 20,000 cells | 27,795 cells | runs/synthesis.rst |
+| repacker size | about 20,000 cells | 30,142 cells (load-enable intake, 2188a55) | runs/route.rst |
 | top logic size | about 12,000 cells | 14,758 cells | runs/synthesis.rst |
 | starting utilization | 54% bank, 56% repacker | 53.9%, 55.9% | runs/placement.rst |
 | die aspect | about 1.6:1 | 1.63:1 (398.3 x 244.6 um) | runs/placement.rst |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
 | static IR drop, top grid | 2.2% | 1.94% VDD, 1.67% VSS (estimate, default activity) | runs/placement.rst |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; partition trees alone: bank 248 ps mean, 32 ps spread; repacker 288 ps mean, 52 ps spread (run bank-7, repacker-5) | runs/route.rst |
-| SLVT share | at most 28% | 2.1% in the bank after its trial tree and repair | runs/placement.rst |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | not measured flat; trees alone at SS: bank 248 ps mean, 32 ps spread (bank-7); repacker 276 ps mean, 75 ps spread (repacker-6); trial top's own sinks 476 ps mean, 115 ps spread, partition pins 239 ps mean (top-3) | runs/route.rst |
+| SLVT share | at most 28% | 2.5% of the whole design on the tree-stage databases (bank-7, repacker-6, top-3); not yet on final databases | runs/checks.rst |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank 29, repacker 27, top 26 of 30; control 18, 17, 18 of 20 | `signoff run --only mutants` |
 | four-state reset | no control output unknown after reset | passes (500 cycles) | runs/bench.rst |
@@ -72,17 +75,18 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- Setup after the clock tree: the bank reads -46 ps and -56.5 ps at global route (clock gate enables
-  of its input buffer), the repacker -130 ps, because hold buffers on its intake inputs break the
-  250 ps input budget (review row L1, `runs/route.rst`).
-- Routing: the bank's detailed route was still converging (519 violations after its tenth pass), and
-  the repacker's global route did not converge in 90 minutes even at a 0.10 adjustment on M5 and M6
-  (73% full after its hold buffers). No level has a GDS, so no full sign-off, flat timing,
-  insertion, IR or scan shift figure exists on a final layout.
-- The top is placed only on views of the placed partitions. Its tree, routing and the views of the
-  routed partitions follow the partitions.
+- No whole `signoff run` on any level, so no layout, timing, power or IR check has been judged, and
+  flat timing, flat insertion and skew, and the scan shift simulation have not run on final netlists.
+  The repacker's detailed route and the top's detailed route on the final partition views come first.
+- Setup is missed at every level before detailed routing: bank -56.5 ps and repacker -70.5 ps at
+  global route, trial top -30 ps after its tree (descriptor output registers). Hold repair leaves
+  1,295 buffers in the bank and 3,342 in the repacker, most of them at partition inputs, because the
+  partitions take a zero minimum input delay (review row L2); the fix moves the hold budget to the top
+  and needs a rebuild of both partitions.
+- The trial top's own sinks spread 115 ps, more than the 100 ps skew budget, from the west strip to
+  the descriptor outputs beside u_gft; the clock gates are RVT against the specification's LVT (L3).
 - The late change (ECO) has not been started, because it comes after sign-off.
-- The bank is about twice and the repacker about 1.4 times their planned size. `FAIL_LANES` stays at 4,
-  because the locked queue-intake goal needs four runs a beat with one beat a cycle.
-- Open findings of the bench and the layout are rows B1 to B4 and L1 of `doc/design_review.rst`. Six
-  mutants survive at the repacker and four at the top, each explained in `runs/bench.rst`.
+- The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
+  4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
+- Open findings of the bench and the layout are rows B1 to B4 and L1 to L3 of
+  `doc/design_review.rst`. The surviving mutants are explained in `runs/bench.rst`.
