@@ -161,3 +161,32 @@ review row L4); after 1413770 the top was placed again::
     4_cts      flow mode +19.6 ps, hold +10.0; func mode -30.2 ps, tns -0.74 ns (59 of ds_data)
     5_route GR overflow 0 after 14 extra iterations; flow mode -595.1 ps before repair,
                -159.1 ps after (hold +1.1); func mode on placement estimates -61.3 ps
+
+Detailed routing in this pass
+=============================
+
+Bank-8 detailed route, eight threads, violations after each pass (21:22, pass 41 of at most 64)::
+
+    28116 9926 9287 2179 1451 1155 963 804 623 519 479 375 345 274 217 212 135 280 102 68
+    31 26 26 26 26 46 25 20 20 7 7 7 6 6 6 6 6 6 6 6 6
+
+The first four passes took 17, 25, 23 and 18 minutes, the later ones one to twelve minutes each on
+about one core (cpu time equal to elapsed time), and since pass 33 six violations stay put::
+
+    Viol/Layer          M2     M3
+    Metal Spacing        0      2
+    Short                3      1
+
+Repacker-6 detailed route, eight threads, passes of 31, 38, 31 and 28 minutes and then 11 to 15::
+
+    20600 5834 5074 1098 679 582 493 449 421 365 306
+
+Neither route had ended when this pass had to land, and a stop ends every run, so neither level has
+a routed database from this pass; both keep their global-route checkpoint (5_1_grt.odb) outside the
+repository. The next pass should not spend four hours in one detailed route again: the route stage
+is to be split at that checkpoint so that a detailed route can be restarted alone, with a pass limit
+and the last violations left to a scripted repair on the routed database, and the rebuild for review
+row L2 (fewer hold buffers at the partition inputs) also takes cells out of the crowded input bands.
+
+The trial top's detailed route was stopped before it began, to leave the memory and cores to the
+two partitions (the three routes together held 44 GB of the machine's 47).
