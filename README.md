@@ -10,12 +10,12 @@ carries one engine per radio.
 <img src="runs/pictures/mre_top_place.png" width="560" alt="mre_top placed: four banks about the spine, the repacker and the group-frame table at the east end">
 
 **Status: not signed off.** Every level is placed at full size on its designed floorplan, and the
-testbench passes on the RTL with every throughput goal met. The bank's detailed route finished in run
-bank-8 (BANK_ROUTE_RESULT). The repacker (run repacker-6, with the intake fix of review row L1) routes
-globally with no overflow and was still in detailed routing at the end of this pass. The top has a
-trial tree and global route on views of the partitions' tree-stage databases (run top-3). No whole
-`signoff run` has been made on any level yet, so no check after layout has been judged. The open items
-stand in `signoff/pending` and in the table below.
+testbench passes on the RTL with every throughput goal met. The bank's detailed route (run bank-8)
+was down to six violations after 41 of its 64 passes but had not ended when this pass landed. The
+repacker (run repacker-6, with the intake fix of review row L1) routes globally with no overflow and
+was still in detailed routing. The top has a trial tree and global route on views of the partitions'
+tree-stage databases (run top-3). No whole `signoff run` has been made on any level yet, so no check
+after layout has been judged. The open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
