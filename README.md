@@ -69,7 +69,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in
   `build/handoff/`.
 - `make LEVEL-synth`, `LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-final` run one level's stages;
-  `THREADS` (default 4) pins the thread count so that runs repeat.
+  `THREADS` (default 4) pins the thread count so that runs repeat, and `ROUTE_THREADS` (default 8)
+  that of the route stage, where detailed routing takes most of a level's time.
 
 `build/` is where every result goes. Keep it as a link to a folder outside the checkout.
 
