@@ -19,6 +19,9 @@ set seq_lib [lindex $map_libs end]
 foreach lib $map_libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
+# The clock gate wrapper instantiates the LVT gate, since clock cells are LVT (Specification, Clock
+# tree), so the LVT sequential cells are known too; mapping still uses the RVT ones alone.
+read_liberty -overwrite -setattr liberty_cell -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # The top elaborates the partitions' sources before it takes them as black boxes, so their
 # memories must be known cells there too.
