@@ -66,7 +66,11 @@ set input_delay [expr {$clk_period - 250}]
 set output_delay [expr {$clk_period - 150}]
 
 set_input_delay {*}$core -max $input_delay [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+# The top guarantees each input a minimum delay of 50 ps after the mean clock arrival: its driving
+# register's clock-to-output and the spine wire, which the top's own hold repair meets against the
+# hold arcs of this level's timing view (Specification, Port budgets; design review row L2).
+set input_hold 50
+set_input_delay {*}$core -min $input_hold [all_inputs -no_clocks]
 set_output_delay {*}$core -max $output_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 

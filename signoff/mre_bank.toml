@@ -40,14 +40,14 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7916]
+input_ns = [0.05, 0.7916]
 output_ns = [0.0, 0.8916]
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.75]
+input_ns = [0.05, 9.75]
 output_ns = [0.0, 9.85]
 load_ff = 4.0
 
