@@ -265,11 +265,13 @@ are selected with ``+test=NAME``.
        register clocked after the mean needs hold buffers at FF, and each costs about 55 ps at SS
        inside the 250 ps input budget.
      - serious
-     - Open. The hold budget moves to the top, where the spine has about 550 ps of setup room: each
-       partition input gets a minimum delay that the top guarantees (its driving register's
-       clock-to-output and wire), and the top's own hold repair meets it. Needs a rebuild of both
-       partitions.
-     - run repacker-6 (``runs/route.rst``)
+     - Fixed in this pass: each partition input gets a minimum delay of 50 ps that the top guarantees
+       (its driving register's clock-to-output and wire), and the top's own hold repair meets the hold
+       arcs of the partitions' timing views (Specification, Port budgets between levels). After the
+       tree the repacker needed 1,126 hold buffers, not 3,342, and its setup went from -97.1 to
+       -38.5 ps (run repacker-7); the bank needed 611 (run bank-9). Whether the top meets the 50 ps
+       is read in its own hold timing and in flat timing.
+     - runs repacker-6, repacker-7 and bank-9 (``runs/route.rst``)
 
    * - L3
      - Found by reading the netlists against the specification (Clock tree): the clock gate wrapper
@@ -278,9 +280,10 @@ are selected with ``+test=NAME``.
        scale with the corner unlike the LVT buffers around them, which is consistent with the intake
        registers of row L1 arriving early at SS and late at FF; this has not been measured apart.
      - moderate
-     - Open. The wrapper takes the LVT gate; this changes the netlists of both partitions and the top,
-       so it goes with the rebuild for row L2.
-     - none yet
+     - Fixed in this pass: the wrapper instantiates ``ICGx1_ASAP7_75t_L``; synthesis knows the LVT
+       sequential cells for it and still maps with RVT ones. The bench passes with it. Both partitions
+       and the top were rebuilt (runs bank-9, repacker-7, top-4).
+     - runs bank-9, repacker-7 (``runs/route.rst``); bench ``signoff run --only bench``
    * - L4
      - Found in layout (trial top, run top-3). With the scan enable given 40% of the period as its
        input budget in the flow mode, repair at global route chased scan-enable paths to 3,600 scan

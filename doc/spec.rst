@@ -775,6 +775,14 @@ period, 30 ps go to setup uncertainty and about 60 ps to the clock arrival diffe
 ends, which leaves about 550 ps for the top's wire and repeaters. The longest hop, from a bank in the
 first column to the repacker, is about 170 um. These budgets go into each partition's constraints.
 
+The hold budget is the top's. A partition input may change no earlier than 50 ps after the partition's
+mean clock arrival: the top's driving register gives its clock-to-output and the spine wire, and the
+top's own hold repair meets the hold arcs of the partition's timing view, where the spine has setup room
+to spare. A partition therefore repairs hold on its inputs against a minimum input delay of 50 ps, not
+of 0, which would ask for about 55 ps of hold buffering at FF on every input register clocked after the
+mean and cost each such path its share of the 250 ps input budget at SS. Outputs keep a minimum output
+delay of 0.
+
 Clock tree
 ==========
 
@@ -784,7 +792,8 @@ level, read in the flat design with the 5% late derate at SS. Skew within the do
 
 * The top's tree takes 230 ps from the pin to each partition's clock pin, and each partition's tree 280
   ps to its sinks. The 510 ps become 536 ps with the derate, which leaves 59 ps under the cap.
-* Clock buffers and gates are LVT, because an RVT tree inside a bank alone comes to about 350 ps at SS.
+* Clock buffers and gates are LVT (the gate wrapper instantiates ``ICGx1_ASAP7_75t_L``), because an RVT
+  tree inside a bank alone comes to about 350 ps at SS.
   Clock wires are estimated on M5.
 * Both partitions are built to the same 280 ps target. The repacker has the lighter clock load and is
   padded to the bank's figure. The top balances its own flops to 510 ps, the partitions' sink latency.
