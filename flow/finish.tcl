@@ -90,8 +90,10 @@ if {$step eq "gds"} {
   }
   foreach macro $level_macros {
     lappend lefs [macro_lef $macro]
-    if {[file exists $build_root/$macro/6_final.gds]} {
-      lappend layouts $build_root/$macro/6_final.gds
+    # A partition's layout is always its final GDS in the build folder, also where the top was
+    # built on early views (PARTITION_VIEW_DIR).
+    if {[file exists $::env(BUILD_ROOT)/$macro/6_final.gds]} {
+      lappend layouts $::env(BUILD_ROOT)/$macro/6_final.gds
     }
   }
 

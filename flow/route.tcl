@@ -70,38 +70,6 @@ global_connect
 check_placement
 
 # CHECKPOINT BEFORE DETAILED ROUTE
-# Detailed routing is most of the stage, so the globally routed, repaired and filled database is
-# kept beside the output. A detailed route can be looked at or restarted from it.
-write_db [file join $build 5_1_grt.odb]
-
-# DETAILED ROUTE
-# The layer range comes from set_routing_layers above. This release stops with DRT-0509 when
-# detailed_route is given its own bottom and top layers.
-detailed_route -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \
-  -droute_end_iter 64 -verbose 1
-
+# Detailed routing is most of a level's run time, so it is a stage of its own (flow/drt.tcl) that
+# starts from this globally routed, repaired and filled database.
 write_db $::env(OUTPUT)
-
-# ROUTE CHECKS
-# The database is written first, so a failed route can still be looked at.
-check_antennas -report_file $build/5_route_antennas.rpt
-set drc_count 0
-if {[file exists $build/5_route_drc.rpt]} {
-  set report [open $build/5_route_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-puts "ROUTE violations $drc_count"
-if {$drc_count > 0} {
-  error "route: $drc_count detailed routing violations, see $build/5_route_drc.rpt"
-}
-if {![design_is_routed]} {
-  error "route: the design has unrouted nets"
-}
-
-# REPORT
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area

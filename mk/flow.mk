@@ -79,10 +79,15 @@ $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call run_stage,$$($(1)_CTS),$(1),3_place.odb)
 
-$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/4_cts.odb FORCE
+$$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call stamp,flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb)
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
+	$$(call run_stage,route,$(1),4_cts.odb)
+
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call stamp,flow/drt.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_1_grt.odb)
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
-	$$(call run_stage,route,$(1),4_cts.odb,,$(ROUTE_THREADS))
+	$$(call run_stage,drt,$(1),5_1_grt.odb,,$(ROUTE_THREADS))
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb FORCE
 	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_route.odb)
@@ -105,11 +110,12 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_views.stamp
 	  $(OPENROAD) flow/finish.tcl -log $$(@D)/logs/6_gds.log > /dev/null
 	mv $$@.tmp $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-grt: $$($(1)_DIR)/5_1_grt.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
 $(1)-views: $(1)-final $$(foreach corner,slow typical fast,$$($(1)_DIR)/6_final_$$(corner).lib)
@@ -123,14 +129,39 @@ define run_stage
 	mv $@.tmp $@
 endef
 
+# The top reads the partitions' final views from the build folder. PARTITION_VIEW_DIR=$(BUILD)/early
+# gives it views written from the partitions' tree-stage databases instead, so that the top can be
+# built while the partitions are routed; its timing against them is an estimate.
+PARTITION_VIEW_DIR ?= $(BUILD)
 PARTITION_VIEWS := $(foreach level,mre_bank mre_repacker,\
-  $(BUILD)/$(level)/6_final.lef $(foreach corner,slow typical fast,$(BUILD)/$(level)/6_final_$(corner).lib))
+  $(PARTITION_VIEW_DIR)/$(level)/6_final.lef \
+  $(foreach corner,slow typical fast,$(PARTITION_VIEW_DIR)/$(level)/6_final_$(corner).lib))
 
-PARTITION_CHAINS := $(BUILD)/mre_bank/scan_chains.txt $(BUILD)/mre_repacker/scan_chains.txt
+PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
+  $(PARTITION_VIEW_DIR)/mre_repacker/scan_chains.txt
 
 $(eval $(call level_rules,mre_bank,,))
 $(eval $(call level_rules,mre_repacker,,))
 $(eval $(call level_rules,mre_top,$(PARTITION_VIEWS),$(PARTITION_CHAINS)))
+ifneq ($(PARTITION_VIEW_DIR),$(BUILD))
+mre_top_ENV += PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
+endif
+
+# EARLY PARTITION VIEWS
+EARLY := $(BUILD)/early
+$(EARLY)/%/6_final.lef: $(BUILD)/%/4_cts.odb
+	@mkdir -p $(@D)/logs
+	LEVEL=$* SDC_FILE=constraints/$*.sdc $(FLOW_ENV) INPUT=$< OUTPUT=$@.tmp EARLY_STEP=lef \
+	  $(OPENROAD) flow/early_views.tcl -log $(@D)/logs/lef.log > /dev/null
+	mv $@.tmp $@
+$(EARLY)/%/scan_chains.txt: $(BUILD)/%/4_cts.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/scan_chains.txt $@
+$(foreach level,mre_bank mre_repacker,$(foreach corner,slow typical fast,\
+  $(eval $(EARLY)/$(level)/6_final_$(corner).lib: $(BUILD)/$(level)/4_cts.odb ; \
+	@mkdir -p $$(@D)/logs && LEVEL=$(level) SDC_FILE=constraints/$(level).sdc $(FLOW_ENV) \
+	  INPUT=$$< OUTPUT=$$@.tmp EARLY_STEP=$(corner) $(OPENROAD) flow/early_views.tcl \
+	  -log $$(@D)/logs/$(corner).log > /dev/null && mv $$@.tmp $$@)))
 
 $(BUILD)/%/scan_chains.txt: $(BUILD)/%/3_2_scan.odb ;
 $(BUILD)/mre_top/6_views.stamp: $(BUILD)/mre_bank/6_final.gds $(BUILD)/mre_repacker/6_final.gds
