@@ -5,7 +5,8 @@ comma := ,
 CI_MUTANTS ?= 1
 # Steps run side by side, each sign-off run on four cores and the flow on THREADS.
 CI_JOBS    ?= 4
-CI_GROUPS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# Coverage runs on every level: 90% of lines and branches over all bench runs.
+CI_GROUPS  := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_DIR    := $(BUILD)/ci
 CI_PLACED := $(BUILD)/mre_bank/3_place.odb
