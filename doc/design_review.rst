@@ -268,8 +268,8 @@ are selected with ``+test=NAME``.
      - Fixed in this pass: each partition input gets a minimum delay of 50 ps that the top guarantees
        (its driving register's clock-to-output and wire), and the top's own hold repair meets the hold
        arcs of the partitions' timing views (Specification, Port budgets between levels). After the
-       tree the repacker needed 1,126 hold buffers, not 3,342, and its setup went from -97.1 to
-       -38.5 ps (run repacker-7); the bank needed 611 (run bank-9). Whether the top meets the 50 ps
+       tree the repacker needed 1,066 hold buffers, not 3,342, and its setup went from -97.1 to
+       -33.7 ps (run repacker-7); the bank needed 611 (run bank-9). Whether the top meets the 50 ps
        is read in its own hold timing and in flat timing.
      - runs repacker-6, repacker-7 and bank-9 (``runs/route.rst``)
 
@@ -293,6 +293,24 @@ are selected with ``+test=NAME``.
      - Fixed: in the flow mode the top's scan_en gets the whole period, as the partitions' does. The
        trial top was placed again from global placement.
      - run top-3 (``runs/route.rst``)
+   * - L5
+     - Found by the scan shift simulation on the bank's tree-stage netlist (run bank-9). The scan
+       enable tree named each buffer like its output net, and a Verilog module has one scope for
+       both, so the written netlist did not compile (``'scan_enable_0_0' has already been declared``).
+     - serious
+     - Fixed: the buffers are named ``scan_enable_buf_*`` (flow/scan.tcl). The netlist written after
+       the scan stage has no name that is both an instance and a net or port.
+     - ``scripts/scan_shift.sh`` on run bank-9's tree-stage netlist (``runs/checks.rst``)
+   * - L6
+     - Found the same way, once the netlist compiled: every chain came out random. Synthesis drives
+       each tied-low ``scan_out`` through a tie cell and a buffer; stitching moved the port to the
+       chain's last flop but left the buffer, whose net kept the port's name, and ``write_verilog``
+       then gave the port a second driver (the buffer beside ``assign scan_out[0] = ...``).
+     - serious
+     - Fixed: a net left with no load loses its tie cells and the buffers or inverters between them
+       and the port, in turn (flow/scan.tcl). The chains of the bank's tree-stage netlist then shift
+       256 bits each, and a copy with chain 0's input cut fails.
+     - ``scripts/scan_shift.sh`` on run bank-9's tree-stage netlist (``runs/checks.rst``)
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

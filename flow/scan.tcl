@@ -166,6 +166,10 @@ proc snake_order {list band} {
 }
 
 # A tie cell left driving nothing once a chain takes over its net is removed with the net.
+# A net left with no load and no port loses its drivers: tie cells, and the buffers or inverters
+# that synthesis put between a tie and an output port, whose input nets are then dropped in turn.
+# Left in place, such a buffer keeps a net of the port's name, which write_verilog gives as a
+# second driver of the port.
 proc drop_dangling_ties {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
@@ -175,13 +179,23 @@ proc drop_dangling_ties {net} {
       return
     }
   }
+  set inputs {}
   foreach iterm [$net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      lappend inputs $input
     }
   }
   if {[llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    drop_dangling_ties $input
   }
 }
 
@@ -347,7 +361,9 @@ proc buffer_level {net loads fanout band level} {
   for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
     set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
     set index [llength $drivers]
-    set buffer [odb::dbInst_create $block $master scan_enable_${level}_$index]
+    # A Verilog module has one scope for instances and nets, so the buffer and its output net
+    # must not share a name.
+    set buffer [odb::dbInst_create $block $master scan_enable_buf_${level}_$index]
     set output [odb::dbNet_create $block scan_enable_${level}_$index]
     [$buffer findITerm Y] connect $output
     [$buffer findITerm A] connect $net

@@ -39,9 +39,27 @@ Not yet seen to fail
 
 - Flat timing (``scripts/flat_timing.tcl``): it reads the final netlists and parasitics that a whole
   sign-off run of every level writes, and no level has one yet.
-- Scan shift (``scripts/scan_shift.sh``): it failed on an earlier placed bank netlist, where every
-  scan_out had a second driver (a real fault, since fixed in the flow), but it has not been run on a
-  final netlist or on a deliberately broken chain.
+
+Scan shift (``scripts/scan_shift.sh``)
+======================================
+
+On a netlist written from the bank's tree-stage database (run bank-9, after the fixes of review rows
+L5 and L6) every chain shifts 256 random bits; in a copy whose chain 0 input was cut (``.SI(scan_in[0])``
+of its first flop replaced by ``1'b0``, a sed line outside the repository) the script fails and exits 1::
+
+    SCAN mre_bank: 4484 scan flops on 4 chains
+    SCAN PASS chain 0: 1122 flops, 256 bits shifted, not inverted
+    ...
+    SCAN PASS all 4 chains
+
+    SCAN FAIL chain 0: 129 of 256 bits wrong, and the output repeats the input at no delay
+    SCAN PASS chain 1: 1122 flops, 256 bits shifted, not inverted
+    ...
+    SCAN FAIL mre_bank: a chain lost or inverted bits
+
+Before those fixes the same netlist did not compile (a scan enable buffer named like its net) and
+then failed on every chain (a second driver on each ``scan_out``): real faults, both found by this
+script. These runs are on a tree-stage netlist; the final netlists are judged by ``make signoff``.
 
 Floorplan and scan targets (``scripts/check_floorplan.tcl``)
 ============================================================
