@@ -190,3 +190,61 @@ row L2 (fewer hold buffers at the partition inputs) also takes cells out of the 
 
 The trial top's detailed route was stopped before it began, to leave the memory and cores to the
 two partitions (the three routes together held 44 GB of the machine's 47).
+
+Third pass: bank-9, repacker-7 and top-4, the first whole route
+================================================================
+
+This pass rebuilt every level from synthesis with the LVT clock gate (review row L3) and a 50 ps
+minimum input delay on the partitions' inputs (row L2). The flow now routes in two stages: global
+route, repair and fill end at ``5_1_grt.odb``, and detailed routing (``flow/drt.tcl``) starts from
+it with at most 14 search-and-repair passes, then writes the database with what is left, so that the
+level can be finished and judged. The top was built at the same time on views written from the
+partitions' tree-stage databases (``PARTITION_VIEW_DIR=build/early``).
+
+.. list-table:: Before and after the hold budget moved to the top (slow corner, after the tree)
+   :header-rows: 1
+
+   * - level
+     - run
+     - hold buffers
+     - WNS ps
+     - TNS ns
+     - hold ps
+   * - repacker
+     - repacker-6
+     - 3,342
+     - -97.1
+     - -14.6
+     - +7.3
+   * - repacker
+     - repacker-7
+     - 1,066
+     - -33.7
+     - -3.1
+     - +9.6
+   * - bank
+     - bank-9
+     - 611
+     - -41.5
+     - -0.7
+     - +8.5
+
+Trees: the bank's sinks arrive at 247.1 ps mean (224.6 to 264.9), the repacker's at 267.2 ps (221.7
+to 298.6), so the two partitions differ by 20 ps where the specification builds both to one target.
+
+Detailed routing, violations after each pass::
+
+    bank-9      26249 8230 7902 1745 928 665 454 251 224 138 104 104 46 41 31     62 min
+    repacker-7  17150 3859 3310 595 369 314 282 239 163 148 114 44 18 13 12       143 min
+    top-4       7474 750 468 32 22 22 16 16 16 16 16                              34 min
+
+The bank's 31 violations (7 shorts, 15 end-of-line keep-outs, 5 spacings, 2 cut spacings, 2
+end-of-line spacings) lie, but for one, within 10 um of (110, 6) um, where the spine-edge pins
+crowd M2 to M4. The repacker's 12 are spacings on M3 and M5 at its west pin edge and above its
+queue memories. All 16 of the top's lie on one line, y = 100.1 um on M5 and M6, the spine edge of
+the lower banks, where the top's wires meet the partitions' pins.
+
+A rip-up and reroute of the nets that the bank's violations name (a script tried outside the flow)
+stopped twice with DRT-1231, a pin without access point (``a3_failed[58]_reg/SE``) on a net that was
+not ripped up, once with the 21 named nets and once with 289 nets of their cells. It is not in the
+flow; the next pass needs it, or the pin band widened.

@@ -1,0 +1,23 @@
+name,figure,value
+mre_bank,bench_ba_merges_per_kcycle,500
+mre_bank,bench_bank0_extract_per_kcycle,888
+mre_bank,bench_bank1_extract_per_kcycle,888
+mre_bank,bench_bank2_extract_per_kcycle,888
+mre_bank,bench_bank3_extract_per_kcycle,888
+mre_bank,bench_descriptors_budget_per_kcycle,571
+mre_bank,bench_descriptors_per_kcycle,1000
+mre_bank,bench_first_copy_latency_cycles,10
+mre_bank,bench_first_copy_request_gap_cycles,7
+mre_bank,bench_queue_intake_per_kcycle,4000
+mre_bank,cell_area_um2,5585.34
+mre_bank,core_area_um2,12387.2
+mre_bank,die_area_um2,12878.2
+mre_bank,excepted_endpoints,0
+mre_bank,exceptions,2
+mre_bank,hold_slack_ns,0.008174
+mre_bank,period_ns,1.0416
+mre_bank,power_mw,27.3323
+mre_bank,setup_slack_ns,-0.073559
+mre_bank,synth_cells,37944
+mre_bank,timed_endpoints,19620
+mre_bank,wire_length_um,339432
