@@ -76,3 +76,12 @@ views: $(addsuffix -views,$(LEVELS))
 	  cp $$spefs $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*
+
+# LAYOUT PICTURES
+# Each level's final database as runs/pictures/LEVEL_route.png, drawn off-screen by scripts/picture.tcl
+# and reduced to 1000 pixels and 64 colours by ImageMagick.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_route.png)
+runs/pictures/%_route.png: $(BUILD)/%/6_final.odb
+	QT_QPA_PLATFORM=offscreen INPUT=$< PICTURE=$(BUILD)/$*/6_final.png $(ODB_TCL) scripts/picture.tcl
+	convert $(BUILD)/$*/6_final.png -resize 1000x -colors 64 $@
