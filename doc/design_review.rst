@@ -311,6 +311,18 @@ are selected with ``+test=NAME``.
        and the port, in turn (flow/scan.tcl). The chains of the bank's tree-stage netlist then shift
        256 bits each, and a copy with chain 0's input cut fails.
      - ``scripts/scan_shift.sh`` on run bank-9's tree-stage netlist (``runs/checks.rst``)
+   * - L7
+     - Found by sign-off on the routed repacker (run repacker-7): equivalence reports the clock pins
+       of ``u_queue0`` and ``u_queue1`` different from the synthesized netlist, and the workload
+       on the final netlist loses station 7's retries. The tree stage hangs each memory clock pin on
+       a buffer fed from the nearest register leaf of the same clock port, and for these two
+       memories that leaf was behind a clock gate, so the queues were written only in the cycles
+       when that gate was on.
+     - critical
+     - Fixed in the flow for the next build: a memory is hung only on a leaf whose buffers lead back
+       to the memory's own clock net (flow/cts.tcl, and the same in the top's tree script). The
+       routed repacker of this pass keeps the fault; its netlist is not used for hand-off.
+     - run repacker-7 sign-off (equiv, power); the next repacker build
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -60,7 +60,28 @@ proc clock_port {net} {
   return ""
 }
 
+# Walks from a clock net back through buffers alone to the net that a clock gate, a port or other
+# logic drives: the clock that the net carries, gated or not.
+proc clock_source {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # REGISTER LEAVES
+# A memory is hung only on a leaf that carries its own clock. The nearest leaf of the same port
+# can sit behind a clock gate, and a memory clocked there loses every cycle in which that gate is
+# off (run repacker-7).
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_buffers} {
@@ -72,7 +93,8 @@ foreach inst [$block getInsts] {
   }
   foreach load [[$output getNet] getITerms] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list $inst [clock_port [[$inst findITerm A] getNet]]]
+      set input [[$inst findITerm A] getNet]
+      lappend leaves [list $inst [clock_port $input] [[clock_source $input] getId]]
       break
     }
   }
@@ -87,14 +109,15 @@ set memory_buffers {}
 foreach entry $memory_clock_pins {
   lassign $entry iterm root
   set domain [clock_port $root]
+  set source [[clock_source $root] getId]
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   set nearest_distance 0
   foreach leaf $leaves {
-    lassign $leaf inst port
-    if {$port ne $domain} {
+    lassign $leaf inst port leaf_source
+    if {$port ne $domain || $leaf_source != $source} {
       continue
     }
     lassign [$inst getLocation] bx by
