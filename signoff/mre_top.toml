@@ -46,6 +46,8 @@ name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
 # CROSSINGS
+# Registers are named by instance. Every flop drives only QN, so the net that carries a register's
+# name is an inverter's output and not the register's.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -58,22 +60,22 @@ reason = "the ring reset pin is asynchronous and is sampled only by the two flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.request_level"]
+from = ["u_crossing.request_level_reg"]
 reason = "the ring request is a level held until the acknowledge returns, taken into clk by the two flops of u_crossing.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.acknowledge"]
+from = ["u_crossing.acknowledge_reg"]
 reason = "the core acknowledge is a level held until the request falls, taken into ring_clk by the two flops of u_crossing.u_acknowledge_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.request_hold"]
+from = ["u_crossing.request_hold[*]_reg"]
 reason = "the ring word is loaded at the edge where the request rises and held until the acknowledge returns, and clk loads it only when the synchronized request starts an access"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.response_hold"]
+from = ["u_crossing.response_hold[*]_reg"]
 reason = "the response is loaded at the edge where the acknowledge rises and held until the next access, and ring_clk loads it only when the synchronized acknowledge arrives"
 
 # POWER
