@@ -21,3 +21,24 @@ mre_bank,setup_slack_ns,-0.073559
 mre_bank,synth_cells,37944
 mre_bank,timed_endpoints,19620
 mre_bank,wire_length_um,339432
+mre_repacker,bench_ba_merges_per_kcycle,500
+mre_repacker,bench_bank0_extract_per_kcycle,888
+mre_repacker,bench_bank1_extract_per_kcycle,888
+mre_repacker,bench_bank2_extract_per_kcycle,888
+mre_repacker,bench_bank3_extract_per_kcycle,888
+mre_repacker,bench_descriptors_budget_per_kcycle,571
+mre_repacker,bench_descriptors_per_kcycle,1000
+mre_repacker,bench_first_copy_latency_cycles,10
+mre_repacker,bench_first_copy_request_gap_cycles,7
+mre_repacker,bench_queue_intake_per_kcycle,4000
+mre_repacker,cell_area_um2,5475.5
+mre_repacker,core_area_um2,9937.73
+mre_repacker,die_area_um2,10424.8
+mre_repacker,excepted_endpoints,0
+mre_repacker,exceptions,2
+mre_repacker,hold_slack_ns,0.004494
+mre_repacker,period_ns,1.0416
+mre_repacker,setup_slack_ns,-0.033152
+mre_repacker,synth_cells,30138
+mre_repacker,timed_endpoints,26338
+mre_repacker,wire_length_um,242918
