@@ -1,12 +1,13 @@
 set_units -time ps -capacitance fF
 
 # Sign-off names the mode. Without it the flow gets functional periods with scan_en left free, so that
-# shift paths are repaired for hold along with the rest.
+# shift paths are repaired for hold along with the rest. The flow writes the engine's timing views in
+# mode view, which is func without a driving cell on the clock ports.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {flow func shift}} {
+if {$mode ni {flow func shift view}} {
   error "mre_top.sdc: unknown mode $mode"
 }
 
@@ -26,7 +27,7 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # MODE
-if {$mode eq "func"} {
+if {$mode in {func view}} {
   # Scan enable is held low in functional operation, which selects the data input of every scan flop.
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -36,7 +37,10 @@ if {$mode eq "shift"} {
 }
 
 # ENVIRONMENT
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {$mode ne "view"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 5 [all_outputs]
 
 # DERATES

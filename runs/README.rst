@@ -227,6 +227,60 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 
      - 
+   * - bank-9
+     - bank, f10d582 RTL (LVT gate), 50 ps input hold budget
+     - 4_cts
+     - -41.5
+     - -0.7
+     - +8.5
+     - 
+     - 
+     - 8,964
+   * - bank-9
+     - bank, same
+     - 6_final, signoff (func, SS and FF)
+     - -73.6
+     - -3.8
+     - +8.2
+     - 0
+     - 31
+     - 8,974
+   * - repacker-7
+     - repacker, f10d582 RTL, 50 ps input hold budget
+     - 4_cts
+     - -33.7
+     - -3.1
+     - +9.6
+     - 
+     - 
+     - 7,006
+   * - repacker-7
+     - repacker, same (memory clocks behind a gate, L7)
+     - 6_final, signoff (func, SS and FF)
+     - -33.2
+     - -3.2
+     - +4.5
+     - 0
+     - 12
+     - 7,043
+   * - top-4
+     - top on early views of bank-9 and repacker-7
+     - 4_cts (flow mode)
+     - +1.9
+     - 0.0
+     - +10.0
+     - 
+     - 
+     - 68,322
+   * - top-4
+     - top, same, judged on the final partition views
+     - 6_final, signoff (func, SS and FF)
+     - -83.7
+     - -2.3
+     - -33.5
+     - 0
+     - 16
+     - 68,448
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -26,19 +26,38 @@ repository) it fails and exits 1::
     VT FAIL mre_bank SLVT 100.0% (limit 28%), 45744 cells: RVT 0, LVT 0, SLVT 45744
     VT FAIL design SLVT 77.0% (limit 28%), 239721 cells: RVT 49022, LVT 6006, SLVT 184693
 
-These are tree-stage figures, not the final share, which the whole ``make signoff`` run measures on
-the final databases.
+These are tree-stage figures. On the final databases of bank-9, repacker-7 and top-4 it passes::
+
+    VT PASS design SLVT 3.5% (limit 28%), 236505 cells: RVT 197714, LVT 30591, SLVT 8200
+
+Utilization on the same final databases (the script judges the floorplan figure and reports the final
+one)::
+
+    UTILIZATION PASS mre_bank floorplan 54.0% (target 54% +/- 1), 37971 cells, 4881.6 of 9040.9 um2
+    UTILIZATION REPORT mre_bank final 61.8%, 45157 cells, 5585.3 of 9040.9 um2
+    UTILIZATION PASS mre_repacker floorplan 55.8% (target 56% +/- 1), 30149 cells, 4710.1 of 8437.5 um2
+    UTILIZATION REPORT mre_repacker final 64.9%, 36838 cells, 5475.5 of 8437.5 um2
 
 Four-state reset (``scripts/xreset.sh``)
 ========================================
 
 Seen to fail with the reset of ``ba_ready`` removed in a copy of the RTL (``runs/bench.rst``).
 
-Not yet seen to fail
-====================
+Flat timing (``scripts/flat_timing.tcl``)
+=========================================
 
-- Flat timing (``scripts/flat_timing.tcl``): it reads the final netlists and parasitics that a whole
-  sign-off run of every level writes, and no level has one yet.
+Its first run, on the final netlists and sign-off parasitics of top-4, bank-9 and repacker-7, fails
+in three of its four runs and exits 1, on real misses of this pass::
+
+    FLAT FAIL func slow setup -83.7 ps (TNS -12259.9), hold 11.2 ps (TNS 0.0)
+    FLAT FAIL insertion 628.1 ps at sent_valid_reg/CLK (limit 595), earliest 385.5 ps at setup_valid[2]_reg/CLK, over 27890 pins
+    FLAT FAIL skew 242.6 ps (limit 100)
+    FLAT FAIL func fast setup 201.2 ps (TNS 0.0), hold -42.5 ps (TNS -3793.5)
+    FLAT FAIL shift fast setup 676.0 ps (TNS 0.0), hold -43.7 ps (TNS -3874.5)
+    FLAT FLAT TIMING PASS shift slow
+
+Every loaded net was annotated in all four runs. The repacker's netlist in these runs carries the
+memory clock fault of review row L7, so its figures change once the repacker is rebuilt.
 
 Scan shift (``scripts/scan_shift.sh``)
 ======================================
@@ -59,7 +78,8 @@ of its first flop replaced by ``1'b0``, a sed line outside the repository) the s
 
 Before those fixes the same netlist did not compile (a scan enable buffer named like its net) and
 then failed on every chain (a second driver on each ``scan_out``): real faults, both found by this
-script. These runs are on a tree-stage netlist; the final netlists are judged by ``make signoff``.
+script. On the final netlists of bank-9, repacker-7 and top-4 every chain shifts: 4 chains of 1,118
+to 1,122 flops in the bank, 4 in the repacker, and 8 in the top with 28,059 scan flops in all.
 
 Floorplan and scan targets (``scripts/check_floorplan.tcl``)
 ============================================================

@@ -248,3 +248,26 @@ A rip-up and reroute of the nets that the bank's violations name (a script tried
 stopped twice with DRT-1231, a pin without access point (``a3_failed[58]_reg/SE``) on a net that was
 not ripped up, once with the 21 named nets and once with 289 nets of their cells. It is not in the
 flow; the next pass needs it, or the pin band widened.
+
+Sign-off of the first whole pass
+--------------------------------
+
+Each level was finished (extraction, abstract, GDS, and Liberty one corner a session) and judged by
+``signoff run signoff/LEVEL.toml -j 4 --record``, in both modes::
+
+    mre_bank      setup/func/SS -73.6 ps (282 endpoints), hold +8.2 ps, gatesim, equiv, crossings pass;
+                  routing 31, lvs 5 shorts, drc 3 x V1.S.2, slew 29 pins, IR 1.41% / 1.24%
+    mre_repacker  setup/func/SS -33.2 ps (361 endpoints), hold +4.5 ps; gatesim fails every run,
+                  equiv flags the clocks of u_queue0 and u_queue1 (review row L7); routing 12
+    mre_top       setup/func/SS -83.7 ps (87 endpoints), hold/func/FF -33.5 ps (227 endpoints),
+                  port skew 134 ps against 52 ps, routing 16, lvs 3 shorts, IR 2.67% on VSS
+
+The repacker's fault is in the flow, not the RTL: the tree stage hung the two memory clock pins on
+a buffer fed from the nearest register leaf of the port, and that leaf was behind a report stream's
+clock gate. The fix (a memory takes only a leaf that carries its own clock) was confirmed by running
+the repacker's tree stage alone (all four queue memories then on the port's tree, -33.1 ps, hold
++9.0 ps), but the repacker was not routed again in this pass.
+
+The top's four crossing entries named registers by their output nets, which are inverters' outputs
+here since every flop drives only QN; run top-4 found 76 unlisted crossings. With the instances named,
+``signoff run signoff/mre_top.toml --only crossings`` on the same netlist passes.
