@@ -18,8 +18,8 @@ fixed, but the repacker has not been rebuilt, so its layout is not fit for hand-
 and routed on views written from the partitions' tree-stage databases and judged against their final
 views; it misses setup by 84 ps and hold by 33 ps at FF, and its own clock sinks spread too far. The
 open items stand in `signoff/pending` and below. The RTL is not frozen: no run of this pass calls
-for an RTL change yet, but the top's RTL-to-netlist check leaves 117 registers of the descriptor stage
-unmatched, which must be traced before the RTL can be declared final.
+for an RTL change yet, but the top's RTL-to-netlist check leaves 117 registers, most of the descriptor stage,
+unmatched or different, which must be traced before the RTL can be declared final.
 
 ## Targets and results
 
