@@ -135,6 +135,23 @@ With the reset of ``ba_ready`` removed in a copy of the RTL it failed::
 The bank needed flat vectors in its extractor and field-by-field struct assignments before Icarus
 would elaborate it.
 
+Mutants after the LVT clock gate
+================================
+
+The clock gate wrapper's one changed line (review row L3) moved the top's draw, and the top now
+catches 25 of 30 where 26 are needed (the CI run of 39aa4e0, and run top-4)::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    survivor 2: mre_repacker_generator.sv:221 'issue && want_fresh' inverted (user_fresh_started)
+    survivor 15: mre_bank_release.sv:35 busy_station[14] inverted in the blocked mask
+    survivor 28: u_bank2.u_sent.enable stuck at 1 at the macro's ce_in
+    survivors 29 and 30: a clock inverted at an ICG's CLK pin and at the register file's wclk
+
+The bank's and the repacker's draws still pass, and control mutants pass at every level. Survivor 2
+changes which fresh frame of a user is marked as the start of a run, which the bench does not yet
+compare; a test for it is the next bench change. Until it lands, the miss stands in
+``signoff/pending`` (``mre_top:mutants:all``), so CI reports the top as open and not as failed.
+
 Protocol models
 ===============
 
