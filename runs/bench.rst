@@ -148,9 +148,23 @@ catches 25 of 30 where 26 are needed (the CI run of 39aa4e0, and run top-4)::
     survivors 29 and 30: a clock inverted at an ICG's CLK pin and at the register file's wclk
 
 The bank's and the repacker's draws still pass, and control mutants pass at every level. Survivor 2
-changes which fresh frame of a user is marked as the start of a run, which the bench does not yet
-compare; a test for it is the next bench change. Until it lands, the miss stands in
-``signoff/pending`` (``mre_top:mutants:all``), so CI reports the top as open and not as failed.
+leaves a user's first fresh copy after its retries without a reserved place in the repacker's queue
+of reports and queries to the bank, so under report pressure a fresh report can be lost and the same
+fresh SN offered again, which the specification forbids (Repacker, Requests). The added sequence
+``report_room`` (inside the ``requests`` run) fills bank 3's report queue with one-copy retry runs,
+then asks ten users for one fresh copy each while block acks slow that bank's report stream. On the
+RTL it passes with the queue at 7 or 8 of its 10 entries; with the mutant switched in by hand the queue
+overflows and the run fails (``station 224 fresh SN 2594, the next unused is 2595``). The top then
+catches 26 of 30::
+
+    PASS  mutants      2 of 2 items passed, 768 s
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+
+The bench's runs take 23.8 s together, up from 19.5 s. Survivors 15 and 28 stay: the first only
+holds back a RELEASE for another station while a job is worked, for which the specification sets no
+deadline, and the second adds reads to an idle memory whose data nothing uses. The queue of reports
+and queries has no overflow guard of its own and rests on the reservation count alone, and the
+specification does not give its depth; both are weaknesses of the design record, listed here.
 
 Protocol models
 ===============

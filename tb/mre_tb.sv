@@ -1779,6 +1779,50 @@ module mre_tb;
     check_counters();
   endtask
 
+  // Users of one fresh copy each behind users of many one-copy retry runs, all in one bank, while
+  // block acks slow that bank's report stream. The retry users fill the stream, so every fresh user
+  // has to wait for room for its report, and a lost report shows as a repeated fresh SN. Two long
+  // users of another bank go first, so that every query reaches the bank before the stream fills.
+  task automatic report_room();
+    int         long_users [$];
+    int         retry_users [$];
+    int         fresh_users [$];
+    int         busy [$];
+    long_users  = '{148, 149};
+    retry_users = '{212, 213, 214, 215};
+    for (int i = 0; i < 10; i++)
+      fresh_users.push_back(216 + i);
+    busy = '{228, 229};
+    setup_group({long_users, retry_users}, 12'($urandom()));
+    setup_group(busy, 12'($urandom()));
+    enqueue_frames(16, 20, 60);
+    settle();
+    serve_set({long_users, retry_users, busy}, 22'h3fffff);
+    setup_group(fresh_users, 12'($urandom()));
+    for (int round = 0; round < 3; round++) begin
+      int stations [$];
+      foreach (long_users[i])
+        send_ba(model.make_ba(long_users[i], model.ws[long_users[i]], 0,
+                              model.ack_bitmap(long_users[i], model.ws[long_users[i]], 0, unacked_fails(long_users[i], 16, 1))));
+      foreach (retry_users[i])
+        send_ba(model.make_ba(retry_users[i], model.ws[retry_users[i]], 0,
+                              model.ack_bitmap(retry_users[i], model.ws[retry_users[i]], 0, unacked_fails(retry_users[i], 8, 2))));
+      enqueue_frames(1, 20, 60);
+      settle();
+      stations = {long_users, retry_users, fresh_users};
+      foreach (stations[i])
+        send_request(make_request(stations[i], i, 22'h3fffff, i == stations.size() - 1));
+      step(30);
+      for (int i = 0; i < 200; i++) begin
+        int s;
+        s = busy[i % 2];
+        send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, '0)));
+      end
+      settle();
+    end
+    check_counters();
+  endtask
+
   // Every stride-th sent copy not yet acked
   function automatic bit [255:0] unacked_fails(int s, int count, int stride);
     bit [255:0] fails;
@@ -1836,6 +1880,7 @@ module mre_tb;
     query_burst();
     reply_reuse();
     report_pressure();
+    report_room();
     budget_stop_retries();
   endtask
 
@@ -3074,6 +3119,7 @@ module mre_tb;
       "query_burst":            begin start_engine(); query_burst(); end
       "reply_reuse":            begin start_engine(); reply_reuse(); end
       "report_pressure":        begin start_engine(); report_pressure(); end
+      "report_room":            begin start_engine(); report_room(); end
       "budget_stop_retries":    begin start_engine(); budget_stop_retries(); end
       "full_window_patterns":   begin start_engine(); full_window_patterns(); end
       "ahead_clears_window":    begin start_engine(); ahead_clears_window(); end

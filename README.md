@@ -41,7 +41,7 @@ unmatched or different, which must be traced before the RTL can be declared fina
 | SLVT share | at most 28% | 3.5% of 236,505 cells (bank 3.2%, repacker 6.2%, top 1.1%) | `scripts/vt_share.tcl` on the final databases |
 | scan chains | every chain shifts | passes at every level (4, 4 and 8 chains, 28,059 flops in the top) | `scripts/scan_shift.sh` on the final netlists |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | bank and repacker pass; top 25 of 30 after the LVT clock gate moved the draw (needs 26) | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | bank and repacker pass; top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles) | `scripts/xreset.sh` |
 | ECO instance count | at most 3% of the bank | not done | - |
 
@@ -103,7 +103,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   implant layers, and it must be rebuilt on the final views once the repacker is rebuilt. The top's
   own timing views fail, because its SDC has no `view` mode yet.
 - The partitions' ports are not buffered (signoff `electrical`), the bank and the top miss their IR
-  budgets, and the top's mutant score fell to 25 of 30 when the clock gate's line changed.
+  budgets.
 - The late change (ECO) has not been started, because it comes after sign-off.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
