@@ -6,7 +6,7 @@ The architecture plan was reviewed before any design work by reviewers who had n
 concrete cases through it. Rows R1 to R13 are the faults of the first review, and rows S1 to S6 those of
 a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1 to B4
 from the testbench. Rows D1 and D2 record later departures from the plan (reset behaviour and enqueue
-latency), and rows L1 to L11 faults found in layout and sign-off. Every fix is part of the Boarfish-MRE specification. Tests
+latency), and rows L1 to L13 faults found in layout and sign-off. Every fix is part of the Boarfish-MRE specification. Tests
 are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
@@ -369,6 +369,19 @@ are selected with ``+test=NAME``.
        ``su_valid``, the load enable of the set-up word, meets its budget that way. Synthesis gives
        39,920 cells, 1,973 more than with the gates. The routed bank of run bank-11 keeps the gates.
      - bench, coverage and mutants of the bank and the top's bench; the next bank build
+   * - L12
+     - Found at placement of the bank with the RTL of row L11 (run bank-12): ``ba_valid`` now reached
+       the load enables of all 558 entry registers of the block-ack buffer through a fan-out tree
+       inside its 250 ps input budget, and 1,893 endpoints missed after the placement repair
+       (-62 ps at the entries, -40.7 ns in all, with the clock still ideal).
+     - serious
+     - Fixed in the RTL: the entry at the write pointer loads the input word in every cycle in which
+       it is empty, so its enable comes from the buffer's own registers and ``in_valid`` only sets the
+       entry full. An empty entry's word is never used, and a word sent without a credit no longer
+       overwrites a waiting one. In run bank-13 synthesis gives 39,487 cells, placement misses by
+       9.4 ns in all (the outputs and input wires that the tree and route repairs mend), and global
+       route by -17.9 ps (-0.05 ns in all).
+     - bank bench, coverage and mutants (29 of 30, control 18 of 20 as before); run bank-13
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -25,10 +25,15 @@ module mre_bank_inbuf #(
 
   // ENTRIES
   // Both entries are on the ungated clock with a load enable. A clock gate is clocked near the root
-  // of the tree, so an input that drives its enable loses the insertion delay from its budget.
+  // of the tree, so an input that drives its enable loses the insertion delay from its budget. The
+  // entry at the write pointer loads the input word in every cycle in which it is empty, so the
+  // enable comes from the buffer's own registers: with in_valid in it, the input's 250 ps reached
+  // 558 load enables through a fan-out tree and missed by 62 ps at placement (run bank-12). An empty
+  // entry's word is never used: head_valid and the stale mark follow full. A word sent without a
+  // credit, into a full entry, is no longer written over the waiting one.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (in_valid && write_pointer == 1'(i)) begin
+      if (!full[i] && write_pointer == 1'(i)) begin
         entry[i] <= in_data;
       end
     end
