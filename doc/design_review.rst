@@ -336,7 +336,8 @@ are selected with ``+test=NAME``.
        of 156 ps and the worst clock-pin slew at TT fell from 326 to 56 ps.
      - tree stage on top-4's placement (``runs/route.rst``). Not effective after routing: in run top-5
        the branch nets that the tree builder now runs across ``u_repacker`` were routed round it,
-       and the descriptor stage was again clocked late (-190 ps of hold at global route). Open.
+       and the descriptor stage was again clocked late (-190 ps of hold at global route). Replaced
+       by row L13.
    * - L9
      - Found by sign-off's static IR check on the bank (run bank-9): 1.41% on VDD and 1.24% on VSS at
        ``u_wstate`` against the partition's 0.8%, every other cell under 0.5%. The register file is
@@ -382,6 +383,24 @@ are selected with ``+test=NAME``.
        9.4 ns in all (the outputs and input wires that the tree and route repairs mend), and global
        route by -17.9 ps (-0.05 ns in all).
      - bank bench, coverage and mutants (29 of 30, control 18 of 20 as before); run bank-13
+   * - L13
+     - Found at global route of run top-5 (row L8): ``u_repacker`` stands across most of the die's
+       height and no horizontal layer of the top runs over a partition, so every branch of the tree
+       between the top's sinks west and east of it was routed round it, about 100 ps a level at FF.
+       The tree zig-zagged across it three times to reach the descriptor stage (532 ps at FF), and
+       repacker outputs into those registers missed hold by 190 ps. The ring domain's synchronizer
+       had its first stage beside the ``ring_rst_n`` pin, 370 um from its second stage and from the
+       ring registers north of the repacker.
+     - serious
+     - Fixed in the top's tree script: the 1,577 sinks east of the repacker get a tree of their own
+       below a buffer in the east strip, fed by a trunk of repeaters through the channels round the
+       repacker's south end, and balanced against the rest of the top's tree at its root. The
+       ring_clk tree's root is fed by a trunk up the bank channel and the repacker's west channel,
+       and both synchronizer stages are moved to the ring registers before the tree is built. On
+       early partition views (trial of this pass) global route before repair gives the top's clk
+       sinks 235 to 302 ps at FF (mean 263) and 437 to 544 ps at SS, ring_clk 311 to 318 ps at SS,
+       and after the repair -68.7 ps of setup and +10.1 ps of hold.
+     - trial top on early views of bank-11 and repacker-9 (``runs/route.rst``); run top-6
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

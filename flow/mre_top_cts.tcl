@@ -41,9 +41,132 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RING RESET SYNCHRONIZER
+# The ring domain's registers stand north of the repacker, beside the ring pins, while ring_rst_n
+# enters at the south centre. Placed by its input, the synchronizer's first stage sat beside that
+# pin, a whole ring_clk tree and 370 um of wire from its second stage (run top-5). Both stages are
+# moved here to the middle of the other ring registers and legalized, before the tree is built.
+# Synthesis names the second stage after its output, ring_reset_n. (A placement region
+# for them stopped the global placer, GPL-0304.)
+set ring_sync {}
+foreach inst [$block getInsts] {
+  if {[string match u_ring_reset.* [$inst getName]] || [$inst getName] eq "ring_reset_n_reg"} {
+    lappend ring_sync $inst
+  }
+}
+if {[llength $ring_sync] != 2} {
+  error "cts: the ring reset synchronizer has [llength $ring_sync] cells"
+}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $ring_sync} {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+foreach inst $ring_sync {
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# GEOMETRY
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc centre_um {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set bank_boxes {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [box_um [$inst getBBox]]
+  lappend macro_boxes $box
+  switch [[$inst getMaster] getName] {
+    mre_repacker {lassign $box repacker_x0 repacker_y0 repacker_x1 repacker_y1}
+    mre_bank {lappend bank_boxes $box}
+  }
+}
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+# The channel between the bank columns, the spine between the bank rows, the channel west of the
+# repacker, the passage south of it and the strip east of it, each by its middle.
+set west_column_x1 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 2}]]
+set east_column_x0 [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 0}]]
+set east_column_x1 [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]
+set south_row_y1 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 3}]]
+set north_row_y0 [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 1}]]
+set bank_channel_x [expr {($west_column_x1 + $east_column_x0) / 2}]
+set spine_y [expr {($south_row_y1 + $north_row_y0) / 2}]
+set repacker_channel_x [expr {($east_column_x1 + $repacker_x0) / 2}]
+set south_passage_y [expr {($core_y0 + $repacker_y0) / 2}]
+set east_limit $core_x1
+foreach box $macro_boxes {
+  if {[lindex $box 0] >= $repacker_x1 - 0.01} {
+    set east_limit [expr {min($east_limit, [lindex $box 0])}]
+  }
+}
+set east_strip_x [expr {($repacker_x1 + $east_limit) / 2}]
+puts [format "CLOCK channels: banks x %.1f, spine y %.1f, repacker west x %.1f, south y %.1f, east x %.1f" \
+  $bank_channel_x $spine_y $repacker_channel_x $south_passage_y $east_strip_x]
+
+# EAST OF THE REPACKER
+# The repacker stands across most of the die's height, and no horizontal layer of the top runs over
+# a partition, so a tree with sinks on both sides of it branches over it and each such branch is
+# routed round it: the descriptor stage's leaves came about 100 ps a level late at FF after global
+# routing (run top-5). The top's own sinks east of the repacker get a tree of their own below a
+# buffer in the east strip. The tree builder builds that tree, and reaches the buffer's input as
+# one more sink of the clk tree; once the trees are built, that branch is taken off and the buffer
+# is fed by a trunk through the channels round the repacker's south end. (Marked as one of the
+# builder's own buffers, it stopped the builder on both nets, CTS-0105.)
+set clock_port_net [[$block findBTerm clk] getNet]
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set east_sinks {}
+set sum_y 0.0
+foreach iterm [$clock_port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [centre_um [$iterm getBBox]] x y
+  if {$x > $repacker_x1} {
+    lappend east_sinks $iterm
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+if {[llength $east_sinks] < 2} {
+  error "cts: [llength $east_sinks] sinks east of the repacker"
+}
+set east_root [odb::dbInst_create $block $root_master clkbuf_east_root]
+set east_net [odb::dbNet_create $block clknet_east]
+$east_net setSigType CLOCK
+[$east_root findITerm Y] connect $east_net
+foreach iterm $east_sinks {
+  $iterm disconnect
+  $iterm connect $east_net
+}
+[$east_root findITerm A] connect $clock_port_net
+set east_root_y [expr {$sum_y / [llength $east_sinks]}]
+$east_root setLocation [expr {round($east_strip_x * $dbu)}] [expr {round($east_root_y * $dbu)}]
+$east_root setPlacementStatus PLACED
+set east_pin_names [lmap iterm $east_sinks {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+puts [format "CLOCK %d sinks east of the repacker, root at %.1f %.1f" [llength $east_sinks] $east_strip_x $east_root_y]
+
 # CLOCK TREE
 # The tree builder stopped with CTS-0118, finding no physical master for its CKINVDC dummy load,
-# although the LEF has one. It builds without dummy loads.
+# although the LEF has one. It builds without dummy loads. It takes the east root's input for a
+# sink with an insertion delay, and would put the registers behind a buffer of their own, a level
+# deeper (42 ps at SS, trial of this pass); it builds without insertion delays.
 # It also builds without its obstruction handling. That moved each branch point that fell on
 # u_repacker to the partition's west edge, and the branch below it along with it, so the descriptor
 # stage's leaves hung on nets of 90 to 150 um across the partition (run top-4). The legalization
@@ -53,9 +176,140 @@ foreach inst [$block getInsts] {
 set other_flavours [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]
 set_dont_use $other_flavours
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
+  -no_insertion_delay
 unset_dont_use $other_flavours
 set_dont_use $dont_use_cells
+
+# CLOCK TRUNKS
+set branch_master [[ord::get_db] findMaster $partition_branch_buffer]
+
+# Places a clock buffer at x y (um), driven by net driver_net; returns its output net.
+proc branch_buffer {name x y driver_net} {
+  global block branch_master dbu
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  [$buffer findITerm A] connect $driver_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# A chain of repeaters along a path of points (um) from driver_net, one every step um and the first
+# at the path's start; returns the last repeater's output net.
+proc clock_trunk {prefix points driver_net step} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set stages [expr {max(1, int(ceil($length / $step)))}]
+  set net $driver_net
+  for {set k 0} {$k < $stages} {incr k} {
+    set left [expr {$length * $k / $stages}]
+    lassign [lindex $points 0] x y
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$left <= $segment} {
+        set fraction [expr {$segment > 0 ? $left / $segment : 0.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        break
+      }
+      set left [expr {$left - $segment}]
+      set x $x1
+      set y $y1
+    }
+    set net [branch_buffer ${prefix}_$k $x $y $net]
+  }
+  puts [format "CLOCK trunk %s: %.1f um, %d repeaters" $prefix $length $stages]
+  return $net
+}
+
+# Removes clock buffers that drive nothing, such as the repeaters that the tree builder put on a
+# net whose load has since moved, until none is left.
+proc remove_dead_clock_buffers {} {
+  global block
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        lappend dead $inst
+        continue
+      }
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      return $removed
+    }
+    foreach inst $dead {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+
+# The east and ring trunks run 380 to 480 um; a repeater every 50 um took 33 ps a stage at SS
+# (trial of this pass), so they have one every 100 um.
+set long_trunk_step 100.0
+
+# The east root is fed by a trunk up the bank channel, along the spine, down the repacker's west
+# channel, east through the passage south of it and up the east strip.
+set clock_bterm [$block findBTerm clk]
+lassign [centre_um [$clock_bterm getBBox]] clock_x clock_y
+set east_input [$east_root findITerm A]
+if {[$east_input getNet] ne "NULL"} {
+  $east_input disconnect
+}
+lassign [centre_um [$east_root getBBox]] east_root_x east_root_y
+set east_last [clock_trunk clkbuf_east_trunk [list [list $clock_x $clock_y] [list $bank_channel_x $clock_y] \
+  [list $bank_channel_x $spine_y] [list $repacker_channel_x $spine_y] [list $repacker_channel_x $south_passage_y] \
+  [list $east_strip_x $south_passage_y] [list $east_strip_x $east_root_y]] $clock_port_net $long_trunk_step]
+$east_input connect $east_last
+
+# The ring domain's registers stand north of the repacker's west channel. The tree builder's root
+# buffer there is fed by a trunk up the bank channel, along the spine and up that channel, and the
+# repeaters that the builder put on the straight way are removed.
+set ring_bterm [$block findBTerm ring_clk]
+lassign [centre_um [$ring_bterm getBBox]] ring_x ring_y
+set ring_root [$block findInst clkbuf_0_[[$ring_bterm getNet] getName]]
+if {$ring_root eq "NULL"} {
+  error "cts: no root buffer of the ring_clk tree"
+}
+set ring_input [$ring_root findITerm A]
+$ring_input disconnect
+lassign [centre_um [$ring_root getBBox]] ring_root_x ring_root_y
+set ring_last [clock_trunk clkbuf_ring_trunk [list [list $ring_x $ring_y] [list $bank_channel_x $ring_y] \
+  [list $bank_channel_x $spine_y] [list $repacker_channel_x $spine_y] [list $repacker_channel_x $ring_root_y] \
+  [list $ring_root_x $ring_root_y]] [$ring_bterm getNet] $long_trunk_step]
+$ring_input connect $ring_last
+puts "CLOCK removed [remove_dead_clock_buffers] clock buffers left without loads"
 
 # Walks from a clock net back through buffers and gates to the clock port that drives it.
 proc clock_port {net} {
@@ -194,33 +448,63 @@ proc sink_latency {} {
   return [list [expr {$sum / $count}] $low $high $count]
 }
 
+# EAST BALANCE
+# The east tree and the rest of the top's register tree are padded at their roots, beside the clock
+# pin, until their mean sink latencies at the slow corner meet: padding stops when the gap is
+# under 10 ps or the later side changes.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set east_pins [get_pins $east_pin_names]
+set main_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {$name ni $east_pin_names && [get_property [get_cells -of_objects $pin] ref_name] ni $partition_masters} {
+    lappend main_pins $pin
+  }
+}
+set east_inputs [list clkbuf_east_trunk_0/A]
+set main_inputs {}
+foreach iterm [$clock_port_net getITerms] {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$name ni $east_inputs} {
+    lappend main_inputs $name
+  }
+}
+set previous ""
+for {set padding 0} {$padding <= $clock_padding_limit} {incr padding} {
+  set east_mean [mean_arrival $east_pins]
+  set main_mean [mean_arrival $main_pins]
+  puts [format "CLOCK east balance %d: east sinks mean %.1f ps, other top sinks mean %.1f ps" \
+    $padding $east_mean $main_mean]
+  set early [expr {$east_mean < $main_mean ? "east" : "main"}]
+  if {abs($east_mean - $main_mean) < 10 || ($previous ne "" && $early ne $previous) \
+      || $padding == $clock_padding_limit} {
+    break
+  }
+  set previous $early
+  set loads [get_pins [set ${early}_inputs]]
+  insert_buffer -buffer_cell $clock_padding_buffer -net [get_nets -of_objects [lindex $loads 0]] \
+    -load_pins $loads -location [list $clock_x [expr {$clock_y + 2.0}]] \
+    -buffer_name clock_${early}_pad_$padding -net_name clock_${early}_pad_net
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+  set ${early}_inputs [list [get_full_name [get_cells -of_objects $driver]]/A]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # PARTITION BRANCH
 # The partitions' clock pins lie along the spine. A chain of repeaters carries the clock from the
 # pin to the centre of those pins, and from there one buffer drives each group of pins that lie
 # within a group width of each other in x (a bank above and the bank below the spine share one).
-set dbu [$block getDbUnitsPerMicron]
-set clock_bterm [$block findBTerm clk]
 set clock_port_net [$clock_bterm getNet]
-set clock_bbox [$clock_bterm getBBox]
-set clock_x [expr {([$clock_bbox xMin] + [$clock_bbox xMax]) / 2.0 / $dbu}]
-set clock_y [expr {([$clock_bbox yMin] + [$clock_bbox yMax]) / 2.0 / $dbu}]
 set register_tree_inputs {}
 foreach iterm [$clock_port_net getITerms] {
   lappend register_tree_inputs [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-set branch_master [[ord::get_db] findMaster $partition_branch_buffer]
-
-# Places a clock buffer at x y (um), driven by net driver_net; returns its output net.
-proc branch_buffer {name x y driver_net} {
-  global block branch_master dbu
-  set buffer [odb::dbInst_create $block $branch_master $name]
-  [$buffer findITerm A] connect $driver_net
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $net
 }
 
 set pins {}
@@ -239,21 +523,8 @@ set centre_x [expr {$sum_x / [llength $pins]}]
 set centre_y [expr {$sum_y / [llength $pins]}]
 
 # Trunk: straight up from the pin, then across, with a repeater every trunk step.
-set net $clock_port_net
-set length [expr {abs($centre_y - $clock_y) + abs($centre_x - $clock_x)}]
-set stages [expr {max(1, int(ceil($length / $partition_trunk_step)))}]
-for {set i 0} {$i < $stages} {incr i} {
-  set travelled [expr {$length * $i / $stages}]
-  set rise [expr {abs($centre_y - $clock_y)}]
-  if {$travelled <= $rise} {
-    set x $clock_x
-    set y [expr {$clock_y + ($centre_y > $clock_y ? 1 : -1) * $travelled}]
-  } else {
-    set x [expr {$clock_x + ($centre_x > $clock_x ? 1 : -1) * ($travelled - $rise)}]
-    set y $centre_y
-  }
-  set net [branch_buffer clkbuf_partition_trunk_$i $x $y $net]
-}
+set net [clock_trunk clkbuf_partition_trunk [list [list $clock_x $clock_y] [list $clock_x $centre_y] \
+  [list $centre_x $centre_y]] $clock_port_net $partition_trunk_step]
 set trunk_net $net
 
 # Groups of pins by x, each with one buffer at its centre.
