@@ -397,10 +397,10 @@ are selected with ``+test=NAME``.
        repacker's south end, and balanced against the rest of the top's tree at its root. The
        ring_clk tree's root is fed by a trunk up the bank channel and the repacker's west channel,
        and both synchronizer stages are moved to the ring registers before the tree is built. On
-       early partition views (trial of this pass) global route before repair gives the top's clk
+       early partition views (run top-5b) global route before repair gives the top's clk
        sinks 235 to 302 ps at FF (mean 263) and 437 to 544 ps at SS, ring_clk 311 to 318 ps at SS,
        and after the repair -68.7 ps of setup and +10.1 ps of hold.
-     - trial top on early views of bank-11 and repacker-9 (``runs/route.rst``); run top-6
+     - run top-5b, on early views of bank-11 and repacker-9 (``runs/route.rst``); run top-6
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -166,7 +166,7 @@ puts [format "CLOCK %d sinks east of the repacker, root at %.1f %.1f" [llength $
 # The tree builder stopped with CTS-0118, finding no physical master for its CKINVDC dummy load,
 # although the LEF has one. It builds without dummy loads. It takes the east root's input for a
 # sink with an insertion delay, and would put the registers behind a buffer of their own, a level
-# deeper (42 ps at SS, trial of this pass); it builds without insertion delays.
+# deeper (42 ps at SS, run top-5b); it builds without insertion delays.
 # It also builds without its obstruction handling. That moved each branch point that fell on
 # u_repacker to the partition's west edge, and the branch below it along with it, so the descriptor
 # stage's leaves hung on nets of 90 to 150 um across the partition (run top-4). The legalization
@@ -276,7 +276,7 @@ proc remove_dead_clock_buffers {} {
 }
 
 # The east and ring trunks run 380 to 480 um; a repeater every 50 um took 33 ps a stage at SS
-# (trial of this pass), so they have one every 100 um.
+# (run top-5b), so they have one every 100 um.
 set long_trunk_step 100.0
 
 # The east root is fed by a trunk up the bank channel, along the spine, down the repacker's west

@@ -344,6 +344,24 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 
      - 
+   * - bank-12
+     - bank, 6c2a9bf RTL (ungated input buffer entries, L11)
+     - 3_place, stopped
+     - -83.1
+     - -40.70
+     - 
+     - 
+     - 
+     - 9,013
+   * - top-5b
+     - top on early views of bank-11 and repacker-9, east tree and trunks (L13)
+     - 5_1_grt (flow mode), after repair
+     - -68.7
+     - -0.11
+     - +10.1
+     - 0
+     - 
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

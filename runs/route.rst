@@ -446,3 +446,78 @@ With the pending rows brought up to these runs, a second whole run of each gives
 ``SIGNOFF OPEN mre_repacker`` (22 passed; open: routing, drc, lvs, slack, electrical). The bank's
 run read the frozen RTL, with the input buffer entries ungated, and its RTL check still passes on
 bank-11's gated netlist, since sign-off proves a clock gate as an enable.
+
+Fifth pass: bank-12, bank-13, top-5b and top-6
+=============================================
+
+Bank-12 rebuilt the bank from synthesis on the frozen RTL of review row L11 (entries of the input
+buffers on the ungated clock with a load enable). Its placement repair ended far worse than
+bank-11's, with the clock still ideal::
+
+    [INFO RSZ-0094] Found 1893 endpoints with setup violations.
+    worst slack max -83.1
+    tns max -40695.0
+
+    ba_valid (in)                          797.0
+    input13803/Y (BUFx12f_ASAP7_75t_SL)    817.2
+    load_slew1264 .. 1261 (BUFx16f)        892.9
+    _42521_/Y (AND2x6_ASAP7_75t_SL)        925.2   7 loads
+    place12028, place12027 (BUFx12f, x24) 1006.7
+    u_ba_buffer.entry[544]_reg/D          1033.7   required 971.4, slack -62.3
+
+``ba_valid`` now reached the load enables of all 558 entry registers inside its 250 ps input
+budget. The run was stopped in its tree stage, and the entry at the write pointer now loads the
+input word whenever it is empty, so the enable comes from the buffer's own registers (review row
+L12, commit 8325016, the only RTL change after the freeze). Bank-13 is the bank on that RTL.
+
+The top's tree script was rewritten for review row L13 and judged on top-5's early partition views
+(run top-5b, a trial: views of bank-11 and repacker-9 at their tree stage). Its tree stage::
+
+    CLOCK channels: banks x 145.4, spine y 120.2, repacker west x 285.3, south y 20.1, east x 361.1
+    CLOCK 1577 sinks east of the repacker, root at 361.1 60.0
+    [INFO CTS-0098] Clock net "clk"           Sinks 2026   Path depth 7 - 8
+    [INFO CTS-0098] Clock net "clknet_east"   Sinks 1577   Path depth 4 - 4
+    [INFO CTS-0098] Clock net "ring_clk"      Sinks 190    Path depth 2 - 2
+    CLOCK trunk clkbuf_east_trunk: 478.2 um, 5 repeaters
+    CLOCK trunk clkbuf_ring_trunk: 375.9 um, 4 repeaters
+    CLOCK east balance 0: east sinks mean 520.0 ps, other top sinks mean 456.5 ps
+    CLOCK east balance 3: east sinks mean 464.9 ps, other top sinks mean 460.5 ps
+    CLOCK sinks 3604, latency at slow mean 464.4, min 424.5, max 526.1, spread 101.6 ps
+
+Two first tries of the script failed and are the reason for two of its lines. Marked as one of the
+tree builder's own buffers (source type TIMING), the east root stopped the builder on both nets::
+
+    [WARNING CTS-0105] Net "clk" already has clock buffer clkbuf_east_root. Skipping...
+
+and, as an ordinary cell, it made the builder fork the registers behind a buffer of their own, a
+level deeper (42 ps at SS), until the tree was built without insertion delays. The first trunks had
+a repeater every 50 um, at 33 ps a stage at SS (east sinks 588 ps); they now have one every 100 um.
+A placement region for the ring synchronizer stopped the global placer (GPL-0304, a four-bin region)
+and, drawn round the ring registers, the detailed placer (DPL-0036, which keeps other cells out of
+a region), so the tree script moves the two stages instead.
+
+A global route of top-5b's tree-stage database alone, before any repair, now clocks the top's own
+sinks without the detours of top-5::
+
+    LAT slow clk n=3603 mean 478.0 min 436.6 max 544.0 (u_core_reset.u_sync.stage[0]_reg/CLK)
+    LAT slow ring_clk n=190 mean 314.0 min 310.6 max 318.0
+    LAT fast clk n=3603 mean 263.3 min 235.1 max 302.0
+    LAT fast ring_clk n=190 mean 180.6 min 178.5 max 182.6
+    worst slack min -15.3   (top-5 at this point: -190.6)
+
+Its route stage then repaired setup from -412.6 ps (TNS -38.2 ns, long unbuffered nets; 232 buffers
+for 130 slew violations) to -68.7 ps (-0.11 ns) and hold to +10.1 ps with 797 hold buffers, in about
+ten minutes, with no overflow. The worst setup paths left run through the descriptor stage, whose
+registers the global placer spread on both sides of ``u_repacker`` (1,312 FIFO entry bits: 884
+east of it, 386 west, 42 beside it), so that a path crosses the partition, by its south passage,
+once or twice::
+
+    u_descriptor.head_seq[0][1]_reg/QN                          556.5
+    place4626/Y (285.6,111.0)   west channel                   614.1
+    _13986_/A   (356.3,110.4)   east strip                      748.1
+    _14098_/Y   (357.4,110.7)                                  1233.6
+    _14188_/C   (282.8,105.8)   west channel                   1382.2
+    _14189_/B   (356.6,105.8)   east strip                     1740.1   (before repair)
+
+The placer's wire model passes straight through the partition. The top's placement is left as it
+is in this pass; the split is listed as open.
