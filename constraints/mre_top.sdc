@@ -119,6 +119,14 @@ if {$mode eq "flow"} {
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
 
+# SLEW MARGIN
+# Routing grows the slews that the flow repairs on estimates: in run top-5b, repaired to Liberty's
+# 320 ps at global route, 99 pins came out over it at SS after extraction (worst 461 ps). The flow
+# mode repairs to 250 ps; sign-off's modes keep Liberty's limit.
+if {$mode eq "flow"} {
+  set_max_transition 250 [current_design]
+}
+
 # RESETS
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]

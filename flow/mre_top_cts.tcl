@@ -41,6 +41,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN OUTPUT BUFFERS
+# The chains are stitched after placement, behind the placement's port buffering, so a scan_out port
+# can leave straight from a chain's last flop or a partition's scan_out pin (sign-off's
+# port_buffers, run top-5b: scan_out[0] and scan_out[6]). Each such port gets a buffer beside its
+# pin, legalized with the synchronizer below.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+set scan_out_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set port_net [odb::dbNet_create $block port_buffer_${name}_net]
+  [$buffer findITerm A] connect $net
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_out_buffers
+}
+puts "CTS scan_out ports given a buffer: $scan_out_buffers"
+
 # RING RESET SYNCHRONIZER
 # The ring domain's registers stand north of the repacker, beside the ring pins, while ring_rst_n
 # enters at the south centre. Placed by its input, the synchronizer's first stage sat beside that

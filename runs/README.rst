@@ -379,3 +379,8 @@ into one word named after slot 0. A miter of the top's RTL against top-4's synth
 netlists, with that mapping and ``scan_en`` at 0, reduced to a constant 0 in ABC (RTL X taken as 0,
 the two clocks taken as one), and top synthesis now keeps one register per array element. Later
 RTL changes need a reason from a report, a review finding or a failing test.
+
+One change followed, at commit 8325016: the placement report of run bank-12 showed ``ba_valid``
+driving the load enables of all 558 block-ack entry registers (1,893 failing endpoints), and the
+entry at the write pointer now loads whenever it is empty (review row L12). The bank and top benches,
+coverage and the bank's mutants pass on it. The RTL of record is commit 8325016.
