@@ -6,7 +6,7 @@ The architecture plan was reviewed before any design work by reviewers who had n
 concrete cases through it. Rows R1 to R13 are the faults of the first review, and rows S1 to S6 those of
 a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1 to B4
 from the testbench. Rows D1 and D2 record later departures from the plan (reset behaviour and enqueue
-latency), and rows L1 to L13 faults found in layout and sign-off. Every fix is part of the Boarfish-MRE specification. Tests
+latency), and rows L1 to L14 faults found in layout and sign-off. Every fix is part of the Boarfish-MRE specification. Tests
 are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
@@ -401,6 +401,19 @@ are selected with ``+test=NAME``.
        sinks 235 to 302 ps at FF (mean 263) and 437 to 544 ps at SS, ring_clk 311 to 318 ps at SS,
        and after the repair -68.7 ps of setup and +10.1 ps of hold.
      - run top-5b, on early views of bank-11 and repacker-9 (``runs/route.rst``); run top-6
+   * - L14
+     - Found by the detailed route of the bank (run bank-13): 528 violations left, all in the band of
+       the ``fc_data`` pins. The pin placer packed each pin group at its minimum distance of two
+       tracks, so the bank's 545 pins took 70 um of its 128 um edge and the 138 ``fc_data`` outputs
+       13 um, with their registers moved to the pins; bins of 5 um there held about 1,000 pins at
+       84 to 105% of the area.
+     - serious
+     - Fixed in the bank's floorplan: every port gets a stretch of its own, an equal share of the
+       edge, in its group's order. The pins then run from 3.2 to 129.4 um and ``fc_data`` takes
+       31.6 um. In the trial build of this floorplan, placement and global route read -26.7 and
+       -6.7 ps (bank-13: -75.9 and -17.9 ps). Not routed in this pass; bank-13, routed with the
+       packed pins, is the bank of record.
+     - floorplan and global route of the trial bank-14 (``runs/route.rst``); the next bank build
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -112,11 +112,17 @@ foreach ports $groups {
   incr total [llength $ports]
 }
 
+# Each port gets a stretch of its own, an equal share of the edge, in its group's order. With one
+# stretch a group, the pin placer packed each group at its minimum distance of two tracks, so the
+# 545 pins took 70 um of the 128 um edge, and the output group (fc_data, 138 pins in 13 um) left
+# the detailed router 528 violations in that band (run bank-13).
 set edge_start [expr {$core_left + 2.0}]
 set edge_length [expr {$core_width - 4.0}]
+set share [expr {$edge_length / $total}]
 set position $edge_start
 foreach ports $groups {
-  set length [expr {$edge_length * [llength $ports] / $total}]
-  pin_stretch bottom [format %.3f $position] [format %.3f [expr {$position + $length}]] $ports
-  set position [expr {$position + $length}]
+  foreach port $ports {
+    pin_stretch bottom [format %.3f $position] [format %.3f [expr {$position + $share}]] $port
+    set position [expr {$position + $share}]
+  }
 }

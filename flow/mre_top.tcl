@@ -73,6 +73,21 @@ set top_routing_layer M7
 set scan_domains {clk {0 1 2 3 4 5 6} ring_clk {7}}
 set synchronizer_first_stage {*sync.stage*0*_reg}
 
+# LEGALIZATION REACH
+# Repair buffers on a long net can land on a partition, up to half its width (66 um in a bank) from
+# the nearest row. The legalizer looks 500 sites and 100 rows (27 um) around a cell, so in run top-6
+# two wire buffers of the global route stage's repair found no site (DPL-0036). At the top its
+# reach is 100 um; the stage scripts call it as they are.
+if {[info procs detailed_placement] ne "" && [info procs stock_detailed_placement] eq ""} {
+  rename detailed_placement stock_detailed_placement
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {100 100}
+    }
+    stock_detailed_placement {*}$args
+  }
+}
+
 if {$stage ne "floorplan"} {
   return
 }

@@ -353,6 +353,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 9,013
+   * - bank-13
+     - bank, 8325016 RTL (entries loaded while empty, L12)
+     - 6_final, signoff (func, SS and FF)
+     - -23.5
+     - -0.11
+     - +8.3
+     - 0
+     - 528
+     - 9,120
    * - top-5b
      - top on early views of bank-11 and repacker-9, east tree and trunks (L13)
      - 5_1_grt (flow mode), after repair

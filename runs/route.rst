@@ -521,3 +521,101 @@ once or twice::
 
 The placer's wire model passes straight through the partition. The top's placement is left as it
 is in this pass; the split is listed as open.
+
+Top-5b was then routed (14 passes on six threads, 16 violations left, all M5 spacings between
+signal wires that leave the south banks' pins at y = 100.1 um and the ends of the top's M5 VDD
+straps there, as in top-4), swapped and finished. Extracted, its flow report read -33.4 ps of
+setup before the swap stage and +11.2 ps after it (46 cells), with -8.2 ps of hold. Sign-off's
+timing groups on it, with the tree-stage partition views (``signoff run --only
+parasitics,slack,clocks,electrical,crossings,sdc,constrained,exceptions`` on a copy of the top's
+configuration that names the trial's files)::
+
+    FAIL  slack        setup/func/SS: -15.8 ps, ds_ready to ds_data[75]_reg/D; 9 of 9879 endpoints
+                       hold +3.7 ps at every corner and mode
+    FAIL  clocks       port_skew/func/SS/clk: 55.0 ps (at most 52.1), one of 930 port registers
+    FAIL  electrical   slew/func/SS: 99 pins over 320 ps, worst 461 ps; port_buffers: scan_out[0], scan_out[6]
+    PASS  crossings, parasitics, constrained, exceptions, sdc
+
+Two of these were mended in the top's own files before its build on the final views: the flow
+mode of the top's constraints repairs slew to 250 ps, and the tree script buffers any scan_out
+port that a chain end drives directly.
+
+Bank-13
+-------
+
+Bank-13 is the bank on the RTL of record (8325016), with the flow of bank-11:
+
+.. list-table:: Bank-13 by stage (slow corner, flow mode)
+   :header-rows: 1
+
+   * - stage
+     - WNS ps
+     - TNS ns
+     - hold ps
+   * - placement (ideal clock)
+     - -75.9
+     - -9.42
+     -
+   * - tree (424 hold buffers)
+     - -3.2
+     - -0.01
+     - +8.7
+   * - global route, after repair
+     - -17.9
+     - -0.05
+     - +9.1
+   * - detailed route, extracted
+     - -72.8
+     - -18.95
+     - +8.1
+   * - threshold swap (4,605 cells; 7,811 SLVT of 94,734)
+     - -25.3
+     - -0.13
+     - +8.3
+
+Detailed routing, violations after each pass (eight threads, about 130 minutes, beside the top's trial
+routes)::
+
+    bank-13  30944 10468 9727 2539 1941 1697 1564 1549 1541 1354 983 809 744 569   528 left
+
+All 528 lie in the pin band at (95 to 115, 5 to 15) um, the same band as bank-11's 24. The pins
+explain it: the floorplan gave each pin group a stretch of the south edge in proportion to its
+size, but the pin placer packed each group at its minimum distance of two tracks, so the 545 pins
+took x = 40.9 to 110.6 um of the 128 um edge, and the 138 ``fc_data`` outputs, with their
+registers moved to the pins, took 13 um (97.1 to 110.5 um)::
+
+    bin x 110.0 y 5.0 pins 1021 util 83.3%        (5 um bins of the routed database, cells
+    bin x 105.0 y 5.0 pins  984 util 104.6%        and their pins, fill left out)
+    bin x 100.0 y 5.0 pins  926 util 97.6%
+
+The bank's floorplan now gives every port a stretch of its own, an equal share of the edge; on
+the same netlist the pins then run from 3.2 to 129.4 um and ``fc_data`` takes 31.6 um (floorplan
+stage only; the bank has not been routed with it). Routing with the new pins is the first step of
+the next pass.
+
+A slip in this pass: the top's build was started again after that floorplan change, and make,
+which holds the top to the partitions' stamps, rebuilt the bank's synthesis to placement stages
+and began its tree stage in ``build/mre_bank`` before it was stopped. Bank-13's final database,
+GDS, netlist, parasitics, views and scan chain list were not touched (the synthesized netlist came
+out byte-identical, sha256 386a1ba7...); its stage logs before the route stage, and those stage
+databases, are now the new floorplan's. The top of record was then built through make on views
+named by ``PARTITION_VIEW_DIR`` (links to bank-13's and repacker-9's final views), which keeps
+make away from the partitions' stages.
+
+``signoff run signoff/mre_bank.toml -j 4 --record`` on bank-13::
+
+    SIGNOFF FAIL mre_bank (not signed off): 21 passed; failed: ir; open: routing, drc, lvs, slack, electrical
+    ir          drop/VDD 0.39% at u_wstate, drop/VSS 0.75% at the register file's clock buffer: both
+                pass, and the pending row for VSS failed because nothing failed under it
+    slack       setup/func/SS -19.2 ps (ba_data[232] to u_ba_buffer.entry[232]_reg/D, 8 of 9,614),
+                output_setup -23.5 ps (15 of 192 fc_data outputs), hold +8.3 ps
+    routing     655 markers, 127 shorts, all in the pin band; lvs 43 shorts; drc 19 markers
+    electrical  551 pins over 0.32 ns at SS (worst 0.605 ns at _41346_/A2, mid-bank); port_buffers 4
+    pass        bench, coverage, mutants, gatesim, equiv, rtl, crossings, power (28.9 mW), clocks,
+                corners, constrained, exceptions, sdc, placement, grid, macros, structure, size
+
+With the pending rows brought up to this run (the VSS row removed), ``signoff run --only
+ir,routing,drc,lvs,slack,electrical`` gives those groups OPEN or PASS.
+
+Own scripts on bank-13: ``UTILIZATION PASS mre_bank floorplan 53.9% (target 54% +/- 1), 39511
+cells``, final 62.3% (47,538 cells); ``SCAN PASS all 4 chains``.
