@@ -400,7 +400,8 @@ are selected with ``+test=NAME``.
        early partition views (run top-5b) global route before repair gives the top's clk
        sinks 235 to 302 ps at FF (mean 263) and 437 to 544 ps at SS, ring_clk 311 to 318 ps at SS,
        and after the repair -68.7 ps of setup and +10.1 ps of hold.
-     - run top-5b, on early views of bank-11 and repacker-9 (``runs/route.rst``); run top-6
+     - run top-5b, on early views of bank-11 and repacker-9, and run top-6 sign-off: clock port skew
+       and clock slew pass, flat insertion 521.3 ps at SS (``runs/route.rst``)
    * - L14
      - Found by the detailed route of the bank (run bank-13): 528 violations left, all in the band of
        the ``fc_data`` pins. The pin placer packed each pin group at its minimum distance of two

@@ -371,6 +371,24 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 
      - 
+   * - bank-14
+     - bank, same RTL, one pin stretch a port (L14), trial
+     - 5_1_grt, after repair; route stopped at pass 2
+     - -6.7
+     - -0.01
+     - +10.0
+     - 0
+     - 
+     - 
+   * - top-6
+     - top on final views of bank-13 and repacker-9 (L13 tree)
+     - 6_final, signoff (func, SS and FF)
+     - -9.3
+     - -0.01
+     - -1.0
+     - 0
+     - 0
+     - 69,138
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

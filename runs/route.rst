@@ -589,9 +589,13 @@ registers moved to the pins, took 13 um (97.1 to 110.5 um)::
     bin x 100.0 y 5.0 pins  926 util 97.6%
 
 The bank's floorplan now gives every port a stretch of its own, an equal share of the edge; on
-the same netlist the pins then run from 3.2 to 129.4 um and ``fc_data`` takes 31.6 um (floorplan
-stage only; the bank has not been routed with it). Routing with the new pins is the first step of
-the next pass.
+the same netlist the pins then run from 3.2 to 129.4 um and ``fc_data`` takes 31.6 um. A trial build
+with it in a folder of its own (bank-14, three threads beside the top's runs) placed at -26.7 ps
+(TNS -0.39 ns) against bank-13's -75.9 ps (-9.42 ns), met setup after its tree (+4.5 ps), and read
+-6.7 ps (-0.01 ns) after the global route's repair against -17.9 ps. Its detailed route, on four
+threads, left 23,071 and 6,035 violations after its first two passes (bank-13: 30,944 and 10,468)
+and was stopped there, since the pass had to land. Routing the bank with the new pins is the first
+step of the next pass; bank-13, with the packed pins, stays the bank of record.
 
 A slip in this pass: the top's build was started again after that floorplan change, and make,
 which holds the top to the partitions' stamps, rebuilt the bank's synthesis to placement stages
@@ -619,3 +623,115 @@ ir,routing,drc,lvs,slack,electrical`` gives those groups OPEN or PASS.
 
 Own scripts on bank-13: ``UTILIZATION PASS mre_bank floorplan 53.9% (target 54% +/- 1), 39511
 cells``, final 62.3% (47,538 cells); ``SCAN PASS all 4 chains``.
+
+Top-6
+-----
+
+Top-6 is the top on bank-13's and repacker-9's final views (die 392.3 x 241.4 um, aspect 1.63),
+with the tree script of review row L13, the 250 ps slew target of the flow mode and buffered
+scan_out ports. Its tree stage::
+
+    CLOCK east balance 0: east sinks mean 504.2 ps, other top sinks mean 450.2 ps
+    CLOCK east balance 3: east sinks mean 468.0 ps, other top sinks mean 468.2 ps
+    CLOCK padding 1 buffers on the partition branch, top sinks mean 471.8 ps, partition sinks mean 480.1 ps
+    CLOCK sinks 3604, latency at slow mean 471.8, min 441.9, max 520.8, spread 79.0 ps
+
+Its first route stage stopped in legalization after the slew repair::
+
+    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+    [INFO DPL-0035]  wire9039
+    [INFO DPL-0035]  wire9016
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair puts a long net's repeaters along its route, and a route across a partition puts them
+on it, up to 66 um from a row; the legalizer looks 27 um round a cell (500 sites, 100 rows). The
+top's level file now widens that to 100 um for every stage script of the top, and the stage ran
+through. (The trial top-5b had not met it, nor had a rehearsal of this build on views written from
+bank-13's tree stage, top-6e, which routed clean and whose sign-off timing groups read +5.1 ps of
+setup, -19.1 ps of hold at FF on one scan hop in the descriptor stage, 6 slew pins and a port
+register 150 ps late; the hold and port-skew misses did not come back in top-6.)
+
+.. list-table:: Top-6 by stage (slow corner, flow mode)
+   :header-rows: 1
+
+   * - stage
+     - WNS ps
+     - TNS ns
+     - hold ps
+   * - tree (after repair)
+     - -7.6
+     - -0.01
+     - +10.0
+   * - global route, before repair
+     - -364.6
+     - -67.0
+     - -14.0
+   * - global route, after repair (290 buffers on 152 nets for slew, 640 hold buffers)
+     - -24.1
+     - -0.22
+     - +6.6
+   * - detailed route, extracted
+     - -61.9
+     - -1.69
+     - -1.0
+   * - threshold swap (178 cells; 356 SLVT of 114,721)
+     - +18.5
+     - 0.00
+     - -1.0
+
+Detailed routing ended clean, on eight threads in about 25 minutes::
+
+    top-6    7423 832 433 6 1 1 0
+
+The 16 strap-end spacings of top-4 and top-5b at the south banks' edge did not come back with
+bank-13's abstract.
+
+``signoff run signoff/mre_top.toml -j 8 --record`` on top-6::
+
+    SIGNOFF FAIL mre_top (not signed off): 18 passed; failed: equiv, rtl, macros, routing, ir,
+      clocks, electrical; open: drc, lvs, slack, levels
+    slack       setup/func/SS -9.3 ps (ds_ready to ds_data[10]_reg/D, 1 of 9,879 endpoints);
+                hold/FF -1.0 ps (repacker_sr_data[23]_reg to u_repacker/sr_data[23], 1 endpoint)
+    ir          drop/VDD 2.31%, drop/VSS 2.79% at u_bank3 (215.4, 52.6) um, against 2.2%
+    lvs         5 shorts: VDD to net6701, and four groups of three bank_fc_data nets
+    drc         14 V1 corner spacings (top-4: 4 M5 bends and 18 V1 corner spacings)
+    electrical  13 pins over 0.32 ns at SS, worst 0.407 ns at wire7770/A (top-4: 146)
+    pass        bench, coverage, mutants, gatesim, equiv, rtl, crossings, corners, constrained,
+                exceptions, sdc, placement, grid, structure, size, parasitics, power, goals;
+                clocks (port skew and clock slew), routing, macros and port buffers now pass
+
+The failures of equiv, rtl, macros, routing, clocks and electrical are pending rows of top-4 under
+which nothing fails any more: the partitions' scan_in pins declared as inserted (equiv and RTL
+checks), the abstracts from the final databases (macros), a clean route, the new tree (port skew,
+clock slew) and the buffered scan_out ports. Those rows are removed, and the rest brought up to
+this run. The ``levels`` check reads each partition's own last report: bank-13's whole run had
+failed on its stale IR row, and repacker-9's report predates the RTL change of row L12 (the check
+names rtl/mre_bank_inbuf.sv as changed since), so both partitions were judged again by whole runs after this one.
+
+Own scripts on the flat design (``scripts/flat_timing.tcl``, both netlists from the sign-off runs,
+``read_spef -path`` for each partition copy)::
+
+    FLAT FAIL func slow setup -46.3 ps (TNS -661.9), hold 10.3 ps (TNS 0.0)
+    FLAT PASS insertion 521.3 ps at u_repacker/rq_data[4]_reg/CLK (limit 595), earliest 408.3 ps
+              at u_registers.counter[3].upper[1]_reg/CLK, over 27890 pins
+    FLAT FAIL skew 113.0 ps (limit 100)
+    FLAT FAIL func fast setup 195.7 ps (TNS 0.0), hold -8.4 ps (TNS -51.0)
+    FLAT PASS insertion 327.4 ps at u_repacker/u_queue0.u_macro/clk (limit 595), earliest 250.1 ps
+    FLAT PASS skew 77.3 ps (limit 100)
+    FLAT FLAT TIMING PASS shift slow          (setup 319.2 ps, hold 10.3 ps)
+
+Against top-4 (628.1 ps insertion and 242.6 ps skew at SS, -83.7 ps setup, -42.5 ps hold at FF)
+the flat design now meets the insertion limit at both corners and the skew limit at FF. The flat
+setup miss is the top's ds_ready input into the ds_data registers (-9.3 ps against the top's
+view-based timing, -46.3 ps flat, where the port budget counts from a different mean arrival), and
+the flat hold miss is inside the repacker, at the request registers behind its sr_data inputs,
+which the top's own run sees at -1.0 ps.
+
+Other own scripts on bank-13, repacker-9 and top-6::
+
+    VT PASS mre_bank clock tree: 599 cells, all LVT
+    VT PASS mre_repacker clock tree: 973 cells, all LVT
+    VT PASS mre_top clock tree: 512 cells, all LVT
+    VT PASS design SLVT 8.9% (limit 28%), 247169 cells: RVT 177961, LVT 47267, SLVT 21941
+    SCAN PASS all 8 chains                      (top-6 final netlist with the partitions')
+    XRESET PASS 500 cycles checked              (RTL of record)

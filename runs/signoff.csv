@@ -53,16 +53,16 @@ mre_top,bench_descriptors_per_kcycle,1000
 mre_top,bench_first_copy_latency_cycles,10
 mre_top,bench_first_copy_request_gap_cycles,7
 mre_top,bench_queue_intake_per_kcycle,4000
-mre_top,cell_area_um2,2913.16
-mre_top,core_area_um2,91137.4
-mre_top,die_area_um2,93843.9
+mre_top,cell_area_um2,2977.09
+mre_top,core_area_um2,91964.1
+mre_top,die_area_um2,94682.8
 mre_top,excepted_endpoints,312
 mre_top,exceptions,8
-mre_top,hold_slack_ns,-0.033462
+mre_top,hold_slack_ns,-0.000994
 mre_top,max_delays_ns,1
 mre_top,period_ns,1.0416
-mre_top,power_mw,126.875
-mre_top,setup_slack_ns,-0.083701
+mre_top,power_mw,158.81
+mre_top,setup_slack_ns,-0.009275
 mre_top,synth_cells,14144
 mre_top,timed_endpoints,20072
-mre_top,wire_length_um,382272
+mre_top,wire_length_um,384353

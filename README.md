@@ -7,41 +7,42 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-4): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-6): four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off.** Both partitions were rebuilt to GDS in this pass (runs bank-11 and
-repacker-9) and judged by a whole `signoff run` in both modes; neither passes. Their final netlists
-pass the bench, gate simulation, equivalence, the RTL check, crossings and hold. The bank misses
-setup by 51 ps only at two clock gate enables fed by an input (review row L11, fixed in the RTL since),
-and the repacker by 54 ps on intake inputs; both miss their output budgets, and each leaves 24 to 31
-routing violations and a few DRC markers in a pin band. The top of record is still run top-4, built
-on early views of the previous partitions: a new top on these partitions (top-5) was stopped at
-global route, because its tree again clocked the descriptor stage late (about -190 ps of hold).
-The RTL is frozen at commit 6c2a9bf (`runs/README.rst`). Open items stand in `signoff/pending` and
-below.
+**Status: not signed off.** Every level was built to GDS in this pass or the last and judged by a
+whole `signoff run` in both modes: the bank as run bank-13 (RTL of record, commit 8325016), the
+repacker as repacker-9, and the top as top-6, assembled from those two partitions' final views;
+none passes. The top now misses setup by 9.3 ps and hold by 1.0 ps, each at one endpoint, routes
+clean, and passes its clock, RTL and equivalence checks; its own clock tree (review row L13) takes
+the sinks east of the repacker round its south end. It still fails static IR (2.31% and 2.79%
+against 2.2%) and has 5 LVS shorts where the banks' fc_data pins are shorted inside the bank. The
+bank's detailed route left 528 violations in its fc_data pin band, because the pin placer had
+packed its pins into half the edge (review row L14); the floorplan now spreads them, not yet
+routed. The RTL was frozen at commit 6c2a9bf and changed once since, for review row L12; the RTL
+of record is commit 8325016 (`runs/README.rst`). Open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: bank -37.2 ps, repacker -37.7 ps, top +2.9 ps (bank-11, repacker-9, top-5), all within 52 ps; signoff, SS, extracted: bank -50.6 ps (bank-11), repacker -53.9 ps (repacker-9), top -83.7 ps (top-4, on the previous partitions' views); flat across levels -83.7 ps setup at SS, -42.5 ps hold at FF (top-4 with bank-9 and repacker-7) | runs/route.rst, runs/checks.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: repacker -37.7 ps (repacker-9), top +33.6 ps (top-6), bank -75.9 ps in bank-13 at its packed output pins (ideal clock), -26.7 ps with the spread pins of the committed floorplan (trial bank-14). Signoff, SS, extracted: bank -23.5 ps (bank-13), repacker -53.9 ps (repacker-9), top -9.3 ps (top-6); flat across levels -46.3 ps setup at SS (ds_ready into ds_data) and -8.4 ps hold at FF (inside the repacker), shift at SS passes (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
-| bank size | about 20,000 cells | 37,944 cells (39,920 with the ungated input buffers of the frozen RTL) | runs/synthesis.rst, bank-11, review row L11 |
+| bank size | about 20,000 cells | 39,484 cells (bank-13, RTL of record) | runs/synthesis.rst, bank-13, review rows L11 and L12 |
 | repacker size | about 20,000 cells | 30,138 cells | repacker-9 |
-| top logic size | about 12,000 cells | 14,150 cells | top-4 |
-| starting utilization | 54% bank, 56% repacker | 54.0%, 55.8% (final 62.0%, 65.4%) | `scripts/utilization.tcl`, bank-11, repacker-9 |
-| die aspect | about 1.6:1 | 1.63:1 (398.3 x 244.6 um) | runs/placement.rst |
+| top logic size | about 12,000 cells | 14,184 cells | top-6 |
+| starting utilization | 54% bank, 56% repacker | 53.9%, 55.8% (final 62.3%, 65.4%) | `scripts/utilization.tcl`, bank-13, repacker-9 |
+| die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.43% VDD, 0.88% VSS (bank-11); repacker 0.20% VDD, 0.23% VSS (repacker-9); top 2.67% on VSS (top-4) | signoff `ir` |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 628.1 ps, 242.6 ps; at FF: 446.2 ps, 213.0 ps (not rerun in this pass) | `scripts/flat_timing.tcl` on top-4 with bank-9 and repacker-7 |
-| SLVT share | at most 28% | 6.9% of 238,201 cells (bank 7.5%, repacker 6.8%, top 1.1%); every clock tree cell LVT in the partitions, 12 SLVT repeaters in top-4's tree (review row L10) | `scripts/vt_share.tcl` on bank-11, repacker-9 and top-4 |
-| scan chains | every chain shifts | passes at every level (4, 4 and 8 chains, 28,059 flops in the top) | `scripts/scan_shift.sh` on bank-11, repacker-9 and top-4 |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% VDD, 0.75% VSS (bank-13); repacker 0.20% VDD, 0.23% VSS (repacker-9); top 2.31% VDD, 2.79% VSS at u_bank3 (top-6) | signoff `ir` |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 521.3 ps, 113.0 ps (skew fails); at FF: 327.4 ps, 77.3 ps | `scripts/flat_timing.tcl` on top-6 with bank-13 and repacker-9 |
+| SLVT share | at most 28% | 8.9% of 247,169 cells (bank 10.1%, repacker 6.8%, top 0.6%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-13, repacker-9 and top-6 |
+| scan chains | every chain shifts | passes at every level (4, 4 and 8 chains) | `scripts/scan_shift.sh` on bank-13, repacker-9 and top-6 |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank and repacker pass; top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
-| four-state reset | no control output unknown after reset | passes (500 cycles) | `scripts/xreset.sh` |
+| four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
 | ECO instance count | at most 3% of the bank | not done | - |
 
 ## Layout of the repository
@@ -85,22 +86,22 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- The top has no routed build on the current partitions. In run top-5 the tree builder, with its
-  obstruction handling off (review row L8), ran the clock branch to the descriptor stage across
-  `u_repacker`, the router took it round the partition, and that stage was clocked late (-190 ps of
-  hold at global route). The next top needs that branch taken round the repacker by design, and then
-  a build on the final views of the partitions.
-- The bank must be rebuilt with the frozen RTL (ungated input buffer entries, review row L11), which
-  removes its last internal setup misses.
-- Ports: the repacker's intake inputs miss setup by 54 ps, and the bank's and repacker's outputs
-  miss their 150 ps budget by 11 and 43 ps. The scan_out ports have no buffer.
-- Detailed routing stops after 14 passes with 24 (bank) and 31 (repacker) violations, shorts
-  among them, all in pin bands; a scripted repair is not in the flow yet.
-- Slew: 124 pins in the bank and 14 in the repacker over 0.32 ns; the bank's VSS drop is 0.88%
-  against 0.8% beside its register file.
-- Flat timing, insertion delay and skew stand as measured on top-4 (628 ps and 243 ps at SS).
+- The bank: its detailed route left 528 violations (127 shorts, 43 LVS shorts) in the fc_data pin
+  band of bank-13, where the pin placer had packed the pins into half the edge. The floorplan now
+  gives every pin its own share of the edge (review row L14); that bank has been placed and
+  globally routed (-6.7 ps) but not yet routed in detail, so `make` now rebuilds the bank, and the
+  top with it, from that floorplan rather than bank-13's. Bank-13 also misses setup by 19 ps at
+  8 input endpoints and its output budget by 24 ps, and has 551 pins over the slew limit.
+- The top: setup -9.3 ps at ds_ready and hold -1.0 ps at one repacker input; static IR 2.31% and
+  2.79% against 2.2% at u_bank3; 14 DRC markers. Flat timing misses setup by 46 ps at the same
+  ds_ready paths and hold by 8 ps inside the repacker, and the flat skew is 113 ps against 100 ps
+  at SS. The global placer splits the descriptor stage across u_repacker, so some of its paths
+  cross the partition by its south passage (`runs/route.rst`).
+- The repacker (run repacker-9): intake inputs miss setup by 54 ps, rq_data outputs their budget by
+  43 ps, and 31 routing violations at its west pin edge.
+- Every partition's four scan_out ports leave without a buffer.
 - The late change (ECO) has not been started, because it comes after sign-off.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - Open findings of the bench and the layout are in `doc/design_review.rst` (rows B1 to B4, L1,
-  L8 to L11); the surviving mutants are explained in `runs/bench.rst`.
+  L8 to L14); the surviving mutants are explained in `runs/bench.rst`.
