@@ -706,7 +706,11 @@ checks), the abstracts from the final databases (macros), a clean route, the new
 clock slew) and the buffered scan_out ports. Those rows are removed, and the rest brought up to
 this run. The ``levels`` check reads each partition's own last report: bank-13's whole run had
 failed on its stale IR row, and repacker-9's report predates the RTL change of row L12 (the check
-names rtl/mre_bank_inbuf.sv as changed since), so both partitions were judged again by whole runs after this one.
+names rtl/mre_bank_inbuf.sv as changed since), so both partitions were judged again by whole runs after this one:
+``SIGNOFF OPEN mre_bank`` (22 passed; open: routing, drc, lvs, slack, electrical) and ``SIGNOFF OPEN
+mre_repacker`` (23 passed; same open groups), after which the top's ``levels`` check reads both as
+OPEN, as its pending row says. (The shift run at FF of the flat script was started while these runs
+emptied their folders, failed to read the bank's parasitics, and was run again after them.)
 
 Own scripts on the flat design (``scripts/flat_timing.tcl``, both netlists from the sign-off runs,
 ``read_spef -path`` for each partition copy)::
@@ -719,6 +723,7 @@ Own scripts on the flat design (``scripts/flat_timing.tcl``, both netlists from 
     FLAT PASS insertion 327.4 ps at u_repacker/u_queue0.u_macro/clk (limit 595), earliest 250.1 ps
     FLAT PASS skew 77.3 ps (limit 100)
     FLAT FLAT TIMING PASS shift slow          (setup 319.2 ps, hold 10.3 ps)
+    FLAT FAIL shift fast setup 534.0 ps (TNS 0.0), hold -8.4 ps (TNS -51.0)
 
 Against top-4 (628.1 ps insertion and 242.6 ps skew at SS, -83.7 ps setup, -42.5 ps hold at FF)
 the flat design now meets the insertion limit at both corners and the skew limit at FF. The flat

@@ -25,7 +25,7 @@ of record is commit 8325016 (`runs/README.rst`). Open items stand in `signoff/pe
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: repacker -37.7 ps (repacker-9), top +33.6 ps (top-6), bank -75.9 ps in bank-13 at its packed output pins (ideal clock), -26.7 ps with the spread pins of the committed floorplan (trial bank-14). Signoff, SS, extracted: bank -23.5 ps (bank-13), repacker -53.9 ps (repacker-9), top -9.3 ps (top-6); flat across levels -46.3 ps setup at SS (ds_ready into ds_data) and -8.4 ps hold at FF (inside the repacker), shift at SS passes (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: repacker -37.7 ps (repacker-9), top +33.6 ps (top-6), bank -75.9 ps in bank-13 at its packed output pins (ideal clock), -26.7 ps with the spread pins of the committed floorplan (trial bank-14). Signoff, SS, extracted: bank -23.5 ps (bank-13), repacker -53.9 ps (repacker-9), top -9.3 ps (top-6); flat across levels -46.3 ps setup at SS (ds_ready into ds_data) and -8.4 ps hold at FF in both modes (inside the repacker), shift at SS passes (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
