@@ -740,3 +740,8 @@ Other own scripts on bank-13, repacker-9 and top-6::
     VT PASS design SLVT 8.9% (limit 28%), 247169 cells: RVT 177961, LVT 47267, SLVT 21941
     SCAN PASS all 8 chains                      (top-6 final netlist with the partitions')
     XRESET PASS 500 cycles checked              (RTL of record)
+
+With the top's pending rows brought up to top-6 and the partitions judged again, a second whole run
+of the top (``signoff run signoff/mre_top.toml -j 6``) gives ``SIGNOFF OPEN mre_top`` (24 passed;
+open: ir, drc, lvs, slack, electrical, levels). CI on a clean clone of commit 3ef8ee5 with an empty
+HOME: 8 passed, 0 failed, 1,066 s (beside that sign-off run).

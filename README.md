@@ -12,7 +12,7 @@ carries one engine per radio.
 **Status: not signed off.** Every level was built to GDS in this pass or the last and judged by a
 whole `signoff run` in both modes: the bank as run bank-13 (RTL of record, commit 8325016), the
 repacker as repacker-9, and the top as top-6, assembled from those two partitions' final views;
-none passes. The top now misses setup by 9.3 ps and hold by 1.0 ps, each at one endpoint, routes
+none passes, and with the pending rows of this pass each whole run reads SIGNOFF OPEN. The top now misses setup by 9.3 ps and hold by 1.0 ps, each at one endpoint, routes
 clean, and passes its clock, RTL and equivalence checks; its own clock tree (review row L13) takes
 the sinks east of the repacker round its south end. It still fails static IR (2.31% and 2.79%
 against 2.2%) and has 5 LVS shorts where the banks' fc_data pins are shorted inside the bank. The
