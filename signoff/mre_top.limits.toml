@@ -91,3 +91,7 @@ min = 1000
 [[goal]]
 figure = "bench_first_copy_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 95150
