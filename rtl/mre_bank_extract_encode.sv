@@ -74,9 +74,11 @@ module mre_bank_extract_encode #(
   endfunction
 
   // CREDITS
+  // A run beat leaves one intake entry free, which only a RELEASE may take. Beats of a station
+  // that has no queue can then fill the runs' entries, and a deactivation still gets through.
   assign credit_ok    = credits != 2'd0;
   assign release_sent = release_ready & credit_ok;
-  assign accept       = beat_valid & credit_ok & ~release_ready;
+  assign accept       = beat_valid & credits[1] & ~release_ready;
   assign send         = release_sent | accept;
   assign hold         = beat_valid & ~accept;
 
