@@ -65,6 +65,13 @@ set core [at_mean_arrival clk]
 set input_delay [expr {$clk_period - 250}]
 set output_delay [expr {$clk_period - 150}]
 
+# The flow repairs the ports against budgets 20 ps tighter, because run bank-13 met them on the
+# flow's estimates and missed them after extraction (inputs -19 ps, outputs -24 ps).
+if {$mode eq "flow"} {
+  set input_delay [expr {$input_delay + 20}]
+  set output_delay [expr {$output_delay + 20}]
+}
+
 set_input_delay {*}$core -max $input_delay [all_inputs -no_clocks]
 # The top guarantees each input a minimum delay of 50 ps after the mean clock arrival: its driving
 # register's clock-to-output and the spine wire, which the top's own hold repair meets against the
@@ -78,4 +85,11 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # in both modes, so here it gets the whole period for its fan-out tree to every scan flop.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
+
+# SLEW
+# The flow repairs slew to 250 ps, because with Liberty's 320 ps at global route, 551 pins came out
+# over it at SS after extraction in run bank-13 (worst 605 ps). Sign-off's modes keep Liberty's limit.
+if {$mode eq "flow"} {
+  set_max_transition 250 [current_design]
 }

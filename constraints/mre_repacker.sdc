@@ -64,6 +64,13 @@ set core [at_mean_arrival clk]
 set input_delay [expr {$clk_period - 250}]
 set output_delay [expr {$clk_period - 150}]
 
+# The flow repairs the ports against budgets 20 ps tighter, because run repacker-9 met them on the
+# flow's estimates and missed them after extraction (inputs -54 ps, outputs -43 ps).
+if {$mode eq "flow"} {
+  set input_delay [expr {$input_delay + 20}]
+  set output_delay [expr {$output_delay + 20}]
+}
+
 set_input_delay {*}$core -max $input_delay [all_inputs -no_clocks]
 # The top guarantees each input a minimum delay of 50 ps after the mean clock arrival: its driving
 # register's clock-to-output and the spine wire, which the top's own hold repair meets against the
@@ -77,4 +84,10 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # in both modes, so here it gets the whole period for its fan-out tree to every scan flop.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
+
+# SLEW
+# The flow repairs slew to 250 ps, as the bank and the top do. Sign-off's modes keep Liberty's limit.
+if {$mode eq "flow"} {
+  set_max_transition 250 [current_design]
 }

@@ -2,11 +2,12 @@
 set top_module mre_bank
 set level_macros {fakeram7_64x256 fakeregfile_64x64}
 set synth_blackboxes {}
+# The mask generation is kept whole for the late change to the coverage rule.
+set keep_modules {mre_bank_align}
 
 # FLOORPLAN
-# The aspect ratio keeps the top near 1.6:1 with two banks in each column and the spine between the rows.
+# Starting utilization, which the floorplan check holds the frozen outline to.
 set target_utilization 0.54
-set core_aspect 1.36
 set core_margin 1.08
 set macro_halo 2.16
 set hold_room_width 5.0
@@ -50,11 +51,9 @@ if {$stage ne "floorplan"} {
 }
 
 # OUTLINE
-set core_area [expr {[standard_cell_area] / $target_utilization + [total_macro_area]}]
-
-# Height in whole row pairs, so an MX copy in the top still has VSS on both edges.
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] 0.54]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+# The outline is frozen at run bank-13 (Specification, Floorplan), so a new synthesis cannot move it.
+set core_width 130.464
+set core_height 96.12
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -95,6 +94,16 @@ set band [expr {$macro_halo + $hold_room_width}]
 [create_blockage -region [list $channel_left $bitmap_y [expr {$channel_left + $band}] $core_top] -max_density 50] setSoft
 [create_blockage -region [list [expr {$acked_x - $band}] $bitmap_y $acked_x $core_top] -max_density 50] setSoft
 [create_blockage -region [list [expr {$window_x - $band}] $window_y $window_x $core_top] -max_density 50] setSoft
+
+# ECO ROOM
+# The coverage rule can change late as an ECO inside mre_bank_align, whose cells sit in the channel
+# below the window register file, next to the masks' loads. A box there is held to half density, so
+# the ECO's cells find free rows beside the module with every other cell left in place.
+set room_width 24.0
+set room_height 14.0
+set room_left [expr {$channel_centre - $room_width / 2}]
+set room_top [expr {$window_y - $macro_halo}]
+[create_blockage -region [list $room_left [expr {$room_top - $room_height}] [expr {$room_left + $room_width}] $room_top] -max_density 50] setSoft
 
 # PINS
 # Every pin is on the south (spine) edge, block-ack and set-up inputs toward the west strip,

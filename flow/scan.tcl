@@ -199,6 +199,10 @@ proc drop_dangling_ties {net} {
   }
 }
 
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+
 set report [open [file dirname $::env(OUTPUT)]/scan_chains.txt w]
 dict for {domain chains} $scan_domains {
   if {![dict exists $elements $domain]} {
@@ -337,12 +341,22 @@ dict for {domain chains} $scan_domains {
       incr length $weight
     }
 
-    # The output port leaves its tie cell for the last element of the chain.
+    # The output port leaves its tie cell for a buffer beside its pin, which the last element of
+    # the chain drives, so the port never leaves straight from a flop (sign-off's port_buffers).
     set port [$block findBTerm scan_out\[$chain\]]
     set old [$port getNet]
     $port disconnect
-    $port connect $previous
     drop_dangling_ties $old
+    set buffer [odb::dbInst_create $block $scan_out_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_buffer_${chain}_net]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts $report "$chain $length"
     puts "SCAN chain $chain ($domain): $length flops"
   }

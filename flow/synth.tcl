@@ -68,6 +68,15 @@ if {[info exists map_arrays_first] && $map_arrays_first} {
   memory -nowiden
 }
 
+# KEPT MODULES
+# A module kept whole keeps its cells under its instance name and its outputs as nets, so a later
+# ECO can find the logic it changes and the floorplan can place it.
+if {[info exists keep_modules]} {
+  foreach module $keep_modules {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}
+
 # GENERIC SYNTHESIS
 synth -flatten -top $top_module -noabc
 opt -purge
