@@ -55,8 +55,24 @@ foreach file $::env(RTL_FILES) {
   }
 }
 
+# KEPT MODULES
+# A kept module keeps its cells under its instance name and its ports as nets, so a later ECO can find
+# the logic it changes. Slang flattens what it elaborates, so a kept module is read first on its own,
+# and the level's elaboration then takes it as a module already in the design.
+if {![info exists keep_modules]} {
+  set keep_modules {}
+}
+foreach module $keep_modules {
+  set file [lsearch -inline -glob $sources */$module.sv]
+  set sources [lsearch -all -inline -not -exact $sources $file]
+  read_slang -D SYNTHESIS --top $module --ignore-assertions [lindex $sources 0] $file
+}
+
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top_module
+foreach module $keep_modules {
+  setattr -mod -set keep_hierarchy 1 $module
+}
 
 # ARRAY WORDS
 # Generic synthesis merges the elements of a small array into one wide word named after element 0,
@@ -66,15 +82,6 @@ if {[info exists map_arrays_first] && $map_arrays_first} {
   yosys proc
   flatten
   memory -nowiden
-}
-
-# KEPT MODULES
-# A module kept whole keeps its cells under its instance name and its outputs as nets, so a later
-# ECO can find the logic it changes and the floorplan can place it.
-if {[info exists keep_modules]} {
-  foreach module $keep_modules {
-    setattr -mod -set keep_hierarchy 1 $module
-  }
 }
 
 # GENERIC SYNTHESIS
