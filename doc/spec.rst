@@ -660,9 +660,22 @@ specification.
 Floorplan
 =========
 
-All figures here are estimates until the first full synthesis of each level. The flow computes the
-partition outlines from the synthesized cell area and the top outline from the partitions' abstracts, so
-the rules below matter more than the numbers. Outlines are snapped to 0.54 um in y, an even number of
+The figures below the outline table are the estimates that sized the first builds. The outlines were
+frozen at RTL freeze as built, and the floorplan scripts now give them as fixed figures, so a new
+synthesis cannot move them. A change of a partition's outline stops the top's floorplan.
+
+.. table:: Frozen outlines
+
+   ==========  ===================  ===================  =====================  ============
+   level       die (um)             core (um)            area (um\ :sup:`2`)    run
+   ==========  ===================  ===================  =====================  ============
+   bank        132.624 x 98.280     130.464 x 96.120     13,034                 bank-13
+   repacker    63.504 x 164.160     61.344 x 162.000     10,425                 repacker-9
+   top         392.256 x 241.380    387.936 x 237.060    94,683                 top-6
+   ==========  ===================  ===================  =====================  ============
+
+In the top of run top-6 the bank rows stand from y = 2.16 to 100.44 um and from 140.94 to 239.22 um,
+so the spine is 40.5 um, as derived below. Outlines are snapped to 0.54 um in y, an even number of
 0.27 um rows so that an MX copy keeps VSS at both edges, and to 0.432 um in x, a common multiple of the
 site and the M5 track pitch, so that pins stay on track in every copy.
 
@@ -845,12 +858,18 @@ densest region, the repacker at 1.71 W/mm\ :sup:`2`, which draws J = 2.44 uA/um\
 * At p = 50 um, R is 28.2 um and the mesh drop is 3.2 mV, or 0.45% of 0.7 V.
 
 We place each rail's bumps on a 50 um square grid, with VSS offset from VDD by 25 um in x and in y. On
-the 351.6 x 219.78 um die, VDD bumps sit at x = 25 + 50i (i = 0 to 6) and y = 25 + 50j (j = 0 to 3),
-and VSS bumps at x = 50 + 50i (i = 0 to 5) and y = 50 + 50j (j = 0 to 3), 28 and 24 bumps. The M9
-VDD straps lie at x = 5, 15, 25 um and so on, and the VSS straps at x = 10, 20, 30 um, which puts every
-bump on a strap of its own rail. The mesh takes 0.45%, and the rest of the top's 2.2% is left for the M7
-straps, the vias down to the partitions' M6 pins and the top's own rails. For the IR run, each bump is given as source points along the strap under its pad. The
-sign-off IR run is the measure, and this derivation only sets the starting pitch.
+the frozen 392.256 x 241.38 um die (run top-6), VDD bumps sit at x = 25 + 50i (i = 0 to 7) and
+y = 25 + 50j (j = 0 to 4), and VSS bumps at x = 50 + 50i (i = 0 to 6) and y = 50 + 50j (j = 0 to 3),
+40 and 28 bumps. The M9 VDD straps lie at x = 5, 15, 25 um and so on, and the VSS straps at x = 10,
+20, 30 um, which puts every bump on a strap of its own rail. For the IR run, each bump is given as
+three source points 6 um apart along the strap under its pad. The mesh takes 0.45%, and the rest of
+the top's 2.2% is left for the M7 straps, the vias down to the partitions' M6 pins and the top's own
+rails. The sign-off IR run is the measure, and this derivation only sets the starting pitch.
+
+The M7 straps stand every 5.4 um for each rail. Sign-off's IR run takes a partition's current into
+the top grid on its M6 pins, and with M7 every 10.8 um it ran up to 6 um along a 0.288 um M6 pin to
+the nearest strap. In run top-6 that gave 19.6 mV on VSS at ``u_bank3`` (2.79%), against 5 to 7 mV on
+the spine beside it.
 
 Protocol models
 ===============

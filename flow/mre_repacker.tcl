@@ -4,9 +4,9 @@ set level_macros {fakeram7_256x34}
 set synth_blackboxes {}
 
 # FLOORPLAN
-# Tall and narrow, so the west edge faces the east end of the spine and of banks 1 and 3.
+# Tall and narrow, so the west edge faces the east end of the spine and of banks 1 and 3. The
+# starting utilization is what the floorplan check holds the frozen outline to.
 set target_utilization 0.56
-set core_aspect 0.38
 set core_margin 1.08
 set macro_halo 2.16
 set hold_room_width 5.0
@@ -15,7 +15,7 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5
 set macro_orientations {u_queue0.u_macro MY u_queue1.u_macro R0 u_queue2.u_macro MY u_queue3.u_macro R0}
 set pin_edges {sr_* right cd_* right tx_* right gft_head* right * left}
-set west_pin_span 60.0
+set west_pin_span 110.0
 
 # POWER GRID
 set grid_kind partition
@@ -51,9 +51,9 @@ if {$stage ne "floorplan"} {
 }
 
 # OUTLINE
-set core_area [expr {[standard_cell_area] / $target_utilization + [total_macro_area]}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] 0.54]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+# The outline is frozen at run repacker-9 (Specification, Floorplan), so a new synthesis cannot move it.
+set core_width 61.344
+set core_height 162.0
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -98,15 +98,22 @@ set west_groups [list \
   [get_ports {clk rst_n scan_en scan_in* scan_out*}] \
   [get_ports {rq_valid* rq_credit* rq_data*}] \
   [get_ports {wr_valid* wr_data*}]]
+
+# Each port gets a stretch of its own, an equal share of the span, in its group's order. With one
+# stretch a group, the pin placer packed the 888 link pins at its minimum distance, and the detailed
+# router left 31 violations in that band (run repacker-9), as it did at the bank's outputs (run
+# bank-13). The top fans the spine's buses out to the span in the channel west of the repacker.
 set total 0
 foreach ports $west_groups {
   incr total [llength $ports]
 }
+set share [expr {$west_pin_span / $total}]
 set position [expr {$middle - $west_pin_span / 2}]
 foreach ports $west_groups {
-  set length [expr {$west_pin_span * [llength $ports] / $total}]
-  pin_stretch left [format %.3f $position] [format %.3f [expr {$position + $length}]] $ports
-  set position [expr {$position + $length}]
+  foreach port $ports {
+    pin_stretch left [format %.3f $position] [format %.3f [expr {$position + $share}]] $port
+    set position [expr {$position + $share}]
+  }
 }
 
 set east_from [expr {$south_y + $queue_height + $macro_halo + 1.0}]

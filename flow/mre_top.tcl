@@ -15,7 +15,6 @@ if {[info exists ::env(PARTITION_VIEW_DIR)] && $::env(PARTITION_VIEW_DIR) ne ""}
 }
 
 # FLOORPLAN
-set die_aspect 1.6
 set core_margin 2.16
 set macro_halo 1.08
 set hold_room_width 5.0
@@ -93,18 +92,23 @@ if {$stage ne "floorplan"} {
 }
 
 # OUTLINE
-# Height from two bank rows and the spine. Width from the aspect ratio, unless the columns from
-# west to east need more: the west strip, two banks, the repacker, the descriptor stage and u_gft.
+# The outline is frozen at run top-6 (Specification, Floorplan). The columns from west to east (the
+# west strip, two banks, the repacker, the descriptor strip and u_gft) and the two bank rows with
+# the spine between them must still fit, so a change to a partition's outline stops here.
 set bank0 [find_macro u_bank0]
 lassign [macro_size $bank0] bank_width bank_height
 lassign [macro_size [find_macro u_repacker]] repacker_width repacker_height
 lassign [macro_size [find_macro u_gft.*]] table_width table_height
-set core_height [snap_up [expr {2 * $bank_height + $spine_width}] 0.54]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width 392.256
+set die_height 241.38
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set columns [expr {$west_strip + 2 * $bank_width + $bank_channel + $repacker_channel \
   + $repacker_width + $descriptor_strip + $table_width + 2 * $core_margin + 2.0}]
-set die_width [snap_up [expr {max($die_aspect * $die_height, $columns)}] 0.432]
-set core_width [expr {$die_width - 2 * $core_margin}]
+set rows [expr {2 * $bank_height + $spine_width + 2 * $core_margin}]
+if {$columns > $die_width + 0.001 || $rows > $die_height + 0.001} {
+  error [format "TOP partitions need %.2f x %.2f um, outline is %.2f x %.2f um" $columns $rows $die_width $die_height]
+}
 puts [format "TOP die %.2f x %.2f um, aspect %.2f, columns need %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $columns]
 

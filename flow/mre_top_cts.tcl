@@ -738,6 +738,46 @@ foreach entry [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
 report_clock_skew
 report_clock_latency
 
+# LEAF PADDING
+# The builder's leaves spread the top's own sinks over 79 ps (run top-6), and in flat timing the
+# earliest of them, the descriptor outputs beside the east pins, were clocked 90 ps before the mean
+# that their input budgets count from. Each leaf whose sinks arrive more than leaf_window ps before
+# the mean of all sinks gets a buffer ahead of its sinks, a round at a time.
+set leaf_window 15.0
+set leaf_padding_limit 5
+lassign [sink_latency] target low high count
+set leaf_pads [dict create]
+for {set round 0} {$round < $leaf_padding_limit} {incr round} {
+  set leaves [dict create]
+  foreach pin [own_sinks] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set padded 0
+  dict for {net pins} $leaves {
+    if {[mean_arrival $pins] >= $target - $leaf_window} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    insert_buffer -buffer_cell $clock_padding_buffer -net [get_nets $net] -load_pins $pins \
+      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -buffer_name clock_leaf_pad_${round}_$padded -net_name clock_leaf_pad_net
+    incr padded
+  }
+  puts [format "CLOCK leaf padding round %d: %d leaves padded" $round $padded]
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [sink_latency] mean low high count
+puts [format "CLOCK sinks after leaf padding, latency at slow mean %.1f, min %.1f, max %.1f, spread %.1f ps" \
+  $mean $low $high [expr {$high - $low}]]
+
 # PORT BUDGETS
 # Port delays count from the mean clock arrival, which exists only once the tree is built, so the
 # constraints are read again before timing repair.

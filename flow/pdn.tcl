@@ -35,7 +35,10 @@ if {$grid_kind eq "top"} {
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+  # A partition's current enters the top grid on its M6 pins, and with M7 every 10.8 um the current
+  # ran up to 6 um along a 0.288 um M6 pin to the nearest M7 strap, which was half of the top's drop
+  # at the banks (run top-6: 19.6 mV on VSS at u_bank3, 5 to 7 mV on the spine beside it).
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$mesh_first_centre - double([$core yMin]) / $dbu}] -starts_with POWER
   add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
