@@ -60,6 +60,12 @@ set partition_branch_buffer BUFx12_ASAP7_75t_L
 set partition_trunk_step 50.0
 set partition_group_width 30.0
 
+# TIMING REPAIR
+# Hold is repaired with 20 ps in hand. The top's paths into a partition end at the hold arcs of its
+# timing view, and in flat timing the same paths read up to 9 ps worse (run top-6: -1.0 ps at a
+# repacker input pin, -8.4 ps at u_repacker/u_requests.request[23] in flat timing at FF).
+set hold_margin 20
+
 # ROUTING
 set routing_adjustment 0.25
 set signal_layers M2-M7

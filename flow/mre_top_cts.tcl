@@ -787,9 +787,8 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired at the fast corner while setup holds at the slow one.
-# Hold keeps 10 ps in hand, because hold inside a block reads 4 to 6 ps worse in flat timing.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement
 

@@ -37,7 +37,10 @@ global_route -end_incremental -congestion_report_file $build/5_congestion_design
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+if {![info exists hold_margin]} {
+  set hold_margin 10
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_congestion_timing.rpt
