@@ -151,7 +151,7 @@ module mre_repacker_generator
   assign issue          = (want_retry || want_fresh || want_end)
                        && (credits[slot] != 4'd0)
                        && record_room
-                       && (!run_start || run_room[user_request.station[7:6]])
+                       && (!run_start || run_room[user_request.station[1:0]])
                        && !abort;
   assign last_candidate = issue && want_end;
   assign handoff        = prepared_ready && (!user_valid || abort || last_candidate);
@@ -163,7 +163,7 @@ module mre_repacker_generator
   assign record_retry     = want_retry;
   assign record_end       = want_end;
   assign record_commit    = user_scan;
-  assign record_bank      = user_request.station[7:6];
+  assign record_bank      = user_request.station[1:0];
   assign record_run_start = run_start;
 
   always_comb begin

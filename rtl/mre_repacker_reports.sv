@@ -51,7 +51,7 @@ module mre_repacker_reports
     report.fresh    = open_fresh;
     report.count    = open_count;
     report.first_sn = open_first;
-    report.station  = open_station[5:0];
+    report.station  = open_station[7:2];
   end
 
   always_ff @(posedge clk) begin
@@ -102,7 +102,7 @@ module mre_repacker_reports
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .report_valid (emit && open_station[7:6] == 2'(b)),
+      .report_valid (emit && open_station[1:0] == 2'(b)),
       .report_word  (report),
       .query_valid  (query_valid && query_bank == 2'(b)),
       .query_word   (query_word),

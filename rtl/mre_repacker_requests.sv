@@ -152,7 +152,7 @@ module mre_repacker_requests
   assign query_from_table = (query_pointer != alloc_pointer);
   assign query_station    = query_from_table ? words[query_pointer[3:0]].station : request.station;
   assign query_pending    = query_from_table || request_held;
-  assign query_bank       = query_station[7:6];
+  assign query_bank       = query_station[1:0];
   assign query_valid      = query_pending && query_room[query_bank];
 
   always_comb begin
@@ -161,7 +161,7 @@ module mre_repacker_requests
     query.fresh    = 1'b0;
     query.count    = 9'd0;
     query.first_sn = 12'd0;
-    query.station  = query_station[5:0];
+    query.station  = query_station[7:2];
   end
 
   assign query_word = query;
@@ -208,7 +208,7 @@ module mre_repacker_requests
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       allocate[e]    = request_held && alloc_index == 4'(e);
-      reply_hit[e]   = reply_held[words[e].station[7:6]] && reply[words[e].station[7:6]].tag == 4'(e);
+      reply_hit[e]   = reply_held[words[e].station[1:0]] && reply[words[e].station[1:0]].tag == 4'(e);
       handed_next[e] = finish && valid[e] && served_slot != 4'(e) && words[e].station == served_station;
     end
   end
@@ -318,7 +318,7 @@ module mre_repacker_requests
     logic [27:0]     stored_reply;             // active, TID, offset, window start
     logic [SN_W-1:0] stored_next;
 
-    assign entry_reply = reply[stored_word.station[7:6]];
+    assign entry_reply = reply[stored_word.station[1:0]];
 
     always_ff @(posedge word_clk[e]) begin
       stored_word       <= request;

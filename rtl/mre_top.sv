@@ -245,7 +245,7 @@ module mre_top
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      repacker_fc_data[b*BEAT_W +: BEAT_W] = {bank_fc_data[b][BANK_BEAT_W-1:LOCAL_W], 2'(b), bank_fc_data[b][LOCAL_W-1:0]};
+      repacker_fc_data[b*BEAT_W +: BEAT_W] = {bank_fc_data[b], 2'(b)};
     end
   end
   // BANK 0

@@ -67,7 +67,7 @@ module mre_top_ingest
   assign length_code = head_word.fragment[2:1];
   assign foreign = head_word.link_id != link_id;
   assign malformed = head_word.fragment[0] | head_word.fragment[3] | ((length_code != BITMAP_64) & (length_code != BITMAP_256));
-  assign bank = head_word.station[7:6];
+  assign bank = head_word.station[1:0];
 
   // BANK CREDITS
   logic [1:0] credit_count [4];
@@ -120,7 +120,7 @@ module mre_top_ingest
     route_data.long_bitmap <= length_code == BITMAP_256;
     route_data.ssn         <= head_word.ssn;
     route_data.tid         <= head_word.tid;
-    route_data.station     <= head_word.station[5:0];
+    route_data.station     <= head_word.station[7:2];
   end
 
 endmodule

@@ -172,7 +172,7 @@ module mre_top_registers
         setup_offset   <= access_data[22:12];
         setup_tid      <= access_data[26:23];
       end
-      setup_valid        <= {4{setup_go}} & (4'd1 << access_data[7:6]);
+      setup_valid        <= {4{setup_go}} & (4'd1 << access_data[1:0]);
       setup_ack_register <= setup_ack;
       if (setup_go) begin
         setup_waiting <= 1'b1;
@@ -193,9 +193,9 @@ module mre_top_registers
 
   always_ff @(posedge clk) begin
     if (setup_go) begin
-      setup_station <= access_data[5:0];
+      setup_station <= access_data[7:2];
       setup_active  <= access_data[8];
-      setup_bank    <= access_data[7:6];
+      setup_bank    <= access_data[1:0];
     end
     if (direct_response) begin
       response_error <= access_write ? !writable : !known;
