@@ -58,10 +58,11 @@ module mre_repacker
   logic [3:0][STATION_W-1:0]       head_station;
   fail_run_t [3:0][FAIL_LANES-1:0] head_lanes;
   logic [3:0]                      spare_valid;
-  logic [3:0][BEAT_W-1:0]          spare_beat;
   logic [3:0]                      spare_pop;
   logic [3:0][STATION_W-1:0]       spare_station;
   logic [3:0]                      spare_release;
+  logic [3:0]                      back_valid;
+  logic [3:0][STATION_W-1:0]       back_station;
 
   for (genvar b = 0; b < 4; b++) begin : g_intake
     mre_repacker_intake_buffer #(
@@ -75,16 +76,16 @@ module mre_repacker
       .head_valid  (head_valid[b]),
       .head_data   (head_beat[b]),
       .pop         (head_pop[b]),
-      .spare_valid (spare_valid[b]),
-      .spare_data  (spare_beat[b]),
-      .spare_pop   (spare_pop[b])
+      .spare_valid   (spare_valid[b]),
+      .spare_station (spare_station[b]),
+      .spare_release (spare_release[b]),
+      .spare_pop     (spare_pop[b]),
+      .back_valid    (back_valid[b]),
+      .back_station  (back_station[b])
     );
 
-    // Lanes are packed from lane 0, so a beat whose lane 0 is not valid is a RELEASE.
-    assign head_station[b]  = head_beat[b][7:0];
-    assign head_lanes[b]    = head_beat[b][BEAT_W-1:8];
-    assign spare_station[b] = spare_beat[b][7:0];
-    assign spare_release[b] = !spare_beat[b][8 + 32];
+    assign head_station[b] = head_beat[b][7:0];
+    assign head_lanes[b]   = head_beat[b][BEAT_W-1:8];
   end
 
   // QUEUE MEMORIES
@@ -238,6 +239,8 @@ module mre_repacker
     .spare_station   (spare_station),
     .spare_release   (spare_release),
     .spare_pop       (spare_pop),
+    .back_valid      (back_valid),
+    .back_station    (back_station),
     .intake_waiting  (intake_waiting),
     .release_waiting (release_waiting),
     .read_go         (read_go),

@@ -15,6 +15,8 @@ module mre_repacker_binding
   input  logic [3:0][STATION_W-1:0]       spare_station,
   input  logic [3:0]                      spare_release,
   output logic [3:0]                      spare_pop,
+  input  logic [3:0]                      back_valid,
+  input  logic [3:0][STATION_W-1:0]       back_station,
   output logic                            intake_waiting,
   output logic                            release_waiting,
 
@@ -151,18 +153,20 @@ module mre_repacker_binding
   end
 
   // RELEASE WAITING FOR THE PREPARED STATION
-  // A request is not examined while a RELEASE of its station sits in either entry of an intake
+  // A request is not examined while a RELEASE of its station sits in any entry of an intake
   // buffer. The RELEASE therefore never meets a lookup of its own station in one cycle, and it
-  // does not wait for the request.
+  // does not wait for the request. The back entry holds only RELEASE beats.
   logic [3:0] release_head_waiting;
   logic [3:0] release_spare_waiting;
+  logic [3:0] release_back_waiting;
 
   for (genvar b = 0; b < 4; b++) begin : g_release_waiting
     assign release_head_waiting[b]  = head_valid[b] && release_beat[b] && (head_station[b] == look_station);
     assign release_spare_waiting[b] = spare_valid[b] && spare_release[b] && (spare_station[b] == look_station);
+    assign release_back_waiting[b]  = back_valid[b] && (back_station[b] == look_station);
   end
 
-  assign release_waiting = |{release_head_waiting, release_spare_waiting};
+  assign release_waiting = |{release_head_waiting, release_spare_waiting, release_back_waiting};
 
   // ROUND ROBIN
   // The grant uses last cycle's blocked flags so that it depends on registers only; the
@@ -242,9 +246,10 @@ module mre_repacker_binding
   // A RELEASE in the spare entry behind a blocked run beat is applied from there, one bank at
   // a time. Without it a RELEASE behind a run that waits for a free queue deadlocks the engine
   // once every queue is bound. A run of the same station that it passes is discarded with the
-  // queue. The bank and station are picked a cycle ahead into flops, so the queue compare
-  // starts from registers. A blocked bank is never granted, so its spare entry cannot change
-  // before the pick is used, except by its own pass.
+  // queue. The intake buffer offers the RELEASE of its back entry here while its spare entry
+  // holds a run. The bank and station are picked a cycle ahead into flops, so the queue compare
+  // starts from registers. A blocked bank is never granted, and a full buffer takes no beat, so
+  // the offered entry cannot change before the pick is used, except by its own pass.
   logic [3:0]           passing;
   logic [3:0]           pass_onehot;
   logic [3:0]           pass_pick;
