@@ -21,19 +21,16 @@ module mre_repacker_intake_buffer #(
   localparam int LANES = (WIDTH - 8) / 33;
 
   // HEAD, SPARE AND BACK ENTRIES
-  // The head beat sits in a register of its own, so the binding lookup starts from flops
-  // and not from a read multiplexer. A beat that arrives behind a waiting head is loaded
-  // into the spare entry, which moves up when the head pops. The late pop only selects the
-  // head's load and moves the valid bits. A RELEASE in the spare entry can leave before the
-  // head (spare_pop), alone or together with the head.
-  // Both entries are clocked by the ungated clock with a load enable (design review, row L1):
-  // behind a clock gate they were clocked away from the mean arrival that the input budget is
-  // measured from, and the hold buffers on their inputs then broke that budget at SS.
-  // The bank sends a run beat only while two credits are free, so a beat that lands in the
-  // back entry is always a RELEASE and the entry keeps only its station. While the spare entry
-  // holds a run, the back entry's RELEASE is offered in its place, so it can pass the runs of
-  // other stations. A run of its own station in the spare entry leaves with it, as its queue
-  // would be freed right after it.
+  // The head beat sits in a register of its own, so the binding lookup starts from flops. A RELEASE
+  // in the spare entry can leave before the head (spare_pop), alone or together with it.
+  // The entries stay on the ungated clock (design review, row L1). Every entry that is free after
+  // this cycle's pops loads the input word, as in the bank's input buffer (row L12), so fc_valid
+  // sets only the valid bits. As the spare entry's load enable it had reached 140 data flops
+  // through a fan-out tree and missed its input budget by 53.9 ps (repacker-9).
+  // A run beat is sent only while two credits are free, so the back entry only ever takes a
+  // RELEASE and keeps just its station. While the spare entry holds a run, the back entry's
+  // RELEASE is offered in its place. A run of the RELEASE's own station in the spare entry leaves
+  // with it, because its queue would be freed right after it.
   logic [WIDTH-1:0] spare_data;
   logic [LANES-1:0] lane_valid_bits;
   logic             spare_run;
@@ -46,10 +43,10 @@ module mre_repacker_intake_buffer #(
   logic             keep_spare;
   logic             keep_back;
   logic [1:0]       kept;
-  logic             spare_load;
+  logic             spare_hold;
   logic             spare_from_back;
   logic             spare_clear;
-  logic             back_load;
+  logic             back_hold;
   logic [1:0]       credits_owed;
 
   assign spare_run    = spare_data[8 + 32];
@@ -67,10 +64,10 @@ module mre_repacker_intake_buffer #(
   assign keep_back    = back_valid && !back_leaves;
   assign kept         = 2'(keep_head) + 2'(keep_spare) + 2'(keep_back);
 
-  assign spare_load      = in_valid && kept == 2'd1;
+  assign spare_hold      = keep_head && keep_spare;
   assign spare_from_back = keep_back && (keep_head != keep_spare);
   assign spare_clear     = keep_back && keep_spare && !keep_head;
-  assign back_load       = in_valid && kept == 2'd2;
+  assign back_hold       = kept == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,18 +95,18 @@ module mre_repacker_intake_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (spare_load) begin
-      spare_data <= in_data;
-    end else if (spare_from_back) begin
+    if (spare_from_back) begin
       spare_data[7:0] <= back_station;
       for (int k = 0; k < LANES; k++) begin
         spare_data[8 + 33 * k + 32] <= lane_valid_bits[k] && !spare_clear;
       end
+    end else if (!spare_hold) begin
+      spare_data <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (back_load) begin
+    if (!back_hold) begin
       back_station <= in_data[7:0];
     end
   end
