@@ -59,8 +59,8 @@ The engine cannot enforce these, and the protocol models assume them.
 
 * Set a station up only while the scheduler names it in no request and its last user has ended.
 * Deactivate a station (set-up with active 0) before setting it up again. The ``SETUP_GO`` response for
-  a deactivation returns only once the repacker has the station's release, so it can wait while the
-  repacker withholds credit from that bank.
+  a deactivation returns only once the repacker has the station's release. Runs waiting for a queue
+  never hold it back, but it can wait for an earlier release of the same bank to be applied.
 * After a core reset, table rows that were never enqueued still count as enqueued by the newest-1024
   rule until the head has passed them, so enqueue frames from the reset head before naming stations
   whose offsets point beyond it.

@@ -64,7 +64,7 @@ All words are packed with the most significant field first.
    27:16    ``ssn``       starting sequence number
    15:12    ``fragment``  bits 2:1 give the bitmap length (0 for 64, 2 for 256), bits 3 and 0 must be 0
    11:8     ``tid``       traffic identifier
-   7:0      ``station``   0 to 255, bits 7:6 select the bank
+   7:0      ``station``   0 to 255, bits 1:0 select the bank and bits 7:2 the index inside it
    =======  ============  =============================================================================
 
 With a 64-bit bitmap, bitmap bits 255:64 are ignored.
@@ -248,6 +248,10 @@ is free and what each order gives.
        end.
    * - beats from several banks at the repacker
      - order between banks free, each bank's beats in order
+   * - RELEASE and run beats waiting in one intake buffer of the repacker
+     - the RELEASE can pass runs of other stations, which keep their order. Runs of its own station that
+       it passes are freed with its queue without being written, so no run extracted before a
+       deactivation is offered after it.
    * - ring word for this node while it is busy
      - forwarded with ``done`` 1 and ``error`` 1
    * - forwarded word and an answer at ``ring_out``
@@ -332,7 +336,9 @@ must leave within 150 ps of the clock and every input must reach its first flop 
                                                                                     [6 + 33i +: 33]. No valid lane
                                                                                     means RELEASE.
    ``fc_credit``                           in           1                           credit, repacker intake buffer
-                                                                                    of 2
+                                                                                    of 3. A run beat is sent
+                                                                                    only with 2 credits held, a
+                                                                                    RELEASE with 1
    ``drop``                                out          1                           pulse for each block ack
                                                                                     dropped in the bank
    ``clk``, ``rst_n``                      in           1, 1                        clock, synchronized core reset
@@ -345,8 +351,9 @@ must leave within 150 ps of the clock and every input must reach its first flop 
    port                                    dir          width    word or meaning
    ======================================  ===========  =======  ==============================================
    ``fc_valid``, ``fc_data``               in           4, 560   bank b at [140b +: 140], station [7:0] with
-                                                                 bits 7:6 filled by the top
-   ``fc_credit``                           out          4        one per bank
+                                                                 bits 1:0 = b filled by the top and bits 7:2
+                                                                 the bank's local station
+   ``fc_credit``                           out          4        one per bank, intake buffer of 3
    ``rq_valid``, ``rq_data``               out          4, 132   ``bank_rq_t`` per bank, reports and queries in
                                                                  one ordered stream
    ``rq_credit``                           in           4        one per bank

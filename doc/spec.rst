@@ -35,7 +35,7 @@ Data flow
 Data moves from west to east.
 
 * A block ack enters at the west edge, is checked, and is broadcast along the spine to the bank that
-  owns its station (station bits [7:6]).
+  owns its station (station bits [1:0]).
 * The bank aligns the bitmap to the station's window, merges it, retires the acked prefix and extracts
   the failed copies as runs of consecutive sequence numbers.
 * The runs travel east on four 140-bit buses to the repacker, which writes them into per-user retry
@@ -48,7 +48,7 @@ Data moves from west to east.
   the sent bitmap follows what was handed to the scheduler.
 
 Sequence numbers (SN) are 12 bits and all SN arithmetic is modulo 4096. Frame indices are 11 bits and
-modulo 2048. Within a bank a station is addressed by its local index, station bits [5:0]. Every word
+modulo 2048. Within a bank a station is addressed by its local index, station bits [7:2]. Every word
 between levels is defined in the package ``mre_pkg``, and the port words are given field by field in
 the interface specification.
 
@@ -77,8 +77,8 @@ back-pressured use credits.
    window reply       each bank to the repacker     ``bank_reply_t`` (44 bits)          none, the repacker has room
                                                                                         for every query it sent
    failed copies      each bank to the repacker     station and ``FAIL_LANES`` lanes    credit, repacker intake buffer
-                                                    of ``fail_run_t`` (140 bits at 4    of 2 per bank
-                                                    lanes)
+                                                    of ``fail_run_t`` (140 bits at 4    of 3 per bank, a run beat
+                                                    lanes)                              needs 2 credits held
    scheduler request  top to the repacker           ``sr_word_t`` (48 bits)             credit, request table of 16
    candidate          repacker to the top           ``candidate_t`` (82 bits)           credit per slot, two top FIFOs
                                                                                         of 8
@@ -174,8 +174,9 @@ otherwise keep copies that are neither sent nor acked, and the window would neve
 Bank
 ====
 
-A bank owns stations b*64 to b*64+63 and keeps three memories, each addressed by the local station
-index.
+Bank b owns the 64 stations whose bits [1:0] equal b (stations 4k + b), so stations numbered from 1
+upward spread evenly over the banks. It keeps three memories, each addressed by the local station
+index, station bits [7:2].
 
 .. table:: Bank memories
 
@@ -315,6 +316,10 @@ packed from lane 0. A block ack with up to 2 x ``FAIL_LANES`` runs leaves in two
 One with more stalls the next block ack until its runs have left, and a repacker without credit stalls
 the extractor.
 
+The bank sends a run beat only while it holds at least two intake credits, and a RELEASE beat while it
+holds one. The last free entry of the repacker's intake buffer is therefore always open to a RELEASE,
+even when the two entries before it hold runs that wait for a queue.
+
 Transmit reports
 ----------------
 
@@ -347,8 +352,9 @@ A set-up with active 0 also queues a RELEASE beat for the station, a beat with n
 after every run extracted for that station before the set-up and before any run extracted after it. The
 bank keeps a pending bit per station for this and emits pending RELEASE beats ahead of the next block
 ack's runs. A deactivation is acknowledged in the cycle its RELEASE leaves, so the ring's ``SETUP_GO``
-response means that the repacker has the release. While the repacker withholds the bank's credit, a
-deactivation waits with it.
+response means that the repacker has the release. A RELEASE needs only the intake entry that run beats
+leave free, so it never waits for the repacker to take a run. It can wait only for an earlier RELEASE
+of the same bank to leave the intake buffer, which needs no run to move.
 
 Repacker
 ========
@@ -379,6 +385,23 @@ in four different memories, one in each.
   being served.
 * A RELEASE beat may pass a waiting beat of another station in the same intake buffer. Without this the
   waiting beat could wait for the very queue that the RELEASE would free.
+
+Each intake buffer has three entries, the head, the spare entry and the back entry, and returns three
+credits after reset. Because the bank sends a run beat only while two entries are free, at most two
+entries hold runs and a beat that lands in the back entry is always a RELEASE.
+
+* The head beat is written to its queue, or applied if it is a RELEASE.
+* A RELEASE in the spare entry behind a head run that waits is applied from there, and the head leaves
+  with it if it is a run of the same station.
+* While the spare entry holds a run, a RELEASE in the back entry takes the spare entry's place in the
+  rule above. It is applied ahead of both runs, each of them that belongs to its own station leaves
+  with it, and a run of another station keeps its place.
+* A request for a station is not examined while a RELEASE of that station is in any of the three
+  entries.
+
+A run that leaves with a RELEASE of its own station is never written to a queue. The outcome is the same
+as writing it and freeing the queue right after, because the user being served reads only up to the
+tail that it saw when it was prepared.
 
 The user being served reads a whole stripe, one entry from each memory, in one cycle into a head
 buffer. Reads therefore take at most one cycle in four, and intake keeps the others.
