@@ -201,6 +201,103 @@ Because of the reset synchronizers, a ready output can stay high for up to three
 can add one cycle to each figure. The effect of each reset on the other domain is given in the
 specification, section Clocks, modes and resets.
 
+Block acks behind the window start
+==================================
+
+A block ack is behind when d = (SSN - ws) mod 4096 is 2048 or more, with ``ws`` and ``next`` the
+station's window start and next SN as left by every operation that started before it. We write its
+distance behind the window start as b = (ws - SSN) mod 4096, from 1 to 2048, and its coverage as L
+(64 or 256). Bitmap bit i acknowledges SN SSN + i, so the bits at or above b (SNs ws to SSN + L - 1)
+overlap the window and the bits below b lie behind it. The station checks come first and are not
+changed: an inactive station or another TID drops the block ack and counts it in ``BA_DROPPED``.
+
+Version 1 and after the ECO
+---------------------------
+
+Version 1 rotates the bitmap left by SSN mod 256 and merges it over its whole coverage. For the
+overlapping bits that rotation is right. The bits behind the window start are not shifted out of the
+window but carried round to its far end: bit i below b lands on the position of SN ws + 256 - b + i
+when b is at most 256, and on the window SN that is congruent to SSN + i mod 256 when b is larger. A
+set bit there marks a copy acked that the block ack says nothing about, so that copy is never retried,
+and a clear bit on a sent copy extracts it as failed, so a copy still in flight is retried.
+
+After the ECO only the overlapping bits merge.
+
+* Bits at or above b set the acked bits of SNs ws to SSN + L - 1. Bits below b are ignored.
+* The failed copies are the overlapping SNs that are sent and not acked after the merge. They are
+  extracted from ``ws`` in SN order and their sent bits are cleared, as for a block ack at the window
+  start.
+* Sent and acked bits outside the overlap are unchanged.
+* ``ws`` is never set to the SSN. The acked prefix from ``ws`` is retired, capped at ``next``, as after
+  every block ack that is not dropped, so a behind block ack whose bit b is set moves ``ws`` forward.
+* The block ack is not dropped, gives no ``drop`` pulse and is not counted in ``BA_DROPPED``, even when
+  nothing overlaps. With no overlap it merges and extracts nothing, and only the retire can change the
+  window word.
+
+Block acks at and ahead of the window start are not changed. After an ahead move the whole coverage
+lies in the new window, so the model's rule below holds for them too.
+
+.. table:: Outcome by distance behind the window start
+
+   ============  ===================  ====================  ============================================
+   b             64-bit bitmap,       256-bit bitmap,       version 1, bits below b
+                 bits merged          bits merged
+   ============  ===================  ====================  ============================================
+   0 (at ws)     0 to 63, all         0 to 255, all         none, the block ack is not behind
+   1             1 to 63              1 to 255              bit 0 onto ws + 255
+   63            63 only (SN ws)      63 to 255             bits 0 to 62 onto ws + 193 to ws + 255
+   64            none                 64 to 255             bits 0 to 63 onto ws + 192 to ws + 255
+   255           none                 255 only (SN ws)      64-bit: bits 0 to 63 onto ws + 1 to ws + 64.
+                                                            256-bit: bits 0 to 254 onto ws + 1 to
+                                                            ws + 255
+   256           none                 none                  every bit i onto ws + i
+   257 to 2048   none                 none                  every bit onto the window SN congruent to
+                                                            SSN + i mod 256 (onto ws + i again at 512,
+                                                            768 and so on up to 2048)
+   ============  ===================  ====================  ============================================
+
+A behind 64-bit block ack therefore overlaps the window by at most 63 bits and a 256-bit one by at most
+255, and the one-bit overlaps are b = 63 and b = 255. A whole bitmap overlaps only at b = 0.
+
+Order against the next operation
+--------------------------------
+
+The behind test, the overlap and the retire use the window word, sent bits and acked bits left by the
+operation before, also when that operation is for the same station and started only two cycles earlier,
+in which case the bank takes them through its bypass. Two operations for one station therefore give the
+same result as if the first had been written back before the second started.
+
+* A block ack that retires ``ws`` from 100 to 120, followed by a 64-bit block ack at SSN 110 in the next
+  operation: the second is 10 behind and merges bits 10 to 63 (SNs 120 to 173). Taken against the old
+  start it would look ahead by 10 and move ``ws`` back to 110.
+* An ahead block ack that moves ``ws`` from 1000 to 1164, followed by a 64-bit block ack at SSN 1120: the
+  second is 44 behind and merges bits 44 to 63 (SNs 1164 to 1183).
+* A behind block ack whose overlap acks SNs 300 to 309 retires ``ws`` from 300 to 310. A block ack at SSN
+  300 in the next operation is then 10 behind.
+* A report followed by a behind block ack: the block ack sees the reported sent bits. A reported copy in
+  the overlap whose bit is clear is extracted as failed. A reported copy outside the overlap is left
+  alone, so a report of copies outside the overlap gives the same result in either order.
+
+Reference model
+---------------
+
+The testbench's model applies each block ack whole, in the order of acceptance, so it needs no bypass.
+After the ahead move it merges bit i (i below L) only where (SSN + i - ws) mod 4096 is below 256, with
+``ws`` as it stands at that point, and takes the same SNs as the coverage for the failed copies. For a
+block ack at or ahead of the window start every covered SN passes that test, so the rule changes only
+behind block acks. A switch in the model keeps the version-1 rule, and each directed case checks that
+the two rules give different descriptors, so that it is known to reach the erratum.
+
+The change in the bank
+----------------------
+
+The change goes in as an ECO on the signed-off bank and may change at most 3% of its instances, about
+1,360 of the 45,439 cells of run bank-13, in each of the four copies. The overlap is the span clipped to
+[ws, SSN + L), which ``mre_bank_align`` already forms for a report that starts 1 to 256 behind the
+window start and ends 1 to 255 past it. A behind block ack takes that clip in place of its whole span,
+for the merge mask and for the failed-copy mask alike, and every other signal of the bank keeps its
+version-1 function.
+
 Where requests meet
 ===================
 
@@ -216,6 +313,12 @@ is free and what each order gives.
      - applied in the order of acceptance, each seeing the result of the one before
    * - two bank operations for one station, two or more cycles apart
      - the later one sees the earlier one's result
+   * - block ack or report, then a behind block ack for the same station in the next operation
+     - the behind block ack is judged and clipped against the window word and the bitmaps that the
+       earlier operation left (see Block acks behind the window start)
+   * - behind block ack, then a block ack or report for the same station in the next operation
+     - the later one sees the behind block ack's merge and retire, which touch nothing outside its
+       overlap
    * - block ack, then a descriptor for the same station
      - the block ack is applied before the descriptor's report, unless it waited for a full repacker.
        Then the order is free, and the descriptor's copies can be retried once more as duplicates.

@@ -278,7 +278,8 @@ A block ack carries its SSN ``s``, its TID and a bitmap whose coverage C is 64 o
    * - 0 < d < 2048 and d > (next - ws) mod 4096 (ahead beyond the next SN)
      - dropped, ``drop`` pulse
    * - d >= 2048 (behind)
-     - merged over the block ack's whole coverage (version 1)
+     - version 1: merged over the block ack's whole coverage. After the ECO: only the SNs from ``ws`` to
+       s + L - 1 merge, with L the coverage, then the prefix is retired and ``ws`` is never set to ``s``
 
 The merge sets ``acked |= rotated bitmap & coverage``. The failed copies are ``sent & coverage &
 ~acked`` after the merge. The acked prefix is the number of consecutive acked positions from ``ws``,
@@ -287,9 +288,13 @@ bitmaps, and the sent bits of the failed copies are cleared, since the report of
 again.
 
 The coverage mask and the window masks are generated in their own small module, ``mre_bank_align``,
-placed between the two bitmap macros. Version 1 merges a behind block ack over its whole coverage. The
-module and the spare cells beside it let the coverage rule change late without touching the rest of the
-bank.
+placed between the two bitmap macros. Version 1 merges a behind block ack over its whole coverage, and
+its rotation carries the bits behind ``ws`` round to the far end of the window, where they ack or fail
+copies that the block ack does not cover. The ECO for this erratum clips a behind block ack's merge and
+failed-copy masks to its overlap with the window, which ``mre_bank_align`` already forms for reports. The
+change is made in that module, within 3% of the bank's instances. The outcome for every distance behind the
+window start, the order against the next operation and the reference model's rule are given in the
+interface specification, section Block acks behind the window start.
 
 Extraction
 ----------
