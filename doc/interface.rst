@@ -285,8 +285,9 @@ The testbench's model applies each block ack whole, in the order of acceptance, 
 After the ahead move it merges bit i (i below L) only where (SSN + i - ws) mod 4096 is below 256, with
 ``ws`` as it stands at that point, and takes the same SNs as the coverage for the failed copies. For a
 block ack at or ahead of the window start every covered SN passes that test, so the rule changes only
-behind block acks. A switch in the model keeps the version-1 rule, and each directed case checks that
-the two rules give different descriptors, so that it is known to reach the erratum.
+behind block acks. A switch in the model keeps the version-1 rule. Each directed case behind the window
+start checks that the two rules give different descriptors, so that it is known to reach the erratum,
+and each case at or ahead of the window start checks that they give the same.
 
 The change in the bank
 ----------------------

@@ -26,7 +26,7 @@ index ec098f9..fd95a6a 100644
          if (bitmap[i])
            acked[s][8'(ssn + 12'(i))] = 1;
 diff --git a/tb/mre_tb.sv b/tb/mre_tb.sv
-index fe38b5f..2791926 100644
+index fe38b5f..955766f 100644
 --- a/tb/mre_tb.sv
 +++ b/tb/mre_tb.sv
 @@ -1583,6 +1583,7 @@ module mre_tb;
@@ -37,7 +37,7 @@ index fe38b5f..2791926 100644
    endtask
  
    // TEST: REQUESTS
-@@ -3081,6 +3082,249 @@ module mre_tb;
+@@ -3081,6 +3082,259 @@ module mre_tb;
        fail($sformatf("%0d ring answers came after the last case had its answer", ring_seen.size()));
    endtask
  
@@ -219,13 +219,14 @@ index fe38b5f..2791926 100644
 +  task automatic behind_order();
 +    int         stations [$];
 +    bit [255:0] fails;
++    bit [255:0] bitmap;
 +    ba_word_t   first;
 +    ba_word_t   second;
 +    mre_model   after;
 +
 +    // Full windows 600 to 855, then 40 more frames, so that the first user sends the copies past the
 +    // next SN on which the version-1 rule puts wrapped acks
-+    stations = '{212, 213};
++    stations = '{212, 213, 214, 215};
 +    behind_group(stations, 12'd600, 256, 256);
 +    enqueue_frames(40, 50, 300);
 +    settle();
@@ -248,6 +249,15 @@ index fe38b5f..2791926 100644
 +    second = behind_word(after, 213, 10, 0, behind_pattern(12), '0);
 +    behind_case("behind block ack retiring to 620, then 610 in the next operation", 213,
 +                '{ba_step(first), ba_step(second, 0)});
++
++    // Ahead block acks whose coverage passes the old window end keep their acks past the next SN,
++    // which the next user then sends
++    bitmap = model.ack_bitmap(214, 12'd700, 1, 256'd1 << 30) | (behind_pattern(0) & ({256{1'b1}} << 156));
++    behind_case("256-bit ahead to 700 with acks past the next SN", 214,
++                '{ba_step(model.make_ba(214, 12'd700, 1, bitmap))}, 0);
++    bitmap = model.ack_bitmap(215, 12'd820, 0, '0) | (behind_pattern(4) & ({256{1'b1}} << 36));
++    behind_case("64-bit ahead to 820 with acks past the next SN", 215,
++                '{ba_step(model.make_ba(215, 12'd820, 0, bitmap))}, 0);
 +
 +    // Window 1000 to 1199, ahead to 1164 with 1164 missing, then 1120 in the next operation
 +    stations = '{216};
@@ -287,7 +297,7 @@ index fe38b5f..2791926 100644
    task automatic finish_test();
      settle();
      if (errors == 0)
-@@ -3147,6 +3391,7 @@ module mre_tb;
+@@ -3147,6 +3401,7 @@ module mre_tb;
        "both_resets":            begin test_min_resets(); test_crossing_reset(); end
        "min_resets":             test_min_resets();
        "crossing_reset":         test_crossing_reset();
