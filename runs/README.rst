@@ -392,7 +392,8 @@ this table give the tool's lines, the cause and what followed.
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
-sources), ``checks.rst`` (the own checks against bad inputs). Pictures are in ``pictures/``.
+sources), ``checks.rst`` (the own checks against bad inputs), ``eco_function.rst`` (the ECO's directed cases,
+bench, coverage and mutants on the patched bank). Pictures are in ``pictures/``.
 The DRC column counts the detailed router's own violations (DRT) where a detailed route finished.
 
 RTL freeze

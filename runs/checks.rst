@@ -112,3 +112,16 @@ the stage with the incremental global route of its first version put back around
 the same database, stops::
 
     Error: swap_bad_tmp.tcl, 145 swap: 46348 nets had wires before the swaps and 42258 after
+
+ECO sources (``make eco-src``)
+==============================
+
+With ``eco/bench.patch`` and ``eco/rtl.patch`` it builds ``build/eco/src``. In an exported copy of the
+repository whose ``eco/rtl.patch`` expected ``spam`` where ``mre_bank_align`` has ``span``, it stops and
+exits 2 without marking the copy applied::
+
+    applying eco/rtl.patch
+    patching file rtl/mre_bank_align.sv
+    Hunk #1 FAILED at 86.
+    1 out of 1 hunk FAILED -- saving rejects to file rtl/mre_bank_align.sv.rej
+    make: *** [mk/eco.mk:18: build/eco/src/.applied] Error 1
