@@ -26,7 +26,7 @@ index ec098f9..fd95a6a 100644
          if (bitmap[i])
            acked[s][8'(ssn + 12'(i))] = 1;
 diff --git a/tb/mre_tb.sv b/tb/mre_tb.sv
-index fe38b5f..955766f 100644
+index fe38b5f..2264a44 100644
 --- a/tb/mre_tb.sv
 +++ b/tb/mre_tb.sv
 @@ -1583,6 +1583,7 @@ module mre_tb;
@@ -45,7 +45,7 @@ index fe38b5f..955766f 100644
 +  // Each case runs its steps and serves one user, then sends a 256-bit block ack at the window start
 +  // that acks nothing and serves a user that retries every copy still sent and not acked. A copy that
 +  // the version-1 rule fails wrongly is retried by the first user, and one that it acks wrongly is
-+  // missing from the second. Stations are chosen as 4k + b to spread a group over the banks.
++  // missing from the second. A group takes consecutive stations, which bits [1:0] spread over the banks.
 +  typedef struct {
 +    bit       request;
 +    int       delay;       // cycles after the step before, or -1 to let the engine settle first

@@ -93,8 +93,9 @@ it and fail on that variant with 37 and 41 errors, while all 25 cases pass on th
 Sign-off function groups
 ========================
 
-``signoff run signoff/mre_bank_eco.toml --only design,bench,coverage,mutants`` took 11 min on four cores.
-Design passes. The bench passes 9 of 11 runs, window included. ``sustained_workload`` and ``queues``
+``signoff run signoff/mre_bank_eco.toml --only design,bench,coverage,mutants`` took 10.5 min on four
+cores and ends SIGNOFF PARTIAL, with bench, coverage and mutants open on the pending list. Design
+passes. The bench passes 9 of 11 runs, window included with all 25 cases. ``sustained_workload`` and ``queues``
 fail exactly as on the frozen bank at the same commit, on the intake after the R15 credit change,
 before any behind-window case. Coverage and mutants then do not run, since each needs every run to
 pass.
