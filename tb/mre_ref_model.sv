@@ -138,6 +138,11 @@ package mre_ref_model;
       return count;
     endfunction
 
+    // Station bits [1:0] select the bank
+    function int bank_of(int s);
+      return s % 4;
+    endfunction
+
     function int pending_beats();
       int count;
       count = 0;
@@ -243,9 +248,9 @@ package mre_ref_model;
         beat.station = s;
         for (int j = i; j < i + LANES && j < last_runs.size(); j++)
           beat.runs.push_back(last_runs[j]);
-        pending[s >> 6].push_back(beat);
+        pending[bank_of(s)].push_back(beat);
       end
-      runs_extracted[s >> 6] += last_runs.size();
+      runs_extracted[bank_of(s)] += last_runs.size();
       deliver();
     endfunction
 
@@ -269,18 +274,25 @@ package mre_ref_model;
       return 1;
     endfunction
 
-    // A RELEASE right behind a waiting run beat is applied first, and a passed run of its own
-    // station is discarded with the queue
+    // A RELEASE behind waiting run beats is applied first, and passed runs of its own station are
+    // discarded with the queue. Run beats leave one intake entry free, so the RELEASE always gets
+    // past them into the repacker.
     function bit pass_release(int b);
       mre_beat release_beat;
-      if (pending[b].size() < 2 || !pending[b][1].is_release)
+      int      position;
+      position = -1;
+      for (int i = 1; i < pending[b].size() && position < 0; i++)
+        if (pending[b][i].is_release)
+          position = i;
+      if (position < 0)
         return 0;
-      release_beat = pending[b][1];
+      release_beat = pending[b][position];
       queue[release_beat.station].delete();
       bound[release_beat.station] = 0;
-      pending[b].delete(1);
-      if (pending[b][0].station == release_beat.station)
-        void'(pending[b].pop_front());
+      pending[b].delete(position);
+      for (int i = position - 1; i >= 0; i--)
+        if (pending[b][i].station == release_beat.station)
+          pending[b].delete(i);
       return 1;
     endfunction
 
@@ -316,7 +328,7 @@ package mre_ref_model;
         mre_beat beat = new();
         beat.is_release = 1;
         beat.station = s;
-        pending[s >> 6].push_back(beat);
+        pending[bank_of(s)].push_back(beat);
         deliver();
       end
     endfunction
