@@ -116,6 +116,35 @@ module mre_tb;
     repeat (n) @(negedge clk);
   endtask
 
+  // STATION NUMBERS
+  // Station bits [1:0] select the bank and bits [7:2] are the index inside it.
+  function automatic int bank_of(int s);
+    return s % 4;
+  endfunction
+
+  function automatic int station_of(int bank, int index);
+    return 4 * index + bank;
+  endfunction
+
+  // HAZARD COUNTERS
+  // A directed case counts the events that show its hazard was reached, and fails when one stays
+  // at zero, so that a change of station numbering cannot leave it passing on an easier path.
+  int hazard [string];
+
+  function automatic void hazard_seen(string name);
+    if (!hazard.exists(name))
+      hazard[name] = 0;
+    hazard[name]++;
+  endfunction
+
+  function automatic void expect_hazard(string name);
+    int count;
+    count = hazard.exists(name) ? hazard[name] : 0;
+    $display("hazard %s reached %0d times", name, count);
+    if (count == 0)
+      fail($sformatf("hazard %s was never reached", name));
+  endfunction
+
   // BLOCK-ACK DRIVER
   ba_word_t ba_fifo [$];
   int       ba_stall;
@@ -156,10 +185,19 @@ module mre_tb;
   sr_word_t sr_fifo [$];
   int       sr_stall;
   longint   sr_accept_log [$];
+  int       sr_entries;                 // requests since the core reset, each taking entry sr_entries % 16
+  int       last_query_entry [4];       // table entry of the last query sent to each bank
 
   always @(posedge clk) begin
-    if (sr_valid && sr_ready)
+    if (sr_valid && sr_ready) begin
+      int bank;
+      bank = bank_of(int'(sr_data.station));
+      if (last_query_entry[bank] == sr_entries % 16)
+        hazard_seen("reply_reuse");
+      last_query_entry[bank] = sr_entries % 16;
+      sr_entries++;
       sr_accept_log.push_back(cycle);
+    end
     if (!sr_valid || sr_ready) begin
       if (sr_fifo.size() > 0 && $urandom_range(99) >= sr_stall) begin
         sr_data  <= sr_fifo.pop_front();
@@ -247,6 +285,25 @@ module mre_tb;
       end
     end
     ds_ready <= $urandom_range(99) >= ds_stall;
+  end
+
+  // DESCRIPTORS WAITING ON BLOCK ACKS
+  // The stream stops with descriptors still expected while the bank of the next one takes block
+  // acks, which is how the report stream of a bank under block-ack pressure shows at the ports.
+  longint last_ba_cycle [4];
+
+  always @(posedge clk) begin
+    if (ba_valid && ba_ready)
+      last_ba_cycle[bank_of(int'(ba_data.station))] <= cycle;
+    if (ds_ready && !ds_valid && !ds_manual && ds_expected.size() > 0 && rst_n) begin
+      ds_word_t next_word;
+      next_word = ds_expected[0].word;
+      if (cycle - last_ba_cycle[bank_of(int'(next_word.station))] < 4) begin
+        hazard_seen("descriptors_behind_block_acks");
+        if (next_word.copy && !next_word.retry)
+          hazard_seen("fresh_behind_block_acks");
+      end
+    end
   end
 
   // RING DRIVER AND MONITOR
@@ -356,6 +413,12 @@ module mre_tb;
     step(24 + (total > 5 * longest ? total : 5 * longest));
   endtask
 
+  // A core reset empties the request table
+  function automatic void forget_queries();
+    sr_entries = 0;
+    last_query_entry = '{-1, -1, -1, -1};
+  endfunction
+
   // STIMULUS
   task automatic send_ba(ba_word_t w);
     model.block_ack(w);
@@ -389,6 +452,8 @@ module mre_tb;
 
   task automatic send_request(sr_word_t r);
     expect_q e;
+    if (model.pending[bank_of(int'(r.station))].size() > 0)
+      hazard_seen("request_to_held_bank");
     e = model.serve(r);
     foreach (e[i])
       ds_expected.push_back(e[i]);
@@ -580,6 +645,7 @@ module mre_tb;
     for (int s = 0; s < 256; s++)
       fresh_known[s] = 0;
     step(CORE_RESET_CYCLES + 8);
+    forget_queries();
     rst_n = 1;
     repeat (RING_RESET_CYCLES + 2) @(negedge ring_clk);
     ring_rst_n = 1;
@@ -611,10 +677,89 @@ module mre_tb;
   endtask
 
   // TEST: WORKLOAD
+  bit     low_ids;                  // stations 1 to 30 only, as an access point numbers its first stations
+  int     gap_stations [4];
   int     intake_stations [$];
   int     short_stations [$];
   int     merge_stations [$];
   int     gap_min;
+
+  // Stations of the workload. gap_stations[b] and intake_stations[4 * k + b] are in bank b, so
+  // intake_stations[12 + b] feeds the extraction figure of bank b and every fourth one from 0 the
+  // merge figure of bank 0.
+  function automatic void plan_stations();
+    for (int k = 0; k < 4; k++)
+      for (int b = 0; b < 4; b++)
+        intake_stations.push_back(low_ids ? station_of(b, b == 0 ? k + 1 : k) : station_of(b, 10 + 9 * k));
+    if (low_ids) begin
+      for (int s = 17; s <= 30; s++)
+        short_stations.push_back(s);
+      gap_stations = '{20, 17, 18, 19};
+    end
+    else begin
+      for (int i = 0; i < 16; i++)
+        short_stations.push_back(station_of(i % 4, 40 + i / 4));
+      for (int b = 0; b < 4; b++)
+        gap_stations[b] = station_of(b, 7);
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (bank_of(gap_stations[b]) != b)
+        fail($sformatf("first-copy station %0d is not in bank %0d", gap_stations[b], b));
+      for (int k = 0; k < 4; k++)
+        if (bank_of(intake_stations[4 * k + b]) != b)
+          fail($sformatf("intake station %0d is not in bank %0d", intake_stations[4 * k + b], b));
+    end
+  endfunction
+
+  // Block acks to two stations in turn: one bank takes one every two cycles, two banks one a cycle
+  task automatic bank_probe(int a, int c, output bit shared);
+    longint span;
+    ba_accept_log.delete();
+    for (int i = 0; i < 40; i++) begin
+      int s;
+      s = i % 2 == 0 ? a : c;
+      send_ba(model.make_ba(s, model.ws[s], 0, model.ack_bitmap(s, model.ws[s], 0, '0)));
+    end
+    wait_links(2000);
+    span = ba_accept_log.size() == 40 ? ba_accept_log[39] - ba_accept_log[8] : 0;
+    shared = span >= 48;
+    if (span == 0)
+      fail("bank probe lost track of its block acks");
+  endtask
+
+  // The figures name banks, so the stations behind them are checked at the ports: the first-copy
+  // stations lie in four different banks, and each bank's extraction and merge stations share
+  // the bank of its first-copy station.
+  task automatic check_figure_banks();
+    bit shared;
+    int misplaced;
+    misplaced = 0;
+    settle();
+    for (int b = 0; b < 4; b++)
+      for (int c = b + 1; c < 4; c++) begin
+        bank_probe(gap_stations[b], gap_stations[c], shared);
+        if (shared) begin
+          fail($sformatf("stations %0d and %0d share a bank, expected banks %0d and %0d", gap_stations[b], gap_stations[c], b, c));
+          misplaced++;
+        end
+      end
+    for (int b = 0; b < 4; b++) begin
+      bank_probe(gap_stations[b], intake_stations[12 + b], shared);
+      if (!shared) begin
+        fail($sformatf("station %0d is not in the bank of station %0d (bank %0d)", intake_stations[12 + b], gap_stations[b], b));
+        misplaced++;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      bank_probe(gap_stations[0], intake_stations[4 * k], shared);
+      if (!shared) begin
+        fail($sformatf("station %0d is not in the bank of station %0d (bank 0)", intake_stations[4 * k], gap_stations[0]));
+        misplaced++;
+      end
+    end
+    settle();
+    $display("figure banks: %0d of 13 station pairs misplaced", misplaced);
+  endtask
 
   // Latency trial, request k cycles after the block ack
   task automatic latency_trial(int s, int k, output int gap, output int taken);
@@ -698,16 +843,16 @@ module mre_tb;
     int found;
 
     for (int b = 0; b < 4; b++)
-      setup_at_head(64 * b + 7, 12'd3000 + 12'(b));
+      setup_at_head(gap_stations[b], 12'd3000 + 12'(b));
     enqueue_frames(8, 100, 200);
     settle();
-    serve_set('{7, 71, 135, 199}, 64'd1 << 21);
+    serve_set('{gap_stations[0], gap_stations[1], gap_stations[2], gap_stations[3]}, 64'd1 << 21);
 
     // Smallest gap in bank 0
     found = 0;
     gap_min = -1;
     for (int k = -3; k <= 16 && found < 3; k++) begin
-      latency_trial(7, k, gap, taken);
+      latency_trial(gap_stations[0], k, gap, taken);
       if (taken < 0)
         break;
       if (taken == 1) begin
@@ -723,15 +868,15 @@ module mre_tb;
       fail("no request gap took the first failed copy");
       return;
     end
-    $display("FIGURE first_copy_request_gap_cycles %0d", gap_min);
-    $display("FIGURE first_copy_latency_cycles %0d", gap_min + REQUEST_LOOKUP);
+    report_figure("first_copy_request_gap_cycles", gap_min);
+    report_figure("first_copy_latency_cycles", gap_min + REQUEST_LOOKUP);
     if (gap_min + REQUEST_LOOKUP > 13)
       fail($sformatf("first failed copy reached its queue %0d cycles after acceptance, more than 13", gap_min + REQUEST_LOOKUP));
 
     // Same gap in every bank
     for (int b = 1; b < 4; b++)
       for (int k = gap_min - 1; k <= gap_min; k++) begin
-        latency_trial(64 * b + 7, k, gap, taken);
+        latency_trial(gap_stations[b], k, gap, taken);
         if (taken == 1 && gap < gap_min)
           fail($sformatf("bank %0d: a request %0d cycles after the block ack took the retry, bank 0 needs %0d", b, gap, gap_min));
         if (taken == 0 && gap >= gap_min)
@@ -756,7 +901,7 @@ module mre_tb;
     longint    target;
     prior     = 0;
     probe      = stations[stations.size() - 1];
-    probe_bank = probe >> 6;
+    probe_bank = bank_of(probe);
     runs_total = 0;
     beats_total = 0;
     model.hold = 1;
@@ -768,7 +913,7 @@ module mre_tb;
       for (int j = 0; j < runs[i]; j++)
         fails[2 * j] = 1;
       words.push_back(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
-      if (s >> 6 == probe_bank && s != probe)
+      if (bank_of(s) == probe_bank && s != probe)
         prior += (runs[i] + 3) / 4;
     end
     foreach (words[i]) begin
@@ -827,6 +972,14 @@ module mre_tb;
              runs_total, beats_total, matched, probe_beats, probe_offset);
   endtask
 
+  // The run on low station numbers prints its figures under names of their own
+  int figures [string];
+
+  function automatic void report_figure(string name, int value);
+    figures[name] = value;
+    $display("FIGURE %s%s %0d", low_ids ? "low_ids_" : "", name, value);
+  endfunction
+
   function automatic int figure(longint count, longint cycles);
     if (cycles <= 0)
       return 0;
@@ -858,6 +1011,7 @@ module mre_tb;
 
     watchdog_cycles = 400000;
     start_engine();
+    plan_stations();
 
     // First failed copy
     first_copy_latency();
@@ -865,9 +1019,6 @@ module mre_tb;
       return;
 
     // Stations of the intake bursts, the same load in every bank so that no bank runs alone at the end
-    for (int k = 0; k < 4; k++)
-      for (int b = 0; b < 4; b++)
-        intake_stations.push_back(b * 64 + 10 + 9 * k);
     setup_group(intake_stations, 12'($urandom()));
     foreach (intake_stations[i])
       runs.push_back(60);
@@ -875,8 +1026,10 @@ module mre_tb;
     settle();
     serve_set(intake_stations, 22'h3fffff);
 
-    for (int i = 0; i < 16; i++)
-      short_stations.push_back((i % 4) * 64 + 40 + i / 4);
+    // Stations 17 to 20 carried the first-copy trials and are set up again as short users
+    if (low_ids)
+      foreach (gap_stations[b])
+        setup_station(gap_stations[b], 12'd0, 11'd0, model.tid[gap_stations[b]], 0);
     setup_group(short_stations, 12'($urandom()), -3);
     settle();
 
@@ -908,7 +1061,7 @@ module mre_tb;
         sets.delete();
         sets.push_back(short_stations);
         descriptor_window(sets, count, cycles);
-        $display("FIGURE descriptors_per_kcycle %0d", figure(count, cycles));
+        report_figure("descriptors_per_kcycle", figure(count, cycles));
         if (figure(count, cycles) < 1000)
           fail($sformatf("%0d descriptors in %0d cycles, under one a cycle", count, cycles));
         $display("descriptor window: %0d descriptors in %0d cycles", count, cycles);
@@ -918,7 +1071,7 @@ module mre_tb;
     end
     if (intake_cycles < 1000)
       fail($sformatf("only %0d intake cycles counted", intake_cycles));
-    $display("FIGURE queue_intake_per_kcycle %0d", figure(intake_runs, intake_cycles));
+    report_figure("queue_intake_per_kcycle", figure(intake_runs, intake_cycles));
     if (figure(intake_runs, intake_cycles) < 4000)
       fail($sformatf("%0d runs taken into the queues in %0d cycles, under four a cycle", intake_runs, intake_cycles));
     $display("intake: %0d runs in %0d cycles over %0d bursts", intake_runs, intake_cycles, bursts);
@@ -932,7 +1085,7 @@ module mre_tb;
       int matched;
       int probe_offset;
       foreach (intake_stations[i])
-        if (intake_stations[i] >> 6 < 2) begin
+        if (bank_of(intake_stations[i]) < 2) begin
           two_stations.push_back(intake_stations[i]);
           two_runs.push_back(60);
         end
@@ -965,7 +1118,7 @@ module mre_tb;
         settle();
         serve_set(stations, 22'h3fffff);
       end
-      $display("FIGURE bank%0d_extract_per_kcycle %0d", b, figure(4 * (seen[1] - seen[0]), offsets[1] - offsets[0]));
+      report_figure($sformatf("bank%0d_extract_per_kcycle", b), figure(4 * (seen[1] - seen[0]), offsets[1] - offsets[0]));
     end
 
     // Budget-limited users
@@ -979,7 +1132,7 @@ module mre_tb;
       settle();
       count  = ds_log.size() - first;
       cycles = ds_log[ds_log.size() - 1] - ds_log[first] + 1;
-      $display("FIGURE descriptors_budget_per_kcycle %0d", figure(count, cycles));
+      report_figure("descriptors_budget_per_kcycle", figure(count, cycles));
       $display("budget window from cycle %0d: %0d descriptors in %0d cycles, every user offered more candidates than a slot holds",
                ds_log[first], count, cycles);
 
@@ -1007,7 +1160,7 @@ module mre_tb;
     merge_first = ba_accept_log[64];
     merge_last  = ba_accept_log[63 + 512];
     merges = 512;
-    $display("FIGURE ba_merges_per_kcycle %0d", figure(merges, merge_last - merge_first + 1));
+    report_figure("ba_merges_per_kcycle", figure(merges, merge_last - merge_first + 1));
     settle();
 
     // Block acks to one station with the ingest never empty
@@ -1024,7 +1177,27 @@ module mre_tb;
       fail("block acks to one station merged at less than one every two cycles");
     if (merge_last - merge_first + 1 > 1024)
       fail("block acks to one bank merged at less than one every two cycles");
+    if (figures["ba_merges_per_kcycle"] > 520)
+      fail("the block acks of the bank 0 figure merged faster than one bank can, so they reached more than one bank");
     settle();
+
+    // Block acks of every workload station in turn, the rate of the whole engine
+    begin
+      int stations [$];
+      stations = {intake_stations, short_stations};
+      ba_accept_log.delete();
+      for (int i = 0; i < 640; i++) begin
+        int s;
+        s = stations[i % stations.size()];
+        send_ba(model.make_ba(s, model.ws[s], i % 2, model.ack_bitmap(s, model.ws[s], i % 2, '0)));
+      end
+      wait_links(20000);
+      report_figure("engine_ba_per_kcycle", figure(512, ba_accept_log[575] - ba_accept_log[64] + 1));
+      if (figures["engine_ba_per_kcycle"] < 900)
+        fail($sformatf("block acks of %0d stations over four banks at %0d per 1000 cycles, under 900", stations.size(),
+                       figures["engine_ba_per_kcycle"]));
+      settle();
+    end
     reg_check(REG_BA_DROPPED);
     serve_set(merge_stations, 22'h3fffff);
 
@@ -1039,7 +1212,12 @@ module mre_tb;
       if (figure(count, cycles) < 1000)
         fail($sformatf("%0d descriptors of long fresh runs in %0d cycles, under one a cycle", count, cycles));
     end
+    check_figure_banks();
     check_counters();
+    if (low_ids)
+      $display("stations 1 to 30: engine block acks %0d and queue intake %0d per 1000 cycles; merges of one bank %0d, descriptors %0d, first-copy latency %0d cycles",
+               figures["engine_ba_per_kcycle"], figures["queue_intake_per_kcycle"], figures["ba_merges_per_kcycle"],
+               figures["descriptors_per_kcycle"], figures["first_copy_latency_cycles"]);
   endtask
 
   // TEST: WINDOW RULES
@@ -1318,7 +1496,7 @@ module mre_tb;
 
   task automatic full_window_start();
     for (int b = 0; b < 4; b++) begin
-      full_stations[b] = 64 * b + 60;
+      full_stations[b] = station_of(b, 60);
       setup_at_head(full_stations[b], 12'($urandom()));
     end
   endtask
@@ -1344,7 +1522,7 @@ module mre_tb;
       s = full_stations[b];
       stations.push_back(s);
       send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails[b])));
-      beats[s >> 6] += (model.last_runs.size() + LANES - 1) / LANES;
+      beats[bank_of(s)] += (model.last_runs.size() + LANES - 1) / LANES;
     end
     wait_links(20000);
     wait_extraction(beats);
@@ -1532,7 +1710,7 @@ module mre_tb;
     bit [255:0] bitmap;
 
     // Windows of 30 copies near position 0
-    edge_stations = '{40, 110, 170, 230};
+    edge_stations = '{station_of(0, 40), station_of(1, 46), station_of(2, 42), station_of(3, 38)};
     foreach (edge_stations[b])
       setup_at_head(edge_stations[b], {4'($urandom()), 8'($urandom_range(15))});
     enqueue_frames(300, 1, 40);
@@ -1688,8 +1866,8 @@ module mre_tb;
     int stall;
 
     for (int i = 0; i < 8; i++) begin
-      stations.push_back(176 + i);
-      stations.push_back(240 + i);
+      stations.push_back(station_of(2, 48 + i));
+      stations.push_back(station_of(3, 48 + i));
     end
 
     // Rows behind GFT_HEAD count as enqueued even right after reset, so they must hold real frames
@@ -1711,24 +1889,26 @@ module mre_tb;
   // A request takes the table entry of the request sixteen before it. With no other query to its bank
   // in between, the bank's last reply still carries that entry's tag when the new request arrives.
   task automatic reply_reuse();
+    hazard.delete("reply_reuse");
     for (int b = 0; b < 4; b++) begin
       int first;
       int second;
       int others [$];
-      first  = 64 * b + 56;
-      second = 64 * b + 57;
+      first  = station_of(b, 56);
+      second = station_of(b, 57);
       setup_at_head(first, 12'($urandom()));
       setup_at_head(second, 12'($urandom()), 5);
       enqueue_frames(12, 100, 300);
       settle();
       send_request(make_request(first, 0, budget_for(first, 2), 0));
       for (int i = 1; i < 16; i++)
-        others.push_back(64 * ((b + 1 + i % 3) % 4) + 58 + i % 4);
+        others.push_back(station_of((b + 1 + i % 3) % 4, 58 + i % 4));
       foreach (others[i])
         send_request(make_request(others[i], i, 22'h3fffff, 0));
       send_request(make_request(second, 0, 22'h3fffff, 1));
       settle();
     end
+    expect_hazard("reply_reuse");
   endtask
 
   // Short runs of one bank while block acks slow its report stream. A lost report shows as a missed
@@ -1738,9 +1918,10 @@ module mre_tb;
     int         busy [$];
     bit [255:0] fails;
     for (int i = 0; i < 8; i++)
-      stations.push_back(64 + 30 + i);
+      stations.push_back(station_of(1, 30 + i));
     for (int i = 0; i < 2; i++)
-      busy.push_back(64 + 50 + i);
+      busy.push_back(station_of(1, 50 + i));
+    hazard.delete("descriptors_behind_block_acks");
     setup_group(stations, 12'($urandom()));
     setup_group(busy, 12'($urandom()));
     enqueue_frames(40, 20, 60);
@@ -1776,6 +1957,7 @@ module mre_tb;
       end
       settle();
     end
+    expect_hazard("descriptors_behind_block_acks");
     check_counters();
   endtask
 
@@ -1788,11 +1970,12 @@ module mre_tb;
     int         retry_users [$];
     int         fresh_users [$];
     int         busy [$];
-    long_users  = '{148, 149};
-    retry_users = '{212, 213, 214, 215};
+    long_users  = '{station_of(2, 20), station_of(2, 21)};
+    retry_users = '{station_of(3, 20), station_of(3, 21), station_of(3, 22), station_of(3, 23)};
     for (int i = 0; i < 10; i++)
-      fresh_users.push_back(216 + i);
-    busy = '{228, 229};
+      fresh_users.push_back(station_of(3, 24 + i));
+    busy = '{station_of(3, 36), station_of(3, 37)};
+    hazard.delete("fresh_behind_block_acks");
     setup_group({long_users, retry_users}, 12'($urandom()));
     setup_group(busy, 12'($urandom()));
     enqueue_frames(16, 20, 60);
@@ -1820,6 +2003,7 @@ module mre_tb;
       end
       settle();
     end
+    expect_hazard("fresh_behind_block_acks");
     check_counters();
   endtask
 
@@ -1851,7 +2035,7 @@ module mre_tb;
     int stations [$];
     int sent [$];
 
-    stations = '{150, 210, 30};
+    stations = '{station_of(2, 22), station_of(3, 18), station_of(0, 30)};
     sent     = '{2, 3, 4};
     setup_group(stations, 12'($urandom()));
     enqueue_frames(20, 40, 200);
@@ -1896,58 +2080,66 @@ module mre_tb;
   task automatic test_queues();
     int holders [$];
     int others [$];
+    int waiting;
+    int late;
+    int spare;
 
     watchdog_cycles = 400000;
     start_engine();
 
     // Every queue bound to bank 0, a seventeenth station of bank 0 waits
-    for (int s = 0; s < 16; s++)
-      holders.push_back(s);
+    for (int i = 0; i < 16; i++)
+      holders.push_back(station_of(0, i));
+    waiting = station_of(0, 20);
+    late    = station_of(0, 30);
+    spare   = station_of(0, 31);
     setup_group(holders, 12'($urandom()));
-    setup_at_head(20, 12'($urandom()));
+    setup_at_head(waiting, 12'($urandom()));
     enqueue_frames(8, 100, 300);
     settle();
     serve_set(holders, 22'h3fffff);
-    serve_set('{20}, 22'h3fffff);
+    serve_set('{waiting}, 22'h3fffff);
     foreach (holders[i])
       fail_two(holders[i]);
     settle();
     if (model.bound_count() != 16)
       fail("queue set-up did not bind every queue");
-    fail_two(20);
+    fail_two(waiting);
     step(40);
     if (model.pending_beats() == 0)
       fail("the seventeenth station's runs were not held in the model");
 
     // A set-up and a request pass the held bank
-    setup_at_head(30, 12'd9);
-    send_ba(model.make_ba(70, 12'd0, 0, '0));
+    hazard.delete("request_to_held_bank");
+    setup_at_head(late, 12'd9);
+    send_ba(model.make_ba(station_of(1, 6), 12'd0, 0, '0));
     enqueue_frames(4, 100, 300);
     settle();
-    serve_set('{3}, 22'h3fffff);
-    serve_set('{20, 30}, 22'h3fffff);
+    serve_set('{holders[3]}, 22'h3fffff);
+    expect_hazard("request_to_held_bank");
+    serve_set('{waiting, late}, 22'h3fffff);
     serve_set(holders, 22'h3fffff);
 
     // Sixteen stations outside bank 0 hold every queue and are deactivated through the ring
     for (int i = 0; i < 16; i++)
-      others.push_back(64 * (1 + i % 3) + 2 * i);
+      others.push_back(station_of(1 + i % 3, 2 * i));
     setup_group(others, 12'($urandom()));
     enqueue_frames(8, 100, 300);
     settle();
     serve_set(others, 22'h3fffff);
-    serve_set('{20}, 22'h3fffff);
+    serve_set('{waiting}, 22'h3fffff);
     foreach (others[i])
       fail_two(others[i]);
     settle();
-    fail_two(20);
+    fail_two(waiting);
     step(40);
-    setup_at_head(31, 12'd3);
+    setup_at_head(spare, 12'd3);
     foreach (others[i])
       setup_station(others[i], 12'd0, 11'd0, 4'd0, 0);
     settle();
     if (model.pending_beats() != 0)
       fail("the seventeenth station's runs are still held in the model");
-    serve_set('{20, others[0], others[5], 31}, 22'h3fffff);
+    serve_set('{waiting, others[0], others[5], spare}, 22'h3fffff);
     setup_group(others, 12'($urandom()));
     enqueue_frames(3, 100, 300);
     settle();
@@ -1997,41 +2189,48 @@ module mre_tb;
   // A block ack waits behind a held extractor while a newer user of its station reports
   task automatic late_block_ack();
     int         holders [$];
+    int         held;
     int         y;
     bit [255:0] fails;
     ba_word_t   late;
     sr_word_t   r;
     mre_model   ba_first;
 
-    for (int s = 32; s < 48; s++)
-      holders.push_back(s);
+    for (int i = 32; i < 48; i++)
+      holders.push_back(station_of(0, i));
+    held = station_of(0, 50);
     setup_group(holders, 12'($urandom()));
-    setup_at_head(50, 12'($urandom()));
+    setup_at_head(held, 12'($urandom()));
     enqueue_frames(12, 100, 300);
     settle();
     serve_set(holders, 22'h3fffff);
-    serve_set('{50}, 22'h3fffff);
+    serve_set('{held}, 22'h3fffff);
     foreach (holders[i])
       fail_two(holders[i]);
     settle();
 
-    // Station 50 fails 12 runs with no queue free, which holds the extractor of bank 0
+    // The held station fails 12 runs with no queue free, which holds the extractor of bank 0
     fails = '0;
     for (int j = 0; j < 12; j++)
       fails[2 * j] = 1;
-    send_ba(model.make_ba(50, model.ws[50], 0, model.ack_bitmap(50, model.ws[50], 0, fails)));
+    send_ba(model.make_ba(held, model.ws[held], 0, model.ack_bitmap(held, model.ws[held], 0, fails)));
     step(40);
 
-    // The late block ack covers copies that the next user of station 33 is about to send
-    y = 33;
+    // The late block ack covers copies that the next user of a holder in the same bank is about to send
+    y = holders[1];
     enqueue_frames(6, 100, 300);
     settle();
     late = model.make_ba(y, model.ws[y], 1, model.ack_bitmap(y, model.ws[y], 1, '0));
+    hazard.delete("late_block_ack_behind_hold");
     ba_accept_log.delete();
     ba_fifo.push_back(late);
     step(20);
-    if (ba_accept_log.size() > 0)
+    if (ba_accept_log.size() > 0) begin
       $display("late block ack accepted at cycle %0d", ba_accept_log[0]);
+      if (model.pending[bank_of(y)].size() > 0)
+        hazard_seen("late_block_ack_behind_hold");
+    end
+    expect_hazard("late_block_ack_behind_hold");
     r = make_request(y, 0, 22'h3fffff, 1);
     ba_first = new model;
     ba_first.block_ack(late);
@@ -2043,8 +2242,8 @@ module mre_tb;
       fail($sformatf("station %0d: the late block ack extracted no duplicates in the model", y));
 
     // Serving another holder frees a queue for any duplicates, which are then retried
-    serve_either('{34}, ba_first);
-    serve_either('{y, 50}, ba_first);
+    serve_either('{holders[2]}, ba_first);
+    serve_either('{y, held}, ba_first);
     send_ba(model.make_ba(y, model.ws[y], 1, model.ack_bitmap(y, model.ws[y], 1, '0)));
     settle();
     serve_set(holders, 22'h3fffff);
@@ -2058,7 +2257,7 @@ module mre_tb;
     longint     limit;
     int         first;
 
-    s = 52;
+    s = station_of(0, 52);
     setup_at_head(s, 12'd600);
     enqueue_frames(60, 100, 300);
     settle();
@@ -2099,8 +2298,8 @@ module mre_tb;
     bit [31:0]  dropped;
     int         sent_acks;
 
-    s = 54;
-    other = 55;
+    s = station_of(0, 54);
+    other = station_of(0, 55);
     setup_at_head(s, 12'd300);
     setup_at_head(other, 12'd10);
     enqueue_frames(80, 100, 300);
@@ -2148,8 +2347,8 @@ module mre_tb;
     int         taken;
     int         runs;
 
-    served = 60;
-    feeders = '{64 + 20, 128 + 20, 192 + 20, 64 + 21, 128 + 21, 192 + 21};
+    served = station_of(0, 60);
+    feeders = '{station_of(1, 20), station_of(2, 20), station_of(3, 20), station_of(1, 21), station_of(2, 21), station_of(3, 21)};
     setup_at_head(served, 12'd900);
     foreach (feeders[i])
       setup_at_head(feeders[i], 12'($urandom()));
@@ -2215,27 +2414,34 @@ module mre_tb;
     int        w;
     int        q;
     int        s;
+    int        v;
+    int        job_stations [2];
+    int        idle;
+    longint    stalled;
     bit [11:0] ssn;
 
     if (model.bound_count() != 0)
       fail($sformatf("%0d queues still bound before the intake cases", model.bound_count()));
     for (int i = 0; i < 8; i++)
-      holders.push_back(160 + i);
+      holders.push_back(station_of(2, 32 + i));
     for (int i = 0; i < 8; i++)
-      holders.push_back(21 + i);
-    z = 170;
-    y = 16;
-    w = 172;
-    q = 29;
-    s = 56;
+      holders.push_back(station_of(0, 21 + i));
+    z = station_of(2, 42);
+    y = station_of(0, 16);
+    w = station_of(2, 44);
+    v = station_of(2, 45);
+    q = station_of(0, 29);
+    s = station_of(0, 56);
+    job_stations = '{station_of(0, 62), station_of(0, 63)};
+    idle = station_of(0, 17);
     stations = holders;
     stations.push_back(z);
     stations.push_back(y);
     stations.push_back(w);
-    stations.push_back(173);
+    stations.push_back(v);
     stations.push_back(q);
-    stations.push_back(62);
-    stations.push_back(63);
+    stations.push_back(job_stations[0]);
+    stations.push_back(job_stations[1]);
     setup_group(stations, 12'($urandom()));
     setup_station(s, 12'd0, 11'd0, 4'($urandom()), 0);
     enqueue_frames(8, 20, 200);
@@ -2245,11 +2451,11 @@ module mre_tb;
     settle();
     serve_set('{z, q}, 22'h3fffff);
 
-    // Station 21 past its binding coverage
-    setup_station(21, 12'd0, 11'(12'(model.gft_head) - 12'd70), model.tid[21], 0);
-    setup_station(21, 12'd0, 11'(12'(model.gft_head) - 12'd70), model.tid[21], 1);
+    // First bank 0 holder past its binding coverage
+    setup_station(holders[8], 12'd0, 11'(12'(model.gft_head) - 12'd70), model.tid[holders[8]], 0);
+    setup_station(holders[8], 12'd0, 11'(12'(model.gft_head) - 12'd70), model.tid[holders[8]], 1);
     settle();
-    serve_set('{21}, 22'h3fffff);
+    serve_set('{holders[8]}, 22'h3fffff);
 
     // Bind every queue, bank 0 last
     for (int i = 0; i < 8; i++)
@@ -2264,25 +2470,25 @@ module mre_tb;
     // Bank 2 waits, bank 0 goes on
     fail_at(z, '{0, 2, 4, 6, 8});
     step(40);
-    fail_at(21, '{64, 66});
+    fail_at(holders[8], '{64, 66});
     settle();
-    if (model.pending_beats() != 2)
-      fail($sformatf("%0d beats held in the model, two expected", model.pending_beats()));
-    serve_set('{21}, 22'h3fffff);
+    if (model.pending[2].size() != 2 || model.pending_beats() != 2)
+      fail($sformatf("%0d beats held in the model, two of bank 2 expected", model.pending_beats()));
+    serve_set('{holders[8]}, 22'h3fffff);
     if (model.pending_beats() != 0)
-      fail("the queue freed by station 21 did not take the waiting beats in the model");
+      fail("the queue freed by the first bank 0 holder did not take the waiting beats in the model");
 
     // RELEASE passing a waiting beat
     fail_at(y, '{0, 2});
     step(40);
-    setup_station(26, 12'd0, 11'd0, model.tid[26], 0);
+    setup_station(holders[13], 12'd0, 11'd0, model.tid[holders[13]], 0);
     settle();
     if (model.pending_beats() != 0)
       fail("the RELEASE did not pass the waiting beat in the model");
-    serve_set('{y, 26}, 22'h3fffff);
+    serve_set('{y, holders[13]}, 22'h3fffff);
 
     // RELEASE discarding its own waiting beat
-    fail_two(173);
+    fail_two(v);
     settle();
     fail_at(w, '{0, 2});
     step(40);
@@ -2295,17 +2501,30 @@ module mre_tb;
     // Extractor of bank 0 held, job places full
     fail_at(q, '{0, 2, 4, 6, 8, 10, 12, 14, 16});
     step(40);
-    fail_at(62, '{1, 3});
-    fail_at(63, '{1, 3});
+    fail_at(job_stations[0], '{1, 3});
+    fail_at(job_stations[1], '{1, 3});
     step(30);
 
-    // Stale block acks in both buffer entries
+    // Stale block acks in both buffer entries. Block acks for an idle station of bank 0 behind them
+    // can then only wait at the ingest, which shows that the bank's buffer was full at the set-up.
     ssn = 12'($urandom());
     send_ba(model.make_ba(s, ssn, 1, '1));
     send_ba(model.make_ba(s, ssn, 0, '1));
-    step(30);
+    for (int i = 0; i < 4; i++)
+      send_ba(model.make_ba(idle, 12'd0, 0, '0));
+    stalled = 0;
+    for (int i = 0; i < 30; i++) begin
+      step(1);
+      if (ba_valid && !ba_ready)
+        stalled++;
+    end
+    hazard.delete("stale_block_acks_buffered");
+    if (stalled > 20)
+      hazard_seen("stale_block_acks_buffered");
+    $display("held intake: the ingest waited %0d of 30 cycles before the set-up of station %0d", stalled, s);
     setup_station(s, ssn, 11'(12'(model.gft_head) - ssn), model.tid[s], 1);
-    serve_set('{24, 25, 27}, 22'h3fffff);
+    expect_hazard("stale_block_acks_buffered");
+    serve_set('{holders[11], holders[12], holders[14]}, 22'h3fffff);
     settle();
     reg_check(REG_BA_DROPPED);
     if (model.pending_beats() != 0)
@@ -2315,13 +2534,13 @@ module mre_tb;
     stations.delete();
     stations.push_back(s);
     stations.push_back(q);
-    stations.push_back(62);
-    stations.push_back(63);
+    stations.push_back(job_stations[0]);
+    stations.push_back(job_stations[1]);
     for (int i = 0; i < 16; i++)
-      if (!(holders[i] inside {21, 24, 25, 26, 27}))
+      if (!(i inside {8, 11, 12, 13, 14}))
         stations.push_back(holders[i]);
     stations.push_back(z);
-    stations.push_back(173);
+    stations.push_back(v);
     serve_set(stations, 22'h3fffff);
     check_counters();
   endtask
@@ -2338,8 +2557,8 @@ module mre_tb;
     expect_q    e;
     bit [255:0] fails;
 
-    x = 53;
-    y = 233;
+    x = station_of(0, 53);
+    y = station_of(3, 41);
     setup_at_head(y, 12'($urandom()), -8);
     setup_at_head(x, 12'($urandom()), -8);
     settle();
@@ -2389,8 +2608,8 @@ module mre_tb;
   task automatic setup_under_traffic();
     int busy;
     int set [$];
-    busy = 57;
-    set = '{48, 49, 51, 58, 59, 61};
+    busy = station_of(0, 57);
+    set = '{station_of(0, 48), station_of(0, 49), station_of(0, 51), station_of(0, 58), station_of(0, 59), station_of(0, 61)};
     setup_at_head(busy, 12'($urandom()));
     enqueue_frames(4, 20, 200);
     settle();
@@ -2406,6 +2625,97 @@ module mre_tb;
     serve_set(set, 22'h3fffff);
   endtask
 
+  // RELEASE BEHIND RUN BEATS
+  // Queues bound to every station of banks 0 and 1 from 0 to 29, so that a station of bank 0 with
+  // no queue fills the intake entries that run beats may take. Each deactivation must then be
+  // answered by SETUP_GO well inside the ring's own time-out.
+  localparam int RELEASE_WATCHDOG = 1500;
+
+  task automatic bind_low_banks(output int holders [$], input int filler);
+    holders.delete();
+    for (int s = 0; s <= 28; s += 4)
+      holders.push_back(s);
+    for (int s = 1; s <= 29; s += 4)
+      holders.push_back(s);
+    setup_group({holders, filler}, 12'($urandom()));
+    enqueue_frames(20, 100, 300);
+    settle();
+    serve_set(holders, 22'h3fffff);
+    serve_set('{filler}, 22'h3fffff);
+    foreach (holders[i])
+      fail_two(holders[i]);
+    settle();
+    if (model.bound_count() != 16)
+      fail("the holders did not bind every queue");
+  endtask
+
+  task automatic timed_release(int s);
+    longint start;
+    start = cycle;
+    setup_station(s, 12'd0, 11'd0, model.tid[s], 0);
+    $display("release behind runs: deactivation of station %0d answered after %0d cycles", s, cycle - start);
+    if (cycle - start > RELEASE_WATCHDOG)
+      fail($sformatf("deactivation of station %0d took %0d cycles, over the watchdog of %0d", s, cycle - start, RELEASE_WATCHDOG));
+  endtask
+
+  task automatic release_behind_runs();
+    int holders [$];
+    int filler;
+
+    watchdog_cycles = 400000;
+    start_engine();
+    filler = 32;
+    bind_low_banks(holders, filler);
+
+    // Five runs of the station with no queue, in two beats
+    hazard.delete("release_behind_two_beats");
+    fail_at(filler, '{0, 2, 4, 6, 8});
+    step(40);
+    if (model.pending[0].size() == 2 && model.pending[0][0].station == filler && model.pending[0][1].station == filler)
+      hazard_seen("release_behind_two_beats");
+    expect_hazard("release_behind_two_beats");
+
+    // Station 0 frees its queue for the waiting beats, then station 1 is let go
+    timed_release(0);
+    timed_release(1);
+    settle();
+    if (model.pending_beats() != 0)
+      fail("beats still held in the model after the first RELEASE");
+    serve_set('{filler}, 22'h3fffff);
+    holders = holders.find(x) with (x > 1);
+    serve_set(holders, 22'h3fffff);
+    check_counters();
+  endtask
+
+  // The same with a third beat of the waiting station still in its bank, and the host letting that
+  // station go. Its RELEASE follows its own runs, which wait for a credit.
+  task automatic release_of_waiting_station();
+    int holders [$];
+    int filler;
+
+    watchdog_cycles = 400000;
+    start_engine();
+    filler = 32;
+    bind_low_banks(holders, filler);
+    hazard.delete("release_behind_own_beats");
+    fail_at(filler, '{0, 2, 4, 6, 8, 10, 12, 14, 16});
+    step(40);
+    if (model.pending[0].size() == 3)
+      hazard_seen("release_behind_own_beats");
+    expect_hazard("release_behind_own_beats");
+    timed_release(filler);
+    timed_release(1);
+    settle();
+    if (model.pending_beats() != 0)
+      fail("beats still held in the model after the RELEASE");
+    setup_at_head(filler, 12'($urandom()));
+    enqueue_frames(2, 100, 300);
+    settle();
+    holders = holders.find(x) with (x != 1);
+    serve_set({holders, filler}, 22'h3fffff);
+    check_counters();
+  endtask
+
   task automatic test_queues_all();
     test_queues();
     late_block_ack();
@@ -2415,6 +2725,8 @@ module mre_tb;
     held_intake();
     release_during_service();
     setup_under_traffic();
+    release_behind_runs();
+    release_of_waiting_station();
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -2832,6 +3144,7 @@ module mre_tb;
     ba_fifo.delete();
     gq_fifo.delete();
     sr_fifo.delete();
+    forget_queries();
     rst_n = 1;
     model.reset_core();
     ds_expected.delete();
@@ -3106,6 +3419,7 @@ module mre_tb;
     case (test_name)
       "sustained_workload", "workload", "ba_back_to_back", "queue_intake", "descriptor_rate", "first_copy_latency":
         test_workload();
+      "low_station_ids":        begin low_ids = 1; test_workload(); end
       "window":                 begin start_engine(); test_window(); end
       "ba_ahead_beyond_next":   begin start_engine(); ba_ahead_beyond_next(); end
       "ahead_then_ba":          begin start_engine(); ahead_then_ba(); end
@@ -3134,6 +3448,8 @@ module mre_tb;
       "held_intake":            begin start_engine(); held_intake(); end
       "release_during_service": begin start_engine(); release_during_service(); end
       "setup_under_traffic":    begin start_engine(); setup_under_traffic(); end
+      "release_behind_runs":    release_behind_runs();
+      "release_of_waiting_station": release_of_waiting_station();
       "random":                 test_random(40);
       "stalls":                 test_stalls();
       "ring":                   test_ring_all();
