@@ -2078,11 +2078,14 @@ module mre_tb;
   endtask
 
   task automatic test_queues();
-    int holders [$];
-    int others [$];
-    int waiting;
-    int late;
-    int spare;
+    int     holders [$];
+    int     others [$];
+    int     waiting;
+    int     jobs [2];
+    int     idle;
+    int     late;
+    int     spare;
+    longint stalled;
 
     watchdog_cycles = 400000;
     start_engine();
@@ -2091,14 +2094,16 @@ module mre_tb;
     for (int i = 0; i < 16; i++)
       holders.push_back(station_of(0, i));
     waiting = station_of(0, 20);
+    jobs    = '{station_of(0, 22), station_of(0, 23)};
+    idle    = station_of(0, 24);
     late    = station_of(0, 30);
     spare   = station_of(0, 31);
     setup_group(holders, 12'($urandom()));
-    setup_at_head(waiting, 12'($urandom()));
+    setup_group('{waiting, jobs[0], jobs[1]}, 12'($urandom()));
     enqueue_frames(8, 100, 300);
     settle();
     serve_set(holders, 22'h3fffff);
-    serve_set('{waiting}, 22'h3fffff);
+    serve_set('{waiting, jobs[0], jobs[1]}, 22'h3fffff);
     foreach (holders[i])
       fail_two(holders[i]);
     settle();
@@ -2110,14 +2115,35 @@ module mre_tb;
       fail("the seventeenth station's runs were not held in the model");
 
     // A set-up and a request pass the held bank
-    hazard.delete("request_to_held_bank");
     setup_at_head(late, 12'd9);
     send_ba(model.make_ba(station_of(1, 6), 12'd0, 0, '0));
     enqueue_frames(4, 100, 300);
     settle();
-    serve_set('{holders[3]}, 22'h3fffff);
+
+    // Two more stations without a queue take both job places of the held extractor, so block acks
+    // for an idle station of bank 0 can only wait at the ingest while the requests pass
+    hazard.delete("request_to_held_bank");
+    hazard.delete("held_bank_refuses_block_acks");
+    fail_at(jobs[0], '{1, 3});
+    fail_at(jobs[1], '{1, 3});
+    for (int i = 0; i < 4; i++)
+      send_ba(model.make_ba(idle, 12'd0, 0, '0));
+    stalled = 0;
+    for (int i = 0; i < 40; i++) begin
+      step(1);
+      if (ba_valid && !ba_ready)
+        stalled++;
+    end
+    if (stalled > 30 && model.pending[0].size() == 3)
+      hazard_seen("held_bank_refuses_block_acks");
+    expect_hazard("held_bank_refuses_block_acks");
+    send_request(make_request(holders[3], 0, 22'h3fffff, 0));
+    send_request(make_request(holders[4], 1, 22'h3fffff, 0));
+    send_request(make_request(holders[7], 2, 22'h3fffff, 1));
     expect_hazard("request_to_held_bank");
-    serve_set('{waiting, late}, 22'h3fffff);
+    wait_descriptors(4000);
+    settle();
+    serve_set('{waiting, jobs[0], jobs[1], late}, 22'h3fffff);
     serve_set(holders, 22'h3fffff);
 
     // Sixteen stations outside bank 0 hold every queue and are deactivated through the ring
