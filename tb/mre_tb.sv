@@ -1905,6 +1905,9 @@ module mre_tb;
         others.push_back(station_of((b + 1 + i % 3) % 4, 58 + i % 4));
       foreach (others[i])
         send_request(make_request(others[i], i, 22'h3fffff, 0));
+      settle();
+
+      // The table is empty, so the new request is filled at once and would take a stale reply
       send_request(make_request(second, 0, 22'h3fffff, 1));
       settle();
     end
@@ -2701,13 +2704,16 @@ module mre_tb;
       hazard_seen("release_behind_two_beats");
     expect_hazard("release_behind_two_beats");
 
-    // Station 0 frees its queue for the waiting beats, then station 1 is let go
+    // Station 0 frees its queue for the waiting beats, which the filler's next user must carry,
+    // then station 1 is let go. SETUP_GO answers when a RELEASE leaves its bank, so the user shows
+    // that the repacker applied it.
     timed_release(0);
-    timed_release(1);
-    settle();
+    step(40);
     if (model.pending_beats() != 0)
       fail("beats still held in the model after the first RELEASE");
     serve_set('{filler}, 22'h3fffff);
+    timed_release(1);
+    settle();
     holders = holders.find(x) with (x > 1);
     serve_set(holders, 22'h3fffff);
     check_counters();
