@@ -2129,7 +2129,7 @@ module mre_tb;
     hazard.delete("held_bank_refuses_block_acks");
     fail_at(jobs[0], '{1, 3});
     fail_at(jobs[1], '{1, 3});
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 8; i++)
       send_ba(model.make_ba(idle, 12'd0, 0, '0));
     stalled = 0;
     for (int i = 0; i < 40; i++) begin
@@ -2137,6 +2137,7 @@ module mre_tb;
       if (ba_valid && !ba_ready)
         stalled++;
     end
+    $display("all queues bound: the ingest waited %0d of 40 cycles with %0d beats held in bank 0", stalled, model.pending[0].size());
     if (stalled > 30 && model.pending[0].size() == 3)
       hazard_seen("held_bank_refuses_block_acks");
     expect_hazard("held_bank_refuses_block_acks");
