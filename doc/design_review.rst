@@ -6,7 +6,8 @@ The architecture plan was reviewed before any design work by reviewers who had n
 concrete cases through it. Rows R1 to R13 are the faults of the first review, and rows S1 to S6 those of
 a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1 to B4
 from the testbench. Rows D1 and D2 record later departures from the plan (reset behaviour and enqueue
-latency), and rows L1 to L14 faults found in layout and sign-off. Every fix is part of the Boarfish-MRE specification. Tests
+latency), and rows L1 to L14 faults found in layout and sign-off. Rows R14 to R15 come from a review of
+the change of bank select to station bits [1:0], and row B5 from the bench written for it. Every fix is part of the Boarfish-MRE specification. Tests
 are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
@@ -415,6 +416,77 @@ are selected with ``+test=NAME``.
        -6.7 ps (bank-13: -75.9 and -17.9 ps). Not routed in this pass; bank-13, routed with the
        packed pins, is the bank of record.
      - floorplan and global route of the trial bank-14 (``runs/route.rst``); the next bank build
+   * - R14
+     - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
+       had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the
+       ingest takes 1000, and took one bank's 888 runs per 1000 cycles into the queues instead of
+       4000.
+     - serious
+     - Bits [1:0] select the bank and bits [7:2] are the index inside it, in the top and the
+       repacker. The bank is unchanged.
+     - ``low_station_ids``: on stations 1 to 30, 1000 block acks and 4000 runs per 1000 cycles,
+       printed beside the locked figures
+   * - R14.1
+     - The reference model and the bench took the bank as ``s >> 6`` and chose stations as 64b + x.
+       In ``window`` stations 60, 124, 188 and 252 then all fall in bank 0, the bench waits for 15
+       beats in each of four banks, and the model expects 60 runs for a user that has about 24.
+     - serious
+     - The model and the bench take the bank as s mod 4 and choose stations as 4k + b.
+     - ``window``, ``dense_runs``
+   * - R14.2
+     - Three figures then measured other banks than they name and still passed:
+       ``ba_merges_per_kcycle`` (stations 10, 19, 28 and 37, now in four banks), the first-copy gap
+       in every bank (7, 71, 135 and 199, all in bank 3) and ``bankN_extract_per_kcycle`` (37, 101,
+       165 and 229, all in bank 1).
+     - moderate
+     - Stations chosen by s mod 4. At the end of the workload, block acks to two stations in turn
+       (one a cycle for two banks, one every two cycles for one) show that the first-copy stations
+       lie in four banks and that each extraction and merge station shares the bank of its
+       first-copy station. The one-bank merge figure fails above 520.
+     - ``sustained_workload``, ``low_station_ids`` (13 station pairs each)
+   * - R14.3
+     - Hazard cases passed without reaching their hazard: ``held_intake`` (station 56 no longer in
+       the held bank, so the stale drop was not exercised), ``late_block_ack``,
+       ``report_pressure``, ``report_room``, ``all_queues_bound`` and ``reply_reuse``.
+     - moderate
+     - Stations re-chosen so that each case's bank relationships hold. Each case counts the event
+       that shows its hazard and fails when the count stays at zero. Each fails on a mutant of the
+       logic it targets: no stale mark (``held_intake``), block acks started without job room
+       (``late_block_ack``), requests held with the block acks (``all_queues_bound``), a reply
+       held past its cycle (``reply_reuse``), run room kept to the last slot of the report stream
+       (``report_pressure``) and candidates offered without run room (``report_room``).
+     - those cases
+   * - R14.4
+     - The specification and the interface still gave bits [7:6] as the bank in ``ba_data`` and
+       ``fc_data``, which is how R14.1 would arise again.
+     - moderate
+     - The specification, the interface and the plan were updated with the RTL.
+     - reading the documents against the RTL
+   * - R15
+     - Older than R14. With queues bound to stations 0 to 28 (step 4, bank 0) and 1 to 29 (bank 1),
+       station 32 fails five runs and its two beats fill bank 0's intake buffer. The deactivation
+       of station 0 then needs a credit for its RELEASE, ``SETUP_GO`` is never answered, and the
+       ring refuses every other word, so station 1 cannot be deactivated either. Only a request
+       for a bound station ends the wait. The message model, with a window of 2 and an intake of
+       2, could not form two waiting beats.
+     - serious
+     - The intake buffer has three entries and returns three credits. A bank sends a run beat only
+       with two credits held and a RELEASE with one, and a RELEASE in the back entry passes the
+       waiting runs.
+     - ``release_behind_runs`` (each ``SETUP_GO`` within 1500 cycles, and the waiting station's
+       user between the two), which fails when a RELEASE needs two credits or the back entry is
+       never offered; message model with a window of 3, an intake of 3 and switch
+       ``RUNS_LEAVE_CREDIT``
+   * - B5
+     - Found by the bench. As R15, but station 32 fails nine runs, so its third beat waits in the
+       bank for two credits, and the host deactivates station 32 itself. Its RELEASE must follow
+       that beat, so it waits for a run credit after all. ``SETUP_GO`` is not answered within the
+       bench's ring time-out of 4000 cycles, the ring answers later words as busy, and the
+       response comes only after a request for a bound station has freed a queue.
+     - serious
+     - Open. A deactivation could drop the station's beats still held in the extractor, since the
+       RELEASE frees them at the repacker anyway.
+     - ``release_of_waiting_station``
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.
