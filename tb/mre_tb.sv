@@ -2093,7 +2093,7 @@ module mre_tb;
     int     holders [$];
     int     others [$];
     int     waiting;
-    int     jobs [2];
+    int     jobs [4];
     int     idle;
     int     late;
     int     spare;
@@ -2106,17 +2106,17 @@ module mre_tb;
     for (int i = 0; i < 16; i++)
       holders.push_back(station_of(0, i));
     waiting = station_of(0, 20);
-    jobs[0] = station_of(0, 22);
-    jobs[1] = station_of(0, 23);
-    idle    = station_of(0, 24);
+    for (int i = 0; i < 4; i++)
+      jobs[i] = station_of(0, 22 + i);
+    idle    = station_of(0, 26);
     late    = station_of(0, 30);
     spare   = station_of(0, 31);
     setup_group(holders, 12'($urandom()));
-    setup_group('{waiting, jobs[0], jobs[1]}, 12'($urandom()));
+    setup_group('{waiting, jobs[0], jobs[1], jobs[2], jobs[3]}, 12'($urandom()));
     enqueue_frames(8, 100, 300);
     settle();
     serve_set(holders, 22'h3fffff);
-    serve_set('{waiting, jobs[0], jobs[1]}, 22'h3fffff);
+    serve_set('{waiting, jobs[0], jobs[1], jobs[2], jobs[3]}, 22'h3fffff);
     foreach (holders[i])
       fail_two(holders[i]);
     settle();
@@ -2133,12 +2133,12 @@ module mre_tb;
     enqueue_frames(4, 100, 300);
     settle();
 
-    // Two more stations without a queue take both job places of the held extractor, so block acks
-    // for an idle station of bank 0 can only wait at the ingest while the requests pass
+    // Four more stations without a queue fill the extractor's places behind the held beat, so block
+    // acks for an idle station of bank 0 can only wait at the ingest while the requests pass
     hazard.delete("request_to_held_bank");
     hazard.delete("held_bank_refuses_block_acks");
-    fail_at(jobs[0], '{1, 3});
-    fail_at(jobs[1], '{1, 3});
+    foreach (jobs[i])
+      fail_at(jobs[i], '{1, 3});
     for (int i = 0; i < 8; i++)
       send_ba(model.make_ba(idle, 12'd0, 0, '0));
     stalled = 0;
@@ -2148,16 +2148,15 @@ module mre_tb;
         stalled++;
     end
     $display("all queues bound: the ingest waited %0d of 40 cycles with %0d beats held in bank 0", stalled, model.pending[0].size());
-    if (stalled > 30 && model.pending[0].size() == 3)
+    if (stalled > 30 && model.pending[0].size() == 5)
       hazard_seen("held_bank_refuses_block_acks");
     expect_hazard("held_bank_refuses_block_acks");
-    send_request(make_request(holders[3], 0, 22'h3fffff, 0));
-    send_request(make_request(holders[4], 1, 22'h3fffff, 0));
-    send_request(make_request(holders[7], 2, 22'h3fffff, 1));
+    for (int i = 0; i < 5; i++)
+      send_request(make_request(holders[3 + i], i, 22'h3fffff, i == 4));
     expect_hazard("request_to_held_bank");
     wait_descriptors(4000);
     settle();
-    serve_set('{waiting, jobs[0], jobs[1], late}, 22'h3fffff);
+    serve_set('{waiting, jobs[0], jobs[1], jobs[2], jobs[3], late}, 22'h3fffff);
     serve_set(holders, 22'h3fffff);
 
     // Sixteen stations outside bank 0 hold every queue and are deactivated through the ring
