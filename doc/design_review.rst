@@ -468,15 +468,14 @@ are selected with ``+test=NAME``.
        of station 0 then needs a credit for its RELEASE, ``SETUP_GO`` is never answered, and the
        ring refuses every other word, so station 1 cannot be deactivated either. Only a request
        for a bound station ends the wait. The message model, with a window of 2 and an intake of
-       2, could not form two waiting beats.
+       2, accepted a deactivation held behind the full intake buffer as an end state.
      - serious
      - The intake buffer has three entries and returns three credits. A bank sends a run beat only
        with two credits held and a RELEASE with one, and a RELEASE in the back entry passes the
        waiting runs.
      - ``release_behind_runs`` (each ``SETUP_GO`` within 1500 cycles, and the waiting station's
        user between the two), which fails when a RELEASE needs two credits or the back entry is
-       never offered; message model with a window of 3, an intake of 3 and switch
-       ``RUNS_LEAVE_CREDIT``
+       never offered; message model with an intake of 3 and switch ``RELEASE_ENTRY``
    * - B5
      - Found by the bench. As R15, but station 32 fails nine runs, so its third beat waits in the
        bank for two credits, and the host deactivates station 32 itself. Its RELEASE must follow

@@ -18,7 +18,7 @@ const
   SETUPS        : 2;
   BLOCK_ACKS    : 2;
   SCHEDULES     : 2;
-  INTAKE_DEPTH  : 2;
+  INTAKE_DEPTH  : 3;
 
 -- RULE SWITCHES
   BEHIND_OVERLAP_ONLY : true;   -- false: the first release, whose behind block ack merges its whole coverage
@@ -30,6 +30,7 @@ const
   SETUP_MARKS_BA_STALE: true;   -- false: a block ack buffered before a set-up merges into the new window
   OWN_NEXT_KEPT       : true;   -- false: every user takes the next number from its own reply
   SAME_STATION_WAITS  : true;   -- false: a user is filled before the end of the one before it for the same station
+  RELEASE_ENTRY       : true;   -- false: the former intake of two entries, which run beats can fill ahead of a release
 
 type
   station_t  : scalarset(STATIONS);
@@ -137,6 +138,8 @@ var
   rq_fifo     : array [0..RQ_DEPTH-1] of rq_t;
   ex_count    : 0..EXTRACT_DEPTH;
   ex_fifo     : array [0..EXTRACT_DEPTH-1] of beat_t;
+  rel_valid   : boolean;                   -- a release waits to leave the bank
+  rel_station : station_t;
 
   -- repacker
   in_count    : 0..INTAKE_DEPTH;
@@ -489,6 +492,8 @@ begin
   undefine rq_fifo;
   ex_count := 0;
   undefine ex_fifo;
+  rel_valid := false;
+  undefine rel_station;
   in_count := 0;
   undefine in_fifo;
   for q : queue_t do free_queue(q); endfor;
@@ -545,7 +550,7 @@ ruleset st : station_t; jump : boolean; active : boolean do
     & (RESETUP_ACTIVE | !(active & host_active[st]))
     & (active | !jump)
     & (!SETUP_WHEN_QUIET | station_quiet(st))
-    & (!RELEASE_BEFORE_ACK | !exists i : 0..EXTRACT_DEPTH-1 do i < ex_count & ex_fifo[i].release endexists)
+    & (!RELEASE_BEFORE_ACK | !rel_valid)
   ==>
   begin
     setup.valid := true;
@@ -563,13 +568,16 @@ ruleset st : station_t; jump : boolean; active : boolean do
   end;
 endruleset;
 
--- Past its budget the scheduler still names the owner of a queue that a waiting run needs, as the
--- real one will, so that a run never waits only because the model stopped scheduling.
+-- Past its budget the scheduler still names the owner of a queue that a waiting run needs, or of the
+-- full queue that the run waits to join, as the real one will, so that a run never waits only because
+-- the model stopped scheduling.
 function needed_owner(st : station_t) : boolean;
 begin
   return in_count > 0 & !in_fifo[0].release & !station_open(st)
     & (forall f : queue_t do queue[f].bound endforall)
-    & (exists q : queue_t do queue[q].owner = st & queue[q].owner != in_fifo[0].station endexists);
+    & (exists q : queue_t do
+         queue[q].owner = st & (queue[q].owner != in_fifo[0].station | queue[q].count = QUEUE_RUNS)
+       endexists);
 end;
 
 ruleset st : station_t do
@@ -616,11 +624,17 @@ begin
   endif;
 end;
 
+-- A release follows the runs of its own station, so a deactivation waits while one of them is held
+-- in the extractor, and while another release is still in the bank.
+function own_run_held(st : station_t) : boolean;
+begin
+  return exists i : 0..EXTRACT_DEPTH-1 do i < ex_count & ex_fifo[i].station = st endexists;
+end;
+
 rule "bank applies a set-up"
-  setup.valid & (setup.active | ex_count < EXTRACT_DEPTH)
+  setup.valid & (setup.active | (!rel_valid & !own_run_held(setup.station)))
 ==>
 var st : station_t;
-    release : beat_t;
 begin
   st := setup.station;
   window[st].active := setup.active;
@@ -641,10 +655,8 @@ begin
     endif;
   endfor;
   if !setup.active then
-    undefine release;
-    release.release := true;
-    release.station := st;
-    push_extract(release);
+    rel_valid := true;
+    rel_station := st;
   endif;
   setup.valid := false;
   undefine setup.station;
@@ -688,8 +700,23 @@ begin
   endif;
 end;
 
-rule "bank sends a failed-copy beat"
-  ex_count > 0 & in_count < INTAKE_DEPTH
+-- A release goes ahead of a held run beat of another station. A run beat needs two free intake
+-- entries and a release one, so the last entry is always open to a release even when the runs
+-- ahead of it wait for a queue.
+rule "bank sends a release beat"
+  rel_valid & (in_count < INTAKE_DEPTH - 1 | (in_count < INTAKE_DEPTH & RELEASE_ENTRY))
+==>
+begin
+  undefine in_fifo[in_count];
+  in_fifo[in_count].release := true;
+  in_fifo[in_count].station := rel_station;
+  in_count := in_count + 1;
+  rel_valid := false;
+  undefine rel_station;
+end;
+
+rule "bank sends a run beat"
+  ex_count > 0 & !rel_valid & in_count < INTAKE_DEPTH - 1
 ==>
 begin
   in_fifo[in_count] := ex_fifo[0];
@@ -721,14 +748,21 @@ begin
   return exists f : queue_t do !queue[f].bound endexists;
 end;
 
--- A release may pass a run that waits for a queue, because that run can wait for the very queue the
--- release frees. A run of its own station that it passes is discarded with the queue.
+-- A release may pass runs that wait for a queue, because they can wait for the very queue the
+-- release frees. Runs of its own station that it passes are discarded with the queue.
 function intake_pick() : 0..INTAKE_DEPTH;
 begin
   if in_count = 0 then return INTAKE_DEPTH; endif;
   if intake_ready(0) then return 0; endif;
-  if RELEASE_PASSES_RUN & in_count > 1 then
-    if in_fifo[1].release & intake_ready(1) then return 1; endif;
+  if RELEASE_PASSES_RUN then
+    for k : 1..INTAKE_DEPTH-1 do
+      if k < in_count then
+        if in_fifo[k].release then
+          if intake_ready(k) then return k; endif;
+          return INTAKE_DEPTH;
+        endif;
+      endif;
+    endfor;
   endif;
   return INTAKE_DEPTH;
 end;
@@ -747,7 +781,11 @@ begin
   q := queue_of(b.station, found);
   if b.release then
     if found then free_queue(q); endif;
-    if k = 1 & in_fifo[0].station = b.station then pop_intake(0); endif;
+    for i : 0..INTAKE_DEPTH-2 do
+      if INTAKE_DEPTH-2-i < k then
+        if in_fifo[INTAKE_DEPTH-2-i].station = b.station then pop_intake(INTAKE_DEPTH-2-i); endif;
+      endif;
+    endfor;
   else
     if !found then
       for f : queue_t do
@@ -774,11 +812,10 @@ begin
   frozen := true;
 end;
 
--- A deactivation needs a place for its release beat, so a repacker held for good may also hold it.
+-- A repacker held for good keeps its runs, but a deactivation must still get its release through.
 rule "nothing left in flight"
-  rq_count = 0 & req_count = 0 & slot_count[0] = 0 & slot_count[1] = 0
-  & ((!setup.valid & ba_count = 0 & ex_count = 0 & in_count = 0)
-     | (frozen & (!setup.valid | (!setup.active & ex_count = EXTRACT_DEPTH))))
+  rq_count = 0 & req_count = 0 & slot_count[0] = 0 & slot_count[1] = 0 & !setup.valid & !rel_valid
+  & ((ba_count = 0 & ex_count = 0 & in_count = 0) | frozen)
 ==>
 begin
 end;
@@ -984,3 +1021,6 @@ liveness "every request ends"
 
 liveness "held beats move on"
   frozen | (in_count = 0 & ex_count = 0);
+
+liveness "every set-up is applied"
+  !setup.valid;
