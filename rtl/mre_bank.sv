@@ -588,6 +588,7 @@ module mre_bank
   logic                         release_ready;
   logic [5:0]                   release_station;
   logic                         release_sent;
+  logic                         held_released;
 
   // Failed copies enter the extractor in window order, bit j holding window start plus j.
   // The rotator takes its own copy of the window start, formed without the set-up case (a
@@ -643,6 +644,7 @@ module mre_bank
     .beat_station     (beat_station),
     .release_ready    (release_ready),
     .release_station  (release_station),
+    .held_released    (held_released),
     .fc_credit        (fc_credit),
     .hold             (hold),
     .release_sent     (release_sent),
@@ -661,10 +663,12 @@ module mre_bank
     .busy_valid    (busy_valid),
     .busy_station  (busy_station),
     .sent          (release_sent),
+    .hold          (hold),
     .query_station (su_word.station),
     .query_pending (setup_blocked),
     .ready         (release_ready),
-    .station       (release_station)
+    .station       (release_station),
+    .held_released (held_released)
   );
 
   // SET-UP ACKNOWLEDGE AND DROP

@@ -1,4 +1,4 @@
-// Pending release beats of deactivated stations, each sent after the station's extracted runs.
+// Pending release beats of deactivated stations, each sent once the station's extracted runs have left or been dropped.
 module mre_bank_release (
   input  logic           clk,
   input  logic           rst_n,
@@ -7,10 +7,12 @@ module mre_bank_release (
   input  logic [3:0]     busy_valid,
   input  logic [3:0][5:0] busy_station,
   input  logic           sent,
+  input  logic           hold,            // the extractor keeps its beat this cycle
   input  logic [5:0]     query_station,
   output logic           query_pending,
   output logic           ready,
-  output logic [5:0]     station
+  output logic [5:0]     station,
+  output logic           held_released    // the kept beat's station has a RELEASE pending
 );
 
   // stations whose index has bit b set
@@ -58,8 +60,9 @@ module mre_bank_release (
   // PENDING STATIONS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
-      ready   <= 1'b0;
+      pending       <= '0;
+      ready         <= 1'b0;
+      held_released <= 1'b0;
     end else begin
       if (sent) begin
         pending[station] <= 1'b0;
@@ -67,7 +70,8 @@ module mre_bank_release (
       if (set) begin
         pending[set_station] <= 1'b1;
       end
-      ready <= candidates != '0;
+      ready         <= candidates != '0;
+      held_released <= hold & pending[busy_station[3]];
     end
   end
 
