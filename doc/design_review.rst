@@ -483,8 +483,9 @@ are selected with ``+test=NAME``.
        bench's ring time-out of 4000 cycles, the ring answers later words as busy, and the
        response comes only after a request for a bound station has freed a queue.
      - serious
-     - Open. A deactivation could drop the station's beats still held in the extractor, since the
-       RELEASE frees them at the repacker anyway.
+     - A run beat that waits in the extractor for two credits while its station has a RELEASE
+       pending is dropped, and the RELEASE then leaves with the one credit left. The repacker
+       would free those runs with the queue anyway. Every other beat keeps its order.
      - ``release_of_waiting_station``
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the

@@ -341,7 +341,8 @@ is free and what each order gives.
    * - set-up and block acks for its station
      - order free. A block ack applied before the set-up is overwritten by it, one still waiting in the
        bank is dropped as stale (counted in ``BA_DROPPED``), and one arriving later meets the new window.
-       Runs extracted before a deactivation leave before its RELEASE.
+       Runs extracted before a deactivation leave before its RELEASE, except a beat that waits in
+       the bank for intake credit, which is dropped. No such run is offered after the deactivation.
    * - set-up and requests, candidates or reports for its station
      - not allowed. The host sets up a station only while no request for it is outstanding and its last
        user's descriptors have all been emitted.

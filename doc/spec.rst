@@ -361,6 +361,13 @@ response means that the repacker has the release. A RELEASE needs only the intak
 leave free, so it never waits for the repacker to take a run. It can wait only for an earlier RELEASE
 of the same bank to leave the intake buffer, which needs no run to move.
 
+A run beat of the station can still be in the extractor, waiting for the two credits that a run beat
+needs, because the station's earlier beats fill the intake entries. Such a beat is dropped in the bank
+once it has waited one cycle with the RELEASE pending, and any later beat of the station that waits in
+the same way is dropped too. The RELEASE then leaves with the one credit that remains. The repacker
+would discard those runs with the queue, so the outcome at the ports is the same as if they had been
+sent. A beat that finds two credits is sent as usual, ahead of its RELEASE.
+
 Repacker
 ========
 
