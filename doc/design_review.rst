@@ -416,6 +416,55 @@ are selected with ``+test=NAME``.
        -6.7 ps (bank-13: -75.9 and -17.9 ps). Not routed in this pass; bank-13, routed with the
        packed pins, is the bank of record.
      - floorplan and global route of the trial bank-14 (``runs/route.rst``); the next bank build
+   * - L15
+     - Found by the detailed route of the repacker (run repacker-9): 31 violations, 3 shorts and an
+       LVS short, all in the band of the 888 link pins on the west edge. As in the bank (row L14),
+       the pin placer packed each group at its minimum distance, within a 60 um span.
+     - serious
+     - Fixed in the repacker's floorplan: every link port gets a stretch of its own, an equal share of
+       a 110 um span centred on the spine, and the top fans the spine's buses out in the channel west
+       of the repacker.
+     - run repacker-10 (``runs/route.rst``)
+   * - L16
+     - Found while planning the late change: the specification promises room beside
+       ``mre_bank_align`` for an ECO, and no flow script left any. Flat synthesis also spread the
+       module's logic into its neighbours, so an ECO could not find the nets it changes.
+     - moderate
+     - The bank's synthesis keeps ``mre_bank_align`` whole (its 4,361 cells keep the instance name
+       ``u_merge.u_align`` and its ports survive as nets), and the bank floorplan holds a 24 x 14 um
+       box in the channel below the window register file to half density.
+     - run bank-15; the ECO stage of the late change
+   * - L17
+     - Found in flat timing of run top-6: the top's own sinks spread over 79 ps at SS, and the
+       earliest leaves were clocked well before the mean arrival that port budgets count from.
+     - moderate
+     - Fixed in the top's tree script: after the root balance, each leaf whose sinks arrive more than
+       15 ps before the mean of the top's sinks gets a padding buffer ahead of them, a round at a
+       time. On top-6's placement the spread fell from 79 to 63 ps.
+     - run top-7 (``runs/route.rst``), flat skew
+   * - L18
+     - Found in sign-off's IR map of run top-6: 19.6 mV on VSS at each bank's centre against 5 to
+       7 mV on the spine beside it (2.79% against the top's 2.2%). The partition's current enters
+       the top grid on its M6 pins and ran up to 6 um along a 0.288 um pin to the nearest M7 strap,
+       which stood every 10.8 um.
+     - serious
+     - Fixed in the top grid: M7 straps every 5.4 um for each rail.
+     - run top-7 sign-off, ir
+   * - L19
+     - Found in flat timing of run top-6: hold into ``u_repacker`` read -8.4 ps at FF, where the top's
+       own sign-off, through the repacker's timing view, read -1.0 ps.
+     - moderate
+     - The top repairs hold with 20 ps in hand at every stage (10 ps before).
+     - run top-7, flat hold
+   * - L20
+     - Found in sign-off of runs bank-13 and repacker-9: the flow met its port budgets on estimates and
+       missed them after extraction (bank inputs -19.2 ps, outputs -23.5 ps; repacker inputs
+       -53.9 ps, outputs -43.2 ps), and 551 and 14 pins broke Liberty's slew limit.
+     - moderate
+     - The partitions' flow mode repairs against port budgets 20 ps tighter and to a slew of 250 ps,
+       as the top does; sign-off keeps the budgets and Liberty's limit. The repacker's intake entries
+       no longer take ``fc_valid`` as their load enable (RTL, commit 0a043d9).
+     - runs bank-15 and repacker-10 sign-off
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the
