@@ -389,6 +389,42 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 0
      - 69,138
+   * - bank-15
+     - bank, 0a043d9 RTL (R15 credit rule), align kept whole, ECO room, port margins (L16, L20)
+     - 6_final, signoff (func, SS and FF)
+     - -24.5
+     - -0.03
+     - +7.7
+     - 0
+     - 121
+     - 9,206
+   * - repacker-10
+     - repacker, 0a043d9 RTL (R14, R15, intake load enables), link pins spread (L15)
+     - 5_1_grt, after repair (flow mode); detailed route running at landing
+     - -16.2
+     - -0.15
+     - +9.9
+     - 0
+     - 
+     - 
+   * - top-7a
+     - top, 0a043d9 RTL, on early views of bank-15 and repacker-10 (L17 to L19), trial
+     - 5_1_grt, after repair (flow mode)
+     - -14.3
+     - -0.03
+     - +15.2
+     - 0
+     - 
+     - 
+   * - top-7
+     - top, same RTL, on bank-15's final and repacker-10's tree-stage views
+     - 6_final (flow mode), not signed off
+     - -24.6
+     - -0.10
+     - +4.2
+     - 0
+     - 33
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
@@ -411,4 +447,14 @@ RTL changes need a reason from a report, a review finding or a failing test.
 One change followed, at commit 8325016: the placement report of run bank-12 showed ``ba_valid``
 driving the load enables of all 558 block-ack entry registers (1,893 failing endpoints), and the
 entry at the write pointer now loads whenever it is empty (review row L12). The bank and top benches,
-coverage and the bank's mutants pass on it. The RTL of record is commit 8325016.
+coverage and the bank's mutants pass on it.
+
+The review's rows R14 and R15 then called for four more, with the bench and model reworked beside
+them by another author: a bank's run beat leaves one intake credit for a RELEASE (23d2829), the
+bank is taken from station bits [1:0] at the top and in the repacker (a4f01c6), the repacker's
+intake buffer has a third entry and returns three credits (8aa19b3), and its entries load the input
+word whenever they are free, so ``fc_valid`` is no longer the load enable of 140 data flops
+(0a043d9, from the repacker-9 sign-off report, row L20). The reworked bench found review row B5,
+and the bank now drops a deactivated station's beat that waits for credit (0348264). The top and
+bank benches, coverage, the bank's mutants and the message model pass on it. The RTL of record is
+commit 0348264.

@@ -448,7 +448,7 @@ run read the frozen RTL, with the input buffer entries ungated, and its RTL chec
 bank-11's gated netlist, since sign-off proves a clock gate as an enable.
 
 Fifth pass: bank-12, bank-13, top-5b and top-6
-=============================================
+==============================================
 
 Bank-12 rebuilt the bank from synthesis on the frozen RTL of review row L11 (entries of the input
 buffers on the ungated clock with a load enable). Its placement repair ended far worse than
@@ -745,3 +745,134 @@ With the top's pending rows brought up to top-6 and the partitions judged again,
 of the top (``signoff run signoff/mre_top.toml -j 6``) gives ``SIGNOFF OPEN mre_top`` (24 passed;
 open: ir, drc, lvs, slack, electrical, levels). CI on a clean clone of commit 3ef8ee5 with an empty
 HOME: 8 passed, 0 failed, 1,066 s (beside that sign-off run).
+
+Sixth pass
+==========
+
+This pass rebuilt every level on the RTL changes of review rows R14 and R15 and on the flow changes
+of rows L14 to L20, with the outlines frozen at bank-13, repacker-9 and top-6.
+
+Bank-15
+-------
+
+Bank-15 is the bank on commit 0a043d9 (the bank's RTL of R15: a run beat leaves one intake credit
+for a RELEASE), with ``mre_bank_align`` kept whole in synthesis, the ECO room below the window
+register file, one pin stretch a port (row L14), and the flow's port margins and slew target (row
+L20). Synthesis gives 40,114 cells (bank-13: 39,484); the kept module has 4,361 of them and costs
+630 cells against flat synthesis. Starting utilization is 54.6%, final 63.3%.
+
+.. table:: Bank-15 against bank-13 and the trial bank-14 (flow mode, which adds 20 ps to each port
+   budget from bank-15 on)
+
+   ============================  ===============  ==============  ================================
+   stage                         bank-13          bank-14 trial   bank-15
+   ============================  ===============  ==============  ================================
+   placement WNS / TNS           -75.9 / -9.42    -26.7 / -0.39   -49.9 / -5.63 (fc_data outputs)
+   tree WNS / hold               -3.2 / +8.7      +4.5            -14.5 / +10.0
+   global route WNS / hold       -17.9            -6.7            -32.6 / +9.4
+   global route wire             -                404,787 um      503,711 um
+   detailed route, passes 1, 2   30,944, 10,468   23,071, 6,035   31,381, 11,696
+   violations left               528              (stopped)       121 after 14 passes
+   ============================  ===============  ==============  ================================
+
+The detailed route's violations after each pass were 31,381, 11,696, 11,465, 2,914, 1,723, 1,473,
+1,097, 876, 581, 540, 324, 204, 172, 160 and 121 (eight threads, 140 minutes beside the repacker's
+build and the top's trial). All but one of the 121 lie at (7 to 20, 2 to 18) um, the south-west
+corner where the block-ack input pins and their entry registers stand::
+
+    121 [('Lef58EolKeepOut', 43), ('Metal', 34), ('Short', 19), ('Lef58SpacingEndOfLine', 11), ...]
+    by 10 um bin: (10..20, 10..20) 61, (10..20, 0..10) 53
+
+The global route wire grew by a quarter against the trial, most of it (about 40,000 um of
+half-perimeter at placement) in the same corner. The flow's 20 ps input margin draws the 290 input
+registers to their pins, where the trial had left them spread. That margin stays for the outputs,
+which now pass; for the inputs it is to be judged again at placement.
+
+``signoff run signoff/mre_bank.toml -j 4 --record`` on bank-15::
+
+    SIGNOFF FAIL mre_bank (not signed off): 17 passed; failed: bench, coverage, mutants, gatesim,
+      power, ir, drc, slack, electrical; open: routing, lvs
+    slack       setup/func/SS -24.5 ps, ba_data[265] to u_ba_buffer.entry[544]_reg/D, 3 of 9,614
+                endpoints (bank-13: -19.2 ps, 8 endpoints); output budgets pass (bank-13: -23.5 ps)
+    hold        +7.7 ps
+    electrical  slew 32 pins over 0.32 ns at SS, worst 0.359 ns (bank-13: 551, worst 0.605 ns);
+                port buffers pass
+    routing     117 markers and 17 shorts, in the corner above; lvs 11 shorted nets (bank-13: 43)
+    drc         passes (bank-13: 19 markers)
+    bench       sustained_workload failed on the bench of that moment, which still chose stations
+                as 64b + x; power and IR, which run on it, could not run
+
+The failures of drc, output setup and port buffers are stale pending rows of bank-13. The bench,
+coverage, mutants, gatesim, power and IR items ran on the bench from before the R14 rework. A
+second run of power and IR alone with the reworked bench (``--only power,ir``) passes: 29.1 mW,
+IR 0.79% against the partition's 0.8% (bank-13: 0.75%).
+
+After this build the bank's RTL changed once more, for review row B5 (commit 0348264: a deactivated
+station's beat held for credit is dropped in the bank). Bank-15 is therefore not the bank of the
+RTL of record, and its equivalence and RTL checks will fail until the bank is built again.
+
+The pdn script changed for the top grid (row L18) after bank-15's grid stage had run. The change
+lies inside the top's branch of the script, so the bank's stamp of that stage was brought up to the
+new script by hand; every other stamp of bank-15 matches its inputs.
+
+Own scripts on bank-15: ``UTILIZATION PASS mre_bank floorplan 54.6% (target 54% +/- 1), 40141
+cells``; final 63.3%.
+
+Repacker-10
+-----------
+
+Repacker-10 is the repacker on commit 0a043d9: stations by bits [1:0] (R14), the third intake
+entry and three credits (R15), and intake entries that load the input word whenever they are free,
+so that ``fc_valid`` sets only the valid bits (row L20; in repacker-9 it was the load enable of 140
+data flops behind its input buffer, -53.9 ps). The floorplan gives each of the 888 link ports a
+stretch of its own over 110 um of the west edge (row L15). Synthesis gives 30,247 cells (repacker-9:
+30,142), and the starting utilization is 56.4%.
+
+.. table:: Repacker-10 (flow mode, with the 20 ps port margins)
+
+   ============================  ======================================
+   stage                         repacker-10
+   ============================  ======================================
+   placement WNS / TNS           -65.7 ps / -8.41 ns (rq_data outputs)
+   tree WNS / TNS / hold         -17.3 ps / -0.36 ns / +9.9 ps
+   global route, before repair   -63.0 ps / -9.37 ns, no overflow
+   global route, after repair    -16.2 ps / -0.15 ns / +9.9 ps
+   ============================  ======================================
+
+At placement with ideal clocks the inputs missed by -31.7 ps at worst and the outputs by -65.7 ps,
+both with the 20 ps margin. The rq_data registers sit behind the clock gate ``u_data_gate``, so
+their clock arrives about 28 ps after the mean that the output budget counts from.
+
+Top-7
+-----
+
+Top-7 is the top on commit 0348264 (R14 at the top: the ingest routes a block ack by station bits
+[1:0], and the failed-copy bus carries the station as index and bank), with the frozen outline, M7
+straps every 5.4 um (row L18), the leaf padding of its tree (row L17) and 20 ps of hold margin (row
+L19). Its synthesis started before the B5 commit, which changes only the bank. It was first built to
+global route on views written from the tree-stage databases of bank-15 and repacker-10 (trial
+top-7a), and then to GDS on bank-15's final views and repacker-10's tree-stage views, since the
+repacker was still in detailed routing. The repacker's abstract from that stage has its final
+outline, pins and grid, so the layout stands; the top's timing against its view is an estimate.
+
+.. table:: Top-7 against top-6 (flow mode)
+
+   ==========================  ==================  =============================  ===============
+   stage                       top-6               top-7a (early views)           top-7
+   ==========================  ==================  =============================  ===============
+   own sinks at SS, spread     471.8 ps, 79.0 ps   473.5 ps, 37.9 ps (9 leaves)   470.1, 40.9 ps
+   tree WNS / hold                                 -11.6 / +20.0                  -13.7 / +20.0
+   global route WNS / hold     -24.1 / +6.6        -14.3 / +15.2                  -92.6 / +20.0
+   detailed route violations   0                   -                              33
+   final WNS / hold (flow)     +18.5                                              -24.6 / +4.2
+   ==========================  ==================  =============================  ===============
+
+The leaf padding takes the earliest of the top's own sinks up to within 15 ps of their mean in one
+round (2 to 9 leaves), and halves their spread. At top-7's global route the worst paths left after
+repair end at the scan-enable pins of the ring domain's registers (``u_crossing.request_hold[*]_reg/SE``),
+which only the flow mode times; sign-off holds scan_en constant in both modes.
+
+The 33 detailed-route violations are all at the repacker's east edge, x = 355.96 to 356.10 um, in
+four groups 5.4 um apart (y = 110.8, 116.3, 121.8 and 127.2 um) on M4 to M6: where the top's M6
+straps end at the repacker's halo beside its east pins. They came with the denser M7 straps and are
+not yet mended.

@@ -1,26 +1,15 @@
 name,figure,value
-mre_bank,bench_ba_merges_per_kcycle,500
-mre_bank,bench_bank0_extract_per_kcycle,888
-mre_bank,bench_bank1_extract_per_kcycle,888
-mre_bank,bench_bank2_extract_per_kcycle,888
-mre_bank,bench_bank3_extract_per_kcycle,888
-mre_bank,bench_descriptors_budget_per_kcycle,571
-mre_bank,bench_descriptors_per_kcycle,1000
-mre_bank,bench_first_copy_latency_cycles,10
-mre_bank,bench_first_copy_request_gap_cycles,7
-mre_bank,bench_queue_intake_per_kcycle,4000
-mre_bank,cell_area_um2,5731.06
+mre_bank,cell_area_um2,5817.16
 mre_bank,core_area_um2,12540.2
 mre_bank,die_area_um2,13034.3
 mre_bank,excepted_endpoints,0
 mre_bank,exceptions,2
-mre_bank,hold_slack_ns,0.008348
+mre_bank,hold_slack_ns,0.007704
 mre_bank,period_ns,1.0416
-mre_bank,power_mw,28.9121
-mre_bank,setup_slack_ns,-0.023518
-mre_bank,synth_cells,39484
+mre_bank,setup_slack_ns,-0.02447
+mre_bank,synth_cells,40114
 mre_bank,timed_endpoints,19612
-mre_bank,wire_length_um,437937
+mre_bank,wire_length_um,413353
 mre_repacker,bench_ba_merges_per_kcycle,500
 mre_repacker,bench_bank0_extract_per_kcycle,888
 mre_repacker,bench_bank1_extract_per_kcycle,888

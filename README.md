@@ -9,41 +9,41 @@ carries one engine per radio.
 
 <img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-6): four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off.** Every level was built to GDS in this pass or the last and judged by a
-whole `signoff run` in both modes: the bank as run bank-13 (RTL of record, commit 8325016), the
-repacker as repacker-9, and the top as top-6, assembled from those two partitions' final views;
-none passes, and with the pending rows of this pass each whole run reads SIGNOFF OPEN. The top now misses setup by 9.3 ps and hold by 1.0 ps, each at one endpoint, routes
-clean, and passes its clock, RTL and equivalence checks; its own clock tree (review row L13) takes
-the sinks east of the repacker round its south end. It still fails static IR (2.31% and 2.79%
-against 2.2%) and has 5 LVS shorts where the banks' fc_data pins are shorted inside the bank. The
-bank's detailed route left 528 violations in its fc_data pin band, because the pin placer had
-packed its pins into half the edge (review row L14); the floorplan now spreads them, not yet
-routed. The RTL was frozen at commit 6c2a9bf and changed once since, for review row L12; the RTL
-of record is commit 8325016 (`runs/README.rst`). Open items stand in `signoff/pending` and below.
+**Status: not signed off.** This pass took the review's R14 and R15 changes (bank by station bits
+[1:0], a third intake entry so that a RELEASE never waits behind runs) and the B5 fix found by the
+reworked bench, froze the outlines, and rebuilt every level. The bank was built to GDS as run
+bank-15 and judged by a whole `signoff run`: output budgets, port buffers, DRC and IR now pass, and
+setup misses by 24.5 ps at 3 input endpoints, with 121 routing violations, 17 shorts and 32 slew
+pins left in the corner of its block-ack input pins. Bank-15 predates the B5 fix (commit 0348264),
+so the bank must be built once more on the RTL of record. The repacker (repacker-10) and the top
+(top-7, on the repacker's tree-stage views) are described in `runs/route.rst` with what was judged.
+The late change is specified, its RTL, bench and model patches are in `eco/`, and the patched
+bank's function passes (bench, 100% coverage, mutants). The RTL of record is commit 0348264
+(`runs/README.rst`). Open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed: repacker -37.7 ps (repacker-9), top +33.6 ps (top-6), bank -75.9 ps in bank-13 at its packed output pins (ideal clock), -26.7 ps with the spread pins of the committed floorplan (trial bank-14). Signoff, SS, extracted: bank -23.5 ps (bank-13), repacker -53.9 ps (repacker-9), top -9.3 ps (top-6); flat across levels -46.3 ps setup at SS (ds_ready into ds_data) and -8.4 ps hold at FF in both modes (inside the repacker), shift at SS passes (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed (flow mode, ports 20 ps tighter): bank -49.9 ps (bank-15), repacker -65.7 ps (repacker-10), both at output ports. Signoff, SS, extracted: bank -24.5 ps at 3 input endpoints, outputs pass (bank-15); repacker -53.9 ps (repacker-9; repacker-10 not yet judged); top -9.3 ps (top-6; top-7 not yet judged); flat across levels -46.3 ps setup at SS and -8.4 ps hold at FF (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
-| bank size | about 20,000 cells | 39,484 cells (bank-13, RTL of record) | runs/synthesis.rst, bank-13, review rows L11 and L12 |
-| repacker size | about 20,000 cells | 30,138 cells | repacker-9 |
+| bank size | about 20,000 cells | 40,114 cells (bank-15, with `mre_bank_align` kept whole) | runs/synthesis.rst, runs/route.rst, review rows L11, L12 and L16 |
+| repacker size | about 20,000 cells | 30,247 cells | repacker-10 |
 | top logic size | about 12,000 cells | 14,184 cells | top-6 |
-| starting utilization | 54% bank, 56% repacker | 53.9%, 55.8% (final 62.3%, 65.4%) | `scripts/utilization.tcl`, bank-13, repacker-9 |
+| starting utilization | 54% bank, 56% repacker | 54.6% (final 63.3%), 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-15; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% VDD, 0.75% VSS (bank-13); repacker 0.20% VDD, 0.23% VSS (repacker-9); top 2.31% VDD, 2.79% VSS at u_bank3 (top-6) | signoff `ir` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.79% (bank-15, 29.1 mW); repacker 0.20% VDD, 0.23% VSS (repacker-9); top 2.31% VDD, 2.79% VSS at u_bank3 (top-6; M7 straps now every 5.4 um, not yet judged) | signoff `ir` |
 | insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 521.3 ps, 113.0 ps (skew fails); at FF: 327.4 ps, 77.3 ps | `scripts/flat_timing.tcl` on top-6 with bank-13 and repacker-9 |
 | SLVT share | at most 28% | 8.9% of 247,169 cells (bank 10.1%, repacker 6.8%, top 0.6%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-13, repacker-9 and top-6 |
 | scan chains | every chain shifts | passes at every level (4, 4 and 8 chains) | `scripts/scan_shift.sh` on bank-13, repacker-9 and top-6 |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank and repacker pass; top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | not done | - |
+| ECO instance count | at most 3% of the bank | see `runs/eco.rst` (ECO stage on bank-15) | `scripts/eco_instances.tcl` |
 
 ## Layout of the repository
 
