@@ -440,22 +440,25 @@ are selected with ``+test=NAME``.
      - moderate
      - Fixed in the top's tree script: after the root balance, each leaf whose sinks arrive more than
        15 ps before the mean of the top's sinks gets a padding buffer ahead of them, a round at a
-       time. On top-6's placement the spread fell from 79 to 63 ps.
-     - run top-7 (``runs/route.rst``), flat skew
+       time. On top-6's placement the spread fell from 79 to 63 ps, and in the tree stages of top-7a
+       and top-7 to 37.9 and 40.9 ps.
+     - tree stages of runs top-7a and top-7 (``runs/route.rst``); flat skew not yet run
    * - L18
      - Found in sign-off's IR map of run top-6: 19.6 mV on VSS at each bank's centre against 5 to
        7 mV on the spine beside it (2.79% against the top's 2.2%). The partition's current enters
        the top grid on its M6 pins and ran up to 6 um along a 0.288 um pin to the nearest M7 strap,
        which stood every 10.8 um.
      - serious
-     - Fixed in the top grid: M7 straps every 5.4 um for each rail.
-     - run top-7 sign-off, ir
+     - Partly fixed in the top grid: M7 straps every 5.4 um for each rail. An own probe of top-7 with
+       top-6's powers reads 16.6 mV (2.37%) at ``u_bank2``, whose centre lies midway between two
+       straps. The tool feeds each partition at its centre in x on each M6 pin, not along the pin.
+     - own IR probe on top-7 (``runs/route.rst``); top-7's sign-off not yet run
    * - L19
      - Found in flat timing of run top-6: hold into ``u_repacker`` read -8.4 ps at FF, where the top's
        own sign-off, through the repacker's timing view, read -1.0 ps.
      - moderate
      - The top repairs hold with 20 ps in hand at every stage (10 ps before).
-     - run top-7, flat hold
+     - runs top-7a and top-7 (hold +15.2 and +20.0 ps at global route); flat hold not yet run
    * - L20
      - Found in sign-off of runs bank-13 and repacker-9: the flow met its port budgets on estimates and
        missed them after extraction (bank inputs -19.2 ps, outputs -23.5 ps; repacker inputs

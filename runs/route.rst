@@ -876,3 +876,14 @@ The 33 detailed-route violations are all at the repacker's east edge, x = 355.96
 four groups 5.4 um apart (y = 110.8, 116.3, 121.8 and 127.2 um) on M4 to M6: where the top's M6
 straps end at the repacker's halo beside its east pins. They came with the denser M7 straps and are
 not yet mended.
+
+An own probe of the IR drop on top-7 (sign-off's script of top-6's VSS run, pointed at top-7's final
+database with top-6's instance powers, so an estimate and not a sign-off figure) reads 16.6 mV on
+VSS at ``u_bank2`` (2.37%), 15.6 mV at ``u_bank0``, 13.9 mV at ``u_bank3`` and 13.0 mV at
+``u_bank1``, against 19.6 mV at ``u_bank3`` in top-6's sign-off, and at most 7.2 mV at the top's own
+cells. The current file of top-6's run shows how the tool feeds a partition: each bank's current
+enters at the node of each of its 18 M6 pins that lies at the bank's centre in x (215.352 um for
+``u_bank3``), and runs along the pin to the nearest M7 straps. The banks whose centre falls midway
+between two straps (``u_bank0`` and ``u_bank2``, 2.7 um from each) keep the most drop. A partition's
+real current enters along the whole of each pin, so the figure at the banks rests on that model;
+an own check that spreads each partition's current along its pins was not written in this pass.

@@ -86,22 +86,24 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- The bank: its detailed route left 528 violations (127 shorts, 43 LVS shorts) in the fc_data pin
-  band of bank-13, where the pin placer had packed the pins into half the edge. The floorplan now
-  gives every pin its own share of the edge (review row L14); that bank has been placed and
-  globally routed (-6.7 ps) but not yet routed in detail, so `make` now rebuilds the bank, and the
-  top with it, from that floorplan rather than bank-13's. Bank-13 also misses setup by 19 ps at
-  8 input endpoints and its output budget by 24 ps, and has 551 pins over the slew limit.
-- The top: setup -9.3 ps at ds_ready and hold -1.0 ps at one repacker input; static IR 2.31% and
-  2.79% against 2.2% at u_bank3; 14 DRC markers. Flat timing misses setup by 46 ps at the same
-  ds_ready paths and hold by 8 ps inside the repacker, and the flat skew is 113 ps against 100 ps
-  at SS. The global placer splits the descriptor stage across u_repacker, so some of its paths
-  cross the partition by its south passage (`runs/route.rst`).
-- The repacker (run repacker-9): intake inputs miss setup by 54 ps, rq_data outputs their budget by
-  43 ps, and 31 routing violations at its west pin edge.
-- Every partition's four scan_out ports leave without a buffer.
-- The late change (ECO) has not been started, because it comes after sign-off.
+- The bank must be built again on the RTL of record: bank-15 predates the B5 fix (commit 0348264),
+  so its equivalence, RTL and gate-level checks are pending. Bank-15 left 121 detailed-route
+  violations (17 shorts, 11 LVS shorts) and a setup miss of 24.5 ps at 3 input endpoints, all in the
+  south-west corner where the block-ack input registers crowd their pins. The flow's 20 ps input
+  margin drew them there (global route wire +24% against the trial bank-14), and 32 pins still
+  break the slew limit.
+- The repacker: repacker-10 was in detailed routing at landing (136 violations after eight passes,
+  falling); its sign-off, and with it the top's, waits for that route.
+- The top: top-7 is routed on the repacker's tree-stage views and not signed off. Its detailed route
+  left 33 violations where the top's M6 straps end beside the repacker's east pins, which came with
+  the denser M7 straps of row L18. The IR figures of top-6 (2.31% and 2.79%) stand until top-7 is
+  judged; flat timing, insertion and skew were not run on this pass's levels, so top-6's figures
+  (setup -46.3 ps, hold -8.4 ps, skew 113.0 ps at SS) stand as the last measured.
+- The message model still makes a deactivation wait for its station's held run; it passes because
+  its window of 2 cannot form review row B5.
+- The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
+  function passes. The ECO stage on the database is described in `runs/eco.rst` with what was run.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
-- Open findings of the bench and the layout are in `doc/design_review.rst` (rows B1 to B4, L1,
-  L8 to L14); the surviving mutants are explained in `runs/bench.rst`.
+- Open findings of the bench and the layout are in `doc/design_review.rst`; the surviving mutants
+  are explained in `runs/bench.rst`.
