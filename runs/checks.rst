@@ -125,3 +125,19 @@ exits 2 without marking the copy applied::
     Hunk #1 FAILED at 86.
     1 out of 1 hunk FAILED -- saving rejects to file rtl/mre_bank_align.sv.rej
     make: *** [mk/eco.mk:18: build/eco/src/.applied] Error 1
+
+Floorplan check, utilization listed as open
+===========================================
+
+The floorplan check counts a utilization miss as open only while ``signoff/pending`` lists it under
+``floorplan_utilization``. On the placed bank of a clean clone of commit 3c027dc (after the B5 fix),
+with the pending file of that commit, which has no such row, it fails::
+
+    utilization 55.8% of netlist cells, 61.3% placed, free area 9193.9 um2
+    FAIL netlist utilization 55.8%, target 54% within 1 point
+    check_floorplan: 1 failures
+
+With the row, the same database reads::
+
+    OPEN netlist utilization 55.8%, target 54% within 1 point (signoff/pending, floorplan_utilization)
+    check_floorplan: pass

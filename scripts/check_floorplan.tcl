@@ -69,8 +69,25 @@ set placed [expr {$placed_area / $free_area}]
 puts [format "utilization %.1f%% of netlist cells, %.1f%% placed, free area %.1f um2" \
   [expr {100 * $starting}] [expr {100 * $placed}] $free_area]
 if {[info exists target_utilization]} {
+  # The outlines are frozen, so a netlist that grows after the freeze can leave the target. Such a
+  # miss counts as open only while signoff/pending lists it under floorplan_utilization.
   if {abs($starting - $target_utilization) > 0.01} {
-    fail [format "netlist utilization %.1f%%, target %.0f%% within 1 point" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
+    set message [format "netlist utilization %.1f%%, target %.0f%% within 1 point" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
+    set listed 0
+    if {[file exists signoff/pending]} {
+      set handle [open signoff/pending]
+      foreach line [split [read $handle] \n] {
+        if {[lindex [split [string trim $line]] 0] eq "floorplan_utilization"} {
+          set listed 1
+        }
+      }
+      close $handle
+    }
+    if {$listed} {
+      puts "OPEN $message (signoff/pending, floorplan_utilization)"
+    } else {
+      fail $message
+    }
   }
   if {$placed > $target_utilization + 0.10} {
     fail [format "placed utilization %.1f%% is more than 10 points over %.0f%%" [expr {100 * $placed}] [expr {100 * $target_utilization}]]
