@@ -400,12 +400,12 @@ this table give the tool's lines, the cause and what followed.
      - 9,206
    * - repacker-10
      - repacker, 0a043d9 RTL (R14, R15, intake load enables), link pins spread (L15)
-     - 5_1_grt, after repair (flow mode); detailed route running at landing
-     - -16.2
-     - -0.15
-     - +9.9
+     - 6_final (flow mode, after the swap)
+     - -20.6
+     - -0.19
+     - +6.2
      - 0
-     - 
+     - 2
      - 
    * - top-7a
      - top, 0a043d9 RTL, on early views of bank-15 and repacker-10 (L17 to L19), trial

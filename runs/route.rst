@@ -843,6 +843,13 @@ At placement with ideal clocks the inputs missed by -31.7 ps at worst and the ou
 both with the 20 ps margin. The rq_data registers sit behind the clock gate ``u_data_gate``, so
 their clock arrives about 28 ps after the mean that the output budget counts from.
 
+Detailed routing, violations after each pass (eight threads, about 125 minutes beside the bank's
+route and sign-off and the top's build): 16,549, 3,527, 3,383, 658, 333, 260, 150, 136, 80, 80, 34,
+12, 5, 5 and 2 (repacker-9: 31 left). The threshold swap ends at -20.6 ps and +6.2 ps of hold in
+the flow mode, with its 20 ps margins. Starting utilization 56.4% (target 56% within a point),
+final 65.6%. Its abstract differs from the tree-stage abstract that top-7 was built on only in the
+lower edge of the obstruction on some layers (y = 1.021 um against 1.057 um).
+
 Top-7
 -----
 
