@@ -15,8 +15,10 @@ reworked bench, froze the outlines, and rebuilt every level. The bank was built 
 bank-15 and judged by a whole `signoff run`: output budgets, port buffers, DRC and IR now pass, and
 setup misses by 24.5 ps at 3 input endpoints, with 121 routing violations, 17 shorts and 32 slew
 pins left in the corner of its block-ack input pins. Bank-15 predates the B5 fix (commit 0348264),
-so the bank must be built once more on the RTL of record. The repacker (repacker-10) and the top
-(top-7, on the repacker's tree-stage views) are described in `runs/route.rst` with what was judged.
+so the bank must be built once more on the RTL of record. The repacker (repacker-10) routes with 2
+violations left, and its input setup, slew and port buffers now pass. The top (top-7) meets setup
+and hold against both partitions' final views, but was built on the repacker's tree-stage abstract
+and left 33 routing violations. The partial sign-off runs are in `runs/route.rst`.
 The late change is specified, its RTL, bench and model patches are in `eco/`, and the patched
 bank's function passes (bench, 100% coverage, mutants). The RTL of record is commit 0348264
 (`runs/README.rst`). Open items stand in `signoff/pending` and below.
@@ -25,7 +27,7 @@ bank's function passes (bench, 100% coverage, mutants). The RTL of record is com
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed (flow mode, ports 20 ps tighter): bank -49.9 ps (bank-15), repacker -65.7 ps (repacker-10), both at output ports. Signoff, SS, extracted: bank -24.5 ps at 3 input endpoints, outputs pass (bank-15); repacker -53.9 ps (repacker-9; repacker-10 not yet judged); top -9.3 ps (top-6; top-7 not yet judged); flat across levels -46.3 ps setup at SS and -8.4 ps hold at FF (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed (flow mode, ports 20 ps tighter): bank -49.9 ps (bank-15), repacker -65.7 ps (repacker-10), both at output ports. Signoff, SS, extracted: bank -24.5 ps at 3 input endpoints, outputs pass (bank-15); repacker setup passes, outputs -7.3 ps at 2 (repacker-10); top +20.6 ps setup, +4.2 ps hold at FF (top-7); flat across levels, last run -46.3 ps setup at SS and -8.4 ps hold at FF (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
@@ -43,7 +45,7 @@ bank's function passes (bench, 100% coverage, mutants). The RTL of record is com
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank and repacker pass; top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | see `runs/eco.rst` (ECO stage on bank-15) | `scripts/eco_instances.tcl` |
+| ECO instance count | at most 3% of the bank | not measured: the ECO stage on the database has not landed; the RTL patch adds 256 AO21 cells to `mre_bank_align`'s two mask outputs | `eco/rtl.patch`, runs/eco_function.rst |
 
 ## Layout of the repository
 
@@ -92,17 +94,22 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   south-west corner where the block-ack input registers crowd their pins. The flow's 20 ps input
   margin drew them there (global route wire +24% against the trial bank-14), and 32 pins still
   break the slew limit.
-- The repacker: repacker-10 was in detailed routing at landing (136 violations after eight passes,
-  falling); its sign-off, and with it the top's, waits for that route.
-- The top: top-7 is routed on the repacker's tree-stage views and not signed off. Its detailed route
-  left 33 violations where the top's M6 straps end beside the repacker's east pins, which came with
-  the denser M7 straps of row L18. The IR figures of top-6 (2.31% and 2.79%) stand until top-7 is
+- The repacker (repacker-10): routed with 2 violations left; in its sign-off run, setup, slew and
+  port buffers pass, the rq_data outputs miss their budget by 7.3 ps at 2 of 228 (the registers
+  behind a clock gate), one LVS short; its mutant check reads 25 of 30 (83.3% against 85%) on the
+  RTL of record, and the survivors need bench cases.
+- The top: top-7 is routed on the repacker's tree-stage abstract. Against the final views its setup
+  (+20.6 ps) and hold (+4.2 ps) pass, and 14 pins break the slew limit. Its detailed route left 33
+  violations where the top's M6 straps end beside the repacker's east pins, which came with the
+  denser M7 straps of row L18, and it must be built again on the final abstract. The IR figures of top-6 (2.31% and 2.79%) stand until top-7 is
   judged; flat timing, insertion and skew were not run on this pass's levels, so top-6's figures
   (setup -46.3 ps, hold -8.4 ps, skew 113.0 ps at SS) stand as the last measured.
 - The message model still makes a deactivation wait for its station's held run; it passes because
   its window of 2 cannot form review row B5.
 - The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
-  function passes. The ECO stage on the database is described in `runs/eco.rst` with what was run.
+  function passes (`runs/eco_function.rst`). The scripted ECO stage on the routed bank, its own
+  sign-off configuration with a `[frozen]` table, the instance count and the hand-off views have
+  not landed.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - Open findings of the bench and the layout are in `doc/design_review.rst`; the surviving mutants
