@@ -418,9 +418,9 @@ this table give the tool's lines, the cause and what followed.
      - 
    * - top-7
      - top, same RTL, on bank-15's final and repacker-10's tree-stage views
-     - 6_final (flow mode), not signed off
-     - -24.6
-     - -0.10
+     - 6_final; sign-off groups against the final views (func, SS and FF)
+     - +20.6
+     - 0.00
      - +4.2
      - 0
      - 33
