@@ -38,7 +38,7 @@ bank's function passes (bench, 100% coverage, mutants). The RTL of record is com
 | starting utilization | 54% bank, 56% repacker | 54.6% (final 63.3%), 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-15; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.79% (bank-15, 29.1 mW); repacker 0.20% VDD, 0.23% VSS (repacker-9); top 2.31% VDD, 2.79% VSS at u_bank3 (top-6); top-7's run counted no partition power and is no measure, and an own probe of top-7 with top-6's powers reads 2.37% on VSS at u_bank2 | signoff `ir` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.79% (bank-15, 29.1 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10); top 2.31% VDD, 2.79% VSS at u_bank3 (top-6); top-7's run counted no partition power and is no measure, and an own probe of top-7 with top-6's powers reads 2.37% on VSS at u_bank2 | signoff `ir` |
 | insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 521.3 ps, 113.0 ps (skew fails); at FF: 327.4 ps, 77.3 ps | `scripts/flat_timing.tcl` on top-6 with bank-13 and repacker-9 |
 | SLVT share | at most 28% | 8.9% of 247,169 cells (bank 10.1%, repacker 6.8%, top 0.6%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-13, repacker-9 and top-6 |
 | scan chains | every chain shifts | passes at every level (4, 4 and 8 chains) | `scripts/scan_shift.sh` on bank-13, repacker-9 and top-6 |
