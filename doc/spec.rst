@@ -883,23 +883,29 @@ Bump pitch
 The top is fed from a bump array on the M9 straps, not at every strap. We derive its pitch for the
 densest region, the repacker at 1.71 W/mm\ :sup:`2`, which draws J = 2.44 uA/um\ :sup:`2` per rail.
 
-* The M9 straps run north to south and the M8 straps east to west, 1.6 um wide, with VDD and VSS
-  alternating every 5 um, so each rail has a strap every 10 um. At about 0.36 ohm a square, the mesh
-  acts as a sheet of Rs = 0.36 x 10 / 1.6, about 2.25 ohm a square, for each rail.
+* The M9 straps run north to south and the M8 straps east to west, 1.4 um wide, with VDD and VSS
+  alternating every 2.5 um, so each rail has a strap every 5 um. At about 0.36 ohm a square, the mesh
+  acts as a sheet of Rs = 0.36 x 5 / 1.4, about 1.3 ohm a square, for each rail.
 * A bump of pitch p feeds a cell of p\ :sup:`2`. Taken as a disc of radius R = p / sqrt(pi) fed at a
   source of radius r0, the largest drop is (Rs J R\ :sup:`2` / 2)(ln(R / r0) - 1/2).
-* A 16 um pad centred on a strap of its rail has vias to that strap only and feeds it along 16 um, which
-  acts as a source of about r0 = 4 um.
-* At p = 50 um, R is 28.2 um and the mesh drop is 3.2 mV, or 0.45% of 0.7 V.
+* A 16 um pad lands on every strap of its rail under it, two or three, and feeds them along 16 um,
+  which acts as a source of about r0 = 6 um.
+* At p = 50 um, R is 28.2 um and the mesh drop is about 1.3 mV, or 0.2% of 0.7 V.
 
 We place each rail's bumps on a 50 um square grid, with VSS offset from VDD by 25 um in x and in y. On
 the frozen 392.256 x 241.38 um die (run top-6), VDD bumps sit at x = 25 + 50i (i = 0 to 7) and
 y = 25 + 50j (j = 0 to 4), and VSS bumps at x = 50 + 50i (i = 0 to 6) and y = 50 + 50j (j = 0 to 3),
-40 and 28 bumps. The M9 VDD straps lie at x = 5, 15, 25 um and so on, and the VSS straps at x = 10,
-20, 30 um, which puts every bump on a strap of its own rail. For the IR run, each bump is given as
-three source points 6 um apart along the strap under its pad. The mesh takes 0.45%, and the rest of
-the top's 2.2% is left for the M7 straps, the vias down to the partitions' M6 pins and the top's own
-rails. The sign-off IR run is the measure, and this derivation only sets the starting pitch.
+40 and 28 bumps. The M9 VDD straps lie at x = 7.5, 12.5, 17.5 um and so on, and the VSS straps at
+x = 10, 15, 20 um, so a VSS pad is centred on a VSS strap and lands on three, and a VDD pad lands on
+the two VDD straps 2.5 um either side of its centre. VSS gets the three because it has fewer bumps.
+For the IR run, each strap under a pad is given three source points 6 um apart.
+
+The first mesh (1.6 um straps every 10 um a rail, one strap under each pad) was derived the same way
+at 0.45%, but measured far more. In an IR probe of top-7 with top-6's partition powers, halving the
+M8 and M9 resistance took the worst VSS drop from 16.6 to 12.0 mV, so the mesh, not the vias to the
+partitions, was most of the top's drop. The deck allows M8 and M9 at most 2 um wide and wants 1 um
+between long edges, so the mesh was made denser rather than wider. The sign-off IR run is the
+measure, and this derivation only sets the starting pitch.
 
 The M7 straps stand every 5.4 um for each rail. Sign-off's IR run takes a partition's current into
 the top grid on its M6 pins, and with M7 every 10.8 um it ran up to 6 um along a 0.288 um M6 pin to

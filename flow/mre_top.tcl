@@ -30,14 +30,18 @@ set pin_edges {ba_* left gq_* left sr_* right ds_* right ring_in_* top ring_out_
 set channel_limit 12.0
 
 # POWER GRID
-# M8 and M9 alternate VDD and VSS every 5 um, so each rail has a strap every 10 um, with the
-# first VDD strap centred 5 um from the die's origin. Each rail's bumps stand on a 50 um grid, VSS
-# offset from VDD by 25 um both ways, and each feeds the strap under its 16 um pad at three points.
+# M8 and M9 alternate VDD and VSS every 2.5 um, so each rail has a strap every 5 um, with the
+# first VDD strap centred 7.5 um from the die's origin. Each rail's bumps stand on a 50 um grid, VSS
+# offset from VDD by 25 um both ways, and each 16 um pad feeds the straps of its rail under it at
+# three points each. A VSS pad is centred on a VSS strap and lands on three, a VDD pad on two,
+# since VSS has 28 bumps against 40. With 1.6 um straps every 10 um a rail, the mesh was most of
+# the top's drop: halving the M8 and M9 resistance in an IR probe of top-7 took VSS from 16.6 to
+# 12.0 mV. The deck allows M8 and M9 at most 2 um wide, and 1 um apart where both edges are long.
 set grid_kind top
 set supply_pin_layer M9
-set mesh_width 1.6
-set mesh_pitch 10.0
-set mesh_first_centre 5.0
+set mesh_width 1.4
+set mesh_pitch 5.0
+set mesh_first_centre 7.5
 set bump_pitch 50.0
 set bump_first {VDD {25.0 25.0} VSS {50.0 50.0}}
 set bump_pad 16.0

@@ -92,15 +92,19 @@ if {[llength $narrow_memories]} {
   add_pdn_connect -grid narrow_memories -layers {M5 M6}
 }
 
+# The top's own M5 and M6 straps end a placement halo short of each partition. Without the halo
+# they ran up to the repacker's east edge, whose link pins are on M6, and the detailed route left
+# 33 violations and 16 shorts on those pins' tracks (run top-7).
 if {[llength $partitions]} {
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions]
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
+    -halo $halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 
 pdngen
 
 # BUMPS
-# Each bump whose pad lies wholly on the die is a supply pin on the M9 strap of its rail under the
+# Each bump whose pad lies wholly on the die is a supply pin on each M9 strap of its rail under the
 # pad, as long as the pad. The points of bump_feeds along each pin are written as source points
 # for the sign-off configuration's power table, which must be refreshed from them whenever the
 # outline or the mesh moves.
@@ -135,27 +139,28 @@ if {$grid_kind eq "top"} {
     set bumps 0
     for {set x $first_x} {$x + $bump_pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
       for {set y $first_y} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-        set strap ""
+        # The pad lands on every strap of its rail that lies wholly under it.
+        set under {}
         foreach candidate $straps {
           lassign $candidate strap_x bottom top
-          set offset [expr {abs($strap_x - $x)}]
-          if {$offset <= ($bump_pad - $mesh_width) / 2 && $bottom <= $y - $bump_pad / 2 && $top >= $y + $bump_pad / 2
-              && ($strap eq "" || $offset < abs($strap - $x))} {
-            set strap $strap_x
+          if {abs($strap_x - $x) <= ($bump_pad - $mesh_width) / 2
+              && $bottom <= $y - $bump_pad / 2 && $top >= $y + $bump_pad / 2} {
+            lappend under $strap_x
           }
         }
-        if {$strap eq ""} {
+        if {![llength $under]} {
           error "pdn: no $net strap on $supply_pin_layer under the bump at ($x, $y)"
         }
 
-        set pin [odb::dbBPin_create $terminal]
-        odb::dbBox_create $pin $pin_layer \
-          [expr {round(($strap - $mesh_width / 2) * $dbu)}] [expr {round(($y - $bump_pad / 2) * $dbu)}] \
-          [expr {round(($strap + $mesh_width / 2) * $dbu)}] [expr {round(($y + $bump_pad / 2) * $dbu)}]
-        $pin setPlacementStatus FIRM
-
-        foreach feed $bump_feeds {
-          lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap [expr {$y + $feed}]]
+        foreach strap [lsort -real -unique $under] {
+          set pin [odb::dbBPin_create $terminal]
+          odb::dbBox_create $pin $pin_layer \
+            [expr {round(($strap - $mesh_width / 2) * $dbu)}] [expr {round(($y - $bump_pad / 2) * $dbu)}] \
+            [expr {round(($strap + $mesh_width / 2) * $dbu)}] [expr {round(($y + $bump_pad / 2) * $dbu)}]
+          $pin setPlacementStatus FIRM
+          foreach feed $bump_feeds {
+            lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap [expr {$y + $feed}]]
+          }
         }
         incr bumps
       }
