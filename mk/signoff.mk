@@ -59,24 +59,6 @@ signoff:
 	@failed=$$(awk 'NR > 1 && $$2 != "PASS"' $(SIGNOFF_SUMMARY) | wc -l); \
 	  echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
-# HAND-OFF VIEWS
-# Each level's GDS, abstract, Liberty by corner, netlist, extracted SPEF and constraints. The SPEF
-# is sign-off's own extraction, so a level's sign-off run must come first.
-HANDOFF := $(BUILD)/handoff
-
-views: $(addsuffix -views,$(LEVELS))
-	@rm -rf $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final_slow.lib \
-	    $(BUILD)/$$level/6_final_fast.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
-	  if [ $$level != mre_top ]; then cp $(BUILD)/$$level/6_final.lef $(HANDOFF)/$$level/ || exit 1; fi; \
-	  spefs=$$(ls $(BUILD)/signoff/$$level/parasitics/*.spef 2>/dev/null); \
-	  if [ -z "$$spefs" ]; then echo "views: $$level has no extracted SPEF, run its sign-off first"; exit 1; fi; \
-	  cp $$spefs $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
-
 # LAYOUT PICTURES
 # Each level's final database as runs/pictures/LEVEL_route.png, drawn off-screen by scripts/picture.tcl
 # and reduced to 1000 pixels and 64 colours by ImageMagick.
