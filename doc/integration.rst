@@ -2,55 +2,130 @@
 Boarfish-MRE integration notes
 ##############################
 
-Engines in the SoC
-==================
+The engine
+==========
 
 The SoC carries three engines, one for each radio. They are three placements of the same hardened
-``mre_top``, with the same GDS, abstracts and timing views. Each engine is configured and read through
-its own node on the register ring, which the host addresses by hop count. ``ID`` reads the same value in
-all three, so the host tells them apart by their ring position. ``CONFIG`` holds the link ID of the MAC
+``mre_top``, with the same GDS, netlist and constraints. Each engine is configured and read through its
+own node on the register ring, which the host addresses by hop count. ``ID`` reads the same value in all
+three, so the host tells them apart by their ring position. ``CONFIG`` holds the link ID of the MAC
 receive link whose block acks the engine accepts, and each engine must be given its own.
 
-The block is a rectangle of 351.6 x 219.78 um (about 1.6:1). Its pins are placed by interface.
+The block is a rectangle of 392.256 x 241.380 um, frozen with the floorplan (Boarfish-MRE
+specification, section Floorplan). It routes signals on M2 to M7, and its power grid takes M7 to M9.
 
-.. list-table:: Pin edges
+The figures that a build measures are collected in the table Measured figures at the end, each with
+the run that made it. The sections before it give the targets.
+
+Ports
+=====
+
+Every port is registered next to its pin, so no path runs through the block from one port to another.
+A budget is an external delay that the SoC must meet at the pin. For an input it is the time after the
+clock edge at which the data arrives, and for an output the time that the receiver needs before the
+next edge. Budgets count from the mean clock arrival at the block's registers. The resolved SDC of each
+mode states this with a ``-reference_pin`` on a register clock pin near that mean.
+
+.. list-table:: Ports by edge
    :header-rows: 1
 
-   * - edge
-     - ports
+   * - ports
+     - edge
      - neighbour
-   * - west
-     - ``ba_*``, ``gq_*``
-     - MAC receive and host DMA
-   * - east
-     - ``sr_*``, ``ds_*``
+     - clock
+     - budget
+   * - ``ba_valid``, ``ba_data`` in, ``ba_ready`` out
+     - west
+     - MAC receive
+     - ``clk``
+     - 470 ps
+   * - ``gq_valid``, ``gq_data`` in, ``gq_ready`` out
+     - west
+     - host DMA
+     - ``clk``
+     - 570 ps
+   * - ``sr_valid``, ``sr_data`` in, ``sr_ready`` out
+     - east
      - transmit scheduler
-   * - north
-     - ``ring_*``
+     - ``clk``
+     - 420 ps
+   * - ``ds_valid``, ``ds_data`` out, ``ds_ready`` in
+     - east
+     - transmit scheduler
+     - ``clk``
+     - 520 ps
+   * - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - north
      - register ring
-   * - south
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
-     - clock, reset and test control
+     - ``ring_clk``
+     - 4 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - tester
+     - ``clk``, bit 7 ``ring_clk``
+     - 40% of the period
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - south
+     - clock and reset control
+     - 
+     - 
 
-The ports, their words and their budgets are given in the Boarfish-MRE interface, section Top ports.
-The budgets are external delays that the SoC must meet at the block's pins. Every port is registered
-next to its pin, so no path runs through the block from one port to another.
+The words on each port, the handshake and the register map are given in the Boarfish-MRE interface.
+The SDC assumes a BUFx2 driving each input and clock and 5 fF on each output.
 
-Clocks and resets
-=================
+Clocks
+======
 
-* ``clk`` is the core clock at 960 MHz, three times the baseband's 320 MHz sample clock. Its insertion
-  delay inside the block is at most 595 ps from the ``clk`` pin to every flop and SRAM clock pin, the
-  figure to which the MAC and PHY-interface neighbours are balanced. Skew inside the block is at most
-  100 ps.
-* ``ring_clk`` is 100 MHz and asynchronous to ``clk``. Only the ring node and its side of the crossing
-  use it. Every crossing between the two clocks is a two-flop synchronizer (``mre_sync``) inside the
-  block, and the SDC bounds those paths with a maximum delay instead of a false path.
-* ``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs and are synchronized inside the block.
-  They can be asserted and released in any order. Their minimum lengths and the ready time after
-  ``rst_n`` are given in the interface, section Resets at the ports.
-* After a core reset every station is inactive and ``CONFIG`` is 0. The host must write ``CONFIG`` and
-  set up its stations again before traffic starts.
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - insertion delay
+     - skew
+   * - ``clk``
+     - 960 MHz (1041.6 ps)
+     - 100 MHz
+     - at most 595 ps
+     - at most 100 ps
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - 
+     - 
+
+* The insertion delay of ``clk`` runs from the ``clk`` pin to every flop and SRAM clock pin of every
+  level, at SS with the 5% late derate. The MAC and PHY-interface neighbours are balanced to 595 ps, so
+  this is the figure that the SoC's tree must match at their pins.
+* ``ring_clk`` clocks only the ring node and its side of the crossing. Every crossing between the two
+  clocks is a two-flop synchronizer (``mre_sync``) inside the block, and the SDC bounds those paths with
+  a maximum delay of 1000 ps instead of a false path.
+* Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is synchronized inside the block
+in its own domain, and the two can be asserted and released in any order.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - ready after release
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``ba_ready``, ``gq_ready`` and ``sr_ready`` rise within 80 ``clk`` cycles, after the banks' sweep
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the first ring word is taken at the third rising ``ring_clk`` edge
+
+A ready output can stay high for up to three ``clk`` cycles after ``rst_n`` falls, and a transfer taken
+then is discarded. After a core reset every station is inactive and ``CONFIG`` is 0, so the host must
+write ``CONFIG`` and set up its stations again before traffic starts. What each reset does to the other
+domain is given in the interface, section Resets at the ports.
 
 Host rules
 ==========
@@ -78,50 +153,98 @@ Every flop is a scan flop, stitched by location after placement. The block has e
      - contents
    * - ``scan_in[6:0]`` to ``scan_out[6:0]``
      - ``clk``
-     - the top's core flops and the partitions' chains
+     - the top's core flops and the 20 chains of the four banks and the repacker
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring_clk``
      - the ring node and the ring side of the crossing
 
-* Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The mode ``shift`` holds ``scan_en`` at 1
-  by case analysis.
+* Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which the mode ``shift`` holds by case
+  analysis.
 * No chain crosses clocks, and no chain ends on the first stage of a synchronizer.
-* ASAP7's scan flop has only an inverted output, so data can be inverted along a chain. The project's
-  scan shift simulation of each build gives every chain's length and polarity.
+* ASAP7's scan flop has only an inverted output, so a chain can invert its data. Each chain's length
+  and polarity are in the table Measured figures, and the top's chain list is handed over with the
+  views.
 * Clock gates are ASAP7 integrated clock gates whose test enable is ``scan_en``, so every gated register
-  shifts. Only the repacker has clock gates. The bank's ``scan_en`` drives only the scan enables of its
-  flops.
+  shifts. Only the repacker has clock gates.
+
+Power
+=====
+
+VDD and VSS come in on the top's M9 straps, which run north to south, 1.6 um wide, with VDD at x = 5,
+15, 25 um and so on and VSS at x = 10, 20, 30 um. M8 runs east to west with the same pitch. The SoC
+feeds them from a bump array over the block, with 16 um pads, each centred on a strap of its own rail.
+
+.. list-table:: Bumps (block origin at its lower left corner)
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+     - bumps
+   * - VDD
+     - 25 + 50i, i = 0 to 7
+     - 25 + 50j, j = 0 to 4
+     - 40
+   * - VSS
+     - 50 + 50i, i = 0 to 6
+     - 50 + 50j, j = 0 to 3
+     - 28
+
+Static IR drop is at most 3% per rail from the bumps to every cell, with 2.2% for the top's grid and
+0.8% for the grid inside each partition. The drop up to the bumps is the SoC's. The derivation of the
+pitch is in the specification, section Bump pitch. We planned the engine at about 80 mW at TT, but
+the partitions' own measured power already exceeds that (table Measured figures), so the SoC's supply
+must be sized from the measured figures.
 
 Hand-off views
 ==============
 
-Every view is built from a clean checkout by make into ``build/LEVEL/``, where LEVEL is ``mre_top``,
-``mre_bank`` or ``mre_repacker``. ``make views`` builds all of them, and ``make LEVEL-views`` one level.
+``make views`` collects the views in ``build/handoff/`` from the levels' final files. It builds no
+level and never reruns a stage, so every level must be built first (``make signoff``, or ``make
+LEVEL-views`` for one level). A view that is missing or empty stops it, and so does a top GDS older
+than a partition GDS that it holds. The ECO changes the bank and the top built on it, and their views
+stand in folders of their own. The repacker is the same before and after.
 
-.. list-table:: Views
+.. list-table:: Folders
    :header-rows: 1
 
-   * - view
-     - file
-     - note
-   * - GDS
-     - ``build/LEVEL/6_final.gds``
-     - the top's GDS contains the partitions
-   * - LEF abstract
-     - ``build/LEVEL/6_final.lef``
-     - pins and obstructions, supply pins on M9 for the top and M6 for the partitions
-   * - Liberty
-     - ``build/LEVEL/6_final_slow.lib``, ``6_final_typical.lib``, ``6_final_fast.lib``
-     - one corner per file (SS, TT, FF), each written by a tool run of its own
-   * - netlist
-     - ``build/LEVEL/6_final.v``
-     - after scan insertion and routing
-   * - SPEF
-     - ``build/LEVEL/6_final_slow.spef``, ``build/LEVEL/6_final_fast.spef``
-     - maximum RC for SS, minimum RC for FF
-   * - SDC
-     - ``constraints/LEVEL.sdc``
-     - one file per level for both modes, selected by ``SIGNOFF_MODE``
+   * - folder
+     - contents
+   * - ``mre_top/``, ``mre_top_eco/``
+     - the engine before and after the ECO
+   * - ``mre_bank/``, ``mre_bank_eco/``
+     - the station bank before and after the ECO
+   * - ``mre_repacker/``
+     - the repacker
+   * - ``budgets.txt``
+     - port delays of the partitions' SDC and the locked limits of every level, generated
+   * - ``SHA256SUMS``
+     - a checksum of every file, which also shows the views that the ECO left unchanged
+
+.. list-table:: Files of a level (CELL is ``mre_top``, ``mre_bank`` or ``mre_repacker``)
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``CELL.gds``
+     - layout. The top's GDS contains the partitions' layouts.
+   * - ``CELL.v``
+     - netlist after scan insertion and routing, without taps, fill and decaps
+   * - ``CELL.spef``
+     - extracted parasitics. The kit has one set of extraction rules, so one file serves SS and FF.
+   * - ``CELL_func.sdc``, ``CELL_shift.sdc``
+     - constraints of each mode, resolved on the final layout. They need no environment variable and
+       no other file.
+   * - ``CELL.lef``
+     - abstract of a partition, with pins and obstructions to M6 and supply pins on M6
+   * - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``
+     - timing model of a partition at SS, TT and FF, each written in a session of its own from the
+       mode ``view``, which is ``func`` without a driving cell on the clock port
+   * - ``mre_top_scan_chains.txt``
+     - the top's chains, one line each: chain and number of flops
+
+The top is handed over without an abstract or a timing model of its own, so the SoC times the engine
+from its netlist, SPEF and SDC, with the partitions by their timing models.
 
 The SRAM views are the kit's fakeram models, with Liberty at the typical corner only. Timing through them
 is derated by 10%, and the figures that rest on them are estimates.
@@ -129,8 +252,9 @@ is derated by 10%, and the figures that rest on them are estimates.
 Partition budgets
 =================
 
-The partitions are hardened blocks inside the top and are not handed over on their own, but their
-budgets are part of the top's timing.
+The partitions are hardened blocks inside the top and are not placed in the SoC on their own, but
+their budgets are part of the top's timing. ``budgets.txt`` gives the port delays as the partitions'
+SDC sets them and the locked limits of every level.
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -157,15 +281,110 @@ budgets are part of the top's timing.
 The derivations are in the Boarfish-MRE specification, sections Port budgets between levels, Clock
 tree and Power grid and IR drop.
 
-Power
-=====
-
-We estimate that the engine draws about 80 mW at TT, of which the macros take 46 mW. The SoC grid must feed it from a
-bump array on the block's M9 straps at a pitch of 50 um for each rail, with 16 um pads. The block's own
-figure is the sign-off run's.
-
 ECO record
 ==========
 
-This section records each change made on the signed-off database: the erratum, the edit, the instances
-changed against the 3% limit, and the sign-off results before and after. No ECO has been made yet.
+The late change fixes an erratum in the bank. A block ack whose starting sequence number lies behind the
+window start (modulo 4096) was rotated over its whole coverage, so its bits behind the window start
+landed at the far end of the window. There they acked copies that the block ack does not cover and
+failed copies still in flight. After the change only the bits that overlap the window merge.
+
+* The change is in ``mre_bank_align``, the mask logic in the channel between the bank's bitmap
+  memories. The merge mask and the failed-copy mask of a block ack that is not ahead of the window
+  start take the overlap that the module already forms for reports, which adds one AND-OR cell to
+  each of the 256 mask bits.
+* The bank is one hardened block, so all four instances (``u_bank0`` to ``u_bank3``) take the change.
+  Outline, pins, macro placement and targets are unchanged.
+* The change may touch at most 3% of the bank's instances.
+* The RTL change, the bench's reference model and its directed cases are patches on the frozen sources,
+  so the frozen sources still rebuild the signed-off database.
+
+The instance count and sign-off of the changed database are in the column after the ECO of the table
+below.
+
+Measured figures
+================
+
+Runs are named as in the table of runs of the repository. SS is 0.63 V and 100 C, FF the fast corner
+with minimum RC. A row without a figure after the ECO was not run on it.
+
+.. list-table:: Views and the runs that made them
+   :header-rows: 1
+
+   * - folder
+     - run
+     - note
+   * - ``mre_bank/``
+     - bank-15
+     - built from the RTL before the fix of review row B5, so not the RTL of record
+   * - ``mre_repacker/``
+     - repacker-10
+     - 
+   * - ``mre_top/``
+     - top-7
+     - built on bank-15 and on repacker-10's tree-stage abstract, and timed against repacker-10's final
+       views. Its GDS was streamed with the final views.
+   * - ``mre_bank_eco/``, ``mre_top_eco/``
+     - not built
+     - 
+
+.. list-table:: Figures before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - target
+     - before the ECO
+     - after the ECO
+   * - top setup at SS and hold at FF, both modes
+     - 0 ps or more
+     - +20.6 ps, +4.2 ps (top-7)
+     - 
+   * - bank setup at SS and hold at FF
+     - 0 ps or more
+     - -24.5 ps at 3 input endpoints, +7.7 ps (bank-15)
+     - 
+   * - repacker setup at SS, output budgets
+     - 0 ps or more
+     - setup passes, outputs -7.3 ps at 2 of 228 (repacker-10)
+     - 
+   * - flat setup at SS and hold at FF
+     - 0 ps or more
+     - -46.3 ps, -8.4 ps (top-6 with bank-13 and repacker-9)
+     - 
+   * - flat insertion delay of ``clk`` at SS and FF
+     - at most 595 ps
+     - 521.3 ps, 327.4 ps (top-6 with bank-13 and repacker-9)
+     - 
+   * - flat skew of ``clk`` at SS and FF
+     - at most 100 ps
+     - 113.0 ps, 77.3 ps (top-6 with bank-13 and repacker-9)
+     - 
+   * - static IR drop in the top's grid, VDD and VSS
+     - at most 2.2%
+     - 2.31%, 2.79% at ``u_bank3`` (top-6)
+     - 
+   * - static IR drop in a partition
+     - at most 0.8%
+     - bank 0.79% (bank-15), repacker 0.23% and 0.22% (repacker-10)
+     - 
+   * - power of the sustained workload
+     - 
+     - bank 29.1 mW (bank-15), repacker 26.1 mW (repacker-9), top's own cells not measured
+     - 
+   * - detailed-route violations and LVS shorts
+     - none
+     - top 33 and 2 (top-7), bank 121 and 11 (bank-15), repacker 2 and 1 (repacker-10)
+     - 
+   * - scan chains, flops and polarity
+     - every chain shifts
+     - chains 0 to 6: 3,986 or 3,987, chain 7: 190 (top-7)
+     - 
+   * - bank instances changed by the ECO
+     - at most 3%
+     - 
+     - not measured. The RTL change adds 256 cells to ``mre_bank_align``.
+   * - bank function on the RTL (bench, line and branch coverage, mutants)
+     - every run passes, 90% of lines and branches, 85% of mutants and 70% in control
+     - 
+     - 16 items pass, 100% and 100%, 29 of 30 and 17 of 20 (``signoff/mre_bank_eco.toml`` on the
+       patched RTL of record)

@@ -73,8 +73,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   level, and `scripts/check_floorplan.tcl` on the placed bank.
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff run` on each level
   and the own scripts. It takes hours and runs outside CI.
-- `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in
-  `build/handoff/`.
+- `make views` collects the hand-off views of the built levels, before and after the ECO, in
+  `build/handoff/`: GDS, netlist, SPEF and each mode's resolved SDC of every level, LEF and Liberty
+  per corner of the partitions, and the partition budgets. It builds no level and stops at a missing
+  view (integration notes, section Hand-off views).
 - `make LEVEL-synth`, `LEVEL-place`, `LEVEL-cts`, `LEVEL-grt` (global route, repair and fill),
   `LEVEL-route` (detailed route, at most 14 passes), `LEVEL-swap` (faster threshold flavours on
   setup-critical cells of the routed database, wires kept) and `LEVEL-final` run one level's stages; `THREADS`
@@ -108,8 +110,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   its window of 2 cannot form review row B5.
 - The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
   function passes (`runs/eco_function.rst`). The scripted ECO stage on the routed bank, its own
-  sign-off configuration with a `[frozen]` table, the instance count and the hand-off views have
-  not landed.
+  sign-off configuration with a `[frozen]` table and the instance count have not landed, so
+  `make views` stops at the ECO's views.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - Open findings of the bench and the layout are in `doc/design_review.rst`; the surviving mutants
