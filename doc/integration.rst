@@ -243,6 +243,11 @@ stand in folders of their own. The repacker is the same before and after.
    * - ``mre_top_scan_chains.txt``
      - the top's chains, one line each: chain and number of flops
 
+The port delays of a resolved SDC count from one register clock pin, the one nearest the mean clock
+arrival at SS and FF together. Sign-off resolves the same constraints in one session a corner and can
+pick another register, so port slack read with the hand-off SDC can differ from sign-off's by a fraction
+of a picosecond (repacker-10's outputs read -6.8 ps against sign-off's -7.3 ps).
+
 The top is handed over without an abstract or a timing model of its own, so the SoC times the engine
 from its netlist, SPEF and SDC, with the partitions by their timing models.
 

@@ -16,6 +16,7 @@ BUILD        ?= build
 THREADS      ?= 4
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 HANDOFF      := $(BUILD)/handoff
+LOGS         := $(BUILD)/logs/views
 
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 
@@ -93,12 +94,12 @@ $(filter-out %.sdc %/budgets.txt,$(VIEWS)):
 define sdc_rules
 $(HANDOFF)/$(1)/$(2)_%.sdc: constraints/$(2).sdc $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
     $(3) flow/write_sdc.tcl flow/libraries.tcl flow/$(2).tcl
-	@mkdir -p $$(@D)/logs
+	@mkdir -p $$(@D) $(LOGS)
 	LEVEL=$(2) BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$* SDC_FILE=$$< \
 	  NETLIST=$(BUILD)/$(1)/6_final.v SPEF=$(BUILD)/$(1)/6_final.spef \
 	  PARTITION_FOLDERS="$(4)" OUTPUT=$$@.tmp \
-	  $(STA) flow/write_sdc.tcl > $$(@D)/logs/$(2)_$$*.log 2>&1 \
-	  || { tail -n 5 $$(@D)/logs/$(2)_$$*.log; exit 1; }
+	  $(STA) flow/write_sdc.tcl > $(LOGS)/$(1)_$$*.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/$(1)_$$*.log; exit 1; }
 	mv $$@.tmp $$@
 endef
 
