@@ -382,7 +382,8 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - 
    * - scan chains, flops and polarity
      - every chain shifts
-     - chains 0 to 6: 3,986 or 3,987, chain 7: 190 (top-7)
+     - chains 0, 2, 4 and 6: 3,986, not inverted. Chains 1, 3 and 5: 3,987, inverted. Chain 7: 190,
+       not inverted (scan shift simulation of top-7 with bank-15 and repacker-10)
      - 
    * - bank instances changed by the ECO
      - at most 3%
