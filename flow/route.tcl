@@ -29,10 +29,13 @@ report_tns -digits 1
 
 # REPAIR ON ROUTED ESTIMATES
 # Each repair is followed by legalization inside an incremental global route, so only the nets
-# that moved are routed again.
+# that moved are routed again. Wire buffers on a net across a memory can land more than the
+# legalizer's default reach (500 sites and 100 rows, about 27 um) from a row, so it reaches 100 um
+# (the trial bank-16a stopped on two such buffers, DPL-0036).
+set reach {100 100}
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $build/5_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -42,7 +45,7 @@ if {![info exists hold_margin]} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $build/5_congestion_timing.rpt
 check_placement
 
@@ -55,7 +58,7 @@ report_tns -digits 1
 # ASAP7's technology LEF carries no antenna rules, so the check finds nothing to repair there.
 if {[check_antennas]} {
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_placement
+  detailed_placement -max_displacement $reach
   check_placement
 }
 

@@ -34,7 +34,8 @@ define stamp
 endef
 
 # STAGES OF ONE LEVEL
-# $(1) level; $(2) abstracts of other levels that its floorplan needs; $(3) their scan chain lists
+# $(1) level; $(2) abstracts of other levels that its floorplan needs; $(3) their scan chain lists;
+# $(4) their GDS, which the level's GDS takes in
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := constraints/$(1).sdc
@@ -100,8 +101,8 @@ $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_2_swap.odb FORCE
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	$$(call run_stage,finish,$(1),5_2_swap.odb)
 
-$$($(1)_DIR)/6_views.stamp: $$($(1)_DIR)/6_final.odb FORCE
-	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/6_final.odb)
+$$($(1)_DIR)/6_views.stamp: $$($(1)_DIR)/6_final.odb $(4) FORCE
+	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/6_final.odb $(4))
 
 # Views are written one corner a session, because with both corners loaded the fast view takes the
 # slow clock-to-output.
@@ -149,7 +150,9 @@ PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
 
 $(eval $(call level_rules,mre_bank,,))
 $(eval $(call level_rules,mre_repacker,,))
-$(eval $(call level_rules,mre_top,$(PARTITION_VIEWS),$(PARTITION_CHAINS)))
+PARTITION_GDS := $(PARTITION_VIEW_DIR)/mre_bank/6_final.gds $(PARTITION_VIEW_DIR)/mre_repacker/6_final.gds
+
+$(eval $(call level_rules,mre_top,$(PARTITION_VIEWS),$(PARTITION_CHAINS),$(PARTITION_GDS)))
 ifneq ($(PARTITION_VIEW_DIR),$(BUILD))
 mre_top_ENV += PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 endif
@@ -171,7 +174,6 @@ $(foreach level,mre_bank mre_repacker,$(foreach corner,slow typical fast,\
 	  -log $$(@D)/logs/$(corner).log > /dev/null && mv $$@.tmp $$@)))
 
 $(BUILD)/%/scan_chains.txt: $(BUILD)/%/3_2_scan.odb ;
-$(BUILD)/mre_top/6_views.stamp: $(BUILD)/mre_bank/6_final.gds $(BUILD)/mre_repacker/6_final.gds
 
 $(BUILD)/%/6_final.lef: $(BUILD)/%/6_final.odb ;
 $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
