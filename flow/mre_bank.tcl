@@ -135,3 +135,12 @@ foreach ports $groups {
     set position [expr {$position + $share}]
   }
 }
+
+# PIN BAND
+# A band in front of the block-ack pins is held to half density, so that the entry registers and
+# their input muxes leave tracks for the pins' wires. Bank-15 left 121 route violations at (7 to 20,
+# 2 to 18) um, in front of these pins; the band is as deep as that.
+set band_right [expr {$edge_start + $share * [llength [lindex $groups 0]]}]
+set pin_band_depth 16.0
+set band_top [expr {$core_margin + $pin_band_depth}]
+[create_blockage -region [list $core_left $core_margin $band_right $band_top] -max_density 50] setSoft
