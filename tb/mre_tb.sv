@@ -2769,6 +2769,58 @@ module mre_tb;
     check_counters();
   endtask
 
+  // RELEASES BESIDE SIBLING STATIONS
+  // Every queue is bound to a station below 64 or to its sibling 64 higher, two pairs in each bank,
+  // so that the two differ only in bit 6. Each low station is let go in turn while a beat of its
+  // bank waits for a queue. Its RELEASE passes that beat and must free its own queue for the beat
+  // and keep its sibling's, whichever queues the two hold. The beat's station is served at once and
+  // takes a queue again, so that every queue is bound for the next RELEASE.
+  task automatic release_beside_sibling();
+    int low [$];
+    int high [$];
+    int fillers [$];
+
+    watchdog_cycles = cycle + 400000;
+    start_engine();
+    for (int i = 0; i < 2; i++)
+      for (int b = 0; b < 4; b++) begin
+        low.push_back(station_of(b, i));
+        high.push_back(station_of(b, 16 + i));
+        fillers.push_back(station_of(b, 40 + i));
+      end
+    setup_group({low, high, fillers}, 12'($urandom()));
+    enqueue_frames(20, 100, 300);
+    settle();
+    serve_set({low, high}, 22'h3fffff);
+    serve_set(fillers, 22'h3fffff);
+    foreach (low[i]) begin
+      fail_two(low[i]);
+      fail_two(high[i]);
+    end
+    settle();
+    if (model.bound_count() != 16)
+      fail("the pairs did not bind every queue");
+
+    // One filler beat waits, then the low station of its bank is let go
+    hazard.delete("release_beside_sibling");
+    foreach (low[i]) begin
+      fail_at(fillers[i], '{0, 2});
+      step(40);
+      if (model.pending[bank_of(low[i])].size() == 1 && model.bound[low[i]] && model.bound[high[i]])
+        hazard_seen("release_beside_sibling");
+      setup_station(low[i], 12'd0, 11'd0, model.tid[low[i]], 0);
+      settle();
+      if (model.pending_beats() != 0 || !model.bound[high[i]])
+        fail($sformatf("the RELEASE of station %0d did not pass the waiting beat in the model", low[i]));
+      serve_set('{fillers[i]}, 22'h3fffff);
+      fail_two(fillers[i]);
+      settle();
+    end
+    expect_hazard("release_beside_sibling");
+    serve_set({high, fillers}, 22'h3fffff);
+    check_counters();
+  endtask
+
   task automatic test_queues_all();
     test_queues();
     late_block_ack();
@@ -2780,6 +2832,7 @@ module mre_tb;
     setup_under_traffic();
     release_behind_runs();
     release_of_waiting_station();
+    release_beside_sibling();
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -3503,6 +3556,7 @@ module mre_tb;
       "setup_under_traffic":    begin start_engine(); setup_under_traffic(); end
       "release_behind_runs":    release_behind_runs();
       "release_of_waiting_station": release_of_waiting_station();
+      "release_beside_sibling": release_beside_sibling();
       "random":                 test_random(40);
       "stalls":                 test_stalls();
       "ring":                   test_ring_all();
