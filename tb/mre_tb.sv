@@ -2071,6 +2071,52 @@ module mre_tb;
     serve_set(stations, 22'h3fffff);
   endtask
 
+  // Two users in a row for each bank, each with four one-copy retry runs and one fresh copy. Every
+  // bank's report stream then runs at its room limit with no slot to spare, yet the set must keep one
+  // descriptor a cycle, so a report reservation held too high for a bank costs cycles. Users with
+  // nothing to send go between the rounds, so that each round's candidates take other places in the
+  // repacker.
+  task automatic report_room_rate();
+    int         stations [$];
+    int         idle [$];
+    int         sets [$][$];
+    bit [255:0] fails;
+    longint     count;
+    longint     cycles;
+
+    for (int k = 0; k < 2; k++)
+      for (int b = 0; b < 4; b++) begin
+        stations.push_back(station_of(b, 40 + 2 * k));
+        stations.push_back(station_of(b, 41 + 2 * k));
+      end
+    for (int b = 0; b < 4; b++)
+      idle.push_back(station_of(b, 44));
+    setup_group(stations, 12'($urandom()));
+    enqueue_frames(8, 40, 200);
+    settle();
+    serve_set(stations, 22'h3fffff);
+    sets.push_back(stations);
+
+    // Retries at offsets 0, 2, 4 and 6 and one new frame in every round
+    fails = '0;
+    for (int j = 0; j < 4; j++)
+      fails[2 * j] = 1;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0)
+        serve_set(idle, 22'h3fffff);
+      foreach (stations[i])
+        send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0, model.ack_bitmap(stations[i], model.ws[stations[i]], 0, fails)));
+      enqueue_frames(1, 40, 200);
+      settle();
+      descriptor_window(sets, count, cycles);
+      $display("report room rate, round %0d: %0d descriptors in %0d cycles, %0d per 1000 cycles", round, count, cycles,
+               figure(count, cycles));
+      if (figure(count, cycles) < 1000)
+        fail($sformatf("round %0d: %0d descriptors of users with short retry runs in %0d cycles, under one a cycle", round,
+                       count, cycles));
+    end
+  endtask
+
   task automatic test_requests_all();
     test_requests();
     query_burst();
@@ -2078,6 +2124,7 @@ module mre_tb;
     report_pressure();
     report_room();
     budget_stop_retries();
+    report_room_rate();
   endtask
 
   // TEST: QUEUE BINDING
@@ -3541,6 +3588,7 @@ module mre_tb;
       "report_pressure":        begin start_engine(); report_pressure(); end
       "report_room":            begin start_engine(); report_room(); end
       "budget_stop_retries":    begin start_engine(); budget_stop_retries(); end
+      "report_room_rate":       begin start_engine(); report_room_rate(); end
       "full_window_patterns":   begin start_engine(); full_window_patterns(); end
       "ahead_clears_window":    begin start_engine(); ahead_clears_window(); end
       "dense_runs":             begin start_engine(); dense_runs(); end
