@@ -538,7 +538,7 @@ are selected with ``+test=NAME``.
      - A run beat that waits in the extractor for two credits while its station has a RELEASE
        pending is dropped, and the RELEASE then leaves with the one credit left. The repacker
        would free those runs with the queue anyway. Every other beat keeps its order.
-     - ``release_of_waiting_station``
+     - ``release_of_waiting_station``, message model
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -31,6 +31,7 @@ const
   OWN_NEXT_KEPT       : true;   -- false: every user takes the next number from its own reply
   SAME_STATION_WAITS  : true;   -- false: a user is filled before the end of the one before it for the same station
   RELEASE_ENTRY       : true;   -- false: the former intake of two entries, which run beats can fill ahead of a release
+  RELEASE_AFTER_RUNS  : true;   -- false: a release leaves ahead of its own station's held run beat, which is kept
 
 type
   station_t  : scalarset(STATIONS);
@@ -624,15 +625,15 @@ begin
   endif;
 end;
 
--- A release follows the runs of its own station, so a deactivation waits while one of them is held
--- in the extractor, and while another release is still in the bank.
+-- The bank holds one release at a time here, so a deactivation waits only while another release is
+-- still in the bank. A run beat of its station may still be held in the extractor (row B5).
 function own_run_held(st : station_t) : boolean;
 begin
   return exists i : 0..EXTRACT_DEPTH-1 do i < ex_count & ex_fifo[i].station = st endexists;
 end;
 
 rule "bank applies a set-up"
-  setup.valid & (setup.active | (!rel_valid & !own_run_held(setup.station)))
+  setup.valid & (setup.active | !rel_valid)
 ==>
 var st : station_t;
 begin
@@ -700,11 +701,13 @@ begin
   endif;
 end;
 
--- A release goes ahead of a held run beat of another station. A run beat needs two free intake
--- entries and a release one, so the last entry is always open to a release even when the runs
--- ahead of it wait for a queue.
+-- A release goes ahead of a held run beat of another station and follows one of its own. A run beat
+-- needs two free intake entries and a release one, so the last entry is always open to a release
+-- even when the runs ahead of it wait for a queue.
 rule "bank sends a release beat"
-  rel_valid & (in_count < INTAKE_DEPTH - 1 | (in_count < INTAKE_DEPTH & RELEASE_ENTRY))
+  rel_valid
+  & (!RELEASE_AFTER_RUNS | !own_run_held(rel_station))
+  & (in_count < INTAKE_DEPTH - 1 | (in_count < INTAKE_DEPTH & RELEASE_ENTRY))
 ==>
 begin
   undefine in_fifo[in_count];
@@ -716,11 +719,23 @@ begin
 end;
 
 rule "bank sends a run beat"
-  ex_count > 0 & !rel_valid & in_count < INTAKE_DEPTH - 1
+  ex_count > 0
+  & (!rel_valid | (RELEASE_AFTER_RUNS & own_run_held(rel_station)))
+  & in_count < INTAKE_DEPTH - 1
 ==>
 begin
   in_fifo[in_count] := ex_fifo[0];
   in_count := in_count + 1;
+  pop_extract();
+end;
+
+-- A held run beat of a station whose release is pending has no two free entries, and the release
+-- behind it has to go with the one entry left. The beat is dropped, because the repacker would
+-- free its runs with the queue.
+rule "bank drops a released station's held beat"
+  rel_valid & RELEASE_AFTER_RUNS & own_run_held(rel_station) & in_count >= INTAKE_DEPTH - 1
+==>
+begin
   pop_extract();
 end;
 
