@@ -166,9 +166,109 @@ deadline, and the second adds reads to an idle memory whose data nothing uses. T
 and queries has no overflow guard of its own and rests on the reservation count alone, and the
 specification does not give its depth; both are weaknesses of the design record, listed here.
 
+Repacker mutants on the RTL of record
+=====================================
+
+On the RTL of record (commit 0348264) the repacker's check caught 25 of 30 (710 s)::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    survivor 2: mre_repacker_intake_buffer.sv:70: g_intake[2].u_buffer.kept[1] inverted in 'kept == 2'd3' (back_hold)
+    survivor 6: mre_repacker_sent.sv:229: 'records[i].bank == 2'(b)' stuck at 1 (u_sent.counting)
+    survivor 17: mre_repacker_sent.sv:237: u_sent.quad_sum[15] inverted
+    survivor 26: mre_repacker_binding.sv:287: u_binding.pass_station[6] stuck at 1 in 'station[q] == pass_station'
+    survivor 29: mre_repacker_sent.sv:241: u_sent.quad_sum[4] stuck at 1
+
+Each drawn mutant changes one cell of the netlist. Survivor 26 is the compare of queue 13 alone,
+survivor 6 the count of bank 1 for record 10 alone, and survivors 17 and 29 one partial sum each of
+bank 1 and bank 0.
+
+We added two cases:
+
+- ``release_beside_sibling`` (last in the ``queues`` run) binds the 16 queues to two stations below
+  64 in each bank and their siblings 64 higher. Each low station is let go in turn while a beat of
+  its bank waits for a queue, so that its RELEASE passes the beat. The waiting station is served at
+  once and must get its retries from the freed queue, and the siblings keep theirs, whatever queue
+  each holds. A first version that let only station 0 go missed survivor 26, because station 0 did
+  not sit on queue 13.
+- ``report_room_rate`` (last in the ``requests`` run) serves 16 users, two in a row for each bank,
+  each with four one-copy retry runs and one fresh copy, in four rounds shifted by users with nothing
+  to send. Each bank's report stream then runs at its reservation limit, and the set must still run
+  at one descriptor a cycle (Throughput and latency in the specification).
+
+Each mutant was also applied by hand in a private copy of the RTL, beside a copy that widens it:
+
+.. list-table:: Hand-applied mutants against the new cases
+   :header-rows: 1
+
+   * - mutant
+     - case
+     - RTL of record
+     - mutant
+   * - 26, queue 13 only
+     - ``release_beside_sibling``
+     - passes
+     - station 167 gets only its end descriptor, its retries never come
+   * - 26, every queue
+     - ``release_beside_sibling``
+     - passes
+     - 31 failures
+   * - 17
+     - ``report_room_rate``
+     - 1000 per 1000 cycles in all four rounds
+     - 905, 905, 960, 960
+   * - 29
+     - ``report_room_rate``
+     - as above
+     - 905, 872, 872, 923
+   * - 6, record 10 only
+     - ``report_room_rate``
+     - as above
+     - 1000 in all four rounds, survives
+   * - 6, every record
+     - ``report_room_rate``
+     - as above
+     - 806 in all four rounds
+   * - 2, all four buffers
+     - all 12 runs
+     - passes
+     - passes, survives
+
+The rerun catches 28 of 30 (631 s), and the pending row is removed::
+
+    all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+With the row removed, ``signoff run --only bench,coverage,mutants`` passes all three groups: bench
+15 of 15 items, coverage 98.97% of lines and 98.36% of branches, mutants as above. The twelve runs
+take 32.1 s together (``rtl_simulation_s``, 23.3 s before). The machine was loaded, and the
+unchanged runs took about 40% longer than in the last CI run, so the cases added here cost about
+2 s of it.
+
+The two survivors and why they stay:
+
+- Survivor 2 cannot be seen at any port. The back entry's station register loads ``fc_data`` while
+  the mutant holds it with all three entries kept. The bank loads ``fc_data`` only when it sends,
+  and a beat that lands in the back entry uses the last credit, so while the three entries stay the
+  bank's output register still holds the back entry's own beat, and the reload writes the same
+  station. The top adds only the bank number on the way. With one entry kept the mutant holds the
+  register instead, but the back entry is empty in the next cycle. The widened copy passed all 12
+  runs.
+- Survivor 6 only adds one to bank 1's reservation while record 10 holds a live run start of
+  another bank, so it can only delay candidates and never changes a result. In 270 request sets tried in a
+  private bench (bank orders, three or four retry runs, up to 16 record offsets) it never slowed a set that
+  the RTL runs at one descriptor a cycle. It changed the rate only in sets that overload two banks,
+  where the RTL reaches 761 to 792 per 1000 cycles and the mutant 768 to 824, and the specification
+  gives no rate for those.
+
+A set of 16 users of one bank with one fresh copy each runs at 457 per 1000 cycles, because every
+user costs the bank a query and a report at one operation every two cycles. The specification's
+one descriptor a cycle therefore holds only for users spread over the banks.
+
 Protocol models
 ===============
 
 ``make model`` runs both Murphi models (see the models' notes): the message model explores 5.4 million
 states in 156 to 196 s, the pipeline model 1.1 million in 6 s. Each rule taken from a counterexample
-fails its model when switched off.
+fails its model when switched off. With the rule of review row B5 the message model explores
+5,255,777 states in 137 s (``make model-mre_messages`` alone), and it fails with "retry offered
+outside the window" when a release may leave ahead of its own station's held beat.

@@ -43,7 +43,7 @@ bank's function passes (bench, 100% coverage, mutants). The RTL of record is com
 | SLVT share | at most 28% | 8.9% of 247,169 cells (bank 10.1%, repacker 6.8%, top 0.6%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-13, repacker-9 and top-6 |
 | scan chains | every chain shifts | passes at every level (4, 4 and 8 chains) | `scripts/scan_shift.sh` on bank-13, repacker-9 and top-6 |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | bank and repacker pass; top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
+| mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
 | ECO instance count | at most 3% of the bank | not measured: the ECO stage on the database has not landed; the RTL patch adds 256 AO21 cells to `mre_bank_align`'s two mask outputs | `eco/rtl.patch`, runs/eco_function.rst |
 
@@ -98,16 +98,16 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   break the slew limit.
 - The repacker (repacker-10): routed with 2 violations left; in its sign-off run, setup, slew and
   port buffers pass, the rq_data outputs miss their budget by 7.3 ps at 2 of 228 (the registers
-  behind a clock gate), one LVS short; its mutant check reads 25 of 30 (83.3% against 85%) on the
-  RTL of record, and the survivors need bench cases.
+  behind a clock gate), one LVS short; its mutant check reads 28 of 30 on the RTL of record with two
+  added bench cases (25 before them), and the two survivors are explained in `runs/bench.rst`.
 - The top: top-7 is routed on the repacker's tree-stage abstract. Against the final views its setup
   (+20.6 ps) and hold (+4.2 ps) pass, and 14 pins break the slew limit. Its detailed route left 33
   violations where the top's M6 straps end beside the repacker's east pins, which came with the
   denser M7 straps of row L18, and it must be built again on the final abstract. The IR figures of top-6 (2.31% and 2.79%) stand until top-7 is
   judged; flat timing, insertion and skew were not run on this pass's levels, so top-6's figures
   (setup -46.3 ps, hold -8.4 ps, skew 113.0 ps at SS) stand as the last measured.
-- The message model still makes a deactivation wait for its station's held run; it passes because
-  its window of 2 cannot form review row B5.
+- The message model holds the rule of review row B5 (a held beat of a released station is dropped)
+  and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
   function passes (`runs/eco_function.rst`). The scripted ECO stage on the routed bank, its own
   sign-off configuration with a `[frozen]` table and the instance count have not landed, so
