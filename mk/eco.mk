@@ -27,3 +27,113 @@ ECO_FUNCTION_GROUPS ?= design,bench,coverage,mutants
 
 eco-function: eco-src
 	signoff run signoff/mre_bank_eco.toml -j 4 --only $(ECO_FUNCTION_GROUPS) --out $(BUILD)/eco/signoff_function
+
+# BANK ECO ON THE SIGNED-OFF DATABASE
+# The late change is made on the bank's routed database by eco/flow/eco.tcl. Its stages follow the
+# level's: ECO logic, insertion with repair and fill, detailed route, finish and views, under
+# $(BUILD)/mre_bank_eco. The patched sources come from eco-src above.
+ECO_BANK_DIR := $(BUILD)/mre_bank_eco
+ECO_TOP_DIR  := $(BUILD)/mre_top_eco
+FROZEN_BANK  := $(BUILD)/mre_bank
+
+mre_bank_eco_ENV = LEVEL=mre_bank SDC_FILE=constraints/mre_bank.sdc $(FLOW_ENV)
+ECO_FLOW := eco/flow/mre_bank_eco.tcl
+
+.PHONY: mre_bank_eco-synth mre_bank_eco-insert mre_bank_eco-route mre_bank_eco-final mre_bank_eco-views \
+        mre_top_eco-gds
+
+# ECO LOGIC
+# Proved against the patched module and mapped as the level's synthesis maps.
+$(ECO_BANK_DIR)/1_eco.stamp: $(ECO_SRC)/.applied FORCE
+	$(call stamp,eco/flow/synth.tcl $(ECO_FLOW) eco/flow/mre_bank_align_eco.sv flow/mre_bank.tcl \
+	  $(FLOW_COMMON) $(mre_bank_RTL) $(ECO_BANK_RTL))
+$(ECO_BANK_DIR)/1_eco.json: $(ECO_BANK_DIR)/1_eco.stamp
+	@mkdir -p $(@D)/logs
+	$(mre_bank_eco_ENV) RTL_FILES="$(mre_bank_RTL)" ECO_RTL_DIR=$(ECO_SRC)/rtl OUTPUT=$@ \
+	  $(YOSYS) eco/flow/synth.tcl -l $(@D)/logs/1_eco.log
+
+# PATCHED BANK
+# The whole patched bank synthesized by the level's own script, which is what the ECO's database
+# is compared with register by register.
+ECO_BANK_RTL = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(mre_bank_RTL))
+$(ECO_BANK_DIR)/1_synth.stamp: $(ECO_SRC)/.applied FORCE
+	$(call stamp,flow/synth.tcl flow/mre_bank.tcl $(FLOW_COMMON) $(ECO_BANK_RTL))
+$(ECO_BANK_DIR)/1_synth.v: $(ECO_BANK_DIR)/1_synth.stamp
+	@mkdir -p $(@D)/logs
+	$(mre_bank_eco_ENV) RTL_FILES="$(ECO_BANK_RTL)" OUTPUT=$@.tmp $(YOSYS) flow/synth.tcl -l $(@D)/logs/1_synth.log
+	mv $@.tmp $@
+
+# INSERTION, REPAIR AND FILL
+$(ECO_BANK_DIR)/5_1_eco.stamp: $(ECO_BANK_DIR)/1_eco.json $(FROZEN_BANK)/6_final.odb FORCE
+	$(call stamp,eco/flow/eco.tcl $(ECO_FLOW) flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc \
+	  $(ECO_BANK_DIR)/1_eco.json $(FROZEN_BANK)/6_final.odb $(FROZEN_BANK)/1_synth.v)
+$(ECO_BANK_DIR)/5_1_eco.odb: $(ECO_BANK_DIR)/5_1_eco.stamp
+	$(mre_bank_eco_ENV) INPUT=$(FROZEN_BANK)/6_final.odb ECO_FROZEN_NETLIST=$(FROZEN_BANK)/1_synth.v \
+	  ECO_NETLIST=$(ECO_BANK_DIR)/1_eco.json OUTPUT=$@.tmp \
+	  $(OPENROAD) eco/flow/eco.tcl -log $(@D)/logs/5_1_eco.log > /dev/null
+	mv $@.tmp $@
+
+# DETAILED ROUTE, FINISH AND VIEWS
+# The level's own stage scripts, run on the ECO's folder.
+$(ECO_BANK_DIR)/5_route.stamp: $(ECO_BANK_DIR)/5_1_eco.odb FORCE
+	$(call stamp,flow/drt.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_1_eco.odb)
+$(ECO_BANK_DIR)/5_route.odb: $(ECO_BANK_DIR)/5_route.stamp
+	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_1_eco.odb OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/drt.tcl -log $(@D)/logs/5_route.log > /dev/null
+	mv $@.tmp $@
+
+$(ECO_BANK_DIR)/6_final.stamp: $(ECO_BANK_DIR)/5_route.odb FORCE
+	$(call stamp,flow/finish.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_route.odb)
+$(ECO_BANK_DIR)/6_final.odb: $(ECO_BANK_DIR)/6_final.stamp
+	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_route.odb OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_final.log > /dev/null
+	mv $@.tmp $@
+
+$(ECO_BANK_DIR)/6_views.stamp: $(ECO_BANK_DIR)/6_final.odb FORCE
+	$(call stamp,flow/finish.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/6_final.odb)
+$(ECO_BANK_DIR)/6_final_%.lib: $(ECO_BANK_DIR)/6_views.stamp
+	$(mre_bank_eco_ENV) INPUT=$(@D)/6_final.odb OUTPUT=$@.tmp VIEW_CORNER=$* FINISH_STEP=view \
+	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_view_$*.log > /dev/null
+	mv $@.tmp $@
+$(ECO_BANK_DIR)/6_final.gds: $(ECO_BANK_DIR)/6_views.stamp
+	$(mre_bank_eco_ENV) INPUT=$(@D)/6_final.odb OUTPUT=$@.tmp FINISH_STEP=gds \
+	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_gds.log > /dev/null
+	mv $@.tmp $@
+
+mre_bank_eco-synth: $(ECO_BANK_DIR)/1_eco.json
+mre_bank_eco-insert: $(ECO_BANK_DIR)/5_1_eco.odb
+mre_bank_eco-route: $(ECO_BANK_DIR)/5_route.odb
+mre_bank_eco-final: $(ECO_BANK_DIR)/1_synth.v $(ECO_BANK_DIR)/6_final.odb $(ECO_BANK_DIR)/6_final.gds
+mre_bank_eco-views: mre_bank_eco-final $(foreach corner,slow typical fast,$(ECO_BANK_DIR)/6_final_$(corner).lib)
+
+# TOP ON THE ECO'D BANK
+# The ECO keeps the bank's outline, pins and pin order, so its abstract must equal the frozen one,
+# and the top's routed database stands as it is. Only the top's GDS is streamed again, with the
+# ECO'd bank's layout, from a view folder that takes the ECO'd bank and the frozen repacker.
+$(ECO_TOP_DIR)/views/.linked: $(ECO_BANK_DIR)/6_final.gds $(ECO_BANK_DIR)/6_final_slow.lib
+	@if ! cmp -s $(FROZEN_BANK)/6_final.lef $(ECO_BANK_DIR)/6_final.lef; then \
+	  echo "the ECO changed the bank's abstract, so the top must be rebuilt on it"; exit 1; fi
+	@mkdir -p $(@D)
+	ln -sfn ../../mre_bank_eco $(@D)/mre_bank
+	ln -sfn ../../mre_repacker $(@D)/mre_repacker
+	touch $@
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/views/.linked $(BUILD)/mre_top/6_final.odb $(BUILD)/mre_repacker/6_final.gds
+	@mkdir -p $(@D)/logs
+	LEVEL=mre_top SDC_FILE=constraints/mre_top.sdc $(FLOW_ENV) BUILD_ROOT=$(ECO_TOP_DIR)/views \
+	  INPUT=$(BUILD)/mre_top/6_final.odb OUTPUT=$@.tmp FINISH_STEP=gds \
+	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_gds.log > /dev/null
+	mv $@.tmp $@
+
+mre_top_eco-gds: $(ECO_TOP_DIR)/6_final.gds
+
+# SIGN-OFF STEPS OF THE ECO
+# Run after the frozen levels' sign-off, since the ECO starts from the signed-off bank.
+ECO_SIGNOFF_STEPS := build-mre_bank_eco signoff-mre_bank_eco build-mre_top_eco signoff-mre_top_eco eco-instances
+step_command_build-mre_bank_eco = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) mre_bank_eco-views
+step_command_signoff-mre_bank_eco = signoff run signoff/mre_bank_eco.toml
+step_command_build-mre_top_eco = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) mre_top_eco-gds
+step_command_signoff-mre_top_eco = signoff run signoff/mre_top_eco.toml
+step_command_eco-instances = FROZEN_REPORT=$(BUILD)/signoff/mre_bank/report.json \
+  ECO_REPORT=$(BUILD)/signoff/mre_bank_eco/report.json FROZEN_ODB=$(FROZEN_BANK)/6_final.odb \
+  ECO_ODB=$(ECO_BANK_DIR)/6_final.odb $(ODB_TCL) scripts/eco_instances.tcl

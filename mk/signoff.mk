@@ -19,13 +19,16 @@ endef
 
 # STEPS IN ORDER
 # Each step is a target with its command in step_command_NAME. Builds come first, bank and repacker
-# before the top, then sign-off of every level, then the project's own checks.
+# before the top, then sign-off of every level and of the ECO, then the project's own checks.
 SIGNOFF_STEPS := build-mre_bank build-mre_repacker build-mre_top
 $(foreach level,$(LEVELS),$(eval step_command_build-$(level) = \
   $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $(level)-views))
 
 SIGNOFF_STEPS += $(addprefix signoff-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval step_command_signoff-$(level) = signoff run signoff/$(level).toml))
+
+# The bank's ECO and the top on it (mk/eco.mk) follow the frozen levels' sign-off.
+SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 SIGNOFF_STEPS += $(addprefix flat-,$(FLAT_RUNS))
