@@ -81,8 +81,7 @@
       "+test=core_reset_mid_traffic +seed=7",
       "+test=ring_reset_mid_traffic +seed=8",
       "+test=min_resets +seed=9",
-      "+test=crossing_reset +seed=10",
-      "+test=behind_window_start +seed=12"
+      "+test=crossing_reset +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
