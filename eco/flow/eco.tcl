@@ -47,11 +47,35 @@ proc find_net {token} {
       return $net
     }
   }
-  error "eco: net $name of $::eco_instance is not in the database"
+  return NULL
 }
 
-set port_nets {}
-foreach {match port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $instance_text] {
+# CELLS OF THE MODULE
+# Only the cells that synthesis gave the module count as inside it. Repair buffers placed later
+# carry the module's prefix too, but belong to the nets they buffer.
+set module_start [string first "module $eco_module\(" $netlist_text]
+set module_end [string first "\nendmodule" $netlist_text $module_start]
+if {$module_start < 0 || $module_end < 0} {
+  error "eco: no module $eco_module in $::env(ECO_FROZEN_NETLIST)"
+}
+set module_text [string range $netlist_text $module_start $module_end]
+set module_cells {}
+foreach {match name} [regexp -all -inline -line {^  \S+ (\S+)\s+\($} $module_text] {
+  dict set module_cells "$eco_instance/[string trimleft $name \\]" 1
+}
+
+proc inside {inst} {
+  return [dict exists $::module_cells [$inst getName]]
+}
+
+# Synthesis joins two outputs of one function by a buffer (for example merge_mask from check_mask),
+# and repair may later remove it and leave the loads of both on one net.
+set output_buffers {}
+foreach {match from to} [regexp -all -inline {BUF\w+ \S+ \(\s*\.A\(([^()]*)\),\s*\.Y\(([^()]*)\)\s*\);} $module_text] {
+  dict set output_buffers $to $from
+}
+
+proc port_tokens {expression} {
   set tokens {}
   foreach token [split [string trim $expression " {}\n"] ,] {
     set token [string trim $token]
@@ -59,14 +83,35 @@ foreach {match port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $inst
       lappend tokens $token
     }
   }
+  return $tokens
+}
+
+set connections {}
+foreach {match port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $instance_text] {
+  set tokens [port_tokens $expression]
   set width [llength $tokens]
   for {set position 0} {$position < $width} {incr position} {
-    dict set port_nets $port [expr {$width - 1 - $position}] [find_net [lindex $tokens $position]]
+    dict set connections $port [expr {$width - 1 - $position}] [lindex $tokens $position]
   }
 }
 
-proc inside {inst} {
-  return [string match "$::eco_instance/*" [$inst getName]]
+set port_nets {}
+dict for {port bits} $connections {
+  dict for {index token} $bits {
+    set net [find_net $token]
+    if {$net eq "NULL"} {
+      set bit [expr {[dict size $bits] > 1 ? "$port\[$index\]" : $port}]
+      if {![dict exists $output_buffers $bit]
+          || ![regexp {^(\w+)(?:\[(\d+)\])?$} [dict get $output_buffers $bit] -> source source_index]} {
+        error "eco: net [string trimleft $token \\] of $eco_instance is not in the database"
+      }
+      set net [find_net [dict get $connections $source [expr {$source_index eq "" ? 0 : $source_index}]]]
+      if {$net eq "NULL"} {
+        error "eco: net [string trimleft $token \\] of $eco_instance is not in the database"
+      }
+    }
+    dict set port_nets $port $index $net
+  }
 }
 
 proc driver_of {net} {
@@ -106,19 +151,50 @@ dict for {port description} [dict get $logic ports] {
   }
 }
 
+# TIMING BEFORE THE ECO
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
 # INCREMENTAL ROUTE
-# Fill comes out first, so that the room's free sites are open again. The global router then
-# follows every edit, and reroutes only the nets that they touch. It runs with unlimited capacity:
+# The global router follows every edit, and reroutes only the nets that they touch. It runs with
+# unlimited capacity:
 # read from a routed database it saw the loaded guides as overflowed, and on a trial with 2,028
 # touched nets its maze rounds had not ended after ten minutes. The detailed router resolves the
 # few crossings that the ECO's nets add.
-remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental -infinite_cap
 
 # CUTS
 # Each changed output keeps its frozen driver and the loads inside the module. The loads outside
-# move to a new net, which the ECO logic drives.
+# move to a new net, which the ECO logic drives. Repair buffers on a frozen output can feed loads
+# on both sides, so the search goes through them to the loads, and buffers left with no load are
+# swept later.
+set tree_buffers {}
+proc outside_loads {net} {
+  global touched tree_buffers
+  dict set touched [$net getName] $net
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [inside $inst]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend tree_buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend loads {*}[outside_loads [$output getNet]]
+        }
+      }
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
 set changed_nets {}
 dict for {port description} [dict get $logic ports] {
   if {[dict get $description direction] ne "output"} {
@@ -149,14 +225,10 @@ dict for {port description} [dict get $logic ports] {
       dict set bit_nets $bit $net
     }
     set changed_net [dict get $changed_nets $bit]
-    foreach iterm [$frozen_net getITerms] {
-      if {[inside [$iterm getInst]] || [$iterm getIoType] eq "OUTPUT"} {
-        continue
-      }
+    foreach iterm [outside_loads $frozen_net] {
       $iterm disconnect
       $iterm connect $changed_net
     }
-    dict set touched [$frozen_net getName] $frozen_net
     lappend cuts $frozen_net $changed_net
     lappend cut_names [$frozen_net getName] $changed_net
   }
@@ -165,29 +237,6 @@ foreach net [dict values $changed_nets] {
   if {[llength [$net getITerms]] == 0} {
     error "eco: the frozen nets of [$net getName] have no load outside $eco_instance"
   }
-}
-
-# A buffer that repair put on a cut net must not carry the changed value back into the module.
-proc check_buffers {net depth} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    if {[inside $inst]} {
-      error "eco: a load of [$net getName] inside $::eco_instance is behind a buffer"
-    }
-    if {$depth < 4 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          check_buffers [$output getNet] [expr {$depth + 1}]
-        }
-      }
-    }
-  }
-}
-foreach {frozen_net changed_net} $cuts {
-  check_buffers $changed_net 0
 }
 
 # CELLS
@@ -223,6 +272,7 @@ set queue {}
 foreach {frozen_net changed_net} $cuts {
   lappend queue [[driver_of $frozen_net] getInst]
 }
+lappend queue {*}$tree_buffers
 while {[llength $queue] > 0} {
   set inst [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -281,14 +331,6 @@ foreach {frozen_name changed_net} $cut_names {
 }
 puts "ECO [llength $removed] frozen cells swept"
 
-set report [open $build/5_1_eco_changes.txt w]
-foreach inst $added {
-  puts $report "added [$inst getName] [[$inst getMaster] getName]"
-}
-foreach line $removed {
-  puts $report "removed $line"
-}
-close $report
 
 # ECO ROOM
 # The soft blockage closest below the room's macro.
@@ -313,21 +355,23 @@ set room_box [list [$room xMin] [$room yMin] [$room xMax] [$room yMax]]
 puts "ECO room [lmap value $room_box {expr {$value / 1000.0}}] um"
 
 # PLACEMENT
-# A new cell starts at the centre of the frozen cells that it connects to, held inside the room,
-# and the legalizer then moves only new cells.
+# A new cell starts at the centre of the cells that it connects to over nets of up to 16 pins,
+# and the legalizer then moves only new cells. Synthesis kept the align module's cells together, but placement spread them over
+# about 56 by 28 um, so each bit's gate goes beside its own driver and loads. Held inside the room,
+# the gates lengthened every mask bit by up to 35 um of wire and lost 280 ps at placement estimates
+# on the rebuilt bank. The room takes the cells that connect to no placed cell.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc start_location {inst placed} {
-  global room_box
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 16} {
       continue
     }
     foreach other [$net getITerms] {
@@ -344,10 +388,7 @@ proc start_location {inst placed} {
   if {$count == 0} {
     return {}
   }
-  lassign $room_box left bottom right top
-  set x [expr {min(max($x / $count, $left), $right - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max($y / $count, $bottom), $top - [[$inst getMaster] getHeight])}]
-  return [list $x $y]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 proc place_new {instances} {
@@ -379,14 +420,56 @@ proc place_new {instances} {
   }
 }
 
-# Every frozen cell but those named in free is LOCKED while the legalizer runs, and PLACED again
-# after it.
-proc legalize {{free {}}} {
+# Fill comes out only around the cells that the legalizer must place, 2.5 um each way and two rows
+# up and down, so the frozen wires keep the fill that they were routed beside.
+proc clear_fill {instances} {
+  global block
+  set reach_x 2500
+  set reach_y 540
+  set rows {}
+  foreach inst $instances {
+    lassign [$inst getLocation] x y
+    dict lappend rows [expr {$y / $reach_y}] [list $x $y]
+  }
+  set removed 0
+  foreach fill [$block getInsts] {
+    if {[[$fill getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$fill getBBox]
+    set row [expr {[$box yMin] / $reach_y}]
+    set hit 0
+    foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $rows $near]} {
+        continue
+      }
+      foreach point [dict get $rows $near] {
+        lassign $point x y
+        if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x
+            && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      odb::dbInst_destroy $fill
+      incr removed
+    }
+  }
+  puts "ECO $removed fill cells removed around [llength $instances] cells"
+}
+
+# Every frozen cell is LOCKED while the legalizer runs, and PLACED again after it.
+proc legalize {} {
   global block frozen_instances
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $frozen_instances $name] && ![dict exists $free $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $frozen_instances $name] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -399,6 +482,7 @@ proc legalize {{free {}}} {
 }
 
 place_new $added
+clear_fill $added
 legalize
 
 # ROUTES OF TOUCHED NETS
@@ -445,7 +529,6 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend kept_nets $net
 }
-set resized_names {}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -460,25 +543,45 @@ foreach inst $kept {
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
+# A frozen cell keeps its footprint, so that it can stay LOCKED: a new size is taken back, and
+# only its threshold flavour, which has the same layout outline, is kept.
 set repair_cells {}
-set changed_cells {}
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend repair_cells $inst
-    lappend changed_cells $inst
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
-    if {[dict exists $frozen_instances $name]} {
-      lappend resized "$name [dict get $before $name] [[$inst getMaster] getName]"
-      dict set resized_names $name 1
+    continue
+  }
+  set original [dict get $before $name]
+  set master [$inst getMaster]
+  if {$original eq [$master getName]} {
+    continue
+  }
+  if {![dict exists $frozen_instances $name]} {
+    continue
+  }
+  set frozen_master [$db findMaster $original]
+  if {[$master getWidth] != [$frozen_master getWidth]} {
+    regexp {^(.*_ASAP7_75t_)(?:R|L|SL)$} $original -> base
+    regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour
+    set flavoured [$db findMaster $base$flavour]
+    if {$flavoured eq "NULL" || [$flavoured getWidth] != [$frozen_master getWidth]} {
+      set flavoured $frozen_master
     }
+    $inst swapMaster $flavoured
+  }
+  if {[[$inst getMaster] getName] ne $original} {
+    lappend resized "$name $original [[$inst getMaster] getName]"
   }
 }
-legalize $resized_names
+
+clear_fill $repair_cells
+legalize
+
+# Threshold swaps keep every pin shape, so only the nets of new cells are routed again.
 set repair_nets {}
-foreach inst $changed_cells {
+foreach inst $repair_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend repair_nets [$iterm getNet]
@@ -506,9 +609,13 @@ filler_placement $fillers
 global_connect
 check_placement
 
-set report [open $build/5_1_eco_changes.txt a]
-foreach inst $repair_cells {
+# CHANGES
+set report [open $build/5_1_eco_changes.txt w]
+foreach inst [concat $added $repair_cells] {
   puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach line $removed {
+  puts $report "removed $line"
 }
 foreach line $resized {
   puts $report "resized $line"
