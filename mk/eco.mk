@@ -30,8 +30,8 @@ eco-function: eco-src
 
 # BANK ECO ON THE SIGNED-OFF DATABASE
 # The late change is made on the bank's routed database by eco/flow/eco.tcl. Its stages follow the
-# level's: ECO logic, insertion with repair and fill, detailed route, finish and views, under
-# $(BUILD)/mre_bank_eco. The patched sources come from eco-src above.
+# level's: ECO logic, insertion with repair and fill, detailed route, threshold swap, finish and
+# views, under $(BUILD)/mre_bank_eco. The patched sources come from eco-src above.
 ECO_BANK_DIR := $(BUILD)/mre_bank_eco
 ECO_TOP_DIR  := $(BUILD)/mre_top_eco
 FROZEN_BANK  := $(BUILD)/mre_bank
@@ -39,7 +39,8 @@ FROZEN_BANK  := $(BUILD)/mre_bank
 mre_bank_eco_ENV = LEVEL=mre_bank SDC_FILE=constraints/mre_bank.sdc $(FLOW_ENV)
 ECO_FLOW := eco/flow/mre_bank_eco.tcl
 
-.PHONY: mre_bank_eco-synth mre_bank_eco-insert mre_bank_eco-route mre_bank_eco-final mre_bank_eco-views \
+.PHONY: mre_bank_eco-synth mre_bank_eco-insert mre_bank_eco-route mre_bank_eco-swap mre_bank_eco-final \
+        mre_bank_eco-views \
         mre_top_eco-gds
 
 # ECO LOGIC
@@ -73,7 +74,7 @@ $(ECO_BANK_DIR)/5_1_eco.odb: $(ECO_BANK_DIR)/5_1_eco.stamp
 	  $(OPENROAD) eco/flow/eco.tcl -log $(@D)/logs/5_1_eco.log > /dev/null
 	mv $@.tmp $@
 
-# DETAILED ROUTE, FINISH AND VIEWS
+# DETAILED ROUTE, SWAP, FINISH AND VIEWS
 # The level's own stage scripts, run on the ECO's folder.
 $(ECO_BANK_DIR)/5_route.stamp: $(ECO_BANK_DIR)/5_1_eco.odb FORCE
 	$(call stamp,flow/drt.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_1_eco.odb)
@@ -82,10 +83,19 @@ $(ECO_BANK_DIR)/5_route.odb: $(ECO_BANK_DIR)/5_route.stamp
 	  $(OPENROAD) flow/drt.tcl -log $(@D)/logs/5_route.log > /dev/null
 	mv $@.tmp $@
 
-$(ECO_BANK_DIR)/6_final.stamp: $(ECO_BANK_DIR)/5_route.odb FORCE
-	$(call stamp,flow/finish.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_route.odb)
-$(ECO_BANK_DIR)/6_final.odb: $(ECO_BANK_DIR)/6_final.stamp
+# Placement estimates read the ECO's paths about 70 ps better than extraction does, so the
+# level's threshold swap runs again on the routed ECO, with extracted parasitics.
+$(ECO_BANK_DIR)/5_2_swap.stamp: $(ECO_BANK_DIR)/5_route.odb FORCE
+	$(call stamp,flow/swap.tcl flow/extract.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_route.odb)
+$(ECO_BANK_DIR)/5_2_swap.odb: $(ECO_BANK_DIR)/5_2_swap.stamp
 	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_route.odb OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/swap.tcl -log $(@D)/logs/5_2_swap.log > /dev/null
+	mv $@.tmp $@
+
+$(ECO_BANK_DIR)/6_final.stamp: $(ECO_BANK_DIR)/5_2_swap.odb FORCE
+	$(call stamp,flow/finish.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_2_swap.odb)
+$(ECO_BANK_DIR)/6_final.odb: $(ECO_BANK_DIR)/6_final.stamp
+	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_2_swap.odb OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_final.log > /dev/null
 	mv $@.tmp $@
 
@@ -103,6 +113,7 @@ $(ECO_BANK_DIR)/6_final.gds: $(ECO_BANK_DIR)/6_views.stamp
 mre_bank_eco-synth: $(ECO_BANK_DIR)/1_eco.json
 mre_bank_eco-insert: $(ECO_BANK_DIR)/5_1_eco.odb
 mre_bank_eco-route: $(ECO_BANK_DIR)/5_route.odb
+mre_bank_eco-swap: $(ECO_BANK_DIR)/5_2_swap.odb
 mre_bank_eco-final: $(ECO_BANK_DIR)/1_synth.v $(ECO_BANK_DIR)/6_final.odb $(ECO_BANK_DIR)/6_final.gds
 mre_bank_eco-views: mre_bank_eco-final $(foreach corner,slow typical fast,$(ECO_BANK_DIR)/6_final_$(corner).lib)
 
