@@ -79,7 +79,7 @@ if {[llength $changed_bits] == 0} {
   error "eco synth: the patched $eco_module has the frozen function"
 }
 set changed_ports [lsort -unique [dict keys $changed_bits]]
-puts "ECO [expr {[llength $changed_bits] / 2}] output bits change, on ports $changed_ports"
+yosys log "ECO [expr {[llength $changed_bits] / 2}] output bits change, on ports $changed_ports"
 
 # PROOF OF THE ECO LOGIC
 # The frozen module with the ECO logic on its outputs must equal the patched module at every port.
@@ -87,7 +87,7 @@ set unproven [compare composed patched $report.proof.txt]
 if {[llength $unproven] > 0} {
   error "eco synth: the ECO logic differs from the patched $eco_module at [expr {[llength $unproven] / 2}] output bits, see $report.proof.txt"
 }
-puts "ECO the frozen $eco_module with $eco_logic_module equals the patched one"
+yosys log "ECO the frozen $eco_module with $eco_logic_module equals the patched one"
 
 # ECO LOGIC MAPPING
 # Mapping follows the level's synthesis: slow RVT cells, the same cells left out and the same
