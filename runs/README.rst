@@ -425,11 +425,31 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 33
      - 
+   * - bank-eco-0
+     - ECO stage on a copy of bank-13, stand-in port map (``eco.rst``)
+     - 5_route, stopped in pass 1
+     - -28.3
+     - -1.38
+     - +8.8
+     - 
+     - 86,780 after pass 0
+     - 
+   * - bank-eco-1
+     - ECO of eco/rtl.patch on the rebuilt bank, 8656963 flow (``eco.rst``)
+     - 6_final, signoff (func, SS and FF)
+     - -96.4
+     - -5.95
+     - +7.8
+     - 
+     - 2
+     - 9,188
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
 sources), ``checks.rst`` (the own checks against bad inputs), ``eco_function.rst`` (the ECO's directed cases,
-bench, coverage and mutants on the patched bank). Pictures are in ``pictures/``.
+bench, coverage and mutants on the patched bank), ``eco.rst`` (the ECO on the routed bank). Pictures
+are in ``pictures/``.
+
 The DRC column counts the detailed router's own violations (DRT) where a detailed route finished.
 
 RTL freeze

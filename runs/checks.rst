@@ -114,7 +114,7 @@ the same database, stops::
     Error: swap_bad_tmp.tcl, 145 swap: 46348 nets had wires before the swaps and 42258 after
 
 ECO sources (``make eco-src``)
-==============================
+=======================
 
 With ``eco/bench.patch`` and ``eco/rtl.patch`` it builds ``build/eco/src``. In an exported copy of the
 repository whose ``eco/rtl.patch`` expected ``spam`` where ``mre_bank_align`` has ``span``, it stops and
@@ -141,3 +141,28 @@ With the row, the same database reads::
 
     OPEN netlist utilization 55.8%, target 54% within 1 point (signoff/pending, floorplan_utilization)
     check_floorplan: pass
+=======
+ECO instance count (``scripts/eco_instances.tcl``)
+==================================================
+
+On the ECO of the rebuilt bank it passes, with the sign-off's [frozen] figures equal to what the two
+databases show::
+
+    ECO instances 1429 (added, removed and resized cells, fill and taps left out) of 48377 in
+    the signed-off bank: 2.95%, limit 3.0% (1451)
+    PASS
+
+With a database that does not exist it stops and exits 1::
+
+    Error: eco_instances.tcl, 73 eco_instances: cannot read /nonexistent/6_final.odb
+
+On a hand-edited copy of bank-13 (all fill removed, one unconnected OA21 added, one INVx1 resized
+and one hold buffer removed) the sign-off's frozen check counts no added cell, because the new
+cell has no connection, and the script fails on the difference and exits 1::
+
+    logic               1          1          1
+    fill                0      45749          0
+    sign-off            0          1          1
+    FAIL cells added: sign-off counts 0 and the databases show 1 logic cells
+
+The same run shows that the sign-off's figures leave the 45,749 fill and decap cells out.
