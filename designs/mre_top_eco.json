@@ -81,7 +81,8 @@
       "+test=core_reset_mid_traffic +seed=7",
       "+test=ring_reset_mid_traffic +seed=8",
       "+test=min_resets +seed=9",
-      "+test=crossing_reset +seed=10"
+      "+test=crossing_reset +seed=10",
+      "+test=low_station_ids +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
