@@ -6,6 +6,7 @@ set stage route
 source flow/$level.tcl
 source flow/libraries.tcl
 source eco/flow/${level}_eco.tcl
+source eco/flow/swap_paths.tcl
 
 read_db $::env(INPUT)
 read_timing
@@ -220,7 +221,7 @@ dict for {port description} [dict get $logic ports] {
     }
     # Two changed outputs with one function share the changed net.
     if {![dict exists $changed_nets $bit]} {
-      set net [odb::dbNet_create $block "$eco_prefix/$port\[[expr {$index - 1}]\]"]
+      set net [odb::dbNet_create $block "$eco_prefix.${port}_[expr {$index - 1}]"]
       dict set changed_nets $bit $net
       dict set bit_nets $bit $net
     }
@@ -246,7 +247,7 @@ dict for {name cell} [dict get $logic cells] {
   if {$master eq "NULL"} {
     error "eco: no cell [dict get $cell type] in the libraries"
   }
-  set inst [odb::dbInst_create $block $master "$eco_prefix/[string trimleft $name {\\$}]"]
+  set inst [odb::dbInst_create $block $master "$eco_prefix.[string trimleft $name {\\$}]"]
   lappend added $inst
   dict for {pin bits} [dict get $cell connections] {
     set bit [lindex $bits 0]
@@ -254,7 +255,7 @@ dict for {name cell} [dict get $logic cells] {
       error "eco: $name/$pin is tied to a constant"
     }
     if {![dict exists $bit_nets $bit]} {
-      set net [odb::dbNet_create $block "$eco_prefix/_${bit}_"]
+      set net [odb::dbNet_create $block "$eco_prefix._${bit}_"]
       dict set bit_nets $bit $net
     }
     set net [dict get $bit_nets $bit]
@@ -323,7 +324,7 @@ while {[llength $queue] > 0} {
 
 # A changed net takes over the name of a frozen net that was swept.
 foreach {frozen_name changed_net} $cut_names {
-  if {[$block findNet $frozen_name] eq "NULL" && [string match "$eco_prefix/*" [$changed_net getName]]} {
+  if {[$block findNet $frozen_name] eq "NULL" && [string match "$eco_prefix.*" [$changed_net getName]]} {
     dict unset touched [$changed_net getName]
     $changed_net rename $frozen_name
     dict set touched $frozen_name $changed_net
@@ -486,6 +487,92 @@ place_new $added
 clear_fill $added
 legalize
 
+# FAN-OUT TREES
+# An input that the ECO logic shares among more than fanout_limit new gates (the select, one net
+# to all 256 gates, spread as wide as the module) gets a balanced buffer tree before repair. The
+# loads are split in halves across the longer side of their box until each group is small enough,
+# and each group's buffer starts at the group's centroid; the buffers are grouped the same way up
+# to one root on the frozen net. Left to repair_design, the select was driven through a chain of
+# four BUFx16f, about 270 ps.
+proc split_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [concat [centre [$iterm getInst]] [list $iterm]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc group_centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+foreach cell [list $fanout_buffer $fanout_upper_buffer] {
+  if {[$db findMaster $cell] eq "NULL"} {
+    error "eco: no cell $cell in the libraries"
+  }
+}
+set tree_cells {}
+foreach net [lsort -unique [dict values $bit_nets]] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $added_names [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $fanout_limit} {
+    continue
+  }
+  set load_count [llength $sinks]
+  set levels 0
+  while {[llength $sinks] > 1} {
+    set next {}
+    foreach group [split_groups $sinks $fanout_limit] {
+      set index [llength $tree_cells]
+      set cell [expr {$levels == 0 ? $fanout_buffer : $fanout_upper_buffer}]
+      set buffer [odb::dbInst_create $block [$db findMaster $cell] "$eco_prefix.fanout_$index"]
+      set group_net [odb::dbNet_create $block "$eco_prefix.fanout_net_$index"]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      $buffer setLocation {*}[group_centroid $group]
+      $buffer setPlacementStatus PLACED
+      lappend tree_cells $buffer
+      dict set touched [$group_net getName] $group_net
+      lappend next [$buffer findITerm A]
+    }
+    set sinks $next
+    incr levels
+  }
+  puts "ECO fan-out tree on [$net getName]: $load_count loads, $levels levels, at most $fanout_limit loads a buffer"
+}
+puts "ECO [llength $tree_cells] fan-out buffers added"
+lappend added {*}$tree_cells
+clear_fill $tree_cells
+legalize
+
 # ROUTES OF TOUCHED NETS
 proc clear_wires {nets} {
   foreach net $nets {
@@ -524,7 +611,7 @@ foreach inst [$block getInsts] {
 }
 set kept_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [string match "$eco_prefix/*" [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [string match "$eco_prefix.*" [$net getName]]} {
     continue
   }
   $net setDoNotTouch 1
@@ -598,6 +685,33 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# TIMING AT GLOBAL ROUTE
+# The ECO is judged here, on the incremental global route's wires, and its own paths get the
+# threshold swap.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set eco_names [lmap inst [concat $added $repair_cells] {$inst getName}]
+set swapped [swap_eco_paths $eco_names $swap_margin $hold_guard $swap_passes]
+dict for {name master} $swapped {
+  if {[dict exists $frozen_instances $name]} {
+    set resized [lsearch -all -inline -not -glob $resized "$name *"]
+    lappend resized "$name $master [[[$block findInst $name] getMaster] getName]"
+  }
+}
+puts "ECO [dict size $swapped] cells swapped on the ECO's paths, [llength $resized] frozen cells resized in all"
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set eco_pins [get_pins -of_objects [get_cells $eco_names]]
+report_checks -path_delay max -through $eco_pins -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay max -through $eco_pins -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -through $eco_pins -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
 # FILL
 set fillers {}
