@@ -66,7 +66,7 @@ $(ECO_BANK_DIR)/1_synth.v: $(ECO_BANK_DIR)/1_synth.stamp
 
 # INSERTION, REPAIR AND FILL
 $(ECO_BANK_DIR)/5_1_eco.stamp: $(ECO_BANK_DIR)/1_eco.json $(FROZEN_BANK)/6_final.odb FORCE
-	$(call stamp,eco/flow/eco.tcl $(ECO_FLOW) flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc \
+	$(call stamp,eco/flow/eco.tcl eco/flow/swap_paths.tcl $(ECO_FLOW) flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc \
 	  $(ECO_BANK_DIR)/1_eco.json $(FROZEN_BANK)/6_final.odb $(FROZEN_BANK)/1_synth.v)
 $(ECO_BANK_DIR)/5_1_eco.odb: $(ECO_BANK_DIR)/5_1_eco.stamp
 	$(mre_bank_eco_ENV) INPUT=$(FROZEN_BANK)/6_final.odb ECO_FROZEN_NETLIST=$(FROZEN_BANK)/1_synth.v \
@@ -75,21 +75,23 @@ $(ECO_BANK_DIR)/5_1_eco.odb: $(ECO_BANK_DIR)/5_1_eco.stamp
 	mv $@.tmp $@
 
 # DETAILED ROUTE, SWAP, FINISH AND VIEWS
-# The level's own stage scripts, run on the ECO's folder.
+# The level's own route and finish scripts, run on the ECO's folder. The route takes the level's
+# route thread count.
 $(ECO_BANK_DIR)/5_route.stamp: $(ECO_BANK_DIR)/5_1_eco.odb FORCE
 	$(call stamp,flow/drt.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_1_eco.odb)
 $(ECO_BANK_DIR)/5_route.odb: $(ECO_BANK_DIR)/5_route.stamp
 	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_1_eco.odb OUTPUT=$@.tmp \
-	  $(OPENROAD) flow/drt.tcl -log $(@D)/logs/5_route.log > /dev/null
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/drt.tcl -log $(@D)/logs/5_route.log > /dev/null
 	mv $@.tmp $@
 
-# Placement estimates read the ECO's paths about 70 ps better than extraction does, so the
-# level's threshold swap runs again on the routed ECO, with extracted parasitics.
+# The swap after the route is the ECO's own, on the paths through its cells with extracted
+# parasitics, and never the level's swap of the whole block.
 $(ECO_BANK_DIR)/5_2_swap.stamp: $(ECO_BANK_DIR)/5_route.odb FORCE
-	$(call stamp,flow/swap.tcl flow/extract.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_route.odb)
+	$(call stamp,eco/flow/swap.tcl eco/flow/swap_paths.tcl $(ECO_FLOW) flow/extract.tcl flow/mre_bank.tcl $(FLOW_COMMON) \
+	  constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_route.odb)
 $(ECO_BANK_DIR)/5_2_swap.odb: $(ECO_BANK_DIR)/5_2_swap.stamp
 	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_route.odb OUTPUT=$@.tmp \
-	  $(OPENROAD) flow/swap.tcl -log $(@D)/logs/5_2_swap.log > /dev/null
+	  $(OPENROAD) eco/flow/swap.tcl -log $(@D)/logs/5_2_swap.log > /dev/null
 	mv $@.tmp $@
 
 $(ECO_BANK_DIR)/6_final.stamp: $(ECO_BANK_DIR)/5_2_swap.odb FORCE
