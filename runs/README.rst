@@ -435,7 +435,7 @@ this table give the tool's lines, the cause and what followed.
      - 86,780 after pass 0
      - 
    * - bank-eco-1
-     - ECO of eco/rtl.patch on the rebuilt bank, 8656963 flow (``eco.rst``)
+     - ECO trial on bank-15, repair's chain on the select, whole-block swap (``eco.rst``)
      - 6_final, signoff (func, SS and FF)
      - -96.4
      - -5.95
@@ -443,6 +443,15 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 2
      - 9,188
+   * - bank-eco-2
+     - ECO trial on bank-15, select tree, swap on the ECO's paths (``eco.rst``)
+     - 5_1_eco, global route; detailed route stopped in pass 15 (DRT-1231)
+     - +11.2
+     - 0.00
+     - -13.9
+     - 
+     - 9 at 90% of pass 15
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -145,7 +145,7 @@ With the row, the same database reads::
 ECO instance count (``scripts/eco_instances.tcl``)
 ==================================================
 
-On the ECO of the rebuilt bank it passes, with the sign-off's [frozen] figures equal to what the two
+On the ECO of bank-15 (run bank-eco-1) it passes, with the sign-off's [frozen] figures equal to what the two
 databases show::
 
     ECO instances 1429 (added, removed and resized cells, fill and taps left out) of 48377 in

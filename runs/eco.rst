@@ -6,17 +6,23 @@ The late change makes a block ack that is behind the window start merge and chec
 with the window. The RTL patch (``eco/rtl.patch``) changes ``mre_bank_align`` alone, so that
 ``merge_mask`` and ``check_mask`` become ``report_mask | (span & ahead)``. The frozen module already
 has every term of that at its ports: ``check_mask`` is the span, ``report_mask`` the clip and
-``ahead`` the class. We therefore leave the module's 4,361 cells in place and drive the loads of
-the two changed outputs from one new gate a bit:
+``ahead`` the class. We therefore leave the module's cells in place and drive the loads of the two
+changed outputs from one new gate a bit:
 
 * ``eco/flow/synth.tcl`` finds the changed output bits by proof against the patched module (512 of
   1,026: all of ``merge_mask`` and ``check_mask``), proves the frozen module with
   ``mre_bank_align_eco`` on its outputs equal to the patched one at all 1,026 bits, and maps the
-  ECO logic as the level's synthesis maps. It gives 256 AO21x1 cells.
+  ECO logic as the level's synthesis maps. It gives 256 AO21x1 cells, all sharing ``ahead``.
 * ``eco/flow/eco.tcl`` runs on the signed-off ``6_final.odb``. It cuts the changed outputs, inserts
-  and connects the cells by odb, places them with every frozen cell LOCKED, reroutes only the
-  touched nets, repairs and fills. ``flow/drt.tcl`` and ``flow/finish.tcl`` then route, finish and
-  write the views, as for the bank itself.
+  and connects the cells by odb, places each gate beside its own bit with every frozen cell LOCKED,
+  builds a buffer tree for the shared select, reroutes only the touched nets, repairs, judges the
+  result at global route, swaps thresholds on the ECO's own failing paths and fills.
+* ``flow/drt.tcl`` routes, ``eco/flow/swap.tcl`` swaps again on the ECO's paths with extracted
+  parasitics, and ``flow/finish.tcl`` finishes and writes the views, as for the bank itself.
+
+``signoff/mre_bank_eco.toml`` judges the result whole: the function groups on the patched copy
+under ``build/eco/src``, and the layout against the signed-off database with a [frozen] table and
+a goal of at most 3% changed cells.
 
 Trial on bank-13
 ================
@@ -40,115 +46,175 @@ and an OpenROAD session checking the same database was killed for memory. The st
 fill out only around the cells that it places, so the frozen wires keep the fill they were routed
 beside. The trial route was stopped there.
 
-Rebuilt bank
-============
+First ECO trial on bank-15 (bank-eco-1)
+=======================================
 
-On the rebuilt bank (kept align module, commit 8656963) the port map showed one more thing:
-synthesis drives ``merge_mask`` from ``check_mask`` through a buffer, and the bank's own timing
-repair had removed those 256 buffers, so both outputs are one net. The stage follows the buffer
-in the frozen netlist and cuts that net once. The align module's cells had also been spread over
-about 56 by 28 um, while the ECO room is 24 by 14 um. With the gates held in the room the worst path
-was 70 ps worse after a repair that resized 641 frozen cells, so each gate now starts beside the
-driver and loads of its own bit.
+Bank-15 keeps the align module whole (flow of commit 8656963, RTL 0a043d9). Its port map showed
+that synthesis drives ``merge_mask`` from ``check_mask`` through a buffer, which the bank's own
+repair had removed, so both outputs are one net. The stage follows the buffer in the frozen
+netlist and cuts that net once. The module's cells are spread over about 56 by 28 um, while the
+ECO room is 24 by 14 um. With the gates held in the room the worst path was 70 ps worse after a
+repair that resized 641 frozen cells, so each gate starts beside the driver and loads of its own
+bit.
 
-::
+The stage added 265 cells (256 AO21, and repair's six BUFx16f and three BUFx2) and the route left
+two M3 spacing markers. The level's whole-block threshold swap then ran on the routed ECO
+(1,285 cells faster), and the sign-off (``--only logic,timing,layout,decks,project``) passed
+equiv, rtl, frozen (6 of 6), lvs, drc and the 3% goal (2.95%), and failed setup::
 
-    ECO 256 cells added, 512 outputs cut, 0 passed through
-    ECO 0 frozen cells swept
-    ECO 6431 fill cells removed around 256 cells
-    ECO repair added 9 cells and resized 2 frozen cells
+    setup/func/SS: -0.09638 ns, a2_sn[7]_reg/QN to a3_failed[82]_reg/D; 138 of 9614 endpoints miss, by 5.95 ns in all
 
-The detailed route kept every untouched wire through its first three passes and ended with two
-M3 spacing markers beside a VDD strap at (17.8, 5.7 and 6.2) um, where the signed-off bank's
-route had left 121. Extraction then showed what the placement estimates had not: the AO21 adds
-41 ps to the span path into the failed-copy registers::
+The path runs from ``ahead`` through ``wire16447``, ``wire16445``, ``load_slew16444`` and
+``load_slew16443``, four BUFx16f in a chain (270 ps), into the ECO's AO21. The frozen bank misses
+by 24.5 ps on 3 endpoints in the same run.
 
-    worst slack max -76.5        (6_final of the ECO before the swap, extracted, SS)
-    u_merge.u_align_eco/_5_/Y (AO21x1_ASAP7_75t_R)   41.1 ps   ->  a3_failed[249]_reg/D
+Cause
+=====
 
-The level's threshold swap (``flow/swap.tcl``) now runs on the routed ECO as it does on the bank,
-and brought the figures back to the signed-off bank's::
+``ahead`` is one net to all 256 gates, beside their own bits across the module. Left to
+``repair_design`` on placement estimates, it became a chain: each BUFx16f drives about 40 gates
+and the next buffer. Placement estimates showed nothing of it (-7.3 ps after repair, the frozen
+bank's own worst path), and neither did the flow's session on extracted parasitics. That session
+named the ECO's cells and nets with a slash after the prefix (``u_merge.u_align_eco/_145_``),
+which reads as a level of hierarchy, so ``read_spef`` annotated none of the ECO's nets
+(``STA-1650 net u_merge.u_align_eco/merge_mask[2] not found``) and kept their estimates. Its
+-56.1 ps after the swap therefore left out the ECO's own wires, which sign-off, reading the layout
+flat, did not.
 
-    SWAP pass 1: 265 endpoints within 5 ps, 1549 cells swapped
-    SWAP 1285 cells faster, 0 restored for hold
-    worst slack max -56.1
-    tns max -505.8
+The swap hid the rest: it exchanged 1,164 frozen cells for faster flavours across the whole block,
+which left the instance count 22 under the 3% limit, and still did not close the chain's paths.
 
-.. list-table:: Signed-off bank and ECO (extracted, SS)
+Fix (bank-eco-2)
+================
+
+* ``eco/flow/eco.tcl`` gives every input that the ECO logic shares among more than 16 new gates a
+  balanced buffer tree before repair. The loads are halved across the longer side of their box
+  until each group has 16 at most, and each group's buffer starts at its centroid. The buffers are
+  grouped the same way up to one root on the frozen net. For ``ahead`` that is 16 BUFx4f, each
+  driving 16 gates, under one BUFx12f. Nothing in it names a cell or place of the bank, so the
+  same stage runs on a rebuilt bank.
+* New cells and nets are named with a dot after the prefix (``u_merge.u_align_eco.fanout_4``), as
+  flattened names are, so that a SPEF read back annotates them.
+* The level's whole-block swap no longer runs in the ECO. ``eco/flow/swap_paths.tcl`` swaps only
+  the drivers on setup paths through the ECO's own cells within 10 ps, with the level's hold guard
+  of 25 ps and restore. It runs in the stage at global route and again after the route on
+  extracted parasitics (``eco/flow/swap.tcl``).
+* The stage is judged at global route. Both stage scripts were run on bank-15 to the end of the
+  insertion, the first with the global-route report added in a scratch copy::
+
+    bank-eco-1 stage   16    41.5   33.5   73.5  941.0 v load_slew16443/Y (BUFx16f_ASAP7_75t_SL)
+                        3    2.2    25.2   77.8 1018.8 v u_merge.u_align_eco/_189_/Y (AO21x1_ASAP7_75t_SL)
+                                                  -6.6   slack (VIOLATED)
+    bank-eco-2 stage   16   41.0   45.7   62.7  801.9 v u_merge.u_align_eco.fanout_16/Y (BUFx12f_ASAP7_75t_L)
+                       16   16.2   44.2   71.1  873.0 v u_merge.u_align_eco.fanout_4/Y (BUFx4f_ASAP7_75t_L)
+                        3    2.2   30.2   56.8  929.8 v u_merge.u_align_eco._145_/Y (AO21x1_ASAP7_75t_R)
+                                                  80.5   slack (MET)
+
+.. list-table:: ECO stage on bank-15, SS, before the detailed route
    :header-rows: 1
 
    * - figure
-     - signed-off bank
-     - ECO before swap
-     - ECO
-   * - setup WNS
-     - -55.4 ps
-     - -76.5 ps
-     - -56.1 ps
-   * - setup TNS
-     - -0.50 ns
-     - -5.96 ns
-     - -0.51 ns
-   * - hold WNS
-     - 7.7 ps
-     - 7.8 ps
-     - 7.8 ps
-   * - detailed routing violations
-     - 121
+     - bank-eco-1 stage
+     - bank-eco-2 stage
+   * - cells added
+     - 265
+     - 273 (256 AO21, 16 BUFx4f, 1 BUFx12f)
+   * - frozen cells resized by repair
      - 2
      - 2
-   * - placed cells (no fill, decap or tap)
-     - 48,377
-     -
-     - 48,642
+   * - setup WNS, placement, before repair
+     - -571.3 ps
+     - -23.4 ps
+   * - setup WNS, placement, after repair
+     - -7.3 ps
+     - -7.3 ps
+   * - setup WNS, global route
+     - -6.6 ps
+     - +11.2 ps
+   * - setup TNS, global route
+     - -52.0 ps
+     - 0
+   * - worst path through the ECO's cells, global route
+     - -6.6 ps
+     - +80.5 ps
+   * - select, driver output to gate input
+     - 208 ps (four BUFx16f)
+     - 134 ps (BUFx12f, BUFx4f)
+   * - hold WNS, global route
+     - -13.9 ps
+     - -13.9 ps
+   * - cells swapped at global route
+     - none (no such step)
+     - 0 (no ECO path within 10 ps)
 
-``scripts/eco_instances.tcl`` takes the [frozen] figures of the ECO's sign-off run against the
-signed-off database, and checks them against both databases by instance name::
+The -7.3 ps after repair is the frozen bank's path into ``u_ba_buffer.entry[544]_reg``, and the
+hold figure at global route is the frozen bank's inputs of ``u_sent.u_macro`` (``wd_in[151]``,
+-13.9 ps), which the ECO does not touch. On paths through the ECO's cells hold is +93.6 ps at
+global route. The committed stage was run twice and gave the same change list.
 
-    kind            added    removed    resized
-    logic             265          0       1164
-    fill              213        309        620
-    tap                 0          0          0
-    sign-off          265          0       1164
-    ECO instances 1429 (added, removed and resized cells, fill and taps left out) of 48377 in
-    the signed-off bank: 2.95%, limit 3.0% (1451)
+Route of bank-eco-2
+===================
 
-The threshold swaps are 1,162 of the 1,429, so the count is only 22 under the limit. A swap
-confined to the paths through the ECO's own cells, or the ECO logic mapped on the SLVT flavour,
-would leave more room.
+``make mre_bank_eco-route`` ran the level's route script on the stage's database at 8 threads. Pin
+access took 8 minutes, and the violations after each pass fell as on bank-eco-1::
 
-Run times on the shared machine (four threads): ECO logic 21 s, insertion with repair and fill
-140 s, detailed route 7,599 s (of which pin access 391 s), swap, finish and views 465 s, GDS 7 s.
-A first detailed route was killed for memory at 15.5 GB while two other levels were routing.
+    2857 1691 1372 310 141 108 87 86 70 69 60 60 13 13
+
+In the last pass (the fifteenth, at 90% with 9 violations left, 98.8 minutes in) the router stopped
+on a frozen register that the ECO does not touch, and the stage wrote no database::
+
+    [ERROR DRT-1231] Pin u_ba_buffer.entry\[150\]_reg/D does not have access point
+    make: *** [mk/eco.mk:83: build/mre_bank_eco/5_route.odb] Error 1
+
+The register sits in the corner of the block-ack input pins, where bank-15's own route left its
+121 violations. A shorter trial route of five passes on the same database, for extracted timing
+of the ECO's paths, was terminated from outside after 19 minutes (pass 0 done, 2,857 violations)
+while two other levels were routing on the machine. So no part of bank-eco-2 has been routed,
+extracted or signed off.
+
+Instance count
+==============
+
+The stage's change list of bank-eco-2 holds 273 added cells and 2 resized frozen cells (threshold
+flavours taken by repair), with nothing removed, which is 275 changed cells, 0.57% of bank-15's
+48,377 placed cells (fill, decap and taps left out), against 1,429 (2.95%) in bank-eco-1. The swap
+after the route can only add resized cells on the ECO's own paths. ``scripts/eco_instances.tcl``,
+which counts added, removed and resized cells from the [frozen] figures of the ECO's sign-off
+and checks them against both databases, has nothing to count until the ECO is routed and signed
+off (below).
+
+Run times (bank-15, shared machine): ECO logic and patched synthesis 87 s, insertion with tree,
+repair, global route and fill about 160 s at four threads, detailed route 98.8 minutes at eight
+threads until it stopped.
 
 Sign-off
 ========
 
-``signoff run signoff/mre_bank_eco.toml --only logic,timing,layout,decks,project`` on the ECO gave 18
-checks passed. Among them are equiv (the ECO's netlist against the patched bank synthesized
-whole), rtl (against the patched RTL), frozen (ports, pins, pin order, outline, placement and
-clock tree, 6 of 6), structure, lvs, drc, clocks, sdc and the goal of at most 3% changed cells
-(``eco_changed_pct=2.9539``). What failed:
+``signoff run signoff/mre_bank_eco.toml --only design,bench -j 4`` gave SIGNOFF PARTIAL with
+design (14 of 14 items) and bench (15 of 15, 321 s) passed on the patched copy. The bench includes
+the twelfth run (``low_station_ids``), which the frozen bench gained after the ECO design was
+written and which the ECO designs now list too. The layout groups were not run, because the stage
+has no final database, and ``scripts/eco_instances.tcl`` on that partial report stops and exits 1::
 
-* slack: ``setup/func/SS: -0.09638 ns``, ``a2_sn[7]_reg/QN`` to ``a3_failed[82]_reg/D``, 138 of
-  9,614 endpoints. The path runs from ``ahead`` through ``wire16447``, ``wire16445``,
-  ``load_slew16444`` and ``load_slew16443`` (four BUFx16f in a chain, 270 ps) into the ECO's
-  AO21. The frozen bank misses by 24.5 ps on 3 endpoints in the same run, so the ECO costs 72 ps.
-* routing: the two M3 spacings above.
-* electrical: 32 pins over the slew limit at SS, the same pins and figures as the frozen bank.
-* power and ir: the workload run fails on the final netlist ("only 0 intake cycles counted"), as
-  the bench does on the frozen bank at this commit.
-* record: no row for mre_bank_eco in ``runs/signoff.csv`` yet.
+    Error: eco_instances.tcl, 41 eco_instances: .../so_eco/report.json has no figure cells_added
 
 Not done or not checked
 =======================
 
-* The ECO's setup miss is not mended. The next round builds a fanout tree for ``ahead`` by gain
-  (``repair_design -buffer_gain``) or by clusters of the AO21 cells, and routes again, about two
-  hours on this machine.
-* The top on the ECO'd bank is not built or signed off here: its GDS rule and
-  ``signoff/mre_top_eco.toml`` need the top's routed database on the rebuilt bank. The ECO'd
-  bank's abstract is byte for byte the signed-off one, so the top's database stands.
-* The function groups (bench, gate simulation, coverage, mutants) were not run in this run.
-* ``make signoff`` from a clean checkout was not run. The stages were run by their make targets
-  on a copy of the rebuilt bank's build, with the frozen files held by ``make -o``.
+* The route of the ECO must run again. The known remedy for DRT-1231 after an ECO is to destroy
+  the wires of the nets on the pins that the router names and route again. The stage does not do
+  this yet, and whether the error comes back on another bank is not known.
+* Post-route timing of the select tree is unmeasured. At global route the ECO's paths have 80.5 ps
+  of slack. The chain of bank-eco-1 read -6.6 ps there and -96.4 ps at sign-off, and a loss of
+  those 90 ps would leave about -9 ps for the swap after the route. Part of that loss was the
+  chain's long wires, which the tree does not have.
+* The swap after the route has not run on an ECO. As a check of the script alone it ran on
+  bank-15's signed-off database with a change list naming ``u_ba_buffer.entry[544]_reg``: the SPEF
+  read back annotated every net (no STA-1650), the worst slack read -55.4 ps as in the level's own
+  swap, and it found the one path through that cell within 10 ps and swapped none of its drivers.
+  Its swapping branch is therefore untried on this script, though it repeats the level's.
+* The [frozen] table keeps every placed cell. On a bank whose repair left the buffer between the
+  two changed outputs, the stage sweeps that buffer, and frozen placement will then fail until the
+  buffer is listed under ``except`` with its reason.
+* The top on the ECO'd bank, the function groups beyond design and bench, and ``make signoff`` were
+  not run.

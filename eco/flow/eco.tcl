@@ -359,7 +359,7 @@ puts "ECO room [lmap value $room_box {expr {$value / 1000.0}}] um"
 # A new cell starts at the centre of the cells that it connects to over nets of up to 16 pins,
 # and the legalizer then moves only new cells. Synthesis kept the align module's cells together,
 # but placement spread them over about 56 by 28 um, so each bit's gate goes beside its own driver
-# and loads. Held inside the room on the rebuilt bank, the gates left the worst path 70 ps worse
+# and loads. Held inside the room on bank-15, the gates left the worst path 70 ps worse
 # after a repair that resized 641 frozen cells; beside their bits they leave it as it was. The room
 # takes the cells that connect to no placed cell.
 proc centre {inst} {

@@ -45,7 +45,7 @@ bank's function passes (bench, 100% coverage, mutants). The RTL of record is com
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | not measured: the ECO stage on the database has not landed; the RTL patch adds 256 AO21 cells to `mre_bank_align`'s two mask outputs | `eco/rtl.patch`, runs/eco_function.rst |
+| ECO instance count | at most 3% of the bank | not measured by sign-off: the ECO stage's route on bank-15 stopped (DRT-1231); its change list reads 275 cells, 0.57% (the first trial signed off 2.95%) | `scripts/eco_instances.tcl`, runs/eco.rst |
 
 ## Layout of the repository
 
@@ -109,9 +109,12 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
-  function passes (`runs/eco_function.rst`). The scripted ECO stage on the routed bank, its own
-  sign-off configuration with a `[frozen]` table and the instance count have not landed, so
-  `make views` stops at the ECO's views.
+  function passes (`runs/eco_function.rst`). The ECO stage on the routed bank (`make
+  mre_bank_eco-views`) and its one sign-off configuration with a `[frozen]` table have landed. Its
+  first trial on bank-15 signed off at -96.4 ps setup through repair's chain on the shared select;
+  the stage now builds a buffer tree for it (+80.5 ps at global route, 275 changed cells), but its
+  detailed route on bank-15 stopped in the last pass on DRT-1231, so no ECO'd bank is signed off
+  (`runs/eco.rst`).
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - Open findings of the bench and the layout are in `doc/design_review.rst`; the surviving mutants
