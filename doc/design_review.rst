@@ -468,6 +468,46 @@ are selected with ``+test=NAME``.
        as the top does; sign-off keeps the budgets and Liberty's limit. The repacker's intake entries
        no longer take ``fc_valid`` as their load enable (RTL, commit 0a043d9).
      - runs bank-15 and repacker-10 sign-off
+   * - L21
+     - Found in the detailed route of run bank-15: 121 violations, 17 shorts and 11 LVS shorts, all at
+       (7 to 20, 2 to 18) um in front of the block-ack input pins, where the placer had packed the 290
+       entry registers and their input muxes at 67 to 72% density.
+     - serious
+     - A band 16 um deep in front of the block-ack pins is held to half density (soft blockage). The
+       flow's 20 ps input margin stays: at global route the bank read -10.2 ps with it and -15.9 ps in
+       the trial bank-16a without it.
+     - run bank-16: pin corner bins at 43 to 52% density after placement (bank-15: 67 to 72%),
+       detailed route with no violation, sign-off setup +5.5 ps and no routing or LVS short
+   * - L22
+     - Found in the detailed route of run top-7: 33 violations and 16 shorts at the repacker's east
+       edge, where the top's own M5 and M6 straps ran up to the repacker's M6 link pins.
+     - serious
+     - The partition grid has a halo, so the top's own straps end 1.08 um or more short of every
+       partition. The M7 straps and their vias down to the partitions' M6 pins are unchanged.
+     - run top-8: detailed route with no violation, sign-off routing and LVS pass
+   * - L23
+     - Found in sign-off of run top-6 (2.31% VDD, 2.79% VSS against 2.2%) and an IR probe of top-7:
+       halving the M8 and M9 resistance took the worst VSS drop from 16.6 to 12.0 mV, so the mesh,
+       not the vias to the partitions, was most of the top's drop.
+     - serious
+     - M8 and M9 carry a strap every 5 um a rail, 1.4 um wide (the deck allows 2 um at most), and each
+       bump pad lands on every strap of its rail under it, three for a VSS pad and two for a VDD pad.
+     - not yet measured: top-8's IR run gave the banks no power (0.42% VDD and 0.99% VSS with the
+       repacker and the top's own cells only)
+   * - L24
+     - Found in the trial bank-16a: the global route stage's repair put two wire buffers over a memory,
+       beyond the legalizer's default reach of about 27 um, and the stage stopped (DPL-0036).
+     - moderate
+     - Legalization in the route stage reaches 100 um at every level, as it already did at the top.
+     - run bank-16 (its route stage passed)
+   * - L25
+     - Found in sign-off of run bank-16: 45 pins over the slew limit at SS (worst 0.3295 ns), all on
+       one net on which a BUFx24 drives 146 gates of the block-ack entries. Neither Liberty nor the
+       SDC limits fanout, so the flow's repair never split the net.
+     - moderate
+     - Open: the flow mode is to set a fanout limit, so that repair splits such nets, when the bank
+       is next built.
+     - none yet; listed in ``signoff/pending``
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

@@ -452,6 +452,52 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 9 at 90% of pass 15
      - 
+   * - bank-16b
+     - bank, 0348264 RTL (B5), no input margin, no pin band, trial
+     - 3_1_global, stopped there (pin corner as crowded as bank-15's)
+     - -258.9
+     - -47.96
+     - 
+     - 
+     - 
+     - 
+   * - bank-16a
+     - bank, 0348264 RTL, pin band (L21), no input margin, trial
+     - 5_1_grt, after repair (first stage stopped on DPL-0036, row L24)
+     - -15.9
+     - -0.04
+     - +10.0
+     - 0
+     - 
+     - 
+   * - bank-16
+     - bank, 0348264 RTL, pin band (L21), input margin kept, 100 um legalization reach (L24)
+     - 6_final, signoff (func, SS and FF)
+     - +5.5
+     - 0.00
+     - +6.7
+     - 0
+     - 0
+     - 9,222
+   * - top-8
+     - top, partition grid halo (L22), M8/M9 mesh every 5 um a rail (L23), on bank-15's and
+       repacker-10's final views
+     - 6_final, signoff (func, SS and FF)
+     - passes
+     - 0.00
+     - -0.015
+     - 0
+     - 0
+     - 
+   * - top-9
+     - top, same flow, on bank-16's final views
+     - 4_cts; the global route stage stopped twice on a segmentation fault
+     - -14.3 (tree)
+     - -0.01
+     - +20.0
+     - 
+     - 
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -1,15 +1,38 @@
 name,figure,value
-mre_bank,cell_area_um2,5817.16
+mre_bank,bench_ba_merges_per_kcycle,500
+mre_bank,bench_bank0_extract_per_kcycle,888
+mre_bank,bench_bank1_extract_per_kcycle,888
+mre_bank,bench_bank2_extract_per_kcycle,888
+mre_bank,bench_bank3_extract_per_kcycle,888
+mre_bank,bench_descriptors_budget_per_kcycle,571
+mre_bank,bench_descriptors_per_kcycle,1000
+mre_bank,bench_engine_ba_per_kcycle,1000
+mre_bank,bench_first_copy_latency_cycles,10
+mre_bank,bench_first_copy_request_gap_cycles,7
+mre_bank,bench_low_ids_ba_merges_per_kcycle,500
+mre_bank,bench_low_ids_bank0_extract_per_kcycle,888
+mre_bank,bench_low_ids_bank1_extract_per_kcycle,888
+mre_bank,bench_low_ids_bank2_extract_per_kcycle,888
+mre_bank,bench_low_ids_bank3_extract_per_kcycle,888
+mre_bank,bench_low_ids_descriptors_budget_per_kcycle,571
+mre_bank,bench_low_ids_descriptors_per_kcycle,1000
+mre_bank,bench_low_ids_engine_ba_per_kcycle,1000
+mre_bank,bench_low_ids_first_copy_latency_cycles,10
+mre_bank,bench_low_ids_first_copy_request_gap_cycles,7
+mre_bank,bench_low_ids_queue_intake_per_kcycle,4000
+mre_bank,bench_queue_intake_per_kcycle,4000
+mre_bank,cell_area_um2,5833.15
 mre_bank,core_area_um2,12540.2
 mre_bank,die_area_um2,13034.3
 mre_bank,excepted_endpoints,0
 mre_bank,exceptions,2
-mre_bank,hold_slack_ns,0.007704
+mre_bank,hold_slack_ns,0.006689
 mre_bank,period_ns,1.0416
-mre_bank,setup_slack_ns,-0.02447
-mre_bank,synth_cells,40114
-mre_bank,timed_endpoints,19612
-mre_bank,wire_length_um,413353
+mre_bank,power_mw,28.8827
+mre_bank,setup_slack_ns,0.005514
+mre_bank,synth_cells,40548
+mre_bank,timed_endpoints,19616
+mre_bank,wire_length_um,362095
 mre_repacker,bench_ba_merges_per_kcycle,500
 mre_repacker,bench_bank0_extract_per_kcycle,888
 mre_repacker,bench_bank1_extract_per_kcycle,888
@@ -17,21 +40,33 @@ mre_repacker,bench_bank2_extract_per_kcycle,888
 mre_repacker,bench_bank3_extract_per_kcycle,888
 mre_repacker,bench_descriptors_budget_per_kcycle,571
 mre_repacker,bench_descriptors_per_kcycle,1000
+mre_repacker,bench_engine_ba_per_kcycle,1000
 mre_repacker,bench_first_copy_latency_cycles,10
 mre_repacker,bench_first_copy_request_gap_cycles,7
+mre_repacker,bench_low_ids_ba_merges_per_kcycle,500
+mre_repacker,bench_low_ids_bank0_extract_per_kcycle,888
+mre_repacker,bench_low_ids_bank1_extract_per_kcycle,888
+mre_repacker,bench_low_ids_bank2_extract_per_kcycle,888
+mre_repacker,bench_low_ids_bank3_extract_per_kcycle,888
+mre_repacker,bench_low_ids_descriptors_budget_per_kcycle,571
+mre_repacker,bench_low_ids_descriptors_per_kcycle,1000
+mre_repacker,bench_low_ids_engine_ba_per_kcycle,1000
+mre_repacker,bench_low_ids_first_copy_latency_cycles,10
+mre_repacker,bench_low_ids_first_copy_request_gap_cycles,7
+mre_repacker,bench_low_ids_queue_intake_per_kcycle,4000
 mre_repacker,bench_queue_intake_per_kcycle,4000
-mre_repacker,cell_area_um2,5517.73
+mre_repacker,cell_area_um2,5535.85
 mre_repacker,core_area_um2,9937.73
 mre_repacker,die_area_um2,10424.8
 mre_repacker,excepted_endpoints,0
 mre_repacker,exceptions,2
-mre_repacker,hold_slack_ns,0.006232
+mre_repacker,hold_slack_ns,0.006197
 mre_repacker,period_ns,1.0416
-mre_repacker,power_mw,26.1493
-mre_repacker,setup_slack_ns,-0.053891
-mre_repacker,synth_cells,30138
-mre_repacker,timed_endpoints,26338
-mre_repacker,wire_length_um,259051
+mre_repacker,power_mw,26.1769
+mre_repacker,setup_slack_ns,-0.007329
+mre_repacker,synth_cells,30243
+mre_repacker,timed_endpoints,26482
+mre_repacker,wire_length_um,242225
 mre_top,bench_ba_merges_per_kcycle,500
 mre_top,bench_bank0_extract_per_kcycle,888
 mre_top,bench_bank1_extract_per_kcycle,888

@@ -7,45 +7,44 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-6): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-8): four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off.** This pass took the review's R14 and R15 changes (bank by station bits
-[1:0], a third intake entry so that a RELEASE never waits behind runs) and the B5 fix found by the
-reworked bench, froze the outlines, and rebuilt every level. The bank was built to GDS as run
-bank-15 and judged by a whole `signoff run`: output budgets, port buffers, DRC and IR now pass, and
-setup misses by 24.5 ps at 3 input endpoints, with 121 routing violations, 17 shorts and 32 slew
-pins left in the corner of its block-ack input pins. Bank-15 predates the B5 fix (commit 0348264),
-so the bank must be built once more on the RTL of record. The repacker (repacker-10) routes with 2
-violations left, and its input setup, slew and port buffers now pass. The top (top-7) meets setup
-and hold against both partitions' final views, but was built on the repacker's tree-stage abstract
-and left 33 routing violations. The partial sign-off runs are in `runs/route.rst`.
-The late change is specified, its RTL, bench and model patches are in `eco/`, and the patched
-bank's function passes (bench, 100% coverage, mutants). The RTL of record is commit 0348264
-(`runs/README.rst`). Open items stand in `signoff/pending` and below.
+**Status: not signed off.** This pass rebuilt the bank on the RTL of record (commit 0348264) as run
+bank-16, with a half-density band in front of its block-ack pins: it routes with no violation, and
+its whole `signoff run` leaves only one DRC marker and 45 slew pins on a single high-fanout net
+(setup +5.5 ps, hold +6.7 ps, IR 0.44%). The top was rebuilt as top-8 with its own straps kept off
+the partitions' edges and a denser M8/M9 mesh: it routes with no violation and its LVS is clean,
+but it stands on bank-15's views, one hold endpoint misses by 0.015 ps and 5 pins break the slew
+limit, and its IR run gave the banks no power, so the top's drop is not yet measured. The top on
+bank-16's views (top-9) stopped twice with a crash in its global route stage. The repacker
+(repacker-10) is signed off except its listed misses: one VDD short, two DRC markers and two
+outputs 7.3 ps late. The late change's stage on the routed bank has landed and builds a balanced
+tree for its select, but it has not been run on bank-16, so no ECO'd bank is signed off. Open
+items stand in `signoff/pending` and below; the run records are in `runs/route.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | placed (flow mode, ports 20 ps tighter): bank -49.9 ps (bank-15), repacker -65.7 ps (repacker-10), both at output ports. Signoff, SS, extracted: bank -24.5 ps at 3 input endpoints, outputs pass (bank-15); repacker setup passes, outputs -7.3 ps at 2 (repacker-10); top +20.6 ps setup, +4.2 ps hold at FF (top-7); flat across levels, last run -46.3 ps setup at SS and -8.4 ps hold at FF (top-6 with bank-13 and repacker-9) | runs/route.rst, runs/checks.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top hold -0.015 ps at one FF endpoint, setup passes, against bank-15 and repacker-10 (top-8, flow a2836eb); flat across levels last run -46.3 ps setup at SS and -8.4 ps hold at FF (top-6) | runs/route.rst (Seventh pass) |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
-| bank size | about 20,000 cells | 40,114 cells (bank-15, with `mre_bank_align` kept whole) | runs/synthesis.rst, runs/route.rst, review rows L11, L12 and L16 |
+| bank size | about 20,000 cells | 40,575 cells at the floorplan (bank-16, with `mre_bank_align` kept whole), 48,413 placed | runs/route.rst, review rows L11, L12 and L16 |
 | repacker size | about 20,000 cells | 30,247 cells | repacker-10 |
 | top logic size | about 12,000 cells | 14,184 cells | top-6 |
-| starting utilization | 54% bank, 56% repacker | 54.6% (final 63.3%), 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-15; floorplan report of repacker-10 |
+| starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.4%, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.79% (bank-15, 29.1 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10); top 2.31% VDD, 2.79% VSS at u_bank3 (top-6); top-7's run counted no partition power and is no measure, and an own probe of top-7 with top-6's powers reads 2.37% on VSS at u_bank2 | signoff `ir` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top not measured: top-8's run took the banks' power as zero (0.42% VDD, 0.99% VSS with the repacker and the top's own cells only), and top-6 read 2.31% VDD, 2.79% VSS on the old mesh | signoff `ir` |
 | insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 521.3 ps, 113.0 ps (skew fails); at FF: 327.4 ps, 77.3 ps | `scripts/flat_timing.tcl` on top-6 with bank-13 and repacker-9 |
 | SLVT share | at most 28% | 8.9% of 247,169 cells (bank 10.1%, repacker 6.8%, top 0.6%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-13, repacker-9 and top-6 |
 | scan chains | every chain shifts | passes at every level (4, 4 and 8 chains) | `scripts/scan_shift.sh` on bank-13, repacker-9 and top-6 |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | not measured by sign-off: the ECO stage's route on bank-15 stopped (DRT-1231); its change list reads 275 cells, 0.57% (the first trial signed off 2.95%) | `scripts/eco_instances.tcl`, runs/eco.rst |
+| ECO instance count | at most 3% of the bank | not measured by sign-off: the ECO stage has not been run on bank-16; on bank-15 its change list reads 275 cells, 0.57% (the first trial signed off 2.95%) | `scripts/eco_instances.tcl`, runs/eco.rst |
 
 ## Layout of the repository
 
@@ -90,31 +89,33 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- The bank must be built again on the RTL of record: bank-15 predates the B5 fix (commit 0348264),
-  so its equivalence, RTL and gate-level checks are pending. Bank-15 left 121 detailed-route
-  violations (17 shorts, 11 LVS shorts) and a setup miss of 24.5 ps at 3 input endpoints, all in the
-  south-west corner where the block-ack input registers crowd their pins. The flow's 20 ps input
-  margin drew them there (global route wire +24% against the trial bank-14), and 32 pins still
-  break the slew limit.
-- The repacker (repacker-10): routed with 2 violations left; in its sign-off run, setup, slew and
-  port buffers pass, the rq_data outputs miss their budget by 7.3 ps at 2 of 228 (the registers
-  behind a clock gate), one LVS short; its mutant check reads 28 of 30 on the RTL of record with two
-  added bench cases (25 before them), and the two survivors are explained in `runs/bench.rst`.
-- The top: top-7 is routed on the repacker's tree-stage abstract. Against the final views its setup
-  (+20.6 ps) and hold (+4.2 ps) pass, and 14 pins break the slew limit. Its detailed route left 33
-  violations where the top's M6 straps end beside the repacker's east pins, which came with the
-  denser M7 straps of row L18, and it must be built again on the final abstract. The IR figures of top-6 (2.31% and 2.79%) stand until top-7 is
-  judged; flat timing, insertion and skew were not run on this pass's levels, so top-6's figures
-  (setup -46.3 ps, hold -8.4 ps, skew 113.0 ps at SS) stand as the last measured.
-- The message model holds the rule of review row B5 (a held beat of a released station is dropped)
-  and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
+- The bank (bank-16): one V1 corner spacing in DRC beside the fc_data pins, and 45 pins over the
+  slew limit at SS (worst 0.3295 ns), all on one net that a BUFx24 drives to 146 block-ack entry
+  gates. Neither Liberty nor the SDC limits fanout, so repair never split it; a fanout limit in the
+  flow mode is the fix for the next build. Its starting utilization (55.0%) is 1 point over the
+  frozen outline's target, because the RTL grew after the freeze.
+- The repacker (repacker-10): one VDD short on M3 beside the west pins (2 route markers, 1 LVS
+  short), two DRC markers, and the rq_data outputs 7.3 ps late at 2 of 228, because their registers
+  sit on the late branch of the clock gate `u_data_gate`. A mend on the routed database was tried
+  and did not land (`runs/route.rst`).
+- The top: top-8 routes clean on bank-15's and repacker-10's views, its LVS and macros checks pass,
+  5 pins break the slew limit (worst 0.424 ns) and one scan path in the descriptor stage misses
+  hold by 0.015 ps at FF. Its IR run gave the banks no power, because bank-15's run with a power
+  figure was a partial one, so the top's drop on the new mesh is not measured. The top must be
+  built on bank-16's views; that build (top-9) stopped twice with a segmentation fault in its global
+  route stage, after the route and before the timing report, which is not yet diagnosed.
+- Flat timing, insertion delay and skew: see the table; the flat run of this pass is on top-8 with
+  bank-15 and repacker-10.
 - The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
   function passes (`runs/eco_function.rst`). The ECO stage on the routed bank (`make
-  mre_bank_eco-views`) and its one sign-off configuration with a `[frozen]` table have landed. Its
-  first trial on bank-15 signed off at -96.4 ps setup through repair's chain on the shared select;
-  the stage now builds a buffer tree for it (+80.5 ps at global route, 275 changed cells), but its
-  detailed route on bank-15 stopped in the last pass on DRT-1231, so no ECO'd bank is signed off
-  (`runs/eco.rst`).
+  mre_bank_eco-views`) and its sign-off configuration with a `[frozen]` table have landed, with a
+  balanced buffer tree for the shared select (+80.5 ps on the ECO's paths at global route on
+  bank-15, 275 changed cells). Its detailed route on bank-15 stopped in the last pass on DRT-1231 at
+  a register that the ECO does not touch, and the stage has not been run on bank-16, so no ECO'd
+  bank is signed off (`runs/eco.rst`). The top on the ECO'd bank, the release and the release run
+  have not been done.
+- The message model holds the rule of review row B5 (a held beat of a released station is dropped)
+  and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - Open findings of the bench and the layout are in `doc/design_review.rst`; the surviving mutants
