@@ -320,15 +320,16 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - run
      - note
    * - ``mre_bank/``
-     - bank-15
-     - built from the RTL before the fix of review row B5, so not the RTL of record
+     - bank-16
+     - the RTL of record (commit 0348264)
    * - ``mre_repacker/``
      - repacker-10
      - 
    * - ``mre_top/``
-     - top-7
-     - built on bank-15 and on repacker-10's tree-stage abstract, and timed against repacker-10's final
-       views. Its GDS was streamed with the final views.
+     - top-8
+     - built on bank-15's and repacker-10's final views. Bank-16 has the same pins, and its abstract
+       differs from bank-15's only in the obstruction outlines, by up to 0.19 um. The top is to be
+       built again on bank-16's views.
    * - ``mre_bank_eco/``, ``mre_top_eco/``
      - not built
      - 
@@ -342,11 +343,11 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - after the ECO
    * - top setup at SS and hold at FF, both modes
      - 0 ps or more
-     - +20.6 ps, +4.2 ps (top-7)
+     - setup passes, hold -0.015 ps at one scan path (top-8, on bank-15's views)
      - 
    * - bank setup at SS and hold at FF
      - 0 ps or more
-     - -24.5 ps at 3 input endpoints, +7.7 ps (bank-15)
+     - +5.5 ps, +6.7 ps (bank-16)
      - 
    * - repacker setup at SS, output budgets
      - 0 ps or more
@@ -354,15 +355,15 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - 
    * - flat setup at SS and hold at FF
      - 0 ps or more
-     - -46.3 ps, -8.4 ps (top-6 with bank-13 and repacker-9)
+     - +5.4 ps, -0.01 ps at one top scan path (top-8 with bank-16 and repacker-10)
      - 
    * - flat insertion delay of ``clk`` at SS and FF
      - at most 595 ps
-     - 521.3 ps, 327.4 ps (top-6 with bank-13 and repacker-9)
+     - 504.6 ps, 316.7 ps (top-8 with bank-16 and repacker-10)
      - 
    * - flat skew of ``clk`` at SS and FF
      - at most 100 ps
-     - 113.0 ps, 77.3 ps (top-6 with bank-13 and repacker-9)
+     - 89.2 ps, 59.9 ps (top-8 with bank-16 and repacker-10)
      - 
    * - static IR drop in the top's grid, VDD and VSS
      - at most 2.2%
@@ -370,20 +371,20 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - 
    * - static IR drop in a partition
      - at most 0.8%
-     - bank 0.79% (bank-15), repacker 0.23% and 0.22% (repacker-10)
+     - bank 0.44% (bank-16), repacker 0.23% and 0.22% (repacker-10)
      - 
    * - power of the sustained workload
      - 
-     - bank 29.1 mW (bank-15), repacker 26.1 mW (repacker-9), top's own cells not measured
+     - bank 28.9 mW (bank-16), repacker 26.2 mW (repacker-10), top's own cells not measured
      - 
    * - detailed-route violations and LVS shorts
      - none
-     - top 33 and 2 (top-7), bank 121 and 11 (bank-15), repacker 2 and 1 (repacker-10)
+     - top 0 and 0 (top-8), bank 0 and 0 (bank-16), repacker 2 and 1 (repacker-10)
      - 
    * - scan chains, flops and polarity
      - every chain shifts
      - chains 0, 2, 4 and 6: 3,986, not inverted. Chains 1, 3 and 5: 3,987, inverted. Chain 7: 190,
-       not inverted (scan shift simulation of top-7 with bank-15 and repacker-10)
+       not inverted (scan shift simulation of top-8 with bank-15 and repacker-10)
      - 
    * - bank instances changed by the ECO
      - at most 3%

@@ -483,7 +483,7 @@ this table give the tool's lines, the cause and what followed.
      - top, partition grid halo (L22), M8/M9 mesh every 5 um a rail (L23), on bank-15's and
        repacker-10's final views
      - 6_final, signoff (func, SS and FF)
-     - passes
+     - +28.5
      - 0.00
      - -0.015
      - 0

@@ -26,7 +26,7 @@ items stand in `signoff/pending` and below; the run records are in `runs/route.r
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top hold -0.015 ps at one FF endpoint, setup passes, against bank-15 and repacker-10 (top-8, flow a2836eb); flat across levels last run -46.3 ps setup at SS and -8.4 ps hold at FF (top-6) | runs/route.rst (Seventh pass) |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top setup +28.5 ps, hold -0.015 ps at one FF endpoint, against bank-15 and repacker-10 (top-8, flow a2836eb); flat across levels last run -46.3 ps setup at SS and -8.4 ps hold at FF (top-6) | runs/route.rst (Seventh pass) |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
@@ -38,9 +38,9 @@ items stand in `signoff/pending` and below; the run records are in `runs/route.r
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
 | static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top not measured: top-8's run took the banks' power as zero (0.42% VDD, 0.99% VSS with the repacker and the top's own cells only), and top-6 read 2.31% VDD, 2.79% VSS on the old mesh | signoff `ir` |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 521.3 ps, 113.0 ps (skew fails); at FF: 327.4 ps, 77.3 ps | `scripts/flat_timing.tcl` on top-6 with bank-13 and repacker-9 |
-| SLVT share | at most 28% | 8.9% of 247,169 cells (bank 10.1%, repacker 6.8%, top 0.6%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-13, repacker-9 and top-6 |
-| scan chains | every chain shifts | passes at every level (4, 4 and 8 chains) | `scripts/scan_shift.sh` on bank-13, repacker-9 and top-6 |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 504.6 ps, 89.2 ps; at FF: 316.7 ps, 59.9 ps (both pass; top-6 had a skew of 113.0 ps). Flat hold misses by 0.01 ps at FF at one top scan path; setup passes | `scripts/flat_timing.tcl` on top-8 with bank-16 and repacker-10 (runs/route.rst, Own scripts) |
+| SLVT share | at most 28% | 6.1% of 251,024 cells (bank 6.8%, repacker 5.6%, top 0.5%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-16, repacker-10 and top-8 |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-16), repacker 4 chains (repacker-10), top 8 chains through the partitions (top-8 with bank-15 and repacker-10) | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
