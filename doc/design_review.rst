@@ -492,8 +492,8 @@ are selected with ``+test=NAME``.
      - serious
      - M8 and M9 carry a strap every 5 um a rail, 1.4 um wide (the deck allows 2 um at most), and each
        bump pad lands on every strap of its rail under it, three for a VSS pad and two for a VDD pad.
-     - not yet measured: top-8's IR run gave the banks no power (0.42% VDD and 0.99% VSS with the
-       repacker and the top's own cells only)
+     - run top-8, power and IR with bank-16's views and power: 0.97% VDD at ``u_bank0`` and 1.45%
+       VSS at ``u_bank2`` (top-6: 2.31% and 2.79%)
    * - L24
      - Found in the trial bank-16a: the global route stage's repair put two wire buffers over a memory,
        beyond the legalizer's default reach of about 27 um, and the stage stopped (DPL-0036).

@@ -367,7 +367,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - 
    * - static IR drop in the top's grid, VDD and VSS
      - at most 2.2%
-     - 2.31%, 2.79% at ``u_bank3`` (top-6)
+     - 0.97% at ``u_bank0``, 1.45% at ``u_bank2`` (top-8 with bank-16's power)
      - 
    * - static IR drop in a partition
      - at most 0.8%

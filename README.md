@@ -10,17 +10,19 @@ carries one engine per radio.
 <img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-8): four banks about the spine, the repacker and the group-frame table at the east end">
 
 **Status: not signed off.** This pass rebuilt the bank on the RTL of record (commit 0348264) as run
-bank-16, with a half-density band in front of its block-ack pins: it routes with no violation, and
-its whole `signoff run` leaves only one DRC marker and 45 slew pins on a single high-fanout net
-(setup +5.5 ps, hold +6.7 ps, IR 0.44%). The top was rebuilt as top-8 with its own straps kept off
-the partitions' edges and a denser M8/M9 mesh: it routes with no violation and its LVS is clean,
-but it stands on bank-15's views, one hold endpoint misses by 0.015 ps and 5 pins break the slew
-limit, and its IR run gave the banks no power, so the top's drop is not yet measured. The top on
-bank-16's views (top-9) stopped twice with a crash in its global route stage. The repacker
-(repacker-10) is signed off except its listed misses: one VDD short, two DRC markers and two
-outputs 7.3 ps late. The late change's stage on the routed bank has landed and builds a balanced
-tree for its select, but it has not been run on bank-16, so no ECO'd bank is signed off. Open
-items stand in `signoff/pending` and below; the run records are in `runs/route.rst`.
+bank-16, with a half-density band in front of its block-ack pins. It routes with no violation, and
+its whole `signoff run` reads OPEN, with one DRC marker and 45 slew pins on a single high-fanout
+net left and listed (setup +5.5 ps, hold +6.7 ps, IR 0.44%). The top was rebuilt as top-8, with
+its own straps kept off the partitions' edges and a denser M8/M9 mesh. It routes with no violation
+and its LVS is clean, and with bank-16's power its IR drop is 0.97% on VDD and 1.45% on VSS against
+2.2% (top-6: 2.31% and 2.79%). It still stands on bank-15's views, one scan hold path misses by
+0.015 ps and 5 pins break the slew limit. The top on bank-16's views (top-9) stopped twice with a
+crash in its global route stage. The repacker's whole run (repacker-10) reads OPEN, with one VDD
+short, two DRC markers and two outputs 7.3 ps late listed. Flat timing passes setup, insertion
+delay and skew, and misses hold by 0.01 ps at the same top path. The late change's stage on the
+routed bank has landed and builds a balanced tree for its select, but it has not been run on
+bank-16, so no ECO'd bank is signed off. Open items stand in `signoff/pending` and below, and the
+run records are in `runs/route.rst`.
 
 ## Targets and results
 
@@ -37,7 +39,7 @@ items stand in `signoff/pending` and below; the run records are in `runs/route.r
 | starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.4%, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top not measured: top-8's run took the banks' power as zero (0.42% VDD, 0.99% VSS with the repacker and the top's own cells only), and top-6 read 2.31% VDD, 2.79% VSS on the old mesh | signoff `ir` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top 0.97% VDD at u_bank0, 1.45% VSS at u_bank2 on the new mesh, with each bank at bank-16's 28.9 mW (158.8 mW in all; top-6: 2.31%, 2.79%) | signoff `--only power,ir` on top-8 with bank-16's views and runs |
 | insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 504.6 ps, 89.2 ps; at FF: 316.7 ps, 59.9 ps (both pass; top-6 had a skew of 113.0 ps). Flat hold misses by 0.01 ps at FF at one top scan path; setup passes | `scripts/flat_timing.tcl` on top-8 with bank-16 and repacker-10 (runs/route.rst, Own scripts) |
 | SLVT share | at most 28% | 6.1% of 251,024 cells (bank 6.8%, repacker 5.6%, top 0.5%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-16, repacker-10 and top-8 |
 | scan chains | every chain shifts | passes: bank 4 chains (bank-16), repacker 4 chains (repacker-10), top 8 chains through the partitions (top-8 with bank-15 and repacker-10) | `scripts/scan_shift.sh` |
@@ -100,8 +102,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   and did not land (`runs/route.rst`).
 - The top: top-8 routes clean on bank-15's and repacker-10's views, its LVS and macros checks pass,
   5 pins break the slew limit (worst 0.424 ns) and one scan path in the descriptor stage misses
-  hold by 0.015 ps at FF. Its IR run gave the banks no power, because bank-15's run with a power
-  figure was a partial one, so the top's drop on the new mesh is not measured. The top must be
+  hold by 0.015 ps at FF. Its whole run gave the banks no power (bank-15's run with a power figure
+  was a partial one); power and IR run again with bank-16's views and power read 0.97% VDD and
+  1.45% VSS on the new mesh. The top must be
   built on bank-16's views; that build (top-9) stopped twice with a segmentation fault in its global
   route stage, after the route and before the timing report, which is not yet diagnosed.
 - Flat timing, insertion delay and skew: see the table; the flat run of this pass is on top-8 with
