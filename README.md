@@ -94,21 +94,21 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - The bank (bank-16): one V1 corner spacing in DRC beside the fc_data pins, and 45 pins over the
   slew limit at SS (worst 0.3295 ns), all on one net that a BUFx24 drives to 146 block-ack entry
   gates. Neither Liberty nor the SDC limits fanout, so repair never split it; a fanout limit in the
-  flow mode is the fix for the next build. Its starting utilization (55.0%) is 1 point over the
-  frozen outline's target, because the RTL grew after the freeze.
+  flow mode is the fix for the next build. Its starting utilization (55.0%) fails the frozen outline's
+  target of 54% within 1 point, because the RTL grew after the freeze.
 - The repacker (repacker-10): one VDD short on M3 beside the west pins (2 route markers, 1 LVS
   short), two DRC markers, and the rq_data outputs 7.3 ps late at 2 of 228, because their registers
   sit on the late branch of the clock gate `u_data_gate`. A mend on the routed database was tried
   and did not land (`runs/route.rst`).
-- The top: top-8 routes clean on bank-15's and repacker-10's views, its LVS and macros checks pass,
-  5 pins break the slew limit (worst 0.424 ns) and one scan path in the descriptor stage misses
-  hold by 0.015 ps at FF. Its whole run gave the banks no power (bank-15's run with a power figure
-  was a partial one); power and IR run again with bank-16's views and power read 0.97% VDD and
-  1.45% VSS on the new mesh. The top must be
-  built on bank-16's views; that build (top-9) stopped twice with a segmentation fault in its global
-  route stage, after the route and before the timing report, which is not yet diagnosed.
-- Flat timing, insertion delay and skew: see the table; the flat run of this pass is on top-8 with
-  bank-15 and repacker-10.
+- The top: top-8 routes clean on bank-15's and repacker-10's views, and its LVS and macros checks
+  pass. 5 pins break the slew limit (worst 0.424 ns), one scan path in the descriptor stage misses
+  hold by 0.015 ps at FF, and DRC finds 23 V1 corner spacings in the windows it ran. Its whole run
+  gave the banks no power (bank-15's run with a power figure was a partial one); power and IR run
+  again with bank-16's views and power read 0.97% VDD and 1.45% VSS on the new mesh. The top must
+  be built on bank-16's views; that build (top-9) stopped twice with a segmentation fault in its
+  global route stage, after the route and before the timing report, which is not yet diagnosed.
+- Flat timing on top-8 with bank-16 and repacker-10 passes setup, insertion delay and skew at SS
+  and FF, and misses hold by 0.01 ps at FF at the top's descriptor scan path above.
 - The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
   function passes (`runs/eco_function.rst`). The ECO stage on the routed bank (`make
   mre_bank_eco-views`) and its sign-off configuration with a `[frozen]` table have landed, with a
