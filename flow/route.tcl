@@ -19,7 +19,14 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 if {[info exists upper_routing_adjustment]} {
   set_global_routing_layer_adjustment $upper_routing_layers $upper_routing_adjustment
 }
-pin_access
+# Pin access is computed ahead of the global route, so that the router sees each pin's access
+# points, at the partitions only. From then on the global router keeps the pin access current after
+# every repair move, and at the top that update crashed the stage twice in repair_timing (run top-9:
+# a segmentation fault in drt::FlexGCWorker::Impl::initDesign under FlexPA::updateDirtyInsts,
+# called from Resizer::journalRestore). The detailed route stage computes pin access on its own.
+if {$grid_kind eq "partition"} {
+  pin_access
+}
 global_route -congestion_report_file $build/5_congestion.rpt -congestion_iterations 50 -verbose
 
 estimate_parasitics -global_routing
