@@ -573,6 +573,74 @@ lappend added {*}$tree_cells
 clear_fill $tree_cells
 legalize
 
+# SLEW MEND OF THE FROZEN BANK
+# The signed-off bank breaks the slew limit on one net only, which a placement buffer (a BUFx24)
+# drives to 146 gates at the block-ack entries (run bank-16: 45 pins at SS, worst 0.3295 ns; no
+# Liberty or SDC limit bounded its fan-out). Since the detailed route runs again anyway, the ECO
+# mends it: a frozen net with more than mend_fanout_limit loads keeps its driver for one group of
+# loads, and each other group gets a copy of a mend_buffer driven from the driver's own input, at
+# the group's centroid. The path keeps its number of stages. The mend buffers count as added cells.
+set mend_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $mend_fanout_limit || $driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {![string match BUF* $driver_master] || [$driver_inst isDoNotTouch]} {
+    error "eco: mend: net [$net getName] has [llength $loads] loads behind $driver_master, no buffer to copy"
+  }
+  set source [[$driver_inst findITerm A] getNet]
+  set groups [split_groups $loads $mend_group_size]
+  foreach group [lrange $groups 1 end] {
+    set index [llength $mend_cells]
+    set buffer [odb::dbInst_create $block [$db findMaster $mend_buffer] "$eco_prefix.mend_$index"]
+    set group_net [odb::dbNet_create $block "$eco_prefix.mend_net_$index"]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $group_net
+    # The buffer starts on the load nearest the group's centroid, in a row, since the centroid of a
+    # group on both sides of a memory lies on the memory (DPL-0036 on the first trial).
+    lassign [group_centroid $group] centre_x centre_y
+    set best {}
+    foreach iterm $group {
+      lassign [centre [$iterm getInst]] load_x load_y
+      set distance [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    $buffer setLocation [lindex $best 1] [lindex $best 2]
+    $buffer setPlacementStatus PLACED
+    lappend mend_cells $buffer
+    dict set touched [$group_net getName] $group_net
+  }
+  dict set touched [$net getName] $net
+  dict set touched [$source getName] $source
+  puts "ECO mend on [$net getName]: [llength $loads] loads behind $driver_master, [llength $groups] groups of at most $mend_group_size"
+}
+puts "ECO [llength $mend_cells] mend buffers added"
+if {[llength $mend_cells] > 0} {
+  lappend added {*}$mend_cells
+  clear_fill $mend_cells
+  legalize
+}
+
 # ROUTES OF TOUCHED NETS
 proc clear_wires {nets} {
   foreach net $nets {

@@ -21,6 +21,14 @@ set fanout_limit 16
 set fanout_buffer BUFx4f_ASAP7_75t_L
 set fanout_upper_buffer BUFx12f_ASAP7_75t_L
 
+# SLEW MEND
+# A frozen net with more loads than this is split among copies of its driver (eco/flow/eco.tcl).
+# The bank's only such net is the one of the signed-off bank's slew row (146 gates); the next
+# largest has 120 loads and meets the limit.
+set mend_fanout_limit 128
+set mend_group_size 40
+set mend_buffer BUFx12f_ASAP7_75t_L
+
 # THRESHOLD SWAP
 # Only on setup paths through the ECO's cells, before the detailed route on estimates and after it
 # on extracted parasitics.
