@@ -76,12 +76,21 @@ $(ECO_BANK_DIR)/5_1_eco.odb: $(ECO_BANK_DIR)/5_1_eco.stamp
 
 # DETAILED ROUTE, SWAP, FINISH AND VIEWS
 # The level's own route and finish scripts, run on the ECO's folder. The route takes the level's
-# route thread count.
+# route thread count. A route that stops on DRT-1231 (a pin without an access point) is run once
+# more after eco/flow/unroute.tcl has taken the wires off the nets on the pins that its log names;
+# any other failure, or a second one, stops the build.
+ECO_DRT = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/drt.tcl
 $(ECO_BANK_DIR)/5_route.stamp: $(ECO_BANK_DIR)/5_1_eco.odb FORCE
-	$(call stamp,flow/drt.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_1_eco.odb)
+	$(call stamp,flow/drt.tcl eco/flow/unroute.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_1_eco.odb)
 $(ECO_BANK_DIR)/5_route.odb: $(ECO_BANK_DIR)/5_route.stamp
-	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_1_eco.odb OUTPUT=$@.tmp \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/drt.tcl -log $(@D)/logs/5_route.log > /dev/null
+	rm -f $(@D)/5_1_eco_retry.odb $(@D)/logs/5_route_retry.log
+	if ! $(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_1_eco.odb OUTPUT=$@.tmp $(ECO_DRT) -log $(@D)/logs/5_route.log > /dev/null; then \
+	  grep -q 'DRT-1231' $(@D)/logs/5_route.log || exit 1; \
+	  echo "eco route: DRT-1231 in the first route, unrouting the named pins' nets and routing again"; \
+	  $(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_1_eco.odb ROUTE_LOG=$(@D)/logs/5_route.log \
+	    OUTPUT=$(@D)/5_1_eco_retry.odb $(OPENROAD) eco/flow/unroute.tcl -log $(@D)/logs/5_unroute.log > /dev/null || exit 1; \
+	  $(mre_bank_eco_ENV) INPUT=$(@D)/5_1_eco_retry.odb OUTPUT=$@.tmp $(ECO_DRT) -log $(@D)/logs/5_route_retry.log > /dev/null || exit 1; \
+	fi
 	mv $@.tmp $@
 
 # The swap after the route is the ECO's own, on the paths through its cells with extracted
@@ -138,11 +147,43 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/views/.linked $(BUILD)/mre_top/6_fina
 	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_gds.log > /dev/null
 	mv $@.tmp $@
 
-mre_top_eco-gds: $(ECO_TOP_DIR)/6_final.gds
+# The top's database is the same before and after the ECO. Its sign-off reads a copy in the ECO's
+# folder, since the [frozen] table must start from a database other than the one it judges.
+$(ECO_TOP_DIR)/6_final.odb: $(BUILD)/mre_top/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+mre_top_eco-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.odb
 
 # SIGN-OFF STEPS OF THE ECO
 # Run after the frozen levels' sign-off, since the ECO starts from the signed-off bank.
 ECO_SIGNOFF_STEPS := build-mre_bank_eco signoff-mre_bank_eco build-mre_top_eco signoff-mre_top_eco eco-instances
+
+# OWN CHECKS AFTER THE ECO
+# Flat timing reads the ECO'd bank's and the top's sign-off folders (FLAT_BANK, FLAT_TOP) with the
+# frozen repacker. SLVT share and scan shift read the ECO'd bank's database and netlist: the ECO
+# adds no flop, so the bank's chain list stands, and scan shift runs on a folder of links that puts
+# the ECO'd bank in the frozen bank's place.
+# (mk/signoff.mk, read after this file, defines STA_FLAT and ODB_TCL; the commands expand them late.)
+ECO_FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+ECO_SIGNOFF_STEPS += $(addprefix flat-eco-,$(ECO_FLAT_RUNS)) vt-share-eco scan-mre_bank_eco scan-mre_top_eco
+$(foreach run,$(ECO_FLAT_RUNS),$(eval step_command_flat-eco-$(run) = FLAT_BANK=mre_bank_eco FLAT_TOP=mre_top_eco \
+  MODE=$(word 1,$(subst -, ,$(run))) CORNER=$(word 2,$(subst -, ,$(run))) OUTPUT_DIR=$(BUILD)/flat_timing_eco \
+  $$(STA_FLAT) scripts/flat_timing.tcl))
+step_command_vt-share-eco = BUILD_ROOT=$(BUILD) BANK_DB=$(ECO_BANK_DIR)/6_final.odb $(ODB_TCL) scripts/vt_share.tcl
+ECO_SCAN_ROOT := $(CURDIR)/$(BUILD)/eco/scan_root
+define eco_scan_root
+rm -rf $(ECO_SCAN_ROOT) && mkdir -p $(ECO_SCAN_ROOT)/mre_bank && \
+  ln -s $(CURDIR)/$(ECO_BANK_DIR)/6_final.v $(ECO_SCAN_ROOT)/mre_bank/6_final.v && \
+  ln -s $(CURDIR)/$(FROZEN_BANK)/scan_chains.txt $(ECO_SCAN_ROOT)/mre_bank/scan_chains.txt && \
+  ln -s $(CURDIR)/$(BUILD)/mre_repacker $(ECO_SCAN_ROOT)/mre_repacker && \
+  ln -s $(CURDIR)/$(BUILD)/mre_top $(ECO_SCAN_ROOT)/mre_top
+endef
+step_command_scan-mre_bank_eco = $(eco_scan_root) && BUILD_ROOT=$(ECO_SCAN_ROOT) scripts/scan_shift.sh mre_bank \
+  $(CURDIR)/$(BUILD)/scan/mre_bank_eco
+step_command_scan-mre_top_eco = $(eco_scan_root) && BUILD_ROOT=$(ECO_SCAN_ROOT) scripts/scan_shift.sh mre_top \
+  $(CURDIR)/$(BUILD)/scan/mre_top_eco
 step_command_build-mre_bank_eco = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) mre_bank_eco-views
 step_command_signoff-mre_bank_eco = signoff run signoff/mre_bank_eco.toml
 step_command_build-mre_top_eco = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) mre_top_eco-gds

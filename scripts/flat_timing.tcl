@@ -60,9 +60,19 @@ foreach file [corner_libraries $corner] {
 }
 
 # NETLISTS
+# Each level's sign-off folder is named after its configuration. After the late change the bank's
+# is mre_bank_eco and the top's mre_top_eco (FLAT_BANK and FLAT_TOP), with the same module names.
 set levels {mre_bank mre_repacker mre_top}
+set run_of [dict create mre_bank mre_bank mre_repacker mre_repacker mre_top mre_top]
+if {[info exists ::env(FLAT_BANK)]} {
+  dict set run_of mre_bank $::env(FLAT_BANK)
+}
+if {[info exists ::env(FLAT_TOP)]} {
+  dict set run_of mre_top $::env(FLAT_TOP)
+}
+note "sign-off folders: [join [lmap level $levels {dict get $run_of $level}] {, }] under $signoff_root"
 foreach level $levels {
-  set netlist $signoff_root/$level/layout/final.v
+  set netlist $signoff_root/[dict get $run_of $level]/layout/final.v
   if {![file readable $netlist]} {
     fail "netlist $netlist is missing"
     continue
@@ -103,10 +113,10 @@ if {$instance_names ne {u_bank0 u_bank1 u_bank2 u_bank3 u_repacker}} {
 # PARASITICS
 # The SPEF is read once before the constraints, so the reference registers of the port budgets are
 # chosen on real loads, and again after them, because set_load in the SDC is timed wrongly until then.
-set spef_files [list [list "" $signoff_root/mre_top/parasitics/$spef_corner.spef]]
+set spef_files [list [list "" $signoff_root/[dict get $run_of mre_top]/parasitics/$spef_corner.spef]]
 foreach entry $partitions {
   lassign $entry inst reference
-  lappend spef_files [list $inst $signoff_root/$reference/parasitics/$spef_corner.spef]
+  lappend spef_files [list $inst $signoff_root/[dict get $run_of $reference]/parasitics/$spef_corner.spef]
 }
 set spef_found {}
 foreach entry $spef_files {

@@ -4,10 +4,11 @@ design = "designs/mre_top_eco.json"
 # TOP ON THE ECO'D BANK
 # The ECO keeps the bank's outline, pins and pin order, and make checks that its abstract equals
 # the frozen one, so the top's signed-off database stands unchanged. The top is timed again on the
-# ECO'd bank's Liberty, and its GDS is streamed again with the ECO'd bank's layout.
+# ECO'd bank's Liberty, and its GDS is streamed again with the ECO'd bank's layout. The database
+# judged is a copy of the top's in the ECO's folder (mk/eco.mk), as [frozen] starts from the top's.
 [files]
 synth = "build/mre_top/1_synth.v"
-odb = "build/mre_top/6_final.odb"
+odb = "build/mre_top_eco/6_final.odb"
 gds = "build/mre_top_eco/6_final.gds"
 
 [frozen]
