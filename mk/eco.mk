@@ -147,14 +147,16 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/views/.linked $(BUILD)/mre_top/6_fina
 	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_gds.log > /dev/null
 	mv $@.tmp $@
 
-# The top's database is the same before and after the ECO. Its sign-off reads a copy in the ECO's
-# folder, since the [frozen] table must start from a database other than the one it judges.
-$(ECO_TOP_DIR)/6_final.odb: $(BUILD)/mre_top/6_final.odb
+# The top's database, netlist, parasitics and scan chains are the same before and after the ECO.
+# Copies stand in the ECO's folder for its sign-off, which names the database there, and for the
+# hand-off views.
+ECO_TOP_COPIES := 6_final.odb 6_final.v 6_final.spef scan_chains.txt
+$(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_COPIES)): $(ECO_TOP_DIR)/%: $(BUILD)/mre_top/%
 	@mkdir -p $(@D)
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-mre_top_eco-gds: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.odb
+mre_top_eco-gds: $(ECO_TOP_DIR)/6_final.gds $(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_COPIES))
 
 # SIGN-OFF STEPS OF THE ECO
 # Run after the frozen levels' sign-off, since the ECO starts from the signed-off bank.
