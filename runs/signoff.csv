@@ -33,6 +33,41 @@ mre_bank,setup_slack_ns,0.005514
 mre_bank,synth_cells,40548
 mre_bank,timed_endpoints,19616
 mre_bank,wire_length_um,362095
+mre_bank_eco,bench_ba_merges_per_kcycle,500
+mre_bank_eco,bench_bank0_extract_per_kcycle,888
+mre_bank_eco,bench_bank1_extract_per_kcycle,888
+mre_bank_eco,bench_bank2_extract_per_kcycle,888
+mre_bank_eco,bench_bank3_extract_per_kcycle,888
+mre_bank_eco,bench_descriptors_budget_per_kcycle,571
+mre_bank_eco,bench_descriptors_per_kcycle,1000
+mre_bank_eco,bench_engine_ba_per_kcycle,1000
+mre_bank_eco,bench_first_copy_latency_cycles,10
+mre_bank_eco,bench_first_copy_request_gap_cycles,7
+mre_bank_eco,bench_low_ids_ba_merges_per_kcycle,500
+mre_bank_eco,bench_low_ids_bank0_extract_per_kcycle,888
+mre_bank_eco,bench_low_ids_bank1_extract_per_kcycle,888
+mre_bank_eco,bench_low_ids_bank2_extract_per_kcycle,888
+mre_bank_eco,bench_low_ids_bank3_extract_per_kcycle,888
+mre_bank_eco,bench_low_ids_descriptors_budget_per_kcycle,571
+mre_bank_eco,bench_low_ids_descriptors_per_kcycle,1000
+mre_bank_eco,bench_low_ids_engine_ba_per_kcycle,1000
+mre_bank_eco,bench_low_ids_first_copy_latency_cycles,10
+mre_bank_eco,bench_low_ids_first_copy_request_gap_cycles,7
+mre_bank_eco,bench_low_ids_queue_intake_per_kcycle,4000
+mre_bank_eco,bench_queue_intake_per_kcycle,4000
+mre_bank_eco,cell_area_um2,5858.46
+mre_bank_eco,core_area_um2,12540.2
+mre_bank_eco,die_area_um2,13034.3
+mre_bank_eco,eco_changed_pct,0.731209
+mre_bank_eco,excepted_endpoints,0
+mre_bank_eco,exceptions,2
+mre_bank_eco,hold_slack_ns,0.005275
+mre_bank_eco,period_ns,1.0416
+mre_bank_eco,power_mw,28.9061
+mre_bank_eco,setup_slack_ns,0.005619
+mre_bank_eco,synth_cells,40665
+mre_bank_eco,timed_endpoints,19616
+mre_bank_eco,wire_length_um,363632
 mre_repacker,bench_ba_merges_per_kcycle,500
 mre_repacker,bench_bank0_extract_per_kcycle,888
 mre_repacker,bench_bank1_extract_per_kcycle,888
@@ -74,19 +109,66 @@ mre_top,bench_bank2_extract_per_kcycle,888
 mre_top,bench_bank3_extract_per_kcycle,888
 mre_top,bench_descriptors_budget_per_kcycle,571
 mre_top,bench_descriptors_per_kcycle,1000
+mre_top,bench_engine_ba_per_kcycle,1000
 mre_top,bench_first_copy_latency_cycles,10
 mre_top,bench_first_copy_request_gap_cycles,7
+mre_top,bench_low_ids_ba_merges_per_kcycle,500
+mre_top,bench_low_ids_bank0_extract_per_kcycle,888
+mre_top,bench_low_ids_bank1_extract_per_kcycle,888
+mre_top,bench_low_ids_bank2_extract_per_kcycle,888
+mre_top,bench_low_ids_bank3_extract_per_kcycle,888
+mre_top,bench_low_ids_descriptors_budget_per_kcycle,571
+mre_top,bench_low_ids_descriptors_per_kcycle,1000
+mre_top,bench_low_ids_engine_ba_per_kcycle,1000
+mre_top,bench_low_ids_first_copy_latency_cycles,10
+mre_top,bench_low_ids_first_copy_request_gap_cycles,7
+mre_top,bench_low_ids_queue_intake_per_kcycle,4000
 mre_top,bench_queue_intake_per_kcycle,4000
-mre_top,cell_area_um2,2977.09
+mre_top,cell_area_um2,3017.87
 mre_top,core_area_um2,91964.1
 mre_top,die_area_um2,94682.8
 mre_top,excepted_endpoints,312
 mre_top,exceptions,8
-mre_top,hold_slack_ns,-0.000994
+mre_top,hold_slack_ns,0.00336
 mre_top,max_delays_ns,1
 mre_top,period_ns,1.0416
-mre_top,power_mw,158.81
-mre_top,setup_slack_ns,-0.009275
+mre_top,power_mw,158.763
+mre_top,setup_slack_ns,0.012672
 mre_top,synth_cells,14144
 mre_top,timed_endpoints,20072
-mre_top,wire_length_um,384353
+mre_top,wire_length_um,386253
+mre_top_eco,bench_ba_merges_per_kcycle,500
+mre_top_eco,bench_bank0_extract_per_kcycle,888
+mre_top_eco,bench_bank1_extract_per_kcycle,888
+mre_top_eco,bench_bank2_extract_per_kcycle,888
+mre_top_eco,bench_bank3_extract_per_kcycle,888
+mre_top_eco,bench_descriptors_budget_per_kcycle,571
+mre_top_eco,bench_descriptors_per_kcycle,1000
+mre_top_eco,bench_engine_ba_per_kcycle,1000
+mre_top_eco,bench_first_copy_latency_cycles,10
+mre_top_eco,bench_first_copy_request_gap_cycles,7
+mre_top_eco,bench_low_ids_ba_merges_per_kcycle,500
+mre_top_eco,bench_low_ids_bank0_extract_per_kcycle,888
+mre_top_eco,bench_low_ids_bank1_extract_per_kcycle,888
+mre_top_eco,bench_low_ids_bank2_extract_per_kcycle,888
+mre_top_eco,bench_low_ids_bank3_extract_per_kcycle,888
+mre_top_eco,bench_low_ids_descriptors_budget_per_kcycle,571
+mre_top_eco,bench_low_ids_descriptors_per_kcycle,1000
+mre_top_eco,bench_low_ids_engine_ba_per_kcycle,1000
+mre_top_eco,bench_low_ids_first_copy_latency_cycles,10
+mre_top_eco,bench_low_ids_first_copy_request_gap_cycles,7
+mre_top_eco,bench_low_ids_queue_intake_per_kcycle,4000
+mre_top_eco,bench_queue_intake_per_kcycle,4000
+mre_top_eco,cell_area_um2,3017.87
+mre_top_eco,core_area_um2,91964.1
+mre_top_eco,die_area_um2,94682.8
+mre_top_eco,excepted_endpoints,312
+mre_top_eco,exceptions,8
+mre_top_eco,hold_slack_ns,0.00336
+mre_top_eco,max_delays_ns,1
+mre_top_eco,period_ns,1.0416
+mre_top_eco,power_mw,158.856
+mre_top_eco,setup_slack_ns,0.012672
+mre_top_eco,synth_cells,14144
+mre_top_eco,timed_endpoints,20072
+mre_top_eco,wire_length_um,386253
