@@ -505,8 +505,51 @@ are selected with ``+test=NAME``.
        one net on which a BUFx24 drives 146 gates of the block-ack entries. Neither Liberty nor the
        SDC limits fanout, so the flow's repair never split the net.
      - moderate
-     - Open: the flow mode is to set a fanout limit, so that repair splits such nets, when the bank
-       is next built.
+     - Mended on the routed bank by the ECO stage, whose detailed route runs anyway: a frozen net
+       with more than 128 loads keeps its driver for one group of at most 40 loads, and each other
+       group gets a BUFx12f driven from the driver's own input, on the load nearest the group's
+       centroid (3 buffers on bank-16). The bank's own flow is unchanged, so that make still
+       rebuilds the bank of record.
+     - ECO stage on bank-16 (run bank-eco-3, ``runs/eco.rst``)
+   * - L26
+     - Found in the ECO trial bank-eco-2 on bank-15: the detailed route of the patched database
+       stopped in its last pass on DRT-1231, no access point at ``u_ba_buffer.entry[150]_reg/D``, a
+       register that the ECO does not touch.
+     - moderate
+     - The ECO's route stage runs the route once more when the first stops on DRT-1231, after
+       ``eco/flow/unroute.tcl`` has taken the wires off every net on the cells that the log names.
+     - run bank-eco-3 (``runs/eco.rst``)
+   * - L27
+     - Found in the top's route stage on bank-16's views (run top-9, three times): a segmentation
+       fault in ``repair_timing``, in the global router's incremental pin access update
+       (``drt::FlexGCWorker::Impl::initDesign`` under ``FlexPA::updateDirtyInsts``, called from
+       ``Resizer::journalRestore``).
+     - moderate
+     - The route stage computes pin access ahead of the global route at the partitions only; at the
+       top the global router then keeps no pin access to update. The detailed route computes its own.
+     - run top-9 (``runs/route.rst``)
+   * - L28
+     - Found in sign-off of every level (bank-16, bank-eco-3, repacker-10, top-9): each V1 corner
+       spacing (V1.S.2) is a routed VIA12 within 23 nm of a V1 inside a cell's own layout, such as an
+       SDFHx4's. The abstracts carry those V1 shapes as obstructions, but the router's rules have no
+       corner rule, and the ECO's reroute of the bank chose the same via again.
+     - moderate
+     - Open: a stage that finds such vias after the route and routes their nets again around an
+       obstruction, or a route that sees the rule.
+     - none yet; listed in ``signoff/pending``
+   * - L29
+     - Found in flat timing of top-9 with bank-16 and repacker-10: the skew of ``clk`` at SS is
+       103.6 ps against 100 ps (top-8: 89.2 ps), from the top's earliest sinks (``setup_valid[2]_reg``,
+       424.1 ps) to the repacker's latest (527.7 ps).
+     - moderate
+     - Open: the top's tree is to be balanced to the partitions' latency again.
+     - none yet; listed as ``flat_timing`` in ``signoff/pending``
+   * - L30
+     - Found in sign-off of top-9: 3 pins over the slew limit (worst 0.441 ns), each at the end of a
+       long top wire around the repacker, which the route stage repaired to 250 ps on global-route
+       estimates.
+     - moderate
+     - Open: buffers on those wires by a scripted stage on the routed top, with a detailed route.
      - none yet; listed in ``signoff/pending``
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)

@@ -300,7 +300,15 @@ failed copies still in flight. After the change only the bits that overlap the w
   each of the 256 mask bits.
 * The bank is one hardened block, so all four instances (``u_bank0`` to ``u_bank3``) take the change.
   Outline, pins, macro placement and targets are unchanged.
-* The change may touch at most 3% of the bank's instances.
+* The change may touch at most 3% of the bank's instances. It touched 0.73% (below).
+* The ECO stage (``make mre_bank_eco-views``) works on the routed bank: it adds the 256 AND-OR cells
+  beside their mask bits and a buffer tree for their shared select, and also mends the one net of the
+  signed-off bank that broke the slew limit (146 loads, split among three more buffers). Every
+  frozen cell stays where it was; the whole bank is routed again in detail, and cells on the changed
+  paths take faster threshold flavours of the same footprint.
+* Sign-off before and after: bank-16 reads OPEN with one DRC marker and 45 slew pins on that net;
+  the ECO'd bank reads OPEN with the same one DRC marker, a V1 corner spacing at (95.08, 2.10) um
+  between a routed via and a V1 inside a scan flop's layout. Neither is signed off.
 * The RTL change, the bench's reference model and its directed cases are patches on the frozen sources,
   so the frozen sources still rebuild the signed-off database.
 
@@ -326,13 +334,14 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - repacker-10
      - 
    * - ``mre_top/``
-     - top-8
-     - built on bank-15's and repacker-10's final views. Bank-16 has the same pins, and its abstract
-       differs from bank-15's only in the obstruction outlines, by up to 0.19 um. The top is to be
-       built again on bank-16's views.
-   * - ``mre_bank_eco/``, ``mre_top_eco/``
-     - not built
-     - 
+     - top-9
+     - built on bank-16's and repacker-10's final views
+   * - ``mre_bank_eco/``
+     - bank-eco-3
+     - the late change on bank-16; its abstract equals bank-16's byte for byte
+   * - ``mre_top_eco/``
+     - top-9 on bank-eco-3
+     - top-9's database, its GDS streamed with the ECO'd bank's layout
 
 .. list-table:: Figures before and after the ECO
    :header-rows: 1
@@ -343,53 +352,55 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - after the ECO
    * - top setup at SS and hold at FF, both modes
      - 0 ps or more
-     - setup passes, hold -0.015 ps at one scan path (top-8, on bank-15's views)
-     - 
+     - +12.7 ps, +3.4 ps (top-9)
+     - +12.7 ps, +3.4 ps (top-9 on bank-eco-3)
    * - bank setup at SS and hold at FF
      - 0 ps or more
      - +5.5 ps, +6.7 ps (bank-16)
-     - 
+     - +5.6 ps, +5.3 ps (bank-eco-3)
    * - repacker setup at SS, output budgets
      - 0 ps or more
      - setup passes, outputs -7.3 ps at 2 of 228 (repacker-10)
-     - 
+     - unchanged
    * - flat setup at SS and hold at FF
      - 0 ps or more
-     - +5.4 ps, -0.01 ps at one top scan path (top-8 with bank-16 and repacker-10)
-     - 
+     - +5.4 ps, +6.7 ps (top-9 with bank-16 and repacker-10)
+     - +5.4 ps, +5.3 ps (top-9 with bank-eco-3 and repacker-10)
    * - flat insertion delay of ``clk`` at SS and FF
      - at most 595 ps
-     - 504.6 ps, 316.7 ps (top-8 with bank-16 and repacker-10)
-     - 
+     - 527.7 ps, 334.4 ps (top-9 with bank-16 and repacker-10)
+     - 527.7 ps, 334.4 ps (the same)
    * - flat skew of ``clk`` at SS and FF
      - at most 100 ps
-     - 89.2 ps, 59.9 ps (top-8 with bank-16 and repacker-10)
-     - 
+     - 103.6 ps (a miss), 78.1 ps (top-9 with bank-16 and repacker-10)
+     - 103.6 ps (a miss), 78.1 ps (the same)
    * - static IR drop in the top's grid, VDD and VSS
      - at most 2.2%
-     - 0.97% at ``u_bank0``, 1.45% at ``u_bank2`` (top-8 with bank-16's power)
-     - 
+     - 0.97% at ``u_bank0``, 2.15% at a spine clock buffer (top-9)
+     - 0.97% at ``u_bank0``, 2.15% at the same buffer (top-9 on bank-eco-3)
    * - static IR drop in a partition
      - at most 0.8%
      - bank 0.44% (bank-16), repacker 0.23% and 0.22% (repacker-10)
-     - 
+     - bank 0.39% VDD, 0.44% VSS (bank-eco-3)
    * - power of the sustained workload
      - 
-     - bank 28.9 mW (bank-16), repacker 26.2 mW (repacker-10), top's own cells not measured
-     - 
+     - bank 28.9 mW (bank-16), repacker 26.2 mW (repacker-10), engine 158.8 mW (top-9)
+     - bank 28.9 mW (bank-eco-3), engine 158.9 mW (top-9 on bank-eco-3)
    * - detailed-route violations and LVS shorts
      - none
-     - top 0 and 0 (top-8), bank 0 and 0 (bank-16), repacker 2 and 1 (repacker-10)
-     - 
+     - top 0 and 0 (top-9), bank 0 and 0 (bank-16), repacker 2 and 1 (repacker-10)
+     - bank 0 and 0 (bank-eco-3), top 0 and 0 (top-9 on bank-eco-3)
    * - scan chains, flops and polarity
      - every chain shifts
-     - chains 0, 2, 4 and 6: 3,986, not inverted. Chains 1, 3 and 5: 3,987, inverted. Chain 7: 190,
-       not inverted (scan shift simulation of top-8 with bank-15 and repacker-10)
-     - 
+     - chains 0 to 6: 3,987 each, inverted. Chain 7: 190, not inverted (scan shift simulation of
+       top-9 with bank-16 and repacker-10)
+     - the same chains pass on top-9 with bank-eco-3's netlist (the ECO adds no flop)
    * - bank instances changed by the ECO
      - at most 3%
      - 
-     - not measured. The RTL change adds 256 cells to ``mre_bank_align``.
+     - 354 of 48,413 (0.73%): 276 added (256 gates, 17 select-tree buffers, 3 slew-mend buffers), 78
+       resized, none removed; fill and taps left out (``scripts/eco_instances.tcl`` on bank-eco-3's
+       sign-off)
    * - bank function on the RTL (bench, line and branch coverage, mutants)
      - every run passes, 90% of lines and branches, 85% of mutants and 70% in control
      - 

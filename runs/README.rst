@@ -490,14 +490,23 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 
    * - top-9
-     - top, same flow, on bank-16's final views
-     - 4_cts; the global route stage stopped twice on a segmentation fault
-     - -14.3 (tree)
-     - -0.01
-     - +20.0
+     - top, same flow, on bank-16's final views; no pin access ahead of the global route (L27)
+     - 6_final, signoff (func, SS and FF)
+     - +12.7
+     - 0.00
+     - +3.4
+     - 0
+     - 0
+     - 69,178
+   * - bank-eco-3
+     - ECO on bank-16: select tree, slew mend (L25), swap one cell at a time (``eco.rst``)
+     - 6_final, signoff (func, SS and FF); 354 changed cells, 0.73%
+     - +5.6
+     - 0.00
+     - +5.3
      - 
-     - 
-     - 
+     - 0
+     - 9,247
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -166,3 +166,32 @@ cell has no connection, and the script fails on the difference and exits 1::
     FAIL cells added: sign-off counts 0 and the databases show 1 logic cells
 
 The same run shows that the sign-off's figures leave the 45,749 fill and decap cells out.
+
+Flat timing after the ECO (``scripts/flat_timing.tcl`` with ``FLAT_BANK`` and ``FLAT_TOP``)
+===========================================================================================
+
+The script takes each level's sign-off folder by name, so that the run after the ECO reads the
+ECO'd bank's (``mre_bank_eco``) and the top's on it (``mre_top_eco``). Named after a folder that
+does not exist, it fails on every file it misses and exits 1 (``FLAT_BANK=mre_bank_missing``,
+func, slow, on this pass's build)::
+
+    FLAT sign-off folders: mre_bank_missing, mre_repacker, mre_top under build/signoff
+    FLAT FAIL netlist build/signoff/mre_bank_missing/layout/final.v is missing
+    FLAT FAIL 4 instances have no Liberty cell or netlist
+    FLAT FAIL SPEF build/signoff/mre_bank_missing/parasitics/SS.spef for u_bank0 is missing
+    FLAT FLAT TIMING FAIL func slow: 7 failed
+
+Route retry of the ECO (``eco/flow/unroute.tcl``)
+=================================================
+
+The retry must never route again unchanged. Given a log with no DRT-1231 line it stops and exits
+1::
+
+    Error: unroute.tcl, 25 unroute: /tmp/route_ok.log names no pin under DRT-1231
+
+Given the two DRT-1231 lines of the stopped route of run bank-eco-2, on bank-eco-3's inserted
+database, it takes the wires off that pin's net (the first version took the pin's name without the
+log's escapes and stopped with ``no instance for pin``; it now tries both forms)::
+
+    unroute: wires of _04342_ taken off (pin u_ba_buffer.entry\[150\]_reg/D)
+    unroute: 1 pins named, wires of 1 nets taken off

@@ -198,23 +198,118 @@ has no final database, and ``scripts/eco_instances.tcl`` on that partial report 
 
     Error: eco_instances.tcl, 41 eco_instances: .../so_eco/report.json has no figure cells_added
 
+ECO on bank-16 (bank-eco-3)
+===========================
+
+Bank-16 is the bank of record (RTL 0348264, flow faf78cc). Its own sign-off reads OPEN with one
+DRC marker and 45 slew pins on one net, which a BUFx24 drives to 146 gates (review row L25). The
+stage was run on it with three additions, each from a run of this record.
+
+* Slew mend (row L25). The ECO's detailed route runs over the whole die anyway, so the stage also
+  mends that net: a frozen net with more than 128 loads keeps its driver for one group of at most
+  40 loads, and each other group gets a BUFx12f driven from the driver's own input. The first
+  attempt started each buffer at its group's centroid, which lay on a memory, and the legalizer
+  stopped (``DPL-0036`` at ``u_merge.u_align_eco.mend_0``); the buffers now start on the load
+  nearest the centroid. The mend buffers count as added cells.
+* Route retry (row L26). When the route stops on DRT-1231, ``eco/flow/unroute.tcl`` takes the wires
+  off every net on the cells that the log names and the route runs once more. It was not needed on
+  bank-16.
+* Threshold swap one cell at a time. The first swap after the route exchanged every driver on every
+  path through the ECO within 10 ps: 1,561 cells for 220 endpoints, which with the 277 cells of the
+  insertion would have been 3.8% of the bank. The swap now mends each failing endpoint, worst first,
+  by exchanging the driver with the largest stage delay on its current worst path and timing it
+  again, until the path meets the margin.
+
+The stage's lines (``make mre_bank_eco-views``)::
+
+    ECO 256 cells added, 512 outputs cut, 0 passed through
+    ECO fan-out tree on u_merge.ahead: 256 loads, 2 levels, at most 16 loads a buffer
+    ECO 17 fan-out buffers added
+    ECO mend on net12297: 146 loads behind BUFx24_ASAP7_75t_L, 4 groups of at most 40
+    ECO 3 mend buffers added
+    ECO repair added 0 cells and resized 1 frozen cells
+    (global route)  worst slack max 10.6, min -18.0 (frozen inputs of u_wstate.u_macro)
+    ROUTE violations 0                       (8 passes, 32 minutes at 8 threads, after 4.5 of pin access)
+    (extracted)     worst slack max -68.4, tns -3238.0
+    SWAP pass 1: 220 paths through the ECO within 10 ps, 80 cells swapped
+    SWAP 77 cells faster
+    (extracted)     worst slack max -1.1, tns -1.3 (fc_data[58] against the flow's output budget,
+                    20 ps tighter than sign-off's)
+
+The route loses about 60 ps against the global-route estimate on the ECO's paths, as the bank's
+own route does (bank-16: -10.2 ps at global route, -64.6 ps extracted before its swap). The worst
+extracted path runs from ``a2_sn_last[2]_reg`` through the frozen window compare of
+``u_merge.u_align`` (two BUFx2 with 11 and 12 loads and an OR2x2 with 10, slews of 116 to 174 ps)
+into the ECO's AO21 and on to ``a3_failed[147]_reg``; the swap took those frozen drivers to faster
+flavours first. The abstract of the ECO'd bank equals the frozen one byte for byte (``cmp``), so
+the top's database stands.
+
+Sign-off of bank-eco-3 (``signoff run signoff/mre_bank_eco.toml -j 4``)::
+
+    PASS  frozen       6 of 6 items passed (ports, pins, pin order, outline, placement, clock tree)
+    PASS  lvs, equiv, routing, electrical, slack, bench (15 of 15), coverage, mutants, gatesim,
+          power (28.9 mW), ir, goals (eco_changed_pct 0.73, limit 3)
+    FAIL  drc          fail rule/V1.S.2: 1 ... at (95.08, 2.10) in mre_bank
+    ERROR record       runs/signoff.csv has no row for mre_bank_eco: run once with --record
+    SIGNOFF FAIL mre_bank_eco (not signed off): 28 passed; failed: drc, record
+    figures: setup_slack_ns=0.005619 hold_slack_ns=0.005275 power_mw=28.906 eco_changed_pct=0.73121
+
+The slew pins of bank-16 are gone (electrical 13 of 13), and setup and hold stand where bank-16's
+did (+5.5 and +6.7 ps). The one DRC marker is bank-16's own, at the same coordinates: a routed
+VIA12 at (95.076, 2.106) um whose corner lies 18 nm from a V1 inside the layout of an
+SDFHx4_ASAP7_75t_SL (the deck wants 23 nm between V1 corners with an M2 end cap). The flop's
+abstract carries that V1 as an obstruction, but the router's rules do not hold the corner rule, and
+the reroute of the whole die chose the same access again. ``record`` needs a run with
+``--record``, which was made next from the same files and with the DRC marker listed in
+``signoff/pending`` (``signoff run signoff/mre_bank_eco.toml -j 4 --record``)::
+
+    SIGNOFF OPEN mre_bank_eco (not signed off): 28 passed; open: drc
+
+Change list: 276 added cells (256 gates, 17 tree buffers, 3 mend buffers), 1 frozen cell resized by
+repair and 77 by the swap after the route, nothing removed: 354 cells, 0.73% of bank-16's 48,413
+placed cells. ``scripts/eco_instances.tcl`` reads the [frozen] figures of the sign-off run:
+
+    kind            added    removed    resized
+    logic             276          0         78
+    fill              184        321        564
+    sign-off          276          0         78
+    frozen cells moved 0
+    ECO instances 354 (added, removed and resized cells, fill and taps left out) of 48413 in the
+    signed-off bank: 0.73%, limit 3.0% (1452)
+    PASS
+
+(The sign-off counts 78 resized cells where the stage's lists hold 1 and 77: one cell that repair
+resized was also swapped.)
+
+Top on the ECO'd bank
+=====================
+
+The ECO leaves the bank's abstract equal to bank-16's byte for byte, which make checks before the
+top's GDS is streamed again with the ECO'd bank's layout (``make mre_top_eco-gds``). The top's
+database is top-9's, copied into ``build/mre_top_eco``. ``signoff run signoff/mre_top_eco.toml -j 4
+--record``, with the ECO'd bank's Liberty at each corner and its whole run for power::
+
+    SIGNOFF OPEN mre_top_eco (not signed off): 26 passed; open: frozen, drc, electrical, levels
+    slack       setup +12.7 ps at SS, hold +3.4 ps at FF, both modes (as top-9 on bank-16)
+    lvs, routing, macros, equiv, rtl, bench (16 of 16), coverage, mutants, gatesim pass
+    power       158.86 mW; ir 0.97% VDD, 2.15% VSS
+    frozen      error run: frozen.start is the final layout itself
+    drc, electrical, levels  top-9's 30 V1 corner spacings and 3 slew pins, the partitions' runs
+
+The tool will not judge a [frozen] table whose start has the content of the layout it judges, and
+the late change leaves the top's database unchanged by design. That item is listed with a
+``tool:`` reason, and make's comparison of the abstracts stands in for it. The first attempt named
+the top's own database in [files] and stopped the same way; the copy did not change that, since
+the tool compares content.
+
 Not done or not checked
 =======================
 
-* The route of the ECO must run again. The known remedy for DRT-1231 after an ECO is to destroy
-  the wires of the nets on the pins that the router names and route again. The stage does not do
-  this yet, and whether the error comes back on another bank is not known.
-* Post-route timing of the select tree is unmeasured. At global route the ECO's paths have 80.5 ps
-  of slack. The chain of bank-eco-1 read -6.6 ps there and -96.4 ps at sign-off, and a loss of
-  those 90 ps would leave about -9 ps for the swap after the route. Part of that loss was the
-  chain's long wires, which the tree does not have.
-* The swap after the route has not run on an ECO. As a check of the script alone it ran on
-  bank-15's signed-off database with a change list naming ``u_ba_buffer.entry[544]_reg``: the SPEF
-  read back annotated every net (no STA-1650), the worst slack read -55.4 ps as in the level's own
-  swap, and it found the one path through that cell within 10 ps and swapped none of its drivers.
-  Its swapping branch is therefore untried on this script, though it repeats the level's.
-* The [frozen] table keeps every placed cell. On a bank whose repair left the buffer between the
-  two changed outputs, the stage sweeps that buffer, and frozen placement will then fail until the
-  buffer is listed under ``except`` with its reason.
-* The top on the ECO'd bank, the function groups beyond design and bench, and ``make signoff`` were
-  not run.
+* The DRC marker above stays. A fix needs either a route that sees the corner rule, or a stage that
+  finds each routed VIA12 within 23 nm of a cell's own V1 corner and routes that net again around
+  an obstruction. Neither exists yet, and the deck runs on 36 of the bank's 140 windows, so others
+  may hold the same pattern.
+* The route retry on DRT-1231 has not been exercised: bank-16's ECO routed without it.
+* The top on the ECO'd bank is the top's own database (top-9) with the ECO'd bank's GDS and Liberty.
+  Its [frozen] table cannot be judged by the tool when the database has not changed (pending row
+  ``mre_top_eco:frozen``).

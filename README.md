@@ -7,46 +7,47 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-8): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-9): four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off.** This pass rebuilt the bank on the RTL of record (commit 0348264) as run
-bank-16, with a half-density band in front of its block-ack pins. It routes with no violation, and
-its whole `signoff run` reads OPEN, with one DRC marker and 45 slew pins on a single high-fanout
-net left and listed (setup +5.5 ps, hold +6.7 ps, IR 0.44%). The top was rebuilt as top-8, with
-its own straps kept off the partitions' edges and a denser M8/M9 mesh. It routes with no violation
-and its LVS is clean, and with bank-16's power its IR drop is 0.97% on VDD and 1.45% on VSS against
-2.2% (top-6: 2.31% and 2.79%). It still stands on bank-15's views, one scan hold path misses by
-0.015 ps and 5 pins break the slew limit. The top on bank-16's views (top-9) stopped twice with a
-crash in its global route stage. The repacker's whole run (repacker-10) reads OPEN, with one VDD
-short, two DRC markers and two outputs 7.3 ps late listed. Flat timing passes setup, insertion
-delay and skew, and misses hold by 0.01 ps at the same top path. The late change's stage on the
-routed bank has landed and builds a balanced tree for its select, but it has not been run on
-bank-16, so no ECO'd bank is signed off. Open items stand in `signoff/pending` and below, and the
-run records are in `runs/route.rst`.
+**Status: not signed off; release 1.0 not made.** This pass ran the late change on the bank of
+record and built the top on that bank's views. The ECO'd bank (run bank-eco-3, on bank-16) passes
+every check of its `signoff run` but one: setup +5.6 ps, hold +5.3 ps, LVS, routing, the [frozen]
+table (ports, pins, pin order, outline, placement, clock tree), slew (the ECO also mends bank-16's
+one 146-load net), power, IR and the patched bank's bench, coverage and mutants, with 354 changed
+cells (0.73% of the bank, limit 3%). It reads OPEN on one V1 corner spacing in DRC, the same via as
+in bank-16. The top on bank-16's views (top-9) routes clean and reads OPEN: setup +12.7 ps, hold
++3.4 ps, LVS clean, IR 0.97% VDD and 2.15% VSS against 2.2%, with 3 slew pins on long top wires and
+30 V1 corner spacings listed. The top on the ECO'd bank (top-9 with bank-eco-3's GDS and Liberty) reads OPEN with the same figures (setup +12.7 ps, hold +3.4 ps, 158.9 mW, LVS and routing clean) and the same listed misses, and its [frozen] check is listed with a `tool:` reason (below). The repacker (repacker-10) is unchanged and reads OPEN with a
+VDD short, two DRC markers and two outputs 7.3 ps late. Flat timing passes setup and hold in both
+modes and the insertion delay, and misses the skew limit at SS by 3.6 ps (103.6 ps; top-8 had
+89.2). Release 1.0 needs SIGNOFF PASS at every level and a `make signoff` from a clean checkout,
+which runs its steps one after another and, by the stage times of this and the last pass, takes
+about 11 hours; neither was reached. Open items stand in `signoff/pending` and below; the records of this pass are in
+`runs/route.rst` (Eighth pass) and `runs/eco.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top setup +28.5 ps, hold -0.015 ps at one FF endpoint, against bank-15 and repacker-10 (top-8, flow a2836eb); flat across levels last run -46.3 ps setup at SS and -8.4 ps hold at FF (top-6) | runs/route.rst (Seventh pass) |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); ECO'd bank +5.6 ps, +5.3 ps (bank-eco-3, ECO stage d528a04); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top setup +12.7 ps, hold +3.4 ps on bank-16's and repacker-10's views (top-9, flow 8f8bba7); flat across levels setup +5.4 ps at SS, hold +6.7 ps at FF (top-9 with bank-16 and repacker-10) | runs/route.rst (Eighth pass), runs/eco.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
 | bank size | about 20,000 cells | 40,575 cells at the floorplan (bank-16, with `mre_bank_align` kept whole), 48,413 placed | runs/route.rst, review rows L11, L12 and L16 |
 | repacker size | about 20,000 cells | 30,247 cells | repacker-10 |
-| top logic size | about 12,000 cells | 14,184 cells | top-6 |
+| top logic size | about 12,000 cells | 14,144 cells | top-9 |
 | starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.4%, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top 0.97% VDD at u_bank0, 1.45% VSS at u_bank2 on the new mesh, with each bank at bank-16's 28.9 mW (158.8 mW in all; top-6: 2.31%, 2.79%) | signoff `--only power,ir` on top-8 with bank-16's views and runs |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | flat at SS: 504.6 ps, 89.2 ps; at FF: 316.7 ps, 59.9 ps (both pass; top-6 had a skew of 113.0 ps). Flat hold misses by 0.01 ps at FF at one top scan path; setup passes | `scripts/flat_timing.tcl` on top-8 with bank-16 and repacker-10 (runs/route.rst, Own scripts) |
-| SLVT share | at most 28% | 6.1% of 251,024 cells (bank 6.8%, repacker 5.6%, top 0.5%); every clock tree cell LVT at every level | `scripts/vt_share.tcl` on bank-16, repacker-10 and top-8 |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-16), repacker 4 chains (repacker-10), top 8 chains through the partitions (top-8 with bank-15 and repacker-10) | `scripts/scan_shift.sh` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW), ECO'd bank 0.39% VDD and 0.44% VSS (bank-eco-3); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top 0.97% VDD at u_bank0 and 2.15% VSS at a clock buffer of the spine's west end, 158.8 mW in all (top-9) | `signoff run` of each |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 527.7 ps, skew 103.6 ps (a miss: the top's earliest sinks at 424.1 ps against the repacker's latest at 527.7; top-8 had 89.2); at FF: 334.4 ps, 78.1 ps. After the ECO (bank-eco-3 in all four banks) the same: 527.7 ps and 103.6 ps at SS, 334.4 ps and 78.1 ps at FF. | `scripts/flat_timing.tcl` on top-9 with bank-16 and repacker-10, and after the ECO on bank-eco-3 |
+| SLVT share | at most 28% | 6.1% of 251,012 cells (top-9 with bank-16 and repacker-10), 6.1% of 252,116 with the ECO'd bank | `scripts/vt_share.tcl` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-16 and bank-eco-3), repacker 4 chains (repacker-10), top 8 chains through the partitions (top-9 with bank-16, and with bank-eco-3) | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | not measured by sign-off: the ECO stage has not been run on bank-16; on bank-15 its change list reads 275 cells, 0.57% (the first trial signed off 2.95%) | `scripts/eco_instances.tcl`, runs/eco.rst |
+| ECO instance count | at most 3% of the bank | 354 of 48,413 cells, 0.73%: 276 added (256 gates, 17 select-tree buffers, 3 slew-mend buffers), 78 resized, none removed, fill and taps left out | `scripts/eco_instances.tcl` on bank-eco-3's sign-off, runs/eco.rst |
 
 ## Layout of the repository
 
@@ -91,32 +92,29 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- The bank (bank-16): one V1 corner spacing in DRC beside the fc_data pins, and 45 pins over the
-  slew limit at SS (worst 0.3295 ns), all on one net that a BUFx24 drives to 146 block-ack entry
-  gates. Neither Liberty nor the SDC limits fanout, so repair never split it; a fanout limit in the
-  flow mode is the fix for the next build. Its starting utilization (55.0%) fails the frozen outline's
-  target of 54% within 1 point, because the RTL grew after the freeze.
+- DRC in every level: V1 corner spacings (V1.S.2), 1 in bank-16 and in the ECO'd bank (the same via),
+  2 in repacker-10 and 30 in top-9, each in the windows that the deck ran. Each is a routed VIA12
+  within 23 nm of a V1 inside a cell's own layout; the router's rules hold no such corner rule, so
+  the route cannot avoid it. No fix has been tried yet (`runs/route.rst`, Eighth pass).
+- The bank (bank-16, before the ECO): 45 pins over the slew limit on one net of 146 loads, mended by
+  the ECO stage (review row L25). Its starting utilization (55.0%) fails the frozen outline's target
+  of 54% within 1 point, because the RTL grew after the freeze.
 - The repacker (repacker-10): one VDD short on M3 beside the west pins (2 route markers, 1 LVS
-  short), two DRC markers, and the rq_data outputs 7.3 ps late at 2 of 228, because their registers
-  sit on the late branch of the clock gate `u_data_gate`. A mend on the routed database was tried
-  and did not land (`runs/route.rst`).
-- The top: top-8 routes clean on bank-15's and repacker-10's views, and its LVS and macros checks
-  pass. 5 pins break the slew limit (worst 0.424 ns), one scan path in the descriptor stage misses
-  hold by 0.015 ps at FF, and DRC finds 23 V1 corner spacings in the windows it ran. Its whole run
-  gave the banks no power (bank-15's run with a power figure was a partial one); power and IR run
-  again with bank-16's views and power read 0.97% VDD and 1.45% VSS on the new mesh. The top must
-  be built on bank-16's views; that build (top-9) stopped twice with a segmentation fault in its
-  global route stage, after the route and before the timing report, which is not yet diagnosed.
-- Flat timing on top-8 with bank-16 and repacker-10 passes setup, insertion delay and skew at SS
-  and FF, and misses hold by 0.01 ps at FF at the top's descriptor scan path above.
-- The late change: specified, with RTL, bench and model patches in `eco/`; the patched bank's
-  function passes (`runs/eco_function.rst`). The ECO stage on the routed bank (`make
-  mre_bank_eco-views`) and its sign-off configuration with a `[frozen]` table have landed, with a
-  balanced buffer tree for the shared select (+80.5 ps on the ECO's paths at global route on
-  bank-15, 275 changed cells). Its detailed route on bank-15 stopped in the last pass on DRT-1231 at
-  a register that the ECO does not touch, and the stage has not been run on bank-16, so no ECO'd
-  bank is signed off (`runs/eco.rst`). The top on the ECO'd bank, the release and the release run
-  have not been done.
+  short), and the rq_data outputs 7.3 ps late at 2 of 228, because their registers sit on the late
+  branch of the clock gate `u_data_gate`. A mend on the routed database was tried and did not land.
+- The top (top-9): 3 pins over the slew limit (worst 0.441 ns) at the ends of long wires around the
+  repacker, which the route stage repaired on global-route estimates only. The VSS drop reads 2.15%
+  against 2.2%, at a clock buffer of the spine's west end.
+- The top on the ECO'd bank: `signoff run signoff/mre_top_eco.toml` reads OPEN: setup +12.7 ps, hold +3.4 ps, 158.86 mW, IR 0.97% and 2.15%, LVS and routing clean, with top-9's 3 slew pins and 30 V1 corner spacings and the partitions' OPEN runs listed. Its [frozen] table cannot be judged: `signoff` stops the
+  check with "frozen.start is the final layout itself", since the ECO leaves the top's database
+  unchanged by design. That row of `signoff/pending` starts with `tool:`, and make's byte comparison
+  of the ECO'd bank's abstract with the frozen one stands in for it.
+- Flat timing: the skew of `clk` at SS is 103.6 ps against 100 ps (top-9 with bank-16 and
+  repacker-10); the top's tree must be balanced to the partitions' latency again. After the ECO the flat figures are the same (skew 103.6 ps at SS; hold at FF +5.3 ps).
+- Release 1.0: not made, since no level reads SIGNOFF PASS, and the release's `make signoff` from a
+  clean checkout, whose steps run one after another, takes about 11 hours by the stage times of this
+  and the last pass (bank and repacker builds of 2 to 2.5 hours, the top and the ECO about 1.5 hours
+  each, and sign-off runs of 40 to 75 minutes a level), which is longer than one working session.
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
