@@ -187,9 +187,9 @@ step_command_scan-mre_bank_eco = $(eco_scan_root) && BUILD_ROOT=$(ECO_SCAN_ROOT)
 step_command_scan-mre_top_eco = $(eco_scan_root) && BUILD_ROOT=$(ECO_SCAN_ROOT) scripts/scan_shift.sh mre_top \
   $(CURDIR)/$(BUILD)/scan/mre_top_eco
 step_command_build-mre_bank_eco = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) mre_bank_eco-views
-step_command_signoff-mre_bank_eco = signoff run signoff/mre_bank_eco.toml
+step_command_signoff-mre_bank_eco = signoff run signoff/mre_bank_eco.toml -j $(SIGNOFF_THREADS)
 step_command_build-mre_top_eco = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) mre_top_eco-gds
-step_command_signoff-mre_top_eco = signoff run signoff/mre_top_eco.toml
+step_command_signoff-mre_top_eco = signoff run signoff/mre_top_eco.toml -j $(SIGNOFF_THREADS)
 step_command_eco-instances = FROZEN_REPORT=$(BUILD)/signoff/mre_bank/report.json \
   ECO_REPORT=$(BUILD)/signoff/mre_bank_eco/report.json FROZEN_ODB=$(FROZEN_BANK)/6_final.odb \
   ECO_ODB=$(ECO_BANK_DIR)/6_final.odb $(ODB_TCL) scripts/eco_instances.tcl

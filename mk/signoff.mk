@@ -25,7 +25,7 @@ $(foreach level,$(LEVELS),$(eval step_command_build-$(level) = \
   $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) $(level)-views))
 
 SIGNOFF_STEPS += $(addprefix signoff-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval step_command_signoff-$(level) = signoff run signoff/$(level).toml))
+$(foreach level,$(LEVELS),$(eval step_command_signoff-$(level) = signoff run signoff/$(level).toml -j $(SIGNOFF_THREADS)))
 
 # The bank's ECO and the top on it (mk/eco.mk) follow the frozen levels' sign-off.
 SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
@@ -49,10 +49,32 @@ step_command_xreset = FLOW_HOME=$(FLOW_HOME) scripts/xreset.sh
 $(SIGNOFF_STEPS):
 	$(call signoff_step,$@,$(step_command_$@))
 
-# Steps run one at a time in the listed order, since the top's build needs the partitions' views.
+# ORDER OF THE STEPS
+# A step waits only for the steps whose results it reads, and up to SIGNOFF_JOBS steps run side by
+# side. One after another the steps take about 11 hours (stage times of runs bank-16, repacker-10,
+# top-9 and bank-eco-3); side by side the longest chain is the bank's build, the ECO, the ECO'd
+# bank's sign-off and the top's on it. Three jobs hold at most two detailed routes of eight threads
+# and one sign-off run of four at a time, within the machine's 47 GB. A step that fails still
+# counts as done for the steps after it, which then fail on what it did not write.
+SIGNOFF_JOBS ?= 3
+build-mre_top: | build-mre_bank build-mre_repacker
+signoff-mre_bank utilization-mre_bank scan-mre_bank build-mre_bank_eco: | build-mre_bank
+signoff-mre_repacker utilization-mre_repacker scan-mre_repacker: | build-mre_repacker
+signoff-mre_top: | build-mre_top signoff-mre_bank signoff-mre_repacker
+scan-mre_top vt-share: | build-mre_top
+signoff-mre_bank_eco: | build-mre_bank_eco
+build-mre_top_eco: | build-mre_top build-mre_bank_eco
+signoff-mre_top_eco: | build-mre_top_eco signoff-mre_bank_eco signoff-mre_repacker
+eco-instances: | signoff-mre_bank signoff-mre_bank_eco
+$(addprefix flat-,$(FLAT_RUNS)): | signoff-mre_top
+$(addprefix flat-eco-,$(ECO_FLAT_RUNS)): | signoff-mre_top_eco
+vt-share-eco scan-mre_bank_eco: | build-mre_bank_eco build-mre_top
+# Both ECO scan steps rebuild one folder of links, so they run one after the other.
+scan-mre_top_eco: | scan-mre_bank_eco
+
 signoff:
 	@rm -rf $(SIGNOFF_RUN) $(SIGNOFF_SUMMARY)
-	@$(MAKE) --no-print-directory -j1 $(SIGNOFF_STEPS)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_STEPS)
 	@{ printf '%-24s %-6s %s\n' step result "last line of the log"; \
 	  for step in $(SIGNOFF_STEPS); do \
 	    result=$$(cat $(SIGNOFF_RUN)/$$step.result 2>/dev/null || echo FAIL); \

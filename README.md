@@ -20,9 +20,9 @@ in bank-16. The top on bank-16's views (top-9) routes clean and reads OPEN: setu
 30 V1 corner spacings listed. The top on the ECO'd bank (top-9 with bank-eco-3's GDS and Liberty) reads OPEN with the same figures (setup +12.7 ps, hold +3.4 ps, 158.9 mW, LVS and routing clean) and the same listed misses, and its [frozen] check is listed with a `tool:` reason (below). The repacker (repacker-10) is unchanged and reads OPEN with a
 VDD short, two DRC markers and two outputs 7.3 ps late. Flat timing passes setup and hold in both
 modes and the insertion delay, and misses the skew limit at SS by 3.6 ps (103.6 ps; top-8 had
-89.2). Release 1.0 needs SIGNOFF PASS at every level and a `make signoff` from a clean checkout,
-which runs its steps one after another and, by the stage times of this and the last pass, takes
-about 11 hours; neither was reached. Open items stand in `signoff/pending` and below; the records of this pass are in
+89.2). Release 1.0 needs SIGNOFF PASS at every level and a `make signoff` from a clean checkout
+(about 6 hours with its steps side by side, by the stage times of this and the last pass); neither
+was reached. Open items stand in `signoff/pending` and below; the records of this pass are in
 `runs/route.rst` (Eighth pass) and `runs/eco.rst`.
 
 ## Targets and results
@@ -73,8 +73,12 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - **Test command: `make ci`** (what `.ci/run` calls): `signoff run --only lock,design,bench,coverage,mutants`
   on every level, the bank through placement with its entry checks, `signoff run --early` on every
   level, and `scripts/check_floorplan.tcl` on the placed bank.
-- `make signoff` rebuilds every level from a clean checkout to GDS and runs `signoff run` on each level
-  and the own scripts. It takes hours and runs outside CI.
+- `make signoff` rebuilds every level from a clean checkout to GDS, the ECO and the top on it, and
+  runs `signoff run` on each and the own scripts. A step waits only for the steps whose results it
+  reads, and `SIGNOFF_JOBS` (default 3) steps run side by side. It runs outside CI. One after another
+  its steps take about 11 hours by the stage times of runs bank-16, repacker-10, top-9 and
+  bank-eco-3; side by side its longest chain (the bank's build, the ECO, the ECO'd bank's sign-off
+  and the top's on it) adds up to about 6 hours by the same times. It has not yet been run whole.
 - `make views` collects the hand-off views of the built levels, before and after the ECO, in
   `build/handoff/`: GDS, netlist, SPEF and each mode's resolved SDC of every level, LEF and Liberty
   per corner of the partitions, and the partition budgets. It builds no level and stops at a missing
@@ -112,9 +116,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - Flat timing: the skew of `clk` at SS is 103.6 ps against 100 ps (top-9 with bank-16 and
   repacker-10); the top's tree must be balanced to the partitions' latency again. After the ECO the flat figures are the same (skew 103.6 ps at SS; hold at FF +5.3 ps).
 - Release 1.0: not made, since no level reads SIGNOFF PASS, and the release's `make signoff` from a
-  clean checkout, whose steps run one after another, takes about 11 hours by the stage times of this
-  and the last pass (bank and repacker builds of 2 to 2.5 hours, the top and the ECO about 1.5 hours
-  each, and sign-off runs of 40 to 75 minutes a level), which is longer than one working session.
+  clean checkout has not been run. Its steps now run side by side where their inputs allow; by the
+  stage times of this and the last pass its longest chain takes about 6 hours (11 hours one after
+  another), about the length of one working session.
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
