@@ -535,8 +535,10 @@ are selected with ``+test=NAME``.
        corner rule, and the ECO's reroute of the bank chose the same via again.
      - moderate
      - Open: a stage that finds such vias after the route and routes their nets again around an
-       obstruction, or a route that sees the rule.
-     - none yet; listed in ``signoff/pending``
+       obstruction, or a route that sees the rule. A probe on bank-eco-3 with one obstruction
+       (23 nm around the flop's V1) and the nearby nets unrouted moved the via 90 nm away and routed
+       clean; no stage does this yet.
+     - probe on bank-eco-3 (``runs/route.rst``, Eighth pass); listed in ``signoff/pending``
    * - L29
      - Found in flat timing of top-9 with bank-16 and repacker-10: the skew of ``clk`` at SS is
        103.6 ps against 100 ps (top-8: 89.2 ps), from the top's earliest sinks (``setup_valid[2]_reg``,
