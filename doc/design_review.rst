@@ -529,10 +529,11 @@ are selected with ``+test=NAME``.
        top the global router then keeps no pin access to update. The detailed route computes its own.
      - run top-9 (``runs/route.rst``)
    * - L28
-     - Found in sign-off of every level (bank-16, bank-eco-3, repacker-10, top-9): each V1 corner
-       spacing (V1.S.2) is a routed VIA12 within 23 nm of a V1 inside a cell's own layout, such as an
-       SDFHx4's. The abstracts carry those V1 shapes as obstructions, but the router's rules have no
-       corner rule, and the ECO's reroute of the bank chose the same via again.
+     - Found in sign-off of every level (bank-16, bank-eco-3, repacker-10, top-9): V1 corner
+       spacings (V1.S.2). The bank's, read in the layout, is a routed VIA12 18 nm from a V1 inside an
+       SDFHx4's own layout; the abstract carries that V1 as an obstruction, but the router's rules have
+       no corner rule, and the ECO's reroute of the bank chose the same via again. The other levels'
+       markers were not read one by one.
      - moderate
      - Open: a stage that finds such vias after the route and routes their nets again around an
        obstruction, or a route that sees the rule. A probe on bank-eco-3 with one obstruction
@@ -548,7 +549,7 @@ are selected with ``+test=NAME``.
      - none yet; listed as ``flat_timing`` in ``signoff/pending``
    * - L30
      - Found in sign-off of top-9: 3 pins over the slew limit (worst 0.441 ns), each at the end of a
-       long top wire around the repacker, which the route stage repaired to 250 ps on global-route
+       long top wire (about 95 to 160 um), which the route stage repaired to 250 ps on global-route
        estimates.
      - moderate
      - Open: buffers on those wires by a scripted stage on the routed top, with a detailed route.

@@ -97,17 +97,18 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 ## What is open
 
 - DRC in every level: V1 corner spacings (V1.S.2), 1 in bank-16 and in the ECO'd bank (the same via),
-  2 in repacker-10 and 30 in top-9, each in the windows that the deck ran. Each is a routed VIA12
-  within 23 nm of a V1 inside a cell's own layout; the router's rules hold no such corner rule, so
-  the route cannot avoid it. No fix has been tried yet (`runs/route.rst`, Eighth pass).
+  2 in repacker-10 and 30 in top-9, each in the windows that the deck ran. The bank's, read in the
+  layout, is a routed VIA12 within 23 nm of a V1 inside a scan flop's own layout, which the router's
+  rules do not model; the others break the same rule and have not been read one by one. A probe on the ECO'd bank moved its via with an obstruction and a
+  reroute (`runs/route.rst`, Eighth pass); no stage does this yet.
 - The bank (bank-16, before the ECO): 45 pins over the slew limit on one net of 146 loads, mended by
   the ECO stage (review row L25). Its starting utilization (55.0%) fails the frozen outline's target
   of 54% within 1 point, because the RTL grew after the freeze.
 - The repacker (repacker-10): one VDD short on M3 beside the west pins (2 route markers, 1 LVS
   short), and the rq_data outputs 7.3 ps late at 2 of 228, because their registers sit on the late
   branch of the clock gate `u_data_gate`. A mend on the routed database was tried and did not land.
-- The top (top-9): 3 pins over the slew limit (worst 0.441 ns) at the ends of long wires around the
-  repacker, which the route stage repaired on global-route estimates only. The VSS drop reads 2.15%
+- The top (top-9): 3 pins over the slew limit (worst 0.441 ns) at the ends of long top wires (about
+  95 to 160 um), which the route stage repaired on global-route estimates only. The VSS drop reads 2.15%
   against 2.2%, at a clock buffer of the spine's west end.
 - The top on the ECO'd bank: `signoff run signoff/mre_top_eco.toml` reads OPEN: setup +12.7 ps, hold +3.4 ps, 158.86 mW, IR 0.97% and 2.15%, LVS and routing clean, with top-9's 3 slew pins and 30 V1 corner spacings and the partitions' OPEN runs listed. Its [frozen] table cannot be judged: `signoff` stops the
   check with "frozen.start is the final layout itself", since the ECO leaves the top's database
