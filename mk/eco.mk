@@ -39,7 +39,7 @@ FROZEN_BANK  := $(BUILD)/mre_bank
 mre_bank_eco_ENV = LEVEL=mre_bank SDC_FILE=constraints/mre_bank.sdc $(FLOW_ENV)
 ECO_FLOW := eco/flow/mre_bank_eco.tcl
 
-.PHONY: mre_bank_eco-synth mre_bank_eco-insert mre_bank_eco-route mre_bank_eco-swap mre_bank_eco-final \
+.PHONY: mre_bank_eco-synth mre_bank_eco-insert mre_bank_eco-route mre_bank_eco-swap mre_bank_eco-mend mre_bank_eco-final \
         mre_bank_eco-views \
         mre_top_eco-gds
 
@@ -103,10 +103,18 @@ $(ECO_BANK_DIR)/5_2_swap.odb: $(ECO_BANK_DIR)/5_2_swap.stamp
 	  $(OPENROAD) eco/flow/swap.tcl -log $(@D)/logs/5_2_swap.log > /dev/null
 	mv $@.tmp $@
 
-$(ECO_BANK_DIR)/6_final.stamp: $(ECO_BANK_DIR)/5_2_swap.odb FORCE
-	$(call stamp,flow/finish.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_2_swap.odb)
+# The level's route mend (flow/mend.tcl) on the swapped database: the V1 corner-spacing sites of
+# the bank, the frozen ones included, and any violation that the ECO's route left.
+$(ECO_BANK_DIR)/5_3_mend.stamp: $(ECO_BANK_DIR)/5_2_swap.odb FORCE
+	$(call stamp,flow/mend.tcl flow/v1_space.py flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc \
+	  $(ECO_BANK_DIR)/5_2_swap.odb $(ECO_BANK_DIR)/5_route_drc.rpt)
+$(ECO_BANK_DIR)/5_3_mend.odb: $(ECO_BANK_DIR)/5_3_mend.stamp
+	$(call run_mend,$(mre_bank_eco_ENV),$(ECO_BANK_DIR)/5_2_swap.odb)
+
+$(ECO_BANK_DIR)/6_final.stamp: $(ECO_BANK_DIR)/5_3_mend.odb FORCE
+	$(call stamp,flow/finish.tcl flow/mre_bank.tcl $(FLOW_COMMON) constraints/mre_bank.sdc $(ECO_BANK_DIR)/5_3_mend.odb)
 $(ECO_BANK_DIR)/6_final.odb: $(ECO_BANK_DIR)/6_final.stamp
-	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_2_swap.odb OUTPUT=$@.tmp \
+	$(mre_bank_eco_ENV) INPUT=$(ECO_BANK_DIR)/5_3_mend.odb OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/finish.tcl -log $(@D)/logs/6_final.log > /dev/null
 	mv $@.tmp $@
 
@@ -125,6 +133,7 @@ mre_bank_eco-synth: $(ECO_BANK_DIR)/1_eco.json
 mre_bank_eco-insert: $(ECO_BANK_DIR)/5_1_eco.odb
 mre_bank_eco-route: $(ECO_BANK_DIR)/5_route.odb
 mre_bank_eco-swap: $(ECO_BANK_DIR)/5_2_swap.odb
+mre_bank_eco-mend: $(ECO_BANK_DIR)/5_3_mend.odb
 mre_bank_eco-final: $(ECO_BANK_DIR)/1_synth.v $(ECO_BANK_DIR)/6_final.odb $(ECO_BANK_DIR)/6_final.gds
 mre_bank_eco-views: mre_bank_eco-final $(foreach corner,slow typical fast,$(ECO_BANK_DIR)/6_final_$(corner).lib)
 

@@ -96,10 +96,19 @@ $$($(1)_DIR)/5_2_swap.stamp: $$($(1)_DIR)/5_route.odb FORCE
 $$($(1)_DIR)/5_2_swap.odb: $$($(1)_DIR)/5_2_swap.stamp
 	$$(call run_stage,swap,$(1),5_route.odb)
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_2_swap.odb FORCE
-	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_2_swap.odb)
+# Route mend (flow/mend.tcl) on the levels in MEND_LEVELS: V1 corner-spacing sites and the
+# violations that the route stage left are routed again.
+$(1)_ROUTED := $$(if $$(filter $(1),$$(MEND_LEVELS)),5_3_mend.odb,5_2_swap.odb)
+$$($(1)_DIR)/5_3_mend.stamp: $$($(1)_DIR)/5_2_swap.odb FORCE
+	$$(call stamp,flow/mend.tcl flow/v1_space.py flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) \
+	  $$($(1)_DIR)/5_2_swap.odb $$($(1)_DIR)/5_route_drc.rpt)
+$$($(1)_DIR)/5_3_mend.odb: $$($(1)_DIR)/5_3_mend.stamp
+	$$(call run_mend,$$($(1)_ENV),$$($(1)_DIR)/5_2_swap.odb)
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$$($(1)_ROUTED) FORCE
+	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/$$($(1)_ROUTED))
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	$$(call run_stage,finish,$(1),5_2_swap.odb)
+	$$(call run_stage,finish,$(1),$$($(1)_ROUTED))
 
 $$($(1)_DIR)/6_views.stamp: $$($(1)_DIR)/6_final.odb $(4) FORCE
 	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/6_final.odb $(4))
@@ -117,7 +126,7 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_views.stamp
 	  $(OPENROAD) flow/finish.tcl -log $$(@D)/logs/6_gds.log > /dev/null
 	mv $$@.tmp $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-swap $(1)-final $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-swap $(1)-mend $(1)-final $(1)-views
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
@@ -125,8 +134,26 @@ $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-grt: $$($(1)_DIR)/5_1_grt.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-swap: $$($(1)_DIR)/5_2_swap.odb
+$(1)-mend: $$($(1)_DIR)/5_3_mend.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
 $(1)-views: $(1)-final $$(foreach corner,slow typical fast,$$($(1)_DIR)/6_final_$$(corner).lib)
+endef
+
+# The route mend, with the level's settings $(1) on the input database $(2). A mend whose route
+# stops on DRT-1231 (a pin without an access point) runs once more from the same input with the
+# wires of the named pins' nets taken off too (review row L26); any other failure, or a second one,
+# stops the build.
+define run_mend
+	@mkdir -p $(@D)/logs
+	rm -f $(@D)/logs/5_3_mend_retry.log
+	if ! $(1) INPUT=$(2) OUTPUT=$@.tmp openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	    flow/mend.tcl -log $(@D)/logs/5_3_mend.log > /dev/null; then \
+	  grep -q 'DRT-1231' $(@D)/logs/5_3_mend.log || exit 1; \
+	  echo "mend: DRT-1231 in the mend's route, routing again with the named pins' nets taken off too"; \
+	  $(1) INPUT=$(2) OUTPUT=$@.tmp MEND_RETRY_LOG=$(@D)/logs/5_3_mend.log openroad -no_init -no_splash \
+	    -threads $(ROUTE_THREADS) -exit flow/mend.tcl -log $(@D)/logs/5_3_mend_retry.log > /dev/null || exit 1; \
+	fi
+	mv $@.tmp $@
 endef
 
 # $(1) stage script, $(2) level, $(3) input in the level's folder, $(4) settings of the step
@@ -147,6 +174,14 @@ PARTITION_VIEWS := $(foreach level,mre_bank mre_repacker,\
 
 PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
   $(PARTITION_VIEW_DIR)/mre_repacker/scan_chains.txt
+
+# LEVELS WITH A ROUTE MEND
+# The bank is left out: its routed database is the signed-off start of the late change, whose
+# own stage mends the bank's V1 sites after the ECO's route (mk/eco.mk). The repacker is left out
+# for now: on repacker-10 the mend's route of 89 nets around its V1 sites and its two shorts beside
+# the west pins read 1,302, 832 and 798 violations after its first three passes, at 12 minutes a
+# pass, and was stopped (runs/route.rst, Ninth pass).
+MEND_LEVELS := mre_top
 
 $(eval $(call level_rules,mre_bank,,))
 $(eval $(call level_rules,mre_repacker,,))

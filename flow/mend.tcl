@@ -1,0 +1,263 @@
+# ROUTE MEND
+# A stage on the routed, swapped database of any level, before finish. It reroutes two kinds of
+# sites that the detailed route leaves and that the router's own rules do not see or could not
+# clear:
+# - V1 corner spacing. The technology LEF gives V1 one spacing, 18 nm, and the router keeps it to
+#   every cut, a cell's own V1 inside its pins included. The kit's layout rules ask 23 nm corner to
+#   corner between two V1 cuts with M2 end caps (V1.S.2), so a routed VIA12 in line with a flop's
+#   scan-enable V1 and 18 nm from its corner breaks the rule (run bank-16: the marker at
+#   (95.08, 2.10) um; flow/v1_space.py finds 16 such cuts in that bank, 4 in repacker-10 and 1 at
+#   top-9, where sign-off's deck ran only some of its windows). Each site gets a V1 obstruction
+#   over the cell's cut, grown by the rule's spacing, and the nets around it are routed again. The
+#   obstructions are removed before the database is written, since they are no layout.
+# - Violations that the route stage's passes left (5_route_drc.rpt): the nets that each names, and
+#   the nets around it, are routed again (run repacker-10: two 3 nm shorts of signal wires to VDD on
+#   M3 beside the west pins).
+# The nets around a site are those of every placed cell within mend_reach_x and mend_reach_y of it,
+# as in the probe on bank-eco-3 that moved the flagged cut 90 nm away and routed clean (runs,
+# bank-eco-3 V1 probe). Power nets are never touched, and clock nets only where a site names them.
+# A level with no site passes its database through unchanged.
+set level $::env(LEVEL)
+set build_root $::env(BUILD_ROOT)
+set stage drt
+source flow/$level.tcl
+source flow/libraries.tcl
+
+set v1_corner_spacing 23    ;# nm, the corner rule that sign-off's deck flags (V1.S.2)
+set v1_keepout 23           ;# nm, the obstruction's growth around the cell's cut
+set mend_reach_x 0.4        ;# um
+set mend_reach_y 0.3        ;# um
+set mend_passes 14
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set build [file dirname $::env(OUTPUT)]
+set route_report [expr {[info exists ::env(ROUTE_DRC)] ? $::env(ROUTE_DRC) : "$build/5_route_drc.rpt"}]
+set db_per_um [$tech getDbUnitsPerMicron]
+set def_per_um [$block getDefUnits]
+proc from_def {value} {
+  global db_per_um def_per_um
+  return [expr {int(round($value * double($db_per_um) / $def_per_um))}]
+}
+proc um {value} {
+  global db_per_um
+  return [expr {int(round($value * $db_per_um))}]
+}
+
+# V1 SITES
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach tag $threshold_tags {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+write_def $build/5_3_mend_in.def
+exec python3 flow/v1_space.py $build/5_3_mend_in.def {*}$lefs > $build/5_3_mend_v1.txt 2>@ stderr
+file delete $build/5_3_mend_in.def
+set handle [open $build/5_3_mend_v1.txt]
+set v1_lines [split [string trim [read $handle]] \n]
+close $handle
+if {![string match "cuts * checked*" [lindex $v1_lines end]]} {
+  error "mend: flow/v1_space.py gave no summary line"
+}
+puts "MEND V1 [lindex $v1_lines end]"
+
+# Each site: {x y net_name} in database units, and obstructions to add.
+set sites {}
+set keepouts {}
+set v1 [$tech findLayer V1]
+foreach line [lrange $v1_lines 0 end-1] {
+  if {[llength $line] != 10} {
+    error "mend: unread line from flow/v1_space.py: $line"
+  }
+  lassign $line net_name x y inst_name master x1 y1 x2 y2 distance
+  if {$distance >= $v1_corner_spacing} {
+    continue
+  }
+  set grow [um [expr {$v1_keepout / 1000.0}]]
+  lappend keepouts [list [expr {[from_def $x1] - $grow}] [expr {[from_def $y1] - $grow}] \
+    [expr {[from_def $x2] + $grow}] [expr {[from_def $y2] + $grow}]]
+  lappend sites [list [from_def $x] [from_def $y] $net_name]
+  puts "MEND V1 site: $net_name cut at ([expr {$x / double($def_per_um)}], [expr {$y / double($def_per_um)}]) um, $distance nm from a cut of $inst_name ($master)"
+}
+set v1_sites [llength $sites]
+
+# ROUTE VIOLATIONS LEFT BY THE ROUTE STAGE
+if {![file exists $route_report]} {
+  error "mend: no route violation report at $route_report"
+}
+set handle [open $route_report]
+set report_text [read $handle]
+close $handle
+set route_sites 0
+foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report_text] {
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+    lappend names $name
+  }
+  set x [um [expr {($x1 + $x2) / 2.0}]]
+  set y [um [expr {($y1 + $y2) / 2.0}]]
+  foreach name [concat $names [list {}]] {
+    lappend sites [list $x $y $name]
+  }
+  incr route_sites
+  puts "MEND route site: ($x1, $y1) um, [join $names {, }]"
+}
+if {$route_sites != [regexp -all -line {^\s*violation type:} $report_text]} {
+  error "mend: $route_report has violations that this stage could not read"
+}
+
+# NETS ROUTED AGAIN
+proc find_net_named {name} {
+  global block
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+set unroute {}
+set reach_x [um $mend_reach_x]
+set reach_y [um $mend_reach_y]
+foreach site $sites {
+  lassign $site x y name
+  if {$name ne ""} {
+    set net [find_net_named $name]
+    if {$net eq "NULL"} {
+      error "mend: no net $name in the database"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set unroute [$net getName] $net
+    }
+    continue
+  }
+}
+foreach site $sites {
+  lassign $site x y
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] > $x + $reach_x || [$box xMax] < $x - $reach_x
+        || [$box yMin] > $y + $reach_y || [$box yMax] < $y - $reach_y} {
+      continue
+    }
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      dict set unroute [$net getName] $net
+    }
+  }
+}
+
+# RETRY AFTER DRT-1231
+# The detailed route of a mended database can stop on DRT-1231 (a pin without an access point) at
+# a pin next to the rerouted nets, as the ECO's route did (review row L26): on bank-eco-3 the first
+# mend stopped so at lane_valid[3]_reg/SI. With MEND_RETRY_LOG naming the stopped run's log, the
+# stage starts again from its input and also takes the wires off the nets of the pins that the log
+# names. A log that names no pin stops the stage, so a retry never runs unchanged.
+if {[info exists ::env(MEND_RETRY_LOG)]} {
+  set handle [open $::env(MEND_RETRY_LOG)]
+  set retry_text [read $handle]
+  close $handle
+  set retry_pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $retry_text]]
+  if {[llength $retry_pins] == 0} {
+    error "mend: $::env(MEND_RETRY_LOG) names no pin under DRT-1231"
+  }
+  foreach line $retry_pins {
+    regexp {Pin (\S+) does not} $line -> name
+    set slash [string last / $name]
+    # The log escapes the brackets of a flattened name; the database may hold it either way.
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "mend: no instance for pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "mend: no net on pin $name"
+    }
+    dict set unroute [[$iterm getNet] getName] [$iterm getNet]
+    puts "MEND retry: wires of [[$iterm getNet] getName] taken off too (pin $name)"
+  }
+}
+
+set obstructions {}
+foreach box $keepouts {
+  lappend obstructions [odb::dbObstruction_create $block $v1 {*}$box]
+}
+set cleared 0
+foreach net [dict values $unroute] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "MEND $v1_sites V1 sites, $route_sites route sites, [llength $obstructions] V1 obstructions, wires of $cleared nets taken off"
+
+set count_file [open $build/5_3_mend_violations.txt w]
+if {$cleared == 0} {
+  puts $count_file "no site to mend: the database is passed through"
+  close $count_file
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# DETAILED ROUTE
+read_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_estimate_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build/5_3_mend_drc.rpt -droute_end_iter $mend_passes -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+set drc_count 0
+if {[file exists $build/5_3_mend_drc.rpt]} {
+  set handle [open $build/5_3_mend_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+} else {
+  error "mend: no violation report at $build/5_3_mend_drc.rpt"
+}
+puts $count_file "$drc_count detailed routing violations after the mend's route ($v1_sites V1 sites, $route_sites route sites, $cleared nets)"
+close $count_file
+puts "MEND route violations $drc_count"
+if {$drc_count > 0} {
+  puts "WARNING: mend: $drc_count detailed routing violations remain, see $build/5_3_mend_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "mend: the design has unrouted nets"
+}
+write_db $::env(OUTPUT)
+
+# The V1 sites left after the mend, for the log; sign-off judges the layout.
+write_def $build/5_3_mend_out.def
+exec python3 flow/v1_space.py $build/5_3_mend_out.def {*}$lefs > $build/5_3_mend_v1_after.txt 2>@ stderr
+file delete $build/5_3_mend_out.def
+set handle [open $build/5_3_mend_v1_after.txt]
+set after [split [string trim [read $handle]] \n]
+close $handle
+set left 0
+foreach line [lrange $after 0 end-1] {
+  if {[lindex $line 9] < $v1_corner_spacing} {
+    incr left
+    puts "WARNING: mend: V1 site left: $line"
+  }
+}
+puts "MEND V1 sites left under $v1_corner_spacing nm: $left"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
