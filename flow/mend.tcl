@@ -7,9 +7,13 @@
 #   corner between two V1 cuts with M2 end caps (V1.S.2), so a routed VIA12 in line with a flop's
 #   scan-enable V1 and 18 nm from its corner breaks the rule (run bank-16: the marker at
 #   (95.08, 2.10) um; flow/v1_space.py finds 16 such cuts in that bank, 4 in repacker-10 and 1 at
-#   top-9, where sign-off's deck ran only some of its windows). Each site gets a V1 obstruction
-#   over the cell's cut, grown by the rule's spacing, and the nets around it are routed again. The
-#   obstructions are removed before the database is written, since they are no layout.
+#   top-9, where sign-off's deck ran only some of its windows). The nets at each site and around it
+#   are routed again. A routed VIA12 stands only on a cell's pin, so while they are routed every V1
+#   shape of every cell on those nets is a V1 obstruction grown by v1_keepout: the router keeps its
+#   18 nm to that, which is 23 nm or more from the cell's own cut at a corner. (On bank-eco-3 the
+#   first version obstructed only the 16 sites' own cuts, grown by 23 nm; it routed clean but its
+#   rerouted scan-enable nets made 5 new sites at other flops.) The obstructions are removed before
+#   the database is written, since they are no layout.
 # - Violations that the route stage's passes left (5_route_drc.rpt): the nets that each names, and
 #   the nets around it, are routed again (run repacker-10: two 3 nm shorts of signal wires to VDD on
 #   M3 beside the west pins).
@@ -24,7 +28,7 @@ source flow/$level.tcl
 source flow/libraries.tcl
 
 set v1_corner_spacing 23    ;# nm, the corner rule that sign-off's deck flags (V1.S.2)
-set v1_keepout 23           ;# nm, the obstruction's growth around the cell's cut
+set v1_keepout 5            ;# nm, the obstruction's growth around a cell's cut (18 + 5 nm)
 set mend_reach_x 0.4        ;# um
 set mend_reach_y 0.3        ;# um
 set mend_passes 14
@@ -51,7 +55,8 @@ foreach tag $threshold_tags {
   lappend lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 write_def $build/5_3_mend_in.def
-exec python3 flow/v1_space.py $build/5_3_mend_in.def {*}$lefs > $build/5_3_mend_v1.txt 2>@ stderr
+exec python3 flow/v1_space.py --shapes $build/5_3_mend_shapes.txt $build/5_3_mend_in.def {*}$lefs \
+  > $build/5_3_mend_v1.txt 2>@ stderr
 file delete $build/5_3_mend_in.def
 set handle [open $build/5_3_mend_v1.txt]
 set v1_lines [split [string trim [read $handle]] \n]
@@ -61,9 +66,20 @@ if {![string match "cuts * checked*" [lindex $v1_lines end]]} {
 }
 puts "MEND V1 [lindex $v1_lines end]"
 
-# Each site: {x y net_name} in database units, and obstructions to add.
+# Every placed cell's V1 shapes, by instance name without escapes, in database units.
+set cell_cuts {}
+set handle [open $build/5_3_mend_shapes.txt]
+foreach line [split [string trim [read $handle]] \n] {
+  if {[llength $line] != 5} {
+    error "mend: unread shape line from flow/v1_space.py: $line"
+  }
+  lassign $line name x1 y1 x2 y2
+  dict lappend cell_cuts [string map {\\ {}} $name] [list [from_def $x1] [from_def $y1] [from_def $x2] [from_def $y2]]
+}
+close $handle
+
+# Each site: {x y net_name} in database units.
 set sites {}
-set keepouts {}
 set v1 [$tech findLayer V1]
 foreach line [lrange $v1_lines 0 end-1] {
   if {[llength $line] != 10} {
@@ -73,9 +89,6 @@ foreach line [lrange $v1_lines 0 end-1] {
   if {$distance >= $v1_corner_spacing} {
     continue
   }
-  set grow [um [expr {$v1_keepout / 1000.0}]]
-  lappend keepouts [list [expr {[from_def $x1] - $grow}] [expr {[from_def $y1] - $grow}] \
-    [expr {[from_def $x2] + $grow}] [expr {[from_def $y2] + $grow}]]
   lappend sites [list [from_def $x] [from_def $y] $net_name]
   puts "MEND V1 site: $net_name cut at ([expr {$x / double($def_per_um)}], [expr {$y / double($def_per_um)}]) um, $distance nm from a cut of $inst_name ($master)"
 }
@@ -190,9 +203,24 @@ if {[info exists ::env(MEND_RETRY_LOG)]} {
   }
 }
 
+# V1 obstructions over the cuts of every cell on a net that is routed again.
+set keepout_cells {}
+foreach net [dict values $unroute] {
+  foreach iterm [$net getITerms] {
+    dict set keepout_cells [string map {\\ {}} [[$iterm getInst] getName]] 1
+  }
+}
+set grow [um [expr {$v1_keepout / 1000.0}]]
 set obstructions {}
-foreach box $keepouts {
-  lappend obstructions [odb::dbObstruction_create $block $v1 {*}$box]
+foreach name [dict keys $keepout_cells] {
+  if {![dict exists $cell_cuts $name]} {
+    continue
+  }
+  foreach box [dict get $cell_cuts $name] {
+    lassign $box x1 y1 x2 y2
+    lappend obstructions [odb::dbObstruction_create $block $v1 [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+      [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+  }
 }
 set cleared 0
 foreach net [dict values $unroute] {
@@ -201,7 +229,7 @@ foreach net [dict values $unroute] {
     incr cleared
   }
 }
-puts "MEND $v1_sites V1 sites, $route_sites route sites, [llength $obstructions] V1 obstructions, wires of $cleared nets taken off"
+puts "MEND $v1_sites V1 sites, $route_sites route sites, [llength $obstructions] V1 obstructions on [dict size $keepout_cells] cells, wires of $cleared nets taken off"
 
 set count_file [open $build/5_3_mend_violations.txt w]
 if {$cleared == 0} {

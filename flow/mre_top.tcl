@@ -99,28 +99,6 @@ if {[info procs detailed_placement] ne "" && [info procs stock_detailed_placemen
   }
 }
 
-# LONG WIRES
-# In run top-9 three pins broke the 320 ps slew limit at SS once extracted, each at the end of a
-# long top wire (transfer_pulse from a BUFx12f at (363, 60) um to its register at (290, 142) um read
-# 441 ps, bank_rq_data[28] from the repacker's pin to a buffer 157 um west 349 ps). The route
-# stage had repaired them to the limit on global-route estimates, which read such wires short of
-# their extracted slew. Repair at placement and at global route therefore splits every top wire
-# longer than max_wire_length, and keeps placement's slew and capacitance margins at global route.
-set max_wire_length 80
-set route_slew_margin 20
-if {$stage in {place route} && [info procs repair_design] ne "" && [info procs stock_repair_design] eq ""} {
-  rename repair_design stock_repair_design
-  proc repair_design {args} {
-    if {"-max_wire_length" ni $args} {
-      lappend args -max_wire_length $::max_wire_length
-    }
-    if {"-slew_margin" ni $args} {
-      lappend args -slew_margin $::route_slew_margin -cap_margin $::route_slew_margin
-    }
-    stock_repair_design {*}$args
-  }
-}
-
 if {$stage ne "floorplan"} {
   return
 }

@@ -11,10 +11,11 @@ placed cell. REACH is 30 nm, the largest of those corner rules, so the list hold
 any of them may flag. It is the flow's input to the V1 mend (flow/v1_mend.tcl), not a layout
 check: sign-off judges the layout.
 
-Usage: v1_space.py DEF LEF... > list
+Usage: v1_space.py [--shapes FILE] DEF LEF... > list
 Output: one line a cut: net, cut centre x y (DEF units), instance, master, the cell's cut
 (x1 y1 x2 y2, DEF units), and the corner distance in nm. The last line is "cuts N checked".
-A DEF or LEF that the script cannot read stops it with an error.
+With --shapes, FILE gets every placed cell's V1 shapes, one line a shape: instance, x1 y1 x2 y2
+(DEF units). A DEF or LEF that the script cannot read stops it with an error.
 """
 import math
 import re
@@ -100,10 +101,15 @@ def statements(lines, start, end_marker):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    shapes_file = None
+    if arguments[:1] == ['--shapes']:
+        shapes_file = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
         raise SystemExit(__doc__)
-    macros, lef_vias = read_lefs(sys.argv[2:])
-    with open(sys.argv[1]) as handle:
+    macros, lef_vias = read_lefs(arguments[1:])
+    with open(arguments[0]) as handle:
         lines = handle.read().splitlines()
     units = None
     sections = {}
@@ -130,6 +136,7 @@ def main():
         raise SystemExit('v1_space: the LEFs define no VIA12')
 
     # Cells' V1 shapes, bucketed on a 1 um grid.
+    shapes = open(shapes_file, 'w') if shapes_file else None
     grid = {}
     cells = 0
     unknown = set()
@@ -148,9 +155,13 @@ def main():
         cells += 1
         for rect in rects:
             placed = transform(tuple(v * units for v in rect), orient, int(x), int(y), w * units, h * units)
+            if shapes:
+                shapes.write('%s %d %d %d %d\n' % ((name,) + tuple(int(round(v)) for v in placed)))
             for gx in range(int(placed[0] // units) - 1, int(placed[2] // units) + 2):
                 for gy in range(int(placed[1] // units) - 1, int(placed[3] // units) + 2):
                     grid.setdefault((gx, gy), []).append((placed, name, master))
+    if shapes:
+        shapes.close()
     if unknown:
         sys.stderr.write('v1_space: masters without a LEF here (blocks or macros): %s\n' % ' '.join(sorted(unknown)))
 

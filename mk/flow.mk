@@ -178,9 +178,10 @@ PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
 # LEVELS WITH A ROUTE MEND
 # The bank is left out: its routed database is the signed-off start of the late change, whose
 # own stage mends the bank's V1 sites after the ECO's route (mk/eco.mk). The repacker is left out
-# for now: on repacker-10 the mend's route of 89 nets around its V1 sites and its two shorts beside
-# the west pins read 1,302, 832 and 798 violations after its first three passes, at 12 minutes a
-# pass, and was stopped (runs/route.rst, Ninth pass).
+# for now: on repacker-10 a first version's route of 89 nets around its V1 sites and its two
+# shorts beside the west pins still had 26 violations after 75 minutes, and was stopped; a new
+# repacker also means a new top, whose stamps hash the partitions' views (runs/route.rst, Ninth
+# pass).
 MEND_LEVELS := mre_top
 
 $(eval $(call level_rules,mre_bank,,))
