@@ -518,7 +518,9 @@ are selected with ``+test=NAME``.
      - moderate
      - The ECO's route stage runs the route once more when the first stops on DRT-1231, after
        ``eco/flow/unroute.tcl`` has taken the wires off every net on the cells that the log names.
-     - run bank-eco-3 (``runs/eco.rst``)
+       The route mend of row L28 does the same from its own input (``lane_valid[3]_reg/SI`` in
+       bank-eco-4).
+     - run bank-eco-3 (``runs/eco.rst``), bank-eco-4 (``runs/route.rst``, Ninth pass)
    * - L27
      - Found in the top's route stage on bank-16's views (run top-9, three times): a segmentation
        fault in ``repair_timing``, in the global router's incremental pin access update
@@ -530,30 +532,50 @@ are selected with ``+test=NAME``.
      - run top-9 (``runs/route.rst``)
    * - L28
      - Found in sign-off of every level (bank-16, bank-eco-3, repacker-10, top-9): V1 corner
-       spacings (V1.S.2). The bank's, read in the layout, is a routed VIA12 18 nm from a V1 inside an
-       SDFHx4's own layout; the abstract carries that V1 as an obstruction, but the router's rules have
-       no corner rule, and the ECO's reroute of the bank chose the same via again. The other levels'
-       markers were not read one by one.
+       spacings (V1.S.2). Read in the layout, each is a routed VIA12 on a pin whose cut lies 18 nm,
+       edges in line, from a V1 inside the cell's own layout (the scan-enable pin of an SDFHx4, once
+       the clock pin of an ICGx1); the technology LEF gives V1 one spacing of 18 nm, so the router
+       cannot see the 23 nm corner rule. ``flow/v1_space.py`` finds 16 such cuts in bank-16 and in
+       bank-eco-3, 4 in repacker-10 and 1 in top-9; top-9's 30 markers are 26 of the banks' sites,
+       3 of the repacker's and the top's own.
      - moderate
-     - Open: a stage that finds such vias after the route and routes their nets again around an
-       obstruction, or a route that sees the rule. A probe on bank-eco-3 with one obstruction
-       (23 nm around the flop's V1) and the nearby nets unrouted moved the via 90 nm away and routed
-       clean; no stage does this yet.
-     - probe on bank-eco-3 (``runs/route.rst``, Eighth pass); listed in ``signoff/pending``
+     - A route mend stage (``flow/mend.tcl``) after the swap takes the wires off each site's net and
+       the nets around it, obstructs V1 over every cut of every cell on those nets, grown by 5 nm,
+       routes again and removes the obstructions. It runs in the bank's ECO and at the top; the
+       bank of record (bank-16) is the ECO's frozen start and keeps its site, and the repacker is
+       not mended yet (its trial still had 26 route violations after 75 minutes and was stopped).
+     - bank-eco-4: 16 sites mended, route clean, no site left (``runs/route.rst``, Ninth pass);
+       top-9m (top-9 with the mend); the repacker's and bank-16's sites stay listed in
+       ``signoff/pending``
    * - L29
      - Found in flat timing of top-9 with bank-16 and repacker-10: the skew of ``clk`` at SS is
        103.6 ps against 100 ps (top-8: 89.2 ps), from the top's earliest sinks (``setup_valid[2]_reg``,
-       424.1 ps) to the repacker's latest (527.7 ps).
+       424.1 ps) to the repacker's latest (527.7 ps). Read in top-9: the group buffers of the
+       partition branch hang on the trunk's end, so the west banks' pins were clocked at 218 ps, the
+       east banks' at 260 and the repacker's at 276 (extracted), and extraction took 23.9 ps off the
+       top's own sinks against 10.4 ps off the partition pins, which the tree stage balanced on
+       placement estimates.
      - moderate
-     - Open: the top's tree is to be balanced to the partitions' latency again.
-     - none yet; listed as ``flat_timing`` in ``signoff/pending``
+     - Open. A tree that padded each partition pin group up to the latest group (2 pads on top-9's
+       placement: pins 211.1 to 255.8 ps became 242.7 to 263.9 ps, estimated) and compared the
+       top's own sinks with the partitions' less 13.5 ps was tried in three builds of the top
+       (top-10a to top-10c). In the one with top-9's repair settings (top-10c) the global route
+       stage's repair ended at -99.6 ps on the scan enable's 1 ns path to the ring reset
+       synchronizer and the incremental global route in congestion (GRT-0116); the cause was not
+       read further. The tree script is back at top-9's.
+     - trial top-10c (``runs/route.rst``, Ninth pass); listed as ``flat_timing`` in
+       ``signoff/pending``
    * - L30
      - Found in sign-off of top-9: 3 pins over the slew limit (worst 0.441 ns), each at the end of a
-       long top wire (about 95 to 160 um), which the route stage repaired to 250 ps on global-route
-       estimates.
+       long top wire (about 95 to 160 um), which the route stage repaired on global-route estimates.
      - moderate
-     - Open: buffers on those wires by a scripted stage on the routed top, with a detailed route.
-     - none yet; listed in ``signoff/pending``
+     - Open. Two trials of splitting long wires in the top's repair failed: 80 um at placement and
+       global route (1,651 and 815 buffers) left the scan enable's 1 ns path to the ring reset
+       synchronizer at -374.6 ps after repair (top-9: -50.3 ps there), and 150 um at global route
+       only ended in global-route congestion (GRT-0116) with that path at -101.9 ps. Buffers on the
+       three wires by the route mend, with their own placement, are the next attempt.
+     - trials top-10a and top-10b, both with the tree of row L29 (``runs/route.rst``, Ninth pass);
+       listed in ``signoff/pending``
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

@@ -59,8 +59,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_padding_buffer BUFx4_ASAP7_75t_L
 set clock_padding_limit 30
-set clock_padding_step 26.0       ;# ps, a padding buffer's delay until one is measured (26.4 ps in a trial tree of top-9)
-set own_tree_estimate_bias 13.5   ;# ps, how much earlier than the partitions' pins the top's sinks extract (run top-9)
 set partition_masters {mre_bank mre_repacker}
 set partition_branch_buffer BUFx12_ASAP7_75t_L
 set partition_trunk_step 50.0

@@ -597,63 +597,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# GROUP BALANCE
-# The group buffers hang on the trunk's end at the pins' centre, so the groups nearest it are
-# clocked first: in run top-9 the clock reached the west banks' pins at 218 ps, the east banks' at
-# 260 and the repacker's at 276 after extraction, and in flat timing the west banks' and the top's
-# earliest sinks against the repacker's latest made the skew miss (103.6 ps against 100). Each
-# group whose pins arrive more than half a padding step before the latest group's did at the start
-# gets a padding buffer ahead of its group buffer, a round at a time; the step is measured on the
-# pads. (Chasing the latest group of each round leapfrogged the groups by a pad each round on the
-# first trial, and added 6 pads for 40 ps more insertion.)
-proc group_arrival {index} {
-  set pins [get_pins -of_objects [get_nets clkbuf_partition_group_${index}_net] -filter "direction == input"]
-  return [mean_arrival $pins]
-}
-set pad_step 0.0
-set pad_steps 0
-set padded_groups {}
-for {set round 0} {$round < $clock_padding_limit} {incr round} {
-  set arrivals {}
-  for {set index 0} {$index < $group_index} {incr index} {
-    lappend arrivals [group_arrival $index]
-  }
-  if {$round == 0} {
-    set latest [tcl::mathfunc::max {*}$arrivals]
-  }
-  puts "CLOCK group balance $round: partition pin groups at [lmap value $arrivals {format %.1f $value}] ps"
-  set padded 0
-  for {set index 0} {$index < $group_index} {incr index} {
-    set gap [expr {$latest - [lindex $arrivals $index]}]
-    if {$gap <= ($pad_steps == 0 ? $clock_padding_step : $pad_step) / 2} {
-      continue
-    }
-    set input [get_pins clkbuf_partition_group_$index/A]
-    set location [[[ord::get_db_block] findInst clkbuf_partition_group_$index] getLocation]
-    insert_buffer -buffer_cell $clock_padding_buffer -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu + 1.0}]] \
-      -buffer_name clock_group_pad_${index}_$round -net_name clock_group_pad_net
-    incr padded
-    lappend padded_groups [list $index [lindex $arrivals $index]]
-  }
-  if {$padded == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  foreach entry $padded_groups {
-    lassign $entry index before
-    set pad_step [expr {($pad_step * $pad_steps + [group_arrival $index] - $before) / ($pad_steps + 1)}]
-    incr pad_steps
-  }
-  set padded_groups {}
-}
-if {$pad_steps > 0} {
-  puts [format "CLOCK group padding step %.1f ps over %d pads" $pad_step $pad_steps]
-} else {
-  set pad_step $clock_padding_step
-}
-
 # PARTITION SINK LATENCY
 # A partition's sinks arrive between the minimum and maximum clock tree paths of its slow timing
 # view, counted from its clock pin, and the middle of the two is taken as their mean. The views are
@@ -730,15 +673,9 @@ proc sink_latency {} {
 # The side that arrives early is padded at its root: the top's register tree while its sinks
 # arrive before the partitions' sinks, or else the partition branch until the partitions' sinks
 # arrive with the top's.
-# The placement estimate reads the top's own tree slower than the extracted one, more than it
-# reads the branch to the partitions' pins: in run top-9 the top's sinks came 23.9 ps earlier once
-# extracted (mean 472.6 to 448.7 ps, the earliest 458.5 to 424.1) and the partitions' pins 10.4 ps
-# earlier on average. The top's sinks are therefore compared with the partitions' sinks less
-# own_tree_estimate_bias, and the first step is taken as the group padding's.
 lassign [partition_pin_latency] pin_mean pin_low pin_high partition_mean
 lassign [sink_latency] mean low high count
-set mean [expr {$mean - $own_tree_estimate_bias}]
-puts [format "CLOCK partition pins mean %.1f ps (%.1f to %.1f), partition sinks mean %.1f ps, top sinks mean %.1f ps less the estimate bias (%.1f to %.1f)" \
+puts [format "CLOCK partition pins mean %.1f ps (%.1f to %.1f), partition sinks mean %.1f ps, top sinks mean %.1f ps (%.1f to %.1f)" \
   $pin_mean $pin_low $pin_high $partition_mean $mean $low $high]
 set padding 0
 if {$mean < $partition_mean} {
@@ -751,7 +688,6 @@ if {$mean < $partition_mean} {
 while {1} {
   lassign [partition_pin_latency] pin_mean pin_low pin_high partition_mean
   lassign [sink_latency] mean low high count
-  set mean [expr {$mean - $own_tree_estimate_bias}]
   set gap [expr {$partition_mean - $mean}]
   if {$padded_side ne "top register tree"} {
     set gap [expr {-$gap}]
@@ -759,7 +695,7 @@ while {1} {
   puts [format "CLOCK padding %d buffers on the %s, top sinks mean %.1f ps, partition sinks mean %.1f ps" \
     $padding $padded_side $mean $partition_mean]
   if {$padding == 0} {
-    set step $pad_step
+    set step 0.0
     set first_gap $gap
   } else {
     set step [expr {($first_gap - $gap) / $padding}]

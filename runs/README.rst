@@ -507,6 +507,45 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 0
      - 9,247
+   * - repacker-10 mend trial
+     - route mend, first version (sites' own cuts only), on repacker-10: 4 V1 sites, 2 shorts,
+       89 nets (L28)
+     - detailed route stopped after 75 minutes
+     - 
+     - 
+     - 
+     - 
+     - 26
+     - 
+   * - top-10a
+     - top, 458a8ff: partition pin groups balanced (L29), wires over 80 um split at placement and
+       global route (L30), trial
+     - 5_1_grt
+     - -377.0
+     - -1.04
+     - +19.9
+     - 0
+     - 
+     - 
+   * - top-10b
+     - top, the same with wires over 150 um split at global route only, trial
+     - 5_1_grt, stopped on GRT-0116 (congestion)
+     - -101.9
+     - -15.04
+     - +20.1
+     - 
+     - 
+     - 
+   * - bank-eco-4
+     - route mend on bank-eco-3 (L28): 16 V1 sites, V1 of 588 cells obstructed, 208 nets,
+       retry after DRT-1231 (L26)
+     - 6_final, signoff (func, SS and FF)
+     - @@
+     - @@
+     - @@
+     - 
+     - 0
+     - 9,247
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -195,3 +195,19 @@ log's escapes and stopped with ``no instance for pin``; it now tries both forms)
 
     unroute: wires of _04342_ taken off (pin u_ba_buffer.entry\[150\]_reg/D)
     unroute: 1 pins named, wires of 1 nets taken off
+
+V1 corner-spacing sites (``flow/v1_space.py``)
+==============================================
+
+This is the route mend's list of sites, not a layout check (sign-off judges the layout), but the mend
+rests on it finding every site. On bank-eco-3's final DEF, where sign-off's deck flagged one V1.S.2
+marker at (95.08, 2.10) um, its first version read no site at under 23 nm: it counted only cuts apart
+on both axes, and that cut's edges lie in line with the flop's own cut. The version of record lists
+it with 15 more::
+
+    scan_enable_0_21 95085 2115 wr_data\[10\]_reg SDFHx4_ASAP7_75t_SL 95058 2070 95076 2088 18.0
+    cuts 162366 checked in 4488 cells with V1 shapes, 791 within 30 nm diagonally
+
+On bank-eco-4, after the mend, it reads no cut under 23 nm. A DEF or LEF that it cannot read, or a
+DEF with no routed V1 cut, stops it with an error, and the mend stage stops when its summary line is
+missing.
