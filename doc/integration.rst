@@ -305,10 +305,11 @@ failed copies still in flight. After the change only the bits that overlap the w
   beside their mask bits and a buffer tree for their shared select, and also mends the one net of the
   signed-off bank that broke the slew limit (146 loads, split among three more buffers). Every
   frozen cell stays where it was; the whole bank is routed again in detail, and cells on the changed
-  paths take faster threshold flavours of the same footprint.
-* Sign-off before and after: bank-16 reads OPEN with one DRC marker and 45 slew pins on that net;
-  the ECO'd bank reads OPEN with the same one DRC marker, a V1 corner spacing at (95.08, 2.10) um
-  between a routed via and a V1 inside a scan flop's layout. Neither is signed off.
+  paths take faster threshold flavours of the same footprint. Last, the route mend
+  (``make mre_bank_eco-mend``) routes the nets of the bank's 16 V1 corner-spacing sites again, where
+  a routed via stood 18 nm from a V1 inside a scan flop's own layout; it adds and moves no cell.
+* Sign-off before and after: bank-16 reads OPEN with one DRC marker (one of those sites) and 45 slew
+  pins on that net; the ECO'd bank (bank-eco-4) reads SIGNOFF PASS.
 * The RTL change, the bench's reference model and its directed cases are patches on the frozen sources,
   so the frozen sources still rebuild the signed-off database.
 
@@ -337,10 +338,11 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - top-9
      - built on bank-16's and repacker-10's final views
    * - ``mre_bank_eco/``
-     - bank-eco-3
-     - the late change on bank-16; its abstract equals bank-16's byte for byte
+     - bank-eco-4
+     - the late change on bank-16 (bank-eco-3), with the route mend of its V1 corner-spacing sites;
+       its abstract equals bank-16's byte for byte
    * - ``mre_top_eco/``
-     - top-9 on bank-eco-3
+     - top-9 on bank-eco-4
      - top-9's database, its GDS streamed with the ECO'd bank's layout
 
 .. list-table:: Figures before and after the ECO
@@ -357,7 +359,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - bank setup at SS and hold at FF
      - 0 ps or more
      - +5.5 ps, +6.7 ps (bank-16)
-     - +5.6 ps, +5.3 ps (bank-eco-3)
+     - +5.6 ps, +5.3 ps (bank-eco-4)
    * - repacker setup at SS, output budgets
      - 0 ps or more
      - setup passes, outputs -7.3 ps at 2 of 228 (repacker-10)
@@ -381,7 +383,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - static IR drop in a partition
      - at most 0.8%
      - bank 0.44% (bank-16), repacker 0.23% and 0.22% (repacker-10)
-     - bank 0.39% VDD, 0.44% VSS (bank-eco-3)
+     - bank 0.44% (bank-eco-4)
    * - power of the sustained workload
      - 
      - bank 28.9 mW (bank-16), repacker 26.2 mW (repacker-10), engine 158.8 mW (top-9)
@@ -389,7 +391,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - detailed-route violations and LVS shorts
      - none
      - top 0 and 0 (top-9), bank 0 and 0 (bank-16), repacker 2 and 1 (repacker-10)
-     - bank 0 and 0 (bank-eco-3), top 0 and 0 (top-9 on bank-eco-3)
+     - bank 0 and 0 (bank-eco-4), top 0 and 0 (top-9 on bank-eco-4)
    * - scan chains, flops and polarity
      - every chain shifts
      - chains 0 to 6: 3,987 each, inverted. Chain 7: 190, not inverted (scan shift simulation of
@@ -399,7 +401,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - at most 3%
      - 
      - 354 of 48,413 (0.73%): 276 added (256 gates, 17 select-tree buffers, 3 slew-mend buffers), 78
-       resized, none removed; fill and taps left out (``scripts/eco_instances.tcl`` on bank-eco-3's
+       resized, none removed; fill and taps left out (``scripts/eco_instances.tcl`` on bank-eco-4's
        sign-off)
    * - bank function on the RTL (bench, line and branch coverage, mutants)
      - every run passes, 90% of lines and branches, 85% of mutants and 70% in control

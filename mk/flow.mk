@@ -181,8 +181,10 @@ PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
 # for now: on repacker-10 a first version's route of 89 nets around its V1 sites and its two
 # shorts beside the west pins still had 26 violations after 75 minutes, and was stopped; a new
 # repacker also means a new top, whose stamps hash the partitions' views (runs/route.rst, Ninth
-# pass).
-MEND_LEVELS := mre_top
+# pass). The top is left out for now too: its mend on top-9 (top-9m) routed clean with no site
+# left after its retry on DRT-1231, but a top with it needs its own sign-off runs, which were not
+# run, so top-9 stays the top of record.
+MEND_LEVELS :=
 
 $(eval $(call level_rules,mre_bank,,))
 $(eval $(call level_rules,mre_repacker,,))

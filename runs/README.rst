@@ -539,13 +539,22 @@ this table give the tool's lines, the cause and what followed.
    * - bank-eco-4
      - route mend on bank-eco-3 (L28): 16 V1 sites, V1 of 588 cells obstructed, 208 nets,
        retry after DRT-1231 (L26)
-     - 6_final, signoff (func, SS and FF)
-     - @@
-     - @@
-     - @@
+     - 6_final, signoff (func, SS and FF): SIGNOFF PASS
+     - +5.6
+     - 0.00
+     - +5.3
      - 
      - 0
      - 9,247
+   * - top-9m
+     - route mend on top-9 (L28): 1 V1 site, V1 of 74 cells obstructed, 17 nets, retry after DRT-1231
+     - 5_3_mend (no sign-off run)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -302,14 +302,21 @@ the late change leaves the top's database unchanged by design. That item is list
 the top's own database in [files] and stopped the same way; the copy did not change that, since
 the tool compares content.
 
+Route mend (bank-eco-4)
+=======================
+
+The marker above was one of 16 such sites in the bank (``flow/v1_space.py``). The route mend stage
+(``flow/mend.tcl``, run by ``make mre_bank_eco-mend`` after the ECO's swap) routed their nets again
+around V1 obstructions, with one retry on DRT-1231, and left no site and no route violation; it adds,
+removes and moves no cell, so the instance count stands. ``signoff run signoff/mre_bank_eco.toml``
+on the result reads SIGNOFF PASS (run bank-eco-4; record in ``route.rst``, Ninth pass). The top on
+it is below.
+
 Not done or not checked
 =======================
 
-* The DRC marker above stays. A fix needs either a route that sees the corner rule, or a stage that
-  finds each routed VIA12 within 23 nm of a cell's own V1 corner and routes that net again around
-  an obstruction. Neither exists yet, and the deck runs on 36 of the bank's 140 windows, so others
-  may hold the same pattern.
-* The route retry on DRT-1231 has not been exercised: bank-16's ECO routed without it.
+* The ECO's own route retry on DRT-1231 (``eco/flow/unroute.tcl``) has not been exercised:
+  bank-16's ECO routed without it. The mend's retry, which works the same way, ran in bank-eco-4.
 * The top on the ECO'd bank is the top's own database (top-9) with the ECO'd bank's GDS and Liberty.
   Its [frozen] table cannot be judged by the tool when the database has not changed (pending row
   ``mre_top_eco:frozen``).

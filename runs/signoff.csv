@@ -61,13 +61,13 @@ mre_bank_eco,die_area_um2,13034.3
 mre_bank_eco,eco_changed_pct,0.731209
 mre_bank_eco,excepted_endpoints,0
 mre_bank_eco,exceptions,2
-mre_bank_eco,hold_slack_ns,0.005275
+mre_bank_eco,hold_slack_ns,0.005269
 mre_bank_eco,period_ns,1.0416
 mre_bank_eco,power_mw,28.9061
-mre_bank_eco,setup_slack_ns,0.005619
+mre_bank_eco,setup_slack_ns,0.005611
 mre_bank_eco,synth_cells,40665
 mre_bank_eco,timed_endpoints,19616
-mre_bank_eco,wire_length_um,363632
+mre_bank_eco,wire_length_um,363634
 mre_repacker,bench_ba_merges_per_kcycle,500
 mre_repacker,bench_bank0_extract_per_kcycle,888
 mre_repacker,bench_bank1_extract_per_kcycle,888
