@@ -355,7 +355,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - top setup at SS and hold at FF, both modes
      - 0 ps or more
      - +12.7 ps, +3.4 ps (top-9)
-     - +12.7 ps, +3.4 ps (top-9 on bank-eco-3)
+     - +12.7 ps, +3.4 ps (top-9 on bank-eco-4)
    * - bank setup at SS and hold at FF
      - 0 ps or more
      - +5.5 ps, +6.7 ps (bank-16)
@@ -367,7 +367,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - flat setup at SS and hold at FF
      - 0 ps or more
      - +5.4 ps, +6.7 ps (top-9 with bank-16 and repacker-10)
-     - +5.4 ps, +5.3 ps (top-9 with bank-eco-3 and repacker-10)
+     - +5.4 ps, +5.3 ps (top-9 with bank-eco-4 and repacker-10)
    * - flat insertion delay of ``clk`` at SS and FF
      - at most 595 ps
      - 527.7 ps, 334.4 ps (top-9 with bank-16 and repacker-10)
@@ -379,7 +379,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - static IR drop in the top's grid, VDD and VSS
      - at most 2.2%
      - 0.97% at ``u_bank0``, 2.15% at a spine clock buffer (top-9)
-     - 0.97% at ``u_bank0``, 2.15% at the same buffer (top-9 on bank-eco-3)
+     - 0.97% at ``u_bank0``, 2.15% at the same buffer (top-9 on bank-eco-4)
    * - static IR drop in a partition
      - at most 0.8%
      - bank 0.44% (bank-16), repacker 0.23% and 0.22% (repacker-10)
@@ -387,7 +387,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
    * - power of the sustained workload
      - 
      - bank 28.9 mW (bank-16), repacker 26.2 mW (repacker-10), engine 158.8 mW (top-9)
-     - bank 28.9 mW (bank-eco-3), engine 158.9 mW (top-9 on bank-eco-3)
+     - bank 28.9 mW (bank-eco-4), engine 158.9 mW (top-9 on bank-eco-4)
    * - detailed-route violations and LVS shorts
      - none
      - top 0 and 0 (top-9), bank 0 and 0 (bank-16), repacker 2 and 1 (repacker-10)
@@ -396,7 +396,7 @@ with minimum RC. A row without a figure after the ECO was not run on it.
      - every chain shifts
      - chains 0 to 6: 3,987 each, inverted. Chain 7: 190, not inverted (scan shift simulation of
        top-9 with bank-16 and repacker-10)
-     - the same chains pass on top-9 with bank-eco-3's netlist (the ECO adds no flop)
+     - the same chains pass on top-9 with bank-eco-4's netlist (the ECO adds no flop)
    * - bank instances changed by the ECO
      - at most 3%
      - 

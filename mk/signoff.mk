@@ -51,10 +51,11 @@ $(SIGNOFF_STEPS):
 
 # ORDER OF THE STEPS
 # A step waits only for the steps whose results it reads, and up to SIGNOFF_JOBS steps run side by
-# side. One after another the steps take about 11 hours (stage times of runs bank-16, repacker-10,
-# top-9 and bank-eco-3); side by side the longest chain is the bank's build, the ECO, the ECO'd
-# bank's sign-off and the top's on it. Three jobs hold at most two detailed routes of eight threads
-# and one sign-off run of four at a time, within the machine's 47 GB. A step that fails still
+# side. One after another the steps take about 12 hours (stage times of runs bank-16, repacker-10,
+# top-9, bank-eco-3 and bank-eco-4); side by side the longest chain is the bank's build, the ECO
+# and its route mend, the ECO'd bank's sign-off and the top's on it. Three jobs hold at most two
+# detailed routes of eight threads and one sign-off run of four at a time, within the machine's
+# 47 GB. A step that fails still
 # counts as done for the steps after it, which then fail on what it did not write.
 SIGNOFF_JOBS ?= 3
 build-mre_top: | build-mre_bank build-mre_repacker

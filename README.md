@@ -9,27 +9,30 @@ carries one engine per radio.
 
 <img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-9): four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off; release 1.0 not made.** This pass ran the late change on the bank of
-record and built the top on that bank's views. The ECO'd bank (run bank-eco-3, on bank-16) passes
-every check of its `signoff run` but one: setup +5.6 ps, hold +5.3 ps, LVS, routing, the [frozen]
-table (ports, pins, pin order, outline, placement, clock tree), slew (the ECO also mends bank-16's
-one 146-load net), power, IR and the patched bank's bench, coverage and mutants, with 354 changed
-cells (0.73% of the bank, limit 3%). It reads OPEN on one V1 corner spacing in DRC, the same via as
-in bank-16. The top on bank-16's views (top-9) routes clean and reads OPEN: setup +12.7 ps, hold
-+3.4 ps, LVS clean, IR 0.97% VDD and 2.15% VSS against 2.2%, with 3 slew pins on long top wires and
-30 V1 corner spacings listed. The top on the ECO'd bank (top-9 with bank-eco-3's GDS and Liberty) reads OPEN with the same figures (setup +12.7 ps, hold +3.4 ps, 158.9 mW, LVS and routing clean) and the same listed misses, and its [frozen] check is listed with a `tool:` reason (below). The repacker (repacker-10) is unchanged and reads OPEN with a
-VDD short, two DRC markers and two outputs 7.3 ps late. Flat timing passes setup and hold in both
-modes and the insertion delay, and misses the skew limit at SS by 3.6 ps (103.6 ps; top-8 had
-89.2). Release 1.0 needs SIGNOFF PASS at every level and a `make signoff` from a clean checkout
-(about 6 hours with its steps side by side, by the stage times of this and the last pass); neither
-was reached. Open items stand in `signoff/pending` and below; the records of this pass are in
-`runs/route.rst` (Eighth pass) and `runs/eco.rst`.
+**Status: not signed off; release 1.0 not made.** The ECO'd bank is signed off: `signoff run
+signoff/mre_bank_eco.toml` reads **SIGNOFF PASS** on run bank-eco-4 (the late change of bank-eco-3 on
+bank-16, with the route mend stage of commit 56592dd on its V1 corner-spacing sites), with setup
++5.6 ps, hold +5.3 ps, DRC, LVS and routing clean, the [frozen] table kept, IR 0.44%, 28.9 mW and
+354 changed cells (0.73% of the bank, limit 3%). The other levels are not signed off. The top of
+record is still top-9 (on bank-16's and repacker-10's views): setup +12.7 ps, hold +3.4 ps, LVS
+clean, IR 0.97% VDD and 2.15% VSS against 2.2%, with 3 slew pins on long top wires and V1 corner
+spacings inside the partitions listed. The top on the ECO'd bank (top-9 with bank-eco-4's GDS and
+Liberty, run top-9 on bank-eco-4): setup +12.7 ps, hold +3.4 ps, LVS and routing clean, IR 0.97%
+VDD and 2.15% VSS, 158.9 mW; open are the [frozen] table (a `tool:` row), top-9's 3 slew pins, 4 V1 corner spacings
+(the top's own site and three of the repacker's; top-9 on bank-eco-3 read 30) and the repacker's
+OPEN run. The repacker (repacker-10) reads OPEN with a VDD short, two V1 corner spacings
+and two outputs 7.3 ps late. Flat timing passes setup and hold in both modes and the insertion delay,
+and misses the skew limit at SS by 3.6 ps (103.6 ps). Three builds of the top with a rebalanced clock
+tree and long-wire repair (top-10a to top-10c) did not get past global routing and were set aside.
+Release 1.0 needs SIGNOFF PASS at every level and a `make signoff` from a clean checkout (about 7
+hours with its steps side by side); neither was reached. Open items stand in `signoff/pending` and
+below; the records of this pass are in `runs/route.rst` (Ninth pass).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); ECO'd bank +5.6 ps, +5.3 ps (bank-eco-3, ECO stage d528a04); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top setup +12.7 ps, hold +3.4 ps on bank-16's and repacker-10's views (top-9, flow 8f8bba7); flat across levels setup +5.4 ps at SS, hold +6.7 ps at FF (top-9 with bank-16 and repacker-10) | runs/route.rst (Eighth pass), runs/eco.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); ECO'd bank +5.6 ps, +5.3 ps (bank-eco-4, SIGNOFF PASS; ECO stage d528a04 and route mend 56592dd); repacker outputs -7.3 ps at 2 of 228, hold +6.2 ps (repacker-10, RTL 0a043d9); top setup +12.7 ps, hold +3.4 ps on bank-16's and repacker-10's views (top-9, flow 8f8bba7); flat across levels setup +5.4 ps at SS, hold +6.7 ps at FF (top-9 with bank-16 and repacker-10) | runs/route.rst (Eighth and Ninth passes), runs/eco.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
@@ -40,14 +43,14 @@ was reached. Open items stand in `signoff/pending` and below; the records of thi
 | starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.4%, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW), ECO'd bank 0.39% VDD and 0.44% VSS (bank-eco-3); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top 0.97% VDD at u_bank0 and 2.15% VSS at a clock buffer of the spine's west end, 158.8 mW in all (top-9) | `signoff run` of each |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 527.7 ps, skew 103.6 ps (a miss: the top's earliest sinks at 424.1 ps against the repacker's latest at 527.7; top-8 had 89.2); at FF: 334.4 ps, 78.1 ps. After the ECO (bank-eco-3 in all four banks) the same: 527.7 ps and 103.6 ps at SS, 334.4 ps and 78.1 ps at FF. | `scripts/flat_timing.tcl` on top-9 with bank-16 and repacker-10, and after the ECO on bank-eco-3 |
-| SLVT share | at most 28% | 6.1% of 251,012 cells (top-9 with bank-16 and repacker-10), 6.1% of 252,116 with the ECO'd bank | `scripts/vt_share.tcl` |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-16 and bank-eco-3), repacker 4 chains (repacker-10), top 8 chains through the partitions (top-9 with bank-16, and with bank-eco-3) | `scripts/scan_shift.sh` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW), ECO'd bank 0.44% (bank-eco-4); repacker 0.23% VDD, 0.22% VSS (repacker-10, 26.2 mW); top 0.97% VDD at u_bank0 and 2.15% VSS at a clock buffer of the spine's west end, 158.8 mW in all (top-9) | `signoff run` of each |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 527.7 ps, skew 103.6 ps (a miss: the top's earliest sinks at 424.1 ps against the repacker's latest at 527.7; top-8 had 89.2); at FF: 334.4 ps, 78.1 ps. After the ECO (bank-eco-4 in all four banks) the same: 527.7 ps and 103.6 ps at SS, 334.4 ps and 78.1 ps at FF. | `scripts/flat_timing.tcl` on top-9 with bank-16 and repacker-10, and after the ECO on bank-eco-4 |
+| SLVT share | at most 28% | 6.1% of 251,012 cells (top-9 with bank-16 and repacker-10), 6.1% of 252,116 with the ECO'd bank (bank-eco-4) | `scripts/vt_share.tcl` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-16, and bank-eco-4), repacker 4 chains (repacker-10), top 8 chains through the partitions (top-9 with bank-16, and with bank-eco-4) | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | 354 of 48,413 cells, 0.73%: 276 added (256 gates, 17 select-tree buffers, 3 slew-mend buffers), 78 resized, none removed, fill and taps left out | `scripts/eco_instances.tcl` on bank-eco-3's sign-off, runs/eco.rst |
+| ECO instance count | at most 3% of the bank | 354 of 48,413 cells, 0.73%: 276 added (256 gates, 17 select-tree buffers, 3 slew-mend buffers), 78 resized, none removed, fill and taps left out; the route mend adds none | `scripts/eco_instances.tcl` on bank-eco-4's and bank-16's sign-off, runs/eco.rst |
 
 ## Layout of the repository
 
@@ -76,16 +79,19 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - `make signoff` rebuilds every level from a clean checkout to GDS, the ECO and the top on it, and
   runs `signoff run` on each and the own scripts. A step waits only for the steps whose results it
   reads, and `SIGNOFF_JOBS` (default 3) steps run side by side. It runs outside CI. One after another
-  its steps take about 11 hours by the stage times of runs bank-16, repacker-10, top-9 and
-  bank-eco-3; side by side its longest chain (the bank's build, the ECO, the ECO'd bank's sign-off
-  and the top's on it) adds up to about 6 hours by the same times. It has not yet been run whole.
+  its steps take about 12 hours by the stage times of runs bank-16, repacker-10, top-9, bank-eco-3
+  and bank-eco-4 (whose route mend, with its retry, took 45 minutes); side by side its longest chain
+  (the bank's build, the ECO with its mend, the ECO'd bank's sign-off and the top's on it) adds up to
+  about 7 hours by the same times. It has not yet been run whole.
 - `make views` collects the hand-off views of the built levels, before and after the ECO, in
   `build/handoff/`: GDS, netlist, SPEF and each mode's resolved SDC of every level, LEF and Liberty
   per corner of the partitions, and the partition budgets. It builds no level and stops at a missing
   view (integration notes, section Hand-off views).
 - `make LEVEL-synth`, `LEVEL-place`, `LEVEL-cts`, `LEVEL-grt` (global route, repair and fill),
   `LEVEL-route` (detailed route, at most 14 passes), `LEVEL-swap` (faster threshold flavours on
-  setup-critical cells of the routed database, wires kept) and `LEVEL-final` run one level's stages; `THREADS`
+  setup-critical cells of the routed database, wires kept), `LEVEL-mend` (the route mend of V1
+  corner-spacing sites and left route violations, for the levels in `MEND_LEVELS` of `mk/flow.mk`;
+  the bank's ECO runs it as `mre_bank_eco-mend`) and `LEVEL-final` run one level's stages; `THREADS`
   (default 4) pins the thread count so that runs repeat, and `ROUTE_THREADS` (default 8) that of the
   detailed route, which takes most of a level's time.
 - `make PARTITION_VIEW_DIR=build/early mre_top-route` builds the top on views written from the
@@ -96,11 +102,13 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- DRC in every level: V1 corner spacings (V1.S.2), 1 in bank-16 and in the ECO'd bank (the same via),
-  2 in repacker-10 and 30 in top-9, each in the windows that the deck ran. The bank's, read in the
-  layout, is a routed VIA12 within 23 nm of a V1 inside a scan flop's own layout, which the router's
-  rules do not model; the others break the same rule and have not been read one by one. A probe on the ECO'd bank moved its via with an obstruction and a
-  reroute (`runs/route.rst`, Eighth pass); no stage does this yet.
+- DRC: V1 corner spacings (V1.S.2). Each is a routed VIA12 on a pin, 18 nm from a V1 inside the
+  cell's own layout, which the router's one V1 spacing of 18 nm cannot see. `flow/v1_space.py` finds
+  16 in bank-16, 4 in repacker-10 and 1 in top-9, and top-9's 30 markers are 26 of the banks' sites,
+  3 of the repacker's and its own. The route mend stage (`flow/mend.tcl`, review row L28) cleared
+  all 16 in the ECO'd bank (bank-eco-4, DRC clean) and the top's one (top-9m, not yet signed off).
+  Bank-16 keeps its site, since it is the ECO's frozen start; the repacker's mend trial still had 26
+  route violations after 75 minutes and was stopped, and a new repacker also means a new top.
 - The bank (bank-16, before the ECO): 45 pins over the slew limit on one net of 146 loads, mended by
   the ECO stage (review row L25). Its starting utilization (55.0%) fails the frozen outline's target
   of 54% within 1 point, because the RTL grew after the freeze.
@@ -108,18 +116,30 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   short), and the rq_data outputs 7.3 ps late at 2 of 228, because their registers sit on the late
   branch of the clock gate `u_data_gate`. A mend on the routed database was tried and did not land.
 - The top (top-9): 3 pins over the slew limit (worst 0.441 ns) at the ends of long top wires (about
-  95 to 160 um), which the route stage repaired on global-route estimates only. The VSS drop reads 2.15%
-  against 2.2%, at a clock buffer of the spine's west end.
-- The top on the ECO'd bank: `signoff run signoff/mre_top_eco.toml` reads OPEN: setup +12.7 ps, hold +3.4 ps, 158.86 mW, IR 0.97% and 2.15%, LVS and routing clean, with top-9's 3 slew pins and 30 V1 corner spacings and the partitions' OPEN runs listed. Its [frozen] table cannot be judged: `signoff` stops the
-  check with "frozen.start is the final layout itself", since the ECO leaves the top's database
-  unchanged by design. That row of `signoff/pending` starts with `tool:`, and make's byte comparison
-  of the ECO'd bank's abstract with the frozen one stands in for it.
+  95 to 160 um), which the route stage repaired on global-route estimates only (review row L30).
+  Splitting wires over 80 um, or over 150 um at global route only, broke the scan enable's 1 ns path
+  to the ring reset synchronizer and congested the global route (top-10a, top-10b). The VSS drop
+  reads 2.15% against 2.2%, at a clock buffer of the spine's west end.
+- The top on the ECO'd bank (top-9 on bank-eco-4): `signoff run signoff/mre_top_eco.toml --record`
+  read SIGNOFF FAIL, because its gate-level simulation's compile was killed from outside during the
+  run ("make exited with -15", a `pkill` aimed at another simulation; `runs/route.rst`, Ninth pass);
+  that check run alone on the same database (`--only gatesim`) passes 24 of 24. Every other check reads as in the status above. Its
+  [frozen] table cannot be judged: `signoff` stops
+  the check with "frozen.start is the final layout itself", since the ECO leaves the top's database
+  unchanged by design (retried with signoff 1.6d in this pass, the same message). That row of
+  `signoff/pending` starts with `tool:`, and make's byte comparison of the ECO'd bank's abstract with
+  the frozen one stands in for it.
 - Flat timing: the skew of `clk` at SS is 103.6 ps against 100 ps (top-9 with bank-16 and
-  repacker-10); the top's tree must be balanced to the partitions' latency again. After the ECO the flat figures are the same (skew 103.6 ps at SS; hold at FF +5.3 ps).
-- Release 1.0: not made, since no level reads SIGNOFF PASS, and the release's `make signoff` from a
-  clean checkout has not been run. Its steps now run side by side where their inputs allow; by the
-  stage times of this and the last pass its longest chain takes about 6 hours (11 hours one after
-  another), about the length of one working session.
+  repacker-10). Read in top-9, the partition branch clocks the west banks' pins 42 ps before the east
+  banks' and 58 ps before the repacker's, and extraction takes 13.5 ps more off the top's own sinks
+  than off the partition pins (review row L29). A tree that balanced the partition pin groups
+  (top-10c) ended its global route stage at -99.6 ps on the same scan-enable path and in congestion,
+  and was set aside. After the ECO (bank-eco-4 in all four banks) the flat figures are the same:
+  skew 103.6 ps at SS, hold +5.3 ps at FF, insertion 527.7 ps.
+- Release 1.0: not made, since only the ECO'd bank reads SIGNOFF PASS, and the release's `make
+  signoff` from a clean checkout has not been run. Its steps run side by side where their inputs
+  allow; by the stage times of this and the last passes its longest chain takes about 7 hours (12
+  hours one after another), more than a working session leaves after any other work.
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
