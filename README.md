@@ -121,10 +121,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   to the ring reset synchronizer and congested the global route (top-10a, top-10b). The VSS drop
   reads 2.15% against 2.2%, at a clock buffer of the spine's west end.
 - The top on the ECO'd bank (top-9 on bank-eco-4): `signoff run signoff/mre_top_eco.toml --record`
-  read SIGNOFF FAIL, because its gate-level simulation's compile was killed from outside during the
-  run ("make exited with -15", a `pkill` aimed at another simulation; `runs/route.rst`, Ninth pass);
-  that check run alone on the same database (`--only gatesim`) passes 24 of 24. Every other check reads as in the status above. Its
-  [frozen] table cannot be judged: `signoff` stops
+  reads SIGNOFF OPEN, 26 passed, with the items in the status above open. (A first whole run read
+  FAIL only because its gate-level simulation's compile was killed from outside by a `pkill` aimed
+  at another simulation; `runs/route.rst`, Ninth pass.) Its [frozen] table cannot be judged: `signoff` stops
   the check with "frozen.start is the final layout itself", since the ECO leaves the top's database
   unchanged by design (retried with signoff 1.6d in this pass, the same message). That row of
   `signoff/pending` starts with `tool:`, and make's byte comparison of the ECO'd bank's abstract with
