@@ -541,12 +541,15 @@ are selected with ``+test=NAME``.
      - moderate
      - A route mend stage (``flow/mend.tcl``) after the swap takes the wires off each site's net and
        the nets around it, obstructs V1 over every cut of every cell on those nets, grown by 5 nm,
-       routes again and removes the obstructions. It runs in the bank's ECO and at the top; the
-       bank of record (bank-16) is the ECO's frozen start and keeps its site, and the repacker is
-       not mended yet (its trial still had 26 route violations after 75 minutes and was stopped).
+       routes again and removes the obstructions. It runs in the bank's ECO; the top ran it as a
+       trial (top-9m), and ``MEND_LEVELS`` in the release commit is empty; the bank of record
+       (bank-16) is the ECO's frozen start and keeps its site, and the repacker is not mended
+       (its trials still had 26 route violations after 75 minutes, and 1,316 after a first
+       pass, and were stopped).
      - bank-eco-4: 16 sites mended, route clean, no site left (``runs/route.rst``, Ninth pass);
-       top-9m (top-9 with the mend); the repacker's and bank-16's sites stay listed in
-       ``signoff/pending``
+       top-9m (top-9 with the mend): sign-off OPEN with 29 markers, all inside the partitions,
+       setup +12.8 ps and hold +3.3 ps (Tenth pass); the repacker's and bank-16's sites and the
+       top's own in the release build stay listed in ``signoff/pending``
    * - L29
      - Found in flat timing of top-9 with bank-16 and repacker-10: the skew of ``clk`` at SS is
        103.6 ps against 100 ps (top-8: 89.2 ps), from the top's earliest sinks (``setup_valid[2]_reg``,

@@ -322,6 +322,12 @@ Measured figures
 Runs are named as in the table of runs of the repository. SS is 0.63 V and 100 C, FF the fast corner
 with minimum RC. A row without a figure after the ECO was not run on it.
 
+Release 1.0 is commit 5aa16e3, and it is not signed off (the README lists what is open). Its
+``make signoff`` from a clean checkout rebuilt every level as the runs named below, with the same
+netlists, DEF, abstracts and Liberty views byte for byte and GDS and SPEF equal apart from their time
+stamps, and ``make views`` collected the release's views from that build; the figures below are
+those of the release build too (the runs' record Release 1.0).
+
 .. list-table:: Views and the runs that made them
    :header-rows: 1
 

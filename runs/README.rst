@@ -548,18 +548,29 @@ this table give the tool's lines, the cause and what followed.
      - 9,247
    * - top-9m
      - route mend on top-9 (L28): 1 V1 site, V1 of 74 cells obstructed, 17 nets, retry after DRT-1231
-     - 5_3_mend (no sign-off run)
-     - 
-     - 
-     - 
+     - 6_final, signoff (func, SS and FF): SIGNOFF OPEN, 27 passed, 29 V1 markers (all inside
+       the partitions), 3 slew pins
+     - +12.8
+     - 0.00
+     - +3.3
      - 
      - 0
+     - 
+   * - release-1.0
+     - every level from a clean checkout of 5aa16e3 (``make signoff``), see ``release.rst``
+     - 6_final of each level, the ECO, every sign-off and own step: bank-eco SIGNOFF PASS, the
+       others OPEN; the same files and figures as bank-16, repacker-10, top-9 and bank-eco-4
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
 sources), ``checks.rst`` (the own checks against bad inputs), ``eco_function.rst`` (the ECO's directed cases,
-bench, coverage and mutants on the patched bank), ``eco.rst`` (the ECO on the routed bank). Pictures
+bench, coverage and mutants on the patched bank), ``eco.rst`` (the ECO on the routed bank), ``release.rst`` (the release build of 1.0 and its release bars). Pictures
 are in ``pictures/``.
 
 The DRC column counts the detailed router's own violations (DRT) where a detailed route finished.

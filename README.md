@@ -9,24 +9,34 @@ carries one engine per radio.
 
 <img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-9): four banks about the spine, the repacker and the group-frame table at the east end">
 
-**Status: not signed off; release 1.0 not made.** The ECO'd bank is signed off: `signoff run
-signoff/mre_bank_eco.toml` reads **SIGNOFF PASS** on run bank-eco-4 (the late change of bank-eco-3 on
-bank-16, with the route mend stage of commit 56592dd on its V1 corner-spacing sites), with setup
-+5.6 ps, hold +5.3 ps, DRC, LVS and routing clean, the [frozen] table kept, IR 0.44%, 28.9 mW and
-354 changed cells (0.73% of the bank, limit 3%). The other levels are not signed off. The top of
-record is still top-9 (on bank-16's and repacker-10's views): setup +12.7 ps, hold +3.4 ps, LVS
-clean, IR 0.97% VDD and 2.15% VSS against 2.2%, with 3 slew pins on long top wires and V1 corner
-spacings inside the partitions listed. The top on the ECO'd bank (top-9 with bank-eco-4's GDS and
-Liberty, run top-9 on bank-eco-4): setup +12.7 ps, hold +3.4 ps, LVS and routing clean, IR 0.97%
-VDD and 2.15% VSS, 158.9 mW; open are the [frozen] table (a `tool:` row), top-9's 3 slew pins, 4 V1 corner spacings
-(the top's own site and three of the repacker's; top-9 on bank-eco-3 read 30) and the repacker's
-OPEN run. The repacker (repacker-10) reads OPEN with a VDD short, two V1 corner spacings
-and two outputs 7.3 ps late. Flat timing passes setup and hold in both modes and the insertion delay,
-and misses the skew limit at SS by 3.6 ps (103.6 ps). Three builds of the top with a rebalanced clock
-tree and long-wire repair (top-10a to top-10c) did not get past global routing and were set aside.
-Release 1.0 needs SIGNOFF PASS at every level and a `make signoff` from a clean checkout (about 7
-hours with its steps side by side); neither was reached. Open items stand in `signoff/pending` and
-below; the records of this pass are in `runs/route.rst` (Ninth pass).
+**Status: release 1.0 is commit 5aa16e3, and it is not signed off.** One `make signoff` from a
+clean checkout of that commit rebuilt every level as its run of record (bank-16, repacker-10, top-9
+and, after the ECO, bank-eco-4), with the same netlists, DEF, abstracts and timing views byte for
+byte and layouts equal apart from time stamps, in 4 hours 22 minutes (`runs/release.rst`), and
+measured the sign-off and own-script figures of the table below again, unchanged. Signed off is
+the ECO'd bank only: `signoff run signoff/mre_bank_eco.toml` reads **SIGNOFF PASS**, and so does its
+`--release` run, with setup +5.6 ps, hold +5.3 ps, DRC, LVS and routing clean, the [frozen] table
+kept, IR 0.44%, 28.9 mW and 354 changed cells (0.73% of the bank, limit 3%). The bank before the ECO,
+the repacker, the top and the top on the ECO'd bank read SIGNOFF OPEN and fail their `--release`
+runs, each only on the misses listed in `signoff/pending` and in the table below; of the own
+scripts, flat timing misses the skew of `clk` at SS (103.6 ps against 100 ps) and the bank's
+starting utilization misses its target (55.0% against 54% within a point), and the rest pass. The
+misses stand after the attempts named in the table (records in `runs/route.rst`); for two of the
+repacker's the trials were fewer than three and were stopped before they converged, which the table
+says.
+
+| listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
+|---|---|---|---|
+| repacker: VDD short on M3 (1 LVS short, 2 route markers) | 1 short (repacker-10; repacker-9: 3 shorts, 24 markers) | a signal shape of `_11785_` and one of `scan_enable_1_42` overlap by 3 nm the M3 patch of VDD's via stack to the M5 strap at x = 6.972 um, the route's last two violations in the band of 888 link pins | link pins spread over 110 um of the west edge (repacker-10); a mend with sizing on the routed database (991 violations after its first pass, stopped); two route mend trials (26 left after 75 minutes, and 1,316 after a first pass; both stopped) |
+| repacker: V1 corner spacing (V1.S.2) | 2 markers in the 36 windows run, 4 sites by `flow/v1_space.py` (repacker-10) | a routed VIA12 18 nm from a V1 inside the cell's own layout, which the router's one V1 spacing cannot see | the same two route mend trials, stopped (two attempts only); the stage clears every site in the ECO'd bank and the top |
+| repacker: rq_data outputs | -7.3 ps at 2 of 228 against 150 ps (repacker-10; repacker-9: -43.2 ps at 49) | the registers sit on the late branch of the clock gate `u_data_gate`, about 28 ps after the mean | the intake and port rework of repacker-10; its threshold swap; sizing on the routed database (the path is already SDFHx4, INVx4 and BUFx6f in SLVT) |
+| top: slew | 3 pins, worst 0.4411 ns against 0.32 ns (top-9; top-8: 5 pins) | long top wires repaired on global-route estimates only | repair to 250 ps (top-8 to top-9); wires over 80 um split (top-10a) and over 150 um at global route (top-10b), both stopped at global route |
+| top: V1 corner spacing | 30 markers: 26 on bank-16's sites, 3 on the repacker's, 1 the top's own (top-9); 4 on the ECO'd bank (top-9 on bank-eco-4) | as the repacker's | the route mend clears the top's own site (top-9m: 29, sign-off OPEN with setup +12.8 ps and hold +3.3 ps), not in the release commit; the banks' sites go with the ECO |
+| flat: skew of `clk` at SS | 103.6 ps against 100 ps (top-9 with bank-16 and repacker-10, and after the ECO) | the top's earliest sinks (424.1 ps) against the repacker's latest (527.7 ps) | top-8's tree (89.2 ps, but a hold miss of -0.015 ps at FF and 5 slew pins); partition pin groups balanced in three builds (top-10a to top-10c), none past global route |
+| bank: starting utilization | 55.0% against 54% within a point (bank-16) | the RTL grew after the outline froze (rows R15, B5, `mre_bank_align` kept whole) | none: the outline is a locked goal |
+| bank before the ECO: slew and one V1 site | 45 pins over 0.32 ns on one net of 146 loads; 1 marker (bank-16) | no fanout limit in Liberty or the SDC; the V1 rule above | bank-16 is the ECO's frozen start; the ECO mends both (bank-eco-4, SIGNOFF PASS) |
+| top on the ECO'd bank: [frozen] | not judged | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth and tenth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
+| levels of the top | OPEN | follows the repacker's run and bank-16's | with the items above |
 
 ## Targets and results
 
@@ -78,11 +88,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   level, and `scripts/check_floorplan.tcl` on the placed bank.
 - `make signoff` rebuilds every level from a clean checkout to GDS, the ECO and the top on it, and
   runs `signoff run` on each and the own scripts. A step waits only for the steps whose results it
-  reads, and `SIGNOFF_JOBS` (default 3) steps run side by side. It runs outside CI. One after another
-  its steps take about 12 hours by the stage times of runs bank-16, repacker-10, top-9, bank-eco-3
-  and bank-eco-4 (whose route mend, with its retry, took 45 minutes); side by side its longest chain
-  (the bank's build, the ECO with its mend, the ECO'd bank's sign-off and the top's on it) adds up to
-  about 7 hours by the same times. It has not yet been run whole.
+  reads, and `SIGNOFF_JOBS` (default 3) steps run side by side. It runs outside CI. The release
+  build ran it whole from a clean checkout in 4 hours 22 minutes (`runs/release.rst`): the repacker's build (2
+  hours 29 minutes), then the top's (51 minutes) and the top's two sign-offs are its longest chain.
+  The estimate in `mk/signoff.mk` (about 7 hours, from older stage times) is higher than measured.
 - `make views` collects the hand-off views of the built levels, before and after the ECO, in
   `build/handoff/`: GDS, netlist, SPEF and each mode's resolved SDC of every level, LEF and Liberty
   per corner of the partitions, and the partition budgets. It builds no level and stops at a missing
@@ -106,7 +115,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   cell's own layout, which the router's one V1 spacing of 18 nm cannot see. `flow/v1_space.py` finds
   16 in bank-16, 4 in repacker-10 and 1 in top-9, and top-9's 30 markers are 26 of the banks' sites,
   3 of the repacker's and its own. The route mend stage (`flow/mend.tcl`, review row L28) cleared
-  all 16 in the ECO'd bank (bank-eco-4, DRC clean) and the top's one (top-9m, not yet signed off).
+  all 16 in the ECO'd bank (bank-eco-4, DRC clean) and the top's one (top-9m: sign-off OPEN with 29
+  markers, all inside the partitions, setup +12.8 ps and hold +3.3 ps; not in the release commit).
   Bank-16 keeps its site, since it is the ECO's frozen start; the repacker's mend trial still had 26
   route violations after 75 minutes and was stopped, and a new repacker also means a new top.
 - The bank (bank-16, before the ECO): 45 pins over the slew limit on one net of 146 loads, mended by
@@ -114,7 +124,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   of 54% within 1 point, because the RTL grew after the freeze.
 - The repacker (repacker-10): one VDD short on M3 beside the west pins (2 route markers, 1 LVS
   short), and the rq_data outputs 7.3 ps late at 2 of 228, because their registers sit on the late
-  branch of the clock gate `u_data_gate`. A mend on the routed database was tried and did not land.
+  branch of the clock gate `u_data_gate`. The short is two signal shapes 3 nm into the M3 patch of
+  VDD's via stack to the M5 strap at x = 6.972 um, the route's last two violations in the link pin
+  band (`runs/route.rst`, Tenth pass). A mend on the routed database was tried and did not land.
 - The top (top-9): 3 pins over the slew limit (worst 0.441 ns) at the ends of long top wires (about
   95 to 160 um), which the route stage repaired on global-route estimates only (review row L30).
   Splitting wires over 80 um, or over 150 um at global route only, broke the scan enable's 1 ns path
@@ -135,10 +147,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   (top-10c) ended its global route stage at -99.6 ps on the same scan-enable path and in congestion,
   and was set aside. After the ECO (bank-eco-4 in all four banks) the flat figures are the same:
   skew 103.6 ps at SS, hold +5.3 ps at FF, insertion 527.7 ps.
-- Release 1.0: not made, since only the ECO'd bank reads SIGNOFF PASS, and the release's `make
-  signoff` from a clean checkout has not been run. Its steps run side by side where their inputs
-  allow; by the stage times of this and the last passes its longest chain takes about 7 hours (12
-  hours one after another), more than a working session leaves after any other work.
+- Release 1.0 is commit 5aa16e3 with the misses of the table at the top listed; the design is not
+  signed off. Its `make signoff` from a clean checkout and the `--release` runs of every level are
+  in `runs/release.rst`.
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
