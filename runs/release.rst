@@ -107,7 +107,15 @@ was done:
    mre_repacker    SIGNOFF FAIL, 24 passed     routing, lvs (the VDD short), drc (2 V1
                                                markers), slack (rq_data -7.3 ps)
    mre_bank_eco    SIGNOFF PASS, 29 passed     none
+   mre_top         SIGNOFF FAIL, 26 passed     drc (30 V1 markers), electrical (3 slew
+                                               pins), levels (the partitions' runs)
+   mre_top_eco     SIGNOFF FAIL, 26 passed     frozen (the ``tool:`` row: "frozen.start is
+                                               the final layout itself"), drc (4 V1
+                                               markers), electrical (3 slew pins), levels
+                                               (the repacker's run)
    ==============  ==========================  =============================================
 
 ``--release`` admits no open item, so every level with a row in ``signoff/pending`` fails on those
-rows and on nothing else; the ECO'd bank passes.
+rows and on nothing else, with the same figures as its sign-off run in the release build; the
+ECO'd bank passes. The [frozen] check of the top on the ECO'd bank was tried again in both runs and
+stopped with the same message as before, so its ``tool:`` row stands.
