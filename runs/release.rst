@@ -13,7 +13,7 @@ Build from a clean checkout
 Commit 5aa16e3 was cloned into an empty folder outside the working copy, with an empty ``build/``
 and no locked copy of the limits beside it, and ``make signoff`` ran there once with its defaults
 (three steps side by side, four threads, eight for a detailed route), from 17:28:45 to 21:50:58 UTC
-on 2026-12-27, 4 hours 22 minutes. Three of the ``--release`` runs below and a sign-off of
+on 2026-12-27, 4 hours 22 minutes. Four of the ``--release`` runs below and a sign-off of
 top-9m (``route.rst``, Tenth pass) shared the machine with it. Step times: the bank's build 79
 minutes to its views, the repacker's 2 hours 29 minutes (its detailed route 99 minutes), the ECO on
 the bank with its route mend 63 minutes, the top's build 51 minutes after both partitions, and the
