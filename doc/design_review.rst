@@ -541,15 +541,16 @@ are selected with ``+test=NAME``.
      - moderate
      - A route mend stage (``flow/mend.tcl``) after the swap takes the wires off each site's net and
        the nets around it, obstructs V1 over every cut of every cell on those nets, grown by 5 nm,
-       routes again and removes the obstructions. It runs in the bank's ECO; the top ran it as a
-       trial (top-9m), and ``MEND_LEVELS`` in the release commit is empty; the bank of record
-       (bank-16) is the ECO's frozen start and keeps its site, and the repacker is not mended
-       (its trials still had 26 route violations after 75 minutes, and 1,316 after a first
-       pass, and were stopped).
+       routes again and removes the obstructions. It runs in the bank's ECO, and at the repacker
+       and the top (``MEND_LEVELS``) since the eleventh pass; at the repacker only the nets that a
+       site names are routed again, since its first two trials, which also took the nets around
+       each site, still had 26 route violations after 75 minutes, and 1,316 after a first pass.
+       The bank of record (bank-16) is the ECO's frozen start and keeps its site.
      - bank-eco-4: 16 sites mended, route clean, no site left (``runs/route.rst``, Ninth pass);
        top-9m (top-9 with the mend): sign-off OPEN with 29 markers, all inside the partitions,
-       setup +12.8 ps and hold +3.3 ps (Tenth pass); the repacker's and bank-16's sites and the
-       top's own in the release build stay listed in ``signoff/pending``
+       setup +12.8 ps and hold +3.3 ps (Tenth pass); repacker-11: 4 sites and the two shorts
+       mended, route clean in six passes, no site left, SIGNOFF PASS (Eleventh pass); bank-16's
+       site stays listed in ``signoff/pending``
    * - L29
      - Found in flat timing of top-9 with bank-16 and repacker-10: the skew of ``clk`` at SS is
        103.6 ps against 100 ps (top-8: 89.2 ps), from the top's earliest sinks (``setup_valid[2]_reg``,
@@ -565,9 +566,13 @@ are selected with ``+test=NAME``.
        (top-10a to top-10c). In the one with top-9's repair settings (top-10c) the global route
        stage's repair ended at -99.6 ps on the scan enable's 1 ns path to the ring reset
        synchronizer and the incremental global route in congestion (GRT-0116); the cause was not
-       read further. The tree script is back at top-9's.
-     - trial top-10c (``runs/route.rst``, Ninth pass); listed as ``flat_timing`` in
-       ``signoff/pending``
+       read further. A fourth trial (top-11a) padded the top's register tree until its estimated
+       sinks led the partitions' by 20 ps, since flat timing read them 34 ps ahead where the tree
+       stage had estimated 4: its global route stage ended at -108.1 ps and -22.18 ns TNS (top-9:
+       -41.4 ps, -0.68 ns) on the same scan-enable path and 317 others. The tree script is back at
+       top-9's.
+     - trials top-10c (``runs/route.rst``, Ninth pass) and top-11a (Eleventh pass); listed as
+       ``flat_timing`` in ``signoff/pending``
    * - L30
      - Found in sign-off of top-9: 3 pins over the slew limit (worst 0.441 ns), each at the end of a
        long top wire (about 95 to 160 um), which the route stage repaired on global-route estimates.
@@ -579,6 +584,18 @@ are selected with ``+test=NAME``.
        three wires by the route mend, with their own placement, are the next attempt.
      - trials top-10a and top-10b, both with the tree of row L29 (``runs/route.rst``, Ninth pass);
        listed in ``signoff/pending``
+   * - L31
+     - Found in repacker-10's extracted timing: the 19 rq_data outputs that miss the flow's budget
+       (sign-off: -7.3 ps at ``rq_data[79]``, 2 of 228) each run from a register beside the west pins
+       through an inverter and the port's buffer, and the placer left the inverter 4 to 23 um from
+       both, in the full band of the link pins (``rq_data[79]``: register at y = 105.8 um, buffer
+       at 108.3, inverter at 129.9).
+     - moderate
+     - The route mend moves each inverter or buffer of such a path, other than the port's buffer, to
+       the midpoint of the cells before and after it, legalises it with every other cell locked,
+       and routes its nets again (``flow/mend.tcl``, repacker only).
+     - repacker-11: 19 inverters moved, the outputs 20.4 ps better in the flow's view, sign-off
+       setup +5.4 ps, SIGNOFF PASS (``runs/route.rst``, Eleventh pass)
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

@@ -31,6 +31,24 @@ set v1_corner_spacing 23    ;# nm, the corner rule that sign-off's deck flags (V
 set v1_keepout 5            ;# nm, the obstruction's growth around a cell's cut (18 + 5 nm)
 set mend_reach_x 0.4        ;# um
 set mend_reach_y 0.3        ;# um
+# The repacker's sites lie in the band of its 888 link pins on the west edge, where the nets of the
+# cells around a site were the load that kept its first two trials from converging (1,302 and 1,316
+# violations after the first pass, with 89 nets): there only the nets that a site names are routed
+# again.
+if {$level eq "mre_repacker"} {
+  set mend_reach_x 0.0
+  set mend_reach_y 0.0
+}
+# Output paths (below) are mended on the repacker only: its outputs miss their budget because of
+# where its inverters stand, and the ECO'd bank, which also runs this stage, must keep its cells.
+set mend_outputs [expr {$level eq "mre_repacker"}]
+# Slew (below) is repaired on the top only, where long wires between the partitions come out of
+# extraction over Liberty's limit although the route stage repaired them on estimates.
+set mend_slew [expr {$level eq "mre_top"}]
+set mend_slew_limit 300     ;# ps, Liberty's 320 ps at SS less a margin
+set mend_slew_buffer BUFx6f_ASAP7_75t_L
+set move_min 2.0            ;# um, a path cell nearer than this to its place is left
+set hold_guard 25           ;# ps, an output with less hold slack is left, as in the swap stage
 set mend_passes 14
 
 read_db $::env(INPUT)
@@ -203,6 +221,223 @@ if {[info exists ::env(MEND_RETRY_LOG)]} {
   }
 }
 
+# CHANGED CELLS
+# A cell that this stage moves, adds or resizes is legalised with every other cell locked: fill is
+# taken out first and put back after, so that only the changed cells move. The nets on each of
+# them are routed again, and their own V1 cuts move with them for the obstructions below.
+# origins gives the location that a moved cell had before the stage placed it anew.
+proc legalise_changed {names {origins {}}} {
+  global block threshold_tags cell_cuts unroute
+  if {[llength $names] == 0} {
+    return
+  }
+  set before {}
+  foreach name $names {
+    if {[dict exists $origins $name]} {
+      dict set before $name [dict get $origins $name]
+    } else {
+      dict set before $name [[$block findInst $name] getLocation]
+    }
+  }
+  remove_fillers
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  check_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
+  }
+  set fillers {}
+  foreach tag $threshold_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5 FILLER} {
+      lappend fillers ${cell}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [dict get $before $name] x0 y0
+    lassign [$inst getLocation] x y
+    set key [string map {\\ {}} $name]
+    if {[dict exists $cell_cuts $key]} {
+      set boxes {}
+      foreach cut [dict get $cell_cuts $key] {
+        lassign $cut x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 + $x - $x0}] [expr {$y1 + $y - $y0}] [expr {$x2 + $x - $x0}] [expr {$y2 + $y - $y0}]]
+      }
+      dict set cell_cuts $key $boxes
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set unroute [$net getName] $net
+    }
+  }
+}
+
+read_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set input_spef $build/5_3_mend_input.spef
+if {$mend_outputs || $mend_slew} {
+  exec env INPUT=$::env(INPUT) OUTPUT=$input_spef openroad -no_init -no_splash -threads [thread_count] \
+    -exit flow/extract.tcl -log $build/logs/5_3_mend_extract.log > /dev/null
+  foreach corner $corners {
+    read_spef -corner $corner $input_spef
+  }
+}
+
+# OUTPUT PATHS OVER THEIR BUDGET
+# On repacker-10 the rq_data outputs that miss their budget (sign-off: -7.3 ps at rq_data[79]) run
+# from a register beside the west pins through an inverter and a port buffer, and the placer left
+# the inverter up to 24 um from both (rq_data[79]: register at y = 105.8 um, inverter at 129.9,
+# buffer at 108.3), in the crowded band of the link pins. Each inverter or buffer on such a path,
+# other than the port's own buffer, is moved to the midpoint of the cell that drives it and the cell
+# that it drives, legalised with every other cell locked, and its nets are routed again. The paths
+# are read in the flow's own constraints, which ask more than sign-off's, on the extracted input.
+# A moved cell keeps its nets, and the detailed router routes them again along their old global
+# route guides (repacker-11: no violation, and every net routed).
+set moved {}
+set incremental 0
+if {$mend_outputs} {
+  # The paths are read whole before any other timing query, which would free them.
+  set output_paths {}
+  foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    # The cells of the path in order, from the register to the port's driver.
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    lappend output_paths [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
+  }
+  set targets {}
+  foreach output_path $output_paths {
+    lassign $output_path port slack cells
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_ports $port]] 0] slack]
+    if {$hold < $hold_guard} {
+      puts "MEND output $port: hold slack [format %.1f $hold] ps under $hold_guard, left"
+      continue
+    }
+    for {set i 1} {$i < [llength $cells] - 1} {incr i} {
+      set inst [lindex $cells $i]
+      if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set from [[lindex $cells [expr {$i - 1}]] getBBox]
+      set to [[lindex $cells [expr {$i + 1}]] getBBox]
+      set box [$inst getBBox]
+      set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4 - [$box getDX] / 2}]
+      set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4 - [$box getDY] / 2}]
+      set distance [expr {hypot($x - [$box xMin], $y - [$box yMin]) / double($db_per_um)}]
+      if {$distance < $move_min} {
+        continue
+      }
+      dict set targets [$inst getName] [list $inst $x $y]
+      puts "MEND output $port: [$inst getName] ([[$inst getMaster] getName]) [format %.1f $distance] um from its place, slack [format %.1f $slack] ps"
+    }
+  }
+  set origins {}
+  foreach {name target} $targets {
+    lassign $target inst x y
+    dict set moved $name [list $inst {*}[$inst getLocation]]
+    dict set origins $name [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+  }
+  legalise_changed [dict keys $moved] $origins
+  foreach {name entry} $moved {
+    lassign $entry inst x0 y0
+    lassign [$inst getLocation] x y
+    puts "MEND output cell $name moved by ([expr {($x - $x0) / double($db_per_um)}], [expr {($y - $y0) / double($db_per_um)}]) um"
+  }
+  puts "MEND output paths: [dict size $moved] cells moved"
+}
+
+# SLEW ON EXTRACTED WIRES
+# At top-9 three pins came out of extraction over Liberty's 320 ps at SS (transfer_pulse_reg/D at
+# 441 ps, the end of a 155 um wire from a BUFx12f), although the route stage repairs slew to 250 ps
+# on global-route estimates. The resizer cannot repair them here: it buffers on its own estimates,
+# which see no violation (on top-9 repair_design found 7 slew violations on the extracted wires and
+# added nothing). So each net with load pins over mend_slew_limit on the extracted input gets one
+# buffer halfway between its driver and the middle of those loads, driving them; the buffer is
+# legalised as above and both nets routed again.
+if {$mend_slew} {
+  set_max_transition $mend_slew_limit [current_design]
+  set report $build/5_3_mend_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set over {}
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] < 2 || [lindex $line end] ne "(VIOLATED)"} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    puts "MEND slew: [lindex $line 0] over $mend_slew_limit ps: $line"
+  }
+  close $handle
+  # The new nets have no global route guide, which the detailed router needs: the global router
+  # follows the edits from here and routes the touched nets once their wires are off (below), with
+  # unlimited capacity, as in the ECO stage.
+  if {[dict size $over] > 0} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental -infinite_cap
+    set incremental 1
+  }
+  set added {}
+  set index 0
+  dict for {net_name pins} $over {
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "mend: net $net_name has [llength $driver] drivers"
+    }
+    set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {(([$driver_box xMin] + [$driver_box xMax]) / 2.0 + $sum_x / [llength $pins]) / 2.0 / $db_per_um}]
+    set y [expr {(([$driver_box yMin] + [$driver_box yMax]) / 2.0 + $sum_y / [llength $pins]) / 2.0 / $db_per_um}]
+    set name mend_slew_buffer_$index
+    insert_buffer -buffer_cell $mend_slew_buffer -net [get_nets $net_name] -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name mend_slew_net_$index
+    # The tool may rename the buffer: it is the new driver of the first load.
+    set new_driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $new_driver]]
+    lappend added $name
+    puts [format "MEND slew: %s on %s at (%.1f, %.1f) um, driving %d pins" $name $net_name $x $y [llength $pins]]
+    incr index
+  }
+  legalise_changed $added
+  puts "MEND slew: [llength $added] buffers added"
+}
+file delete $input_spef
+
 # V1 obstructions over the cuts of every cell on a net that is routed again.
 set keepout_cells {}
 foreach net [dict values $unroute] {
@@ -230,6 +465,9 @@ foreach net [dict values $unroute] {
   }
 }
 puts "MEND $v1_sites V1 sites, $route_sites route sites, [llength $obstructions] V1 obstructions on [dict size $keepout_cells] cells, wires of $cleared nets taken off"
+if {$incremental} {
+  global_route -end_incremental -infinite_cap -congestion_report_file $build/5_3_mend_congestion.rpt
+}
 
 set count_file [open $build/5_3_mend_violations.txt w]
 if {$cleared == 0} {
@@ -240,9 +478,6 @@ if {$cleared == 0} {
 }
 
 # DETAILED ROUTE
-read_timing
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_estimate_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/5_3_mend_drc.rpt -droute_end_iter $mend_passes -verbose 1
@@ -284,8 +519,6 @@ foreach line [lrange $after 0 end-1] {
   }
 }
 puts "MEND V1 sites left under $v1_corner_spacing nm: $left"
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# Timing is read on the extracted layout by the finish stage. (A global-route estimate here read
+# the moved cells' nets as unrouted, EST-0026, and on repacker-11 the session then ended with a
+# non-zero status and no message after its last report.)

@@ -34,7 +34,10 @@ define stamp
 endef
 
 # STAGES OF ONE LEVEL
-# $(1) level; $(2) abstracts of other levels that its floorplan needs; $(3) their scan chain lists;
+# $(1) level; $(2) abstracts and timing views of other levels, which its floorplan and every later
+# stage read (each of their stamps hashes them: the top's placement is timing driven on the
+# partitions' views, and a stamp that hashed them at the floorplan only kept top-9's placement
+# for a new repacker); $(3) their scan chain lists;
 # $(4) their GDS, which the level's GDS takes in
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
@@ -58,55 +61,55 @@ $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/2_1_floorplan.odb FORCE
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$(call run_stage,pdn,$(1),2_1_floorplan.odb)
 
-$$($(1)_DIR)/3_1_global.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
-	$$(call stamp,flow/place.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/2_floorplan.odb)
+$$($(1)_DIR)/3_1_global.stamp: $$($(1)_DIR)/2_floorplan.odb $(2) FORCE
+	$$(call stamp,flow/place.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/2_floorplan.odb $(2))
 $$($(1)_DIR)/3_1_global.odb: $$($(1)_DIR)/3_1_global.stamp
 	$$(call run_stage,place,$(1),2_floorplan.odb,PLACE_STEP=global)
 
-$$($(1)_DIR)/3_2_scan.stamp: $$($(1)_DIR)/3_1_global.odb $(3) FORCE
-	$$(call stamp,flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_1_global.odb $(3))
+$$($(1)_DIR)/3_2_scan.stamp: $$($(1)_DIR)/3_1_global.odb $(3) $(2) FORCE
+	$$(call stamp,flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_1_global.odb $(3) $(2))
 $$($(1)_DIR)/3_2_scan.odb: $$($(1)_DIR)/3_2_scan.stamp
 	$$(call run_stage,scan,$(1),3_1_global.odb)
 
-$$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_2_scan.odb FORCE
-	$$(call stamp,flow/place.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_2_scan.odb)
+$$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_2_scan.odb $(2) FORCE
+	$$(call stamp,flow/place.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_2_scan.odb $(2))
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call run_stage,place,$(1),3_2_scan.odb,PLACE_STEP=detail)
 
 # A level with a tree script of its own (the top's) uses it in place of flow/cts.tcl.
 $(1)_CTS := $$(if $$(wildcard flow/$(1)_cts.tcl),$(1)_cts,cts)
-$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call stamp,flow/$$($(1)_CTS).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb)
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb $(2) FORCE
+	$$(call stamp,flow/$$($(1)_CTS).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb $(2))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call run_stage,$$($(1)_CTS),$(1),3_place.odb)
 
-$$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
-	$$(call stamp,flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb)
+$$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb $(2) FORCE
+	$$(call stamp,flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb $(2))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
 	$$(call run_stage,route,$(1),4_cts.odb)
 
-$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
-	$$(call stamp,flow/drt.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_1_grt.odb)
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb $(2) FORCE
+	$$(call stamp,flow/drt.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_1_grt.odb $(2))
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	$$(call run_stage,drt,$(1),5_1_grt.odb,,$(ROUTE_THREADS))
 
 # Threshold swaps on the routed database, which keep every wire.
-$$($(1)_DIR)/5_2_swap.stamp: $$($(1)_DIR)/5_route.odb FORCE
-	$$(call stamp,flow/swap.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_route.odb)
+$$($(1)_DIR)/5_2_swap.stamp: $$($(1)_DIR)/5_route.odb $(2) FORCE
+	$$(call stamp,flow/swap.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_route.odb $(2))
 $$($(1)_DIR)/5_2_swap.odb: $$($(1)_DIR)/5_2_swap.stamp
 	$$(call run_stage,swap,$(1),5_route.odb)
 
 # Route mend (flow/mend.tcl) on the levels in MEND_LEVELS: V1 corner-spacing sites and the
 # violations that the route stage left are routed again.
 $(1)_ROUTED := $$(if $$(filter $(1),$$(MEND_LEVELS)),5_3_mend.odb,5_2_swap.odb)
-$$($(1)_DIR)/5_3_mend.stamp: $$($(1)_DIR)/5_2_swap.odb FORCE
+$$($(1)_DIR)/5_3_mend.stamp: $$($(1)_DIR)/5_2_swap.odb $(2) FORCE
 	$$(call stamp,flow/mend.tcl flow/v1_space.py flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) \
-	  $$($(1)_DIR)/5_2_swap.odb $$($(1)_DIR)/5_route_drc.rpt)
+	  $$($(1)_DIR)/5_2_swap.odb $$($(1)_DIR)/5_route_drc.rpt $(2))
 $$($(1)_DIR)/5_3_mend.odb: $$($(1)_DIR)/5_3_mend.stamp
 	$$(call run_mend,$$($(1)_ENV),$$($(1)_DIR)/5_2_swap.odb)
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$$($(1)_ROUTED) FORCE
-	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/$$($(1)_ROUTED))
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$$($(1)_ROUTED) $(2) FORCE
+	$$(call stamp,flow/finish.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/$$($(1)_ROUTED) $(2))
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	$$(call run_stage,finish,$(1),$$($(1)_ROUTED))
 
@@ -177,14 +180,13 @@ PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
 
 # LEVELS WITH A ROUTE MEND
 # The bank is left out: its routed database is the signed-off start of the late change, whose
-# own stage mends the bank's V1 sites after the ECO's route (mk/eco.mk). The repacker is left out
-# for now: on repacker-10 a first version's route of 89 nets around its V1 sites and its two
-# shorts beside the west pins still had 26 violations after 75 minutes, and was stopped; a new
-# repacker also means a new top, whose stamps hash the partitions' views (runs/route.rst, Ninth
-# pass). The top is left out for now too: its mend on top-9 (top-9m) routed clean with no site
-# left after its retry on DRT-1231, but a top with it needs its own sign-off runs, which were not
-# run, so top-9 stays the top of record.
-MEND_LEVELS :=
+# own stage mends the bank's V1 sites after the ECO's route (mk/eco.mk). The repacker's mend routes
+# only the nets that its sites name, since on repacker-10 a first version that also took the nets
+# around each site (89 nets) still had 26 violations after 75 minutes (runs/route.rst, Ninth and
+# Eleventh passes), and it moves the inverters of the output paths that miss their budget. The
+# top's mend also repairs slew on its extracted wires; a new repacker means a new top anyway, since
+# the top's stamps hash the partitions' views.
+MEND_LEVELS := mre_repacker mre_top
 
 $(eval $(call level_rules,mre_bank,,))
 $(eval $(call level_rules,mre_repacker,,))

@@ -566,6 +566,26 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 
+   * - repacker-11
+     - route mend on repacker-10 (L28, L31): 4 V1 sites and 2 shorts, only their named nets, and
+       19 output-path inverters moved; 67 nets
+     - 6_final, signoff (func, SS and FF): SIGNOFF PASS
+     - +5.4
+     - 0.00
+     - +4.6
+     - 
+     - 0
+     - 
+   * - top-11a
+     - top, repacker-10's views: the register tree padded to lead the partitions' sinks by 20 ps
+       (L29), trial
+     - 5_1_grt, after repair (flow mode); stopped
+     - -108.1
+     - -22.18
+     - +20.1
+     - 0
+     - 
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
