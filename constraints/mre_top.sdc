@@ -151,3 +151,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # Hold across the asynchronous clocks has no meaning, because the synchronizers sample at any phase.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The flow times scan_en against clk (above), so its fan-out to the ring domain's 190 scan flops
+# took the 1000 ps bound of the ring crossings, which is meant for the ring word. That path, to the
+# ring reset synchronizer north of the repacker, was the worst after every global route stage's
+# repair from top-9 on (top-9: -41.4 ps; top-11a and top-11b: -108.1 and -93.7 ps with about 300
+# failing endpoints), and the stages of top-10b, top-10c and top-11b ended in congestion
+# (GRT-0116). Sign-off holds scan_en constant in both modes, and chain 7 shifts on ring_clk with
+# scan_en settled, so in the flow that path keeps its hold repair only.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

@@ -394,6 +394,12 @@ if {$mend_slew} {
     if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
+    # A partition's pin is left: on top-9 the buffer's new net to u_repacker/fc_data[313] (307.7 ps)
+    # could only reach the pin through the partition's blockage, and the route kept 6 shorts there.
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      puts "MEND slew: [lindex $line 0] is a partition's pin, left: $line"
+      continue
+    }
     dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
     puts "MEND slew: [lindex $line 0] over $mend_slew_limit ps: $line"
   }
