@@ -378,8 +378,8 @@ if {$mend_outputs} {
 # on global-route estimates. The resizer cannot repair them here: it buffers on its own estimates,
 # which see no violation (on top-9 repair_design found 7 slew violations on the extracted wires and
 # added nothing). So each net with load pins over mend_slew_limit on the extracted input gets one
-# buffer halfway between its driver and the middle of those loads, driving them; the buffer is
-# legalised as above and both nets routed again.
+# buffer on its route, halfway between its driver and the middle of those loads, driving them; the
+# buffer is legalised as above and both nets routed again.
 if {$mend_slew} {
   set_max_transition $mend_slew_limit [current_design]
   set report $build/5_3_mend_slew.rpt
@@ -412,6 +412,13 @@ if {$mend_slew} {
     global_route -start_incremental -infinite_cap
     set incremental 1
   }
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set added {}
   set index 0
   dict for {net_name pins} $over {
@@ -420,6 +427,8 @@ if {$mend_slew} {
       error "mend: net $net_name has [llength $driver] drivers"
     }
     set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+    set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+    set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
@@ -427,8 +436,43 @@ if {$mend_slew} {
       set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
       set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set x [expr {(([$driver_box xMin] + [$driver_box xMax]) / 2.0 + $sum_x / [llength $pins]) / 2.0 / $db_per_um}]
-    set y [expr {(([$driver_box yMin] + [$driver_box yMax]) / 2.0 + $sum_y / [llength $pins]) / 2.0 / $db_per_um}]
+    set lx [expr {$sum_x / [llength $pins]}]
+    set ly [expr {$sum_y / [llength $pins]}]
+    # The buffer goes on the net's own route: the centre of the global route guide, off every block,
+    # whose distances to the driver and to the loads are most nearly equal. (At the midpoint of
+    # driver and loads, a net that ran round u_repacker got its buffer on the partition; legalised
+    # beside it, the buffer lengthened both nets, and top-11's first sign-off read 8 pins over the
+    # limit, worst 0.521 ns.)
+    set site ""
+    set best 0
+    foreach guide [[sta::sta_to_db_net [get_nets $net_name]] getGuides] {
+      set box [$guide getBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set on_block 0
+      foreach block_box $block_boxes {
+        lassign $block_box x1 y1 x2 y2
+        if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
+          set on_block 1
+          break
+        }
+      }
+      if {$on_block} {
+        continue
+      }
+      set cost [expr {abs((abs($cx - $dx) + abs($cy - $dy)) - (abs($cx - $lx) + abs($cy - $ly)))}]
+      if {$site eq "" || $cost < $best} {
+        set site [list $cx $cy]
+        set best $cost
+      }
+    }
+    if {$site eq ""} {
+      puts "MEND slew: $net_name has no global route guide off the blocks, left"
+      continue
+    }
+    lassign $site x y
+    set x [expr {$x / $db_per_um}]
+    set y [expr {$y / $db_per_um}]
     set name mend_slew_buffer_$index
     insert_buffer -buffer_cell $mend_slew_buffer -net [get_nets $net_name] -load_pins $pins \
       -location [list $x $y] -buffer_name $name -net_name mend_slew_net_$index
