@@ -580,10 +580,16 @@ are selected with ``+test=NAME``.
      - Open. Two trials of splitting long wires in the top's repair failed: 80 um at placement and
        global route (1,651 and 815 buffers) left the scan enable's 1 ns path to the ring reset
        synchronizer at -374.6 ps after repair (top-9: -50.3 ps there), and 150 um at global route
-       only ended in global-route congestion (GRT-0116) with that path at -101.9 ps. Buffers on the
-       three wires by the route mend, with their own placement, are the next attempt.
+       only ended in global-route congestion (GRT-0116) with that path at -101.9 ps. The route mend
+       now buffers, at the top, each net whose load pins come out of extraction over 300 ps: one
+       buffer on the net's own route, at the global route guide halfway between driver and loads,
+       legalised with every other cell locked, and both nets routed again with the incremental
+       global route. A partition's pins are left out.
      - trials top-10a and top-10b, both with the tree of row L29 (``runs/route.rst``, Ninth pass);
-       listed in ``signoff/pending``
+       top-11c (buffers at the midpoint: 6 shorts into ``u_repacker``) and top-11's first mend
+       (8 pins over, worst 0.521 ns, from buffers legalised beside the repacker); top-11 with the
+       buffers on the nets' routes: 8 pins over, worst 0.433 ns, and one routing marker beside
+       ``u_repacker``, both listed (Eleventh pass)
    * - L31
      - Found in repacker-10's extracted timing: the 19 rq_data outputs that miss the flow's budget
        (sign-off: -7.3 ps at ``rq_data[79]``, 2 of 228) each run from a register beside the west pins
@@ -596,6 +602,20 @@ are selected with ``+test=NAME``.
        and routes its nets again (``flow/mend.tcl``, repacker only).
      - repacker-11: 19 inverters moved, the outputs 20.4 ps better in the flow's view, sign-off
        setup +5.4 ps, SIGNOFF PASS (``runs/route.rst``, Eleventh pass)
+   * - L32
+     - Found in the global route stage of the top rebuilt on repacker-11's views (top-11b): the
+       repair ended at -93.7 ps with 301 failing endpoints and the incremental global route in
+       congestion (GRT-0116). The worst path, as after every such stage from top-9 on (top-10a to
+       top-10c, top-11a), was ``scan_en`` to the ring reset synchronizer's SE pin: the flow mode
+       times ``scan_en`` against ``clk``, and its fan-out to the ring domain's 190 scan flops fell
+       under the 1000 ps bound that the SDC sets for the ring word's crossing.
+     - serious
+     - In the flow mode only, setup from ``scan_en`` to ``ring_clk`` is cut and hold kept:
+       sign-off holds ``scan_en`` constant in both modes, and chain 7 shifts on ``ring_clk`` with
+       ``scan_en`` settled. Each top stage's stamp also hashes the partitions' views now, which
+       the timing-driven stages read (before, only the floorplan's did).
+     - top-11: global route stage's repair +6.5 ps, -12.2 ps after the incremental global route,
+       no congestion (``runs/route.rst``, Eleventh pass)
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

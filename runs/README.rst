@@ -586,6 +586,45 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 
      - 
+   * - top-11b
+     - top on repacker-11's views, every stage's stamp hashing them (L32), top-9's constraints
+     - 5_1_grt, stopped on GRT-0116 (congestion) after repair (flow mode)
+     - -93.7
+     - -16.03
+     - +20.1
+     - 
+     - 
+     - 
+   * - top-11c
+     - route mend on top-9's database with slew buffers (L30), on repacker-10's views, fallback
+     - 5_3_mend: 6 route violations left (a buffer's net across ``u_repacker``); not kept
+     - 
+     - 
+     - 
+     - 
+     - 6
+     - 
+   * - top-11
+     - top on repacker-11's views with the scan-enable constraint of L32; route mend with 9 slew
+       buffers (L28, L30)
+     - 6_final, signoff (func, SS and FF): SIGNOFF FAIL on 8 slew pins (listed after the run
+       started), open routing (1 marker), drc (bank-16's sites) and levels
+     - +16.0
+     - 0.00
+     - +5.6
+     - 0
+     - 1
+     - 69,173
+   * - top-11 on bank-eco-4
+     - top-11's database, its GDS streamed with bank-eco-4's layout (``mre_top_eco``)
+     - signoff (func, SS and FF): SIGNOFF FAIL on the same 8 slew pins, open frozen (tool:) and the
+       routing marker; DRC and levels pass; flat timing passes before and after the ECO
+     - +16.0
+     - 0.00
+     - +5.6
+     - 
+     - 1
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
