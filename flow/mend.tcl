@@ -47,6 +47,7 @@ set mend_outputs [expr {$level eq "mre_repacker"}]
 set mend_slew [expr {$level eq "mre_top"}]
 set mend_slew_limit 300     ;# ps, Liberty's 320 ps at SS less a margin
 set mend_slew_buffer BUFx6f_ASAP7_75t_L
+set mend_slew_nudge 3.0      ;# um, how far a buffer site on a block may move out across its edge
 set move_min 2.0            ;# um, a path cell nearer than this to its place is left
 set hold_guard 25           ;# ps, an output with less hold slack is left, as in the swap stage
 set mend_passes 14
@@ -372,6 +373,221 @@ if {$mend_outputs} {
   puts "MEND output paths: [dict size $moved] cells moved"
 }
 
+# ROUTE OF A NET
+# The route of a net from a point at its driver to the farthest of some load pins, as a list of
+# points in database units, read from the net's global route guides (see the slew mend below).
+proc point_box_distance {x y box} {
+  lassign $box level x1 y1 x2 y2
+  set ddx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+  set ddy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+  return [expr {$ddx + $ddy}]
+}
+
+proc nearest_guide {x y boxes} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach box $boxes {
+    set distance [point_box_distance $x $y $box]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc box_centre {box} {
+  lassign $box level x1 y1 x2 y2
+  return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+
+proc polyline_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x1 y1
+    lassign [lindex $points $i] x2 y2
+    set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  return $length
+}
+
+# The shortest paths along a net's guides from the guide nearest its driver: a list of the guide
+# boxes ({level x1 y1 x2 y2}), the distance of each from the driver's, and the guide before each.
+proc net_paths {net driver} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set count [llength $boxes]
+  if {$count == 0} {
+    return {}
+  }
+  lassign $driver dx dy
+  set source [nearest_guide $dx $dy $boxes]
+  set distance [lrepeat $count Inf]
+  set previous [lrepeat $count -1]
+  set done [lrepeat $count 0]
+  lset distance $source 0.0
+  for {set round 0} {$round < $count} {incr round} {
+    set node -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i] && [lindex $distance $i] ne "Inf" &&
+          ($node < 0 || [lindex $distance $i] < [lindex $distance $node])} {
+        set node $i
+      }
+    }
+    if {$node < 0} {
+      break
+    }
+    lset done $node 1
+    lassign [lindex $boxes $node] level x1 y1 x2 y2
+    lassign [box_centre [lindex $boxes $node]] cx cy
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $done $i]} {
+        continue
+      }
+      lassign [lindex $boxes $i] other ox1 oy1 ox2 oy2
+      if {abs($other - $level) > 1 || $ox1 > $x2 || $x1 > $ox2 || $oy1 > $y2 || $y1 > $oy2} {
+        continue
+      }
+      lassign [box_centre [lindex $boxes $i]] ox oy
+      set through [expr {[lindex $distance $node] + abs($ox - $cx) + abs($oy - $cy)}]
+      if {[lindex $distance $i] eq "Inf" || $through < [lindex $distance $i]} {
+        lset distance $i $through
+        lset previous $i $node
+      }
+    }
+  }
+  return [list $boxes $distance $previous $source]
+}
+
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# The distance of a pin along the guides from the driver, or Inf if the guides do not reach it.
+proc pin_route_distance {paths pin} {
+  lassign $paths boxes distance
+  lassign [pin_centre $pin] x y
+  return [lindex $distance [nearest_guide $x $y $boxes]]
+}
+
+# The route from the driver to the farthest of the pins, through the middle of each overlap of
+# consecutive guides on the shortest path, as a list of points.
+proc net_route {paths driver pins} {
+  lassign $paths boxes distance previous source
+  set target -1
+  set target_point {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] lx ly
+    set node [nearest_guide $lx $ly $boxes]
+    if {[lindex $distance $node] eq "Inf"} {
+      continue
+    }
+    if {$target < 0 || [lindex $distance $node] > [lindex $distance $target]} {
+      set target $node
+      set target_point [list $lx $ly]
+    }
+  }
+  if {$target < 0} {
+    return {}
+  }
+  set path [list $target]
+  while {[lindex $path 0] != $source} {
+    set path [linsert $path 0 [lindex $previous [lindex $path 0]]]
+  }
+  set points [list $driver]
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $boxes [lindex $path [expr {$i - 1}]]] l1 ax1 ay1 ax2 ay2
+    lassign [lindex $boxes [lindex $path $i]] l2 bx1 by1 bx2 by2
+    set x [expr {(max($ax1, $bx1) + min($ax2, $bx2)) / 2.0}]
+    set y [expr {(max($ay1, $by1) + min($ay2, $by2)) / 2.0}]
+    lappend points [list $x $y]
+  }
+  lappend points $target_point
+  return $points
+}
+
+# The point halfway along a route, or the nearest point to it along the route that lies off every
+# block, searched in steps of a micron. A point on a block within mend_slew_nudge of its edge is
+# moved out across that edge by a micron: the guides run along a partition's edge in the rows that
+# its outline touches (top-11: net5020 along u_repacker's south edge, 0.2 um inside its outline).
+proc containing_block {x y block_boxes} {
+  foreach block_box $block_boxes {
+    lassign $block_box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $block_box
+    }
+  }
+  return {}
+}
+
+proc off_blocks {x y block_boxes} {
+  global db_per_um mend_slew_nudge
+  set box [containing_block $x $y $block_boxes]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x1 y1 x2 y2
+  set reach [expr {$mend_slew_nudge * $db_per_um}]
+  set candidates {}
+  foreach {edge_distance nx ny} [list \
+      [expr {$x - $x1}] [expr {$x1 - $db_per_um}] $y \
+      [expr {$x2 - $x}] [expr {$x2 + $db_per_um}] $y \
+      [expr {$y - $y1}] $x [expr {$y1 - $db_per_um}] \
+      [expr {$y2 - $y}] $x [expr {$y2 + $db_per_um}]] {
+    if {$edge_distance <= $reach} {
+      lappend candidates [list $edge_distance $nx $ny]
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate edge_distance nx ny
+    if {[containing_block $nx $ny $block_boxes] eq ""} {
+      return [list $nx $ny]
+    }
+  }
+  return {}
+}
+
+proc route_point {points at} {
+  set walked 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x1 y1
+    lassign [lindex $points $i] x2 y2
+    set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$walked + $step >= $at && $step > 0} {
+      # Along x first, then y, as the Manhattan length counts them.
+      set left [expr {$at - $walked}]
+      if {$left <= abs($x2 - $x1)} {
+        return [list [expr {$x1 + ($x2 > $x1 ? $left : -$left)}] $y1]
+      }
+      set left [expr {$left - abs($x2 - $x1)}]
+      return [list $x2 [expr {$y1 + ($y2 > $y1 ? $left : -$left)}]]
+    }
+    set walked [expr {$walked + $step}]
+  }
+  return [lindex $points end]
+}
+
+proc route_site {points block_boxes} {
+  global db_per_um
+  set length [polyline_length $points]
+  set half [expr {$length / 2.0}]
+  for {set offset 0.0} {$offset <= $half} {set offset [expr {$offset + $db_per_um}]} {
+    foreach at [list [expr {$half - $offset}] [expr {$half + $offset}]] {
+      set site [off_blocks {*}[route_point $points $at] $block_boxes]
+      if {$site ne ""} {
+        return [list {*}$site $at]
+      }
+    }
+  }
+  return {}
+}
+
 # SLEW ON EXTRACTED WIRES
 # At top-9 three pins came out of extraction over Liberty's 320 ps at SS (transfer_pulse_reg/D at
 # 441 ps, the end of a 155 um wire from a BUFx12f), although the route stage repairs slew to 250 ps
@@ -429,48 +645,52 @@ if {$mend_slew} {
     set driver_box [[sta::sta_to_db_pin $driver] getBBox]
     set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
     set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    # The buffer goes halfway along the net's own route from its driver to the farthest of those
+    # loads, off every block. The route is read from the net's global route guides as a graph: two
+    # guides on the same or adjacent layers are joined where their boxes touch, the shortest path
+    # runs from the guide nearest the driver to the guide nearest each load (distances between box
+    # centres), and the route is the line through the middles of the overlaps of consecutive guides
+    # on that path. (At the midpoint of driver and loads, a net that ran round u_repacker got its
+    # buffer on the partition; at the guide centre whose Manhattan distances to driver and loads
+    # were most nearly equal, top-11's buffer on net5020 stood 78 um beyond the driver, on the far
+    # side from its loads, and their slew rose from 324 to 433 ps at sign-off.)
+    set paths [net_paths [sta::sta_to_db_net [get_nets $net_name]] [list $dx $dy]]
+    set route {}
+    if {$paths ne ""} {
+      set route [net_route $paths [list $dx $dy] $pins]
     }
-    set lx [expr {$sum_x / [llength $pins]}]
-    set ly [expr {$sum_y / [llength $pins]}]
-    # The buffer goes on the net's own route: the centre of the global route guide, off every block,
-    # whose distances to the driver and to the loads are most nearly equal. (At the midpoint of
-    # driver and loads, a net that ran round u_repacker got its buffer on the partition; legalised
-    # beside it, the buffer lengthened both nets, and top-11's first sign-off read 8 pins over the
-    # limit, worst 0.521 ns.)
-    set site ""
-    set best 0
-    foreach guide [[sta::sta_to_db_net [get_nets $net_name]] getGuides] {
-      set box [$guide getBox]
-      set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      set on_block 0
-      foreach block_box $block_boxes {
-        lassign $block_box x1 y1 x2 y2
-        if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
-          set on_block 1
-          break
-        }
-      }
-      if {$on_block} {
-        continue
-      }
-      set cost [expr {abs((abs($cx - $dx) + abs($cy - $dy)) - (abs($cx - $lx) + abs($cy - $ly)))}]
-      if {$site eq "" || $cost < $best} {
-        set site [list $cx $cy]
-        set best $cost
-      }
-    }
-    if {$site eq ""} {
-      puts "MEND slew: $net_name has no global route guide off the blocks, left"
+    if {[llength $route] < 2} {
+      puts "MEND slew: $net_name has no global route from its driver to its loads, left"
       continue
     }
-    lassign $site x y
+    set site [route_site $route $block_boxes]
+    if {$site eq ""} {
+      puts "MEND slew: $net_name has no point on its route off the blocks, left"
+      continue
+    }
+    lassign $site x y at
+    # The buffer drives every load beyond it on the route, not only those over the limit: on top-11
+    # net5085's buffer took two of nine loads at the end of its 210 um route, and the seven left on
+    # the driver's net rose from under 0.30 to 0.35 ns at sign-off. A partition's pin stays on the
+    # driver's net, as above.
+    set beyond {}
+    foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      if {$load in $pins} {
+        continue
+      }
+      if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} {
+        continue
+      }
+      set distance [pin_route_distance $paths $load]
+      if {$distance ne "Inf" && $distance >= $at} {
+        lappend beyond $load
+      }
+    }
+    puts [format "MEND slew: %s route %.1f um from its driver at (%.1f, %.1f) to its farthest load at (%.1f, %.1f), %d more loads beyond its middle" \
+      $net_name [expr {[polyline_length $route] / double($db_per_um)}] [expr {$dx / $db_per_um}] \
+      [expr {$dy / $db_per_um}] [expr {[lindex $route end 0] / double($db_per_um)}] \
+      [expr {[lindex $route end 1] / double($db_per_um)}] [llength $beyond]]
+    set pins [concat $pins $beyond]
     set x [expr {$x / $db_per_um}]
     set y [expr {$y / $db_per_um}]
     set name mend_slew_buffer_$index
