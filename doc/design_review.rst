@@ -577,19 +577,25 @@ are selected with ``+test=NAME``.
      - Found in sign-off of top-9: 3 pins over the slew limit (worst 0.441 ns), each at the end of a
        long top wire (about 95 to 160 um), which the route stage repaired on global-route estimates.
      - moderate
-     - Open. Two trials of splitting long wires in the top's repair failed: 80 um at placement and
-       global route (1,651 and 815 buffers) left the scan enable's 1 ns path to the ring reset
-       synchronizer at -374.6 ps after repair (top-9: -50.3 ps there), and 150 um at global route
-       only ended in global-route congestion (GRT-0116) with that path at -101.9 ps. The route mend
-       now buffers, at the top, each net whose load pins come out of extraction over 300 ps: one
-       buffer on the net's own route, at the global route guide halfway between driver and loads,
-       legalised with every other cell locked, and both nets routed again with the incremental
-       global route. A partition's pins are left out.
+     - Fixed in the route mend. Two trials of splitting long wires in the top's repair failed: 80 um
+       at placement and global route (1,651 and 815 buffers) left the scan enable's 1 ns path to the
+       ring reset synchronizer at -374.6 ps after repair (top-9: -50.3 ps there), and 150 um at
+       global route only ended in global-route congestion (GRT-0116) with that path at -101.9 ps.
+       The route mend buffers, at the top, each net whose load pins come out of extraction over
+       300 ps: one buffer halfway along the net's own route, read as the shortest path through its
+       global route guides from the driver to the farthest such load, moved off a partition's edge
+       where the route runs along it; it drives every load beyond that point, a partition's pins
+       excepted. It is legalised with every other cell locked, and both nets are routed again with
+       the incremental global route. (On top-11 the site was the guide centre whose distances to
+       driver and loads were most nearly equal, which put net5020's buffer beyond its driver, and
+       the buffer took only the loads over the limit, which left net5085's other far loads on the
+       long net.)
      - trials top-10a and top-10b, both with the tree of row L29 (``runs/route.rst``, Ninth pass);
        top-11c (buffers at the midpoint: 6 shorts into ``u_repacker``) and top-11's first mend
        (8 pins over, worst 0.521 ns, from buffers legalised beside the repacker); top-11 with the
        buffers on the nets' routes: 8 pins over, worst 0.433 ns, and one routing marker beside
-       ``u_repacker``, both listed (Eleventh pass)
+       ``u_repacker``, both listed (Eleventh pass); top-12, the buffers halfway along the
+       routes: electrical and routing pass at sign-off, setup +16.3 ps, hold +5.5 ps (Twelfth pass)
    * - L31
      - Found in repacker-10's extracted timing: the 19 rq_data outputs that miss the flow's budget
        (sign-off: -7.3 ps at ``rq_data[79]``, 2 of 228) each run from a register beside the west pins

@@ -330,10 +330,12 @@ those of the release build too (the runs' record Release 1.0).
 
 After the release, the eleventh pass mended the repacker (repacker-11: SIGNOFF PASS, setup +5.4 ps,
 hold +4.6 ps, its abstract byte-identical to repacker-10's) and rebuilt the top on its views
-(top-11); their figures are in the repository's run records (``route.rst``, Eleventh pass) and the
-README. The tables below are release 1.0's. ``make views`` collects the views of whatever runs the
-build folder holds; after the eleventh pass those are repacker-11's and top-11's in place of
-repacker-10's and top-9's.
+(top-11), and the twelfth pass mended the top's slew pins (top-12: on the ECO'd bank SIGNOFF OPEN
+with none failed, open only on [frozen], which the sign-off tool cannot judge there; setup
++16.3 ps, hold +5.5 ps). Their figures are in the repository's run records (``route.rst``,
+Eleventh and Twelfth passes) and the README. The tables below are release 1.0's. ``make views``
+collects the views of whatever runs the build folder holds; after the twelfth pass those are
+repacker-11's and top-12's in place of repacker-10's and top-9's.
 
 .. list-table:: Views and the runs that made them
    :header-rows: 1

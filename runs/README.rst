@@ -625,6 +625,26 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 1
      - 
+   * - top-12
+     - route mend on top-11's swapped database, each slew buffer halfway along its net's guide route
+       and driving every load beyond it (L30)
+     - 6_final, signoff (func, SS and FF): SIGNOFF OPEN on drc (bank-16's sites) and levels;
+       electrical and routing pass
+     - +16.3
+     - 0.00
+     - +5.5
+     - 0
+     - 0
+     - 69,173
+   * - top-12 on bank-eco-4
+     - top-12's database, its GDS streamed with bank-eco-4's layout (``mre_top_eco``)
+     - signoff (func, SS and FF): SIGNOFF OPEN on frozen (tool:) only; 29 passed
+     - +16.3
+     - 0.00
+     - +5.5
+     - 
+     - 0
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

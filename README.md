@@ -7,7 +7,7 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-11): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-12): four banks about the spine, the repacker and the group-frame table at the east end">
 
 **Status: release 1.0 is commit 5aa16e3, and it is not signed off.** One `make signoff` from a
 clean checkout of that commit rebuilt every level as its run of record (bank-16, repacker-10, top-9
@@ -15,47 +15,44 @@ and, after the ECO, bank-eco-4) with the same netlists, DEF, abstracts and timin
 byte, in 4 hours 22 minutes, and read the ECO'd bank's **SIGNOFF PASS** and every other level OPEN on
 listed misses (`runs/release.rst`).
 
-Since the release (eleventh pass, `runs/route.rst`), the route mend closes the repacker and the
-top's own misses, and the levels stand as follows. These runs were made by make stage by stage in
-one build folder; one `make signoff` from a clean checkout has not been run on this commit yet.
+Since the release (eleventh and twelfth passes, `runs/route.rst`), the route mend closes the
+repacker and the top's own misses, and the levels stand as follows. These runs were made by make
+stage by stage in one build folder; one `make signoff` from a clean checkout has not been run on
+them yet.
 
 - **mre_bank_eco** (bank-eco-4): **SIGNOFF PASS**, unchanged: setup +5.6 ps, hold +5.3 ps, 354
   changed cells (0.73% of the bank, limit 3%).
 - **mre_repacker** (repacker-11, the mend on repacker-10): **SIGNOFF PASS**, 28 passed: setup +5.4 ps,
   hold +4.6 ps, routing, LVS and DRC clean (repacker-10: 1 short, 2 V1 markers, outputs -7.3 ps).
-- **mre_top** (top-11, rebuilt on repacker-11's views with the scan-enable constraint of review row
-  L32 and the mend's slew buffers): SIGNOFF FAIL, 25 passed: setup +16.0 ps, hold +5.6 ps, IR 1.60%,
-  LVS and gate-level simulation pass; it fails on 8 slew pins (worst 0.433 ns), listed only after the
-  run had started, and is open on one routing marker, bank-16's V1 sites and the levels.
-- **mre_top_eco** (top-11 on bank-eco-4): SIGNOFF FAIL, 27 passed: DRC clean in the 200 windows
-  run, levels pass (bank-eco-4 and repacker-11 pass), setup +16.0 ps, hold +5.6 ps, IR 1.60%; it
-  fails on the top's 8 slew pins for the same reason, and is open on the top's routing marker and
-  on [frozen], which signoff cannot judge (`tool:`).
+- **mre_top_eco** (top-12 on bank-eco-4): SIGNOFF OPEN, 29 passed, none failed: setup +16.3 ps,
+  hold +5.5 ps, slew, routing, LVS and DRC (in the 200 windows run) clean, IR 1.60%, levels pass;
+  it is open only on [frozen], which signoff cannot judge on this design (`tool:`).
+- **mre_top** (top-12, the route mend's slew buffers halfway along their nets' routes): SIGNOFF OPEN,
+  27 passed: setup +16.3 ps, hold +5.5 ps, slew and routing clean (top-11: 8 slew pins and one
+  routing marker); open on bank-16's V1 sites inside the banks and on the levels (bank-16 OPEN).
 - **mre_bank** (bank-16, the ECO's frozen start): SIGNOFF OPEN on its slew net and one V1 site, which
   the ECO mends.
-- Own scripts: flat timing now passes in `func` and `shift` at SS and FF, before and after the ECO
-  (skew of `clk` 99.3 ps at SS against 100 ps); SLVT share 6.1%, scan shift of top-11 and repacker-11 pass, and
-  the four-state reset passed on the unchanged RTL before; the bank's starting utilization (55.0% against 54% within a point) still
-  misses.
+- Own scripts: flat timing passes in `func` and `shift` at SS and FF, before and after the ECO
+  (skew of `clk` 99.3 ps at SS against 100 ps); SLVT share 6.1%, scan shift of top-12 (with bank-16
+  and with bank-eco-4) and repacker-11 pass, and the four-state reset passed on the unchanged RTL
+  before; the bank's starting utilization (55.0% against 54% within a point) still misses.
 
 The misses that stand are listed in `signoff/pending` and below, each after the attempts named.
 
 
 | listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
 |---|---|---|---|
-| top: slew | 8 pins over 0.32 ns at SS, worst 0.4329 ns (top-11); top-9 had 3 pins, worst 0.4411 ns | long top wires, repaired by the route stage on global-route estimates only; on top-11 the mend's buffers cleared three scan-enable pins at 0.41 ns but lengthened net5020 (0.324 to 0.433 ns at its loads) and brought six pins from under 0.30 to 0.35 ns | repair to 250 ps (top-8 to top-9); wires over 80 um split (top-10a) and over 150 um at global route (top-10b), both stopped at global route; mend buffers at the midpoint of driver and loads (top-11c: 6 shorts into `u_repacker`; top-11's first mend: 8 pins, worst 0.521 ns) and on the net's route (top-11) |
-| top: one routing marker | 1 M2 metal spacing of net5085 to `u_repacker`'s blockage at (292.45, 56.11) um (top-11) | the net behind a slew buffer of the mend, globally routed along the partition's west edge | a second routing round on that net inside the mend (2 markers, not kept) |
-| top: V1 corner spacing | 26 markers in the 200 windows run, all on bank-16's sites inside the banks (top-11; top-9: 30) | a routed VIA12 18 nm from a V1 inside a cell's own layout, which the router's one V1 spacing cannot see; the top's own and the repacker's sites are mended (top-11, repacker-11) | bank-16's sites go with the ECO (bank-eco-4 has none) |
+| top: V1 corner spacing | 26 markers in the 200 windows run, all on bank-16's sites inside the banks (top-12 and top-11; top-9: 30) | a routed VIA12 18 nm from a V1 inside a cell's own layout, which the router's one V1 spacing cannot see; the top's own and the repacker's sites are mended (top-12, repacker-11) | bank-16's sites go with the ECO (bank-eco-4 has none) |
 | bank: starting utilization | 55.0% against 54% within a point (bank-16) | the RTL grew after the outline froze (rows R15, B5, `mre_bank_align` kept whole) | none: the outline is a locked goal |
 | bank before the ECO: slew and one V1 site | 45 pins over 0.32 ns on one net of 146 loads; 1 marker (bank-16) | no fanout limit in Liberty or the SDC; the V1 rule above | bank-16 is the ECO's frozen start; the ECO mends both (bank-eco-4, SIGNOFF PASS) |
-| top on the ECO'd bank: [frozen] | not judged | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth, tenth and eleventh passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
+| top on the ECO'd bank: [frozen] | not judged | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
 | levels of the top | OPEN | follows bank-16's run; repacker-11 and bank-eco-4 pass | with the items above |
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); ECO'd bank +5.6 ps, +5.3 ps (bank-eco-4, SIGNOFF PASS; ECO stage d528a04 and route mend 56592dd); repacker +5.4 ps, hold +4.6 ps (repacker-11, SIGNOFF PASS, RTL 0a043d9); top +16.0 ps, hold +5.6 ps on bank-16's and repacker-11's views (top-11); flat across levels setup +5.4 ps at SS, hold +5.1 ps at FF (top-11 with bank-16 and repacker-11; +5.0 ps after the ECO) | runs/route.rst (Eighth, Ninth and Eleventh passes), runs/eco.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); ECO'd bank +5.6 ps, +5.3 ps (bank-eco-4, SIGNOFF PASS; ECO stage d528a04 and route mend 56592dd); repacker +5.4 ps, hold +4.6 ps (repacker-11, SIGNOFF PASS, RTL 0a043d9); top +16.3 ps, hold +5.5 ps on bank-16's and repacker-11's views (top-12); flat across levels setup +5.4 ps at SS, hold +5.1 ps at FF (top-12 with bank-16 and repacker-11; +5.0 ps after the ECO) | runs/route.rst (Eighth, Ninth, Eleventh and Twelfth passes), runs/eco.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
@@ -66,10 +63,10 @@ The misses that stand are listed in `signoff/pending` and below, each after the 
 | starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.4%, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW), ECO'd bank 0.44% (bank-eco-4); repacker 0.23% (repacker-11, 26.2 mW); top 1.60%, 158.75 mW in all (top-11) | `signoff run` of each |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 524.8 ps, skew 99.3 ps; at FF: 331.1 ps, 72.2 ps; the same after the ECO (top-9 had 103.6 ps at SS, a miss) | `scripts/flat_timing.tcl` on top-11 with bank-16 and repacker-11, and after the ECO on bank-eco-4 |
-| SLVT share | at most 28% | 6.1% of 250,968 cells (top-11 with bank-16 and repacker-11), 6.1% of 252,072 with the ECO'd bank (bank-eco-4) | `scripts/vt_share.tcl` |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-16, and bank-eco-4), repacker 4 chains (repacker-11), top 8 chains through the partitions (top-11 with bank-16; top-9 with bank-eco-4) | `scripts/scan_shift.sh` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW), ECO'd bank 0.44% (bank-eco-4); repacker 0.23% (repacker-11, 26.2 mW); top 1.60%, 158.75 mW in all (top-12; 158.85 mW on the ECO'd bank) | `signoff run` of each |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 524.8 ps, skew 99.3 ps; at FF: 331.1 ps, 72.2 ps; the same after the ECO (top-9 had 103.6 ps at SS, a miss) | `scripts/flat_timing.tcl` on top-12 with bank-16 and repacker-11, and after the ECO on bank-eco-4 |
+| SLVT share | at most 28% | 6.1% of 250,968 cells (top-12 with bank-16 and repacker-11), 6.1% of 252,072 with the ECO'd bank (bank-eco-4) | `scripts/vt_share.tcl` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-16, and bank-eco-4), repacker 4 chains (repacker-11), top 8 chains through the partitions (top-12 with bank-16 and with bank-eco-4) | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
@@ -127,9 +124,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - DRC: V1 corner spacings (V1.S.2). Each is a routed VIA12 on a pin, 18 nm from a V1 inside the
   cell's own layout, which the router's one V1 spacing of 18 nm cannot see (review row L28). The
   route mend stage (`flow/mend.tcl`) routes such sites again with V1 obstructed over the cells'
-  cuts: it cleared all 16 in the ECO'd bank (bank-eco-4), the repacker's 4 (repacker-11), and top-11
+  cuts: it cleared all 16 in the ECO'd bank (bank-eco-4), the repacker's 4 (repacker-11), and top-12
   has none of its own. Bank-16 keeps its 16, since it is the ECO's frozen start, and the top before
-  the ECO reads them inside its four banks (top-11: 26 markers in the 200 of 1000 windows run).
+  the ECO reads them inside its four banks (top-12: 26 markers in the 200 of 1000 windows run).
 - The bank (bank-16, before the ECO): 45 pins over the slew limit on one net of 146 loads, mended by
   the ECO stage (review row L25). Its starting utilization (55.0%) fails the frozen outline's target
   of 54% within 1 point, because the RTL grew after the freeze.
@@ -141,24 +138,22 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   written, so make stopped there and the file was moved into place by hand; that report (a
   global-route estimate) is gone from the stage, the top's mend has ended cleanly since, and a clean
   build has still to show it at the repacker.
-- The top (top-11): rebuilt on repacker-11's views. The flow now cuts setup from `scan_en` to the
-  ring domain in its own mode (review row L32): that flow-only path had been the worst after every
-  global route stage's repair from top-9 on and had stopped three of them in congestion. `signoff run signoff/mre_top.toml` on top-11 reads SIGNOFF FAIL,
-  25 passed: setup +16.0 ps at SS and hold +5.6 ps at FF, IR 1.60% (top-9: 2.15%), 158.75 mW, LVS,
-  gate-level simulation (24 of 24) and mutants pass; it fails on 8 slew pins (worst 0.433 ns),
-  whose pending rows were written only after the run had started, and is open on one routing
-  marker, bank-16's V1 sites and the levels (bank-16 reads OPEN).
-  The mend's slew buffers (review row L30) are a weakness as they stand: they cleared the pins they
-  were put on but lengthened other nets, and a buffer whose best guide lies beside a partition
-  leaves its net along the partition's edge.
-- The top on the ECO'd bank (top-11 on bank-eco-4): `signoff run signoff/mre_top_eco.toml` reads
-  SIGNOFF FAIL, 27 passed, DRC clean in the windows run and levels passing, failing on the top's
-  slew pins for the same reason and open on the top's routing marker and on [frozen]. Its [frozen] table cannot be judged:
-  `signoff` stops the check with "frozen.start is the final layout itself", since the ECO leaves the
-  top's database unchanged by design (signoff 1.6d, again in the eleventh pass). That row of
+- The top (top-12): rebuilt on repacker-11's views in the eleventh pass (top-11), whose flow cuts
+  setup from `scan_en` to the ring domain in its own mode (review row L32): that flow-only path had
+  been the worst after every global route stage's repair from top-9 on and had stopped three of
+  them in congestion. Top-12 is top-11 with the route mend's slew buffers placed halfway along
+  their nets' global routes and driving every load beyond that point (review row L30): `signoff run
+  signoff/mre_top.toml` reads SIGNOFF OPEN, 27 passed, setup +16.3 ps at SS and hold +5.5 ps at FF,
+  slew and routing clean (top-11: 8 slew pins, worst 0.433 ns, and one routing marker), IR 1.60%,
+  158.75 mW, LVS, gate-level simulation (24 of 24) and mutants pass; it is open on bank-16's V1
+  sites and the levels (bank-16 reads OPEN).
+- The top on the ECO'd bank (top-12 on bank-eco-4): `signoff run signoff/mre_top_eco.toml` reads
+  SIGNOFF OPEN, 29 passed and none failed; it is open only on [frozen]. Its [frozen] table cannot be
+  judged: `signoff` stops the check with "frozen.start is the final layout itself", since the ECO
+  leaves the top's database unchanged by design (signoff 1.6d, again in the twelfth pass). That row of
   `signoff/pending` starts with `tool:`, and make's byte comparison of the ECO'd bank's abstract with
   the frozen one stands in for it.
-- Flat timing passes on top-11 (`scripts/flat_timing.tcl`, func at SS and FF, before and after the
+- Flat timing passes on top-12 (`scripts/flat_timing.tcl`, func at SS and FF, before and after the
   ECO): skew of `clk` 99.3 ps at SS against 100 ps, with 0.7 ps to spare (top-9: 103.6 ps, a miss),
   72.2 ps at FF; insertion 524.8 ps and 331.1 ps; setup +5.4 ps at SS, hold +5.1 ps at FF (+5.0 ps
   after the ECO). The margin is thin and follows the placement, not a fix of the cause (review row
@@ -169,8 +164,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   ECO).
 - Release 1.0 is commit 5aa16e3 with the misses of its table listed; the design is not signed off.
   Its `make signoff` from a clean checkout and the `--release` runs of every level are in
-  `runs/release.rst`. The eleventh pass's levels have not been through one `make signoff` from a
-  clean checkout yet (about 4.5 hours).
+  `runs/release.rst`. The levels of the eleventh and twelfth passes have not been through one
+  `make signoff` from a clean checkout yet (about 4.5 hours).
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
