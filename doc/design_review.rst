@@ -508,9 +508,11 @@ are selected with ``+test=NAME``.
      - Mended on the routed bank by the ECO stage, whose detailed route runs anyway: a frozen net
        with more than 128 loads keeps its driver for one group of at most 40 loads, and each other
        group gets a BUFx12f driven from the driver's own input, on the load nearest the group's
-       centroid (3 buffers on bank-16). The bank's own flow is unchanged, so that make still
-       rebuilds the bank of record.
-     - ECO stage on bank-16 (run bank-eco-3, ``runs/eco.rst``)
+       centroid (3 buffers on bank-16). Since the twelfth pass the bank's own route mend splits the
+       net in the same way (``flow/mend.tcl``, bank only), so that the late change starts from a
+       bank that passes; the ECO stage's split then finds no such net.
+     - ECO stage on bank-16 (run bank-eco-3, ``runs/eco.rst``); bank-17: 3 buffers, sign-off
+       electrical clean, SIGNOFF PASS (``runs/route.rst``, Twelfth pass)
    * - L26
      - Found in the ECO trial bank-eco-2 on bank-15: the detailed route of the patched database
        stopped in its last pass on DRT-1231, no access point at ``u_ba_buffer.entry[150]_reg/D``, a
@@ -545,12 +547,13 @@ are selected with ``+test=NAME``.
        and the top (``MEND_LEVELS``) since the eleventh pass; at the repacker only the nets that a
        site names are routed again, since its first two trials, which also took the nets around
        each site, still had 26 route violations after 75 minutes, and 1,316 after a first pass.
-       The bank of record (bank-16) is the ECO's frozen start and keeps its site.
+       Until the twelfth pass the bank of record (bank-16), the ECO's frozen start, kept its site;
+       the bank runs the mend since (bank-17).
      - bank-eco-4: 16 sites mended, route clean, no site left (``runs/route.rst``, Ninth pass);
        top-9m (top-9 with the mend): sign-off OPEN with 29 markers, all inside the partitions,
        setup +12.8 ps and hold +3.3 ps (Tenth pass); repacker-11: 4 sites and the two shorts
-       mended, route clean in six passes, no site left, SIGNOFF PASS (Eleventh pass); bank-16's
-       site stays listed in ``signoff/pending``
+       mended, route clean in six passes, no site left, SIGNOFF PASS (Eleventh pass); bank-17:
+       16 sites mended, route clean in six passes, no site left, SIGNOFF PASS (Twelfth pass)
    * - L29
      - Found in flat timing of top-9 with bank-16 and repacker-10: the skew of ``clk`` at SS is
        103.6 ps against 100 ps (top-8: 89.2 ps), from the top's earliest sinks (``setup_valid[2]_reg``,

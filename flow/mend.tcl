@@ -48,6 +48,14 @@ set mend_slew [expr {$level eq "mre_top"}]
 set mend_slew_limit 300     ;# ps, Liberty's 320 ps at SS less a margin
 set mend_slew_buffer BUFx6f_ASAP7_75t_L
 set mend_slew_nudge 3.0      ;# um, how far a buffer site on a block may move out across its edge
+# Fan-out (below) is split on the bank only: the bank's flow leaves one placement buffer driving
+# 146 gates at the block-ack entries (bank-16: 45 pins over Liberty's slew limit at SS), since
+# neither Liberty nor the SDC bounds fan-out. The ECO stage splits the same net in the ECO'd bank
+# (eco/flow/eco.tcl) with the same figures.
+set mend_fanout [expr {$level eq "mre_bank"}]
+set mend_fanout_limit 128     ;# loads; the bank's next largest net has 120
+set mend_group_size 40
+set mend_fanout_buffer BUFx12f_ASAP7_75t_L
 set move_min 2.0            ;# um, a path cell nearer than this to its place is left
 set hold_guard 25           ;# ps, an output with less hold slack is left, as in the swap stage
 set mend_passes 14
@@ -652,8 +660,8 @@ if {$mend_slew} {
     # centres), and the route is the line through the middles of the overlaps of consecutive guides
     # on that path. (At the midpoint of driver and loads, a net that ran round u_repacker got its
     # buffer on the partition; at the guide centre whose Manhattan distances to driver and loads
-    # were most nearly equal, top-11's buffer on net5020 stood 78 um beyond the driver, on the far
-    # side from its loads, and their slew rose from 324 to 433 ps at sign-off.)
+    # were most nearly equal, top-11's buffer on net5020 stood 28 um beyond the driver, 78 um from
+    # its loads on the far side, and their slew rose from 324 to 433 ps at sign-off.)
     set paths [net_paths [sta::sta_to_db_net [get_nets $net_name]] [list $dx $dy]]
     set route {}
     if {$paths ne ""} {
@@ -705,6 +713,108 @@ if {$mend_slew} {
   }
   legalise_changed $added
   puts "MEND slew: [llength $added] buffers added"
+}
+
+# FAN-OUT
+# A net with more than mend_fanout_limit loads, driven by a buffer, keeps its driver for one group
+# of loads; each other group, split in halves along the longer side of the loads' spread down to
+# mend_group_size, gets a mend_fanout_buffer driven from the driver's own input and placed on the
+# group's load nearest its centroid (a group's centroid can lie on a memory), then legalised with
+# every other cell locked. The path keeps its number of stages, as in the ECO stage.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [concat [inst_centre [$iterm getInst]] [list $iterm]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_groups [lrange $sorted $half end] $limit]]
+}
+
+if {$mend_fanout} {
+  set split_added {}
+  set db [ord::get_db]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $mend_fanout_limit || $driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {![string match BUF* $driver_master]} {
+      error "mend: net [$net getName] has [llength $loads] loads behind $driver_master, no buffer to copy"
+    }
+    if {!$incremental} {
+      set_routing_layers -signal $signal_layers -clock $clock_layers
+      global_route -start_incremental -infinite_cap
+      set incremental 1
+    }
+    set source [[$driver_inst findITerm A] getNet]
+    set groups [split_groups $loads $mend_group_size]
+    foreach group [lrange $groups 1 end] {
+      set index [llength $split_added]
+      set name mend_fanout_buffer_$index
+      set buffer [odb::dbInst_create $block [$db findMaster $mend_fanout_buffer] $name]
+      set group_net [odb::dbNet_create $block mend_fanout_net_$index]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $group_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [inst_centre [$iterm getInst]] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set best {}
+      foreach iterm $group {
+        lassign [inst_centre [$iterm getInst]] load_x load_y
+        set distance [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance {*}[[$iterm getInst] getLocation]]
+        }
+      }
+      $buffer setLocation [lindex $best 1] [lindex $best 2]
+      $buffer setPlacementStatus PLACED
+      lappend split_added $name
+    }
+    # The driver's net loses its far loads: its wires are taken off and routed again.
+    dict set unroute [$net getName] $net
+    puts "MEND fanout: [$net getName] [llength $loads] loads behind $driver_master, [llength $groups] groups of at most $mend_group_size"
+  }
+  if {[llength $split_added] > 0} {
+    global_connect
+    legalise_changed $split_added
+  }
+  puts "MEND fanout: [llength $split_added] buffers added"
 }
 file delete $input_spef
 

@@ -179,14 +179,16 @@ PARTITION_CHAINS := $(PARTITION_VIEW_DIR)/mre_bank/scan_chains.txt \
   $(PARTITION_VIEW_DIR)/mre_repacker/scan_chains.txt
 
 # LEVELS WITH A ROUTE MEND
-# The bank is left out: its routed database is the signed-off start of the late change, whose
-# own stage mends the bank's V1 sites after the ECO's route (mk/eco.mk). The repacker's mend routes
+# The bank's mend routes its V1 sites again and splits its one net of 146 loads (bank-17), so that
+# the late change starts from a bank that passes; the ECO's own mend (mk/eco.mk) still mends any
+# site that the ECO's route makes. Until bank-16, the bank had no mend and the ECO mended both.
+# The repacker's mend routes
 # only the nets that its sites name, since on repacker-10 a first version that also took the nets
 # around each site (89 nets) still had 26 violations after 75 minutes (runs/route.rst, Ninth and
 # Eleventh passes), and it moves the inverters of the output paths that miss their budget. The
 # top's mend also repairs slew on its extracted wires; a new repacker means a new top anyway, since
 # the top's stamps hash the partitions' views.
-MEND_LEVELS := mre_repacker mre_top
+MEND_LEVELS := mre_bank mre_repacker mre_top
 
 $(eval $(call level_rules,mre_bank,,))
 $(eval $(call level_rules,mre_repacker,,))

@@ -645,6 +645,25 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 0
      - 
+   * - bank-17
+     - route mend on bank-16 (L25, L28): its 16 V1 sites with the nets around them, and its net of
+       146 loads split in four (3 BUFx12f); 209 nets
+     - 6_final, signoff (func, SS and FF): SIGNOFF PASS
+     - +5.6
+     - 0.00
+     - +6.7
+     - 
+     - 0
+     - 
+   * - bank-eco-5
+     - the late change on bank-17 (no slew split left to the ECO)
+     - 6_final, signoff (func, SS and FF): SIGNOFF PASS; 355 changed cells (0.73%)
+     - +5.5
+     - 0.00
+     - +6.6
+     - 
+     - 0
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

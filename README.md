@@ -16,43 +16,50 @@ byte, in 4 hours 22 minutes, and read the ECO'd bank's **SIGNOFF PASS** and ever
 listed misses (`runs/release.rst`).
 
 Since the release (eleventh and twelfth passes, `runs/route.rst`), the route mend closes the
-repacker and the top's own misses, and the levels stand as follows. These runs were made by make
-stage by stage in one build folder; one `make signoff` from a clean checkout has not been run on
-them yet.
+repacker's, the top's and the bank's own misses, and the levels stand as follows. These runs were
+made by make stage by stage in one build folder; one `make signoff` from a clean checkout has not
+been run on them (one was started on commit e37e9f9 and lost to a memory kill, `runs/route.rst`).
 
-- **mre_bank_eco** (bank-eco-4): **SIGNOFF PASS**, unchanged: setup +5.6 ps, hold +5.3 ps, 354
-  changed cells (0.73% of the bank, limit 3%).
+- **mre_bank** (bank-17, the route mend on bank-16: its 16 V1 sites and its net of 146 loads split
+  in four): **SIGNOFF PASS**, 28 passed: setup +5.6 ps, hold +6.7 ps, slew and DRC clean (bank-16:
+  45 slew pins and one V1 marker).
+- **mre_bank_eco** (bank-eco-5, the late change on bank-17): **SIGNOFF PASS**, 29 passed: setup
+  +5.5 ps, hold +6.6 ps, 355 changed cells (0.73% of the bank, limit 3%).
 - **mre_repacker** (repacker-11, the mend on repacker-10): **SIGNOFF PASS**, 28 passed: setup +5.4 ps,
   hold +4.6 ps, routing, LVS and DRC clean (repacker-10: 1 short, 2 V1 markers, outputs -7.3 ps).
+- **mre_top** (top-12, the route mend's slew buffers halfway along their nets' routes), judged on
+  bank-16's views: SIGNOFF OPEN, 27 passed: setup +16.3 ps, hold +5.5 ps, slew and routing clean
+  (top-11: 8 slew pins and one routing marker); open on bank-16's V1 sites inside the banks and on
+  the levels (bank-16 OPEN).
 - **mre_top_eco** (top-12 on bank-eco-4): SIGNOFF OPEN, 29 passed, none failed: setup +16.3 ps,
   hold +5.5 ps, slew, routing, LVS and DRC (in the 200 windows run) clean, IR 1.60%, levels pass;
   it is open only on [frozen], which signoff cannot judge on this design (`tool:`).
-- **mre_top** (top-12, the route mend's slew buffers halfway along their nets' routes): SIGNOFF OPEN,
-  27 passed: setup +16.3 ps, hold +5.5 ps, slew and routing clean (top-11: 8 slew pins and one
-  routing marker); open on bank-16's V1 sites inside the banks and on the levels (bank-16 OPEN).
-- **mre_bank** (bank-16, the ECO's frozen start): SIGNOFF OPEN on its slew net and one V1 site, which
-  the ECO mends.
+- **Not yet run:** the top on bank-17's and bank-eco-5's views. Bank-17's abstract is byte-identical
+  to bank-16's, but its timing views differ in the last digits, and the top's stages hash the
+  partitions' views, so make at this commit rebuilds the top from its floorplan on them; that
+  build (top-13), its sign-off before and after the ECO, flat timing and the SLVT share are the
+  next runs. The top's figures above are top-12's on bank-16 and bank-eco-4.
 - Own scripts: flat timing passes in `func` and `shift` at SS and FF, before and after the ECO
-  (skew of `clk` 99.3 ps at SS against 100 ps); SLVT share 6.1%, scan shift of top-12 (with bank-16
-  and with bank-eco-4) and repacker-11 pass, and the four-state reset passed on the unchanged RTL
-  before; the bank's starting utilization (55.0% against 54% within a point) still misses.
+  (top-12 with bank-16 and bank-eco-4; skew of `clk` 99.3 ps at SS against 100 ps); SLVT share 6.1%;
+  scan shift passes on bank-17, top-12 (with bank-16 and with bank-eco-4) and repacker-11; the
+  four-state reset passed on the unchanged RTL before; the bank's starting utilization (55.0%
+  against 54% within a point) still misses.
 
 The misses that stand are listed in `signoff/pending` and below, each after the attempts named.
 
 
 | listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
 |---|---|---|---|
-| top: V1 corner spacing | 26 markers in the 200 windows run, all on bank-16's sites inside the banks (top-12 and top-11; top-9: 30) | a routed VIA12 18 nm from a V1 inside a cell's own layout, which the router's one V1 spacing cannot see; the top's own and the repacker's sites are mended (top-12, repacker-11) | bank-16's sites go with the ECO (bank-eco-4 has none) |
+| top before the ECO: V1 corner spacing | 26 markers in the 200 windows run, all on bank-16's sites inside the banks (top-12 and top-11; top-9: 30) | a routed VIA12 18 nm from a V1 inside a cell's own layout, which the router's one V1 spacing cannot see | mended at the bank since the twelfth pass (bank-17: no site); the top on bank-17 is not yet built |
 | bank: starting utilization | 55.0% against 54% within a point (bank-16) | the RTL grew after the outline froze (rows R15, B5, `mre_bank_align` kept whole) | none: the outline is a locked goal |
-| bank before the ECO: slew and one V1 site | 45 pins over 0.32 ns on one net of 146 loads; 1 marker (bank-16) | no fanout limit in Liberty or the SDC; the V1 rule above | bank-16 is the ECO's frozen start; the ECO mends both (bank-eco-4, SIGNOFF PASS) |
 | top on the ECO'd bank: [frozen] | not judged | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
-| levels of the top | OPEN | follows bank-16's run; repacker-11 and bank-eco-4 pass | with the items above |
+| levels of the top | OPEN on top-12 | follows bank-16's run; repacker-11, bank-17, bank-eco-4 and bank-eco-5 pass | the top on bank-17 is not yet built |
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.5 ps, hold +6.7 ps at FF (bank-16, RTL 0348264, flow faf78cc); ECO'd bank +5.6 ps, +5.3 ps (bank-eco-4, SIGNOFF PASS; ECO stage d528a04 and route mend 56592dd); repacker +5.4 ps, hold +4.6 ps (repacker-11, SIGNOFF PASS, RTL 0a043d9); top +16.3 ps, hold +5.5 ps on bank-16's and repacker-11's views (top-12); flat across levels setup +5.4 ps at SS, hold +5.1 ps at FF (top-12 with bank-16 and repacker-11; +5.0 ps after the ECO) | runs/route.rst (Eighth, Ninth, Eleventh and Twelfth passes), runs/eco.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.6 ps, hold +6.7 ps at FF (bank-17, SIGNOFF PASS, RTL 0348264; bank-16: +5.5 ps, +6.7 ps); ECO'd bank +5.5 ps, +6.6 ps (bank-eco-5, SIGNOFF PASS; bank-eco-4 on bank-16: +5.6 ps, +5.3 ps); repacker +5.4 ps, hold +4.6 ps (repacker-11, SIGNOFF PASS, RTL 0a043d9); top +16.3 ps, hold +5.5 ps on bank-16's and repacker-11's views (top-12); flat across levels setup +5.4 ps at SS, hold +5.1 ps at FF (top-12 with bank-16 and repacker-11; +5.0 ps after the ECO) | runs/route.rst (Eighth, Ninth, Eleventh and Twelfth passes), runs/eco.rst |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
@@ -60,17 +67,17 @@ The misses that stand are listed in `signoff/pending` and below, each after the 
 | bank size | about 20,000 cells | 40,575 cells at the floorplan (bank-16, with `mre_bank_align` kept whole), 48,413 placed | runs/route.rst, review rows L11, L12 and L16 |
 | repacker size | about 20,000 cells | 30,247 cells | repacker-10 |
 | top logic size | about 12,000 cells | 14,144 cells | top-9 |
-| starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.4%, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
+| starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.5% on bank-17, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-16, 28.9 mW), ECO'd bank 0.44% (bank-eco-4); repacker 0.23% (repacker-11, 26.2 mW); top 1.60%, 158.75 mW in all (top-12; 158.85 mW on the ECO'd bank) | `signoff run` of each |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-17, 28.9 mW), ECO'd bank 0.44% (bank-eco-5); repacker 0.23% (repacker-11, 26.2 mW); top 1.60%, 158.75 mW in all (top-12; 158.85 mW on the ECO'd bank) | `signoff run` of each |
 | insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 524.8 ps, skew 99.3 ps; at FF: 331.1 ps, 72.2 ps; the same after the ECO (top-9 had 103.6 ps at SS, a miss) | `scripts/flat_timing.tcl` on top-12 with bank-16 and repacker-11, and after the ECO on bank-eco-4 |
 | SLVT share | at most 28% | 6.1% of 250,968 cells (top-12 with bank-16 and repacker-11), 6.1% of 252,072 with the ECO'd bank (bank-eco-4) | `scripts/vt_share.tcl` |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-16, and bank-eco-4), repacker 4 chains (repacker-11), top 8 chains through the partitions (top-12 with bank-16 and with bank-eco-4) | `scripts/scan_shift.sh` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-17, bank-16 and bank-eco-4), repacker 4 chains (repacker-11), top 8 chains through the partitions (top-12 with bank-16 and with bank-eco-4) | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | 354 of 48,413 cells, 0.73%: 276 added (256 gates, 17 select-tree buffers, 3 slew-mend buffers), 78 resized, none removed, fill and taps left out; the route mend adds none | `scripts/eco_instances.tcl` on bank-eco-4's and bank-16's sign-off, runs/eco.rst |
+| ECO instance count | at most 3% of the bank | 355 of 48,416 cells, 0.73%: 273 added, 82 resized, none removed, fill and taps left out, no frozen cell moved (bank-eco-5 on bank-17, whose own mend already split the slew net; bank-eco-4 on bank-16: 354 of 48,413, with 3 slew-mend buffers) | `scripts/eco_instances.tcl` on bank-eco-5's and bank-17's sign-off, runs/route.rst (Twelfth pass), runs/eco.rst |
 
 ## Layout of the repository
 
@@ -124,12 +131,13 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - DRC: V1 corner spacings (V1.S.2). Each is a routed VIA12 on a pin, 18 nm from a V1 inside the
   cell's own layout, which the router's one V1 spacing of 18 nm cannot see (review row L28). The
   route mend stage (`flow/mend.tcl`) routes such sites again with V1 obstructed over the cells'
-  cuts: it cleared all 16 in the ECO'd bank (bank-eco-4), the repacker's 4 (repacker-11), and top-12
-  has none of its own. Bank-16 keeps its 16, since it is the ECO's frozen start, and the top before
-  the ECO reads them inside its four banks (top-12: 26 markers in the 200 of 1000 windows run).
-- The bank (bank-16, before the ECO): 45 pins over the slew limit on one net of 146 loads, mended by
-  the ECO stage (review row L25). Its starting utilization (55.0%) fails the frozen outline's target
-  of 54% within 1 point, because the RTL grew after the freeze.
+  cuts: it cleared all 16 in the ECO'd bank (bank-eco-4), the repacker's 4 (repacker-11), all 16 of
+  the bank's (bank-17, since the twelfth pass), and top-12 has none of its own. Top-12 was judged on
+  bank-16, which kept its sites, and reads them inside its four banks (26 markers in the 200 of 1000
+  windows run); the top on bank-17 is not yet built.
+- The bank: bank-17's mend also splits the net of 146 loads that broke the slew limit in bank-16
+  (review row L25), and bank-17 reads **SIGNOFF PASS**. Its starting utilization (55.0%) fails the
+  frozen outline's target of 54% within 1 point, because the RTL grew after the freeze.
 - The repacker is signed off since the eleventh pass: repacker-11, the route mend on repacker-10
   (its 4 V1 sites and 2 shorts routed again with only their own nets, and the 19 inverters of the
   output paths that missed their budget moved beside their registers, review rows L28 and L31),
@@ -165,7 +173,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 - Release 1.0 is commit 5aa16e3 with the misses of its table listed; the design is not signed off.
   Its `make signoff` from a clean checkout and the `--release` runs of every level are in
   `runs/release.rst`. The levels of the eleventh and twelfth passes have not been through one
-  `make signoff` from a clean checkout yet (about 4.5 hours).
+  `make signoff` from a clean checkout yet: one such run now takes about 5.7 hours with nothing
+  beside it, and the one started in the twelfth pass was lost when the kernel killed its bank's
+  detailed route for memory, with trial runs beside it.
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
