@@ -334,8 +334,10 @@ hold +4.6 ps, its abstract byte-identical to repacker-10's) and rebuilt the top 
 with none failed, open only on [frozen], which the sign-off tool cannot judge there; setup
 +16.3 ps, hold +5.5 ps). Their figures are in the repository's run records (``route.rst``,
 Eleventh and Twelfth passes) and the README. The tables below are release 1.0's. ``make views``
-collects the views of whatever runs the build folder holds; after the twelfth pass those are
-repacker-11's and top-12's in place of repacker-10's and top-9's.
+collects the views of whatever runs the build folder holds, and brings each level up to date
+first. The twelfth pass also mended the bank (bank-17: SIGNOFF PASS, its abstract byte-identical to
+bank-16's) and ran the late change on it again (bank-eco-5: SIGNOFF PASS, 355 changed cells); the
+top has not been rebuilt on their views, so the next ``make views`` builds that top first.
 
 .. list-table:: Views and the runs that made them
    :header-rows: 1
