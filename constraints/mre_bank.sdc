@@ -26,8 +26,13 @@ if {$mode in {func view}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-  # Scan enable is held high while chains shift, which selects the scan input of every scan flop.
-  set_case_analysis 1 [get_ports scan_en]
+  # Scan enable is held high while chains shift, which selects the scan input of every scan flop. The
+  # case goes on the flops' SE pins and not on scan_en, because the clock gate's Liberty passes no
+  # rising edge while its own SE is constant, and every register behind a gate would have no clock.
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins [lmap flop $scan_flops {string cat [get_full_name $flop] /SE}]]
+  }
 }
 
 # ENVIRONMENT
@@ -81,8 +86,9 @@ set_input_delay {*}$core -min $input_hold [all_inputs -no_clocks]
 set_output_delay {*}$core -max $output_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
-# In the flow mode scan_en is timed only so that shift paths get hold repair. Sign-off holds it constant
-# in both modes, so here it gets the whole period for its fan-out tree to every scan flop.
+# In the flow mode scan_en is timed only so that shift paths get hold repair, and it gets the whole
+# period for its fan-out tree to every scan flop. Sign-off holds it low in func, and in shift it keeps
+# the port budget, which times it only to the clock gates' SE pins.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
 }

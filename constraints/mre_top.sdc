@@ -32,8 +32,13 @@ if {$mode in {func view}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-  # Scan enable is held high while chains shift, which selects the scan input of every scan flop.
-  set_case_analysis 1 [get_ports scan_en]
+  # Scan enable is held high while chains shift, which selects the scan input of every scan flop. The
+  # case goes on the flops' SE pins and not on scan_en, because the clock gate's Liberty passes no
+  # rising edge while its own SE is constant, and every register behind a gate would have no clock.
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins [lmap flop $scan_flops {string cat [get_full_name $flop] /SE}]]
+  }
 }
 
 # ENVIRONMENT
@@ -111,11 +116,16 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
-# In the flow mode scan_en is timed only so that shift paths get hold repair. Sign-off holds it constant
-# in both modes, so here, as in the partitions, it gets the whole period for its fan-out tree to every
-# scan flop of the top, and the partitions' scan_en pins take their own budgets from their views.
+# In the flow mode scan_en is timed only so that shift paths get hold repair, and, as in the
+# partitions, it gets the whole period for its fan-out tree to every scan flop of the top. Sign-off
+# holds it low in func. In shift it takes the scan ports' budget, which times it only to the clock
+# gates' SE pins inside the repacker when the levels are timed flat.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
 
@@ -157,8 +167,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # ring reset synchronizer north of the repacker, was the worst after every global route stage's
 # repair from top-9 on (top-9: -41.4 ps; top-11a and top-11b: -108.1 and -93.7 ps with about 300
 # failing endpoints), and the stages of top-10b, top-10c and top-11b ended in congestion
-# (GRT-0116). Sign-off holds scan_en constant in both modes, and chain 7 shifts on ring_clk with
-# scan_en settled, so in the flow that path keeps its hold repair only.
+# (GRT-0116). Sign-off holds scan_en low in func and reaches no ring_clk register with it in shift,
+# and chain 7 shifts on ring_clk with scan_en settled, so in the flow that path keeps its hold repair
+# only.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -158,8 +158,9 @@ Every flop is a scan flop, stitched by location after placement. The block has e
      - ``ring_clk``
      - the ring node and the ring side of the crossing
 
-* Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which the mode ``shift`` holds by case
-  analysis.
+* Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The mode ``shift`` holds the scan flops'
+  SE pins at 1 by case analysis and times ``scan_en`` itself to the clock gates' test enables, because
+  with the gates' own SE held constant their Liberty passes no rising clock edge.
 * No chain crosses clocks, and no chain ends on the first stage of a synchronizer.
 * ASAP7's scan flop has only an inverted output, so a chain can invert its data. Each chain's length
   and polarity are in the table Measured figures, and the top's chain list is handed over with the

@@ -99,7 +99,8 @@ Clocks, modes and resets
                                                                       crossing
    ============  ==============================  ===================  =========================================
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1 by case analysis. Setup
+The modes are ``func`` and ``shift``. In ``shift``, the SE pins of the scan flops are held at 1 by case
+analysis, and ``scan_en`` keeps its port budget, so the clock gates pass the clock to every register. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is signed off at SS (0.63 V,
 100 C) with maximum RC and at FF with minimum RC, with 5% OCV on cells and 10% on the SRAM macros,
 whose Liberty is typical only.

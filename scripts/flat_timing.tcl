@@ -208,9 +208,30 @@ report_checks -path_delay min -group_path_count 5 -format end > $output_dir/${mo
 report_checks -path_delay max -fields {slew capacitance} -digits 1 >> $output_dir/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -fields {slew capacitance} -digits 1 >> $output_dir/${mode}_${corner}_hold.rpt
 
+# CLOCKED REGISTERS
+# A register without a clock has no check into or out of it, so every scan flop must see a clock edge
+# in both modes, behind a clock gate too.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set unclocked_flops 0
+foreach flop $scan_flops {
+  set arrival [get_property [get_pins [get_full_name $flop]/CLK] arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    if {$unclocked_flops < 10} {
+      note "no clock at [get_full_name $flop]/CLK"
+    }
+    incr unclocked_flops
+  }
+}
+set clocked_flops [expr {[llength $scan_flops] - $unclocked_flops}]
+set line "$clocked_flops of [llength $scan_flops] scan flops receive a clock"
+if {[llength $scan_flops] == 0 || $unclocked_flops} {
+  fail $line
+} else {
+  note "PASS $line"
+}
+
 # CLOCK TREE
-# Insertion and skew are judged in func only. In shift, scan_en holds every clock gate's SE at 1,
-# and OpenSTA then passes no rising edge through the gate, so its registers show no clock.
+# Insertion and skew are judged in func, where their limits apply.
 if {$mode eq "func"} {
   set sinks [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
