@@ -7,7 +7,9 @@ concrete cases through it. Rows R1 to R13 are the faults of the first review, an
 a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi models, rows B1 to B4
 from the testbench. Rows D1 and D2 record later departures from the plan (reset behaviour and enqueue
 latency), and rows L1 to L14 faults found in layout and sign-off. Rows R14 to R15 come from a review of
-the change of bank select to station bits [1:0], and row B5 from the bench written for it. Every fix is part of the Boarfish-MRE specification. Tests
+the change of bank select to station bits [1:0], and row B5 from the bench written for it. Rows B6 and
+B7 are faults found at the engine's ports after release 1.0, and row L33 one found in the shift
+constraints. Every fix is part of the Boarfish-MRE specification. Tests
 are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
@@ -229,9 +231,10 @@ are selected with ``+test=NAME``.
      - ``descriptors_budget_per_kcycle``
    * - B3
      - Found by the bench. A bank starts a block ack while its extractor is held for want of a repacker
-       credit, where the specification says it waits. The outcome is inside the order-free rule.
+       credit, where the specification said it waits. The outcome is inside the order-free rule.
      - minor
-     - Open, listed.
+     - The specification now states the rule that the bank follows (Choosing the next operation). Since
+       B6, a held extractor no longer holds back a deactivation.
      - ``late_block_ack``
    * - B4
      - Found by the bench. Isolated one-copy retries stream at 376 descriptors per 1000 cycles, because
@@ -625,6 +628,18 @@ are selected with ``+test=NAME``.
        the timing-driven stages read (before, only the floorplan's did).
      - top-11: global route stage's repair +6.5 ps, -12.2 ps after the incremental global route,
        no congestion (``runs/route.rst``, Eleventh pass)
+   * - L33
+     - Found in the constraints. The shift mode held ``scan_en`` at 1 by case analysis on the port.
+       The clock gate's Liberty gives its CLK to GCLK arcs under the condition ENA + !ENA SE, so with
+       SE constant OpenSTA passed no rising edge, and the 3,555 gated flop bits of the repacker had
+       no clock and no check in shift, at the repacker, the top and flat.
+     - serious
+     - In shift the case goes on the SE pins of the scan flops, and ``scan_en`` keeps its port
+       budget, so the gates pass the clock. The flat timing script counts the scan flops that see a
+       clock in each mode and fails on any without one.
+     - three-flop probe in OpenSTA (FF Liberty): "No paths found" into and out of the gated flop with
+       the case on the port, +22.31 ps with the case on the SE pins; sign-off in shift of the levels
+       laid out again (``runs/route.rst``, Thirteenth pass)
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the
@@ -692,10 +707,37 @@ are selected with ``+test=NAME``.
        bench's ring time-out of 4000 cycles, the ring answers later words as busy, and the
        response comes only after a request for a bound station has freed a queue.
      - serious
-     - A run beat that waits in the extractor for two credits while its station has a RELEASE
-       pending is dropped, and the RELEASE then leaves with the one credit left. The repacker
-       would free those runs with the queue anyway. Every other beat keeps its order.
+     - Replaced by the fix of B6, which drops every run of the station still in the extractor when
+       the deactivation is written.
      - ``release_of_waiting_station``, message model
+   * - B6
+     - Found at the ports. Station a of bank b holds a beat in the extractor for want of credit, and a
+       block ack of station c of the same bank has started, directly behind a's or after the hold.
+       The deactivation of c then sends no RELEASE and no ``su_ack`` until the repacker takes a's
+       runs, because the RELEASE waited for every job of its station in the extractor and the drop
+       of B5 reached only the beat in the encode stage. At the top the ``SETUP_GO`` answer did not
+       come in 20,000 cycles, and the ring refused every later word as busy.
+     - serious
+     - The deactivation marks every job of its station in the extractor (the two queued jobs, the job
+       in selection and the beat in the encode stage) as dropped, and the RELEASE waits for no job.
+       It leaves with the one credit that run beats leave free.
+     - ``release_behind_held_beat`` in run ``queues`` (c's block ack at cycle 2 and at cycle 60 behind
+       a's, and the top-level form with 16 bound queues): each ``SETUP_GO`` answered within 1,500
+       cycles, a gets all 64 retries, c none; fails on the RTL before the fix
+   * - B7
+     - Found at the ports. Runs that fall behind the window start are discarded when a user starts
+       to fill, but the queue head moved only by a sent retry or by the end of a user that the budget
+       did not stop. After a budget stop the discarded entries stayed: a later user got 20 of 30
+       retries, bound queues were never freed, and once the window start had moved 2048 further the
+       old runs were sent as retries with stale frames.
+     - serious
+     - A retry record holds the queue position of its own SN, and every end of a user that examined
+       the queue commits the oldest record's position, so after a budget stop the head returns to
+       the stopped retry, or to the user's limit when the stop fell on a fresh copy.
+     - ``behind_runs_at_budget_stop`` in run ``requests`` (41 behind then 30 runs, a stop at the
+       first retry, stale runs 2,175 SNs behind, 16 bound queues and a 17th station), and a check in
+       every run that a retry's SN lies within 256 below the next fresh SN; fails on the RTL before
+       the fix
 
 The one-cycle bypass itself (station compare, 256-bit select and merge) is kept, because the
 requirements fix it, and no target of the requirements was changed.

@@ -252,10 +252,10 @@ Choosing the next operation
 * Otherwise the head of the block-ack buffer and the head of the report and query buffer take turns
   when both wait, so neither waits more than one operation for the other. Where a block ack and a
   report for one station wait together, their order is therefore free.
-* A block ack starts only if the extractor will have emitted every run of the previous block ack by the
-  time this one's failed copies reach it, and only while the extractor is not held for want of a
-  repacker credit. Otherwise it waits, and reports, queries and set-ups start in its place. A held
-  extractor therefore never blocks a window query.
+* A block ack starts only while fewer than two block acks hold a place for their runs, counting those
+  in A1 to A3 and those in the extractor's job queue, but not the one in selection. It can start while
+  the extractor is held for want of a repacker credit. Otherwise it waits, and reports, queries and
+  set-ups start in its place. A held extractor therefore never blocks a window query.
 * The sweep runs alone after reset.
 
 Block acks
@@ -355,19 +355,18 @@ A block ack for the station that is still waiting in the bank's buffer when the 
 belongs to the old window. It is marked stale and dropped with a ``drop`` pulse.
 
 A set-up with active 0 also queues a RELEASE beat for the station, a beat with no valid lane. It leaves
-after every run extracted for that station before the set-up and before any run extracted after it. The
+after every run of the station that the bank has already sent and before any run extracted after it. The
 bank keeps a pending bit per station for this and emits pending RELEASE beats ahead of the next block
 ack's runs. A deactivation is acknowledged in the cycle its RELEASE leaves, so the ring's ``SETUP_GO``
 response means that the repacker has the release. A RELEASE needs only the intake entry that run beats
 leave free, so it never waits for the repacker to take a run. It can wait only for an earlier RELEASE
 of the same bank to leave the intake buffer, which needs no run to move.
 
-A run beat of the station can still be in the extractor, waiting for the two credits that a run beat
-needs, because the station's earlier beats fill the intake entries. Such a beat is dropped in the bank
-once it has waited one cycle with the RELEASE pending, and any later beat of the station that waits in
-the same way is dropped too. The RELEASE then leaves with the one credit that remains. The repacker
-would discard those runs with the queue, so the outcome at the ports is the same as if they had been
-sent. A beat that finds two credits is sent as usual, ahead of its RELEASE.
+When the deactivation is written in A3, every run of the station still in the extractor is dropped:
+the block acks in its job queue, the one in selection and a beat that waits for credit, also behind
+another station's held beat. The RELEASE then leaves with the one credit that run beats leave free,
+within 8 cycles of the set-up's arrival. The repacker would discard those runs with the queue, so the
+outcome at the ports is the same as if they had been sent.
 
 Repacker
 ========

@@ -572,9 +572,9 @@ module mre_bank
   logic [255:0]                 push_mask;
   logic [10:0]                  push_base;
   logic                         hold;
-  logic [3:0]                   busy_valid;
-  logic [3:0][5:0]              busy_station;
+  logic                         release_set;
   logic                         beat_valid;
+  logic                         beat_dropped;
   logic [LANES-1:0]             lane_valid;
   logic [LANES-1:0][3:0]        lane_start_group;
   logic [LANES-1:0][LANES-1:0]  lane_start_rank;
@@ -588,7 +588,6 @@ module mre_bank
   logic                         release_ready;
   logic [5:0]                   release_station;
   logic                         release_sent;
-  logic                         held_released;
 
   // Failed copies enter the extractor in window order, bit j holding window start plus j.
   // The rotator takes its own copy of the window start, formed without the set-up case (a
@@ -611,11 +610,12 @@ module mre_bank
     .push_base        (push_base),
     .push_station     (a3_station),
     .hold             (hold),
+    .drop             (release_set),
+    .drop_station     (a3_station),
     .take             (take),
     .queued           (queued),
-    .busy_valid       (busy_valid),
-    .busy_station     (busy_station),
     .beat_valid       (beat_valid),
+    .beat_dropped     (beat_dropped),
     .lane_valid       (lane_valid),
     .lane_start_group (lane_start_group),
     .lane_start_rank  (lane_start_rank),
@@ -642,9 +642,9 @@ module mre_bank
     .beat_start       (beat_start),
     .beat_base        (beat_base),
     .beat_station     (beat_station),
+    .beat_dropped     (beat_dropped),
     .release_ready    (release_ready),
     .release_station  (release_station),
-    .held_released    (held_released),
     .fc_credit        (fc_credit),
     .hold             (hold),
     .release_sent     (release_sent),
@@ -653,22 +653,21 @@ module mre_bank
   );
 
   // RELEASE BEATS
-  // A set-up for a station whose release beat is still queued waits in its register, so a
-  // station never holds new runs behind an old release.
+  // A deactivation drops its station's jobs in the extractor as it queues the RELEASE, so the
+  // RELEASE waits for no run. A set-up for a station whose release beat is still queued waits in
+  // its register, so a station never holds new runs behind an old release.
+  assign release_set = a3_valid & a3_setup & ~a3_window.active;
+
   mre_bank_release u_release (
     .clk           (clk),
     .rst_n         (reset_n),
-    .set           (a3_valid & a3_setup & ~a3_window.active),
+    .set           (release_set),
     .set_station   (a3_station),
-    .busy_valid    (busy_valid),
-    .busy_station  (busy_station),
     .sent          (release_sent),
-    .hold          (hold),
     .query_station (su_word.station),
     .query_pending (setup_blocked),
     .ready         (release_ready),
-    .station       (release_station),
-    .held_released (held_released)
+    .station       (release_station)
   );
 
   // SET-UP ACKNOWLEDGE AND DROP

@@ -15,9 +15,9 @@ module mre_bank_extract_encode #(
   input  logic [11:0]                  beat_start,
   input  logic [10:0]                  beat_base,
   input  logic [5:0]                   beat_station,
+  input  logic                         beat_dropped,
   input  logic                         release_ready,
   input  logic [5:0]                   release_station,
-  input  logic                         held_released,
   input  logic                         fc_credit,
   output logic                         hold,
   output logic                         release_sent,
@@ -31,7 +31,6 @@ module mre_bank_extract_encode #(
   logic [1:0]             credits;      // free entries in the repacker intake buffer
   logic                   credit_ok;
   logic                   accept;
-  logic                   discard;
   logic                   send;
   logic [33*LANES-1:0]    runs;         // one fail_run_t a lane, lane 0 lowest
 
@@ -80,9 +79,9 @@ module mre_bank_extract_encode #(
   // that has no queue can then fill the runs' entries, and a deactivation still gets through.
   assign credit_ok    = credits != 2'd0;
   assign release_sent = release_ready & credit_ok;
-  assign accept       = beat_valid & credits[1] & ~release_ready;
+  assign accept       = beat_valid & ~beat_dropped & credits[1] & ~release_ready;
   assign send         = release_sent | accept;
-  assign hold         = beat_valid & ~accept & ~discard;
+  assign hold         = beat_valid & ~beat_dropped & ~accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,13 +92,6 @@ module mre_bank_extract_encode #(
       credits   <= credits + {1'b0, credit_in} - {1'b0, send};
     end
   end
-
-  // DISCARD
-  // A beat of a deactivated station that waits for two credits is dropped, because its RELEASE
-  // must not wait behind it and the repacker frees its runs with the queue anyway. The flag was
-  // registered from the last cycle's hold, so it still refers to this beat, and the pending
-  // lookup stays off the hold path.
-  assign discard = held_released & ~credits[1];
 
   // RUN ENCODE
   // The group parts of each sum come straight from the stage 1 registers and are formed for both

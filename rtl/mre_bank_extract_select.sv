@@ -10,11 +10,12 @@ module mre_bank_extract_select #(
   input  logic [10:0]                  push_base,      // frame index of the window start
   input  logic [5:0]                   push_station,
   input  logic                         hold,           // stage 2 keeps its beat this cycle
+  input  logic                         drop,           // a deactivation is written this cycle
+  input  logic [5:0]                   drop_station,
   output logic                         take,           // head job enters selection this cycle
   output logic [1:0]                   queued,
-  output logic [3:0]                   busy_valid,     // jobs not yet out on fc, by place
-  output logic [3:0][5:0]              busy_station,
   output logic                         beat_valid,
+  output logic                         beat_dropped,   // the beat's station was deactivated
   output logic [LANES-1:0]             lane_valid,
   output logic [LANES-1:0][3:0]        lane_start_group,
   output logic [LANES-1:0][LANES-1:0]  lane_start_rank,
@@ -43,8 +44,14 @@ module mre_bank_extract_select #(
 
   job_t                    queue [2];
   logic [1:0]              queue_valid;
+  logic [1:0]              queue_dropped;
+  logic [1:0]              queue_marked;
   job_t                    work;
+  logic                    source_dropped;
+  logic                    source_marked;
+  logic                    beat_marked;
   logic                    working;
+  logic                    work_dropped;
   logic                    idle_low;       // copies of working that share the source select
   logic                    working_high;
   logic                    idle_runs;
@@ -195,6 +202,46 @@ module mre_bank_extract_select #(
   assign source.station       = working ? work.station : queue_head.station;
   assign starts = source.mask & ~{source.mask[254:0], 1'b0};
   assign ends   = source.mask & ~{1'b0, source.mask[255:1]};
+
+  // DROPPED JOBS
+  // A deactivation marks every job of its station in the extractor, wherever the job waits, and
+  // the mark travels with the job until stage 2 throws its beats away. The RELEASE therefore need
+  // not wait for a job stuck behind another station's beat. No job of the station is pushed while
+  // its RELEASE is pending, so a new job starts unmarked.
+  job_t queue_tail;
+
+  assign queue_tail      = queue[1];
+  assign queue_marked[0] = queue_dropped[0] | (drop & (queue_head.station == drop_station));
+  assign queue_marked[1] = queue_dropped[1] | (drop & (queue_tail.station == drop_station));
+  assign source_dropped  = working ? work_dropped : queue_dropped[0];
+  assign source_marked   = source_dropped | (drop & (source.station == drop_station));
+  assign beat_marked     = beat_dropped | (drop & (beat_station == drop_station));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_dropped <= '0;
+    end else if (take) begin
+      queue_dropped <= {1'b0, queue_valid[1] & queue_marked[1]};
+    end else if (push) begin
+      queue_dropped <= {1'b0, queue_valid[0] & queue_marked[0]};
+    end else begin
+      queue_dropped <= queue_marked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_dropped <= 1'b0;
+      beat_dropped <= 1'b0;
+    end else begin
+      work_dropped <= source_marked;
+      if (advance) begin
+        beat_dropped <= source_marked;
+      end else begin
+        beat_dropped <= beat_marked;
+      end
+    end
+  end
 
   // STARTS UP TO EACH POSITION WITHIN ITS NIBBLE
   assign starts_pairs      = starts & (starts << 2) & PAST_SECOND;
@@ -359,12 +406,5 @@ module mre_bank_extract_select #(
       beat_station     <= source.station;
     end
   end
-
-  // JOBS STILL HELD
-  assign busy_valid   = {beat_valid, working, queue_valid};
-  job_t queue_tail;
-
-  assign queue_tail   = queue[1];
-  assign busy_station = {beat_station, work.station, queue_tail.station, queue_head.station};
 
 endmodule

@@ -1,18 +1,14 @@
-// Pending release beats of deactivated stations, each sent once the station's extracted runs have left or been dropped.
+// Pending release beats of deactivated stations, each sent with the intake credit that run beats leave free.
 module mre_bank_release (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           set,
   input  logic [5:0]     set_station,
-  input  logic [3:0]     busy_valid,
-  input  logic [3:0][5:0] busy_station,
   input  logic           sent,
-  input  logic           hold,            // the extractor keeps its beat this cycle
   input  logic [5:0]     query_station,
   output logic           query_pending,
   output logic           ready,
-  output logic [5:0]     station,
-  output logic           held_released    // the kept beat's station has a RELEASE pending
+  output logic [5:0]     station
 );
 
   // stations whose index has bit b set
@@ -31,13 +27,9 @@ module mre_bank_release (
   logic [5:0]  chosen;
 
   // CANDIDATES
-  always_comb begin
-    blocked = {64{sent}} & (64'd1 << station);
-    for (int i = 0; i < 4; i++) begin
-      blocked = blocked | ({64{busy_valid[i]}} & (64'd1 << busy_station[i]));
-    end
-    candidates = pending & ~blocked;
-  end
+  // The station just sent still shows as pending for a cycle, so it is kept out of the next pick.
+  assign blocked    = {64{sent}} & (64'd1 << station);
+  assign candidates = pending & ~blocked;
 
   // LOWEST CANDIDATE
   always_comb begin
@@ -60,9 +52,8 @@ module mre_bank_release (
   // PENDING STATIONS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending       <= '0;
-      ready         <= 1'b0;
-      held_released <= 1'b0;
+      pending <= '0;
+      ready   <= 1'b0;
     end else begin
       if (sent) begin
         pending[station] <= 1'b0;
@@ -70,8 +61,7 @@ module mre_bank_release (
       if (set) begin
         pending[set_station] <= 1'b1;
       end
-      ready         <= candidates != '0;
-      held_released <= hold & pending[busy_station[3]];
+      ready <= candidates != '0;
     end
   end
 

@@ -198,6 +198,7 @@ module mre_repacker
   logic                 record_commit;
   logic [6:0]           record_head;
   logic [8:0]           record_skip;
+  logic                 record_done;
   logic [1:0]           record_bank;
   logic                 record_run_start;
   logic [4:0]           record_pointer;
@@ -398,6 +399,7 @@ module mre_repacker
     .record_commit         (record_commit),
     .record_head           (record_head),
     .record_skip           (record_skip),
+    .record_done           (record_done),
     .record_bank           (record_bank),
     .record_run_start      (record_run_start),
     .gft_head              (gft_head),
@@ -419,6 +421,7 @@ module mre_repacker
     .record_commit    (record_commit),
     .record_head      (record_head),
     .record_skip      (record_skip),
+    .record_done      (record_done),
     .record_bank      (record_bank),
     .record_run_start (record_run_start),
     .record_pointer   (record_pointer),

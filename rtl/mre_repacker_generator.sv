@@ -44,6 +44,7 @@ module mre_repacker_generator
   output logic                 record_commit,
   output logic [6:0]           record_head,
   output logic [8:0]           record_skip,
+  output logic                 record_done,
   output logic [1:0]           record_bank,
   output logic                 record_run_start,
 
@@ -163,13 +164,16 @@ module mre_repacker_generator
   assign record_retry     = want_retry;
   assign record_end       = want_end;
   assign record_commit    = user_scan;
+  assign record_done      = entry_done;
   assign record_bank      = user_request.station[1:0];
   assign record_run_start = run_start;
 
+  // A retry record holds the position of its own SN, so that a budget stop can return the
+  // head to it past any entries discarded ahead of it.
   always_comb begin
     if (want_retry) begin
-      record_head = stripe_base + {5'd0, entry} + {6'd0, entry_done};
-      record_skip = entry_done ? 9'd0 : skip_after;
+      record_head = stripe_base + {5'd0, entry};
+      record_skip = entry_skip;
     end else begin
       record_head = user_limit;
       record_skip = 9'd0;

@@ -15,6 +15,7 @@ module mre_repacker_sent
   input  logic                 record_commit,
   input  logic [6:0]           record_head,
   input  logic [8:0]           record_skip,
+  input  logic                 record_done,
   input  logic [1:0]           record_bank,
   input  logic                 record_run_start,
   output logic [4:0]           record_pointer,
@@ -57,6 +58,7 @@ module mre_repacker_sent
     logic       commit;
     logic [6:0] head;
     logic [8:0] skip;
+    logic       done;                      // a retry at the last SN of its entry
     logic [1:0] bank;
     logic       run_start;
   } record_t;
@@ -95,7 +97,7 @@ module mre_repacker_sent
   logic [15:0] record_load;
   logic [15:0] record_clk;
 
-  assign incoming = {record_retry, record_end, record_commit, record_head, record_skip, record_bank, record_run_start};
+  assign incoming = {record_retry, record_end, record_commit, record_head, record_skip, record_done, record_bank, record_run_start};
 
   for (genvar i = 0; i < 16; i++) begin : g_record
     assign record_load[i] = record_room && write_pointer[3:0] == 4'(i);
@@ -130,13 +132,20 @@ module mre_repacker_sent
   // Commits and closes reach the binding table a cycle after the transmit register, which
   // takes the record read off the path to the queue pointers. The same-station wait in the
   // request table is released by the registered end for the same reason.
+  // A sent retry moves the head past its own SN. Every end of a user that examined the queue
+  // commits the oldest record's position, which after a budget stop is the stopped copy's. The
+  // entries discarded behind the window start therefore leave whatever ends the user.
+  logic retire;
+
+  assign retire = copy && oldest.retry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_valid <= 1'b0;
       close_valid  <= 1'b0;
       closed       <= 1'b0;
     end else begin
-      commit_valid <= served_found && ((copy && oldest.retry) || (finish && !stop && oldest.finish && oldest.commit));
+      commit_valid <= served_found && (retire || (finish && oldest.commit && (stop || oldest.finish)));
       close_valid  <= finish && served_found;
       closed       <= finish;
     end
@@ -144,8 +153,8 @@ module mre_repacker_sent
 
   always_ff @(posedge clk) begin
     commit_queue <= served_queue;
-    commit_head  <= oldest.head;
-    commit_skip  <= oldest.skip;
+    commit_head  <= oldest.head + {6'd0, retire && oldest.done};
+    commit_skip  <= (retire && oldest.done) ? 9'd0 : oldest.skip + {8'd0, retire};
     closed_index <= served_index;
   end
 

@@ -255,8 +255,14 @@ module mre_tb;
       fresh_next[s] = w.sn + 1;
       sent_ever[s][w.sn] = 1;
     end
-    else if (!sent_ever[s][w.sn])
-      fail($sformatf("station %0d retry SN %0d was never sent", s, w.sn));
+    else begin
+      if (!sent_ever[s][w.sn])
+        fail($sformatf("station %0d retry SN %0d was never sent", s, w.sn));
+
+      // A retry lies in its reply's window, which no fresh SN sent so far can pass by 256
+      if (12'(fresh_next[s] - w.sn) == 0 || 12'(fresh_next[s] - w.sn) > 12'd256)
+        fail($sformatf("station %0d retry SN %0d lies outside the window, the next unused SN is %0d", s, w.sn, fresh_next[s]));
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -2117,6 +2123,193 @@ module mre_tb;
     end
   endtask
 
+  // RUNS BEHIND THE WINDOW START AT A BUDGET STOP
+  // Serve one user, with the whole budget unless a number of copies is given, and count its retries
+  // against the runs that the queue must hold
+  task automatic serve_retries(int s, int due, string label, int copies = -1);
+    sr_word_t r;
+    expect_q  e;
+    ds_word_t words [$];
+    int       retries;
+
+    r = make_request(s, 0, copies < 0 ? 22'h3fffff : budget_for(s, copies), 1);
+    e = model.serve(r);
+    retries = 0;
+    foreach (e[i])
+      retries += e[i].word.copy && e[i].word.retry;
+    if (retries != due)
+      fail($sformatf("%s: the model offers %0d retries to station %0d, %0d are due", label, retries, s, due));
+    ds_manual = 1;
+    sr_fifo.push_back(r);
+    collect_user(words, 6000);
+    ds_manual = 0;
+    retries = 0;
+    foreach (words[i])
+      retries += words[i].copy && words[i].retry;
+    $display("%s: station %0d got %0d of its %0d retries", label, s, retries, due);
+    if (retries != due)
+      fail($sformatf("%s: station %0d got %0d of its %0d retries", label, s, retries, due));
+    else if (!same_user(e, words)) begin
+      fail($sformatf("%s: station %0d got its retries in another form than the model's", label, s));
+      foreach (words[i])
+        $display("    seen %s", ds_text(words[i]));
+    end
+    settle();
+  endtask
+
+  // Every sent copy acked, so the window moves to the next SN
+  task automatic ack_all(int s);
+    send_ba(model.make_ba(s, model.ws[s], 1, '1));
+  endtask
+
+  // Sixteen stations whose runs fall behind the window start and whose users then stop on the budget
+  // after two fresh copies. Each of those users must free its queue, so that the runs of a
+  // seventeenth station find one.
+  task automatic behind_runs_free_queues();
+    int stations [$];
+    int w;
+
+    if (model.bound_count() != 0)
+      fail($sformatf("%0d queues still bound before the behind-run cases", model.bound_count()));
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++)
+        stations.push_back(station_of(b, 20 + i));
+    w = station_of(1, 24);
+    setup_group({stations, w}, 12'($urandom()));
+    enqueue_frames(24, 100, 300);
+    settle();
+    foreach (stations[i])
+      send_request(make_request(stations[i], i, budget_for(stations[i], 8), i == 15));
+    send_request(make_request(w, 0, 22'h3fffff, 1));
+    settle();
+    foreach (stations[i])
+      fail_two(stations[i]);
+    settle();
+    if (model.bound_count() != 16)
+      fail("the behind-run stations did not bind every queue");
+    foreach (stations[i])
+      ack_all(stations[i]);
+    settle();
+    foreach (stations[i])
+      send_request(make_request(stations[i], i, budget_for(stations[i], 2), i == 15));
+    settle();
+    if (model.bound_count() != 0)
+      fail("budget-stopped users left queues bound in the model");
+    fail_at(w, '{0, 2, 4, 6, 8, 10, 12, 14, 16});
+    settle();
+    serve_retries(w, 9, "queues freed by budget-stopped users");
+  endtask
+
+  // 41 runs fall behind a move of 256, a user stops on the budget in its fresh copies, then 30 new
+  // runs must all be retried. 41 kept entries and 30 new ones would not fit in the queue.
+  task automatic behind_runs_fresh_stop(int s);
+    bit [255:0] fails;
+
+    serve_set('{s}, 22'h3fffff);
+    if (model.outstanding(s) != 256)
+      fail($sformatf("station %0d: window holds %0d sent copies, 256 expected", s, model.outstanding(s)));
+    fails = '0;
+    for (int i = 0; i <= 80; i += 2)
+      fails[i] = 1;
+    send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
+    settle();
+    if (model.queued_runs(s) != 41)
+      fail($sformatf("station %0d: %0d runs queued in the model, 41 expected", s, model.queued_runs(s)));
+    ack_all(s);
+    settle();
+    send_request(make_request(s, 0, budget_for(s, 60), 1));
+    settle();
+    fails = '0;
+    for (int i = 0; i < 30; i++)
+      fails[2 * i + 1] = 1;
+    send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
+    settle();
+    serve_retries(s, 30, "behind runs before a fresh budget stop");
+  endtask
+
+  // 32 runs fall behind an ahead move of 64 whose 36 runs fill the queue, so the last beat waits.
+  // A user stops at its first retry, and the next one must get all 36.
+  task automatic behind_runs_retry_stop(int t);
+    bit [255:0] fails;
+
+    serve_set('{t}, 22'h3fffff);
+    fails = '0;
+    for (int i = 0; i < 32; i++)
+      fails[2 * i] = 1;
+    send_ba(model.make_ba(t, model.ws[t], 0, model.ack_bitmap(t, model.ws[t], 0, fails)));
+    settle();
+    fails = '0;
+    for (int i = 0; i < 36; i++)
+      fails[2 * i + 1] = 1;
+    send_ba(model.make_ba(t, model.ws[t] + 12'd64, 1, model.ack_bitmap(t, model.ws[t] + 12'd64, 1, fails)));
+    settle();
+    hazard.delete("beat_waits_for_room");
+    if (model.pending[bank_of(t)].size() == 1 && model.queued_runs(t) == 64)
+      hazard_seen("beat_waits_for_room");
+    expect_hazard("beat_waits_for_room");
+    send_request(make_request(t, 0, budget_for(t, 1) - 1, 1));
+    settle();
+    if (model.pending_beats() != 0)
+      fail("the budget stop at the first retry left the beat waiting in the model");
+    serve_retries(t, 36, "behind runs before a retry budget stop");
+  endtask
+
+  // Ten runs fall behind and budget-stopped users move the window on. Once it has moved 2048 past
+  // them they would count as ahead again, so any one kept in the queue comes out as a retry.
+  task automatic behind_runs_far(int u);
+    bit [255:0] fails;
+    bit [11:0]  oldest;
+    int         rounds;
+
+    serve_set('{u}, 22'h3fffff);
+    fails = '0;
+    for (int i = 0; i < 10; i++)
+      fails[2 * i + 1] = 1;
+    send_ba(model.make_ba(u, model.ws[u], 1, model.ack_bitmap(u, model.ws[u], 1, fails)));
+    settle();
+    oldest = model.queue[u][0].sn;
+    ack_all(u);
+    settle();
+    rounds = 0;
+    while (12'(model.ws[u] - oldest) < 12'd2100 && rounds < 12) begin
+      enqueue_frames(250, 40, 120);
+      settle();
+      send_request(make_request(u, rounds % 16, budget_for(u, 240), 1));
+      settle();
+      ack_all(u);
+      settle();
+      rounds++;
+    end
+    $display("behind runs far: window start %0d after %0d rounds, %0d past the oldest kept run at SN %0d", model.ws[u],
+             rounds, 12'(model.ws[u] - oldest), oldest);
+    enqueue_frames(8, 40, 120);
+    settle();
+    serve_retries(u, 0, "runs 2048 behind the window start", 4);
+  endtask
+
+  task automatic behind_runs_at_budget_stop();
+    int s;
+    int t;
+    int u;
+
+    start_engine();
+    s = station_of(2, 30);
+    t = station_of(3, 30);
+    u = station_of(0, 30);
+    setup_group('{s, t, u}, 12'($urandom()));
+    enqueue_frames(360, 100, 300);
+    settle();
+    behind_runs_fresh_stop(s);
+    behind_runs_retry_stop(t);
+    behind_runs_far(u);
+    check_counters();
+
+    // Queues that a kept run would leave bound are cleared by the reset
+    start_engine();
+    behind_runs_free_queues();
+    check_counters();
+  endtask
+
   task automatic test_requests_all();
     test_requests();
     query_burst();
@@ -2125,6 +2318,7 @@ module mre_tb;
     report_room();
     budget_stop_retries();
     report_room_rate();
+    behind_runs_at_budget_stop();
   endtask
 
   // TEST: QUEUE BINDING
@@ -2868,6 +3062,159 @@ module mre_tb;
     check_counters();
   endtask
 
+  // RELEASE BEHIND ANOTHER STATION'S HELD BEAT
+  // Every queue is bound, four of them to bank 0, and station a of bank 0 fails 64 one-copy runs:
+  // two of its beats wait in the intake buffer for a queue and the third waits in the bank for
+  // credit, so the intake stays full until a queue is freed. Jobs of other stations of bank 0 that
+  // come behind that beat must not hold their own station's RELEASE back, and their runs must not
+  // reach a queue after it. Each case starts from a core reset, so that one RELEASE held back
+  // cannot hide the next.
+  int held_holders [$];
+  int held_a;
+  int held_c;
+
+  task automatic hold_bank_zero(bit long_holder);
+    bit [255:0] fails;
+
+    watchdog_cycles = cycle + 400000;
+    start_engine();
+    held_holders.delete();
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++)
+        held_holders.push_back(station_of(b, 10 + i));
+    held_a = station_of(0, 3);
+    held_c = station_of(0, 40);
+
+    // Holders with a few copies, the first with 140, a with a full window and c with 100
+    setup_group(held_holders, 12'($urandom()));
+    enqueue_frames(4, 100, 300);
+    settle();
+    serve_set(held_holders, 22'h3fffff);
+    if (long_holder) begin
+      enqueue_frames(136, 100, 300);
+      settle();
+      serve_set('{held_holders[0]}, 22'h3fffff);
+    end
+    setup_group('{held_a, held_c}, 12'($urandom()));
+    enqueue_frames(256, 100, 300);
+    settle();
+    serve_set('{held_a}, 22'h3fffff);
+    send_request(make_request(held_c, 1, budget_for(held_c, 100), 1));
+    settle();
+    foreach (held_holders[i])
+      fail_two(held_holders[i]);
+    settle();
+    if (model.bound_count() != 16)
+      fail("the holders did not bind every queue");
+
+    // 64 runs of a
+    fails = '0;
+    for (int i = 1; i < 128; i += 2)
+      fails[i] = 1;
+    ba_accept_log.delete();
+    send_ba(model.make_ba(held_a, model.ws[held_a], 1, model.ack_bitmap(held_a, model.ws[held_a], 1, fails)));
+  endtask
+
+  // One failed SN in three of c's 100
+  task automatic fail_third(int s, int first);
+    bit [255:0] fails;
+    fails = '0;
+    for (int i = first; i < 100; i += 3)
+      fails[i] = 1;
+    send_ba(model.make_ba(s, model.ws[s], 1, model.ack_bitmap(s, model.ws[s], 1, fails)));
+  endtask
+
+  task automatic release_of_job_behind(int s, string label);
+    if (model.pending[0].size() < 3)
+      fail($sformatf("%s: %0d beats of bank 0 wait in the model, so the RELEASE would not meet a full intake", label,
+                     model.pending[0].size()));
+    timed_release(s);
+  endtask
+
+  // Two holders of bank 1 free their queues, so that a can take one and any run of the released
+  // station that still reached the repacker the other. That station then comes back at its old
+  // window, where such a run would be retried.
+  task automatic released_runs_gone(int s, bit [11:0] start_sn, bit [10:0] group_offset, string label, int block_acks);
+    bit [31:0] dropped;
+
+    for (int i = 0; i < 2; i++)
+      send_request(make_request(held_holders[4 + i], i, budget_for(held_holders[4 + i], 3), i == 1));
+    settle();
+    if (model.pending_beats() != 0)
+      fail($sformatf("%s: a's beats still wait in the model after a queue was freed", label));
+
+    // Block acks of the station that waited in the bank at its set-up are dropped, as stale or for
+    // the inactive station, and the model cannot tell which were applied first
+    reg_read_raw(REG_BA_DROPPED, dropped);
+    $display("%s: %0d of %0d block acks of station %0d dropped", label, dropped - model.ba_dropped, block_acks, s);
+    if (dropped < model.ba_dropped || dropped > model.ba_dropped + 32'(block_acks))
+      fail($sformatf("%s: BA_DROPPED %0d, expected %0d to %0d", label, dropped, model.ba_dropped, model.ba_dropped + block_acks));
+    model.ba_dropped = dropped;
+    serve_retries(held_a, 64, {label, ", runs of the held station"});
+    setup_station(s, start_sn, group_offset, model.tid[s], 1);
+    settle();
+    serve_retries(s, 0, {label, ", runs of the released station"}, 4);
+    check_counters();
+  endtask
+
+  // Two fails of a 64-bit block ack at distance ahead of the window start
+  task automatic fail_two_ahead(int s, int distance, int first);
+    bit [255:0] fails;
+    bit [11:0]  ssn;
+    fails = '0;
+    fails[first] = 1;
+    fails[first + 4] = 1;
+    ssn = model.ws[s] + 12'(distance);
+    send_ba(model.make_ba(s, ssn, 0, model.ack_bitmap(s, ssn, 0, fails)));
+  endtask
+
+  task automatic release_behind_held_beat();
+    bit [11:0]  c_start;
+    bit [10:0]  c_offset;
+    bit [11:0]  x_start;
+    bit [10:0]  x_offset;
+    int         x;
+
+    // c's block ack right behind a's, before the extractor holds
+    hold_bank_zero(0);
+    hazard.delete("job_behind_held_beat");
+    fail_third(held_c, 1);
+    step(90);
+    if (ba_accept_log.size() == 2 && ba_accept_log[1] - ba_accept_log[0] <= 2 && model.pending[0].size() >= 16)
+      hazard_seen("job_behind_held_beat");
+    expect_hazard("job_behind_held_beat");
+    c_start  = model.ws[held_c];
+    c_offset = model.offset[held_c];
+    release_of_job_behind(held_c, "release behind a started job");
+    released_runs_gone(held_c, c_start, c_offset, "release behind a started job", 1);
+
+    // c's block ack 60 cycles after a's, when the extractor holds
+    hold_bank_zero(0);
+    step(60);
+    fail_third(held_c, 1);
+    step(30);
+    c_start  = model.ws[held_c];
+    c_offset = model.offset[held_c];
+    release_of_job_behind(held_c, "release behind a held extractor");
+    released_runs_gone(held_c, c_start, c_offset, "release behind a held extractor", 1);
+
+    // Two block acks of x, a holder of bank 0, then x is let go. Its RELEASE frees the queue that
+    // a's beats are waiting for.
+    hold_bank_zero(1);
+    step(60);
+    x = held_holders[0];
+    x_start  = model.ws[x];
+    x_offset = model.offset[x];
+    fail_two_ahead(x, 64, 1);
+    fail_two_ahead(x, 64, 2);
+    step(30);
+    release_of_job_behind(x, "release of a bound station behind a held beat");
+    settle();
+    if (model.pending_beats() != 0)
+      fail("a's beats still wait in the model after x's queue was freed");
+    released_runs_gone(x, x_start, x_offset, "release of a bound station behind a held beat", 2);
+  endtask
+
   task automatic test_queues_all();
     test_queues();
     late_block_ack();
@@ -2880,6 +3227,7 @@ module mre_tb;
     release_behind_runs();
     release_of_waiting_station();
     release_beside_sibling();
+    release_behind_held_beat();
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -3589,6 +3937,7 @@ module mre_tb;
       "report_room":            begin start_engine(); report_room(); end
       "budget_stop_retries":    begin start_engine(); budget_stop_retries(); end
       "report_room_rate":       begin start_engine(); report_room_rate(); end
+      "behind_runs_at_budget_stop": behind_runs_at_budget_stop();
       "full_window_patterns":   begin start_engine(); full_window_patterns(); end
       "ahead_clears_window":    begin start_engine(); ahead_clears_window(); end
       "dense_runs":             begin start_engine(); dense_runs(); end
@@ -3605,6 +3954,7 @@ module mre_tb;
       "release_behind_runs":    release_behind_runs();
       "release_of_waiting_station": release_of_waiting_station();
       "release_beside_sibling": release_beside_sibling();
+      "release_behind_held_beat": release_behind_held_beat();
       "random":                 test_random(40);
       "stalls":                 test_stalls();
       "ring":                   test_ring_all();
