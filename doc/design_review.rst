@@ -216,13 +216,18 @@ are selected with ``+test=NAME``.
      - The bypass, as R2.
      - pipeline model, ``ahead_then_ba``, ``window_edges``
    * - B1
-     - Found by the bench. One bank alone delivers about two beats per nine cycles to the repacker (888
-       runs per 1000 cycles), because the intake buffer of two is shorter than the credit round trip. Two
-       banks reach about 2000 runs per 1000 cycles, and only four banks reach 4000.
+     - Found by the bench. One bank alone sends two run beats per credit round trip, a pair every 6
+       cycles, because a run beat needs two of the intake buffer's three credits. Measured at the ports
+       with ``FAIL_LANES`` 4 (port probe on the RTL of commit 1201e0c, ``runs/bench.rst``): 1,333 runs
+       per 1000 cycles with full beats, and block acks with one run beat taken at 331 per 1000 cycles,
+       with two at 167, where the requirements ask for four failed copies a cycle and 500 block acks
+       per 1000 cycles in each bank. Only block acks that fail no copy keep 500. The bench's
+       ``bank0_extract_per_kcycle`` reads 888 from two probes 9 cycles apart into one run train. Four
+       banks together reach 4000 runs per 1000 cycles.
      - moderate
-     - Open. The intake figure is measured with all four banks holding failures. A deeper intake buffer
-       per bank would cost about 280 flops per bank of depth.
-     - ``queue_intake``, ``bank0_extract_per_kcycle``
+     - Open, a listed miss. The intake figure is measured with all four banks holding failures. A deeper
+       intake buffer per bank would cost about 280 flops per bank of depth.
+     - ``queue_intake``, ``bank0_extract_per_kcycle``, port probe
    * - B2
      - Found by the bench. A budget stop costs about 3.75 cycles per user when the user has more candidates
        than a slot holds (571 descriptors per 1000 cycles), where one cycle was planned.

@@ -134,10 +134,11 @@ Ring node rules
 
 * A word with ``done`` 0 and ``hop`` 0 is for this node. If the node is idle it is served, and its answer
   leaves with ``done`` 1, ``hop`` 0, the same ``write`` and ``index``, ``error`` as in the register map,
-  and ``data`` equal to the read value for a read or the written data for a write.
+  and ``data`` equal to the read value for a read or the write word's data, unchanged, for a write.
 * A word for this node that arrives while the node is busy is forwarded at once with ``done`` 1 and
   ``error`` 1, its other fields unchanged. The node is busy from taking a word until its crossing
-  handshake has finished, a few ``ring_clk`` cycles after the answer has left.
+  handshake has finished. A word for this node taken after the edge at which its answer leaves is
+  served, and one taken at that edge may be refused.
 * A word with ``done`` 0 and another ``hop`` is forwarded with ``hop`` - 1, and a word with ``done`` 1 is
   forwarded unchanged.
 * A word taken at one rising edge of ``ring_clk`` leaves on ``ring_out`` after the next. Forwarded words
@@ -170,7 +171,7 @@ The registers sit in the core domain and are reached through the ring. Counters 
    =====  ================  ===========  ===========  =========================================================
 
 Unused bits read 0. A write to an RO register, or any access to an index above 9, is answered with
-``error`` 1 and changes nothing. A read of ``SETUP_GO`` returns 0 without error. The answer to a
+``error`` 1 and changes nothing, and a read of such an index returns ``data`` 0. A read of ``SETUP_GO`` returns 0 without error. The answer to a
 ``SETUP_GO`` write leaves only once the bank has applied the set-up. A word that is both foreign and
 malformed counts as foreign only.
 
@@ -197,7 +198,8 @@ Resets at the ports
      - ring node idle
 
 Because of the reset synchronizers, a ready output can stay high for up to three ``clk`` cycles after
-``rst_n`` falls, and a transfer taken then is discarded. A release that is not aligned to the clock
+``rst_n`` falls, and a transfer taken then is discarded. Likewise ``ring_out_valid`` can stay high, and
+an answer can leave, for up to three ``ring_clk`` edges after ``ring_rst_n`` falls. A release that is not aligned to the clock
 can add one cycle to each figure. The effect of each reset on the other domain is given in the
 specification, section Clocks, modes and resets.
 
@@ -325,7 +327,8 @@ is free and what each order gives.
        Then the order is free, and the descriptor's copies can be retried once more as duplicates.
    * - descriptor, then a block ack for the same station
      - order free. A copy that the block ack shows missing is extracted only if its report was applied
-       first, and otherwise by the next block ack.
+       first, and otherwise by the next block ack. With nothing contending, a block ack accepted one
+       cycle or more after a user's end descriptor sees that user's reports.
    * - report, then a query to the same bank
      - the reply reflects the report
    * - query and block ack for one station
@@ -336,13 +339,15 @@ is free and what each order gives.
        the first user's last fresh copy plus one, and its retries include those the first left unsent.
    * - requests for one station with others between them
      - fresh SNs continue without repeat in any interleaving, whatever the age of each reply
+   * - enqueue, and a request whose fresh copies reach that frame
+     - order free. The frame is offered only once it is written and ``GFT_HEAD`` has passed it.
    * - enqueue and descriptor read of the table
      - the read goes first and the enqueue waits. A fresh copy is never read from the row being written.
    * - set-up and block acks for its station
      - order free. A block ack applied before the set-up is overwritten by it, one still waiting in the
        bank is dropped as stale (counted in ``BA_DROPPED``), and one arriving later meets the new window.
-       Runs extracted before a deactivation leave before its RELEASE, except a beat that waits in
-       the bank for intake credit, which is dropped. No such run is offered after the deactivation.
+       Runs that the bank has sent before a deactivation leave before its RELEASE, and runs still in
+       the bank's extractor are dropped. No such run is offered after the deactivation.
    * - set-up and requests, candidates or reports for its station
      - not allowed. The host sets up a station only while no request for it is outstanding and its last
        user's descriptors have all been emitted.
@@ -381,12 +386,16 @@ Figures at the ports
    figure                         target         how it is measured
    =============================  =============  ==============================================================
    ``ba_merges_per_kcycle``       at least 500   block acks accepted for one bank per 1000 cycles, the ingest
-                                                 never empty
+                                                 never empty. One bank alone keeps 500 only with block acks
+                                                 that fail no copy. With one run beat each (1 to
+                                                 ``FAIL_LANES`` runs) it takes 331, and with two beats 167
    ``queue_intake_per_kcycle``    at least 4000  runs taken into the queues, counted by conservation (every run
                                                  of an accepted block ack is later offered as retries), over
                                                  repeated bursts of under 256 cycles with the queues drained
                                                  between them, while at least two banks hold failures, until
-                                                 1000 intake cycles are counted
+                                                 1000 intake cycles are counted. A burst counts the cycles
+                                                 from its first block ack's acceptance to its last run's
+                                                 arrival in a queue, less the first-copy path
    ``descriptors_per_kcycle``     at least 1000  ``ds`` transfers per 1000 cycles from the first to the last
                                                  descriptor of a request set whose users end by running out of
                                                  copies, including one of 16 users with 3 copies each
@@ -411,6 +420,11 @@ The testbench finds the smallest gap k, from the block ack's acceptance to the r
 which the block ack's first failed copy appears as a retry among that user's descriptors. It prints
 k + REQUEST_LOOKUP as ``first_copy_latency_cycles`` and k on a line of its own. This figure therefore rests
 on the stated constant. The path itself is 10 cycles by design.
+
+The same method times a block ack's last run. When one bank alone holds failures, the last run of a
+block ack of B run beats is in its queue 10 + 6 x floor((B - 1) / 2) + ((B - 1) mod 2) cycles after the
+acceptance, because that bank sends a pair of beats every 6 cycles: 10 cycles for one beat, 11 for two,
+17 for four and 53 for sixteen (64 isolated failed copies at ``FAIL_LANES`` 4).
 
 Partition ports
 ===============

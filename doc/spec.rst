@@ -61,7 +61,8 @@ back-pressured use credits.
 
 * The sender keeps a credit counter, which its reset clears.
 * The receiver, once out of reset and done with any reset sweep, returns its buffer depth as credit
-  pulses, one per cycle, and then one pulse for every entry it removes.
+  pulses, one per cycle, and then one pulse for every entry it removes. On the bank's block-ack and
+  report links the pulse comes in the cycle after the word's operation starts in A0.
 * The sender sends only while it holds a credit and spends one per word.
 
 .. table:: Links between levels
@@ -149,6 +150,8 @@ Minimum reset lengths
   least 5 cycles. That is more than the 2 cycles that a valid or credit pulse needs to cross between
   levels (output register, input register) plus the cycle in which the reset clears a register. No
   word or credit sent before the reset survives it, so the credit counters start from a true zero.
+* A partition's own ``rst_n`` port must be low for at least 5 ``clk`` cycles, the time that the top
+  gives every level together.
 * ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. One cycle can be lost to sampling, and
   one clears the node and the ring side of the crossing, whose pipeline is no deeper than its pin and
   output registers. In the two cycles after that the core side drops any acknowledge and the ring side's
@@ -157,8 +160,8 @@ Minimum reset lengths
 The bank sweep after the reset
 ------------------------------
 
-When its reset ends, each bank writes all 64 rows of its three memories, one row a cycle (active bit
-0, both bitmaps 0), and only then returns its credits. The top keeps every core port not ready until all
+When its reset ends, each bank writes all 64 rows of its three memories, one row a cycle (the whole window
+word 0, so active 0 and TID 0, and both bitmaps 0), and only then returns its credits. The top keeps every core port not ready until all
 four banks have returned their first credits, which takes about 70 cycles from the rise of ``rst_n``.
 The ports must be ready within 80 cycles of that rise.
 
@@ -300,7 +303,8 @@ interface specification, section Block acks behind the window start.
 Extraction
 ----------
 
-The failed copies are taken in SN order from ``ws`` as runs of consecutive SNs. Each run is one lane of
+The failed copies are taken in SN order from ``ws`` as maximal runs of consecutive SNs, also across
+the end of the circular bitmap. Each run is one lane of
 the bank's output word.
 
 .. table:: Failed-copy lane (``fail_run_t``, 33 bits)
@@ -318,9 +322,14 @@ The extractor works in two stages. The first selects the next ``FAIL_LANES`` run
 start. The second encodes each start and its length, adds ``ws`` and registers the beat. ``FAIL_LANES``
 is a parameter of ``mre_bank`` (planned 4, allowed 2 to 8), set after the first synthesis to come
 nearest 20,000 cells. One beat carries the local station and up to ``FAIL_LANES`` runs of one block ack,
-packed from lane 0. A block ack with up to 2 x ``FAIL_LANES`` runs leaves in two beats and costs nothing.
-One with more stalls the next block ack until its runs have left, and a repacker without credit stalls
-the extractor.
+packed from lane 0, and every beat of a block ack but its last is full. A block ack with up to 2 x
+``FAIL_LANES`` runs leaves in two beats, and costs nothing only when the intake has returned its
+credits. A run beat needs two of the intake buffer's three credits, so one bank alone sends two beats
+per credit round trip, a pair every 6 cycles. Measured at the ports with ``FAIL_LANES`` 4, one bank
+alone takes block acks that fail one to four isolated copies (one beat) at 331 per 1000 cycles, and
+block acks that fail eight (two beats) at 167, 1,333 runs per 1000 cycles. The block acks behind a
+long one still start while fewer than two hold job places, and their runs wait in the job queue. A
+repacker without credit stalls the extractor.
 
 The bank sends a run beat only while it holds at least two intake credits, and a RELEASE beat while it
 holds one. The last free entry of the repacker's intake buffer is therefore always open to a RELEASE,
@@ -333,7 +342,8 @@ A report carries a full 12-bit ``first_sn``, a ``count`` of 1 to 256 and the ``f
 sent bits of the SNs in [first_sn, first_sn+count) that lie inside [ws, ws+256) of the current window
 word, taken through the bypass like any other operation, and leaves every other bit alone. If ``fresh``
 is set and ``first_sn`` equals ``next``, ``next`` becomes first_sn + count. A fresh report with another
-``first_sn`` still sets its bits but leaves ``next`` unchanged.
+``first_sn`` still sets its bits but leaves ``next`` unchanged. A report for an inactive station changes
+nothing.
 
 Window queries
 --------------
@@ -653,7 +663,11 @@ Throughput and latency
    block acks in one bank  one every two cycles (500 per 1000        one read and one write cycle of the
                            cycles)                                   single-port bitmaps
    ingest                  one block ack a cycle over all banks      one link
-   extraction              ``FAIL_LANES`` runs a cycle per bank      two-stage extractor
+   extraction              one bank alone: two run beats per credit  a run beat needs two of the intake
+                           round trip of 6 cycles (1,333 runs per    buffer's three credits
+                           1000 cycles at ``FAIL_LANES`` 4); several
+                           banks: ``FAIL_LANES`` runs a cycle each
+                           up to the queue intake
    queue intake            four runs a cycle (4000 per 1000 cycles)  one beat a cycle, one run in each of four
                                                                      memories
    descriptors             one a cycle                               two candidate slots, end handled in the

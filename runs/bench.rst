@@ -264,6 +264,74 @@ A set of 16 users of one bank with one fresh copy each runs at 457 per 1000 cycl
 user costs the bank a query and a report at one operation every two cycles. The specification's
 one descriptor a cycle therefore holds only for users spread over the banks.
 
+Repairs of the thirteenth pass
+==============================
+
+Two faults found at the engine's ports were repaired in commit 1201e0c (review rows B6 and B7), each
+with a sequence in an existing run. Both runs fail on the RTL before the repair:
+
+.. code-block:: text
+
+    queues    BENCH FAIL ... ring write of register 3 got no response
+              ... deactivation of station 160 took 4076 cycles, over the watchdog of 1500
+    requests  BENCH FAIL cycle 25914 (requests): behind runs before a fresh budget stop:
+              station 122 got 20 of its 30 retries
+
+.. table:: The new sequences before and after the repair
+
+   ===========================================================  ======================  =============
+   sequence                                                     before                  after
+   ===========================================================  ======================  =============
+   c's block ack 2 cycles behind a's held beat, c deactivated   no ``SETUP_GO`` answer  answered in
+                                                                                        161 cycles
+   c's block ack 60 cycles behind, c deactivated                4076 cycles             161 cycles
+   top form: bound station x of a's bank deactivated            4077 cycles             162 cycles
+   41 runs behind, budget stop in fresh copies, then 30 runs    20 of 30 retries        30 of 30
+   32 behind, stop at the first retry, then 36 runs             32 of 36                36 of 36
+   10 runs kept while the window start moves 2,175 past them    retry SN outside the    none
+                                                                window
+   16 queues bound by behind runs, a 17th station with 9 runs   0 of 9                  9 of 9
+   ===========================================================  ======================  =============
+
+Every run also checks now that a retry's SN lies within 256 below the station's next fresh SN. The
+ports show neither ``fc`` nor ``su_ack``, so the RELEASE's leaving is judged by the ``SETUP_GO`` answer
+while the model still holds a's beats waiting. The top-level form fails a fixed pattern of 64 runs for
+the waiting station, not half of its copies at random, and the wrong-data case stops at 2,175 SNs.
+
+With the repairs, ``signoff run --only lock,design,bench,coverage,mutants`` passes at all three
+levels: bench 15, 15 and 16 items, and the mutant bars at each level. The survivors of that draw are
+bank 2, 95 and 96, repacker 2, 6, 91, 94 and 104, and top 28, 29 and 30.
+
+One bank's extraction rate
+--------------------------
+
+A probe at the ports (a copy of the bench with added tests, outside the repository, on the RTL of
+commit 1201e0c, ``FAIL_LANES`` 4) measured one bank alone. Block acks for 16 stations of bank 0 were
+sent back to back with ``ba_valid`` always high, each failing isolated copies, and the rate was taken
+over 110 intervals after the first eight acceptances:
+
+.. table:: One bank alone (port probe)
+
+   =====================  =====  ==========================  ======================  ==================
+   runs per block ack     beats  gaps between acceptances    block acks per 1000     runs per 1000
+   =====================  =====  ==========================  ======================  ==================
+   0                      0      2                           500                     0
+   1 to 4                 1      2 and 4 in turn             331                     331 to 1,325
+   5 to 8                 2      6                           167                     833 to 1,333
+   12                     3      7 and 11 in turn            111                     1,327
+   16                     4      12                          83                      1,333
+   =====================  =====  ==========================  ======================  ==================
+
+One bank alone sends two run beats per credit round trip of 6 cycles, one beat every 3 cycles, so it
+keeps 500 block acks per 1000 cycles only when they fail no copy (review row B1, a listed miss). The
+bench's ``bank0_extract_per_kcycle`` (888) comes from two probes 9 cycles apart into one station's run
+train, which fall unevenly on that pattern. The same probe timed the last run of a block ack into its
+queue with the first-copy method: 10, 10, 11, 17 and 53 cycles for 1, 4, 8, 16 and 64 isolated failed
+copies, and found that a block ack accepted one cycle or more after a user's end descriptor sees that
+user's reports (one trial at each offset from -4 to +22, a user of two fresh copies, also with a
+budget stop). These figures are in the specification (Extraction) and the interface specification
+(Figures at the ports, Where requests meet).
+
 Protocol models
 ===============
 

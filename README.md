@@ -51,6 +51,7 @@ The misses that stand are listed in `signoff/pending` and below, each after the 
 | listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
 |---|---|---|---|
 | top before the ECO: V1 corner spacing | 26 markers in the 200 windows run, all on bank-16's sites inside the banks (top-12 and top-11; top-9: 30) | a routed VIA12 18 nm from a V1 inside a cell's own layout, which the router's one V1 spacing cannot see | mended at the bank since the twelfth pass (bank-17: no site); the top on bank-17 is not yet built |
+| one bank's extraction rate | one bank alone: 1,333 runs per 1000 cycles with full beats, and block acks that fail a copy taken at 331 per 1000 cycles (one beat) or 167 (two beats), against four failed copies a cycle and 500 block acks per 1000 cycles in each bank (port probe on commit 1201e0c, `runs/bench.rst`) | a run beat needs two of the intake buffer's three credits, so one bank alone sends a pair of beats every 6 cycles (review row B1); four banks together reach the 4000 runs per 1000 cycles of the queue intake | none: a deeper intake buffer would cost about 280 flops per bank per entry |
 | bank: starting utilization | 55.0% against 54% within a point (bank-16) | the RTL grew after the outline froze (rows R15, B5, `mre_bank_align` kept whole) | none: the outline is a locked goal |
 | top on the ECO'd bank: [frozen] | not judged | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
 | levels of the top | OPEN on top-12 | follows bank-16's run; repacker-11, bank-17, bank-eco-4 and bank-eco-5 pass | the top on bank-17 is not yet built |
