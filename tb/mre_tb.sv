@@ -1589,16 +1589,31 @@ module mre_tb;
     return fails;
   endfunction
 
-  // Full windows failed in nibble patterns, dense runs and random runs
+  // Five runs, one more than the lanes. Four single copies lie in the 32 positions from 32 x span, and
+  // the fifth run starts in the next 32 and ends past them, so the second beat holds only that run.
+  function automatic bit [255:0] fifth_run_pattern(int span);
+    bit [255:0] fails;
+    int         base;
+    fails = '0;
+    base  = 32 * span;
+    for (int i = 0; i < 4; i++)
+      fails[base + 2 + 8 * i] = 1;
+    for (int i = base + 60; i < base + 68; i++)
+      fails[i] = 1;
+    return fails;
+  endfunction
+
+  // Full windows failed in nibble patterns, dense runs, random runs and a fifth run after four
   task automatic full_window_patterns();
     bit [255:0] fails [4];
     full_window_start();
-    for (int p = 0; p < 3; p++) begin
+    for (int p = 0; p < 4; p++) begin
       full_window_send();
       foreach (fails[b])
         case (p)
           0:       fails[b] = nibble_pattern((2 + b) % 4, 1, 16);
           1:       fails[b] = {16'd0, {60{4'b0111}}};
+          3:       fails[b] = fifth_run_pattern(b + 1);
           default: fails[b] = b == 0 ? nibble_pattern(3, 1, 8) | (run_pattern(8, 3, 130) & {{126{1'b1}}, 130'd0})
                                      : run_pattern(8, 3, b);
         endcase
@@ -2047,18 +2062,24 @@ module mre_tb;
   endfunction
 
   // Budget stops while the next user already offers its retries, at every request-table entry. The
-  // queues differ in length, so no user's records can stand in for another's.
+  // queues differ in length, so no user's records can stand in for another's. A round is four stopped
+  // users and two with nothing to send, so every stopped user has a successor, and the six rounds put
+  // a stopped user on each of the 16 entries.
   task automatic budget_stop_retries();
     int stations [$];
+    int idle [$];
     int sent [$];
     stations.push_back(station_of(2, 22));
     stations.push_back(station_of(3, 18));
     stations.push_back(station_of(0, 30));
-    sent     = '{2, 3, 4};
-    setup_group(stations, 12'($urandom()));
+    stations.push_back(station_of(1, 45));
+    idle.push_back(station_of(2, 46));
+    idle.push_back(station_of(3, 46));
+    sent = '{2, 3, 4, 2};
+    setup_group({stations, idle}, 12'($urandom()));
     enqueue_frames(20, 40, 200);
     settle();
-    serve_set(stations, 22'h3fffff);
+    serve_set({stations, idle}, 22'h3fffff);
     foreach (stations[i])
       send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0,
                             model.ack_bitmap(stations[i], model.ws[stations[i]], 0, unacked_fails(stations[i], 5 + i, 2))));
@@ -2067,7 +2088,9 @@ module mre_tb;
     // Stopped users, sent copies failed again
     for (int round = 0; round < 6; round++) begin
       foreach (stations[i])
-        send_request(make_request(stations[i], i, budget_for(stations[i], sent[i]), i == 2));
+        send_request(make_request(stations[i], i, budget_for(stations[i], sent[i]), 0));
+      foreach (idle[i])
+        send_request(make_request(idle[i], 4 + i, 22'h3fffff, i == 1));
       settle();
       foreach (stations[i])
         send_ba(model.make_ba(stations[i], model.ws[stations[i]], 0,
