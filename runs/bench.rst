@@ -302,6 +302,112 @@ With the repairs, ``signoff run --only lock,design,bench,coverage,mutants`` pass
 levels: bench 15, 15 and 16 items, and the mutant bars at each level. The survivors of that draw are
 bank 2, 95 and 96, repacker 2, 6, 91, 94 and 104, and top 28, 29 and 30.
 
+Survivors of that draw
+----------------------
+
+We repeated the bank and repacker draws on d13ec96 (``signoff run signoff/mre_bank.toml --only
+lock,design,bench,coverage,mutants -j 3``, and the same for the repacker). They gave the same survivors,
+with these changes (repacker 2 and 6 are explained above):
+
+.. list-table:: The new survivors
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome
+   * - bank 2
+     - ``mre_bank_release.sv:38``, bit 56 of ``earlier | (earlier << 1)`` stuck at 0 in the next prefix step
+     - stays, no port can see it
+   * - bank 95
+     - ``mre_bank_extract_encode.sv:152``, ``accept`` stuck at 1 as the load condition of ``fc_data``
+     - stays, no port can see it
+   * - bank 96
+     - ``mre_bank_extract_select.sv:104``, one term ``a_at_least[i] & b_at_least[k-i]`` of ``count_add`` stuck at 0
+     - caught by the fifth-run window
+   * - repacker 91
+     - ``mre_repacker_reports.sv:68``, bit 0 of the open run's expected SN stuck at 0 whenever the run is not extended
+     - stays, no test found
+   * - repacker 94
+     - ``mre_repacker_generator.sv:160``, ``user_valid`` stuck at 1 in ``user_valid && dead_stripe``
+     - stays, no port can see it
+   * - repacker 104
+     - ``mre_repacker_requests.sv:351``, ``prepared_index == 4'(e)`` inverted for entry 5
+     - caught by ``budget_stop_retries``
+
+Two cases were changed in commit 0c2e76b:
+
+- Bank 96 sits in the count of run starts through position 127. It drops the sum 1 + 4, so a block
+  ack whose failed copies have no run start below position 64, four in 64 to 95 and one in 96 to 127
+  is taken as four runs, and its fifth run is never sent. ``full_window_patterns`` (``window`` run)
+  now fails a fourth full window with four single copies in the 32 positions from 32(b + 1) and a
+  fifth run that starts in the next 32 and ends past them, so bank 1 meets exactly that case. In a
+  private build with the mutant switched on, the case fails at station 241, whose retry SN 3441 comes
+  where 3474 is expected.
+- Repacker 104 loads the first record of the user handed over into every request-table entry but its
+  own, and entry 5 keeps a stale value. A budget stop of the user on entry 4, while the user on entry
+  5 is already handed over, then rewinds the record read pointer to the stopped user's first record,
+  and the next user's copies take the wrong records. ``budget_stop_retries`` stopped users with a
+  successor on only 11 of the 16 entries, and in the ``requests`` run none of the bench's stops fell
+  on entry 4 with its successor handed over. Each of its six rounds now has four stopped users and
+  then two users with nothing to send, so every stopped user has a successor and the stops cover all
+  16 entries from any starting entry. In a private build with the mutant switched on, the
+  ``requests`` run fails 31 times, the first at a descriptor of the user after the stop.
+
+The survivors that stay, and why:
+
+- Bank 2 drops stations 54 and 55 from the prefix that stations 58 and 62 see, so the lowest-station
+  pick goes wrong only when one of 54 and 55 and one of 58 and 62 wait for a RELEASE in the same bank.
+  A station is pending from the write of its deactivation until its RELEASE leaves, which is when
+  ``su_ack`` returns. The registers start the next set-up only after that answer, and the ring
+  crossing takes no new access before it, so a bank never holds more than one pending RELEASE.
+- Bank 95 loads ``fc_data`` in every cycle without a send, and ``fc_valid`` is low in each such cycle.
+  The repacker reads ``fc_data`` only in its intake buffers. An entry loaded while ``fc_valid`` is low
+  stays invalid until it is loaded again, and every reader of an entry is gated by its valid bit, so
+  nothing behind the buffer changes.
+- Repacker 94 would pop a stripe with no usable entry while no user is in service. A stripe in the
+  head buffers belongs to the user in service or to the prepared request, which holds the next table
+  entry. A user ends only when no stripe, read or cursor of its own is left, an abort drops its
+  stripes and its read in flight in the same cycle, and a prepared request whose cursor has started
+  is handed over in the cycle in which the user ends. After a reset the buffers are empty, and the
+  first user is handed over in the cycle its cursor starts. No stripe of the last user is therefore
+  held while no user is in service.
+- Repacker 91 splits reports. A run that starts on an even SN, and a run that meets a gap on ``tx``
+  after an even SN, leave as two reports. The two reports set the same sent bits and move ``next``
+  the same way, so the bank's state is unchanged. The extra report holds no reservation, so it could
+  show only as an overflow of the 10-word report stream or as a slower set. Two private cases, each
+  run with the mutant in a private build, did not show it: ``report_room`` with runs of two copies
+  instead of one, and four bank 0 users of 64 fresh copies each at 50% ``ds`` stalls while 300 block
+  acks go to the same bank. At 50% stalls the mutant adds about one report every 8 cycles by our count,
+  and the bank still takes one every 4 cycles under block acks. It stays open.
+
+On commit 0c2e76b the same commands pass bench (15 of 15 items at each level), coverage and
+mutants. The ``window`` run catches bank 96 and the ``requests`` run catches repacker 104::
+
+    bank      all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+              control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    repacker  all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+              control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+.. list-table:: Mutants caught, d13ec96 and 0c2e76b
+   :header-rows: 1
+
+   * - level
+     - all, of 30
+     - control, of 20
+     - ``rtl_simulation_s``
+   * - bank
+     - 29, then 29
+     - 18, then 19
+     - 25.2, then 21.1
+   * - repacker
+     - 28, then 28
+     - 17, then 18
+     - 25.7, then 22.3
+
+The fourth full window adds 2 us of simulated time to the ``window`` run (45 to 47 us), and the
+requests of users with nothing to send add under 1 us to ``requests``. The lower
+``rtl_simulation_s`` comes from a less loaded machine. The top's draw was not run again.
+
 One bank's extraction rate
 --------------------------
 
