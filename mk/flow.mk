@@ -76,10 +76,12 @@ $$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_2_scan.odb $(2) FORCE
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call run_stage,place,$(1),3_2_scan.odb,PLACE_STEP=detail)
 
-# A level with a tree script of its own (the top's) uses it in place of flow/cts.tcl.
+# A level with a tree script of its own uses it in place of flow/cts.tcl. The bank's sources the
+# common script first, so its stamp hashes that too.
 $(1)_CTS := $$(if $$(wildcard flow/$(1)_cts.tcl),$(1)_cts,cts)
+$(1)_CTS_FILES := flow/$$($(1)_CTS).tcl $$(if $$(shell grep -l '^source flow/cts.tcl' flow/$$($(1)_CTS).tcl),flow/cts.tcl)
 $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb $(2) FORCE
-	$$(call stamp,flow/$$($(1)_CTS).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb $(2))
+	$$(call stamp,$$($(1)_CTS_FILES) flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/3_place.odb $(2))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call run_stage,$$($(1)_CTS),$(1),3_place.odb)
 
