@@ -8,8 +8,8 @@ a second review of the revised plan. Rows M1 to M6 and P1 come from the Murphi m
 from the testbench. Rows D1 and D2 record later departures from the plan (reset behaviour and enqueue
 latency), and rows L1 to L14 faults found in layout and sign-off. Rows R14 to R15 come from a review of
 the change of bank select to station bits [1:0], and row B5 from the bench written for it. Rows B6 and
-B7 are faults found at the engine's ports after release 1.0, and row L33 one found in the shift
-constraints. Every fix is part of the Boarfish-MRE specification. Tests
+B7 are faults found at the engine's ports after release 1.0, row L33 one found in the shift
+constraints, and row L34 one found in the sign-off that followed. Every fix is part of the Boarfish-MRE specification. Tests
 are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
@@ -645,6 +645,15 @@ are selected with ``+test=NAME``.
      - three-flop probe in OpenSTA (FF Liberty): "No paths found" into and out of the gated flop with
        the case on the port, +22.31 ps with the case on the SE pins; sign-off in shift of the levels
        laid out again (``runs/route.rst``, Thirteenth pass)
+   * - L34
+     - Found in sign-off of the bank laid out on the repaired RTL (bank-18). The tree places each
+       memory clock buffer at its macro pin, and both BUFx12 of the window register file were
+       legalized at the end of a row stub 4.5 um past the last M5 strap. VSS dropped 0.823% there,
+       against 0.8% in a partition.
+     - minor
+     - The bank's tree script moves each memory clock buffer onto the nearest ground strap outside
+       every macro halo after the tree is built, then legalizes and repairs hold again.
+     - ``signoff run signoff/mre_bank.toml``, check ``ir`` (``runs/route.rst``, Thirteenth pass)
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

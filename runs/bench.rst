@@ -406,7 +406,9 @@ mutants. The ``window`` run catches bank 96 and the ``requests`` run catches rep
 
 The fourth full window adds 2 us of simulated time to the ``window`` run (45 to 47 us), and the
 requests of users with nothing to send add under 1 us to ``requests``. The lower
-``rtl_simulation_s`` comes from a less loaded machine. The top's draw was not run again.
+``rtl_simulation_s`` comes from a less loaded machine. The top's draw on the same bench (commit
+0e2f635, ``signoff run signoff/mre_top.toml --only lock,design,bench,coverage,mutants -j 3``) passes
+bench (16 of 16), coverage and mutants, with the old survivors 28, 29 and 30 alone.
 
 One bank's extraction rate
 --------------------------
