@@ -329,16 +329,14 @@ netlists, DEF, abstracts and Liberty views byte for byte and GDS and SPEF equal 
 stamps, and ``make views`` collected the release's views from that build; the figures below are
 those of the release build too (the runs' record Release 1.0).
 
-After the release, the eleventh pass mended the repacker (repacker-11: SIGNOFF PASS, setup +5.4 ps,
-hold +4.6 ps, its abstract byte-identical to repacker-10's) and rebuilt the top on its views
-(top-11), and the twelfth pass mended the top's slew pins (top-12: on the ECO'd bank SIGNOFF OPEN
-with none failed, open only on [frozen], which the sign-off tool cannot judge there; setup
-+16.3 ps, hold +5.5 ps). Their figures are in the repository's run records (``route.rst``,
-Eleventh and Twelfth passes) and the README. The tables below are release 1.0's. ``make views``
-collects the views of whatever runs the build folder holds, and brings each level up to date
-first. The twelfth pass also mended the bank (bank-17: SIGNOFF PASS, its abstract byte-identical to
-bank-16's) and ran the late change on it again (bank-eco-5: SIGNOFF PASS, 355 changed cells); the
-top has not been rebuilt on their views, so the next ``make views`` builds that top first.
+The tables below are release 1.0's, and they describe the RTL and constraints of that release.
+Since then the bank and the repacker have had two design faults repaired (review rows B6 and B7),
+and the shift mode's case analysis has moved to the scan flops' SE pins (row L33), because with the
+case on ``scan_en`` the registers behind the repacker's clock gates had no clock in ``shift``. The
+release's shift figures therefore time only the ungated registers. Every level is being laid out
+again on the repaired RTL (the repository's run records, Thirteenth pass), and the README gives the
+state of each level. ``make views`` collects the views of whatever runs the build folder holds, and
+brings each level up to date first.
 
 .. list-table:: Views and the runs that made them
    :header-rows: 1
@@ -370,7 +368,7 @@ top has not been rebuilt on their views, so the next ``make views`` builds that 
      - target
      - before the ECO
      - after the ECO
-   * - top setup at SS and hold at FF, both modes
+   * - top setup at SS and hold at FF, both modes (in ``shift``, ungated registers only)
      - 0 ps or more
      - +12.7 ps, +3.4 ps (top-9)
      - +12.7 ps, +3.4 ps (top-9 on bank-eco-4)

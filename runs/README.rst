@@ -664,6 +664,42 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 0
      - 
+   * - bank-18
+     - bank, 1201e0c (B6), shift case on the SE pins (L33)
+     - 6_final, signoff (func and shift, SS and FF): SIGNOFF FAIL on IR only (VSS 0.823%)
+     - +5.3
+     - 0.00
+     - +4.9
+     - 0
+     - 0
+     - 5,761
+   * - bank-19
+     - bank-18 from its tree stage, memory clock buffers on a ground strap (L34)
+     - 6_final, signoff (func and shift, SS and FF): SIGNOFF PASS, IR 0.39%
+     - +5.9
+     - 0.00
+     - +6.8
+     - 0
+     - 0
+     - 5,765
+   * - bank-eco-6
+     - the late change on bank-19
+     - 6_final, signoff (func and shift, SS and FF): SIGNOFF PASS; 413 changed cells (0.86%)
+     - +5.8
+     - 0.00
+     - +5.0
+     - 
+     - 0
+     - 5,789
+   * - repacker-12
+     - repacker, 1201e0c (B7), shift case on the SE pins (L33)
+     - 4_cts (flow mode); later stages still running when the pass landed
+     - -28.9
+     - -1.61
+     - +9.7
+     - 
+     - 
+     - 7,095
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -21,18 +21,18 @@ mre_bank,bench_low_ids_first_copy_latency_cycles,10
 mre_bank,bench_low_ids_first_copy_request_gap_cycles,7
 mre_bank,bench_low_ids_queue_intake_per_kcycle,4000
 mre_bank,bench_queue_intake_per_kcycle,4000
-mre_bank,cell_area_um2,5833.94
+mre_bank,cell_area_um2,5764.52
 mre_bank,core_area_um2,12540.2
 mre_bank,die_area_um2,13034.3
 mre_bank,excepted_endpoints,0
 mre_bank,exceptions,2
-mre_bank,hold_slack_ns,0.006697
+mre_bank,hold_slack_ns,0.006753
 mre_bank,period_ns,1.0416
-mre_bank,power_mw,28.8829
-mre_bank,setup_slack_ns,0.005611
-mre_bank,synth_cells,40548
-mre_bank,timed_endpoints,19616
-mre_bank,wire_length_um,362139
+mre_bank,power_mw,28.852
+mre_bank,setup_slack_ns,0.00595
+mre_bank,synth_cells,40112
+mre_bank,timed_endpoints,19628
+mre_bank,wire_length_um,343077
 mre_bank_eco,bench_ba_merges_per_kcycle,500
 mre_bank_eco,bench_bank0_extract_per_kcycle,888
 mre_bank_eco,bench_bank1_extract_per_kcycle,888
@@ -55,19 +55,19 @@ mre_bank_eco,bench_low_ids_first_copy_latency_cycles,10
 mre_bank_eco,bench_low_ids_first_copy_request_gap_cycles,7
 mre_bank_eco,bench_low_ids_queue_intake_per_kcycle,4000
 mre_bank_eco,bench_queue_intake_per_kcycle,4000
-mre_bank_eco,cell_area_um2,5858.46
+mre_bank_eco,cell_area_um2,5789.05
 mre_bank_eco,core_area_um2,12540.2
 mre_bank_eco,die_area_um2,13034.3
-mre_bank_eco,eco_changed_pct,0.733229
+mre_bank_eco,eco_changed_pct,0.863926
 mre_bank_eco,excepted_endpoints,0
 mre_bank_eco,exceptions,2
-mre_bank_eco,hold_slack_ns,0.006632
+mre_bank_eco,hold_slack_ns,0.004974
 mre_bank_eco,period_ns,1.0416
-mre_bank_eco,power_mw,28.9059
-mre_bank_eco,setup_slack_ns,0.005509
-mre_bank_eco,synth_cells,40665
-mre_bank_eco,timed_endpoints,19616
-mre_bank_eco,wire_length_um,363545
+mre_bank_eco,power_mw,28.8766
+mre_bank_eco,setup_slack_ns,0.005847
+mre_bank_eco,synth_cells,40356
+mre_bank_eco,timed_endpoints,19628
+mre_bank_eco,wire_length_um,344513
 mre_repacker,bench_ba_merges_per_kcycle,500
 mre_repacker,bench_bank0_extract_per_kcycle,888
 mre_repacker,bench_bank1_extract_per_kcycle,888

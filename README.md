@@ -11,74 +11,70 @@ carries one engine per radio.
 
 **Status: release 1.0 is commit 5aa16e3, and it is not signed off.** One `make signoff` from a
 clean checkout of that commit rebuilt every level as its run of record (bank-16, repacker-10, top-9
-and, after the ECO, bank-eco-4) with the same netlists, DEF, abstracts and timing views byte for
-byte, in 4 hours 22 minutes, and read the ECO'd bank's **SIGNOFF PASS** and every other level OPEN on
-listed misses (`runs/release.rst`).
+and, after the ECO, bank-eco-4) and read the ECO'd bank's **SIGNOFF PASS** and every other level OPEN
+on listed misses (`runs/release.rst`).
 
-Since the release (eleventh and twelfth passes, `runs/route.rst`), the route mend closes the
-repacker's, the top's and the bank's own misses, and the levels stand as follows. These runs were
-made by make stage by stage in one build folder; one `make signoff` from a clean checkout has not
-been run on them (one was started on commit e37e9f9 and lost to a memory kill, `runs/route.rst`).
+Since the release, two design faults and one constraint fault were repaired (review rows B6, B7 and
+L33): a deactivation no longer waits for the repacker to take another station's runs, a budget stop
+no longer leaves discarded runs in the queue (RTL and tests at commit 1201e0c), and in `shift` the
+case analysis sits on the scan flops' SE pins, so that the registers behind the repacker's clock
+gates are clocked and timed (commit b30fdf0). Every level is therefore laid out again in the
+thirteenth pass (`runs/route.rst`, Thirteenth pass), by make stage by stage in one build folder,
+and the layouts and figures of earlier passes no longer describe the design. The levels stand as
+follows:
 
-- **mre_bank** (bank-17, the route mend on bank-16: its 16 V1 sites and its net of 146 loads split
-  in four): **SIGNOFF PASS**, 28 passed: setup +5.6 ps, hold +6.7 ps, slew and DRC clean (bank-16:
-  45 slew pins and one V1 marker).
-- **mre_bank_eco** (bank-eco-5, the late change on bank-17): **SIGNOFF PASS**, 29 passed: setup
-  +5.5 ps, hold +6.6 ps, 355 changed cells (0.73% of the bank, limit 3%).
-- **mre_repacker** (repacker-11, the mend on repacker-10): **SIGNOFF PASS**, 28 passed: setup +5.4 ps,
-  hold +4.6 ps, routing, LVS and DRC clean (repacker-10: 1 short, 2 V1 markers, outputs -7.3 ps).
-- **mre_top** (top-12, the route mend's slew buffers halfway along their nets' routes), judged on
-  bank-16's views: SIGNOFF OPEN, 27 passed: setup +16.3 ps, hold +5.5 ps, slew and routing clean
-  (top-11: 8 slew pins and one routing marker); open on bank-16's V1 sites inside the banks and on
-  the levels (bank-16 OPEN).
-- **mre_top_eco** (top-12 on bank-eco-4): SIGNOFF OPEN, 29 passed, none failed: setup +16.3 ps,
-  hold +5.5 ps, slew, routing, LVS and DRC (in the 200 windows run) clean, IR 1.60%, levels pass;
-  it is open only on [frozen], which signoff cannot judge on this design (`tool:`).
-- **Not yet run:** the top on bank-17's and bank-eco-5's views. Bank-17's abstract is byte-identical
-  to bank-16's, but its timing views differ in the last digits, and the top's stages hash the
-  partitions' views, so make at this commit rebuilds the top from its floorplan on them; that
-  build (top-13), its sign-off before and after the ECO, flat timing and the SLVT share are the
-  next runs. The top's figures above are top-12's on bank-16 and bank-eco-4.
-- Own scripts: flat timing passes in `func` and `shift` at SS and FF, before and after the ECO
-  (top-12 with bank-16 and bank-eco-4; skew of `clk` 99.3 ps at SS against 100 ps); SLVT share 6.1%;
-  scan shift passes on bank-17, top-12 (with bank-16 and with bank-eco-4) and repacker-11; the
-  four-state reset passed on the unchanged RTL before; the bank's starting utilization (55.0%
-  against 54% within a point) still misses.
+- **mre_bank** (bank-19, on the repaired RTL, with the memory clock buffers on a ground strap,
+  review row L34): **SIGNOFF PASS**, 28 passed: setup +5.9 ps, hold +6.8 ps, IR 0.39%, 28.9 mW.
+  Bank-18 before that change failed only IR (VSS 0.823% against 0.8%).
+- **mre_bank_eco** (bank-eco-6, the late change on bank-19): **SIGNOFF PASS**, 29 passed: setup +5.8 ps, hold +5.0 ps, IR 0.39%,
+  28.9 mW, [frozen] passes against bank-19, 413 changed cells (0.86% of the bank, limit 3%).
+- **mre_repacker** (repacker-12): laid out through its tree stage (-28.9 ps and hold +9.7 ps in the flow mode,
+  after 3 hours 42 minutes of setup repair); its detailed route was still running when this work
+  landed, so it has no sign-off on the repaired RTL. Repacker-11 (SIGNOFF PASS) was on the RTL
+  before the repairs.
+- **mre_top** and **mre_top_eco**: not yet built on the repaired RTL, so neither is signed off, and
+  no figure of the top, of flat timing or of the SLVT share stands for the current design. Shift
+  timing of the top and of the flat design with every gated register clocked has not been run.
+- Own scripts on the current RTL and runs: the four-state reset passes (500 cycles, commit d13ec96),
+  scan shift passes on bank-19 (4 chains), the ECO's instance count is 0.86%, and the bank's floorplan utilization reads 54.6% before
+  the scan swap and 55.3% after it, against 54% within a point (a listed miss). The flat timing
+  script's new count of clocked scan flops has not yet run on a design, and has not been seen to
+  fail.
 
 The misses that stand are listed in `signoff/pending` and below, each after the attempts named.
 
 
 | listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
 |---|---|---|---|
-| top before the ECO: V1 corner spacing | 26 markers in the 200 windows run, all on bank-16's sites inside the banks (top-12 and top-11; top-9: 30) | a routed VIA12 18 nm from a V1 inside a cell's own layout, which the router's one V1 spacing cannot see | mended at the bank since the twelfth pass (bank-17: no site); the top on bank-17 is not yet built |
+| the top and its sign-off before and after the ECO, flat timing, SLVT share and the top's scan shift on the repaired RTL | not run | the repacker's tree stage took 3 hours 42 minutes of setup repair (repacker-12: -95.3 ps and -40.9 ns before it, 69 ps of it lost to the tree on the worst path), so its route had not finished when this work landed; the top waits for the repacker's views | none yet |
 | one bank's extraction rate | one bank alone: 1,333 runs per 1000 cycles with full beats, and block acks that fail a copy taken at 331 per 1000 cycles (one beat) or 167 (two beats), against four failed copies a cycle and 500 block acks per 1000 cycles in each bank (port probe on commit 1201e0c, `runs/bench.rst`) | a run beat needs two of the intake buffer's three credits, so one bank alone sends a pair of beats every 6 cycles (review row B1); four banks together reach the 4000 runs per 1000 cycles of the queue intake | none: a deeper intake buffer would cost about 280 flops per bank per entry |
-| bank: starting utilization | 55.0% against 54% within a point (bank-16) | the RTL grew after the outline froze (rows R15, B5, `mre_bank_align` kept whole) | none: the outline is a locked goal |
-| top on the ECO'd bank: [frozen] | not judged | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
-| levels of the top | OPEN on top-12 | follows bank-16's run; repacker-11, bank-17, bank-eco-4 and bank-eco-5 pass | the top on bank-17 is not yet built |
+| bank: starting utilization | 55.3% after the scan swap, 54.6% before it, against 54% within a point (bank-19) | the RTL grew after the outline froze (rows R15, B5, B6, `mre_bank_align` kept whole) | none: the outline is a locked goal |
+| top on the ECO'd bank: [frozen] | not judged on the current design (top-12 on bank-eco-5: signoff stops the check) | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
+| repacker mutant 91 | survives the draw (`mre_repacker_reports.sv:68`, bit 0 of the open run's expected SN) | it splits one transmit report into two that leave the bank in the same state; two trial cases did not show the extra report (`runs/bench.rst`) | `report_room` with two-copy runs, long fresh runs at 50% `ds` stalls |
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.6 ps, hold +6.7 ps at FF (bank-17, SIGNOFF PASS, RTL 0348264; bank-16: +5.5 ps, +6.7 ps); ECO'd bank +5.5 ps, +6.6 ps (bank-eco-5, SIGNOFF PASS; bank-eco-4 on bank-16: +5.6 ps, +5.3 ps); repacker +5.4 ps, hold +4.6 ps (repacker-11, SIGNOFF PASS, RTL 0a043d9); top +16.3 ps, hold +5.5 ps on bank-16's and repacker-11's views (top-12); flat across levels setup +5.4 ps at SS, hold +5.1 ps at FF (top-12 with bank-16 and repacker-11; +5.0 ps after the ECO) | runs/route.rst (Eighth, Ninth, Eleventh and Twelfth passes), runs/eco.rst |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.9 ps, hold +6.8 ps at FF (bank-19, SIGNOFF PASS, RTL 1201e0c); ECO'd bank +5.8 ps, +5.0 ps (SIGNOFF PASS) (bank-eco-6); repacker on the repaired RTL not yet signed off (repacker-12 tree stage -28.9 ps in the flow mode); top and flat timing not yet run on the repaired RTL | runs/route.rst (Thirteenth pass) |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
-| bank size | about 20,000 cells | 40,575 cells at the floorplan (bank-16, with `mre_bank_align` kept whole), 48,413 placed | runs/route.rst, review rows L11, L12 and L16 |
-| repacker size | about 20,000 cells | 30,247 cells | repacker-10 |
-| top logic size | about 12,000 cells | 14,144 cells | top-9 |
-| starting utilization | 54% bank, 56% repacker | bank 55.0% (final 63.5% on bank-17, listed miss), repacker 56.4% in the frozen outlines | `scripts/utilization.tcl` on bank-16; floorplan report of repacker-10 |
+| bank size | about 20,000 cells | 40,112 cells after synthesis (bank-19, with `mre_bank_align` kept whole), 47,805 placed and routed | runs/route.rst, review rows L11, L12 and L16 |
+| repacker size | about 20,000 cells | 30,002 cells | repacker-12 |
+| top logic size | about 12,000 cells | 14,144 cells (top-9, RTL before the repairs; the top's own RTL did not change) | top-9 |
+| starting utilization | 54% bank, 56% repacker | bank 54.6% before the scan swap and 55.3% after it (listed miss), repacker 56.5% in the frozen outlines | `scripts/utilization.tcl` on bank-19 and repacker-12, `scripts/check_floorplan.tcl` on bank-19's placement |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.44% (bank-17, 28.9 mW), ECO'd bank 0.44% (bank-eco-5); repacker 0.23% (repacker-11, 26.2 mW); top 1.60%, 158.75 mW in all (top-12; 158.85 mW on the ECO'd bank) | `signoff run` of each |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | at SS: 524.8 ps, skew 99.3 ps; at FF: 331.1 ps, 72.2 ps; the same after the ECO (top-9 had 103.6 ps at SS, a miss) | `scripts/flat_timing.tcl` on top-12 with bank-16 and repacker-11, and after the ECO on bank-eco-4 |
-| SLVT share | at most 28% | 6.1% of 250,968 cells (top-12 with bank-16 and repacker-11), 6.1% of 252,072 with the ECO'd bank (bank-eco-4) | `scripts/vt_share.tcl` |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-17, bank-16 and bank-eco-4), repacker 4 chains (repacker-11), top 8 chains through the partitions (top-12 with bank-16 and with bank-eco-4) | `scripts/scan_shift.sh` |
-| coverage | 90% of lines and branches | passes at every level, now in CI | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | bank passes; repacker 28 of 30 on the RTL of record with `release_beside_sibling` and `report_room_rate` (25 before them); top 26 of 30 with the added `report_room` sequence (25 before it) | `signoff run --only mutants`, runs/bench.rst |
-| four-state reset | no control output unknown after reset | passes (500 cycles, RTL of record) | `scripts/xreset.sh` |
-| ECO instance count | at most 3% of the bank | 355 of 48,416 cells, 0.73%: 273 added, 82 resized, none removed, fill and taps left out, no frozen cell moved (bank-eco-5 on bank-17, whose own mend already split the slew net; bank-eco-4 on bank-16: 354 of 48,413, with 3 slew-mend buffers) | `scripts/eco_instances.tcl` on bank-eco-5's and bank-17's sign-off, runs/route.rst (Twelfth pass), runs/eco.rst |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% (bank-19, 28.9 mW), ECO'd bank 0.39%, 28.9 mW (bank-eco-6); repacker and top not yet run on the repaired RTL | `signoff run` of each |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | not yet run on the repaired RTL | `scripts/flat_timing.tcl` |
+| SLVT share | at most 28% | not yet run on the repaired RTL | `scripts/vt_share.tcl` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-19); repacker and top not yet run on the repaired RTL | `scripts/scan_shift.sh` |
+| coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | bank 29 of 30 and 19 of 20, repacker 28 of 30 and 18 of 20, top 27 of 30 (bench at commit 0e2f635) | `signoff run --only mutants`, runs/bench.rst |
+| four-state reset | no control output unknown after reset | passes (500 cycles, commit d13ec96) | `scripts/xreset.sh` |
+| ECO instance count | at most 3% of the bank | 413 of 47,805 cells, 0.86%: 273 added, 140 resized, none removed, fill and taps left out, no frozen cell moved (bank-eco-6 on bank-19) | `scripts/eco_instances.tcl` on bank-eco-6's and bank-19's sign-off |
 
 ## Layout of the repository
 
@@ -129,56 +125,35 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- DRC: V1 corner spacings (V1.S.2). Each is a routed VIA12 on a pin, 18 nm from a V1 inside the
-  cell's own layout, which the router's one V1 spacing of 18 nm cannot see (review row L28). The
-  route mend stage (`flow/mend.tcl`) routes such sites again with V1 obstructed over the cells'
-  cuts: it cleared all 16 in the ECO'd bank (bank-eco-4), the repacker's 4 (repacker-11), all 16 of
-  the bank's (bank-17, since the twelfth pass), and top-12 has none of its own. Top-12 was judged on
-  bank-16, which kept its sites, and reads them inside its four banks (26 markers in the 200 of 1000
-  windows run); the top on bank-17 is not yet built.
-- The bank: bank-17's mend also splits the net of 146 loads that broke the slew limit in bank-16
-  (review row L25), and bank-17 reads **SIGNOFF PASS**. Its starting utilization (55.0%) fails the
-  frozen outline's target of 54% within 1 point, because the RTL grew after the freeze.
-- The repacker is signed off since the eleventh pass: repacker-11, the route mend on repacker-10
-  (its 4 V1 sites and 2 shorts routed again with only their own nets, and the 19 inverters of the
-  output paths that missed their budget moved beside their registers, review rows L28 and L31),
-  reads **SIGNOFF PASS** with setup +5.4 ps and hold +4.6 ps (`runs/route.rst`, Eleventh pass).
-  Its mend's session ended with a non-zero status after its last report, with its database
-  written, so make stopped there and the file was moved into place by hand; that report (a
-  global-route estimate) is gone from the stage, the top's mend has ended cleanly since, and a clean
-  build has still to show it at the repacker.
-- The top (top-12): rebuilt on repacker-11's views in the eleventh pass (top-11), whose flow cuts
-  setup from `scan_en` to the ring domain in its own mode (review row L32): that flow-only path had
-  been the worst after every global route stage's repair from top-9 on and had stopped three of
-  them in congestion. Top-12 is top-11 with the route mend's slew buffers placed halfway along
-  their nets' global routes and driving every load beyond that point (review row L30): `signoff run
-  signoff/mre_top.toml` reads SIGNOFF OPEN, 27 passed, setup +16.3 ps at SS and hold +5.5 ps at FF,
-  slew and routing clean (top-11: 8 slew pins, worst 0.433 ns, and one routing marker), IR 1.60%,
-  158.75 mW, LVS, gate-level simulation (24 of 24) and mutants pass; it is open on bank-16's V1
-  sites and the levels (bank-16 reads OPEN).
-- The top on the ECO'd bank (top-12 on bank-eco-4): `signoff run signoff/mre_top_eco.toml` reads
-  SIGNOFF OPEN, 29 passed and none failed; it is open only on [frozen]. Its [frozen] table cannot be
-  judged: `signoff` stops the check with "frozen.start is the final layout itself", since the ECO
-  leaves the top's database unchanged by design (signoff 1.6d, again in the twelfth pass). That row of
-  `signoff/pending` starts with `tool:`, and make's byte comparison of the ECO'd bank's abstract with
-  the frozen one stands in for it.
-- Flat timing passes on top-12 (`scripts/flat_timing.tcl`, func at SS and FF, before and after the
-  ECO): skew of `clk` 99.3 ps at SS against 100 ps, with 0.7 ps to spare (top-9: 103.6 ps, a miss),
-  72.2 ps at FF; insertion 524.8 ps and 331.1 ps; setup +5.4 ps at SS, hold +5.1 ps at FF (+5.0 ps
-  after the ECO). The margin is thin and follows the placement, not a fix of the cause (review row
-  L29): the partition branch still clocks the west banks' pins about 44 ps before the east banks'.
-  A tree that balanced the partition pin groups (top-10c) and a clock lead for the top's own
-  registers (top-11a) both failed at global route, and were set aside.
-  In `shift` the flat figures pass too: setup +333.6 ps at SS, hold +5.1 ps at FF (+5.0 ps after the
-  ECO).
+- The top on the repaired RTL. Its build, its sign-off before and after the ECO, flat timing in
+  `func` and `shift` at SS and FF, the SLVT share and the top's scan shift are the next runs, and
+  they need the repacker's final views first. Until they pass, nothing is claimed for the top's
+  timing or for the flat design's, in either mode.
+- The repacker's tree stage. On repacker-12 the stage's setup repair took 3 hours 42 minutes
+  (repacker-10's whole build took 2 hours 29 minutes), so a `make signoff` from a clean checkout no
+  longer fits in one working session. Before repair it read -95.3 ps and -40.9 ns of TNS, the worst
+  paths from the queue memories' read data through the reader's SN compare into the reader's slot
+  registers, which sit behind clock gates and are clocked 69 ps before the memories
+  (`runs/route.rst`, Thirteenth pass). The RTL of those paths did not change in the repairs; the
+  tree did.
+- DRC: the V1 corner spacings (V1.S.2) of review row L28 are mended at each level by the route mend
+  stage (`flow/mend.tcl`): bank-19 and bank-eco-6 have none. The top's row in `signoff/pending`
+  stays until the top is built on them.
+- The bank's starting utilization (55.3% after the scan swap) misses the frozen outline's 54%
+  within a point, because the RTL grew after the freeze.
+- Top on the ECO'd bank: [frozen] could not be judged on any earlier top (`signoff` stops the check
+  with "frozen.start is the final layout itself", since the ECO leaves the top's database
+  unchanged by design). That row of `signoff/pending` starts with `tool:`, and make's byte
+  comparison of the ECO'd bank's abstract with the frozen one stands in for it. It is to be tried
+  again on the next top.
+- The message model holds the rule of review row B5 (a held beat of a released station is dropped)
+  and passes. It has not been updated for row B6, under which a deactivation drops every job of its
+  station in the extractor and the RELEASE waits for none; the bench alone covers B6.
+- Mutants: repacker survivor 91 has no test that catches it (`runs/bench.rst`); the other survivors
+  cannot be seen at any port, for the reasons given there.
 - Release 1.0 is commit 5aa16e3 with the misses of its table listed; the design is not signed off.
   Its `make signoff` from a clean checkout and the `--release` runs of every level are in
-  `runs/release.rst`. The levels of the eleventh and twelfth passes have not been through one
-  `make signoff` from a clean checkout yet: one such run now takes about 5.7 hours with nothing
-  beside it, and the one started in the twelfth pass was lost when the kernel killed its bank's
-  detailed route for memory, with trial runs beside it.
-- The message model holds the rule of review row B5 (a held beat of a released station is dropped)
-  and passes; the case of B5 itself needs a third block ack and is covered only by the bench.
+  `runs/release.rst`. No `make signoff` from a clean checkout has run on the repaired RTL.
 - The bank is about twice and the repacker about 1.5 times their planned size. `FAIL_LANES` stays at
   4, because the locked queue-intake goal needs four runs a beat with one beat a cycle.
 - Open findings of the bench and the layout are in `doc/design_review.rst`; the surviving mutants
