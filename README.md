@@ -7,7 +7,7 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-12): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-12, on the RTL before the thirteenth pass): four banks about the spine, the repacker and the group-frame table at the east end">
 
 **Status: release 1.0 is commit 5aa16e3, and it is not signed off.** One `make signoff` from a
 clean checkout of that commit rebuilt every level as its run of record (bank-16, repacker-10, top-9
@@ -26,18 +26,19 @@ follows:
 - **mre_bank** (bank-19, on the repaired RTL, with the memory clock buffers on a ground strap,
   review row L34): **SIGNOFF PASS**, 28 passed: setup +5.9 ps, hold +6.8 ps, IR 0.39%, 28.9 mW.
   Bank-18 before that change failed only IR (VSS 0.823% against 0.8%).
-- **mre_bank_eco** (bank-eco-6, the late change on bank-19): **SIGNOFF PASS**, 29 passed: setup +5.8 ps, hold +5.0 ps, IR 0.39%,
-  28.9 mW, [frozen] passes against bank-19, 413 changed cells (0.86% of the bank, limit 3%).
-- **mre_repacker** (repacker-12): laid out through its tree stage (-28.9 ps and hold +9.7 ps in the flow mode,
-  after 3 hours 42 minutes of setup repair); its detailed route was still running when this work
+- **mre_bank_eco** (bank-eco-6, the late change on bank-19): **SIGNOFF PASS**, 29 passed: setup
+  +5.8 ps, hold +5.0 ps, IR 0.39%, 28.9 mW, [frozen] passes against bank-19, 413 changed cells
+  (0.86% of the bank, limit 3%).
+- **mre_repacker** (repacker-12): laid out through its tree stage (-28.9 ps and hold +9.7 ps in the
+  flow mode, after 3 hours 42 minutes of setup repair); its detailed route was still running when this work
   landed, so it has no sign-off on the repaired RTL. Repacker-11 (SIGNOFF PASS) was on the RTL
   before the repairs.
 - **mre_top** and **mre_top_eco**: not yet built on the repaired RTL, so neither is signed off, and
   no figure of the top, of flat timing or of the SLVT share stands for the current design. Shift
   timing of the top and of the flat design with every gated register clocked has not been run.
 - Own scripts on the current RTL and runs: the four-state reset passes (500 cycles, commit d13ec96),
-  scan shift passes on bank-19 (4 chains), the ECO's instance count is 0.86%, and the bank's floorplan utilization reads 54.6% before
-  the scan swap and 55.3% after it, against 54% within a point (a listed miss). The flat timing
+  scan shift passes on bank-19 (4 chains), the ECO's instance count is 0.86%, and the bank's
+  floorplan utilization reads 54.6% before the scan swap and 55.3% after it, against 54% within a point (a listed miss). The flat timing
   script's new count of clocked scan flops has not yet run on a design, and has not been seen to
   fail.
 
@@ -105,7 +106,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   reads, and `SIGNOFF_JOBS` (default 3) steps run side by side. It runs outside CI. The release
   build ran it whole from a clean checkout in 4 hours 22 minutes (`runs/release.rst`): the repacker's build (2
   hours 29 minutes), then the top's (51 minutes) and the top's two sign-offs are its longest chain.
-  The estimate in `mk/signoff.mk` (about 7 hours, from older stage times) is higher than measured.
+  The estimate in `mk/signoff.mk` (about 7 hours, from older stage times) was higher than measured
+  then; on the repaired RTL the repacker's tree stage alone took 3 hours 42 minutes (repacker-12).
 - `make views` collects the hand-off views of the built levels, before and after the ECO, in
   `build/handoff/`: GDS, netlist, SPEF and each mode's resolved SDC of every level, LEF and Liberty
   per corner of the partitions, and the partition budgets. It builds no level and stops at a missing
