@@ -9,7 +9,7 @@ from the testbench. Rows D1 and D2 record later departures from the plan (reset 
 latency), and rows L1 to L14 faults found in layout and sign-off. Rows R14 to R15 come from a review of
 the change of bank select to station bits [1:0], and row B5 from the bench written for it. Rows B6 and
 B7 are faults found at the engine's ports after release 1.0, row L33 one found in the shift
-constraints, and row L34 one found in the sign-off that followed. Every fix is part of the Boarfish-MRE specification. Tests
+constraints, row L34 one found in the sign-off that followed, and row L35 one found in shift timing after L33. Every fix is part of the Boarfish-MRE specification. Tests
 are selected with ``+test=NAME``.
 
 .. list-table:: Review findings
@@ -654,6 +654,16 @@ are selected with ``+test=NAME``.
      - The bank's tree script moves each memory clock buffer onto the nearest ground strap outside
        every macro halo after the tree is built, then legalizes and repairs hold again.
      - ``signoff run signoff/mre_bank.toml``, check ``ir`` (``runs/route.rst``, Thirteenth pass)
+   * - L35
+     - Found by timing the repacker's tree-stage database in ``shift`` after row L33. The blanket shift
+       budget gives ``scan_en`` 250 ps of the 10 ns period inside a partition, but the flow builds its
+       tree with the whole period, and it reaches the 111 clock gates' SE pins about 400 ps late
+       (-401.3 ps at ``u_generator.u_handoff_gate``).
+     - serious
+     - Open. The shift budget of ``scan_en`` must become a share of the shift period that the top
+       meets, or the flow must give the gates' SE pins a tree that meets 250 ps.
+     - repacker-12 tree-stage probe (``runs/route.rst``, Thirteenth pass); the repacker's sign-off
+       in ``shift``, not yet run
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

@@ -138,6 +138,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   registers, which sit behind clock gates and are clocked 69 ps before the memories
   (`runs/route.rst`, Thirteenth pass). The RTL of those paths did not change in the repairs; the
   tree did.
+- Shift timing of the repacker's clock gates (review row L35). With every gated register clocked in
+  `shift`, the gates' SE pins are timed from `scan_en` against the partition's shift budget of
+  250 ps, and on repacker-12's tree-stage database `scan_en` reaches them 401.3 ps late (a probe
+  with placement parasitics). Hold in `shift` reads +9.7 ps there. The budget or the flow's tree for
+  those pins has still to change, so the repacker's sign-off in `shift` is expected to fail.
 - DRC: the V1 corner spacings (V1.S.2) of review row L28 are mended at each level by the route mend
   stage (`flow/mend.tcl`): bank-19 and bank-eco-6 have none. The top's row in `signoff/pending`
   stays until the top is built on them.
