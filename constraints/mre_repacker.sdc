@@ -86,10 +86,16 @@ set_output_delay {*}$core -max $output_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # In the flow mode scan_en is timed only so that shift paths get hold repair, and it gets the whole
-# period for its fan-out tree to every scan flop. Sign-off holds it low in func, and in shift it keeps
-# the port budget, which times it only to the clock gates' SE pins.
+# period for its fan-out tree to every scan flop. Sign-off holds it low in func. In shift it reaches
+# only the clock gates' SE pins, and it has 30% of the shift period inside the partition: the top's own
+# constraint gives the SoC 40% before the top's scan_en port, and the top's wire to the partition pins
+# takes the other 30%. Scan enable changes only between shift and capture, and one port fans out to
+# every scan flop and clock gate, so it has no share of the period like a registered port's.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max [expr {0.7 * $clk_period}] [get_ports scan_en]
 }
 
 # SLEW

@@ -3,6 +3,15 @@ set top_module mre_repacker
 set level_macros {fakeram7_256x34}
 set synth_blackboxes {}
 
+# SYNTHESIS
+# ABC's default script sweeps and rewrites the whole logic for area (fraig, scorr, dc2) before it
+# maps, and that turns the reader's 12-bit window compares into ripple chains of MAJ cells on the path
+# from a queue memory's read data to the head buffers. Mapping from structural choices alone keeps the
+# adders' prefix structure there at almost the same cell area. The delay target is what is left of the
+# period after a memory read (240 ps), the uncertainty, the setup time and the tree's skew.
+set synth_abc_delay 600
+set synth_abc_script {+strash;&get,-n;&dch,-f;&nf,{D};&put}
+
 # FLOORPLAN
 # Tall and narrow, so the west edge faces the east end of the spine and of banks 1 and 3. The
 # starting utilization is what the floorplan check holds the frozen outline to.
@@ -23,6 +32,10 @@ set supply_pin_layer M6
 
 # PLACEMENT
 set place_density 0.70
+# Placement repairs setup with ideal clocks against 30 ps more than the period gives, since the tree
+# adds 30 to 60 ps to the worst paths (skew, and the derates below the common clock path), and the
+# tree stage's repair of thousands of such endpoints takes hours where placement's takes minutes.
+set place_setup_margin 30
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L

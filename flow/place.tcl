@@ -126,7 +126,11 @@ if {$step eq "detail"} {
   # REPAIR
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # A level may repair here with a margin (see flow/mre_repacker.tcl).
+  if {![info exists place_setup_margin]} {
+    set place_setup_margin 0
+  }
+  repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
   # LEGALIZATION
   detailed_placement

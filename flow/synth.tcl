@@ -107,8 +107,16 @@ foreach lib $map_libs {
   lappend abc_libs -liberty $lib
 }
 
+# A level may give ABC a delay target and a script of its own (see flow/mre_repacker.tcl).
 set period_ps 1041.6
-abc -D $period_ps {*}$abc_libs {*}$dont_use
+if {[info exists synth_abc_delay]} {
+  set period_ps $synth_abc_delay
+}
+set abc_script {}
+if {[info exists synth_abc_script]} {
+  set abc_script [list -script $synth_abc_script]
+}
+abc -D $period_ps {*}$abc_libs {*}$dont_use {*}$abc_script
 opt_clean -purge
 
 # CLEAN-UP

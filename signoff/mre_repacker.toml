@@ -44,12 +44,20 @@ input_ns = [0.05, 0.7916]
 output_ns = [0.0, 0.8916]
 load_ff = 4.0
 
+# In shift scan_en has 30% of the period inside the partition (70% before its pin), since the top's
+# own budget gives the SoC 40% before the top's port and the top's wire 30%; every other input keeps
+# the 250 ps of the functional rule.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.05, 9.75]
+input_ns = [0.05, 7.0]
 output_ns = [0.0, 9.85]
 load_ff = 4.0
+
+[[timing.port]]
+name = ["fc_*", "rq_*", "wr_*", "sr_*", "cd_*", "tx_*", "gft_head*", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.05, 9.75]
 
 # The top's buffers drive every input, the clock included.
 [[timing.port]]
