@@ -85,10 +85,13 @@ $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb $(2) FORCE
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call run_stage,$$($(1)_CTS),$(1),3_place.odb)
 
+# A level with a global route script of its own uses it in place of flow/route.tcl, as for the tree.
+$(1)_ROUTE := $$(if $$(wildcard flow/$(1)_route.tcl),$(1)_route,route)
+$(1)_ROUTE_FILES := flow/$$($(1)_ROUTE).tcl $$(if $$(shell grep -l '^source flow/route.tcl' flow/$$($(1)_ROUTE).tcl),flow/route.tcl)
 $$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb $(2) FORCE
-	$$(call stamp,flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb $(2))
+	$$(call stamp,$$($(1)_ROUTE_FILES) flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/4_cts.odb $(2))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
-	$$(call run_stage,route,$(1),4_cts.odb)
+	$$(call run_stage,$$($(1)_ROUTE),$(1),4_cts.odb)
 
 $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb $(2) FORCE
 	$$(call stamp,flow/drt.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC) $$($(1)_DIR)/5_1_grt.odb $(2))
