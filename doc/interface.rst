@@ -137,8 +137,8 @@ Ring node rules
   and ``data`` equal to the read value for a read or the write word's data, unchanged, for a write.
 * A word for this node that arrives while the node is busy is forwarded at once with ``done`` 1 and
   ``error`` 1, its other fields unchanged. The node is busy from taking a word until its crossing
-  handshake has finished. A word for this node taken after the edge at which its answer leaves is
-  served, and one taken at that edge may be refused.
+  handshake has finished. The answer leaves on ``ring_out`` after an edge E. A word for this node
+  taken at E + 2 or later is served, and one taken at E or E + 1 may be refused.
 * A word with ``done`` 0 and another ``hop`` is forwarded with ``hop`` - 1, and a word with ``done`` 1 is
   forwarded unchanged.
 * A word taken at one rising edge of ``ring_clk`` leaves on ``ring_out`` after the next. Forwarded words
