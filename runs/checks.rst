@@ -114,7 +114,7 @@ the same database, stops::
     Error: swap_bad_tmp.tcl, 145 swap: 46348 nets had wires before the swaps and 42258 after
 
 ECO sources (``make eco-src``)
-=======================
+==============================
 
 With ``eco/bench.patch`` and ``eco/rtl.patch`` it builds ``build/eco/src``. In an exported copy of the
 repository whose ``eco/rtl.patch`` expected ``spam`` where ``mre_bank_align`` has ``span``, it stops and
@@ -141,7 +141,7 @@ With the row, the same database reads::
 
     OPEN netlist utilization 55.8%, target 54% within 1 point (signoff/pending, floorplan_utilization)
     check_floorplan: pass
-=======
+
 ECO instance count (``scripts/eco_instances.tcl``)
 ==================================================
 
