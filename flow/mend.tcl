@@ -320,6 +320,11 @@ if {$mend_outputs || $mend_slew} {
 # are read in the flow's own constraints, which ask more than sign-off's, on the extracted input.
 # A moved cell keeps its nets, and the detailed router routes them again along their old global
 # route guides (repacker-11: no violation, and every net routed).
+# Where the path ends in an inverter that drives only the port's buffer, the pair is one inverter:
+# the buffer is removed and the inverter takes its place beside the port and drives the port's net.
+# The legaliser, with every other cell locked, could not bring such an inverter near its register
+# in the band of the link pins (repacker-13: rq_data[12]'s inverter stood 14 um from its register
+# and 11 um from the buffer after the move, and sign-off read the output at -1.6 ps).
 set moved {}
 set incremental 0
 if {$mend_outputs} {
@@ -339,12 +344,28 @@ if {$mend_outputs} {
     lappend output_paths [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
   }
   set targets {}
+  set collapsed {}
   foreach output_path $output_paths {
     lassign $output_path port slack cells
     set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_ports $port]] 0] slack]
     if {$hold < $hold_guard} {
       puts "MEND output $port: hold slack [format %.1f $hold] ps under $hold_guard, left"
       continue
+    }
+    set count [llength $cells]
+    if {$count >= 3} {
+      set buffer [lindex $cells end]
+      set inverter [lindex $cells end-1]
+      set between [[$inverter findITerm Y] getNet]
+      set port_net [[$buffer findITerm Y] getNet]
+      if {[regexp {^BUF} [[$buffer getMaster] getName]] && [regexp {^INV} [[$inverter getMaster] getName]]
+          && [llength [$between getITerms]] == 2 && [llength [$between getBTerms]] == 0
+          && [llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 1} {
+        dict set collapsed [$inverter getName] [list $inverter $buffer $between $port_net]
+        puts "MEND output $port: [$inverter getName] ([[$inverter getMaster] getName]) takes the place of\
+          [$buffer getName] ([[$buffer getMaster] getName]), slack [format %.1f $slack] ps"
+        continue
+      }
     }
     for {set i 1} {$i < [llength $cells] - 1} {incr i} {
       set inst [lindex $cells $i]
@@ -365,6 +386,27 @@ if {$mend_outputs} {
     }
   }
   set origins {}
+  foreach {name entry} $collapsed {
+    lassign $entry inverter buffer between port_net
+    if {[dict exists $targets $name]} {
+      dict unset targets $name
+    }
+    dict set moved $name [list $inverter {*}[$inverter getLocation]]
+    dict set origins $name [$inverter getLocation]
+    lassign [$buffer getLocation] x y
+    set orient [$buffer getOrient]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    set output [$inverter findITerm Y]
+    $output disconnect
+    odb::dbNet_destroy $between
+    $output connect $port_net
+    $inverter setPlacementStatus PLACED
+    $inverter setOrient $orient
+    $inverter setLocation $x $y
+  }
   foreach {name target} $targets {
     lassign $target inst x y
     dict set moved $name [list $inst {*}[$inst getLocation]]
@@ -378,7 +420,7 @@ if {$mend_outputs} {
     lassign [$inst getLocation] x y
     puts "MEND output cell $name moved by ([expr {($x - $x0) / double($db_per_um)}], [expr {($y - $y0) / double($db_per_um)}]) um"
   }
-  puts "MEND output paths: [dict size $moved] cells moved"
+  puts "MEND output paths: [dict size $moved] cells moved, [dict size $collapsed] of them into the place of a port buffer that was removed"
 }
 
 # ROUTE OF A NET
