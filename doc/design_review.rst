@@ -660,10 +660,12 @@ are selected with ``+test=NAME``.
        tree with the whole period, and it reaches the 111 clock gates' SE pins about 400 ps late
        (-401.3 ps at ``u_generator.u_handoff_gate``).
      - serious
-     - Open. The shift budget of ``scan_en`` must become a share of the shift period that the top
-       meets, or the flow must give the gates' SE pins a tree that meets 250 ps.
+     - Fixed in the constraints: in ``shift`` the repacker's ``scan_en`` has 30% of the period
+       inside the partition (input delay 7.0 ns), since the top's own budget gives the SoC 40% before
+       its port and its wire to the partitions 30%; the other inputs keep 9.75 ns. The bank has no
+       clock gate.
      - repacker-12 tree-stage probe (``runs/route.rst``, Thirteenth pass); the repacker's sign-off
-       in ``shift``, not yet run
+       in ``shift`` (``runs/route.rst``, Fourteenth pass)
    * - R14
      - Station bits [7:6] selected the bank, so an access point with thirty stations (IDs 1 to 30)
        had all of them in bank 0. The engine then merged 500 block acks per 1000 cycles, where the

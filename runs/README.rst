@@ -700,6 +700,35 @@ this table give the tool's lines, the cause and what followed.
      - 
      - 
      - 7,095
+   * - repacker-13
+     - repacker, the same RTL; ABC maps from structural choices, placement repairs with a 30 ps
+       margin, ``scan_en`` has 30% of the shift period (L35)
+     - 6_final, signoff (func and shift, SS and FF): FAIL on one output, ``rq_data[12]`` -1.6 ps
+     - -1.6
+     - -0.00
+     - +4.7
+     - 0
+     - 0
+     - 5,531
+   * - repacker-14
+     - repacker-13 from its swap stage on, with the route mend's port-buffer merge
+     - 6_final, signoff (func and shift, SS and FF): SIGNOFF PASS, IR 0.23%, 26.2 mW
+     - +6.3
+     - 0.00
+     - +4.7
+     - 0
+     - 0
+     - 5,528
+   * - top-13
+     - top on bank-19 and repacker-13
+     - 6_final, signoff: FAIL on IR (VSS 2.39%), one clock pin's slew at TT (61.5 ps), and the
+       repacker's level
+     - +19.5
+     - 0.00
+     - +9.8
+     - 0
+     - 0
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -90,18 +90,18 @@ mre_repacker,bench_low_ids_first_copy_latency_cycles,10
 mre_repacker,bench_low_ids_first_copy_request_gap_cycles,7
 mre_repacker,bench_low_ids_queue_intake_per_kcycle,4000
 mre_repacker,bench_queue_intake_per_kcycle,4000
-mre_repacker,cell_area_um2,5535.85
+mre_repacker,cell_area_um2,5528.23
 mre_repacker,core_area_um2,9937.73
 mre_repacker,die_area_um2,10424.8
 mre_repacker,excepted_endpoints,0
 mre_repacker,exceptions,2
-mre_repacker,hold_slack_ns,0.00463
+mre_repacker,hold_slack_ns,0.004718
 mre_repacker,period_ns,1.0416
-mre_repacker,power_mw,26.1772
-mre_repacker,setup_slack_ns,0.005363
-mre_repacker,synth_cells,30243
-mre_repacker,timed_endpoints,26482
-mre_repacker,wire_length_um,242122
+mre_repacker,power_mw,26.1622
+mre_repacker,setup_slack_ns,0.00627
+mre_repacker,synth_cells,29865
+mre_repacker,timed_endpoints,26657
+mre_repacker,wire_length_um,232443
 mre_top,bench_ba_merges_per_kcycle,500
 mre_top,bench_bank0_extract_per_kcycle,888
 mre_top,bench_bank1_extract_per_kcycle,888
