@@ -17,6 +17,13 @@ if {[info exists ::env(PARTITION_VIEW_DIR)] && $::env(PARTITION_VIEW_DIR) ne ""}
 # FLOORPLAN
 set core_margin 2.16
 set macro_halo 1.08
+# The core's straps stop short of each partition by the partition grid's halo. With 1.08 um, the
+# rows' halo, the M5 ground straps ended at the last ground rail below it, and the ground rail on the
+# rows' edge (y = 139.86 um under the north banks) met no strap: one row of cells drew its ground
+# current along that rail from the channels' ends, and sign-off read 2.39% of VSS drop at
+# clkbuf_5_26__f_clk (250.18, 139.86) um on top-13. Above and below a partition the straps stop one
+# row nearer (partition_strap_halo_y), so that both rails of every row meet them.
+set partition_strap_halo_y [expr {$macro_halo - 0.27}]
 set hold_room_width 5.0
 set spine_width 40.5
 set bank_channel 5.4

@@ -742,7 +742,10 @@ report_clock_latency
 # The builder's leaves spread the top's own sinks over 79 ps (run top-6), and in flat timing the
 # earliest of them, the descriptor outputs beside the east pins, were clocked 90 ps before the mean
 # that their input budgets count from. Each leaf whose sinks arrive more than leaf_window ps before
-# the mean of all sinks gets a buffer ahead of its sinks, a round at a time.
+# the mean of all sinks gets a buffer ahead of its sinks, a round at a time. The buffer stands at the
+# centre of its sinks, so that the leaf's own driver keeps the wire to them: placed at the driver, the
+# pad of u_core_reset.u_sync.stage[0]_reg drove 67 um of wire, and sign-off read a clock slew of
+# 61.5 ps at TT against 60 ps at that flop (top-13).
 set leaf_window 15.0
 set leaf_padding_limit 5
 lassign [sink_latency] target low high count
@@ -761,9 +764,16 @@ for {set round 0} {$round < $leaf_padding_limit} {incr round} {
     if {[llength $driver] != 1} {
       continue
     }
-    set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count_pins [llength $pins]
     insert_buffer -buffer_cell $clock_padding_buffer -net [get_nets $net] -load_pins $pins \
-      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -location [list [expr {$sum_x / $count_pins / $dbu}] [expr {$sum_y / $count_pins / $dbu}]] \
       -buffer_name clock_leaf_pad_${round}_$padded -net_name clock_leaf_pad_net
     incr padded
   }

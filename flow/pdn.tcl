@@ -95,9 +95,14 @@ if {[llength $narrow_memories]} {
 # The top's own M5 and M6 straps end a placement halo short of each partition. Without the halo
 # they ran up to the repacker's east edge, whose link pins are on M6, and the detailed route left
 # 33 violations and 16 shorts on those pins' tracks (run top-7).
+# A level may stop them nearer above and below a partition (partition_strap_halo_y).
 if {[llength $partitions]} {
+  set partition_halo $halo
+  if {[info exists partition_strap_halo_y]} {
+    set partition_halo [list $macro_halo $partition_strap_halo_y $macro_halo $partition_strap_halo_y]
+  }
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
-    -halo $halo
+    -halo $partition_halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 
