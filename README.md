@@ -7,7 +7,7 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-12, on the RTL before the thirteenth pass): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-13, on bank-19 and repacker-13): four banks about the spine, the repacker and the group-frame table at the east end">
 
 **Status: release 1.0 is commit 5aa16e3, and it is not signed off.** One `make signoff` from a
 clean checkout of that commit rebuilt every level as its run of record (bank-16, repacker-10, top-9
@@ -20,8 +20,9 @@ no longer leaves discarded runs in the queue (RTL and tests at commit 1201e0c), 
 case analysis sits on the scan flops' SE pins, so that the registers behind the repacker's clock
 gates are clocked and timed (commit b30fdf0). Every level is therefore laid out again in the
 thirteenth pass (`runs/route.rst`, Thirteenth pass), by make stage by stage in one build folder,
-and the layouts and figures of earlier passes no longer describe the design. The levels stand as
-follows:
+and the layouts and figures of earlier passes no longer describe the design. The fourteenth pass
+(`runs/route.rst`, Fourteenth pass) made the repacker's build fit a session again and closed it. The
+levels stand as follows:
 
 - **mre_bank** (bank-19, on the repaired RTL, with the memory clock buffers on a ground strap,
   review row L34): **SIGNOFF PASS**, 28 passed: setup +5.9 ps, hold +6.8 ps, IR 0.39%, 28.9 mW.
@@ -29,15 +30,21 @@ follows:
 - **mre_bank_eco** (bank-eco-6, the late change on bank-19): **SIGNOFF PASS**, 29 passed: setup
   +5.8 ps, hold +5.0 ps, IR 0.39%, 28.9 mW, [frozen] passes against bank-19, 413 changed cells
   (0.86% of the bank, limit 3%).
-- **mre_repacker** (repacker-12): laid out through its tree stage (-28.9 ps and hold +9.7 ps in the
-  flow mode, after 3 hours 42 minutes of setup repair); its detailed route was still running when this work
-  landed, so it has no sign-off on the repaired RTL. Repacker-11 (SIGNOFF PASS) was on the RTL
-  before the repairs.
-- **mre_top** and **mre_top_eco**: not yet built on the repaired RTL, so neither is signed off, and
-  no figure of the top, of flat timing or of the SLVT share stands for the current design. Shift
-  timing of the top and of the flat design with every gated register clocked has not been run.
+- **mre_repacker** (repacker-14): **SIGNOFF PASS**, 28 passed: setup +6.3 ps (func) and +12.0 ps
+  (`shift`) at SS, hold +4.7 ps at FF, IR 0.23%, 26.2 mW, with every gated register clocked in
+  `shift` and the clock gates' SE pins timed against 30% of the shift period (review row L35).
+  Repacker-13 before the route mend's port-buffer merge failed one output by 1.6 ps.
+- **mre_top** (top-13, on bank-19 and repacker-13): SIGNOFF FAIL on three items: static IR drop
+  (VSS 2.39% against 2.2%), the clock slew of one flop at TT (61.5 ps against 60 ps), and the
+  repacker's level (repacker-13's FAIL). Setup +19.5 ps at SS and hold +9.8 ps at FF pass in both
+  modes, DRC passes. Both layout causes are mended in the flow (the top's straps run one row nearer
+  above and below each partition; a leaf pad buffer stands at its sinks), and top-15, on
+  repacker-14 with those mends, was still being built when this work landed. (Top-14 took the IR
+  mend as cut rows instead, and its global route's setup repair did not converge; it was stopped.)
+- **mre_top_eco**: not built on the repaired RTL, so not signed off. No figure of flat timing, of
+  the SLVT share or of the top's scan shift stands for the current design.
 - Own scripts on the current RTL and runs: the four-state reset passes (500 cycles, commit d13ec96),
-  scan shift passes on bank-19 (4 chains), the ECO's instance count is 0.86%, and the bank's
+  scan shift passes on bank-19 and repacker-14 (4 chains each), the ECO's instance count is 0.86%, and the bank's
   floorplan utilization reads 54.6% before the scan swap and 55.3% after it, against 54% within a point (a listed miss). The flat timing
   script's new count of clocked scan flops has not yet run on a design, and has not been seen to
   fail.
@@ -47,7 +54,8 @@ The misses that stand are listed in `signoff/pending` and below, each after the 
 
 | listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
 |---|---|---|---|
-| the top and its sign-off before and after the ECO, flat timing, SLVT share and the top's scan shift on the repaired RTL | not run | the repacker's tree stage took 3 hours 42 minutes of setup repair (repacker-12: -95.3 ps and -40.9 ns before it, 69 ps of it lost to the tree on the worst path), so its route had not finished when this work landed; the top waits for the repacker's views | none yet |
+| the top's sign-off | top-13: SIGNOFF FAIL on IR (VSS 2.39% at `clkbuf_5_26__f_clk`, against 2.2%), clock slew at TT (61.5 ps at `u_core_reset.u_sync.stage[0]_reg/CLK`, against 60 ps) and the repacker's level (repacker-13) | the ground rail on the edge of the north banks' halo meets no M5 strap, and a leaf pad buffer (BUFx4) placed at its driver drove 67 um of clock wire | cut rows at the macros' edges (top-14: its route repair did not converge, stopped); the flow's mends now in top-15 (straps one row nearer above and below the partitions, pad at its sinks), not finished |
+| the top after the ECO, flat timing, SLVT share and the top's scan shift on the repaired RTL | not run | they follow the top's build | none yet |
 | one bank's extraction rate | one bank alone: 1,333 runs per 1000 cycles with full beats, and block acks that fail a copy taken at 331 per 1000 cycles (one beat) or 167 (two beats), against four failed copies a cycle and 500 block acks per 1000 cycles in each bank (port probe on commit 1201e0c, `runs/bench.rst`) | a run beat needs two of the intake buffer's three credits, so one bank alone sends a pair of beats every 6 cycles (review row B1); four banks together reach the 4000 runs per 1000 cycles of the queue intake | none: a deeper intake buffer would cost about 280 flops per bank per entry |
 | bank: starting utilization | 55.3% after the scan swap, 54.6% before it, against 54% within a point (bank-19) | the RTL grew after the outline froze (rows R15, B5, B6, `mre_bank_align` kept whole) | none: the outline is a locked goal |
 | top on the ECO'd bank: [frozen] | not judged on the current design (top-12 on bank-eco-5: signoff stops the check) | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
@@ -57,21 +65,21 @@ The misses that stand are listed in `signoff/pending` and below, each after the 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.9 ps, hold +6.8 ps at FF (bank-19, SIGNOFF PASS, RTL 1201e0c); ECO'd bank +5.8 ps, +5.0 ps (SIGNOFF PASS) (bank-eco-6); repacker on the repaired RTL not yet signed off (repacker-12 tree stage -28.9 ps in the flow mode); top and flat timing not yet run on the repaired RTL | runs/route.rst (Thirteenth pass) |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.9 ps, hold +6.8 ps at FF (bank-19, SIGNOFF PASS, RTL 1201e0c); ECO'd bank +5.8 ps, +5.0 ps (SIGNOFF PASS) (bank-eco-6); repacker +6.3 ps, +4.7 ps (repacker-14, SIGNOFF PASS); top +19.5 ps, +9.8 ps (top-13, on repacker-13; its sign-off fails on other items); flat timing not yet run on the repaired RTL | runs/route.rst (Thirteenth and Fourteenth passes) |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
 | bank size | about 20,000 cells | 40,112 cells after synthesis (bank-19, with `mre_bank_align` kept whole), 47,805 placed and routed | runs/route.rst, review rows L11, L12 and L16 |
-| repacker size | about 20,000 cells | 30,002 cells | repacker-12 |
-| top logic size | about 12,000 cells | 14,144 cells (top-9, RTL before the repairs; the top's own RTL did not change) | top-9 |
-| starting utilization | 54% bank, 56% repacker | bank 54.6% before the scan swap and 55.3% after it (listed miss), repacker 56.5% in the frozen outlines | `scripts/utilization.tcl` on bank-19 and repacker-12, `scripts/check_floorplan.tcl` on bank-19's placement |
+| repacker size | about 20,000 cells | 29,865 cells | repacker-14 |
+| top logic size | about 12,000 cells | 14,144 cells | top-13 |
+| starting utilization | 54% bank, 56% repacker | bank 54.6% before the scan swap and 55.3% after it (listed miss), repacker 56.5% in the frozen outlines | `scripts/utilization.tcl` on bank-19 and repacker-14 (final 65.5%), `scripts/check_floorplan.tcl` on bank-19's placement |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% (bank-19, 28.9 mW), ECO'd bank 0.39%, 28.9 mW (bank-eco-6); repacker and top not yet run on the repaired RTL | `signoff run` of each |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% (bank-19, 28.9 mW), ECO'd bank 0.39%, 28.9 mW (bank-eco-6), repacker 0.23%, 26.2 mW (repacker-14); top 2.39% on VSS, 158.6 mW (top-13, a miss) | `signoff run` of each |
 | insertion delay, skew | 595 ps, 100 ps in the flat design | not yet run on the repaired RTL | `scripts/flat_timing.tcl` |
 | SLVT share | at most 28% | not yet run on the repaired RTL | `scripts/vt_share.tcl` |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-19); repacker and top not yet run on the repaired RTL | `scripts/scan_shift.sh` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-19), repacker 4 chains (repacker-14); top not yet run on the repaired RTL | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30 and 19 of 20, repacker 28 of 30 and 18 of 20, top 27 of 30 (bench at commit 0e2f635) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, commit d13ec96) | `scripts/xreset.sh` |
@@ -107,7 +115,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   build ran it whole from a clean checkout in 4 hours 22 minutes (`runs/release.rst`): the repacker's build (2
   hours 29 minutes), then the top's (51 minutes) and the top's two sign-offs are its longest chain.
   The estimate in `mk/signoff.mk` (about 7 hours, from older stage times) was higher than measured
-  then; on the repaired RTL the repacker's tree stage alone took 3 hours 42 minutes (repacker-12).
+  then. On the repaired RTL the repacker builds in about 3 hours 20 minutes at four threads
+  (repacker-13 and -14: tree stage 4 minutes, detailed route 59 minutes, route mend 80 minutes
+  with its DRT-1231 retry); no `make signoff` from a clean checkout has run on it.
 - `make views` collects the hand-off views of the built levels, before and after the ECO, in
   `build/handoff/`: GDS, netlist, SPEF and each mode's resolved SDC of every level, LEF and Liberty
   per corner of the partitions, and the partition budgets. It builds no level and stops at a missing
@@ -116,9 +126,16 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
   `LEVEL-route` (detailed route, at most 14 passes), `LEVEL-swap` (faster threshold flavours on
   setup-critical cells of the routed database, wires kept), `LEVEL-mend` (the route mend of V1
   corner-spacing sites and left route violations, for the levels in `MEND_LEVELS` of `mk/flow.mk`;
-  the bank's ECO runs it as `mre_bank_eco-mend`) and `LEVEL-final` run one level's stages; `THREADS`
+  on the repacker it also moves the inverters of output paths over their flow budget, or merges
+  such an inverter with the port buffer that it alone drives; the bank's ECO runs it as
+  `mre_bank_eco-mend`) and `LEVEL-final` run one level's stages; `THREADS`
   (default 4) pins the thread count so that runs repeat, and `ROUTE_THREADS` (default 8) that of the
-  detailed route, which takes most of a level's time.
+  detailed route, which takes most of a level's time. A level may have its own tree or global
+  route script (`flow/LEVEL_cts.tcl`, `flow/LEVEL_route.tcl`): the top's global route stage repairs
+  slew again after a stop in the repair's own legalization (DPL-0036). Level settings in
+  `flow/LEVEL.tcl` choose the ABC script and delay target of synthesis (`synth_abc_script`,
+  `synth_abc_delay`; the repacker maps from structural choices at 600 ps) and the setup margin of
+  placement's repair (`place_setup_margin`, 30 ps on the repacker).
 - `make PARTITION_VIEW_DIR=build/early mre_top-route` builds the top on views written from the
   partitions' tree-stage databases, so that it can be routed while they are; its timing is then an
   estimate. `make pictures` draws each level's routed layout into `runs/pictures/`.
@@ -127,25 +144,17 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- The top on the repaired RTL. Its build, its sign-off before and after the ECO, flat timing in
-  `func` and `shift` at SS and FF, the SLVT share and the top's scan shift are the next runs, and
-  they need the repacker's final views first. Until they pass, nothing is claimed for the top's
-  timing or for the flat design's, in either mode.
-- The repacker's tree stage. On repacker-12 the stage's setup repair took 3 hours 42 minutes
-  (repacker-10's whole build took 2 hours 29 minutes), so a `make signoff` from a clean checkout no
-  longer fits in one working session. Before repair it read -95.3 ps and -40.9 ns of TNS, the worst
-  paths from the queue memories' read data through the reader's SN compare into the reader's slot
-  registers, which sit behind clock gates and are clocked 69 ps before the memories
-  (`runs/route.rst`, Thirteenth pass). The RTL of those paths did not change in the repairs; the
-  tree did.
-- Shift timing of the repacker's clock gates (review row L35). With every gated register clocked in
-  `shift`, the gates' SE pins are timed from `scan_en` against the partition's shift budget of
-  250 ps, and on repacker-12's tree-stage database `scan_en` reaches them 401.3 ps late (a probe
-  with placement parasitics). Hold in `shift` reads +9.7 ps there. The budget or the flow's tree for
-  those pins has still to change, so the repacker's sign-off in `shift` is expected to fail.
+- The top on the repaired RTL. Top-13's sign-off failed on IR, one clock pin's slew and the
+  repacker's level (above); top-15 carries the mends of the first two on repacker-14, and it was
+  still being built when this work landed (`runs/route.rst`, Fourteenth pass), so neither mend has
+  been judged. The top's sign-off after the ECO, flat timing
+  in `func` and `shift` at SS and FF, the SLVT share and the top's scan shift follow it. Until they
+  pass, nothing is claimed for the top's timing or for the flat design's, in either mode.
+- The route mend's session ended with a non-zero status after its last report and with its database
+  written on top-13, as on repacker-11; run again under gdb it ended normally and wrote the same
+  database. The cause is not known, and a `make` that meets it stops at that stage.
 - DRC: the V1 corner spacings (V1.S.2) of review row L28 are mended at each level by the route mend
-  stage (`flow/mend.tcl`): bank-19 and bank-eco-6 have none. The top's row in `signoff/pending`
-  stays until the top is built on them.
+  stage (`flow/mend.tcl`): bank-19, bank-eco-6, repacker-14 and top-13 have none.
 - The bank's starting utilization (55.3% after the scan swap) misses the frozen outline's 54%
   within a point, because the RTL grew after the freeze.
 - Top on the ECO'd bank: [frozen] could not be judged on any earlier top (`signoff` stops the check
