@@ -729,6 +729,25 @@ this table give the tool's lines, the cause and what followed.
      - 0
      - 0
      - 
+   * - top-14
+     - top on bank-19 and repacker-14, one more row cut at each macro edge, pads at their sinks
+     - 5_1_grt, stopped in its setup repair after 35 minutes (overflow handling of the incremental
+       router)
+     - -445.6
+     - -46.54
+     - -31.1
+     - 0
+     - 
+     - 
+   * - top-15
+     - top on bank-19 and repacker-14, straps one row nearer the partitions, pads at their sinks
+     - see ``route.rst``, Fourteenth pass
+     - +4.7
+     - 0.00
+     - +20.1
+     - 0
+     - 
+     - 
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the
