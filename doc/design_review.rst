@@ -643,8 +643,10 @@ are selected with ``+test=NAME``.
        budget, so the gates pass the clock. The flat timing script counts the scan flops that see a
        clock in each mode and fails on any without one.
      - three-flop probe in OpenSTA (FF Liberty): "No paths found" into and out of the gated flop with
-       the case on the port, +22.31 ps with the case on the SE pins; sign-off in shift of the levels
-       laid out again (``runs/route.rst``, Thirteenth pass)
+       the case on the port, +22.31 ps with the case on the SE pins; sign-off in shift of bank-19,
+       repacker-14 and top-15, and flat timing in shift with 28,127 of 28,127 scan flops clocked
+       (``runs/route.rst``, Thirteenth and Fourteenth passes); the flat count seen to fail with the
+       case back on the port (``runs/checks.rst``)
    * - L34
      - Found in sign-off of the bank laid out on the repaired RTL (bank-18). The tree places each
        memory clock buffer at its macro pin, and both BUFx12 of the window register file were

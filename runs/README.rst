@@ -741,13 +741,14 @@ this table give the tool's lines, the cause and what followed.
      - 
    * - top-15
      - top on bank-19 and repacker-14, straps one row nearer the partitions, pads at their sinks
-     - see ``route.rst``, Fourteenth pass
-     - +4.7
+     - 6_final, signoff (func and shift, SS and FF): SIGNOFF PASS, IR 1.45%; on bank-eco-6 OPEN only
+       on [frozen] (the ``tool:`` row); flat timing passes before and after
+     - +18.2
      - 0.00
-     - +20.1
+     - +8.8
      - 0
-     - 
-     - 
+     - 0
+     - 3,010
 
 Records: ``synthesis.rst`` (sizes and the RTL reworks), ``placement.rst`` (bank, repacker and top
 placement), ``route.rst`` (clock trees and routing), ``bench.rst`` (testbench and sign-off of the

@@ -181,6 +181,18 @@ func, slow, on this pass's build)::
     FLAT FAIL SPEF build/signoff/mre_bank_missing/parasitics/SS.spef for u_bank0 is missing
     FLAT FLAT TIMING FAIL func slow: 7 failed
 
+Clocked scan flops in flat timing (``scripts/flat_timing.tcl``)
+===============================================================
+
+The script counts the scan flops whose clock pin sees a clock edge and fails if any has none. On
+the sign-off folders of bank-19, repacker-14 and top-15 it reads 28,127 of 28,127 in all four runs.
+Run from a scratch folder whose ``constraints/mre_top.sdc`` is a copy with the ``shift`` case put back
+on the ``scan_en`` port in place of the flops' SE pins (the fault of review row L33; the other
+folders are links to the repository's), in ``shift`` at the slow corner, it fails and exits 1::
+
+    FLAT FAIL 24556 of 28127 scan flops receive a clock
+    FLAT FLAT TIMING FAIL shift slow: 1 failed
+
 Route retry of the ECO (``eco/flow/unroute.tcl``)
 =================================================
 

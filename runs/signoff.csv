@@ -124,19 +124,19 @@ mre_top,bench_low_ids_first_copy_latency_cycles,10
 mre_top,bench_low_ids_first_copy_request_gap_cycles,7
 mre_top,bench_low_ids_queue_intake_per_kcycle,4000
 mre_top,bench_queue_intake_per_kcycle,4000
-mre_top,cell_area_um2,3012.21
+mre_top,cell_area_um2,3009.69
 mre_top,core_area_um2,91964.1
 mre_top,die_area_um2,94682.8
 mre_top,excepted_endpoints,312
 mre_top,exceptions,8
-mre_top,hold_slack_ns,0.005496
+mre_top,hold_slack_ns,0.008831
 mre_top,max_delays_ns,1
 mre_top,period_ns,1.0416
-mre_top,power_mw,158.754
-mre_top,setup_slack_ns,0.016302
+mre_top,power_mw,158.62
+mre_top,setup_slack_ns,0.018177
 mre_top,synth_cells,14144
 mre_top,timed_endpoints,20072
-mre_top,wire_length_um,386556
+mre_top,wire_length_um,385923
 mre_top_eco,bench_ba_merges_per_kcycle,500
 mre_top_eco,bench_bank0_extract_per_kcycle,888
 mre_top_eco,bench_bank1_extract_per_kcycle,888
@@ -159,16 +159,16 @@ mre_top_eco,bench_low_ids_first_copy_latency_cycles,10
 mre_top_eco,bench_low_ids_first_copy_request_gap_cycles,7
 mre_top_eco,bench_low_ids_queue_intake_per_kcycle,4000
 mre_top_eco,bench_queue_intake_per_kcycle,4000
-mre_top_eco,cell_area_um2,3012.21
+mre_top_eco,cell_area_um2,3009.69
 mre_top_eco,core_area_um2,91964.1
 mre_top_eco,die_area_um2,94682.8
 mre_top_eco,excepted_endpoints,312
 mre_top_eco,exceptions,8
-mre_top_eco,hold_slack_ns,0.005496
+mre_top_eco,hold_slack_ns,0.008831
 mre_top_eco,max_delays_ns,1
 mre_top_eco,period_ns,1.0416
-mre_top_eco,power_mw,158.847
-mre_top_eco,setup_slack_ns,0.016302
+mre_top_eco,power_mw,158.718
+mre_top_eco,setup_slack_ns,0.018177
 mre_top_eco,synth_cells,14144
 mre_top_eco,timed_endpoints,20072
-mre_top_eco,wire_length_um,386556
+mre_top_eco,wire_length_um,385923

@@ -7,7 +7,7 @@ scheduler. It is built in ASAP7 at 960 MHz as a top level (`mre_top`) with a sta
 hardened once and placed four times, a repacker partition (`mre_repacker`) and 17 SRAM macros. The SoC
 carries one engine per radio.
 
-<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-13, on bank-19 and repacker-13): four banks about the spine, the repacker and the group-frame table at the east end">
+<img src="runs/pictures/mre_top_route.png" width="560" alt="mre_top routed (run top-15, on bank-19 and repacker-14): four banks about the spine, the repacker and the group-frame table at the east end">
 
 **Status: release 1.0 is commit 5aa16e3, and it is not signed off.** One `make signoff` from a
 clean checkout of that commit rebuilt every level as its run of record (bank-16, repacker-10, top-9
@@ -34,52 +34,52 @@ levels stand as follows:
   (`shift`) at SS, hold +4.7 ps at FF, IR 0.23%, 26.2 mW, with every gated register clocked in
   `shift` and the clock gates' SE pins timed against 30% of the shift period (review row L35).
   Repacker-13 before the route mend's port-buffer merge failed one output by 1.6 ps.
-- **mre_top** (top-13, on bank-19 and repacker-13): SIGNOFF FAIL on three items: static IR drop
-  (VSS 2.39% against 2.2%), the clock slew of one flop at TT (61.5 ps against 60 ps), and the
-  repacker's level (repacker-13's FAIL). Setup +19.5 ps at SS and hold +9.8 ps at FF pass in both
-  modes, DRC passes. Both layout causes are mended in the flow (the top's straps run one row nearer
-  above and below each partition; a leaf pad buffer stands at its sinks), and top-15, on
-  repacker-14 with those mends, was still being built when this work landed. (Top-14 took the IR
-  mend as cut rows instead, and its global route's setup repair did not converge; it was stopped.)
-- **mre_top_eco**: not built on the repaired RTL, so not signed off. No figure of flat timing, of
-  the SLVT share or of the top's scan shift stands for the current design.
+- **mre_top** (top-15, on bank-19 and repacker-14): **SIGNOFF PASS**, 29 passed: setup +18.2 ps at SS, hold +8.8 ps at FF in both modes, IR 1.45%, 158.6 mW, DRC clean. Top-13 before it
+  failed on static IR drop (VSS 2.39%) and one clock pin's slew at TT (61.5 ps against 60 ps); the
+  top's straps now run one row nearer above and below each partition, and a leaf pad buffer stands
+  at its sinks. (Top-14 took the IR mend as cut rows instead; its global route's setup repair did
+  not converge and it was stopped.)
+- **mre_top_eco** (top-15 on bank-eco-6): SIGNOFF OPEN, 29 passed, open only on [frozen], the `tool:` row below (signoff stops the check with "frozen.start is the final layout itself"; retried on top-15, the same message).
+- Flat timing, both modes at SS and FF, before and after the late change: **PASS** in all eight runs
+  (func SS setup +5.9 ps, +5.8 ps after the ECO; hold +3.1 ps at FF; insertion 520.8 ps, skew
+  98.7 ps), with 28,127 of 28,127 scan flops clocked in each, so every register behind a clock gate
+  is timed in `shift`.
 - Own scripts on the current RTL and runs: the four-state reset passes (500 cycles, commit d13ec96),
-  scan shift passes on bank-19 and repacker-14 (4 chains each), the ECO's instance count is 0.86%, and the bank's
+  scan shift passes on bank-19, repacker-14 and top-15 (8 chains, before and after the ECO), the
+  SLVT share is 4.1% (limit 28%), the ECO's instance count is 0.86%, and the bank's
   floorplan utilization reads 54.6% before the scan swap and 55.3% after it, against 54% within a point (a listed miss). The flat timing
-  script's new count of clocked scan flops has not yet run on a design, and has not been seen to
-  fail.
+  script's count of clocked scan flops passes and was seen to fail with the case back on `scan_en`
+  (`runs/checks.rst`).
 
 The misses that stand are listed in `signoff/pending` and below, each after the attempts named.
 
 
 | listed miss | best figure (run) | cause, as far as read | attempts that did not close it |
 |---|---|---|---|
-| the top's sign-off | top-13: SIGNOFF FAIL on IR (VSS 2.39% at `clkbuf_5_26__f_clk`, against 2.2%), clock slew at TT (61.5 ps at `u_core_reset.u_sync.stage[0]_reg/CLK`, against 60 ps) and the repacker's level (repacker-13) | the ground rail on the edge of the north banks' halo meets no M5 strap, and a leaf pad buffer (BUFx4) placed at its driver drove 67 um of clock wire | cut rows at the macros' edges (top-14: its route repair did not converge, stopped); the flow's mends now in top-15 (straps one row nearer above and below the partitions, pad at its sinks), not finished |
-| the top after the ECO, flat timing, SLVT share and the top's scan shift on the repaired RTL | not run | they follow the top's build | none yet |
 | one bank's extraction rate | one bank alone: 1,333 runs per 1000 cycles with full beats, and block acks that fail a copy taken at 331 per 1000 cycles (one beat) or 167 (two beats), against four failed copies a cycle and 500 block acks per 1000 cycles in each bank (port probe on commit 1201e0c, `runs/bench.rst`) | a run beat needs two of the intake buffer's three credits, so one bank alone sends a pair of beats every 6 cycles (review row B1); four banks together reach the 4000 runs per 1000 cycles of the queue intake | none: a deeper intake buffer would cost about 280 flops per bank per entry |
 | bank: starting utilization | 55.3% after the scan swap, 54.6% before it, against 54% within a point (bank-19) | the RTL grew after the outline froze (rows R15, B5, B6, `mre_bank_align` kept whole) | none: the outline is a locked goal |
-| top on the ECO'd bank: [frozen] | not judged on the current design (top-12 on bank-eco-5: signoff stops the check) | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to twelfth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
+| top on the ECO'd bank: [frozen] | not judged (top-15 on bank-eco-6: signoff stops the check; the other 29 checks pass) | `tool:` signoff stops with "frozen.start is the final layout itself", since the ECO leaves the top's database as it is | retried with signoff 1.6d (ninth to fourteenth passes); make's byte comparison of the ECO'd bank's abstract with the frozen one stands in |
 | repacker mutant 91 | survives the draw (`mre_repacker_reports.sv:68`, bit 0 of the open run's expected SN) | it splits one transmit report into two that leave the bank in the same state; two trial cases did not show the extra report (`runs/bench.rst`) | `report_room` with two-copy runs, long fresh runs at 50% `ds` stalls |
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.9 ps, hold +6.8 ps at FF (bank-19, SIGNOFF PASS, RTL 1201e0c); ECO'd bank +5.8 ps, +5.0 ps (SIGNOFF PASS) (bank-eco-6); repacker +6.3 ps, +4.7 ps (repacker-14, SIGNOFF PASS); top +19.5 ps, +9.8 ps (top-13, on repacker-13; its sign-off fails on other items); flat timing not yet run on the repaired RTL | runs/route.rst (Thirteenth and Fourteenth passes) |
+| core clock | 1041.6 ps (960 MHz) at SS, within 5% at placement | sign-off, SS, extracted: bank setup +5.9 ps, hold +6.8 ps at FF (bank-19, SIGNOFF PASS, RTL 1201e0c); ECO'd bank +5.8 ps, +5.0 ps (SIGNOFF PASS) (bank-eco-6); repacker +6.3 ps, +4.7 ps (repacker-14, SIGNOFF PASS); top +18.2 ps, +8.8 ps (top-15, SIGNOFF PASS); flat +5.9 ps, hold +3.1 ps at FF (+5.8 ps after the ECO) | runs/route.rst (Thirteenth and Fourteenth passes) |
 | block acks merged per bank | at least 500 per 1000 cycles | 500 | bench `sustained_workload` |
 | queue intake | at least 4000 runs per 1000 cycles | 4000 (all four banks loaded) | bench `sustained_workload` |
 | descriptors | at least 1000 per 1000 cycles | 1000 (16 users of 3 copies) | bench `sustained_workload` |
 | first failed copy to a queue | at most 13 cycles | 10 (rests on the stated request-path constant) | bench `sustained_workload` |
 | bank size | about 20,000 cells | 40,112 cells after synthesis (bank-19, with `mre_bank_align` kept whole), 47,805 placed and routed | runs/route.rst, review rows L11, L12 and L16 |
 | repacker size | about 20,000 cells | 29,865 cells | repacker-14 |
-| top logic size | about 12,000 cells | 14,144 cells | top-13 |
+| top logic size | about 12,000 cells | 14,144 cells | top-15 |
 | starting utilization | 54% bank, 56% repacker | bank 54.6% before the scan swap and 55.3% after it (listed miss), repacker 56.5% in the frozen outlines | `scripts/utilization.tcl` on bank-19 and repacker-14 (final 65.5%), `scripts/check_floorplan.tcl` on bank-19's placement |
 | die aspect | about 1.6:1 | 1.63:1 (392.3 x 241.4 um) | top-6 |
 | plain channels | at most 12 um | 5.6 and 10.8 um | runs/placement.rst |
-| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% (bank-19, 28.9 mW), ECO'd bank 0.39%, 28.9 mW (bank-eco-6), repacker 0.23%, 26.2 mW (repacker-14); top 2.39% on VSS, 158.6 mW (top-13, a miss) | `signoff run` of each |
-| insertion delay, skew | 595 ps, 100 ps in the flat design | not yet run on the repaired RTL | `scripts/flat_timing.tcl` |
-| SLVT share | at most 28% | not yet run on the repaired RTL | `scripts/vt_share.tcl` |
-| scan chains | every chain shifts | passes: bank 4 chains (bank-19), repacker 4 chains (repacker-14); top not yet run on the repaired RTL | `scripts/scan_shift.sh` |
+| static IR drop | 2.2% at the top, 0.8% in a partition | bank 0.39% (bank-19, 28.9 mW), ECO'd bank 0.39%, 28.9 mW (bank-eco-6), repacker 0.23%, 26.2 mW (repacker-14); top 1.45%, 158.6 mW (top-15; top-13 read 2.39% on VSS) | `signoff run` of each |
+| insertion delay, skew | 595 ps, 100 ps in the flat design | 520.8 ps, 98.7 ps at SS (bank-19, repacker-14, top-15; the same after the ECO) | `scripts/flat_timing.tcl` |
+| SLVT share | at most 28% | 4.1% of 247,942 cells, every clock tree LVT (4.1% after the ECO) | `scripts/vt_share.tcl` |
+| scan chains | every chain shifts | passes: bank 4 chains (bank-19), repacker 4 chains (repacker-14), top 8 chains, 28,127 flops (top-15, and on bank-eco-6) | `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30 and 19 of 20, repacker 28 of 30 and 18 of 20, top 27 of 30 (bench at commit 0e2f635) | `signoff run --only mutants`, runs/bench.rst |
 | four-state reset | no control output unknown after reset | passes (500 cycles, commit d13ec96) | `scripts/xreset.sh` |
@@ -144,24 +144,18 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform und
 
 ## What is open
 
-- The top on the repaired RTL. Top-13's sign-off failed on IR, one clock pin's slew and the
-  repacker's level (above); top-15 carries the mends of the first two on repacker-14, and it was
-  still being built when this work landed (`runs/route.rst`, Fourteenth pass), so neither mend has
-  been judged. The top's sign-off after the ECO, flat timing
-  in `func` and `shift` at SS and FF, the SLVT share and the top's scan shift follow it. Until they
-  pass, nothing is claimed for the top's timing or for the flat design's, in either mode.
 - The route mend's session ended with a non-zero status after its last report and with its database
   written on top-13, as on repacker-11; run again under gdb it ended normally and wrote the same
   database. The cause is not known, and a `make` that meets it stops at that stage.
 - DRC: the V1 corner spacings (V1.S.2) of review row L28 are mended at each level by the route mend
-  stage (`flow/mend.tcl`): bank-19, bank-eco-6, repacker-14 and top-13 have none.
+  stage (`flow/mend.tcl`): bank-19, bank-eco-6, repacker-14 and top-15 have none.
 - The bank's starting utilization (55.3% after the scan swap) misses the frozen outline's 54%
   within a point, because the RTL grew after the freeze.
-- Top on the ECO'd bank: [frozen] could not be judged on any earlier top (`signoff` stops the check
-  with "frozen.start is the final layout itself", since the ECO leaves the top's database
-  unchanged by design). That row of `signoff/pending` starts with `tool:`, and make's byte
-  comparison of the ECO'd bank's abstract with the frozen one stands in for it. It is to be tried
-  again on the next top.
+- Top on the ECO'd bank: [frozen] could not be judged on any top, top-15 included (`signoff` stops
+  the check with "frozen.start is the final layout itself", since the ECO leaves the top's database
+  unchanged by design), so `mre_top_eco` reads SIGNOFF OPEN with its 29 other checks passing. That
+  row of `signoff/pending` starts with `tool:`, and make's byte comparison of the ECO'd bank's
+  abstract with the frozen one stands in for it.
 - The message model holds the rule of review row B5 (a held beat of a released station is dropped)
   and passes. It has not been updated for row B6, under which a deactivation drops every job of its
   station in the extractor and the RELEASE waits for none; the bench alone covers B6.
